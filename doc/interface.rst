@@ -1,0 +1,409 @@
+Interface
+=========
+
+siderite-mser has one clock domain for the engines (``clk``), one for the
+configuration ring (``ring_clk``) and one for the test access port (``tck``).
+``E`` is the engine count, set by the top-level parameter ``ENGINES`` (2 to 4).
+Engine *n* owns bits ``[8n+7:8n]`` of ``pix_tdata``, bits ``[64n+63:64n]`` of
+``out_tdata`` and bit *n* of every other per-engine port.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - engine clock, 160 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - engine reset, active low
+   * - ``pix_tdata``
+     - in
+     - 8E
+     - clk
+     - gray value of one pixel
+   * - ``pix_tvalid``
+     - in
+     - E
+     - clk
+     - pixel valid
+   * - ``pix_tlast``
+     - in
+     - E
+     - clk
+     - last pixel of a row
+   * - ``pix_tuser``
+     - in
+     - E
+     - clk
+     - first pixel of a frame
+   * - ``pix_tready``
+     - out
+     - E
+     - clk
+     - engine accepts a pixel
+   * - ``out_tdata``
+     - out
+     - 64E
+     - clk
+     - output beat
+   * - ``out_tvalid``
+     - out
+     - E
+     - clk
+     - output beat valid
+   * - ``out_tlast``
+     - out
+     - E
+     - clk
+     - end-of-frame beat
+   * - ``out_tready``
+     - in
+     - E
+     - clk
+     - sink accepts a beat
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - configuration ring clock, 20 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ``ring_din``
+     - in
+     - 8
+     - ring_clk
+     - byte shifted into the ring
+   * - ``ring_shift``
+     - in
+     - 1
+     - ring_clk
+     - shift the ring by one byte
+   * - ``ring_update``
+     - in
+     - 1
+     - ring_clk
+     - copy the ring into the held configuration
+   * - ``ring_dout``
+     - out
+     - 8
+     - ring_clk
+     - last byte of the ring
+   * - ``tck``, ``tms``, ``tdi``
+     - in
+     - 1
+     - tck
+     - IEEE 1149.1 test access port
+   * - ``trst_n``
+     - in
+     - 1
+     - async
+     - TAP reset, active low
+   * - ``tdo``
+     - out
+     - 1
+     - tck falling
+     - TAP data out
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - scan test mode, bypasses the reset synchronizers and enables clock gates
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 16
+     - clk or ring_clk
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - clk or ring_clk
+     - scan chain outputs
+
+All streams follow AXI4-Stream: a beat transfers on a rising edge of ``clk``
+where both ``tvalid`` and ``tready`` are high. ``out_tvalid`` never falls
+before its beat transfers, and ``out_tdata`` is stable while it waits.
+``pix_tready`` can fall in any cycle.
+
+The scan ports stand in the RTL with ``scan_out`` tied low. The chains are
+stitched after placement (see the specification).
+
+Pixel stream
+------------
+
+A frame is ``H`` rows of ``W`` pixels in raster order, ``W`` and ``H`` taken
+from the configuration that is in force when the frame's first pixel is
+accepted. The engine counts columns and rows itself. Framing is checked as
+follows.
+
+* While no frame is open, pixels without ``pix_tuser`` are accepted and
+  dropped. A pixel with ``pix_tuser`` opens a frame and is its pixel (0, 0).
+* Inside a frame, exactly ``W * H`` pixels are taken. ``pix_tlast`` must be
+  high on column ``W - 1`` and low elsewhere, and ``pix_tuser`` must be low
+  after the first pixel. A mismatch sets the framing-error flag of the frame's
+  end-of-frame beat and changes nothing else.
+* The frame closes after its last pixel. Output for it ends with its
+  end-of-frame beat.
+
+Output stream
+-------------
+
+Each engine writes a sequence of 64-bit beats for each frame. Bits [63:60] give
+the beat type. ``out_tlast`` is high on the end-of-frame beat alone.
+
+.. list-table:: Run beat (type 1)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:60
+     - 4'h1
+   * - 59:50
+     - row ``y``
+   * - 49:40
+     - first column ``x_start``
+   * - 39:30
+     - last column ``x_end``
+   * - 29:8
+     - zero
+   * - 7:0
+     - area-opened value of the run
+
+.. list-table:: Region beats (type 2, then type 3)
+   :header-rows: 1
+
+   * - Bits
+     - Type 2 field
+     - Type 3 field
+   * - 63:60
+     - 4'h2
+     - 4'h3
+   * - 59:52
+     - level
+     - (59:50) ``x_min``
+   * - 51:21
+     - zero
+     - (49:40) ``x_max``, (39:30) ``y_min``, (29:20) ``y_max``, rest zero
+   * - 20:0
+     - area
+     - zero
+
+A region is always written as a type 2 beat immediately followed by its type 3
+beat.
+
+.. list-table:: End-of-frame beat (type 15, ``out_tlast`` high)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:60
+     - 4'hF
+   * - 59:52
+     - frame number, modulo 256, counted from 0 after ``rst_n``
+   * - 51:36
+     - regions written for the frame
+   * - 35:16
+     - runs written for the frame
+   * - 15:3
+     - zero
+   * - 2
+     - framing error
+   * - 1
+     - run-store overflow
+   * - 0
+     - node-table overflow
+
+Order
+~~~~~
+
+Inside a frame, run beats and region pairs can come in any order. Every run of
+an exact frame is written exactly once, and every region exactly once. The
+end-of-frame beat of frame *f* comes after every other beat of frame *f* and
+before any beat of frame *f + 1*.
+
+Overflow
+~~~~~~~~
+
+When the node table needs a 256th label, or the run store a 257th entry, the
+frame is lost. The engine sets the matching flag, writes no further run or
+region beat for that frame, takes the rest of its pixels at the normal rate,
+and writes the end-of-frame beat with the counts of the beats actually
+written. Beats written before the overflow stand as written. The next frame
+starts from an empty node table and run store, and is exact.
+
+Configuration ring
+------------------
+
+The ring is a shift register of ``17 E`` byte stages clocked by ``ring_clk``.
+On each rising edge with ``ring_shift`` high, ``ring_din`` enters stage 0 and
+every stage moves one place on. ``ring_dout`` shows the last stage. On a rising
+edge with ``ring_update`` high and ``ring_shift`` low, the whole ring is copied
+into the held configuration. ``ring_update`` with ``ring_shift`` high does
+nothing. The byte shifted in first ends in the last stage, so a host writes
+engine ``E-1``'s byte 16 first and engine 0's byte 0 last.
+
+Stage ``17 n + b`` holds byte *b* of engine *n*. Fields are little-endian.
+
+.. list-table:: Engine register map
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+     - Used bits
+     - Reset value
+     - Rule
+   * - 0 to 1
+     - ``width``
+     - 10:0
+     - 1024
+     - clamped to 16 .. 1024
+   * - 2 to 3
+     - ``height``
+     - 10:0
+     - 1024
+     - clamped to 1 .. 1024
+   * - 4 to 6
+     - ``area_min``
+     - 20:0
+     - 32
+     -
+   * - 7 to 9
+     - ``area_max``
+     - 20:0
+     - 1,048,576
+     -
+   * - 10 to 12
+     - ``area_open``
+     - 20:0
+     - 0
+     -
+   * - 13
+     - ``level_min``
+     - 7:0
+     - 0
+     -
+   * - 14
+     - ``level_max``
+     - 7:0
+     - 255
+     -
+   * - 15
+     - ``stability_step``
+     - 7:0
+     - 4
+     -
+   * - 16
+     - ``growth_max``
+     - 7:0
+     - 64
+     - growth limit in 1/256 of the area
+
+Bits above the used bits are ignored. Width and height are clamped after the
+used bits are taken, so a width field of 0 gives 16 and one of 2047 gives
+1,024.
+
+A configuration belongs to a frame. The held configuration is sampled when a
+frame's first pixel is accepted, and the engine uses that copy for every step
+of the frame, closure of its last row and its end-of-frame beat included. An
+update during a frame takes effect from the next frame.
+
+Crossing to the engine clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The held configuration crosses to ``clk`` as held data qualified by a toggle.
+The ring flips the toggle on every update and once when it leaves its own
+reset. The ``clk`` side loads the held data on every change of the
+synchronized toggle. After ``rst_n`` it also loads once, and keeps
+``pix_tready`` low until the synchronized toggle has stayed unchanged for 6
+``clk`` cycles after that load. A change in that window loads again and
+restarts the count, so a load can never mix two updates.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Resets
+     - Idle after release
+   * - ``rst_n``
+     - engines, their output streams, BIST controllers, the ``clk`` side of
+       the configuration crossing
+     - ``pix_tready`` stays low for at least 10 ``clk`` cycles after
+       ``rst_n`` rises
+   * - ``ring_rst_n``
+     - ring stages, held configuration (to the reset values above), toggle
+     - ``ring_shift`` and ``ring_update`` are ignored on the first 2 rising
+       edges of ``ring_clk`` after ``ring_rst_n`` rises
+   * - ``trst_n``
+     - TAP controller, to Test-Logic-Reset with IDCODE selected
+     - none
+
+Each reset is asserted asynchronously. ``rst_n`` and ``ring_rst_n`` are
+released through two-stage synchronizers in their own domain. With
+``test_mode`` high the synchronizers are bypassed.
+
+A reset of one domain alone:
+
+* ``rst_n`` alone drops every open frame and every beat not yet transferred.
+  ``out_tvalid`` is low during reset. The ring keeps its configuration, and
+  the engines load it again before ``pix_tready`` rises.
+* ``ring_rst_n`` alone returns the held configuration to its reset values. The
+  toggle flips when the ring leaves reset, so the engines load the reset values
+  and use them from the next frame start. Frames in progress are not
+  disturbed.
+* ``trst_n`` alone resets the TAP. A running BIST completes, and its result
+  stays readable.
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, loaded with
+IDCODE in Test-Logic-Reset. ``tdo`` changes on the falling edge of ``tck``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instruction
+     - Code
+     - Data register
+   * - ``IDCODE``
+     - 4'b0001
+     - 32 bits, 32'h15D3_E001
+   * - ``MBIST_START``
+     - 4'b0100
+     - 1 bit; Update-DR with a 1 starts BIST on every engine
+   * - ``MBIST_STATUS``
+     - 4'b0101
+     - ``2E`` bits, read-only: bit ``2n`` is engine n's done, bit ``2n+1``
+       its pass
+   * - ``BYPASS``
+     - 4'b1111 and every other code
+     - 1 bit
+
+MBIST_STATUS captures in Capture-DR. A start while BIST runs is ignored. BIST
+takes the engines out of functional operation: ``pix_tready`` and
+``out_tvalid`` stay low from the start until the run completes, and the frame
+in progress is lost. BIST runs March C- on all five macros of each engine,
+through their BIST ports, at the ``clk`` rate. Done and pass stay until the
+next start or ``rst_n``.
