@@ -1,0 +1,53 @@
+module output_stream (
+  input logic clk,
+  input logic rst_n,
+  input logic [63:0] beat_data,
+  input logic beat_last,
+  input logic beat_valid,
+  output logic beat_ready,
+  output logic [63:0] out_tdata,
+  output logic out_tvalid,
+  output logic out_tlast,
+  input logic out_tready
+);
+
+  logic [63:0] skid_data;
+  logic skid_last;
+  logic skid_valid;
+  logic beat_taken;
+  logic out_free;
+
+  assign beat_taken = beat_valid && beat_ready;
+  assign out_free = !out_tvalid || out_tready;
+
+  // beat_ready is the registered complement of the skid flag, so the beat
+  // source never sees out_tready combinationally
+  assign beat_ready = !skid_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_tdata <= '0;
+      out_tlast <= 1'b0;
+      out_tvalid <= 1'b0;
+      skid_data <= '0;
+      skid_last <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (out_free) begin
+      if (skid_valid) begin
+        out_tdata <= skid_data;
+        out_tlast <= skid_last;
+        out_tvalid <= 1'b1;
+        skid_valid <= 1'b0;
+      end else begin
+        out_tdata <= beat_data;
+        out_tlast <= beat_last;
+        out_tvalid <= beat_taken;
+      end
+    end else if (beat_taken) begin
+      skid_data <= beat_data;
+      skid_last <= beat_last;
+      skid_valid <= 1'b1;
+    end
+  end
+
+endmodule
