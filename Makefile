@@ -1,0 +1,159 @@
+TOP = siderite_mser
+ENGINES ?= 4
+PDK_ROOT ?= /opt/pdk
+
+SHELL = /bin/bash
+.DEFAULT_GOAL = synth
+.DELETE_ON_ERROR:
+
+# kit views
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+STDCELL_LIB_SLOW = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MACRO_LIBS_SLOW = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+LIBS_SLOW = $(STDCELL_LIB_SLOW) $(MACRO_LIBS_SLOW)
+TECH_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEFS = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+SRAM_MODELS = $(KIT)/sg13g2_sram/verilog
+CELL_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(foreach macro,$(MACROS),$(SRAM_MODELS)/$(macro).v) \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+KIT_CELLS_IN_RTL = sg13g2_slgcp_1
+
+# sources, package first
+RTL_PACKAGES = rtl/mser_pkg.sv
+RTL_FILES = $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
+CONSTRAINTS = constraints/func.sdc constraints/shift.sdc constraints/bist.sdc
+SIGNOFF_CONFIG = signoff/$(TOP).toml
+RESETS = rst_n ring_rst_n trst_n
+
+include tools/tools.mk
+
+# content stamps
+# A stage is redone when the sums of its input files or its command words change, whatever the file dates say.
+# $(call stamp_new,STAMP,FILES,WORDS) writes STAMP.new, stamp_same compares it with STAMP, stamp_keep accepts it.
+stamp_new = mkdir -p $(dir $(1)) && { sha256sum $(2) && printf '%s\n' '$(3)'; } > $(1).new
+stamp_same = test -s $(1) && cmp -s $(1).new $(1)
+stamp_keep = mv $(1).new $(1)
+
+.PHONY: rtl-lint synth cell-count eqcheck bench signoff signoff-early ci clean-synth
+
+# The linters see the kit's cells and macros as port shells, since their models are not synthesizable.
+LINT_DIR = build/lint
+
+rtl-lint:
+	@mkdir -p $(LINT_DIR)
+	python3 scripts/module_shells.py $(addprefix --module ,$(KIT_CELLS_IN_RTL) $(MACROS)) --output $(LINT_DIR)/shells.v $(CELL_MODELS)
+	$(LINT) $(LINT_TRUSTED) $(LINT_DIR)/shells.v $(RTL_FILES)
+	verilator --lint-only -Wall -Wno-fatal --top-module $(TOP) -Irtl $(LINT_DIR)/shells.v $(RTL_FILES)
+
+# synthesis
+SYNTH_DIR = build/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
+SYNTH_SDC = $(SYNTH_DIR)/$(TOP).sdc
+SYNTH_STAMP = $(SYNTH_DIR)/$(TOP).stamp
+SYNTH_SOURCES = $(RTL_FILES)
+SYNTH_WORDS = top=$(TOP) out=$(SYNTH_DIR) threads=$(SYNTH_THREADS) "parameters=ENGINES $(ENGINES)" "resets=$(RESETS)" \
+	stdcell_lib=$(STDCELL_LIB_SLOW) "macro_libs=$(MACRO_LIBS_SLOW)" tech_lef=$(TECH_LEF) "lefs=$(CELL_LEFS)" \
+	sdc=constraints/func.sdc sdc_dir=/opt/signoff stages=$(SYNTH_DIR)/stages $(SYNTH_SOURCES)
+
+synth:
+	@$(call stamp_new,$(SYNTH_STAMP),$(SYNTH_SOURCES) constraints/func.sdc $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH) $(SYNTH_WORDS))
+	@if $(call stamp_same,$(SYNTH_STAMP)) && test -s $(SYNTH_NETLIST) && test -s $(SYNTH_SDC); then \
+		echo "synth: inputs unchanged, $(SYNTH_NETLIST) stands"; exit 0; \
+	fi; \
+	rm -rf $(SYNTH_STAMP) $(SYNTH_NETLIST) $(SYNTH_SDC) $(SYNTH_DIR)/stages; \
+	echo "synth: $(TOP) with ENGINES=$(ENGINES), log in $(SYNTH_DIR)/synth.log"; \
+	if ! $(SYNTH) $(SYNTH_WORDS) > $(SYNTH_DIR)/synth.log 2>&1; then tail -30 $(SYNTH_DIR)/synth.log; exit 1; fi; \
+	grep -E '^(Note|Warning|ERROR): \[(FLOW-040|FLOW-042|OUT-0|SDC-00)' $(SYNTH_DIR)/synth.log || true; \
+	{ echo "set ::sdc_all_modes 1"; cat constraints/func.sdc; } > $(SYNTH_SDC); \
+	$(call stamp_keep,$(SYNTH_STAMP))
+
+# count by unit, from a run that keeps the module boundaries
+COUNT_DIR = build/synth_hier
+COUNT_STAMP = $(COUNT_DIR)/$(TOP).stamp
+COUNT_WORDS = top=$(TOP) out=$(COUNT_DIR) threads=$(SYNTH_THREADS) hierarchical=1 "parameters=ENGINES $(ENGINES)" "resets=$(RESETS)" \
+	stdcell_lib=$(STDCELL_LIB_SLOW) "macro_libs=$(MACRO_LIBS_SLOW)" tech_lef=$(TECH_LEF) "lefs=$(CELL_LEFS)" \
+	sdc=constraints/func.sdc sdc_dir=/opt/signoff $(SYNTH_SOURCES)
+
+cell-count:
+	@$(call stamp_new,$(COUNT_STAMP),$(SYNTH_SOURCES) constraints/func.sdc $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH) $(COUNT_WORDS))
+	@if ! $(call stamp_same,$(COUNT_STAMP)) || ! test -s $(COUNT_DIR)/$(TOP).v; then \
+		rm -f $(COUNT_STAMP); \
+		if ! $(SYNTH) $(COUNT_WORDS) > $(COUNT_DIR)/synth.log 2>&1; then tail -30 $(COUNT_DIR)/synth.log; exit 1; fi; \
+		$(call stamp_keep,$(COUNT_STAMP)); \
+	fi
+	python3 scripts/cell_count.py --top $(TOP) --liberty $(STDCELL_LIB_SLOW) $(COUNT_DIR)/$(TOP).v
+
+# layout stages
+LAYOUT_STAGES = floorplan place cts route eco final gds views floorplan-check
+-include flow/flow.mk
+ifeq ($(wildcard flow/flow.mk),)
+.PHONY: $(LAYOUT_STAGES)
+$(LAYOUT_STAGES):
+	@echo "$@: flow/flow.mk is missing, so no layout stage can run" >&2; exit 1
+endif
+
+# equivalence of the last netlist with the RTL
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real folder with the inputs one level down.
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_DIR = build/eqcheck
+EQUIV_CONSTANTS ?=
+
+eqcheck: synth
+	@test -s $(EQUIV_NETLIST) || { echo "eqcheck: $(EQUIV_NETLIST) is missing" >&2; exit 1; }
+	@set -e; \
+	real=$$(realpath -m $(EQUIV_DIR)); \
+	rm -rf $$real; mkdir -p $$real/inputs; \
+	$(EQUIV_REFERENCE) $(addprefix --lib ,$(LIBS_SLOW)) -G ENGINES=$(ENGINES) -o $$real/inputs/reference.v $(RTL_FILES) \
+		> $$real/reference.log 2>&1 || { tail -20 $$real/reference.log; exit 1; }; \
+	cp $(EQUIV_NETLIST) $$real/inputs/netlist.v; \
+	hints=""; \
+	if test -d $(SYNTH_DIR)/stages && test $(EQUIV_NETLIST) = $(SYNTH_NETLIST); then \
+		cp -rL $(SYNTH_DIR)/stages $$real/inputs/stages; hints=inputs/stages; \
+	fi; \
+	sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBS@|$(subst $() ,$(comma) ,$(LIBS_SLOW))|' -e "s|@HINTS@|$$hints|" \
+		-e 's|@CONSTANTS@|$(EQUIV_CONSTANTS)|' -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' \
+		$(EQUIV_JOB) > $$real/job.yaml; \
+	echo "eqcheck: $(EQUIV_NETLIST) against the RTL in $$real"; \
+	cd $$real && $(EQUIV) $(EQUIV_FLAGS) --config job.yaml
+
+comma = ,
+
+# testbench runs in the simulator, as listed in design.json
+BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(r.replace(" ", "@") for r in json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null)
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
+BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])' 2>/dev/null)
+
+bench:
+	@test -n "$(BENCH_RUNS)" || { echo "bench: design.json lists no bench runs" >&2; exit 1; }
+	@mkdir -p build/bench_runs
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+		words=$${run//@/ }; \
+		log=build/bench_runs/$$(echo $$words | tr -c 'A-Za-z0-9=\n' '_').log; \
+		$(SIM) $(SIM_FLAGS) $(addprefix $(SIM_LIBRARY) ,$(CELL_MODELS)) -Irtl --top $(BENCH_TOP) $(RTL_FILES) $(BENCH_FILES) \
+			$$words +period_ns=6.25 > $$log 2>&1; \
+		if test $$? -eq 0 && tail -1 $$log | grep -q '^BENCH PASS'; then echo "pass $$words"; else echo "FAIL $$words ($$log)"; failed=1; fi; \
+	done; \
+	exit $$failed
+
+# sign-off
+EARLY_DATABASE ?= $(SYNTH_NETLIST)
+EARLY_OUT ?= build/signoff_early_synth
+
+signoff-early: synth
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DATABASE) --out $(EARLY_OUT) -j 8
+
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) -j 8
+
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(MAKE) route
+	$(MAKE) eqcheck
+	$(MAKE) signoff-early
+	$(MAKE) floorplan-check
+
+clean-synth:
+	rm -rf $(SYNTH_DIR) $(COUNT_DIR)
