@@ -19,7 +19,7 @@ set_case_analysis 0 [get_ports test_mode]
 # BIST mode: scan shift off
 set_case_analysis 0 [get_ports scan_en]
 # BIST mode: every engine's BIST controller owns its macros through their BIST ports
-set_case_analysis 1 [get_pins {g_engine*.u_engine.u_bist.bist_enable$*/Q}]
+set_case_analysis 1 [get_pins {g_engine*.u_engine.u_engine_bist.bist_enable$*/Q}]
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk ring_clk tck}]

@@ -21,7 +21,7 @@ if {![info exists ::sdc_all_modes] || !$::sdc_all_modes} {
     # functional mode: scan shift off
     set_case_analysis 0 [get_ports scan_en]
     # functional mode: memory BIST idle, so the macros take the functional ports
-    set_case_analysis 0 [get_pins {g_engine*.u_engine.u_bist.bist_enable$*/Q}]
+    set_case_analysis 0 [get_pins {g_engine*.u_engine.u_engine_bist.bist_enable$*/Q}]
 }
 
 # drivers and loads
