@@ -25,3 +25,5 @@ EQUIV_THREADS = 8
 EQUIV_BUDGET_S = 3600
 EQUIV_FLAGS =
 EQUIV_JOB = tools/eqcheck/job.yaml.in
+EQUIV_REMOVE_PORT = --remove-port
+EQUIV_SCAN_CONSTANTS = constants: {scan_en: 0}
