@@ -69,6 +69,9 @@ synth:
 	{ echo "set ::sdc_all_modes 1"; cat constraints/func.sdc; } > $(SYNTH_SDC); \
 	$(call stamp_keep,$(SYNTH_STAMP))
 
+# the layout reads these two files, which the guarded recipe above brings up to date
+$(SYNTH_NETLIST) $(SYNTH_SDC): synth ;
+
 # count by unit, from a run that keeps the module boundaries
 COUNT_DIR = build/synth_hier
 COUNT_STAMP = $(COUNT_DIR)/$(TOP).stamp
@@ -96,29 +99,38 @@ endif
 
 # equivalence of the last netlist with the RTL
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real folder with the inputs one level down.
+# A scan-stitched netlist (EQUIV_SCAN=1) is compared with shift held off and the scan outputs taken off both sides.
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_DIR = build/eqcheck
-EQUIV_CONSTANTS ?=
+EQUIV_SCAN ?= 0
+EQUIV_CONSTANTS = $(if $(filter 1,$(EQUIV_SCAN)),$(EQUIV_SCAN_CONSTANTS))
+EQUIV_REMOVED = $(if $(filter 1,$(EQUIV_SCAN)),scan_out)
 
 eqcheck: synth
 	@test -s $(EQUIV_NETLIST) || { echo "eqcheck: $(EQUIV_NETLIST) is missing" >&2; exit 1; }
 	@set -e; \
 	real=$$(realpath -m $(EQUIV_DIR)); \
 	rm -rf $$real; mkdir -p $$real/inputs; \
-	$(EQUIV_REFERENCE) $(addprefix --lib ,$(LIBS_SLOW)) -G ENGINES=$(ENGINES) -o $$real/inputs/reference.v $(RTL_FILES) \
-		> $$real/reference.log 2>&1 || { tail -20 $$real/reference.log; exit 1; }; \
-	cp $(EQUIV_NETLIST) $$real/inputs/netlist.v; \
+	$(EQUIV_REFERENCE) $(addprefix --lib ,$(LIBS_SLOW)) $(addprefix $(EQUIV_REMOVE_PORT) ,$(EQUIV_REMOVED)) -G ENGINES=$(ENGINES) \
+		-o $$real/inputs/reference.v $(SYNTH_SOURCES) > $$real/reference.log 2>&1 || { tail -20 $$real/reference.log; exit 1; }; \
+	if test -n "$(EQUIV_REMOVED)"; then \
+		python3 scripts/netlist_without_port.py --top $(TOP) $(addprefix --port ,$(EQUIV_REMOVED)) $(EQUIV_NETLIST) $$real/inputs/netlist.v; \
+	else \
+		cp $(EQUIV_NETLIST) $$real/inputs/netlist.v; \
+	fi; \
 	hints=""; \
 	if test -d $(SYNTH_DIR)/stages && test $(EQUIV_NETLIST) = $(SYNTH_NETLIST); then \
-		cp -rL $(SYNTH_DIR)/stages $$real/inputs/stages; hints=inputs/stages; \
+		cp -rL $(SYNTH_DIR)/stages $$real/inputs/stages; hints="'inputs/stages'"; \
 	fi; \
-	sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBS@|$(subst $() ,$(comma) ,$(LIBS_SLOW))|' -e "s|@HINTS@|$$hints|" \
+	sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBS@|$(EQUIV_LIB_LIST)|" -e "s|@HINTS@|$$hints|" \
 		-e 's|@CONSTANTS@|$(EQUIV_CONSTANTS)|' -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' \
 		$(EQUIV_JOB) > $$real/job.yaml; \
 	echo "eqcheck: $(EQUIV_NETLIST) against the RTL in $$real"; \
 	cd $$real && $(EQUIV) $(EQUIV_FLAGS) --config job.yaml
 
 comma = ,
+space = $() $()
+EQUIV_LIB_LIST = $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(strip $(LIBS_SLOW))))
 
 # testbench runs in the simulator, as listed in design.json
 BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(r.replace(" ", "@") for r in json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null)
