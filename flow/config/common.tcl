@@ -1,0 +1,22 @@
+# design
+set DESIGN siderite_mser
+set THREADS 8
+
+# kit
+set KIT $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set TECH_LEF $KIT/sg13g2_stdcell/lef/sg13g2_tech.lef
+set MACROS {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set CELL_LEFS [list $KIT/sg13g2_stdcell/lef/sg13g2_stdcell.lef]
+foreach macro $MACROS { lappend CELL_LEFS $KIT/sg13g2_sram/lef/$macro.lef }
+set CORNERS {slow fast}
+set LIBERTY(slow) [list $KIT/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set LIBERTY(fast) [list $KIT/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach macro $MACROS {
+    lappend LIBERTY(slow) $KIT/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+    lappend LIBERTY(fast) $KIT/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
+}
+set RC_SCRIPT $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set SITE CoreSite
+set DONT_USE {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_*_16}
+set TIE_LOW {sg13g2_tielo L_LO}
+set BUFFER_CELL sg13g2_buf_2

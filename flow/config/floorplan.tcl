@@ -1,0 +1,23 @@
+# Utilization counts macros, cells and the scan flops' extra area over the core.
+set CORE_UTILIZATION 62
+set CORE_ASPECT 1.6
+# margins in whole rows and sites: bottom top left right; the north margin holds the supply collectors
+set CORE_MARGIN {15.12 30.24 15.36 15.36}
+set MACRO_NORTH_ROW {u_line_ram u_node_bank0 u_node_bank1}
+set MACRO_SOUTH_ROW {u_node_bank2 u_run_ram}
+set MACRO_NORTH_ORIENT R0
+set MACRO_SOUTH_ORIENT MX
+set MACRO_CHANNEL 40.0
+set MACRO_BACK_GAP 3.78
+set MACRO_KEEPOUT 7.56
+# hold buffers for the macro inputs are placed in this strip along every pin edge
+set HOLD_MARGIN 22.68
+set HOLD_MARGIN_DENSITY 30
+set CHANNEL_DENSITY 20
+set PIN_HOR_LAYER Metal3
+set PIN_VER_LAYER Metal2
+set PIN_SOUTH_PORTS {ring_* tck tms tdi tdo trst_n test_mode scan_en scan_in* scan_out*}
+set PIN_WEST_PORTS {pix_*}
+set PIN_EAST_PORTS {out_*}
+set PIN_CENTRE_PORTS {clk rst_n}
+set PIN_EDGE_MARGIN 10.0
