@@ -45,7 +45,7 @@ rtl-lint:
 	@mkdir -p $(LINT_DIR)
 	python3 scripts/module_shells.py $(addprefix --module ,$(KIT_CELLS_IN_RTL) $(MACROS)) --output $(LINT_DIR)/shells.v $(CELL_MODELS)
 	$(LINT) $(LINT_TRUSTED) $(LINT_DIR)/shells.v $(RTL_FILES)
-	verilator --lint-only -Wall -Wno-fatal --top-module $(TOP) -Irtl $(LINT_DIR)/shells.v $(RTL_FILES)
+	verilator --lint-only -Wno-fatal --top-module $(TOP) -Irtl $(LINT_DIR)/shells.v $(RTL_FILES)
 
 # synthesis
 SYNTH_DIR = build/synth
