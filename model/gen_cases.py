@@ -88,17 +88,24 @@ def component_area(image, y, x, level):
 
 
 def random_raw(rng, width, height):
-    return {
+    raw = {
         "width": width,
         "height": height,
-        "area_min": int(rng.integers(0, 40)),
+        "area_min": int(rng.integers(0, 24)),
         "area_max": int(rng.choice([int(rng.integers(20, 600)), 1 << 20])),
-        "area_open": int(rng.choice([0, int(rng.integers(1, 40)), int(rng.integers(40, 400))])),
-        "level_min": int(rng.integers(0, 60)),
-        "level_max": int(rng.integers(120, 256)),
-        "stability_step": int(rng.integers(0, 16)),
-        "growth_max": int(rng.integers(0, 256)),
+        "area_open": int(rng.choice([0, int(rng.integers(1, 40)), int(rng.integers(40, 200))])),
+        "level_min": int(rng.integers(0, 40)),
+        "level_max": int(rng.integers(150, 256)),
+        "stability_step": int(rng.integers(0, 10)),
+        "growth_max": int(rng.integers(32, 256)),
     }
+    # set some of the bits that the engine must ignore
+    if rng.random() < 0.25:
+        raw["width"] |= int(rng.integers(1, 32)) << 11
+        raw["height"] |= int(rng.integers(1, 32)) << 11
+        raw["area_open"] |= int(rng.integers(1, 8)) << 21
+        raw["area_max"] |= int(rng.integers(1, 8)) << 21
+    return raw
 
 
 def random_image(rng, height, width):
@@ -221,9 +228,167 @@ def case_directed():
     return frames
 
 
+def workload_image(rng):
+    values = np.linspace(30, 240, 12).astype(int)
+    image = weighted_texture(rng, 48, 1024, values, [0.45 / 11] * 11 + [0.55], 3, 0.2)
+    image[0, :] = values[-1]
+    image[:, ::24] = values[-1]
+    return image
+
+
+def weighted_texture(rng, height, width, values, weights, longest_run, keep_above):
+    weights = np.asarray(weights, dtype=float) / np.sum(weights)
+    image = np.zeros((height, width), dtype=np.uint8)
+    for y in range(height):
+        x = 0
+        while x < width:
+            end = min(x + int(rng.integers(1, longest_run + 1)), width)
+            if y and rng.random() < keep_above:
+                image[y, x:end] = image[y - 1, x:end]
+            else:
+                image[y, x:end] = values[rng.choice(len(values), p=weights)]
+            x = end
+    return image
+
+
+def case_workload():
+    frames = []
+    for engine in range(4):
+        rng = np.random.default_rng(400 + engine)
+        frames.append(Frame(engine, {"width": 1024, "height": 48, "area_open": 64},
+                            workload_image(rng),
+                            "12-level texture of short runs, bright row 0 and every 24th column"))
+    return frames
+
+
+def case_scene():
+    frames = []
+    for engine in range(4):
+        rng = np.random.default_rng(500 + engine)
+        frames.append(Frame(engine, {"width": 1024, "height": 32, "area_open": 64},
+                            scene(rng, 32, 1024, 12, 8, 20, 0.02),
+                            "smooth blobs on a gradient, 2% noise, gray step 8"))
+    return frames
+
+
+def exact_random_frame(rng, width, height, image_maker):
+    """Draw configurations and images until the frame stays within capacity."""
+    while True:
+        raw = random_raw(rng, width, height)
+        image = image_maker(rng, height, width)
+        stream = model.stream_frame(image, model.Config.from_raw(raw))
+        if not stream.lost:
+            return raw, image
+
+
+def case_backpressure():
+    frames = []
+    for index in range(3):
+        for engine in range(4):
+            rng = np.random.default_rng(600 + 4 * index + engine)
+            raw, image = exact_random_frame(rng, 64, 16, random_image)
+            frames.append(Frame(engine, raw, image, "random texture"))
+    return frames
+
+
+def case_config():
+    rng = np.random.default_rng(700)
+    image = texture(rng, 16, 80, [40, 40, 40, 70, 110], 5, 0.6)
+    image[7, 10:14] = 180
+    image[8:16, 10:72] = 180
+    image[9:16, 12:70] = 200
+    first = {"width": 80, "height": 16, "area_min": 100, "area_max": 5000, "area_open": 50,
+             "stability_step": 4, "growth_max": 64}
+    second = dict(first, area_min=600, area_open=300, level_min=60, stability_step=8)
+    frames = [
+        Frame(0, first, image, "blob of area 500 at level 180 touching the last row"),
+        Frame(0, second, image, "same image, area_min 600 drops the blob"),
+        Frame(0, dict(first, area_open=0), texture(rng, 16, 80, [20, 90, 160, 230], 3),
+              "area_open 0, every run keeps its gray"),
+    ]
+    return frames
+
+
+def case_resets():
+    frames = []
+    for index in range(2):
+        for engine in range(4):
+            rng = np.random.default_rng(800 + 4 * index + engine)
+            raw, image = exact_random_frame(
+                rng, 128, 8, lambda rng, height, width: texture(
+                    rng, height, width, np.linspace(30, 220, 6).astype(int), 6, 0.5))
+            frames.append(Frame(engine, raw, image, "six-level texture"))
+    return frames
+
+
+def case_overflow():
+    rng = np.random.default_rng(900)
+    frames = []
+    ramp = np.tile((np.arange(1024) // 4).astype(np.uint8), (4, 1))
+    frames.append(Frame(0, {"width": 1024, "height": 4, "area_open": 0}, ramp,
+                        "ramp of gray x/4 nests 256 nodes"))
+    normal = {"width": 64, "height": 8, "area_open": 16, "area_min": 4}
+    frames.append(Frame(0, normal, texture(rng, 8, 64, [40, 100, 160], 4, 0.5),
+                        "normal frame after a node-table overflow"))
+    frames.append(Frame(0, {"width": 16, "height": 129, "area_open": 2064},
+                        uniform(129, 16, 100), "run store exactly full, 128 runs and 128 headers"))
+    frames.append(Frame(0, {"width": 16, "height": 130, "area_open": 2080},
+                        uniform(130, 16, 100), "run store one entry over"))
+
+    image = uniform(4, 1024, 50)
+    image[0, :] = 200
+    image[1:, 0::2] = 200
+    frames.append(Frame(0, {"width": 1024, "height": 4, "area_open": 1000}, image,
+                        "row 0 all 200, then 200 and 50 alternating, root runs released at once"))
+
+    frames.append(Frame(0, {"width": 16, "height": 1, "area_open": 17},
+                        np.array([[100] * 8 + [120] * 8], dtype=np.uint8),
+                        "frame smaller than area_open opens to its minimum"))
+    frames.append(Frame(0, normal, texture(rng, 8, 64, [40, 100, 160], 4, 0.5),
+                        "normal frame after it"))
+
+    for fresh in (54, 55):
+        image = uniform(3, 1024, 0)
+        for pair in range(100):
+            image[0, 8 * pair] = image[0, 8 * pair + 2] = 200
+            image[1, 8 * pair:8 * pair + 3] = 200
+        for blob in range(fresh):
+            image[2, 810 + 3 * blob] = 150
+        frames.append(Frame(0, {"width": 1024, "height": 3, "area_open": 0}, image,
+                            f"100 labels merged in row 1 stay taken in row 2, {fresh} new there"))
+    frames.append(Frame(0, normal, texture(rng, 8, 64, [40, 100, 160], 4, 0.5),
+                        "normal frame after it"))
+    return frames
+
+
+def case_random():
+    frames = []
+    for index in range(6):
+        for engine in range(4):
+            rng = np.random.default_rng(1000 + 4 * index + engine)
+            width = int(rng.integers(16, 97))
+            height = int(rng.integers(1, 25))
+            if index < 5:
+                raw, image = exact_random_frame(rng, width, height, random_image)
+                note = "random, drawn again until exact"
+            else:
+                raw = random_raw(rng, width, height)
+                image = random_image(rng, height, width)
+                note = "random"
+            frames.append(Frame(engine, raw, image, note))
+    return frames
+
+
 CASES = {
     "sizes": case_sizes,
     "directed": case_directed,
+    "workload": case_workload,
+    "scene": case_scene,
+    "backpressure": case_backpressure,
+    "config": case_config,
+    "resets": case_resets,
+    "overflow": case_overflow,
+    "random": case_random,
 }
 
 

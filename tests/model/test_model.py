@@ -337,3 +337,30 @@ def test_case_file_round_trip(name):
         result = model.model_frame(frame["image"], config)
         assert result.beats(frame["index"]) == frame["beats"]
         assert frame["lost"] == int(result.lost)
+
+
+def case_frames(name):
+    return read_case(REPOSITORY / "tests" / "cases" / f"{name}.memh")
+
+
+def test_overflow_case_flags():
+    flags = [frame["beats"][-1] & 7 for frame in case_frames("overflow")]
+    store = model.FLAG_RUN_STORE
+    node = model.FLAG_NODE_TABLE
+    assert flags == [node, 0, 0, store, 0, 0, 0, 0, node, 0]
+    peaks = [frame["peaks"] for frame in case_frames("overflow")]
+    assert peaks[2][1] == 256 and peaks[4][1] == 0 and peaks[7][2] == 255
+
+
+@pytest.mark.parametrize("name", ["workload", "scene", "backpressure", "resets", "config"])
+def test_cases_within_capacity(name):
+    frames = case_frames(name)
+    assert not any(frame["lost"] for frame in frames)
+    if name in ("workload", "scene"):
+        assert sorted(frame["engine"] for frame in frames) == [0, 1, 2, 3]
+
+
+def test_committed_cases_are_current(capsys):
+    import gen_cases
+
+    assert gen_cases.check_cases(list(gen_cases.CASES)) == 0, capsys.readouterr().out
