@@ -62,9 +62,11 @@ floorplan-check: $(call LAYOUT_DB,detail)
 # pictures, drawn by the open tool from the DEF files
 LAYOUT_VIEWER ?= openroad -no_init -no_splash -exit
 layout-images:
-	@for stage in pdn detail; do \
+	@for view in pdn:on detail:off; do \
+		stage=$${view%:*}; \
 		test -s $(LAYOUT_DIR)/$$stage/$(TOP).def || continue; \
 		QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_DIR)/$$stage/$(TOP).def LAYOUT_IMAGE=$(LAYOUT_DIR)/$$stage.png \
+			LAYOUT_SUPPLY=$${view#*:} \
 			LAYOUT_LEFS="$(TECH_LEF) $(CELL_LEFS)" $(LAYOUT_VIEWER) flow/image.tcl > $(LAYOUT_DIR)/$$stage.image.log 2>&1 \
 			&& echo "$(LAYOUT_DIR)/$$stage.png" || { tail -5 $(LAYOUT_DIR)/$$stage.image.log; exit 1; }; \
 	done

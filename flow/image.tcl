@@ -2,4 +2,8 @@ foreach lef $::env(LAYOUT_LEFS) {
     read_lef $lef
 }
 read_def $::env(LAYOUT_DEF)
-save_image -resolution 2 $::env(LAYOUT_IMAGE)
+set options {}
+if {$::env(LAYOUT_SUPPLY) eq "off"} {
+    set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+}
+save_image -resolution 2 {*}$options $::env(LAYOUT_IMAGE)

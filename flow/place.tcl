@@ -25,6 +25,15 @@ switch $::env(PLACE_STEP) {
         report_worst_slack -max
         report_tns
         report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+        # supply drop and wire currents at the default activity, as a guide to the grid before the workload's power
+        global_connect
+        set_pdnsim_net_voltage -net VDD -voltage $SUPPLY_VOLTAGE
+        set_pdnsim_net_voltage -net VSS -voltage 0
+        foreach net {VDD VSS} {
+            analyze_power_grid -net $net -corner [lindex $CORNERS 0] -enable_em -em_outfile $stage_dir/$net.current.csv \
+                -voltage_file $stage_dir/$net.voltage.csv
+        }
     }
 }
 save_stage

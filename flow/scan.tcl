@@ -360,6 +360,7 @@ switch $::env(SCAN_STEP) {
     }
     stitch {
         stitch_chains
+        global_connect
         place_block_pins
     }
 }

@@ -1,0 +1,494 @@
+#!/usr/bin/env python3
+"""Hold the placed design and the flow's settings to the floorplan and scan targets."""
+
+import argparse
+import collections
+import json
+import re
+import sys
+from pathlib import Path
+
+# targets of the floorplan and scan plan
+TARGETS = {
+    "utilization_pct": 62.0,
+    "aspect": 1.6,
+    "aspect_tolerance": 0.05,
+    "top_signal_layer": "TopMetal1",
+    "forbidden_layer": "TopMetal2",
+    "tm1_coverage_pct": 25.0,
+    "taps_per_rail": 5,
+    "chains": 16,
+    "centre_window": 0.1,
+}
+
+ORIENT_DEF = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MX": "FS", "MY": "FN", "MXR90": "FW", "MYR90": "FE"}
+
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, name, ok, detail=""):
+        print(f"{'pass' if ok else 'FAIL'}  {name}{': ' + detail if detail else ''}")
+        if not ok:
+            self.failures += 1
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def read_settings(folder):
+    settings = {}
+    files = sorted(Path(folder).glob("*.tcl"))
+    if not files:
+        raise RuntimeError(f"no settings in {folder}")
+    for path in files:
+        text = path.read_text()
+        for match in re.finditer(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)", text, re.M):
+            value = match.group(2)
+            if value.startswith("{"):
+                settings[match.group(1)] = value[1:-1].split()
+            else:
+                settings[match.group(1)] = value
+    return settings
+
+
+def read_lefs(paths):
+    macros = {}
+    for path in paths:
+        text = Path(path).read_text(errors="replace")
+        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.M | re.S):
+            name, body = match.group(1), match.group(2)
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            kind = re.search(r"CLASS\s+(\w+)", body)
+            pins = {}
+            for pin in re.finditer(r"PIN (\S+)(.*?)END \1", body, re.S):
+                direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
+                use = re.search(r"USE\s+(\w+)", pin.group(2))
+                rects = [tuple(float(v) for v in r) for r in
+                         re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin.group(2))]
+                pins[pin.group(1)] = {
+                    "direction": direction.group(1) if direction else "INPUT",
+                    "use": use.group(1) if use else "SIGNAL",
+                    "rects": rects,
+                }
+            macros[name] = {
+                "width": float(size.group(1)),
+                "height": float(size.group(2)),
+                "class": kind.group(1) if kind else "CORE",
+                "pins": pins,
+            }
+    return macros
+
+
+def section(text, name):
+    match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END {name}", text, re.M | re.S)
+    return match.group(1) if match else ""
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    design = {}
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    design["units"] = units
+    die = [int(v) for v in re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
+    design["die"] = [v / units for v in die]
+
+    rows = re.findall(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)
+    design["rows"] = [(int(x) / units, int(y) / units, int(n) * int(sx) / units) for _, x, y, n, _, sx, _ in rows]
+
+    components = {}
+    for match in re.finditer(r"^\s*- (\S+) (\S+)(.*?);", section(text, "COMPONENTS"), re.M | re.S):
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", match.group(3))
+        components[plain(match.group(1))] = {
+            "master": match.group(2),
+            "placed": bool(place),
+            "x": int(place.group(2)) / units if place else None,
+            "y": int(place.group(3)) / units if place else None,
+            "orient": place.group(4) if place else None,
+        }
+    design["components"] = components
+
+    pins = {}
+    for match in re.finditer(r"^\s*- (\S+) \+ NET (\S+)(.*?);", section(text, "PINS"), re.M | re.S):
+        body = match.group(3)
+        ports = []
+        for port in re.finditer(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s*\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \)", body):
+            layer = port.group(1)
+            x1, y1, x2, y2, x, y = (int(v) / units for v in port.groups()[1:])
+            ports.append((layer, x + x1, y + y1, x + x2, y + y2))
+        use = re.search(r"\+ USE (\w+)", body)
+        pins.setdefault(plain(match.group(1)), {"use": use.group(1) if use else "SIGNAL", "ports": []})["ports"] += ports
+    design["pins"] = pins
+
+    blockages = []
+    for match in re.finditer(r"- PLACEMENT(.*?)RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section(text, "BLOCKAGES")):
+        blockages.append([int(v) / units for v in match.groups()[1:]])
+    design["blockages"] = blockages
+
+    nets = {}
+    for match in re.finditer(r"^\s*- (\S+)(.*?);\s*$", section(text, "NETS"), re.M | re.S):
+        connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2).split("+")[0])
+        nets[plain(match.group(1))] = [(plain(inst), pin) for inst, pin in connections]
+    design["nets"] = nets
+
+    design["layers_used"] = set(re.findall(r"(?:NEW|ROUTED|FIXED|COVER|SHIELD)\s+(\w+)", section(text, "NETS")))
+    design["layers_used"] |= set(re.findall(r"(?:NEW|ROUTED|FIXED|COVER|SHIELD)\s+(\w+)", section(text, "SPECIALNETS")))
+    design["special"] = section(text, "SPECIALNETS")
+    return design
+
+
+def macro_box(component, view):
+    width, height = view["width"], view["height"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def pin_side(component, view):
+    """Edge of the placed macro on which its signal pins lie."""
+    ys = [(r[1] + r[3]) / 2 for pin in view["pins"].values() if pin["use"] == "SIGNAL" for r in pin["rects"]]
+    if not ys:
+        return None
+    lower = sum(ys) / len(ys) < view["height"] / 2
+    flipped = component["orient"] in ("FS", "S")
+    return "bottom" if lower != flipped else "top"
+
+
+def overlap(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--taps", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    args = parser.parse_args()
+
+    report = Report()
+    settings = read_settings(args.config)
+    views = read_lefs(args.lef)
+    design = read_def(args.def_file)
+    chains = json.loads(Path(args.chains).read_text())
+    taps = [line.split(",") for line in Path(args.taps).read_text().split("\n")[1:] if line.strip()]
+
+    components = design["components"]
+    missing = sorted({c["master"] for c in components.values()} - views.keys())
+    report.check("every master has a LEF view", not missing, ", ".join(missing[:5]))
+    if missing:
+        return 1
+
+    # settings against the plan
+    report.check("starting utilization", float(settings["CORE_UTILIZATION"]) == TARGETS["utilization_pct"],
+                 f"{settings['CORE_UTILIZATION']}%")
+    report.check("aspect ratio setting", float(settings["CORE_ASPECT"]) == TARGETS["aspect"], settings["CORE_ASPECT"])
+    layers = settings["SIGNAL_LAYERS"] + settings["CLOCK_LAYERS"] + [settings["PIN_HOR_LAYER"], settings["PIN_VER_LAYER"]]
+    report.check("signal layers end at TopMetal1", settings["SIGNAL_LAYERS"][-1] == TARGETS["top_signal_layer"]
+                 and TARGETS["forbidden_layer"] not in layers, " ".join(settings["SIGNAL_LAYERS"]))
+    coverage = 100 * float(settings["PDN_TM1_WIDTH"]) / float(settings["PDN_TM1_PITCH"])
+    report.check("TopMetal1 strap coverage a rail", coverage >= TARGETS["tm1_coverage_pct"], f"{coverage:.1f}%")
+    report.check("macro orientations", settings["MACRO_NORTH_ORIENT"] == "R0" and settings["MACRO_SOUTH_ORIENT"] == "MX",
+                 f"north {settings['MACRO_NORTH_ORIENT']}, south {settings['MACRO_SOUTH_ORIENT']}")
+
+    # outline
+    rows = design["rows"]
+    if not rows:
+        report.check("placement rows", False, "none in the DEF")
+        return 1
+    core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[0] + r[2] for r in rows),
+            max(r[1] for r in rows) + views_site_height(views, components))
+    die = design["die"]
+    width, height = core[2] - core[0], core[3] - core[1]
+    aspect = width / height
+    report.check("core aspect", abs(aspect - TARGETS["aspect"]) <= TARGETS["aspect_tolerance"],
+                 f"{width:.1f} x {height:.1f} um, {aspect:.3f}")
+
+    # utilization
+    macros = {n: c for n, c in components.items() if views[c["master"]]["class"] == "BLOCK"}
+    filler = re.compile(r"fill|decap")
+    cell_area = sum(views[c["master"]]["width"] * views[c["master"]]["height"] for n, c in components.items()
+                    if n not in macros and not filler.search(c["master"]))
+    macro_area = sum(views[c["master"]]["width"] * views[c["master"]]["height"] for c in macros.values())
+    utilization = 100 * (cell_area + macro_area) / (width * height)
+    report.check("placed utilization", TARGETS["utilization_pct"] - 2 <= utilization <= float(settings["PLACE_MAX_UTILIZATION"]),
+                 f"{utilization:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2)")
+    unplaced = [n for n, c in components.items() if not c["placed"]]
+    report.check("every cell placed", not unplaced, f"{len(unplaced)} unplaced" if unplaced else f"{len(components)} cells")
+
+    # macros: bands, rows, orientation, pins toward the logic
+    engines = sorted({int(m.group(1)) for n in macros for m in [re.search(r"g_engine\[(\d+)\]", n)] if m})
+    band_height = height / max(1, len(engines))
+    roles = {role: "north" for role in settings["MACRO_NORTH_ROW"]} | {role: "south" for role in settings["MACRO_SOUTH_ROW"]}
+    boxes = {}
+    for name, component in sorted(macros.items()):
+        view = views[component["master"]]
+        box = macro_box(component, view)
+        boxes[name] = box
+        engine = re.search(r"g_engine\[(\d+)\]", name)
+        role = next((r for r in roles if re.search(rf"[./]{r}[./]", name.replace("/", "."))), None)
+        if engine is None or role is None:
+            report.check(f"macro {name} in the plan", False, "no engine or role")
+            continue
+        band_top = core[3] - int(engine.group(1)) * band_height
+        inside = box[1] >= band_top - band_height - 0.01 and box[3] <= band_top + 0.01
+        side = pin_side(component, view)
+        want_orient = ORIENT_DEF[settings["MACRO_NORTH_ORIENT"] if roles[role] == "north" else settings["MACRO_SOUTH_ORIENT"]]
+        want_side = "bottom" if roles[role] == "north" else "top"
+        report.check(f"macro {role} of engine {engine.group(1)}",
+                     inside and component["orient"] == want_orient and side == want_side
+                     and core[0] <= box[0] and box[2] <= core[2],
+                     f"{component['orient']} at ({box[0]:.2f}, {box[1]:.2f}), pins {side}, "
+                     f"{'inside' if inside else 'outside'} its band")
+    names = sorted(boxes)
+    clashes = [(a, b) for i, a in enumerate(names) for b in names[i + 1:] if overlap(boxes[a], boxes[b])]
+    report.check("macros apart", not clashes, str(clashes[:2]) if clashes else f"{len(names)} macros")
+
+    # keep-outs around the macros, and room for hold buffers beyond the pin edges
+    keepout = float(settings["MACRO_KEEPOUT"])
+    intruders = []
+    for name, component in components.items():
+        if name in macros or not component["placed"]:
+            continue
+        view = views[component["master"]]
+        cell = (component["x"], component["y"], component["x"] + view["width"], component["y"] + view["height"])
+        for macro, box in boxes.items():
+            grown = (box[0] - keepout + 0.01, box[1] - keepout + 0.01, box[2] + keepout - 0.01, box[3] + keepout - 0.01)
+            if overlap(cell, grown):
+                intruders.append((name, macro))
+    report.check("macro keep-outs clear of cells", not intruders,
+                 f"{len(intruders)} cells, such as {intruders[0]}" if intruders else f"{keepout} um")
+    without_strip = []
+    for name, box in boxes.items():
+        edge = box[1] - keepout if pin_side(macros[name], views[macros[name]["master"]]) == "bottom" else box[3] + keepout
+        if not any(b[0] <= box[0] + 0.01 and b[2] >= box[2] - 0.01 and (abs(b[3] - edge) < 0.02 or abs(b[1] - edge) < 0.02)
+                   for b in design["blockages"]):
+            without_strip.append(name)
+    report.check("hold strip along every pin edge", not without_strip, ", ".join(without_strip[:2]))
+
+    # pins
+    def pin_edge(port):
+        layer, x1, y1, x2, y2 = port
+        if x1 <= die[0] + 0.01:
+            return "west"
+        if x2 >= die[2] - 0.01:
+            return "east"
+        if y1 <= die[1] + 0.01:
+            return "south"
+        if y2 >= die[3] - 0.01:
+            return "north"
+        return "inside"
+
+    def engine_of(name, prefix):
+        bus = re.match(r"(.*)\[(\d+)\]$", name)
+        if not bus:
+            return 0
+        width = sum(1 for other in design["pins"] if other.startswith(bus.group(1) + "["))
+        return int(bus.group(2)) // max(1, width // max(1, len(engines)))
+
+    misplaced = []
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        if not pin["ports"]:
+            misplaced.append((name, "no shape"))
+            continue
+        port = pin["ports"][0]
+        edge = pin_edge(port)
+        centre_y = (port[2] + port[4]) / 2
+        if any(re.fullmatch(p.replace("*", ".*"), name) for p in settings["PIN_WEST_PORTS"] + settings["PIN_EAST_PORTS"]):
+            want = "west" if any(re.fullmatch(p.replace("*", ".*"), name) for p in settings["PIN_WEST_PORTS"]) else "east"
+            engine = engine_of(name, want)
+            band_top = core[3] - engine * band_height
+            if edge != want or not band_top - band_height <= centre_y <= band_top:
+                misplaced.append((name, f"{edge} at y {centre_y:.1f}, engine {engine}"))
+        elif name in settings["PIN_CENTRE_PORTS"]:
+            middle = (die[1] + die[3]) / 2
+            if edge != "west" or abs(centre_y - middle) > TARGETS["centre_window"] * (die[3] - die[1]):
+                misplaced.append((name, f"{edge} at y {centre_y:.1f}"))
+        elif any(re.fullmatch(p.replace("*", ".*"), name) for p in settings["PIN_SOUTH_PORTS"]):
+            if edge != "south":
+                misplaced.append((name, edge))
+        else:
+            misplaced.append((name, "in no pin group"))
+        if port[0] == TARGETS["forbidden_layer"]:
+            misplaced.append((name, port[0]))
+    report.check("signal pins on their edges", not misplaced,
+                 f"{len(misplaced)}, such as {misplaced[:3]}" if misplaced else f"{len(design['pins']) - 2} pins")
+
+    # supply taps
+    supply_ok = True
+    detail = []
+    die_width = die[2] - die[0]
+    for rail, start in (("VDD", 0), ("VSS", 1)):
+        ports = design["pins"].get(rail, {"ports": []})["ports"]
+        xs = sorted((p[1] + p[3]) / 2 for p in ports)
+        want = [(2 * k + 1) * die_width / 20 for k in range(start, 2 * TARGETS["taps_per_rail"], 2)]
+        good = (len(xs) == TARGETS["taps_per_rail"] and all(p[0] == "TopMetal1" and pin_edge(p) == "north" for p in ports)
+                and all(abs(a - b) < 1.0 for a, b in zip(xs, want)))
+        listed = sorted(float(t[2]) for t in taps if t[0] == rail)
+        good = good and len(listed) == len(xs) and all(abs(a - b) < 0.01 for a, b in zip(xs, listed))
+        supply_ok &= good
+        detail.append(f"{rail} {len(xs)} at " + " ".join(f"{x:.0f}" for x in xs))
+    report.check("supply taps on the north edge", supply_ok, "; ".join(detail))
+    report.check("nothing on TopMetal2", TARGETS["forbidden_layer"] not in design["layers_used"],
+                 ", ".join(sorted(design["layers_used"])))
+
+    check_chains(report, settings, views, design, chains)
+    print(f"{'FAIL' if report.failures else 'PASS'}: {report.failures} of the checks failed")
+    return 1 if report.failures else 0
+
+
+def views_site_height(views, components):
+    heights = [views[c["master"]]["height"] for c in components.values() if views[c["master"]]["class"] == "CORE"]
+    return min(heights) if heights else 0.0
+
+
+def check_chains(report, settings, views, design, chains):
+    components = design["components"]
+    nets = design["nets"]
+    scan_cells = settings["SCAN_CELLS"]
+    plain_to_scan = dict(zip(scan_cells[0::2], scan_cells[1::2]))
+    scan_masters = set(plain_to_scan.values())
+
+    # pin to net, and the driver of each net
+    net_of = {}
+    driver = {}
+    loads = collections.defaultdict(list)
+    for net, connections in nets.items():
+        for inst, pin in connections:
+            net_of[(inst, pin)] = net
+            if inst == "PIN":
+                continue
+            direction = views[components[inst]["master"]]["pins"].get(pin, {}).get("direction", "INPUT")
+            if direction == "OUTPUT":
+                driver[net] = (inst, pin)
+            else:
+                loads[net].append((inst, pin))
+    port_nets = {pin: net for net, connections in nets.items() for inst, pin in connections if inst == "PIN"}
+
+    def single_input(inst):
+        pins = views[components[inst]["master"]]["pins"]
+        inputs = [p for p, d in pins.items() if d["direction"] == "INPUT" and d["use"] == "SIGNAL"]
+        return inputs[0] if len(inputs) == 1 else None
+
+    def source(net, through_inverters=False):
+        """The register pin or port behind a net, through buffers (and inverters with the count of them)."""
+        inverted = 0
+        for _ in range(64):
+            if net in driver:
+                inst, pin = driver[net]
+                master = components[inst]["master"]
+                if pin == "GCLK":
+                    net = net_of.get((inst, "CLK"))
+                    continue
+                if single_input(inst) and (re.search(r"buf|dly", master) or (through_inverters and "inv" in master)):
+                    inverted += "inv" in master
+                    net = net_of.get((inst, single_input(inst)))
+                    continue
+                return (inst, pin, inverted % 2)
+            ports = [pin for pin, port_net in port_nets.items() if port_net == net]
+            return ("PIN", ports[0] if ports else None, inverted % 2)
+        return (None, None, inverted % 2)
+
+    root_cache = {}
+
+    def clock_root(inst):
+        net = net_of.get((inst, "CLK"))
+        if net not in root_cache:
+            found = source(net, through_inverters=True)
+            root_cache[net] = ("~" if found[2] else "") + (found[1] if found[0] == "PIN" else f"net:{net}")
+        return root_cache[net]
+
+    def first_stage(register, clock):
+        """True when nothing of its own clock reaches the register's D pin through logic."""
+        pending = [net_of.get((register, "D"))]
+        visited = set()
+        while pending and len(visited) < 200:
+            net = pending.pop()
+            if net is None or net in visited:
+                continue
+            visited.add(net)
+            if net not in driver:
+                continue
+            inst, _ = driver[net]
+            view = views[components[inst]["master"]]
+            if "CLK" in view["pins"] and inst != register:
+                if clock_root(inst) == clock:
+                    return False
+            elif "CLK" in view["pins"]:
+                return False
+            elif view["class"] == "CORE" and "tie" not in components[inst]["master"]:
+                pending += [net_of.get((inst, p)) for p, d in view["pins"].items()
+                            if d["direction"] == "INPUT" and d["use"] == "SIGNAL"]
+        return True
+
+    listed = chains.get("chains", [])
+    scan_in = sorted(p for p in design["pins"] if re.fullmatch(rf"{settings['SCAN_IN_PORT']}\[\d+\]", p))
+    report.check("chain count", len(listed) == TARGETS["chains"] == len(scan_in), f"{len(listed)} chains, {len(scan_in)} scan inputs")
+
+    clocks = {}
+    for i in range(0, len(settings["SCAN_CHAIN_CLOCKS"]), 2):
+        clocks[settings["SCAN_CHAIN_CLOCKS"][i]] = int(settings["SCAN_CHAIN_CLOCKS"][i + 1])
+    seen = collections.Counter()
+    faults = []
+    lengths = collections.defaultdict(list)
+    for chain in listed:
+        registers = chain["registers"]
+        lengths[chain["clock"]].append(len(registers))
+        seen.update(registers)
+        if any(r not in components for r in registers):
+            faults.append((chain["index"], "register not in the design"))
+            continue
+        previous = ("PIN", chain["scan_in"])
+        domains = set()
+        for register in registers:
+            if components[register]["master"] not in scan_masters:
+                faults.append((chain["index"], f"{register} is no scan flop"))
+                break
+            found = source(net_of.get((register, "SCD")), through_inverters=True)
+            if found != (*previous, 0):
+                faults.append((chain["index"], f"{register} SCD from {found[:2]}, not {previous}"))
+                break
+            enable = source(net_of.get((register, "SCE")), through_inverters=True)
+            if enable != ("PIN", settings["SCAN_ENABLE_PORT"], 0):
+                faults.append((chain["index"], f"{register} SCE from {enable[:2]}"))
+                break
+            domains.add(clock_root(register))
+            previous = (register, "Q")
+        else:
+            out_net = port_nets.get(chain["scan_out"])
+            found = source(out_net, through_inverters=True) if out_net else (None, None, 0)
+            if found != (*previous, 0):
+                faults.append((chain["index"], f"{chain['scan_out']} from {found[:2]}, not {previous}"))
+            if domains != {chain["clock"]}:
+                faults.append((chain["index"], f"clocks {sorted(domains)} for {chain['clock']}"))
+            last = registers[-1]
+            followers = [l for l in loads.get(net_of.get((last, "Q")), []) if l[1] == "D"]
+            if len(followers) == 1 and clock_root(followers[0][0]) == chain["clock"] and first_stage(last, chain["clock"]):
+                faults.append((chain["index"], f"ends on the synchronizer stage {last}"))
+    report.check("chains stitched, one clock each", not faults, str(faults[:3]) if faults else "")
+
+    balance = {clock: (min(v), max(v)) for clock, v in lengths.items()}
+    report.check("chains balanced within each clock",
+                 all(high - low <= 2 for low, high in balance.values())
+                 and all(len(lengths[c]) == n for c, n in clocks.items()),
+                 ", ".join(f"{c} {len(lengths[c])} x {lo}..{hi}" for c, (lo, hi) in balance.items()))
+
+    excluded = [p.replace("*", ".*").replace("[", r"\[").replace("]", r"\]") for p in settings["SCAN_EXCLUDE"]]
+    left = [n for n, c in components.items() if c["master"] in plain_to_scan and not any(re.fullmatch(p, n) for p in excluded)]
+    unlisted = [n for n, c in components.items() if c["master"] in scan_masters and seen[n] != 1]
+    report.check("every register in exactly one chain, but the excluded ones", not left and not unlisted,
+                 f"{len(left)} not swapped, {len(unlisted)} not in one chain" if left or unlisted
+                 else f"{sum(seen.values())} registers, {len(chains.get('excluded', []))} excluded")
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (OSError, KeyError, ValueError, AttributeError, RuntimeError, json.JSONDecodeError) as error:
+        print(f"FAIL: the check could not run: {error!r}")
+        sys.exit(1)
