@@ -41,4 +41,59 @@ package mser_pkg;
     growth_max: 8'd64
   };
 
+  // engine core
+  localparam int unsigned RUN_QUEUE_DEPTH = 32;
+  localparam int unsigned RUN_STORE_ENTRIES = 256;
+
+  typedef struct packed {
+    logic [9:0] row;
+    logic [9:0] x_start;
+    logic [9:0] x_end;
+    logic [7:0] gray;
+    logic row_end;
+    logic frame_start;
+    logic frame_end;
+    logic framing_error;
+  } run_t;
+
+  typedef enum logic [2:0] {
+    NODE_ADD_RUN = 3'd0,
+    NODE_FOLD_ALIAS = 3'd1,
+    NODE_FOLD_CLOSE = 3'd2,
+    NODE_COUNT = 3'd3,
+    NODE_JUDGE = 3'd4
+  } node_operation_t;
+
+  typedef struct packed {
+    node_operation_t operation;
+    logic [7:0] source;
+    logic [7:0] target;
+    logic fresh;
+    logic count_down;
+    logic [9:0] x_start;
+    logic [9:0] x_end;
+    logic [9:0] row;
+    logic [10:0] length;
+    logic [7:0] level;
+    logic [7:0] parent_level;
+    logic root;
+  } node_command_t;
+
+  typedef struct packed {
+    logic [AREA_BITS-1:0] area;
+    logic [AREA_BITS-1:0] creation;
+    logic [9:0] x_min;
+    logic [9:0] x_max;
+    logic [9:0] y_min;
+    logic [7:0] pending;
+  } node_entry_t;
+
+  typedef struct packed {
+    logic [7:0] level;
+    logic [7:0] parent_level;
+    logic root;
+    logic [9:0] y_max;
+    node_entry_t entry;
+  } judge_t;
+
 endpackage

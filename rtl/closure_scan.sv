@@ -1,0 +1,305 @@
+module closure_scan
+  import mser_pkg::*;
+(
+  input logic clk,
+  input logic rst_n,
+  input logic flush,
+
+  input logic row_end_valid,
+  input logic row_end_frame,
+  input logic row_end_lost,
+  input logic [9:0] row_end_row,
+  output logic row_end_done,
+
+  input logic touched_enable,
+  input logic [7:0] touched_label,
+  input logic [255:0] valid_vector,
+  input logic [255:0] alias_vector,
+  output logic [255:0] closing,
+
+  output logic active,
+  output logic [7:0] port_a_label,
+  input logic [7:0] port_a_parent,
+  input logic [7:0] port_a_level,
+  output logic [7:0] port_b_label,
+  input logic [7:0] port_b_level,
+
+  output logic command_valid,
+  output node_command_t command,
+  input logic command_ready,
+  input logic attribute_busy,
+  input logic ready_enable,
+  input logic [7:0] ready_label,
+  output logic walk_enable,
+  input logic walk_busy,
+  input logic judge_credit,
+  output logic judge_issue,
+
+  output logic compact_start,
+  output logic compact_frame,
+  input logic compact_done,
+  output logic row_free,
+  output logic table_clear,
+  output logic end_request,
+  input logic end_done
+);
+
+  typedef enum logic [3:0] {
+    STATE_IDLE,
+    STATE_ALIVE,
+    STATE_ALIVE_WALK,
+    STATE_CLOSING,
+    STATE_COUNT,
+    STATE_COUNT_DRAIN,
+    STATE_FOLD,
+    STATE_FOLD_PARENT,
+    STATE_FOLD_ISSUE,
+    STATE_DRAIN,
+    STATE_COMPACT,
+    STATE_FREE,
+    STATE_END,
+    STATE_DONE
+  } state_t;
+
+  state_t state;
+  logic frame;
+  logic lost;
+  logic [9:0] row;
+  logic [255:0] touched;
+  logic [255:0] alive;
+  logic [255:0] counted;
+  logic [255:0] has_child;
+  logic [255:0] ready;
+  logic [255:0] folded;
+  logic [7:0] walk_label;
+  logic [7:0] fold_label;
+  logic [7:0] fold_parent;
+  logic [7:0] fold_level;
+
+  function automatic logic [8:0] first_set(input logic [255:0] vector);
+    first_set = 9'd0;
+    for (int i = 255; i >= 1; i--) begin
+      if (vector[i]) begin
+        first_set = {1'b1, 8'(i)};
+      end
+    end
+  endfunction
+
+  logic [8:0] touched_first;
+  logic [8:0] count_first;
+  logic [8:0] fold_first;
+  logic [255:0] unfolded;
+
+  assign touched_first = first_set(touched);
+  assign count_first = first_set(closing & ~counted);
+  assign fold_first = first_set(ready & ~folded);
+  assign unfolded = closing & ~folded;
+
+  assign active = (state != STATE_IDLE);
+  assign walk_enable = active;
+  assign compact_frame = frame;
+
+  // read ports
+  always_comb begin
+    port_a_label = 8'd0;
+    port_b_label = 8'd0;
+    unique case (state)
+      STATE_ALIVE_WALK: port_a_label = walk_label;
+      STATE_COUNT: port_a_label = count_first[7:0];
+      STATE_FOLD_PARENT: port_a_label = fold_label;
+      STATE_FOLD_ISSUE: port_b_label = fold_parent;
+      default: begin
+      end
+    endcase
+  end
+
+  // commands
+  logic count_needed;
+
+  assign count_needed = (port_a_parent != 8'd0) && closing[port_a_parent];
+
+  always_comb begin
+    command_valid = 1'b0;
+    command = '0;
+    judge_issue = 1'b0;
+    if (state == STATE_COUNT && count_first[8] && count_needed) begin
+      command_valid = 1'b1;
+      command.operation = NODE_COUNT;
+      command.target = port_a_parent;
+    end
+    if (state == STATE_FOLD_ISSUE && judge_credit) begin
+      command_valid = 1'b1;
+      command.operation = NODE_FOLD_CLOSE;
+      command.source = fold_label;
+      command.target = fold_parent;
+      command.root = (fold_parent == 8'd0);
+      command.count_down = closing[fold_parent];
+      command.level = fold_level;
+      command.parent_level = port_b_level;
+      command.row = alive[fold_label] ? row : row - 10'd1;
+      judge_issue = command_ready;
+    end
+  end
+
+  assign compact_start = (state == STATE_COMPACT) && !lost;
+  assign row_free = (state == STATE_FREE) && !frame;
+  assign table_clear = (state == STATE_FREE) && frame;
+  assign end_request = (state == STATE_END);
+  assign row_end_done = (state == STATE_DONE);
+
+  // sequencer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= STATE_IDLE;
+      frame <= 1'b0;
+      lost <= 1'b0;
+      row <= '0;
+      touched <= '0;
+      alive <= '0;
+      closing <= '0;
+      counted <= '0;
+      has_child <= '0;
+      ready <= '0;
+      folded <= '0;
+      walk_label <= 8'd0;
+      fold_label <= 8'd0;
+      fold_parent <= 8'd0;
+      fold_level <= 8'd0;
+    end else if (flush) begin
+      state <= STATE_IDLE;
+      touched <= '0;
+      alive <= '0;
+      closing <= '0;
+      counted <= '0;
+      has_child <= '0;
+      ready <= '0;
+      folded <= '0;
+    end else begin
+      if (touched_enable) begin
+        touched[touched_label] <= 1'b1;
+      end
+      if (ready_enable) begin
+        ready[ready_label] <= 1'b1;
+      end
+
+      unique case (state)
+        STATE_IDLE: begin
+          if (row_end_valid) begin
+            frame <= row_end_frame;
+            lost <= row_end_lost;
+            row <= row_end_row;
+            if (row_end_lost) begin
+              state <= row_end_frame ? STATE_FREE : STATE_DONE;
+            end else begin
+              state <= STATE_ALIVE;
+            end
+          end
+        end
+
+        STATE_ALIVE: begin
+          if (touched_first[8]) begin
+            touched[touched_first[7:0]] <= 1'b0;
+            walk_label <= touched_first[7:0];
+            state <= STATE_ALIVE_WALK;
+          end else begin
+            state <= STATE_CLOSING;
+          end
+        end
+
+        STATE_ALIVE_WALK: begin
+          if (walk_label == 8'd0 || alive[walk_label]) begin
+            state <= STATE_ALIVE;
+          end else begin
+            alive[walk_label] <= 1'b1;
+            walk_label <= port_a_parent;
+          end
+        end
+
+        STATE_CLOSING: begin
+          if (frame) begin
+            closing <= valid_vector & ~alias_vector & ~256'd1;
+          end else begin
+            closing <= valid_vector & ~alias_vector & ~alive & ~256'd1;
+          end
+          state <= STATE_COUNT;
+        end
+
+        STATE_COUNT: begin
+          if (!count_first[8]) begin
+            state <= STATE_COUNT_DRAIN;
+          end else if (!count_needed || command_ready) begin
+            counted[count_first[7:0]] <= 1'b1;
+            if (count_needed) begin
+              has_child[port_a_parent] <= 1'b1;
+            end
+          end
+        end
+
+        STATE_COUNT_DRAIN: begin
+          if (!attribute_busy) begin
+            ready <= closing & ~has_child;
+            state <= STATE_FOLD;
+          end
+        end
+
+        STATE_FOLD: begin
+          if (unfolded == '0) begin
+            state <= STATE_DRAIN;
+          end else if (fold_first[8]) begin
+            fold_label <= fold_first[7:0];
+            state <= STATE_FOLD_PARENT;
+          end
+        end
+
+        STATE_FOLD_PARENT: begin
+          fold_parent <= port_a_parent;
+          fold_level <= port_a_level;
+          state <= STATE_FOLD_ISSUE;
+        end
+
+        STATE_FOLD_ISSUE: begin
+          if (judge_credit && command_ready) begin
+            folded[fold_label] <= 1'b1;
+            state <= STATE_FOLD;
+          end
+        end
+
+        STATE_DRAIN: begin
+          if (!attribute_busy && !walk_busy) begin
+            state <= STATE_COMPACT;
+          end
+        end
+
+        STATE_COMPACT: begin
+          if (compact_done) begin
+            state <= STATE_FREE;
+          end
+        end
+
+        STATE_FREE: begin
+          touched <= '0;
+          alive <= '0;
+          closing <= '0;
+          counted <= '0;
+          has_child <= '0;
+          ready <= '0;
+          folded <= '0;
+          state <= frame ? STATE_END : STATE_DONE;
+        end
+
+        STATE_END: begin
+          if (end_done) begin
+            state <= STATE_DONE;
+          end
+        end
+
+        STATE_DONE: begin
+          state <= STATE_IDLE;
+        end
+
+        default: state <= STATE_IDLE;
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,576 @@
+module merge_unit
+  import mser_pkg::*;
+(
+  input logic clk,
+  input logic rst_n,
+  input logic flush,
+
+  input logic run_valid,
+  input run_t run,
+  output logic run_take,
+  input config_t next_config,
+  input logic next_config_valid,
+  output logic config_take,
+  output config_t frame_config,
+
+  output logic line_request_valid,
+  output logic line_request_write,
+  output logic [7:0] line_request_address,
+  output logic [63:0] line_request_data,
+  output logic [63:0] line_request_mask,
+  input logic line_read_valid,
+  input logic [63:0] line_read_data,
+
+  output logic allocate_enable,
+  output logic [7:0] allocate_label,
+  output logic [7:0] allocate_level,
+  output logic allocate_decided,
+  output logic link_enable,
+  output logic [7:0] link_child,
+  output logic [7:0] link_parent,
+  output logic alias_enable,
+  output logic [7:0] alias_from,
+  output logic [7:0] alias_to,
+  output logic decided_enable,
+  output logic [7:0] decided_label,
+  output logic discard_enable,
+  output logic [7:0] discard_label,
+  output logic walk_request_enable,
+  output logic [7:0] walk_request_label,
+  output logic [7:0] port_a_label,
+  input logic [7:0] port_a_parent,
+  input logic [7:0] port_a_level,
+  input logic port_a_decided,
+  input logic port_a_alias,
+  output logic [7:0] port_b_label,
+  input logic [7:0] port_b_parent,
+  input logic [7:0] port_b_level,
+  input logic port_b_decided,
+  input logic free_valid,
+  input logic [7:0] free_label,
+  output logic walk_enable,
+  input logic walk_busy,
+  output logic command_valid,
+  output node_command_t command,
+  input logic command_ready,
+  input logic attribute_busy,
+
+  output logic touched_enable,
+  output logic [7:0] touched_label,
+
+  output logic release_valid,
+  output logic [9:0] release_row,
+  output logic [9:0] release_x_start,
+  output logic [9:0] release_x_end,
+  output logic [7:0] release_value,
+  input logic release_ready,
+  output logic store_valid,
+  output logic [9:0] store_row,
+  output logic [9:0] store_x_start,
+  output logic [9:0] store_x_end,
+  output logic [7:0] store_label,
+  input logic store_ready,
+  input logic frame_lost,
+  output logic node_overflow,
+
+  output logic row_end_valid,
+  output logic row_end_frame,
+  output logic row_end_lost,
+  output logic row_end_framing_error,
+  output logic [9:0] row_end_row,
+  input logic row_end_done,
+
+  output logic idle,
+  output logic node_write
+);
+
+  typedef enum logic [4:0] {
+    STATE_IDLE,
+    STATE_START,
+    STATE_NEXT,
+    STATE_RESOLVE,
+    STATE_FIND,
+    STATE_FOUND,
+    STATE_SETUP,
+    STATE_LOOP,
+    STATE_DRAIN,
+    STATE_WALK,
+    STATE_CHECK,
+    STATE_RELEASE,
+    STATE_STORE,
+    STATE_LINE,
+    STATE_ROW_END,
+    STATE_SKIP
+  } state_t;
+
+  state_t state;
+  run_t current;
+  logic find_mode;
+  logic left_pending;
+  logic [7:0] left_label;
+  logic [7:0] carry_label;
+  logic [7:0] raw_label;
+  logic [7:0] own;
+  logic [7:0] tentative;
+  logic [7:0] walk_label;
+  logic [7:0] node_x;
+  logic [7:0] node_y;
+  logic [7:0] node_z;
+  logic [7:0] level_x;
+  logic carry;
+  logic own_decided;
+  logic [7:0] line_word;
+  logic [7:0] line_last_word;
+  logic [7:0] resolved;
+  logic [7:0] neighbour;
+
+  // upper neighbours
+  logic scan_start;
+  logic scan_stop;
+  logic scan_invalidate;
+  logic scan_label_valid;
+  logic [7:0] scan_label;
+  logic scan_take;
+  logic scan_done;
+  logic [7:0] scan_end_label;
+  logic scan_read_request;
+  logic [7:0] scan_read_address;
+  logic [9:0] scan_last_column;
+
+  assign scan_last_column = current.row_end ? current.x_end : current.x_end + 10'd1;
+
+  upper_scan u_upper_scan (
+    .clk(clk),
+    .rst_n(rst_n),
+    .start(scan_start),
+    .stop(scan_stop),
+    .invalidate(scan_invalidate),
+    .x_start(current.x_start),
+    .x_end(current.x_end),
+    .last_column(scan_last_column),
+    .carry_valid(current.x_start != 10'd0),
+    .carry_label(carry_label),
+    .label_valid(scan_label_valid),
+    .label(scan_label),
+    .label_take(scan_take),
+    .done(scan_done),
+    .end_label(scan_end_label),
+    .read_request(scan_read_request),
+    .read_address(scan_read_address),
+    .read_valid(line_read_valid),
+    .read_data(line_read_data)
+  );
+
+  // line buffer write of the run's own label
+  logic [63:0] line_mask;
+
+  always_comb begin
+    line_mask = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if ({line_word, 2'(lane)} >= current.x_start && {line_word, 2'(lane)} <= current.x_end) begin
+        line_mask[lane*16 +: 16] = 16'hFFFF;
+      end
+    end
+  end
+
+  assign line_request_valid = scan_read_request || (state == STATE_LINE);
+  assign line_request_write = (state == STATE_LINE);
+  assign line_request_address = (state == STATE_LINE) ? line_word : scan_read_address;
+  assign line_request_data = {4{own, current.gray}};
+  assign line_request_mask = line_mask;
+
+  // read ports
+  always_comb begin
+    port_a_label = 8'd0;
+    port_b_label = 8'd0;
+    unique case (state)
+      STATE_RESOLVE: port_a_label = raw_label;
+      STATE_FIND: port_a_label = walk_label;
+      STATE_SETUP: begin
+        port_a_label = own;
+        port_b_label = neighbour;
+      end
+      STATE_LOOP: begin
+        port_a_label = node_z;
+        port_b_label = node_y;
+      end
+      STATE_CHECK: port_a_label = own;
+      default: begin
+      end
+    endcase
+  end
+
+  // loop step
+  logic loop_exit;
+  logic loop_climb;
+  logic loop_equal;
+  logic loop_tentative;
+  logic loop_stall;
+
+  assign loop_exit = (node_x == node_y) || (node_y == 8'd0);
+  assign loop_climb = (node_z != 8'd0) && (port_a_level >= port_b_level);
+  assign loop_equal = (level_x == port_b_level);
+  assign loop_tentative = (node_y == tentative);
+  assign loop_stall = loop_equal && !command_ready;
+
+  // control outputs
+  always_comb begin
+    run_take = 1'b0;
+    config_take = 1'b0;
+    allocate_enable = 1'b0;
+    allocate_label = free_label;
+    allocate_level = current.gray;
+    allocate_decided = (frame_config.area_open == '0);
+    link_enable = 1'b0;
+    link_child = node_x;
+    link_parent = node_y;
+    alias_enable = 1'b0;
+    alias_from = node_x;
+    alias_to = node_y;
+    decided_enable = 1'b0;
+    decided_label = node_y;
+    discard_enable = 1'b0;
+    discard_label = tentative;
+    walk_request_enable = 1'b0;
+    walk_request_label = node_z;
+    walk_enable = 1'b0;
+    command_valid = 1'b0;
+    command = '0;
+    command.x_start = current.x_start;
+    command.x_end = current.x_end;
+    command.row = current.row;
+    command.length = 11'(current.x_end - current.x_start) + 11'd1;
+    touched_enable = 1'b0;
+    touched_label = own;
+    scan_start = 1'b0;
+    scan_stop = 1'b0;
+    scan_take = 1'b0;
+    node_overflow = 1'b0;
+    unique case (state)
+      STATE_IDLE: begin
+        if (run_valid && (!run.frame_start || next_config_valid)) begin
+          run_take = 1'b1;
+          config_take = run.frame_start;
+        end
+      end
+      STATE_START: begin
+        if (free_valid && command_ready) begin
+          allocate_enable = 1'b1;
+          command_valid = 1'b1;
+          command.operation = NODE_ADD_RUN;
+          command.target = free_label;
+          command.fresh = 1'b1;
+          scan_start = (current.row != 10'd0);
+        end else if (!free_valid) begin
+          scan_start = (current.row != 10'd0);
+        end
+      end
+      STATE_NEXT: begin
+        if (!left_pending && scan_label_valid) begin
+          scan_take = 1'b1;
+        end
+        if (find_mode && !left_pending && !scan_label_valid && scan_done) begin
+          node_overflow = 1'b1;
+        end
+      end
+      STATE_FIND: begin
+        if (port_a_level == current.gray) begin
+          scan_stop = 1'b1;
+        end
+      end
+      STATE_FOUND: begin
+        if (command_ready) begin
+          command_valid = 1'b1;
+          command.operation = NODE_ADD_RUN;
+          command.target = own;
+          scan_start = (current.row != 10'd0);
+        end
+      end
+      STATE_LOOP: begin
+        if (loop_exit) begin
+          walk_request_enable = carry && (node_z != 8'd0);
+          walk_request_label = node_z;
+        end else if (loop_climb) begin
+          decided_enable = carry && !port_a_decided;
+          decided_label = node_z;
+        end else if (loop_equal) begin
+          if (command_ready) begin
+            alias_enable = 1'b1;
+            command_valid = 1'b1;
+            command.operation = NODE_FOLD_ALIAS;
+            if (loop_tentative) begin
+              alias_from = node_y;
+              alias_to = node_x;
+              command.source = node_y;
+              command.target = node_x;
+              decided_enable = port_b_decided && !carry;
+              decided_label = node_x;
+            end else begin
+              alias_from = node_x;
+              alias_to = node_y;
+              command.source = node_x;
+              command.target = node_y;
+              decided_enable = carry && !port_b_decided;
+              decided_label = node_y;
+            end
+          end
+        end else begin
+          link_enable = 1'b1;
+          decided_enable = carry && !port_b_decided;
+          decided_label = node_y;
+        end
+      end
+      STATE_WALK: begin
+        walk_enable = 1'b1;
+      end
+      STATE_CHECK: begin
+        touched_enable = 1'b1;
+        discard_enable = (tentative != 8'd0) && (tentative != own);
+      end
+      default: begin
+      end
+    endcase
+    if (flush) begin
+      scan_stop = 1'b1;
+    end
+  end
+
+  assign scan_invalidate = (state == STATE_ROW_END) || (state == STATE_SKIP);
+  assign resolved = port_a_alias ? port_a_parent : raw_label;
+
+  assign release_valid = (state == STATE_RELEASE);
+  assign release_row = current.row;
+  assign release_x_start = current.x_start;
+  assign release_x_end = current.x_end;
+  assign release_value = current.gray;
+  assign store_valid = (state == STATE_STORE);
+  assign store_row = current.row;
+  assign store_x_start = current.x_start;
+  assign store_x_end = current.x_end;
+  assign store_label = own;
+
+  assign row_end_valid = (state == STATE_ROW_END);
+  assign row_end_frame = current.frame_end;
+  assign row_end_lost = frame_lost;
+  assign row_end_framing_error = current.framing_error;
+  assign row_end_row = current.row;
+
+  assign idle = (state == STATE_IDLE);
+  assign node_write = command_valid && command_ready && (command.operation == NODE_ADD_RUN);
+
+  // sequencer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= STATE_IDLE;
+      current <= '0;
+      frame_config <= CONFIG_RESET;
+      find_mode <= 1'b0;
+      left_pending <= 1'b0;
+      left_label <= 8'd0;
+      carry_label <= 8'd0;
+      raw_label <= 8'd0;
+      neighbour <= 8'd0;
+      own <= 8'd0;
+      tentative <= 8'd0;
+      walk_label <= 8'd0;
+      node_x <= 8'd0;
+      node_y <= 8'd0;
+      node_z <= 8'd0;
+      level_x <= 8'd0;
+      carry <= 1'b0;
+      own_decided <= 1'b0;
+      line_word <= 8'd0;
+      line_last_word <= 8'd0;
+    end else if (flush) begin
+      state <= STATE_IDLE;
+    end else begin
+      unique case (state)
+        STATE_IDLE: begin
+          if (run_take) begin
+            current <= run;
+            if (run.frame_start) begin
+              frame_config <= next_config;
+            end
+            if (frame_lost && !run.frame_start) begin
+              state <= run.frame_end ? STATE_ROW_END : STATE_IDLE;
+            end else begin
+              state <= STATE_START;
+            end
+          end
+        end
+
+        STATE_START: begin
+          left_pending <= (current.x_start != 10'd0);
+          if (free_valid && command_ready) begin
+            own <= free_label;
+            tentative <= free_label;
+            find_mode <= 1'b0;
+            state <= STATE_NEXT;
+          end else if (!free_valid) begin
+            own <= 8'd0;
+            tentative <= 8'd0;
+            find_mode <= 1'b1;
+            state <= STATE_NEXT;
+          end
+        end
+
+        STATE_NEXT: begin
+          if (left_pending) begin
+            raw_label <= left_label;
+            left_pending <= 1'b0;
+            state <= STATE_RESOLVE;
+          end else if (scan_label_valid) begin
+            raw_label <= scan_label;
+            state <= STATE_RESOLVE;
+          end else if (scan_done) begin
+            state <= find_mode ? STATE_SKIP : STATE_DRAIN;
+          end
+        end
+
+        STATE_RESOLVE: begin
+          neighbour <= resolved;
+          if (find_mode) begin
+            walk_label <= resolved;
+            state <= STATE_FIND;
+          end else begin
+            state <= STATE_SETUP;
+          end
+        end
+
+        STATE_FIND: begin
+          if (port_a_level == current.gray) begin
+            own <= walk_label;
+            state <= STATE_FOUND;
+          end else if (port_a_level > current.gray && port_a_parent != 8'd0) begin
+            walk_label <= port_a_parent;
+          end else begin
+            state <= STATE_NEXT;
+          end
+        end
+
+        STATE_FOUND: begin
+          if (command_ready) begin
+            find_mode <= 1'b0;
+            left_pending <= (current.x_start != 10'd0);
+            state <= STATE_NEXT;
+          end
+        end
+
+        STATE_SETUP: begin
+          if (neighbour == own) begin
+            state <= STATE_NEXT;
+          end else if (port_b_level > current.gray) begin
+            node_x <= neighbour;
+            level_x <= port_b_level;
+            node_y <= own;
+            node_z <= port_b_parent;
+            carry <= port_b_decided;
+            state <= STATE_LOOP;
+          end else begin
+            node_x <= own;
+            level_x <= current.gray;
+            node_y <= neighbour;
+            node_z <= port_a_parent;
+            carry <= port_a_decided;
+            state <= STATE_LOOP;
+          end
+        end
+
+        STATE_LOOP: begin
+          if (loop_exit) begin
+            state <= STATE_NEXT;
+          end else if (loop_climb) begin
+            carry <= carry || port_a_decided;
+            node_x <= node_z;
+            level_x <= port_a_level;
+            node_z <= port_a_parent;
+          end else if (loop_equal) begin
+            if (command_ready) begin
+              carry <= carry || port_b_decided;
+              if (loop_tentative) begin
+                if (own == node_y) begin
+                  own <= node_x;
+                end
+                node_y <= port_b_parent;
+              end else begin
+                if (own == node_x) begin
+                  own <= node_y;
+                end
+                node_x <= node_y;
+                level_x <= port_b_level;
+                node_y <= node_z;
+                node_z <= port_b_parent;
+              end
+            end
+          end else begin
+            carry <= carry || port_b_decided;
+            node_x <= node_y;
+            level_x <= port_b_level;
+            node_y <= node_z;
+            node_z <= port_b_parent;
+          end
+        end
+
+        STATE_DRAIN: begin
+          if (!attribute_busy) begin
+            state <= STATE_WALK;
+          end
+        end
+
+        STATE_WALK: begin
+          if (!walk_busy) begin
+            state <= STATE_CHECK;
+          end
+        end
+
+        STATE_CHECK: begin
+          own_decided <= port_a_decided;
+          state <= port_a_decided ? STATE_RELEASE : STATE_STORE;
+        end
+
+        STATE_RELEASE: begin
+          if (release_ready) begin
+            state <= STATE_LINE;
+            line_word <= current.x_start[9:2];
+            line_last_word <= current.x_end[9:2];
+          end
+        end
+
+        STATE_STORE: begin
+          if (store_ready) begin
+            state <= STATE_LINE;
+            line_word <= current.x_start[9:2];
+            line_last_word <= current.x_end[9:2];
+          end
+        end
+
+        STATE_LINE: begin
+          if (line_word == line_last_word) begin
+            left_label <= own;
+            carry_label <= scan_end_label;
+            if (current.row_end) begin
+              state <= STATE_ROW_END;
+            end else begin
+              state <= STATE_IDLE;
+            end
+          end else begin
+            line_word <= line_word + 8'd1;
+          end
+        end
+
+        STATE_ROW_END: begin
+          if (row_end_done) begin
+            state <= STATE_IDLE;
+          end
+        end
+
+        STATE_SKIP: begin
+          state <= current.frame_end ? STATE_ROW_END : STATE_IDLE;
+        end
+
+        default: state <= STATE_IDLE;
+      endcase
+    end
+  end
+
+endmodule

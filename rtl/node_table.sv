@@ -1,0 +1,476 @@
+module node_table
+  import mser_pkg::*;
+(
+  input logic clk,
+  input logic rst_n,
+  input logic clear,
+
+  input logic allocate_enable,
+  input logic [7:0] allocate_label,
+  input logic [7:0] allocate_level,
+  input logic allocate_decided,
+  input logic link_enable,
+  input logic [7:0] link_child,
+  input logic [7:0] link_parent,
+  input logic alias_enable,
+  input logic [7:0] alias_from,
+  input logic [7:0] alias_to,
+  input logic decided_enable,
+  input logic [7:0] decided_label,
+  input logic discard_enable,
+  input logic [7:0] discard_label,
+  input logic walk_request_enable,
+  input logic [7:0] walk_request_label,
+  input logic row_free,
+  input logic [255:0] closing,
+
+  input logic [7:0] port_a_label,
+  output logic [7:0] port_a_parent,
+  output logic [7:0] port_a_level,
+  output logic port_a_decided,
+  output logic port_a_alias,
+  output logic port_a_closing,
+  input logic [7:0] port_b_label,
+  output logic [7:0] port_b_parent,
+  output logic [7:0] port_b_level,
+  output logic port_b_decided,
+  output logic [255:0] valid_vector,
+  output logic [255:0] alias_vector,
+  output logic free_valid,
+  output logic [7:0] free_label,
+
+  input logic walk_enable,
+  output logic walk_busy,
+
+  input logic [AREA_BITS-1:0] area_open,
+  input logic command_valid,
+  input node_command_t command,
+  output logic command_ready,
+  output logic attribute_busy,
+  output logic ready_enable,
+  output logic [7:0] ready_label,
+  output logic judge_valid,
+  output judge_t judge,
+
+  input logic bist_enable,
+  input logic bist_write,
+  input logic bist_read,
+  input logic [7:0] bist_address,
+  input logic [63:0] bist_data,
+  output logic [31:0] bank0_data,
+  output logic [31:0] bank1_data,
+  output logic [31:0] bank2_data
+);
+
+  logic [7:0] parent [256];
+  logic [7:0] level [256];
+  logic [255:0] valid;
+  logic [255:0] alias_flag;
+  logic [255:0] alias_old;
+  logic [255:0] decided;
+  logic [255:0] walk_pending;
+
+  // read ports
+  assign port_a_parent = parent[port_a_label];
+  assign port_a_level = level[port_a_label];
+  assign port_a_decided = decided[port_a_label];
+  assign port_a_alias = alias_flag[port_a_label];
+  assign port_a_closing = closing[port_a_label];
+  assign port_b_parent = parent[port_b_label];
+  assign port_b_level = level[port_b_label];
+  assign port_b_decided = decided[port_b_label];
+  assign valid_vector = valid;
+  assign alias_vector = alias_flag;
+
+  // free label
+  always_comb begin
+    free_valid = 1'b0;
+    free_label = 8'd0;
+    for (int i = 255; i >= 1; i--) begin
+      if (!valid[i]) begin
+        free_valid = 1'b1;
+        free_label = 8'(i);
+      end
+    end
+  end
+
+  // parent and level
+  always_ff @(posedge clk) begin
+    for (int i = 1; i < 256; i++) begin
+      if (allocate_enable && allocate_label == 8'(i)) begin
+        parent[i] <= 8'd0;
+        level[i] <= allocate_level;
+      end else if (link_enable && link_child == 8'(i)) begin
+        parent[i] <= link_parent;
+      end else if (alias_enable && alias_from == 8'(i)) begin
+        parent[i] <= alias_to;
+      end else if (alias_enable && parent[i] == alias_from) begin
+        parent[i] <= alias_to;
+      end
+    end
+    parent[0] <= 8'd0;
+    level[0] <= 8'd0;
+  end
+
+  // decided walker
+  logic walk_active;
+  logic [7:0] walk_label;
+  logic [7:0] walk_parent;
+  logic walk_decided;
+  logic walk_start;
+  logic [7:0] walk_first;
+  logic walk_mark;
+
+  assign walk_parent = parent[walk_label];
+  assign walk_decided = decided[walk_label];
+  assign walk_start = walk_enable && !walk_active && (walk_pending != '0);
+  assign walk_mark = walk_enable && walk_active && !walk_decided;
+  assign walk_busy = walk_active || (walk_pending != '0);
+
+  always_comb begin
+    walk_first = 8'd0;
+    for (int i = 255; i >= 1; i--) begin
+      if (walk_pending[i]) begin
+        walk_first = 8'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_active <= 1'b0;
+      walk_label <= 8'd0;
+    end else if (clear) begin
+      walk_active <= 1'b0;
+      walk_label <= 8'd0;
+    end else if (walk_start) begin
+      walk_active <= 1'b1;
+      walk_label <= walk_first;
+    end else if (walk_enable && walk_active) begin
+      if (walk_decided || walk_parent == 8'd0) begin
+        walk_active <= 1'b0;
+      end
+      walk_label <= walk_parent;
+    end
+  end
+
+  // flags
+  logic crossing_enable;
+  logic [7:0] crossing_label;
+  logic [255:0] allocate_bit;
+  logic [255:0] alias_bit;
+  logic [255:0] decided_bit;
+  logic [255:0] discard_bit;
+  logic [255:0] walk_request_bit;
+  logic [255:0] walk_mark_bit;
+  logic [255:0] walk_take_bit;
+  logic [255:0] crossing_bit;
+  logic [255:0] freed;
+
+  assign allocate_bit = allocate_enable ? (256'd1 << allocate_label) : '0;
+  assign alias_bit = alias_enable ? (256'd1 << alias_from) : '0;
+  assign decided_bit = decided_enable ? (256'd1 << decided_label) : '0;
+  assign discard_bit = discard_enable ? (256'd1 << discard_label) : '0;
+  assign walk_request_bit = walk_request_enable ? (256'd1 << walk_request_label) : '0;
+  assign walk_mark_bit = walk_mark ? (256'd1 << walk_label) : '0;
+  assign walk_take_bit = walk_start ? (256'd1 << walk_first) : '0;
+  assign crossing_bit = crossing_enable ? (256'd1 << crossing_label) : '0;
+  assign freed = discard_bit | (row_free ? ((closing & ~alias_flag) | alias_old) : '0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid <= '0;
+      alias_flag <= '0;
+      alias_old <= '0;
+      decided <= '0;
+      walk_pending <= '0;
+    end else if (clear) begin
+      valid <= '0;
+      alias_flag <= '0;
+      alias_old <= '0;
+      decided <= '0;
+      walk_pending <= '0;
+    end else begin
+      valid <= ((valid | allocate_bit) & ~freed) & ~256'd1;
+      alias_flag <= ((alias_flag | alias_bit) & ~allocate_bit & ~freed) & ~256'd1;
+      if (row_free) begin
+        alias_old <= alias_flag & ~alias_old;
+      end
+      decided <= ((decided | decided_bit | walk_mark_bit | (allocate_decided ? allocate_bit : '0))
+        & ~(allocate_decided ? '0 : allocate_bit) & ~freed) & ~256'd1;
+      walk_pending <= ((walk_pending | walk_request_bit | crossing_bit) & ~walk_take_bit & ~freed)
+        & ~256'd1;
+    end
+  end
+
+  // attribute pipeline
+  typedef struct packed {
+    logic valid;
+    logic source;
+    logic writes;
+    logic [7:0] address;
+    node_command_t command;
+  } slot_t;
+
+  slot_t issue_slot;
+  slot_t stage_a;
+  slot_t stage_b;
+  slot_t stage_c;
+  logic second_pending;
+  node_command_t second_command;
+  logic two_reads;
+  logic single_source;
+
+  assign single_source = (command.operation == NODE_JUDGE)
+    || (command.operation == NODE_FOLD_CLOSE && command.root);
+  assign two_reads = (command.operation == NODE_FOLD_ALIAS)
+    || (command.operation == NODE_FOLD_CLOSE && !command.root);
+  assign command_ready = !second_pending;
+
+  always_comb begin
+    issue_slot = '0;
+    if (second_pending) begin
+      issue_slot.valid = 1'b1;
+      issue_slot.source = 1'b0;
+      issue_slot.writes = 1'b1;
+      issue_slot.address = second_command.target;
+      issue_slot.command = second_command;
+    end else if (command_valid) begin
+      issue_slot.valid = 1'b1;
+      issue_slot.source = two_reads || single_source;
+      issue_slot.writes = !(two_reads || single_source);
+      issue_slot.address = (two_reads || single_source) ? command.source : command.target;
+      issue_slot.command = command;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_pending <= 1'b0;
+      second_command <= '0;
+      stage_a <= '0;
+      stage_b <= '0;
+      stage_c <= '0;
+    end else begin
+      if (second_pending) begin
+        second_pending <= 1'b0;
+      end else if (command_valid && two_reads) begin
+        second_pending <= 1'b1;
+        second_command <= command;
+      end
+      stage_a <= issue_slot;
+      stage_b <= stage_a;
+      stage_c <= stage_b;
+    end
+  end
+
+  assign attribute_busy = second_pending || stage_a.valid || stage_b.valid || stage_c.valid;
+
+  // macro ports
+  logic read_enable;
+  logic [7:0] read_address;
+  logic write_enable;
+  logic [7:0] write_address;
+  logic [31:0] write_word0;
+  logic [31:0] write_word1;
+  logic [31:0] write_word2;
+  logic [31:0] read_word0;
+  logic [31:0] read_word1;
+  logic [31:0] read_word2;
+
+  assign read_enable = stage_a.valid;
+  assign read_address = stage_a.address;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_enable <= 1'b0;
+      write_address <= 8'd0;
+    end else begin
+      write_enable <= stage_b.valid && stage_b.writes;
+      write_address <= stage_b.address;
+    end
+  end
+
+  sram_2p_256x32 u_node_bank0 (
+    .clk(clk),
+    .read_enable(read_enable),
+    .read_address(read_address),
+    .read_data(read_word0),
+    .write_enable(write_enable),
+    .write_address(write_address),
+    .write_data(write_word0),
+    .write_mask({32{1'b1}}),
+    .bist_enable(bist_enable),
+    .bist_write(bist_write),
+    .bist_read(bist_read),
+    .bist_address(bist_address),
+    .bist_data(bist_data[31:0])
+  );
+
+  sram_2p_256x32 u_node_bank1 (
+    .clk(clk),
+    .read_enable(read_enable),
+    .read_address(read_address),
+    .read_data(read_word1),
+    .write_enable(write_enable),
+    .write_address(write_address),
+    .write_data(write_word1),
+    .write_mask({32{1'b1}}),
+    .bist_enable(bist_enable),
+    .bist_write(bist_write),
+    .bist_read(bist_read),
+    .bist_address(bist_address),
+    .bist_data(bist_data[31:0])
+  );
+
+  sram_2p_256x32 u_node_bank2 (
+    .clk(clk),
+    .read_enable(read_enable),
+    .read_address(read_address),
+    .read_data(read_word2),
+    .write_enable(write_enable),
+    .write_address(write_address),
+    .write_data(write_word2),
+    .write_mask({32{1'b1}}),
+    .bist_enable(bist_enable),
+    .bist_write(bist_write),
+    .bist_read(bist_read),
+    .bist_address(bist_address),
+    .bist_data(bist_data[31:0])
+  );
+
+  assign bank0_data = read_word0;
+  assign bank1_data = read_word1;
+  assign bank2_data = read_word2;
+
+  // forwarding
+  // The macro read at the edge that starts stage b misses the writes of that
+  // edge and the next one, so both are kept and the newer one wins.
+  node_entry_t read_entry;
+  node_entry_t current;
+  node_entry_t written;
+  logic history1_valid;
+  logic [7:0] history1_address;
+  node_entry_t history1_entry;
+  logic history2_valid;
+  logic [7:0] history2_address;
+  node_entry_t history2_entry;
+
+  assign read_entry.area = read_word0[31:11];
+  assign read_entry.x_min = read_word0[10:1];
+  assign read_entry.creation = read_word1[31:11];
+  assign read_entry.x_max = read_word1[10:1];
+  assign read_entry.pending = read_word2[31:24];
+  assign read_entry.y_min = read_word2[23:14];
+
+  always_comb begin
+    if (history1_valid && history1_address == stage_c.address) begin
+      current = history1_entry;
+    end else if (history2_valid && history2_address == stage_c.address) begin
+      current = history2_entry;
+    end else begin
+      current = read_entry;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history1_valid <= 1'b0;
+      history1_address <= 8'd0;
+      history1_entry <= '0;
+      history2_valid <= 1'b0;
+      history2_address <= 8'd0;
+      history2_entry <= '0;
+    end else begin
+      history1_valid <= write_enable;
+      history1_address <= write_address;
+      history1_entry <= written;
+      history2_valid <= history1_valid;
+      history2_address <= history1_address;
+      history2_entry <= history1_entry;
+    end
+  end
+
+  // source of a two-read command
+  node_entry_t source_entry;
+
+  always_ff @(posedge clk) begin
+    if (stage_c.valid && stage_c.source) begin
+      source_entry <= current;
+    end
+  end
+
+  // update
+  node_command_t operation;
+  logic [AREA_BITS-1:0] old_area;
+  logic [AREA_BITS-1:0] new_area;
+
+  assign operation = stage_c.command;
+
+  always_comb begin
+    written = current;
+    old_area = current.area;
+    unique case (operation.operation)
+      NODE_ADD_RUN: begin
+        if (operation.fresh) begin
+          old_area = '0;
+          written.area = AREA_BITS'(operation.length);
+          written.creation = '0;
+          written.x_min = operation.x_start;
+          written.x_max = operation.x_end;
+          written.y_min = operation.row;
+          written.pending = 8'd0;
+        end else begin
+          written.area = current.area + AREA_BITS'(operation.length);
+          written.x_min = (operation.x_start < current.x_min) ? operation.x_start : current.x_min;
+          written.x_max = (operation.x_end > current.x_max) ? operation.x_end : current.x_max;
+          written.y_min = (operation.row < current.y_min) ? operation.row : current.y_min;
+        end
+      end
+      NODE_FOLD_ALIAS, NODE_FOLD_CLOSE: begin
+        written.area = current.area + source_entry.area;
+        if (operation.operation == NODE_FOLD_ALIAS) begin
+          written.creation = current.creation + source_entry.creation;
+        end else begin
+          written.creation = current.creation + source_entry.area;
+        end
+        written.x_min = (source_entry.x_min < current.x_min) ? source_entry.x_min : current.x_min;
+        written.x_max = (source_entry.x_max > current.x_max) ? source_entry.x_max : current.x_max;
+        written.y_min = (source_entry.y_min < current.y_min) ? source_entry.y_min : current.y_min;
+        if (operation.count_down) begin
+          written.pending = current.pending - 8'd1;
+        end
+      end
+      NODE_COUNT: begin
+        written.pending = current.pending + 8'd1;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign new_area = written.area;
+
+  assign write_word0 = {written.area, written.x_min, 1'b0};
+  assign write_word1 = {written.creation, written.x_max, 1'b0};
+  assign write_word2 = {written.pending, written.y_min, 14'd0};
+
+  // events
+  logic target_stage;
+
+  assign target_stage = stage_c.valid && stage_c.writes;
+  assign crossing_enable = target_stage && (old_area < area_open) && (new_area >= area_open);
+  assign crossing_label = stage_c.address;
+  assign ready_enable = target_stage && (operation.operation == NODE_FOLD_CLOSE)
+    && operation.count_down && (current.pending == 8'd1);
+  assign ready_label = stage_c.address;
+
+  assign judge_valid = stage_c.valid && stage_c.source
+    && (operation.operation == NODE_FOLD_CLOSE || operation.operation == NODE_JUDGE);
+  assign judge.level = operation.level;
+  assign judge.parent_level = operation.parent_level;
+  assign judge.root = operation.root;
+  assign judge.y_max = operation.row;
+  assign judge.entry = current;
+
+endmodule

@@ -1,0 +1,468 @@
+module region_filter
+  import mser_pkg::*;
+(
+  input logic clk,
+  input logic rst_n,
+  input logic flush,
+  input config_t frame_config,
+
+  input logic judge_valid,
+  input judge_t judge,
+  input logic judge_issue,
+  output logic judge_credit,
+
+  input logic release_valid,
+  input logic [9:0] release_row,
+  input logic [9:0] release_x_start,
+  input logic [9:0] release_x_end,
+  input logic [7:0] release_value,
+  output logic release_ready,
+
+  input logic store_valid,
+  input logic [9:0] store_row,
+  input logic [9:0] store_x_start,
+  input logic [9:0] store_x_end,
+  input logic [7:0] store_label,
+  output logic store_ready,
+  input logic node_overflow,
+  output logic frame_lost,
+
+  input logic compact_start,
+  input logic compact_frame,
+  output logic compact_done,
+  output logic compact_active,
+  output logic [7:0] port_label,
+  input logic [7:0] port_parent,
+  input logic [7:0] port_level,
+  input logic port_decided,
+  input logic port_alias,
+  input logic port_closing,
+
+  input logic end_request,
+  input logic end_framing_error,
+  output logic end_done,
+
+  output logic [63:0] beat_data,
+  output logic beat_last,
+  output logic beat_valid,
+  input logic beat_ready,
+
+  input logic bist_enable,
+  input logic bist_write,
+  input logic bist_read,
+  input logic [7:0] bist_address,
+  input logic [63:0] bist_data,
+  output logic [31:0] run_store_data
+);
+
+  localparam int REGION_DEPTH = 4;
+
+  // run store entries
+  // header: bit 31 set, row in [9:0]; run: x_start [29:20], x_end [19:10], label [7:0]
+  logic [8:0] store_count;
+  logic header_written;
+  logic node_overflow_flag;
+  logic store_overflow_flag;
+  logic read_enable;
+  logic [7:0] read_address;
+  logic [31:0] read_word;
+  logic write_enable;
+  logic [7:0] write_address;
+  logic [31:0] write_word;
+
+  assign frame_lost = node_overflow_flag || store_overflow_flag;
+
+  sram_2p_256x32 u_run_ram (
+    .clk(clk),
+    .read_enable(read_enable),
+    .read_address(read_address),
+    .read_data(read_word),
+    .write_enable(write_enable),
+    .write_address(write_address),
+    .write_data(write_word),
+    .write_mask({32{1'b1}}),
+    .bist_enable(bist_enable),
+    .bist_write(bist_write),
+    .bist_read(bist_read),
+    .bist_address(bist_address),
+    .bist_data(bist_data[31:0])
+  );
+
+  assign run_store_data = read_word;
+
+  // compaction
+  typedef enum logic [2:0] {
+    COMPACT_IDLE,
+    COMPACT_ISSUE,
+    COMPACT_WAIT,
+    COMPACT_DATA,
+    COMPACT_RESOLVE,
+    COMPACT_EMIT,
+    COMPACT_KEEP,
+    COMPACT_DONE
+  } compact_state_t;
+
+  compact_state_t compact_state;
+  logic [8:0] read_index;
+  logic [8:0] write_index;
+  logic [1:0] wait_count;
+  logic header_hold;
+  logic [9:0] entry_row;
+  logic [9:0] entry_x_start;
+  logic [9:0] entry_x_end;
+  logic [7:0] entry_label;
+  logic [7:0] entry_value;
+  logic compact_beat_valid;
+  logic compact_beat_taken;
+  logic resolve_emit;
+  logic resolve_climb;
+
+  assign compact_active = (compact_state != COMPACT_IDLE);
+  assign compact_done = (compact_state == COMPACT_DONE);
+  assign port_label = entry_label;
+  assign compact_beat_valid = (compact_state == COMPACT_EMIT);
+
+  assign resolve_emit = port_decided || (port_closing && port_parent == 8'd0);
+  assign resolve_climb = (port_alias || port_closing) && port_parent != 8'd0;
+
+  // appends and compaction share the write port
+  logic append_header;
+  logic append_run;
+  logic append_overflow;
+  logic [8:0] append_needed;
+
+  assign append_needed = header_written ? 9'd1 : 9'd2;
+  assign append_overflow = store_valid && !frame_lost && (store_count + append_needed > 9'd256);
+  assign append_header = store_valid && !frame_lost && !append_overflow && !header_written;
+  assign append_run = store_valid && !frame_lost && !append_overflow && header_written;
+  assign store_ready = store_valid && (frame_lost || append_overflow || append_run);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_enable <= 1'b0;
+      write_address <= 8'd0;
+      write_word <= '0;
+      read_enable <= 1'b0;
+      read_address <= 8'd0;
+      store_count <= '0;
+      header_written <= 1'b0;
+      node_overflow_flag <= 1'b0;
+      store_overflow_flag <= 1'b0;
+      compact_state <= COMPACT_IDLE;
+      read_index <= '0;
+      write_index <= '0;
+      wait_count <= '0;
+      header_hold <= 1'b0;
+      entry_row <= '0;
+      entry_x_start <= '0;
+      entry_x_end <= '0;
+      entry_label <= 8'd0;
+      entry_value <= 8'd0;
+    end else if (flush) begin
+      write_enable <= 1'b0;
+      read_enable <= 1'b0;
+      store_count <= '0;
+      header_written <= 1'b0;
+      node_overflow_flag <= 1'b0;
+      store_overflow_flag <= 1'b0;
+      compact_state <= COMPACT_IDLE;
+    end else begin
+      write_enable <= 1'b0;
+      read_enable <= 1'b0;
+
+      if (node_overflow) begin
+        node_overflow_flag <= 1'b1;
+      end
+      if (append_overflow) begin
+        store_overflow_flag <= 1'b1;
+      end
+      if (append_header) begin
+        write_enable <= 1'b1;
+        write_address <= store_count[7:0];
+        write_word <= {1'b1, 21'd0, store_row};
+        store_count <= store_count + 9'd1;
+        header_written <= 1'b1;
+      end
+      if (append_run) begin
+        write_enable <= 1'b1;
+        write_address <= store_count[7:0];
+        write_word <= {2'b00, store_x_start, store_x_end, 2'b00, store_label};
+        store_count <= store_count + 9'd1;
+      end
+
+      unique case (compact_state)
+        COMPACT_IDLE: begin
+          if (compact_start) begin
+            header_written <= 1'b0;
+            read_index <= '0;
+            write_index <= '0;
+            header_hold <= 1'b0;
+            compact_state <= (store_count == '0) ? COMPACT_DONE : COMPACT_ISSUE;
+          end
+        end
+
+        COMPACT_ISSUE: begin
+          read_enable <= 1'b1;
+          read_address <= read_index[7:0];
+          wait_count <= 2'd0;
+          compact_state <= COMPACT_WAIT;
+        end
+
+        COMPACT_WAIT: begin
+          wait_count <= wait_count + 2'd1;
+          if (wait_count == 2'd1) begin
+            compact_state <= COMPACT_DATA;
+          end
+        end
+
+        COMPACT_DATA: begin
+          if (read_word[31]) begin
+            entry_row <= read_word[9:0];
+            header_hold <= 1'b1;
+            read_index <= read_index + 9'd1;
+            compact_state <= (read_index + 9'd1 == store_count) ? COMPACT_DONE : COMPACT_ISSUE;
+          end else begin
+            entry_x_start <= read_word[29:20];
+            entry_x_end <= read_word[19:10];
+            entry_label <= read_word[7:0];
+            compact_state <= COMPACT_RESOLVE;
+          end
+        end
+
+        COMPACT_RESOLVE: begin
+          if (resolve_emit) begin
+            entry_value <= port_level;
+            compact_state <= COMPACT_EMIT;
+          end else if (resolve_climb) begin
+            entry_label <= port_parent;
+          end else begin
+            compact_state <= COMPACT_KEEP;
+          end
+        end
+
+        COMPACT_EMIT: begin
+          if (compact_beat_taken) begin
+            read_index <= read_index + 9'd1;
+            compact_state <= (read_index + 9'd1 == store_count) ? COMPACT_DONE : COMPACT_ISSUE;
+          end
+        end
+
+        COMPACT_KEEP: begin
+          write_enable <= 1'b1;
+          write_address <= write_index[7:0];
+          write_index <= write_index + 9'd1;
+          if (header_hold) begin
+            write_word <= {1'b1, 21'd0, entry_row};
+            header_hold <= 1'b0;
+          end else begin
+            write_word <= {2'b00, entry_x_start, entry_x_end, 2'b00, entry_label};
+            read_index <= read_index + 9'd1;
+            compact_state <= (read_index + 9'd1 == store_count) ? COMPACT_DONE : COMPACT_ISSUE;
+          end
+        end
+
+        COMPACT_DONE: begin
+          if (compact_frame) begin
+            store_count <= '0;
+          end else begin
+            store_count <= write_index;
+          end
+          compact_state <= COMPACT_IDLE;
+        end
+
+        default: compact_state <= COMPACT_IDLE;
+      endcase
+
+      if (end_done) begin
+        node_overflow_flag <= 1'b0;
+        store_overflow_flag <= 1'b0;
+        store_count <= '0;
+        header_written <= 1'b0;
+      end
+    end
+  end
+
+  // stability test
+  logic stage1_valid;
+  judge_t stage1;
+  logic [28:0] stage1_growth;
+  logic [28:0] stage1_limit;
+  logic stage2_valid;
+  logic stage2_region;
+  judge_t stage2;
+  logic [9:0] step_difference;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1_valid <= 1'b0;
+      stage1 <= '0;
+      stage1_growth <= '0;
+      stage1_limit <= '0;
+      stage2_valid <= 1'b0;
+      stage2_region <= 1'b0;
+      stage2 <= '0;
+    end else if (flush) begin
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+    end else begin
+      stage1_valid <= judge_valid;
+      stage1 <= judge;
+      stage1_growth <= {judge.entry.area - judge.entry.creation, 8'd0};
+      stage1_limit <= judge.entry.area * frame_config.growth_max;
+      stage2_valid <= stage1_valid;
+      stage2 <= stage1;
+      stage2_region <= (stage1.entry.area >= frame_config.area_min)
+        && (stage1.entry.area <= frame_config.area_max)
+        && (stage1.level >= frame_config.level_min)
+        && (stage1.level <= frame_config.level_max)
+        && (step_difference >= {2'b00, frame_config.stability_step})
+        && (stage1_growth <= stage1_limit);
+    end
+  end
+
+  assign step_difference = stage1.root ? ({2'b00, stage1.level} + 10'd1)
+    : ({2'b00, stage1.level} - {2'b00, stage1.parent_level});
+
+  // region queue
+  typedef struct packed {
+    logic [7:0] level;
+    logic [AREA_BITS-1:0] area;
+    logic [9:0] x_min;
+    logic [9:0] x_max;
+    logic [9:0] y_min;
+    logic [9:0] y_max;
+  } region_t;
+
+  region_t region_queue [REGION_DEPTH];
+  logic [1:0] region_head;
+  logic [1:0] region_tail;
+  logic [2:0] region_count;
+  logic [2:0] tokens;
+  logic region_push;
+  logic region_pop;
+  logic token_judge;
+  logic token_box;
+  region_t region_next;
+
+  assign region_push = stage2_valid && stage2_region && !frame_lost;
+  assign region_next.level = stage2.level;
+  assign region_next.area = stage2.entry.area;
+  assign region_next.x_min = stage2.entry.x_min;
+  assign region_next.x_max = stage2.entry.x_max;
+  assign region_next.y_min = stage2.entry.y_min;
+  assign region_next.y_max = stage2.y_max;
+  assign judge_credit = (tokens < 3'(REGION_DEPTH));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      region_head <= '0;
+      region_tail <= '0;
+      region_count <= '0;
+      tokens <= '0;
+    end else if (flush) begin
+      region_head <= '0;
+      region_tail <= '0;
+      region_count <= '0;
+      tokens <= '0;
+    end else begin
+      if (region_push) begin
+        region_queue[region_tail] <= region_next;
+        region_tail <= region_tail + 2'd1;
+      end
+      if (region_pop) begin
+        region_head <= region_head + 2'd1;
+      end
+      region_count <= region_count + 3'(region_push) - 3'(region_pop);
+      tokens <= tokens + 3'(judge_issue) - 3'(token_judge) - 3'(token_box);
+    end
+  end
+
+  // output beats
+  logic box_pending;
+  region_t box_region;
+  logic beat_load;
+  logic [19:0] runs_written;
+  logic [15:0] regions_written;
+  logic [7:0] frame_number;
+  logic end_ready;
+  logic release_taken;
+  region_t region_head_entry;
+
+  assign region_head_entry = region_queue[region_head];
+  assign beat_load = !beat_valid || beat_ready;
+  assign end_ready = end_request && !box_pending && (region_count == '0) && (tokens == '0)
+    && !stage1_valid && !stage2_valid;
+
+  always_comb begin
+    region_pop = 1'b0;
+    compact_beat_taken = 1'b0;
+    release_taken = 1'b0;
+    end_done = 1'b0;
+    if (beat_load && !box_pending) begin
+      if (region_count != '0) begin
+        region_pop = 1'b1;
+      end else if (compact_beat_valid) begin
+        compact_beat_taken = 1'b1;
+      end else if (release_valid) begin
+        release_taken = 1'b1;
+      end else if (end_ready) begin
+        end_done = 1'b1;
+      end
+    end
+  end
+
+  assign token_judge = stage2_valid && (!stage2_region || frame_lost);
+  assign token_box = beat_load && box_pending;
+
+  assign release_ready = release_taken || (release_valid && frame_lost);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+      beat_data <= '0;
+      beat_last <= 1'b0;
+      box_pending <= 1'b0;
+      box_region <= '0;
+      runs_written <= '0;
+      regions_written <= '0;
+      frame_number <= '0;
+    end else if (flush) begin
+      beat_valid <= 1'b0;
+      box_pending <= 1'b0;
+      runs_written <= '0;
+      regions_written <= '0;
+    end else if (beat_load) begin
+      beat_valid <= 1'b0;
+      beat_last <= 1'b0;
+      if (box_pending) begin
+        beat_valid <= 1'b1;
+        beat_data <= {BEAT_BOX, box_region.x_min, box_region.x_max, box_region.y_min,
+          box_region.y_max, 20'd0};
+        box_pending <= 1'b0;
+      end else if (region_pop) begin
+        beat_valid <= 1'b1;
+        beat_data <= {BEAT_REGION, region_head_entry.level, 31'd0, region_head_entry.area};
+        box_pending <= 1'b1;
+        box_region <= region_head_entry;
+        regions_written <= regions_written + 16'd1;
+      end else if (compact_beat_taken) begin
+        beat_valid <= 1'b1;
+        beat_data <= {BEAT_RUN, entry_row, entry_x_start, entry_x_end, 22'd0, entry_value};
+        runs_written <= runs_written + 20'd1;
+      end else if (release_taken && !frame_lost) begin
+        beat_valid <= 1'b1;
+        beat_data <= {BEAT_RUN, release_row, release_x_start, release_x_end, 22'd0, release_value};
+        runs_written <= runs_written + 20'd1;
+      end else if (end_done) begin
+        beat_valid <= 1'b1;
+        beat_last <= 1'b1;
+        beat_data <= {BEAT_END, frame_number, regions_written, runs_written, 13'd0,
+          end_framing_error, store_overflow_flag, node_overflow_flag};
+        frame_number <= frame_number + 8'd1;
+        runs_written <= '0;
+        regions_written <= '0;
+      end
+    end
+  end
+
+endmodule
