@@ -1,0 +1,1482 @@
+`timescale 1ns/1ps
+
+module siderite_mser_tb;
+
+  localparam int ENGINES = 4;
+  localparam int RING_BYTES = 17 * ENGINES;
+  localparam int CASE_WORDS = 1 << 19;
+  localparam int MAX_FRAMES = 64;
+  localparam int MAX_JOBS = 64;
+  localparam int RESET_IDLE_CYCLES = 10;
+  localparam int CROSSING_CYCLES = 24;
+  localparam int STALL_LIMIT_CYCLES = 100000;
+  localparam int QUIET_CYCLES = 200;
+
+  localparam int JOB_CASE = 0;
+  localparam int JOB_UNIFORM = 1;
+  localparam int MANGLE_NONE = 0;
+  localparam int MANGLE_TLAST = 1;
+  localparam int MANGLE_TUSER = 2;
+
+  localparam logic [31:0] IDCODE = 32'h15D3_E001;
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_MBIST_START = 4'b0100;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b0101;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+
+  // 17 ring bytes of one engine, byte b in bits [8b+7:8b]
+  typedef logic [135:0] engine_config_t;
+
+  // ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic [8*ENGINES-1:0] pix_tdata;
+  logic [ENGINES-1:0] pix_tvalid;
+  logic [ENGINES-1:0] pix_tlast;
+  logic [ENGINES-1:0] pix_tuser;
+  logic [ENGINES-1:0] pix_tready;
+  logic [64*ENGINES-1:0] out_tdata;
+  logic [ENGINES-1:0] out_tvalid;
+  logic [ENGINES-1:0] out_tlast;
+  logic [ENGINES-1:0] out_tready;
+  logic ring_clk = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic [7:0] ring_din = 8'h00;
+  logic ring_shift = 1'b0;
+  logic ring_update = 1'b0;
+  logic [7:0] ring_dout;
+  logic tck = 1'b0;
+  logic tms = 1'b1;
+  logic tdi = 1'b0;
+  logic trst_n = 1'b0;
+  logic tdo;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = 16'h0000;
+  logic [15:0] scan_out;
+
+  siderite_mser dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .pix_tdata   (pix_tdata),
+    .pix_tvalid  (pix_tvalid),
+    .pix_tlast   (pix_tlast),
+    .pix_tuser   (pix_tuser),
+    .pix_tready  (pix_tready),
+    .out_tdata   (out_tdata),
+    .out_tvalid  (out_tvalid),
+    .out_tlast   (out_tlast),
+    .out_tready  (out_tready),
+    .ring_clk    (ring_clk),
+    .ring_rst_n  (ring_rst_n),
+    .ring_din    (ring_din),
+    .ring_shift  (ring_shift),
+    .ring_update (ring_update),
+    .ring_dout   (ring_dout),
+    .tck         (tck),
+    .tms         (tms),
+    .tdi         (tdi),
+    .trst_n      (trst_n),
+    .tdo         (tdo),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // per-engine stream drive
+  logic [7:0] drive_data [ENGINES];
+  logic drive_valid [ENGINES];
+  logic drive_last [ENGINES];
+  logic drive_user [ENGINES];
+  logic sink_ready [ENGINES];
+
+  initial begin
+    for (int e = 0; e < ENGINES; e++) begin
+      drive_data[e] = 8'h00;
+      drive_valid[e] = 1'b0;
+      drive_last[e] = 1'b0;
+      drive_user[e] = 1'b0;
+      sink_ready[e] = 1'b0;
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      pix_tdata[8*e +: 8] = drive_data[e];
+      pix_tvalid[e] = drive_valid[e];
+      pix_tlast[e] = drive_last[e];
+      pix_tuser[e] = drive_user[e];
+      out_tready[e] = sink_ready[e];
+    end
+  end
+
+  // run options
+  string test_name = "";
+  string case_name = "";
+  real period_ns = 6.25;
+  int seed = 1;
+  bit failed = 1'b0;
+
+  function automatic void fail(string reason);
+    if (failed)
+      return;
+    failed = 1'b1;
+    $display("BENCH FAIL %s", reason);
+    $finish;
+  endfunction
+
+  // random numbers, own generator so that every simulator draws the same
+  logic [31:0] random_state = 32'h2545_f491;
+
+  function automatic logic [31:0] next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic bit chance(int percent);
+    return (next_random() % 100) < percent;
+  endfunction
+
+  // clocks
+  bit tck_enable = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 6.25;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // ring_clk and tck start off the clk grid, so that no two edges meet
+  initial begin
+    #7.3;
+    forever #25.0 ring_clk = ~ring_clk;
+  end
+
+  initial begin
+    #11.1;
+    forever begin
+      #25.0;
+      if (tck_enable)
+        tck = ~tck;
+    end
+  end
+
+  // case file
+  logic [63:0] case_word [CASE_WORDS];
+  int case_length = 0;
+
+  int frame_count [ENGINES];
+  int frame_pixels_at [ENGINES][MAX_FRAMES];
+  int frame_width [ENGINES][MAX_FRAMES];
+  int frame_height [ENGINES][MAX_FRAMES];
+  int frame_expect_at [ENGINES][MAX_FRAMES];
+  int frame_expect_count [ENGINES][MAX_FRAMES];
+  bit frame_has_expect [ENGINES][MAX_FRAMES];
+  bit frame_has_info [ENGINES][MAX_FRAMES];
+  bit frame_lost [ENGINES][MAX_FRAMES];
+  int frame_peak_nodes [ENGINES][MAX_FRAMES];
+  int frame_peak_entries [ENGINES][MAX_FRAMES];
+  int frame_peak_labels [ENGINES][MAX_FRAMES];
+  engine_config_t frame_config [ENGINES][MAX_FRAMES];
+
+  engine_config_t reset_config;
+
+  function automatic engine_config_t config_image(logic [31:0] field [9]);
+    engine_config_t image;
+    image[15:0] = field[0][15:0];
+    image[31:16] = field[1][15:0];
+    image[55:32] = field[2][23:0];
+    image[79:56] = field[3][23:0];
+    image[103:80] = field[4][23:0];
+    image[111:104] = field[5][7:0];
+    image[119:112] = field[6][7:0];
+    image[127:120] = field[7][7:0];
+    image[135:128] = field[8][7:0];
+    return image;
+  endfunction
+
+  function automatic void make_reset_config();
+    logic [31:0] field [9];
+    field[0] = 1024;
+    field[1] = 1024;
+    field[2] = 32;
+    field[3] = 1048576;
+    field[4] = 0;
+    field[5] = 0;
+    field[6] = 255;
+    field[7] = 4;
+    field[8] = 64;
+    reset_config = config_image(field);
+  endfunction
+
+  task automatic load_case(string name);
+    string path;
+    int file;
+    int at;
+    int engine;
+    int index;
+    logic [63:0] word;
+    logic [31:0] field [ENGINES][9];
+    bit ended;
+
+    path = {"tests/cases/", name, ".memh"};
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("case file %s not found", path));
+      return;
+    end
+    $fclose(file);
+    for (int i = 0; i < CASE_WORDS; i++)
+      case_word[i] = 64'h0;
+    $readmemh(path, case_word);
+
+    for (int e = 0; e < ENGINES; e++) begin
+      frame_count[e] = 0;
+      field[e][0] = 1024;
+      field[e][1] = 1024;
+      field[e][2] = 32;
+      field[e][3] = 1048576;
+      field[e][4] = 0;
+      field[e][5] = 0;
+      field[e][6] = 255;
+      field[e][7] = 4;
+      field[e][8] = 64;
+    end
+
+    at = 0;
+    ended = 1'b0;
+    while (!ended && !failed) begin
+      if (at >= CASE_WORDS) begin
+        fail($sformatf("case %s has no END record", name));
+        return;
+      end
+      word = case_word[at];
+      engine = int'(word[51:48]);
+      index = int'(word[47:32]);
+      if (word[63:56] != 8'hFF && engine >= ENGINES) begin
+        fail($sformatf("case %s word %0d names engine %0d", name, at, engine));
+        return;
+      end
+      case (word[63:56])
+        8'h01: begin
+          if (word[47:40] > 8) begin
+            fail($sformatf("case %s word %0d names field %0d", name, at, word[47:40]));
+            return;
+          end
+          field[engine][word[47:40]] = word[31:0];
+          at += 1;
+        end
+        8'h02: begin
+          if (index != frame_count[engine] || index >= MAX_FRAMES) begin
+            fail($sformatf("case %s word %0d: frame %0d of engine %0d out of order", name, at, index, engine));
+            return;
+          end
+          frame_width[engine][index] = int'(word[31:16]);
+          frame_height[engine][index] = int'(word[15:0]);
+          frame_pixels_at[engine][index] = at + 1;
+          frame_config[engine][index] = config_image(field[engine]);
+          frame_has_expect[engine][index] = 1'b0;
+          frame_has_info[engine][index] = 1'b0;
+          frame_lost[engine][index] = 1'b0;
+          frame_count[engine] += 1;
+          at += 1 + (frame_width[engine][index] * frame_height[engine][index] + 7) / 8;
+        end
+        8'h03: begin
+          if (index >= frame_count[engine] || word[31:0] == 0) begin
+            fail($sformatf("case %s word %0d: bad EXPECT record", name, at));
+            return;
+          end
+          frame_expect_at[engine][index] = at + 1;
+          frame_expect_count[engine][index] = int'(word[31:0]);
+          frame_has_expect[engine][index] = 1'b1;
+          at += 1 + int'(word[31:0]);
+        end
+        8'h04: begin
+          if (index >= frame_count[engine]) begin
+            fail($sformatf("case %s word %0d: INFO for a missing frame", name, at));
+            return;
+          end
+          frame_has_info[engine][index] = 1'b1;
+          frame_lost[engine][index] = word[0];
+          frame_peak_nodes[engine][index] = int'(case_word[at + 1]);
+          frame_peak_entries[engine][index] = int'(case_word[at + 2]);
+          frame_peak_labels[engine][index] = int'(case_word[at + 3]);
+          at += 4;
+        end
+        8'hFF: begin
+          ended = 1'b1;
+          at += 1;
+        end
+        default: begin
+          fail($sformatf("case %s word %0d: unknown record %016h", name, at, word));
+          return;
+        end
+      endcase
+    end
+    case_length = at;
+
+    for (int e = 0; e < ENGINES; e++)
+      for (int f = 0; f < frame_count[e]; f++)
+        if (!frame_has_expect[e][f] || !frame_has_info[e][f]) begin
+          fail($sformatf("case %s: engine %0d frame %0d lacks its EXPECT or INFO record", name, e, f));
+          return;
+        end
+    $display("case %s: %0d words, frames per engine %0d %0d %0d %0d", name, case_length,
+             frame_count[0], frame_count[1], frame_count[2], frame_count[3]);
+  endtask
+
+  // jobs: frames in the order an engine is sent them
+  int job_count [ENGINES];
+  int job_kind [ENGINES][MAX_JOBS];
+  int job_frame [ENGINES][MAX_JOBS];
+  int job_width [ENGINES][MAX_JOBS];
+  int job_height [ENGINES][MAX_JOBS];
+  logic [7:0] job_value [ENGINES][MAX_JOBS];
+  int job_mangle [ENGINES][MAX_JOBS];
+  int job_junk [ENGINES][MAX_JOBS];
+  int job_sent_pixels [ENGINES][MAX_JOBS];
+  engine_config_t job_config [ENGINES][MAX_JOBS];
+
+  function automatic int add_case_job(int e, int f, int mangle, int junk);
+    int j;
+    j = job_count[e];
+    if (j >= MAX_JOBS) begin
+      fail("too many jobs");
+      return 0;
+    end
+    job_kind[e][j] = JOB_CASE;
+    job_frame[e][j] = f;
+    job_width[e][j] = frame_width[e][f];
+    job_height[e][j] = frame_height[e][f];
+    job_value[e][j] = 8'h00;
+    job_mangle[e][j] = mangle;
+    job_junk[e][j] = junk;
+    job_sent_pixels[e][j] = frame_width[e][f] * frame_height[e][f];
+    job_config[e][j] = frame_config[e][f];
+    job_count[e] += 1;
+    return j;
+  endfunction
+
+  function automatic int add_uniform_job(int e, int width, int height, logic [7:0] value, engine_config_t config_bytes);
+    int j;
+    j = job_count[e];
+    job_kind[e][j] = JOB_UNIFORM;
+    job_frame[e][j] = -1;
+    job_width[e][j] = width;
+    job_height[e][j] = height;
+    job_value[e][j] = value;
+    job_mangle[e][j] = MANGLE_NONE;
+    job_junk[e][j] = 0;
+    job_sent_pixels[e][j] = width * height;
+    job_config[e][j] = config_bytes;
+    job_count[e] += 1;
+    return j;
+  endfunction
+
+  function automatic logic [7:0] job_pixel(int e, int j, int k);
+    logic [63:0] word;
+    if (job_kind[e][j] == JOB_UNIFORM)
+      return job_value[e][j];
+    word = case_word[frame_pixels_at[e][job_frame[e][j]] + k / 8];
+    return word[8 * (k % 8) +: 8];
+  endfunction
+
+  function automatic string job_label(int e, int j);
+    string label;
+    if (job_kind[e][j] == JOB_UNIFORM)
+      return $sformatf("engine %0d uniform %0dx%0d", e, job_width[e][j], job_height[e][j]);
+    label = $sformatf("engine %0d frame %0d", e, job_frame[e][j]);
+    if (job_mangle[e][j] == MANGLE_TLAST)
+      label = {label, " (tlast error)"};
+    if (job_mangle[e][j] == MANGLE_TUSER)
+      label = {label, " (tuser error)"};
+    return label;
+  endfunction
+
+  // configuration as the bench has written it
+  engine_config_t held_config [ENGINES];
+  longint config_ready_cycle [ENGINES];
+  bit preload_hold [ENGINES];
+  engine_config_t ring_content [ENGINES];
+  int updates_in_frame = 0;
+  int updates_back_to_back = 0;
+  bit update_in_frame [ENGINES];
+  realtime last_pixel_time [ENGINES];
+
+  // cycle count and monitors
+  longint cycle = 0;
+  int cycles_since_release = 0;
+  bit reset_since_edge = 1'b0;
+  longint last_transfer_cycle = 0;
+  bit stall_watch = 1'b1;
+
+  int jobs_started [ENGINES];
+  int jobs_sent [ENGINES];
+  bit engine_in_frame [ENGINES];
+  bit driver_abort [ENGINES];
+  int drivers_busy = 0;
+  int pixels_accepted [ENGINES];
+  longint first_accept_cycle [ENGINES];
+  longint last_accept_cycle [ENGINES];
+
+  // output checking
+  int out_queue [ENGINES][$];
+  bit head_loaded [ENGINES];
+  int run_set [ENGINES][logic [63:0]];
+  int region_set [ENGINES][logic [127:0]];
+  int expect_runs [ENGINES];
+  int expect_regions [ENGINES];
+  logic [63:0] expect_end [ENGINES];
+  bit expect_lost [ENGINES];
+  int received_runs [ENGINES];
+  int received_regions [ENGINES];
+  bit region_pending [ENGINES];
+  logic [63:0] region_first [ENGINES];
+  int frame_number [ENGINES];
+  int frames_checked [ENGINES];
+  longint beats_checked = 0;
+  bit waiting_valid [ENGINES];
+  logic [63:0] waiting_data [ENGINES];
+  logic waiting_last [ENGINES];
+
+  // memory BIST watch
+  bit bist_watch [ENGINES];
+  longint bist_start_cycle [ENGINES];
+  longint bist_end_cycle [ENGINES];
+
+  initial begin
+    for (int e = 0; e < ENGINES; e++) begin
+      job_count[e] = 0;
+      preload_hold[e] = 1'b0;
+      update_in_frame[e] = 1'b0;
+      last_pixel_time[e] = -1.0;
+      config_ready_cycle[e] = 0;
+      jobs_started[e] = 0;
+      jobs_sent[e] = 0;
+      engine_in_frame[e] = 1'b0;
+      driver_abort[e] = 1'b0;
+      pixels_accepted[e] = 0;
+      first_accept_cycle[e] = -1;
+      last_accept_cycle[e] = -1;
+      head_loaded[e] = 1'b0;
+      region_pending[e] = 1'b0;
+      frame_number[e] = 0;
+      frames_checked[e] = 0;
+      waiting_valid[e] = 1'b0;
+      waiting_data[e] = 64'h0;
+      waiting_last[e] = 1'b0;
+      bist_watch[e] = 1'b0;
+      bist_start_cycle[e] = 0;
+      bist_end_cycle[e] = 0;
+    end
+  end
+
+  function automatic logic [63:0] run_beat(int y, int x_start, int x_end, logic [7:0] value);
+    return {4'h1, 10'(y), 10'(x_start), 10'(x_end), 22'h0, value};
+  endfunction
+
+  function automatic void load_expected(int e);
+    int j;
+    int f;
+    int at;
+    int count;
+    int i;
+    logic [63:0] beat;
+    logic [63:0] second;
+
+    j = out_queue[e][0];
+    run_set[e].delete();
+    region_set[e].delete();
+    expect_runs[e] = 0;
+    expect_regions[e] = 0;
+    received_runs[e] = 0;
+    received_regions[e] = 0;
+    expect_lost[e] = 1'b0;
+
+    if (job_kind[e][j] == JOB_UNIFORM) begin
+      // one run a row, and no region: a single node fails the growth test
+      for (int y = 0; y < job_height[e][j]; y++)
+        run_set[e][run_beat(y, 0, job_width[e][j] - 1, job_value[e][j])] = 1;
+      expect_runs[e] = job_height[e][j];
+      expect_end[e] = {4'hF, 8'h00, 16'd0, 20'(job_height[e][j]), 13'd0, 3'b000};
+    end else begin
+      f = job_frame[e][j];
+      at = frame_expect_at[e][f];
+      count = frame_expect_count[e][f];
+      i = 0;
+      while (i < count - 1) begin
+        beat = case_word[at + i];
+        if (beat[63:60] == 4'h1) begin
+          if (run_set[e].exists(beat))
+            run_set[e][beat] += 1;
+          else
+            run_set[e][beat] = 1;
+          expect_runs[e] += 1;
+          i += 1;
+        end else if (beat[63:60] == 4'h2 && i + 1 < count - 1 && case_word[at + i + 1][63:60] == 4'h3) begin
+          second = case_word[at + i + 1];
+          if (region_set[e].exists({beat, second}))
+            region_set[e][{beat, second}] += 1;
+          else
+            region_set[e][{beat, second}] = 1;
+          expect_regions[e] += 1;
+          i += 2;
+        end else begin
+          fail($sformatf("case: %s expected beat %0d is %016h", job_label(e, j), i, beat));
+          return;
+        end
+      end
+      expect_end[e] = case_word[at + count - 1];
+      expect_lost[e] = frame_lost[e][f];
+      if (expect_end[e][63:60] != 4'hF) begin
+        fail($sformatf("case: %s ends with %016h, not an end-of-frame beat", job_label(e, j), expect_end[e]));
+        return;
+      end
+      if (!expect_lost[e] && (int'(expect_end[e][51:36]) != expect_regions[e] || int'(expect_end[e][35:16]) != expect_runs[e])) begin
+        fail($sformatf("case: %s end-of-frame counts %0d/%0d disagree with its %0d regions and %0d runs",
+                       job_label(e, j), expect_end[e][51:36], expect_end[e][35:16], expect_regions[e], expect_runs[e]));
+        return;
+      end
+    end
+    if (job_mangle[e][j] != MANGLE_NONE)
+      expect_end[e][2] = 1'b1;
+    head_loaded[e] = 1'b1;
+  endfunction
+
+  function automatic void check_end(int e, logic [63:0] beat);
+    int j;
+    j = out_queue[e][0];
+    if (beat[59:52] != 8'(frame_number[e])) begin
+      fail($sformatf("%s: end-of-frame number %0d, expected %0d", job_label(e, j), beat[59:52], frame_number[e] % 256));
+      return;
+    end
+    if (beat[15:3] != 13'd0) begin
+      fail($sformatf("%s: end-of-frame reserved bits set in %016h", job_label(e, j), beat));
+      return;
+    end
+    if (expect_lost[e]) begin
+      if (int'(beat[51:36]) != received_regions[e] || int'(beat[35:16]) != received_runs[e]) begin
+        fail($sformatf("%s (lost): end-of-frame counts %0d regions %0d runs, received %0d and %0d",
+                       job_label(e, j), beat[51:36], beat[35:16], received_regions[e], received_runs[e]));
+        return;
+      end
+      if (beat[2:0] != expect_end[e][2:0]) begin
+        fail($sformatf("%s (lost): flags %03b, expected %03b", job_label(e, j), beat[2:0], expect_end[e][2:0]));
+        return;
+      end
+    end else begin
+      if (received_runs[e] != expect_runs[e] || received_regions[e] != expect_regions[e]) begin
+        fail($sformatf("%s: end of frame after %0d of %0d runs and %0d of %0d regions", job_label(e, j),
+                       received_runs[e], expect_runs[e], received_regions[e], expect_regions[e]));
+        return;
+      end
+      if (beat[51:0] != expect_end[e][51:0]) begin
+        fail($sformatf("%s: end-of-frame beat %016h, expected %016h", job_label(e, j), beat,
+                       {expect_end[e][63:60], 8'(frame_number[e]), expect_end[e][51:0]}));
+        return;
+      end
+    end
+    if (job_kind[e][j] == JOB_CASE)
+      $display("%0d ns: %s checked, %0d runs %0d regions flags %03b %s, peaks: nodes %0d entries %0d labels %0d",
+               $time, job_label(e, j), received_runs[e], received_regions[e], beat[2:0],
+               expect_lost[e] ? "lost" : "exact", frame_peak_nodes[e][job_frame[e][j]],
+               frame_peak_entries[e][job_frame[e][j]], frame_peak_labels[e][job_frame[e][j]]);
+    else
+      $display("%0d ns: %s checked, %0d runs", $time, job_label(e, j), received_runs[e]);
+    void'(out_queue[e].pop_front());
+    head_loaded[e] = 1'b0;
+    frame_number[e] += 1;
+    frames_checked[e] += 1;
+  endfunction
+
+  function automatic void check_beat(int e, logic [63:0] beat, logic last);
+    logic [127:0] pair;
+    if (out_queue[e].size() == 0) begin
+      fail($sformatf("engine %0d: beat %016h while no frame is open", e, beat));
+      return;
+    end
+    if (!head_loaded[e])
+      load_expected(e);
+    if (failed)
+      return;
+    beats_checked += 1;
+    if (last !== (beat[63:60] == 4'hF)) begin
+      fail($sformatf("%s: out_tlast %b on beat %016h", job_label(e, out_queue[e][0]), last, beat));
+      return;
+    end
+    if (region_pending[e]) begin
+      region_pending[e] = 1'b0;
+      if (beat[63:60] != 4'h3) begin
+        fail($sformatf("%s: type 2 beat %016h followed by %016h", job_label(e, out_queue[e][0]), region_first[e], beat));
+        return;
+      end
+      pair = {region_first[e], beat};
+      if (!region_set[e].exists(pair) || region_set[e][pair] == 0) begin
+        fail($sformatf("%s: region %016h %016h not expected", job_label(e, out_queue[e][0]), region_first[e], beat));
+        return;
+      end
+      region_set[e][pair] -= 1;
+      received_regions[e] += 1;
+      return;
+    end
+    case (beat[63:60])
+      4'h1: begin
+        if (!run_set[e].exists(beat) || run_set[e][beat] == 0) begin
+          fail($sformatf("%s: run %016h not expected (row %0d, columns %0d to %0d, value %0d)",
+                         job_label(e, out_queue[e][0]), beat, beat[59:50], beat[49:40], beat[39:30], beat[7:0]));
+          return;
+        end
+        run_set[e][beat] -= 1;
+        received_runs[e] += 1;
+      end
+      4'h2: begin
+        region_pending[e] = 1'b1;
+        region_first[e] = beat;
+      end
+      4'hF: check_end(e, beat);
+      default: fail($sformatf("%s: beat %016h of unknown type", job_label(e, out_queue[e][0]), beat));
+    endcase
+  endfunction
+
+  function automatic void flush_outputs();
+    for (int e = 0; e < ENGINES; e++) begin
+      out_queue[e].delete();
+      head_loaded[e] = 1'b0;
+      region_pending[e] = 1'b0;
+      frame_number[e] = 0;
+      waiting_valid[e] = 1'b0;
+    end
+  endfunction
+
+  // rst_n drops open frames and untransferred beats
+  always @(negedge rst_n) begin
+    reset_since_edge = 1'b1;
+    flush_outputs();
+  end
+
+  always @(posedge clk) begin
+    cycle += 1;
+    for (int e = 0; e < ENGINES; e++) begin
+      // no pixel in reset, in the idle cycles after it, or during BIST
+      if (cycle > 2 && (rst_n !== 1'b1 || cycles_since_release < RESET_IDLE_CYCLES) && pix_tready[e] !== 1'b0)
+        fail($sformatf("engine %0d: pix_tready %b in reset or %0d cycles after its release", e, pix_tready[e], cycles_since_release));
+      if (rst_n === 1'b1 && cycles_since_release > RESET_IDLE_CYCLES && $isunknown({pix_tready[e], out_tvalid[e]}))
+        fail($sformatf("engine %0d: pix_tready or out_tvalid unknown after reset", e));
+      if (bist_watch[e]) begin
+        if (out_tvalid[e] !== 1'b0)
+          fail($sformatf("engine %0d: out_tvalid during BIST", e));
+        if (pix_tready[e] === 1'b1) begin
+          bist_watch[e] = 1'b0;
+          bist_end_cycle[e] = cycle;
+        end
+      end
+
+      if (drive_valid[e] && pix_tready[e] === 1'b1) begin
+        pixels_accepted[e] += 1;
+        if (first_accept_cycle[e] < 0)
+          first_accept_cycle[e] = cycle;
+        last_accept_cycle[e] = cycle;
+        last_transfer_cycle = cycle;
+      end
+
+      if (rst_n !== 1'b1) begin
+        if (cycle > 2 && out_tvalid[e] !== 1'b0)
+          fail($sformatf("engine %0d: out_tvalid %b during reset", e, out_tvalid[e]));
+        waiting_valid[e] = 1'b0;
+      end else begin
+        if (waiting_valid[e] && !reset_since_edge) begin
+          if (out_tvalid[e] !== 1'b1)
+            fail($sformatf("engine %0d: out_tvalid fell before beat %016h transferred", e, waiting_data[e]));
+          else if (out_tdata[64*e +: 64] !== waiting_data[e] || out_tlast[e] !== waiting_last[e])
+            fail($sformatf("engine %0d: beat changed from %016h to %016h while waiting", e, waiting_data[e], out_tdata[64*e +: 64]));
+        end
+        if (out_tvalid[e] === 1'b1 && out_tready[e]) begin
+          check_beat(e, out_tdata[64*e +: 64], out_tlast[e]);
+          last_transfer_cycle = cycle;
+        end
+        waiting_valid[e] = out_tvalid[e] === 1'b1 && !out_tready[e];
+        waiting_data[e] = out_tdata[64*e +: 64];
+        waiting_last[e] = out_tlast[e];
+      end
+    end
+    if (rst_n === 1'b1)
+      cycles_since_release += 1;
+    else
+      cycles_since_release = 0;
+    reset_since_edge = 1'b0;
+    if (stall_watch && drivers_busy + out_queue[0].size() + out_queue[1].size() + out_queue[2].size() + out_queue[3].size() > 0
+        && cycle - last_transfer_cycle > STALL_LIMIT_CYCLES)
+      fail($sformatf("watchdog: no pixel or beat transferred for %0d cycles, %0d frames checked",
+                     STALL_LIMIT_CYCLES, frames_checked[0] + frames_checked[1] + frames_checked[2] + frames_checked[3]));
+  end
+
+  // sink readiness
+  int ready_percent = 100;
+
+  always @(posedge clk)
+    for (int e = 0; e < ENGINES; e++)
+      sink_ready[e] <= ready_percent >= 100 ? 1'b1 : chance(ready_percent);
+
+  // overall watchdog
+  longint watchdog_cycles = 0;
+
+  always @(posedge clk)
+    if (watchdog_cycles > 0 && cycle > watchdog_cycles)
+      fail($sformatf("watchdog: run not finished after %0d cycles, frames checked %0d %0d %0d %0d", cycle,
+                     frames_checked[0], frames_checked[1], frames_checked[2], frames_checked[3]));
+
+  // Inputs change only while clk is low, because the simulator runs assignments of
+  // initial processes at once and a change on the rising edge would race the flops.
+  task automatic low_phase();
+    if (clk)
+      @(negedge clk);
+  endtask
+
+  // returns on the falling edge after the pixel was taken
+  task automatic offer_pixel(int e, logic [7:0] value, logic user, logic last, int gap_percent);
+    bit taken;
+    low_phase();
+    while (gap_percent > 0 && chance(gap_percent)) begin
+      drive_valid[e] = 1'b0;
+      @(negedge clk);
+      if (driver_abort[e])
+        return;
+    end
+    drive_data[e] = value;
+    drive_user[e] = user;
+    drive_last[e] = last;
+    drive_valid[e] = 1'b1;
+    do begin
+      @(posedge clk);
+      taken = pix_tready[e] === 1'b1;
+      if (driver_abort[e])
+        return;
+      @(negedge clk);
+    end while (!taken);
+  endtask
+
+  task automatic send_job(int e, int j, int gap_percent);
+    int width;
+    int total;
+    logic user;
+    logic last;
+    realtime start_time;
+
+    width = job_width[e][j];
+    total = job_sent_pixels[e][j];
+    low_phase();
+    while (!(held_config[e] == job_config[e][j] && cycle >= config_ready_cycle[e] && !preload_hold[e]) && !driver_abort[e])
+      @(negedge clk);
+
+    for (int k = 0; k < job_junk[e][j] && !driver_abort[e]; k++)
+      offer_pixel(e, 8'(next_random()), 1'b0, 1'(next_random()), gap_percent);
+    if (driver_abort[e])
+      return;
+
+    start_time = $realtime;
+    out_queue[e].push_back(j);
+    for (int k = 0; k < total; k++) begin
+      user = k == 0 || (job_mangle[e][j] == MANGLE_TUSER && k == 5);
+      last = k % width == width - 1;
+      if (job_mangle[e][j] == MANGLE_TLAST && k == width - 1)
+        last = 1'b0;
+      offer_pixel(e, job_pixel(e, j, k), user, last, gap_percent);
+      if (driver_abort[e]) begin
+        engine_in_frame[e] = 1'b0;
+        return;
+      end
+      if (k == 0) begin
+        if (update_in_frame[e] && start_time == last_pixel_time[e])
+          updates_back_to_back += 1;
+        update_in_frame[e] = 1'b0;
+        jobs_started[e] = j + 1;
+        engine_in_frame[e] = 1'b1;
+      end
+    end
+    engine_in_frame[e] = 1'b0;
+    last_pixel_time[e] = $realtime;
+    drive_valid[e] = 1'b0;
+    drive_user[e] = 1'b0;
+    drive_last[e] = 1'b0;
+    jobs_sent[e] += 1;
+  endtask
+
+  task automatic start_drivers(int first_job [ENGINES], int last_job [ENGINES], int gap_percent);
+    for (int e = 0; e < ENGINES; e++) begin
+      if (first_job[e] <= last_job[e]) begin
+        drivers_busy += 1;
+        fork
+          automatic int engine = e;
+          automatic int first = first_job[e];
+          automatic int final_job = last_job[e];
+          automatic int gap = gap_percent;
+          begin
+            for (int j = first; j <= final_job && !failed && !driver_abort[engine]; j++)
+              send_job(engine, j, gap);
+            drivers_busy -= 1;
+          end
+        join_none
+      end
+    end
+  endtask
+
+  task automatic wait_outputs_done();
+    while (!failed && (drivers_busy > 0 || out_queue[0].size() + out_queue[1].size() + out_queue[2].size() + out_queue[3].size() > 0))
+      @(posedge clk);
+  endtask
+
+  task automatic wait_accepted(int e, int count);
+    while (!failed && pixels_accepted[e] < count)
+      @(posedge clk);
+  endtask
+
+  // configuration ring
+  // ring inputs change on the falling edge of ring_clk
+  task automatic ring_shift_image(engine_config_t image [ENGINES], output logic [7:0] captured [RING_BYTES]);
+    for (int s = RING_BYTES - 1; s >= 0; s--) begin
+      @(negedge ring_clk);
+      ring_din = image[s / 17][8 * (s % 17) +: 8];
+      ring_shift = 1'b1;
+      @(posedge ring_clk);
+      captured[RING_BYTES - 1 - s] = ring_dout;
+    end
+    @(negedge ring_clk);
+    ring_shift = 1'b0;
+    for (int e = 0; e < ENGINES; e++)
+      ring_content[e] = image[e];
+  endtask
+
+  task automatic ring_pulse_update();
+    @(negedge ring_clk);
+    ring_update = 1'b1;
+    @(posedge ring_clk);
+    for (int e = 0; e < ENGINES; e++)
+      if (ring_content[e] != held_config[e]) begin
+        held_config[e] = ring_content[e];
+        config_ready_cycle[e] = cycle + CROSSING_CYCLES;
+        if (engine_in_frame[e]) begin
+          updates_in_frame += 1;
+          update_in_frame[e] = 1'b1;
+        end
+      end
+    @(negedge ring_clk);
+    ring_update = 1'b0;
+  endtask
+
+  task automatic ring_program(engine_config_t image [ENGINES]);
+    logic [7:0] captured [RING_BYTES];
+    ring_shift_image(image, captured);
+    ring_pulse_update();
+  endtask
+
+  // shift the ring's own content through once more, so that nothing changes
+  task automatic ring_readback();
+    logic [7:0] captured [RING_BYTES];
+    engine_config_t image [ENGINES];
+    int s;
+    for (int e = 0; e < ENGINES; e++)
+      image[e] = ring_content[e];
+    ring_shift_image(image, captured);
+    for (int k = 0; k < RING_BYTES; k++) begin
+      s = RING_BYTES - 1 - k;
+      if (captured[k] !== image[s / 17][8 * (s % 17) +: 8]) begin
+        fail($sformatf("ring readback: stage %0d (engine %0d byte %0d) reads %02h, written %02h",
+                       s, s / 17, s % 17, captured[k], image[s / 17][8 * (s % 17) +: 8]));
+        return;
+      end
+    end
+    $display("%0d ns: ring read back through ring_dout, %0d bytes", $time, RING_BYTES);
+  endtask
+
+  // A frame's configuration can only change between that engine's frames, so each
+  // update waits until the frame before the new one has taken its first pixel.
+  bit scheduler_stop = 1'b0;
+
+  task automatic ring_scheduler();
+    engine_config_t image [ENGINES];
+    logic [7:0] captured [RING_BYTES];
+    bit preload [ENGINES];
+    int target [ENGINES];
+    bit change;
+    bit ready;
+    int j;
+    forever begin
+      @(posedge ring_clk);
+      if (scheduler_stop || failed)
+        return;
+      change = 1'b0;
+      for (int e = 0; e < ENGINES; e++) begin
+        j = jobs_started[e];
+        image[e] = held_config[e];
+        preload[e] = 1'b0;
+        target[e] = 0;
+        if (j < job_count[e] && job_config[e][j] != held_config[e]) begin
+          image[e] = job_config[e][j];
+          change = 1'b1;
+        end else if (j + 1 < job_count[e] && job_config[e][j + 1] != held_config[e]) begin
+          image[e] = job_config[e][j + 1];
+          preload[e] = 1'b1;
+          target[e] = j + 1;
+          change = 1'b1;
+        end
+      end
+      if (!change)
+        continue;
+      for (int e = 0; e < ENGINES; e++)
+        preload_hold[e] = preload[e];
+      ring_shift_image(image, captured);
+      for (int e = 0; e < ENGINES; e++)
+        preload_hold[e] = 1'b0;
+      do begin
+        ready = 1'b1;
+        for (int e = 0; e < ENGINES; e++)
+          if (preload[e] && jobs_started[e] < target[e])
+            ready = 1'b0;
+        if (!ready)
+          @(posedge ring_clk);
+      end while (!ready && !failed);
+      ring_pulse_update();
+    end
+  endtask
+
+  // resets
+  task automatic power_up();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    trst_n = 1'b0;
+    #100.3;
+    ring_rst_n = 1'b1;
+    trst_n = 1'b1;
+    repeat (3) @(posedge ring_clk);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    for (int e = 0; e < ENGINES; e++) begin
+      held_config[e] = reset_config;
+      ring_content[e] = reset_config;
+      config_ready_cycle[e] = cycle + RESET_IDLE_CYCLES + CROSSING_CYCLES;
+    end
+  endtask
+
+  // test access port
+  task automatic tap_step(logic mode, logic data, output logic sampled);
+    @(negedge tck);
+    tms = mode;
+    tdi = data;
+    @(posedge tck);
+    sampled = tdo;
+  endtask
+
+  task automatic tap_reset();
+    logic unused;
+    repeat (5) tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  // from and back to Run-Test/Idle
+  task automatic tap_scan_ir(logic [3:0] value, output logic [3:0] captured);
+    logic unused;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < 4; i++)
+      tap_step(i == 3, value[i], captured[i]);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_scan_dr(int length, logic [63:0] value, output logic [63:0] captured);
+    logic unused;
+    captured = 64'h0;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < length; i++)
+      tap_step(i == length - 1, value[i], captured[i]);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_instruction(logic [3:0] code);
+    logic [3:0] captured;
+    tap_scan_ir(code, captured);
+    if (captured[1:0] !== 2'b01)
+      fail($sformatf("TAP: instruction register captured %04b, the two low bits must be 01", captured));
+  endtask
+
+  task automatic tap_check_idcode(string when);
+    logic [63:0] captured;
+    tap_scan_dr(32, 64'h0, captured);
+    if (captured[31:0] !== IDCODE)
+      fail($sformatf("TAP: IDCODE %08h %s, expected %08h", captured[31:0], when, IDCODE));
+  endtask
+
+  task automatic tap_check_bypass(logic [3:0] code);
+    logic [63:0] pattern;
+    logic [63:0] captured;
+    pattern = {32'h0, next_random()};
+    tap_instruction(code);
+    tap_scan_dr(17, pattern, captured);
+    if (captured[16:0] !== {pattern[15:0], 1'b0})
+      fail($sformatf("TAP: instruction %04b shifted %05h for %05h, not a one-bit bypass", code, captured[16:0], pattern[16:0]));
+  endtask
+
+  task automatic tap_status(output logic [2*ENGINES-1:0] status);
+    logic [63:0] captured;
+    tap_scan_dr(2 * ENGINES, 64'h0, captured);
+    status = captured[2*ENGINES-1:0];
+  endtask
+
+  // scene throughput
+  function automatic int slowest_rate();
+    int rate;
+    int lowest;
+    lowest = 1 << 30;
+    for (int e = 0; e < ENGINES; e++)
+      if (pixels_accepted[e] > 0) begin
+        rate = int'((64'(pixels_accepted[e]) * 1000) / 64'(last_accept_cycle[e] - first_accept_cycle[e] + 1));
+        $display("engine %0d: %0d pixels in %0d cycles", e, pixels_accepted[e], last_accept_cycle[e] - first_accept_cycle[e] + 1);
+        if (rate < lowest)
+          lowest = rate;
+      end
+    return lowest;
+  endfunction
+
+  function automatic void clear_pixel_counts();
+    for (int e = 0; e < ENGINES; e++) begin
+      pixels_accepted[e] = 0;
+      first_accept_cycle[e] = -1;
+      last_accept_cycle[e] = -1;
+    end
+  endfunction
+
+  function automatic longint job_pixels(int e);
+    longint total;
+    total = 0;
+    for (int j = 0; j < job_count[e]; j++)
+      total += job_sent_pixels[e][j] + job_junk[e][j];
+    return total;
+  endfunction
+
+  function automatic void set_watchdog(longint extra);
+    longint longest;
+    longest = 0;
+    for (int e = 0; e < ENGINES; e++)
+      if (job_pixels(e) > longest)
+        longest = job_pixels(e);
+    watchdog_cycles = cycle + 200000 + 8 * longest + extra;
+  endfunction
+
+  // every run that only sends its case's frames
+  task automatic run_case(int gap_percent, int junk, bit mangle);
+    int first [ENGINES];
+    int last [ENGINES];
+    for (int e = 0; e < ENGINES; e++)
+      for (int f = 0; f < frame_count[e]; f++)
+        void'(add_case_job(e, f, MANGLE_NONE, junk));
+    if (mangle)
+      for (int e = 0; e < 2; e++)
+        for (int f = 0; f < frame_count[e]; f++)
+          if (!frame_lost[e][f]) begin
+            void'(add_case_job(e, f, MANGLE_TLAST, junk));
+            void'(add_case_job(e, f, MANGLE_TUSER, junk));
+            break;
+          end
+    set_watchdog(0);
+    for (int e = 0; e < ENGINES; e++) begin
+      first[e] = 0;
+      last[e] = job_count[e] - 1;
+    end
+    clear_pixel_counts();
+    fork
+      ring_scheduler();
+    join_none
+    start_drivers(first, last, gap_percent);
+    wait_outputs_done();
+    scheduler_stop = 1'b1;
+  endtask
+
+  task automatic run_throughput(bit scene);
+    for (int e = 0; e < ENGINES; e++)
+      for (int f = 0; f < frame_count[e]; f++)
+        if (frame_lost[e][f])
+          fail($sformatf("case: engine %0d frame %0d of this run exceeds the engine's capacity", e, f));
+    ready_percent = 100;
+    run_case(0, 0, 1'b0);
+    if (scene && !failed)
+      $display("FIGURE scene_pixels_per_kcycle %0d", slowest_rate());
+    else if (!failed)
+      void'(slowest_rate());
+  endtask
+
+  task automatic run_config();
+    ready_percent = 100;
+    run_case(0, 0, 1'b0);
+    if (failed)
+      return;
+    $display("configuration updates inside a frame: %0d, followed by a back-to-back frame: %0d",
+             updates_in_frame, updates_back_to_back);
+    if (updates_back_to_back == 0)
+      fail("no configuration update landed inside a frame that was followed back to back by the next");
+    @(posedge ring_clk);
+    ring_readback();
+  endtask
+
+  // two engines' frames from the resets case, interrupted by rst_n and sent again
+  task automatic interrupt_with_rst_n(int job_cut [ENGINES], int job_again [ENGINES]);
+    int first [ENGINES];
+    int last [ENGINES];
+    ready_percent = 50;
+    for (int e = 0; e < ENGINES; e++) begin
+      first[e] = job_cut[e];
+      last[e] = job_cut[e];
+      pixels_accepted[e] = 0;
+    end
+    start_drivers(first, last, 0);
+    wait_accepted(0, job_width[0][job_cut[0]] * job_height[0][job_cut[0]] / 2);
+
+    // assert between edges, with beats waiting at the sink
+    ready_percent = 0;
+    repeat (4) @(posedge clk);
+    #(period_ns * 0.4);
+    rst_n = 1'b0;
+    $display("%0d ns: rst_n asserted, engine 0 has taken %0d pixels", $time, pixels_accepted[0]);
+    for (int e = 0; e < ENGINES; e++)
+      driver_abort[e] = 1'b1;
+    while (drivers_busy > 0)
+      @(posedge clk);
+    for (int e = 0; e < ENGINES; e++) begin
+      driver_abort[e] = 1'b0;
+      first[e] = job_again[e];
+      last[e] = job_again[e];
+    end
+    ready_percent = 100;
+    start_drivers(first, last, 0);
+    repeat (5) @(posedge clk);
+    #(period_ns * 0.6);
+    rst_n = 1'b1;
+    $display("%0d ns: rst_n released with a pixel offered and the sink ready", $time);
+    wait_outputs_done();
+  endtask
+
+  task automatic run_reset_clk();
+    engine_config_t image [ENGINES];
+    int cut [ENGINES];
+    int again [ENGINES];
+    for (int e = 0; e < ENGINES; e++)
+      if (frame_count[e] < 2) begin
+        fail($sformatf("case: engine %0d needs two frames", e));
+        return;
+      end
+    for (int e = 0; e < ENGINES; e++) begin
+      cut[e] = add_case_job(e, 0, MANGLE_NONE, 0);
+      again[e] = add_case_job(e, 0, MANGLE_NONE, 0);
+      void'(add_case_job(e, 1, MANGLE_NONE, 0));
+      void'(add_case_job(e, 1, MANGLE_NONE, 0));
+    end
+    set_watchdog(0);
+
+    // after one update
+    for (int e = 0; e < ENGINES; e++)
+      image[e] = job_config[e][cut[e]];
+    ring_program(image);
+    interrupt_with_rst_n(cut, again);
+    if (failed)
+      return;
+
+    // after two updates
+    for (int e = 0; e < ENGINES; e++) begin
+      image[e] = job_config[e][cut[e] + 2];
+      cut[e] += 2;
+      again[e] += 2;
+    end
+    ring_program(image);
+    interrupt_with_rst_n(cut, again);
+  endtask
+
+  // ring_rst_n alone, mid-frame. The next frame then runs on the reset values, so it is
+  // 1024 x 1024: three uniform rows show the width and, with area_open 0, runs released at
+  // once. rst_n then drops that frame, because a whole one would take a million cycles.
+  task automatic run_reset_ring();
+    engine_config_t image [ENGINES];
+    engine_config_t next_image [ENGINES];
+    logic [7:0] captured [RING_BYTES];
+    int first [ENGINES];
+    int last [ENGINES];
+    bit reset_image;
+    bit zero_image;
+    bit released;
+    int s;
+    for (int e = 0; e < ENGINES; e++)
+      if (frame_count[e] < 2) begin
+        fail($sformatf("case: engine %0d needs two frames", e));
+        return;
+      end
+    for (int e = 0; e < ENGINES; e++) begin
+      void'(add_case_job(e, 0, MANGLE_NONE, 0));
+      void'(add_uniform_job(e, 1024, 1024, 8'(100 + e), reset_config));
+      job_sent_pixels[e][1] = 3 * 1024;
+      void'(add_case_job(e, 1, MANGLE_NONE, 0));
+      image[e] = job_config[e][0];
+      next_image[e] = job_config[e][2];
+    end
+    set_watchdog(0);
+    ready_percent = 70;
+
+    ring_program(image);
+    for (int e = 0; e < ENGINES; e++) begin
+      first[e] = 0;
+      last[e] = 1;
+    end
+    start_drivers(first, last, 0);
+    wait_accepted(0, job_width[0][0] * job_height[0][0] / 3);
+
+    @(posedge ring_clk);
+    #13.0;
+    ring_rst_n = 1'b0;
+    $display("%0d ns: ring_rst_n asserted, engine 0 has taken %0d pixels", $time, pixels_accepted[0]);
+    repeat (3) @(posedge ring_clk);
+    #17.0;
+    ring_rst_n = 1'b1;
+    for (int e = 0; e < ENGINES; e++) begin
+      held_config[e] = reset_config;
+      config_ready_cycle[e] = cycle + 8 * 3 + CROSSING_CYCLES;
+    end
+
+    // a marker byte on the first two edges, which the ring must ignore
+    ring_din = 8'hA5;
+    ring_shift = 1'b1;
+    repeat (2) @(posedge ring_clk);
+    ring_shift_image(next_image, captured);
+    reset_image = 1'b1;
+    zero_image = 1'b1;
+    for (int k = 0; k < RING_BYTES; k++) begin
+      s = RING_BYTES - 1 - k;
+      if (captured[k] !== reset_config[8 * (s % 17) +: 8])
+        reset_image = 1'b0;
+      if (captured[k] !== 8'h00)
+        zero_image = 1'b0;
+    end
+    if (!reset_image && !zero_image) begin
+      fail($sformatf("ring after ring_rst_n: stages 1 and 0 read %02h %02h, and the whole ring is neither reset values nor zero (A5 is the ignored shift)",
+                     captured[RING_BYTES - 2], captured[RING_BYTES - 1]));
+      return;
+    end
+    $display("%0d ns: ring stages read %s after ring_rst_n, with the two shifts after release ignored",
+             $time, reset_image ? "the reset values" : "zero");
+
+    while (!failed && drivers_busy > 0)
+      @(posedge clk);
+    repeat (4096) begin
+      released = 1'b1;
+      for (int e = 0; e < ENGINES; e++)
+        if (!(out_queue[e].size() == 1 && out_queue[e][0] == 1 && head_loaded[e] && received_runs[e] >= 2))
+          released = 1'b0;
+      if (released)
+        break;
+      @(posedge clk);
+    end
+    if (!released) begin
+      fail("after ring_rst_n the next frame did not release the runs of two 1024-wide rows");
+      return;
+    end
+    $display("%0d ns: frames after ring_rst_n run 1024 wide with area_open 0", $time);
+
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    repeat (3) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    ring_pulse_update();
+    ring_readback();
+    for (int e = 0; e < ENGINES; e++) begin
+      first[e] = 2;
+      last[e] = 2;
+    end
+    start_drivers(first, last, 0);
+    wait_outputs_done();
+  endtask
+
+  task automatic run_tap();
+    engine_config_t image [ENGINES];
+    logic [2*ENGINES-1:0] status;
+    int first [ENGINES];
+    int last [ENGINES];
+    int polls;
+    logic [63:0] unused;
+
+    for (int e = 0; e < ENGINES; e++)
+      if (frame_count[e] > 0) begin
+        void'(add_case_job(e, 0, MANGLE_NONE, 0));
+        image[e] = job_config[e][0];
+      end else
+        image[e] = reset_config;
+    set_watchdog(400000);
+    ready_percent = 100;
+    tck_enable = 1'b1;
+
+    tap_reset();
+    tap_check_idcode("after trst_n");
+    tap_check_bypass(IR_BYPASS);
+    tap_check_bypass(4'b0110);
+    tap_instruction(IR_IDCODE);
+    tap_check_idcode("selected by its code");
+    tap_instruction(IR_MBIST_STATUS);
+    tap_status(status);
+    for (int e = 0; e < ENGINES; e++)
+      if (status[2*e] !== 1'b0)
+        fail($sformatf("TAP: engine %0d reports BIST done before any start", e));
+    ring_program(image);
+
+    // first BIST, with junk pixels offered throughout
+    @(negedge clk);
+    for (int e = 0; e < ENGINES; e++) begin
+      drive_valid[e] = 1'b1;
+      drive_user[e] = 1'b0;
+      drive_last[e] = 1'b0;
+    end
+    stall_watch = 1'b0;
+    tap_instruction(IR_MBIST_START);
+    tap_scan_dr(1, 64'h1, unused);
+    repeat (20) @(posedge clk);
+    for (int e = 0; e < ENGINES; e++) begin
+      bist_watch[e] = 1'b1;
+      bist_start_cycle[e] = cycle;
+    end
+    tap_instruction(IR_MBIST_STATUS);
+    polls = 0;
+    do begin
+      tap_status(status);
+      polls += 1;
+    end while ((status & {ENGINES{2'b01}}) !== {ENGINES{2'b01}} && polls < 4000 && !failed);
+    $display("%0d ns: BIST status %b after %0d reads", $time, status, polls);
+    if (status !== {ENGINES{2'b11}})
+      fail($sformatf("TAP: BIST status %b, every engine must be done and pass", status));
+    repeat (4) @(posedge clk);
+    @(negedge clk);
+    for (int e = 0; e < ENGINES; e++) begin
+      if (bist_watch[e])
+        fail($sformatf("engine %0d: pix_tready still low after BIST reported done", e));
+      else if (bist_end_cycle[e] - bist_start_cycle[e] < 6 * 256)
+        fail($sformatf("engine %0d: BIST ended after %0d cycles, too short for March C- over 256 words", e,
+                       bist_end_cycle[e] - bist_start_cycle[e]));
+      else
+        $display("engine %0d: pix_tready low for %0d cycles of BIST", e, bist_end_cycle[e] - bist_start_cycle[e] + 20);
+      drive_valid[e] = 1'b0;
+    end
+
+    // second BIST, with trst_n alone while it runs
+    tap_instruction(IR_MBIST_START);
+    tap_scan_dr(1, 64'h1, unused);
+    repeat (20) @(posedge clk);
+    for (int e = 0; e < ENGINES; e++) begin
+      bist_watch[e] = 1'b1;
+      bist_start_cycle[e] = cycle;
+    end
+    tap_instruction(IR_MBIST_STATUS);
+    tap_status(status);
+    if ((status & {ENGINES{2'b01}}) !== '0)
+      fail($sformatf("TAP: BIST status %b just after a new start, done must clear", status));
+    @(negedge tck);
+    #7.0;
+    trst_n = 1'b0;
+    repeat (3) @(posedge tck);
+    #9.0;
+    trst_n = 1'b1;
+    $display("%0d ns: trst_n pulsed during BIST", $time);
+    tap_step(1'b0, 1'b0, unused[0]);
+    tap_check_idcode("after trst_n during BIST");
+    while (!failed && (bist_watch[0] || bist_watch[1] || bist_watch[2] || bist_watch[3]))
+      @(posedge clk);
+    tap_instruction(IR_MBIST_STATUS);
+    tap_status(status);
+    if (status !== {ENGINES{2'b11}})
+      fail($sformatf("TAP: BIST status %b after trst_n during the run, every engine must be done and pass", status));
+    stall_watch = 1'b1;
+
+    // engines work after BIST
+    for (int e = 0; e < ENGINES; e++) begin
+      first[e] = 0;
+      last[e] = job_count[e] - 1;
+    end
+    start_drivers(first, last, 0);
+    wait_outputs_done();
+
+    // rst_n clears done
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    repeat (4) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    repeat (RESET_IDLE_CYCLES + 10) @(posedge clk);
+    tap_status(status);
+    if ((status & {ENGINES{2'b01}}) !== '0)
+      fail($sformatf("TAP: BIST status %b after rst_n, done must clear", status));
+  endtask
+
+  // main sequence
+  initial begin
+    int gap;
+    make_reset_config();
+    if (!$value$plusargs("test=%s", test_name)) begin
+      fail("no +test= given");
+    end
+    if ($value$plusargs("seed=%d", seed))
+      random_state = 32'(seed) * 32'h9E37_79B9 + 32'h2545_f491;
+    if (random_state == 0)
+      random_state = 32'h2545_f491;
+    if (!$value$plusargs("case=%s", case_name))
+      case (test_name)
+        "reset_clk", "reset_ring": case_name = "resets";
+        "tap": case_name = "random";
+        default: case_name = test_name;
+      endcase
+    $display("test %s, case %s, seed %0d, clk period %.3f ns", test_name, case_name, seed, period_ns);
+
+    load_case(case_name);
+    power_up();
+
+    if (!failed)
+      case (test_name)
+        "workload": run_throughput(1'b0);
+        "scene": run_throughput(1'b1);
+        "backpressure": begin
+          ready_percent = 50;
+          run_case(40, 3, 1'b0);
+        end
+        "config": run_config();
+        "reset_clk": run_reset_clk();
+        "reset_ring": run_reset_ring();
+        "overflow", "sizes": begin
+          ready_percent = 100;
+          run_case(0, 0, 1'b0);
+        end
+        "directed": begin
+          ready_percent = 90;
+          run_case(5, 2, 1'b1);
+        end
+        "random": begin
+          ready_percent = 80;
+          run_case(10, 0, 1'b0);
+        end
+        "tap": run_tap();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+
+    // a beat after the last frame fails as a beat with no frame open
+    repeat (QUIET_CYCLES) @(posedge clk);
+    if (!failed) begin
+      $display("%0d frames and %0d beats checked in %0d cycles", frames_checked[0] + frames_checked[1] + frames_checked[2] + frames_checked[3],
+               beats_checked, cycle);
+      $display("BENCH PASS");
+      $finish;
+    end
+  end
+
+endmodule
