@@ -1,9 +1,10 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-# Liberty's fanout limit of 8 binds the tree as well, so the leaves take at most 8 sinks.
+# Liberty's fanout limit of 8 binds the tree as well, so the leaves take at most 8 sinks. The skew bound keeps the
+# tree builder from spending skew on timing.
 clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS -sink_clustering_enable \
     -sink_clustering_size $CTS_CLUSTER_SIZE -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER \
-    -distance_between_buffers $CTS_BUFFER_DISTANCE
+    -distance_between_buffers $CTS_BUFFER_DISTANCE -max_skew $CTS_MAX_SKEW
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
