@@ -37,19 +37,22 @@ def uniform(height, width, gray):
     return np.full((height, width), gray, dtype=np.uint8)
 
 
-def texture(rng, height, width, values, longest_run, keep_above=0.0):
-    """Rows of short runs drawn from values; a run copies the row above with probability keep_above."""
+def texture(rng, height, width, values, longest_run, keep_above=0.0, weights=None):
+    """Rows of short runs drawn from values. A run copies the row above with probability keep_above."""
     values = np.asarray(values)
+    if weights is not None:
+        weights = np.asarray(weights, dtype=float) / np.sum(weights)
     image = np.zeros((height, width), dtype=np.uint8)
     for y in range(height):
         x = 0
         while x < width:
-            length = int(rng.integers(1, longest_run + 1))
-            end = min(x + length, width)
+            end = min(x + int(rng.integers(1, longest_run + 1)), width)
             if y and rng.random() < keep_above:
                 image[y, x:end] = image[y - 1, x:end]
-            else:
+            elif weights is None:
                 image[y, x:end] = values[rng.integers(len(values))]
+            else:
+                image[y, x:end] = values[rng.choice(len(values), p=weights)]
             x = end
     return image
 
@@ -230,24 +233,9 @@ def case_directed():
 
 def workload_image(rng):
     values = np.linspace(30, 240, 12).astype(int)
-    image = weighted_texture(rng, 48, 1024, values, [0.45 / 11] * 11 + [0.55], 3, 0.2)
+    image = texture(rng, 48, 1024, values, 3, 0.2, [0.45 / 11] * 11 + [0.55])
     image[0, :] = values[-1]
     image[:, ::24] = values[-1]
-    return image
-
-
-def weighted_texture(rng, height, width, values, weights, longest_run, keep_above):
-    weights = np.asarray(weights, dtype=float) / np.sum(weights)
-    image = np.zeros((height, width), dtype=np.uint8)
-    for y in range(height):
-        x = 0
-        while x < width:
-            end = min(x + int(rng.integers(1, longest_run + 1)), width)
-            if y and rng.random() < keep_above:
-                image[y, x:end] = image[y - 1, x:end]
-            else:
-                image[y, x:end] = values[rng.choice(len(values), p=weights)]
-            x = end
     return image
 
 

@@ -336,6 +336,7 @@ class StreamEngine:
         keep.decided = keep.decided or other.decided
         other.alias = keep
         del self.open[other]
+        # the line buffer can still hold the merged label during the next row
         self.held[row] += 1
 
     def mark_ancestors(self, node):
@@ -351,6 +352,7 @@ class StreamEngine:
         same = {}
         below = {}
         visited = set()
+        # neighbour chains share their lower part, so each walk stops at a node already seen
         for start in dict.fromkeys(find(node) for node in neighbours):
             lowest_above = None
             node = start
@@ -441,6 +443,8 @@ class StreamEngine:
                 self.mark_ancestors(parent)
 
     def settle(self, node):
+        # a node can become decided at its own closure, when its last child folds into it,
+        # so the walk stops at the first decided node whether it is open or closed
         while True:
             node = find(node)
             if node.decided or not node.closed or node.parent is None:

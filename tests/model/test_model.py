@@ -101,6 +101,33 @@ def test_exact_part_matches_definitions():
             assert {values[(y, x)] for x in range(x_start, x_end + 1)} == {value}
 
 
+def open_node_peak(image):
+    height, width = image.shape
+    peak = 0
+    for y in range(height):
+        for _, x_end, _ in model.split_runs(image[y]):
+            taken = np.zeros(image.shape, dtype=bool)
+            taken[:y] = True
+            taken[y, :x_end + 1] = True
+            seen = np.where(taken, image.astype(int), -1)
+            count = 0
+            for level in sorted(set(image[taken].tolist())):
+                for pixels in components(seen, level):
+                    if any(seen[p] == level for p in pixels) and any(
+                            p[0] >= y - 1 for p in pixels):
+                        count += 1
+            peak = max(peak, count)
+    return peak
+
+
+def test_open_node_peak_matches_definitions():
+    rng = np.random.default_rng(14)
+    for _ in range(40):
+        image = random_frame(rng, tallest=6, widest=10)
+        result = model.stream_frame(image, model.Config(area_open=0))
+        assert result.peak_open_nodes == open_node_peak(image)
+
+
 def test_streaming_agrees_with_exact():
     rng = np.random.default_rng(12)
     lost = 0
