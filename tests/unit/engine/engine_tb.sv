@@ -63,15 +63,33 @@ module engine_tb;
   int gap_percent;
   int stall_percent;
   int seed;
+  int engine;
   int errors = 0;
   longint first_pixel_cycle = -1;
   longint last_pixel_cycle = 0;
   longint pixels_taken = 0;
   longint cycle = 0;
 
+  longint merge_cycles [32];
+  longint closure_cycles [16];
+  longint compaction_cycles [8];
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    merge_cycles[dut.u_merge_unit.state]++;
+    closure_cycles[dut.u_closure_scan.state]++;
+    compaction_cycles[dut.u_region_filter.compact_state]++;
   end
+
+  task automatic profile();
+    $write("merge states:");
+    foreach (merge_cycles[i]) if (merge_cycles[i] != 0) $write(" %0d:%0d", i, merge_cycles[i]);
+    $write("\nclosure states:");
+    foreach (closure_cycles[i]) if (closure_cycles[i] != 0) $write(" %0d:%0d", i, closure_cycles[i]);
+    $write("\ncompaction states:");
+    foreach (compaction_cycles[i]) if (compaction_cycles[i] != 0) $write(" %0d:%0d", i, compaction_cycles[i]);
+    $write("\n");
+  endtask
 
   function automatic logic [31:0] clamp(input logic [31:0] value, input logic [31:0] lowest,
                                         input logic [31:0] highest);
@@ -86,7 +104,16 @@ module engine_tb;
     forever begin
       logic [63:0] word = words[index];
       logic [7:0] kind = word[63:56];
-      if (kind == 8'h01) begin
+      bit mine = (int'(word[51:48]) == engine);
+      if (kind == 8'h02 && !mine) begin
+        index += 1 + (int'(word[31:16]) * int'(word[15:0]) + 7) / 8;
+      end else if (kind == 8'h03 && !mine) begin
+        index += 1 + int'(word[31:0]);
+      end else if (kind == 8'h04 && !mine) begin
+        index += 4;
+      end else if (kind != 8'hFF && !mine) begin
+        index += 1;
+      end else if (kind == 8'h01) begin
         logic [31:0] value = word[31:0];
         unique case (word[47:40])
           8'd0: settings.width = 11'(clamp(value & 32'h7FF, 16, 1024));
@@ -252,6 +279,7 @@ module engine_tb;
     if (!$value$plusargs("gap=%d", gap_percent)) gap_percent = 0;
     if (!$value$plusargs("stall=%d", stall_percent)) stall_percent = 0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("engine=%d", engine)) engine = 0;
     void'($urandom(seed));
     $readmemh(case_path, words);
     parse();
@@ -266,7 +294,10 @@ module engine_tb;
     $display("pixels %0d over %0d cycles: %0d pixels per kilocycle", pixels_taken,
              last_pixel_cycle - first_pixel_cycle + 1,
              1000 * pixels_taken / (last_pixel_cycle - first_pixel_cycle + 1));
-    if (errors == 0) begin
+    profile();
+    if (frames.size() == 0) begin
+      $fatal(1, "ENGINE FAIL no frames for engine %0d", engine);
+    end else if (errors == 0) begin
       $display("ENGINE PASS");
     end else begin
       $fatal(1, "ENGINE FAIL %0d errors", errors);

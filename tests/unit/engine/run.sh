@@ -39,6 +39,7 @@ status=0
 for case in "${cases[@]}"; do
   log=$build/$(basename $case .memh).log
   if $build/obj/Vengine_tb +case=$case +gap=${GAP:-0} +stall=${STALL:-0} +seed=${SEED:-1} \
+      +engine=${ENGINE:-0} \
       >$log 2>&1 && grep -q "^ENGINE PASS" $log; then
     grep -E "pixels per kilocycle|ENGINE PASS" $log
   else
