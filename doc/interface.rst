@@ -220,9 +220,9 @@ beat.
    * - 59:52
      - frame number, modulo 256, counted from 0 after ``rst_n``
    * - 51:36
-     - regions written for the frame
+     - regions written for the frame, modulo 2^16
    * - 35:16
-     - runs written for the frame
+     - runs written for the frame, modulo 2^20
    * - 15:3
      - zero
    * - 2

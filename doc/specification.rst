@@ -99,9 +99,12 @@ row.
 node that has no pixel in row ``y``, children before parents, judges each one
 and folds it into its parent. The run store is then compacted in order: each
 waiting run follows its node to the node's representative (when merged) or
-parent (when closed), repeatedly, until it reaches an open node. A run that
-reaches a decided node is written with that node's level as value. The others
-stay, and a row header stays only while at least one run of its row stays.
+parent (when closed), repeatedly, and stops at the first decided node, open or
+closed, or at the first open node. Note that a node can be decided at its own
+closure, when its last child folds into it. A run that stops at a decided node
+is written with that node's level as value. The others stay with the open node
+they reached, and a row header stays only while at least one run of its row
+stays.
 
 *Frame end.* After the row end of the last row, every open node closes,
 children before parents, and each waiting run is written with the level of the
