@@ -101,10 +101,8 @@ def region_beats(region):
 
 
 def end_beat(frame_number, regions, runs, flags):
-    if regions >= 1 << 16 or runs >= 1 << 20:
-        raise ValueError(f"{regions} regions or {runs} runs do not fit the end-of-frame counts")
-    return ((BEAT_END << 60) | ((frame_number & 0xFF) << 52) | (regions << 36)
-            | (runs << 16) | flags)
+    return ((BEAT_END << 60) | ((frame_number & 0xFF) << 52) | ((regions & 0xFFFF) << 36)
+            | ((runs & 0xFFFFF) << 16) | flags)
 
 
 @dataclasses.dataclass(frozen=True)
