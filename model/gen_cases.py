@@ -222,6 +222,29 @@ def case_directed():
     frames.append(Frame(0, {"width": 1024, "height": 16, "area_open": 1}, image,
                         "shaded bar rising 10 to 150 over 140 columns"))
 
+    # shading whose waiting runs are judged on stored area alone
+    image = np.tile((np.arange(1024) // 5).astype(np.uint8), (4, 1))
+    frames.append(Frame(0, {"width": 1024, "height": 4, "area_open": 64}, image,
+                        "gray x/5 in every row, area_open 64"))
+
+    # closed peaks freed at the row end before the next row takes labels
+    image = uniform(6, 1024, 0)
+    for row in range(6):
+        image[row, 4 * (row % 2):960:8] = 200
+    frames.append(Frame(0, {"width": 1024, "height": 6, "area_open": 2, "area_min": 1}, image,
+                        "120 one-pixel peaks a row, alternating columns"))
+
+    # a merged label reused while a child of it is still open
+    image = uniform(10, 32, 0)
+    image[0:8, 2:5] = 10
+    image[0:8, 10:13] = 10
+    image[1, 5:10] = 10
+    image[0:6, 3] = 20
+    image[4:6, 20] = 200
+    frames.append(Frame(0, {"width": 32, "height": 10, "area_open": 0, "area_min": 1,
+                            "stability_step": 1, "growth_max": 255}, image,
+                        "child of a merged label closes after a new peak takes a label"))
+
     for seed in range(8):
         rng = np.random.default_rng(2000 + seed)
         width = int(rng.integers(16, 41))
