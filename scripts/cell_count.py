@@ -30,8 +30,10 @@ def read_modules(path):
     return modules
 
 
-def read_areas(path):
+def read_library(path):
+    """Area of each cell, and the cells that hold a flip-flop."""
     areas = {}
+    flops = set()
     cell = None
     with open(path) as liberty:
         for line in liberty:
@@ -42,7 +44,9 @@ def read_areas(path):
             found = re.match(r"\s*area\s*:\s*([\d.]+)", line)
             if found and cell is not None and cell not in areas:
                 areas[cell] = float(found.group(1))
-    return areas
+            if cell is not None and re.match(r"\s*ff\s*\(", line):
+                flops.add(cell)
+    return areas, flops
 
 
 def unit_of(module):
@@ -58,7 +62,7 @@ def main():
     arguments = parser.parse_args()
 
     modules = read_modules(arguments.netlist)
-    areas = read_areas(arguments.liberty)
+    areas, flops = read_library(arguments.liberty)
     if arguments.top not in modules:
         sys.exit(f"cell_count: {arguments.top} is not a module of {arguments.netlist}")
 
@@ -66,7 +70,7 @@ def main():
     own = {}
     for module, instances in modules.items():
         cells = [kind for kind, _ in instances if kind not in modules and kind in areas]
-        own[module] = (len(cells), sum(areas[kind] for kind in cells))
+        own[module] = (len(cells), sum(kind in flops for kind in cells), sum(areas[kind] for kind in cells))
     unknown = sorted({kind for instances in modules.values() for kind, _ in instances
                       if kind not in modules and kind not in areas})
 
@@ -74,38 +78,35 @@ def main():
 
     def total(module):
         if module not in totals:
-            count, area = own[module]
+            figures = list(own[module])
             for kind, _ in modules[module]:
                 if kind in modules:
-                    inner_count, inner_area = total(kind)
-                    count += inner_count
-                    area += inner_area
-            totals[module] = (count, area)
+                    figures = [mine + inner for mine, inner in zip(figures, total(kind))]
+            totals[module] = tuple(figures)
         return totals[module]
 
     # every instance of a unit, with its cells below it
-    units = defaultdict(lambda: [0, 0, 0.0])
+    units = defaultdict(lambda: [0, 0, 0, 0.0])
 
     def walk(module):
         for kind, _ in modules[module]:
             if kind in modules:
-                count, area = total(kind)
                 entry = units[unit_of(kind)]
                 entry[0] += 1
-                entry[1] += count
-                entry[2] += area
+                for index, figure in enumerate(total(kind)):
+                    entry[index + 1] += figure
                 walk(kind)
 
     walk(arguments.top)
-    top_count, top_area = total(arguments.top)
-    top_own, top_own_area = own[arguments.top]
 
-    print(f"{'unit':<24} {'instances':>9} {'cells':>9} {'each':>8} {'area um2':>12}")
+    print(f"{'unit':<24} {'instances':>9} {'cells':>9} {'each':>8} {'registers':>9} {'area um2':>12}")
     for unit in sorted(units, key=lambda name: -units[name][1]):
-        instances, count, area = units[unit]
-        print(f"{unit:<24} {instances:>9} {count:>9} {count // instances:>8} {area:>12.0f}")
-    print(f"{'(top level glue)':<24} {1:>9} {top_own:>9} {top_own:>8} {top_own_area:>12.0f}")
-    print(f"{'total':<24} {'':>9} {top_count:>9} {'':>8} {top_area:>12.0f}")
+        instances, count, registers, area = units[unit]
+        print(f"{unit:<24} {instances:>9} {count:>9} {count // instances:>8} {registers:>9} {area:>12.0f}")
+    count, registers, area = own[arguments.top]
+    print(f"{'(top level glue)':<24} {1:>9} {count:>9} {count:>8} {registers:>9} {area:>12.0f}")
+    count, registers, area = total(arguments.top)
+    print(f"{'total':<24} {'':>9} {count:>9} {'':>8} {registers:>9} {area:>12.0f}")
     print("cells inside nested units also count in the unit that holds them")
     if unknown:
         print(f"not counted (macros and cells without an area): {', '.join(unknown)}")
