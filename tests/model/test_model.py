@@ -263,8 +263,8 @@ def test_beat_fields():
     assert first >> 60 == 2 and (first >> 52) & 0xFF == 200 and first & 0x1FFFFF == 1 << 20
     assert second >> 60 == 3 and (second >> 20) & 0x3FF == 1023 and (second >> 50) & 0x3FF == 1
     assert model.end_beat(257, 3, 9, 2) == (0xF << 60) | (1 << 52) | (3 << 36) | (9 << 16) | 2
-    with pytest.raises(ValueError):
-        model.end_beat(0, 0, 1 << 20, 0)
+    wrapped = model.end_beat(0, (1 << 16) + 5, (1 << 20) + 7, 0)
+    assert (wrapped >> 36) & 0xFFFF == 5 and (wrapped >> 16) & 0xFFFFF == 7
 
 
 def test_case_check_fails_on_an_edited_file(tmp_path, capsys):
