@@ -42,6 +42,9 @@ module merge_unit
   input logic [7:0] port_a_level,
   input logic port_a_decided,
   input logic port_a_alias,
+  output logic [7:0] port_c_label,
+  input logic [7:0] port_c_parent,
+  input logic port_c_alias,
   output logic [7:0] port_b_label,
   input logic [7:0] port_b_parent,
   input logic [7:0] port_b_level,
@@ -88,41 +91,37 @@ module merge_unit
     STATE_IDLE,
     STATE_START,
     STATE_NEXT,
-    STATE_RESOLVE,
     STATE_FIND,
     STATE_FOUND,
     STATE_SETUP,
     STATE_LOOP,
-    STATE_DRAIN,
-    STATE_WALK,
-    STATE_CHECK,
+    STATE_FINISH,
     STATE_RELEASE,
     STATE_STORE,
-    STATE_LINE,
+    STATE_COMMIT,
     STATE_ROW_END,
     STATE_SKIP
   } state_t;
 
   state_t state;
   run_t current;
+  run_t head;
   logic find_mode;
   logic left_pending;
   logic [7:0] left_label;
   logic [7:0] carry_label;
-  logic [7:0] raw_label;
   logic [7:0] own;
   logic [7:0] tentative;
   logic [7:0] walk_label;
+  logic [7:0] neighbour;
   logic [7:0] node_x;
   logic [7:0] node_y;
   logic [7:0] node_z;
   logic [7:0] level_x;
   logic carry;
-  logic own_decided;
-  logic [7:0] line_word;
-  logic [7:0] line_last_word;
-  logic [7:0] resolved;
-  logic [7:0] neighbour;
+
+  // the run being taken or the run in work
+  assign head = (state == STATE_IDLE) ? run : current;
 
   // upper neighbours
   logic scan_start;
@@ -136,8 +135,9 @@ module merge_unit
   logic scan_read_request;
   logic [7:0] scan_read_address;
   logic [9:0] scan_last_column;
+  logic scan_allowed;
 
-  assign scan_last_column = current.row_end ? current.x_end : current.x_end + 10'd1;
+  assign scan_last_column = head.row_end ? head.x_end : head.x_end + 10'd1;
 
   upper_scan u_upper_scan (
     .clk(clk),
@@ -145,10 +145,10 @@ module merge_unit
     .start(scan_start),
     .stop(scan_stop),
     .invalidate(scan_invalidate),
-    .x_start(current.x_start),
-    .x_end(current.x_end),
+    .x_start(head.x_start),
+    .x_end(head.x_end),
     .last_column(scan_last_column),
-    .carry_valid(current.x_start != 10'd0),
+    .carry_valid(head.x_start != 10'd0),
     .carry_label(carry_label),
     .label_valid(scan_label_valid),
     .label(scan_label),
@@ -157,34 +157,58 @@ module merge_unit
     .end_label(scan_end_label),
     .read_request(scan_read_request),
     .read_address(scan_read_address),
+    .read_grant(!writer_request),
     .read_valid(line_read_valid),
     .read_data(line_read_data)
   );
 
-  // line buffer write of the run's own label
-  logic [63:0] line_mask;
+  // labels of the current row
+  logic writer_idle;
+  logic writer_request;
+  logic [7:0] writer_address;
+  logic [63:0] writer_data;
+  logic [63:0] writer_mask;
+  logic commit;
 
-  always_comb begin
-    line_mask = '0;
-    for (int lane = 0; lane < 4; lane++) begin
-      if ({line_word, 2'(lane)} >= current.x_start && {line_word, 2'(lane)} <= current.x_end) begin
-        line_mask[lane*16 +: 16] = 16'hFFFF;
-      end
-    end
-  end
+  label_writer u_label_writer (
+    .clk(clk),
+    .rst_n(rst_n),
+    .clear(flush),
+    .commit_valid(commit),
+    .commit_x_start(current.x_start),
+    .commit_x_end(current.x_end),
+    .commit_label(own),
+    .commit_gray(current.gray),
+    .commit_row_end(current.row_end),
+    .idle(writer_idle),
+    .write_request(writer_request),
+    .write_address(writer_address),
+    .write_data(writer_data),
+    .write_mask(writer_mask)
+  );
 
-  assign line_request_valid = scan_read_request || (state == STATE_LINE);
-  assign line_request_write = (state == STATE_LINE);
-  assign line_request_address = (state == STATE_LINE) ? line_word : scan_read_address;
-  assign line_request_data = {4{own, current.gray}};
-  assign line_request_mask = line_mask;
+  assign line_request_valid = writer_request || scan_read_request;
+  assign line_request_write = writer_request;
+  assign line_request_address = writer_request ? writer_address : scan_read_address;
+  assign line_request_data = writer_data;
+  assign line_request_mask = writer_mask;
+
+  // a row reads the row above only after its last word is written
+  assign scan_allowed = (head.x_start != 10'd0) || writer_idle;
+
+  // neighbour labels name the node they had when written, so aliases resolve here
+  logic [7:0] next_label;
+  logic [7:0] resolved;
+
+  assign next_label = left_pending ? left_label : scan_label;
+  assign port_c_label = next_label;
+  assign resolved = port_c_alias ? port_c_parent : next_label;
 
   // read ports
   always_comb begin
     port_a_label = 8'd0;
     port_b_label = 8'd0;
     unique case (state)
-      STATE_RESOLVE: port_a_label = raw_label;
       STATE_FIND: port_a_label = walk_label;
       STATE_SETUP: begin
         port_a_label = own;
@@ -194,7 +218,7 @@ module merge_unit
         port_a_label = node_z;
         port_b_label = node_y;
       end
-      STATE_CHECK: port_a_label = own;
+      STATE_FINISH: port_a_label = own;
       default: begin
       end
     endcase
@@ -205,13 +229,27 @@ module merge_unit
   logic loop_climb;
   logic loop_equal;
   logic loop_tentative;
-  logic loop_stall;
 
   assign loop_exit = (node_x == node_y) || (node_y == 8'd0);
   assign loop_climb = (node_z != 8'd0) && (port_a_level >= port_b_level);
   assign loop_equal = (level_x == port_b_level);
   assign loop_tentative = (node_y == tentative);
-  assign loop_stall = loop_equal && !command_ready;
+
+  // starting a run
+  logic start_ready;
+  logic start_fast;
+  logic next_valid;
+  logic settled;
+  logic finish_release;
+  logic finish_store;
+  logic handed;
+
+  assign start_ready = free_valid && command_ready && scan_allowed;
+  assign start_fast = run_valid && !run.frame_start && !frame_lost && start_ready;
+  assign next_valid = left_pending || scan_label_valid;
+  assign settled = (state == STATE_FINISH) && !attribute_busy && !walk_busy;
+  assign finish_release = settled && port_a_decided;
+  assign finish_store = settled && !port_a_decided;
 
   // control outputs
   always_comb begin
@@ -219,7 +257,7 @@ module merge_unit
     config_take = 1'b0;
     allocate_enable = 1'b0;
     allocate_label = free_label;
-    allocate_level = current.gray;
+    allocate_level = head.gray;
     allocate_decided = (frame_config.area_open == '0);
     link_enable = 1'b0;
     link_child = node_x;
@@ -236,10 +274,10 @@ module merge_unit
     walk_enable = 1'b0;
     command_valid = 1'b0;
     command = '0;
-    command.x_start = current.x_start;
-    command.x_end = current.x_end;
-    command.row = current.row;
-    command.length = 11'(current.x_end - current.x_start) + 11'd1;
+    command.x_start = head.x_start;
+    command.x_end = head.x_end;
+    command.row = head.row;
+    command.length = 11'(head.x_end - head.x_start) + 11'd1;
     touched_enable = 1'b0;
     touched_label = own;
     scan_start = 1'b0;
@@ -252,16 +290,24 @@ module merge_unit
           run_take = 1'b1;
           config_take = run.frame_start;
         end
+        if (start_fast) begin
+          allocate_enable = 1'b1;
+          command_valid = 1'b1;
+          command.operation = NODE_ADD_RUN;
+          command.target = free_label;
+          command.fresh = 1'b1;
+          scan_start = (run.row != 10'd0);
+        end
       end
       STATE_START: begin
-        if (free_valid && command_ready) begin
+        if (start_ready) begin
           allocate_enable = 1'b1;
           command_valid = 1'b1;
           command.operation = NODE_ADD_RUN;
           command.target = free_label;
           command.fresh = 1'b1;
           scan_start = (current.row != 10'd0);
-        end else if (!free_valid) begin
+        end else if (!free_valid && scan_allowed) begin
           scan_start = (current.row != 10'd0);
         end
       end
@@ -269,7 +315,7 @@ module merge_unit
         if (!left_pending && scan_label_valid) begin
           scan_take = 1'b1;
         end
-        if (find_mode && !left_pending && !scan_label_valid && scan_done) begin
+        if (find_mode && !next_valid && scan_done) begin
           node_overflow = 1'b1;
         end
       end
@@ -288,7 +334,7 @@ module merge_unit
       end
       STATE_LOOP: begin
         if (loop_exit) begin
-          walk_request_enable = carry && (node_z != 8'd0);
+          walk_request_enable = carry && (node_z != 8'd0) && !port_a_decided;
           walk_request_label = node_z;
         end else if (loop_climb) begin
           decided_enable = carry && !port_a_decided;
@@ -320,12 +366,12 @@ module merge_unit
           decided_label = node_y;
         end
       end
-      STATE_WALK: begin
+      STATE_FINISH: begin
         walk_enable = 1'b1;
-      end
-      STATE_CHECK: begin
-        touched_enable = 1'b1;
-        discard_enable = (tentative != 8'd0) && (tentative != own);
+        if (settled) begin
+          touched_enable = 1'b1;
+          discard_enable = (tentative != 8'd0) && (tentative != own);
+        end
       end
       default: begin
       end
@@ -336,18 +382,22 @@ module merge_unit
   end
 
   assign scan_invalidate = (state == STATE_ROW_END) || (state == STATE_SKIP);
-  assign resolved = port_a_alias ? port_a_parent : raw_label;
 
-  assign release_valid = (state == STATE_RELEASE);
+  assign release_valid = (state == STATE_RELEASE) || finish_release;
   assign release_row = current.row;
   assign release_x_start = current.x_start;
   assign release_x_end = current.x_end;
   assign release_value = current.gray;
-  assign store_valid = (state == STATE_STORE);
+  assign store_valid = (state == STATE_STORE) || finish_store;
   assign store_row = current.row;
   assign store_x_start = current.x_start;
   assign store_x_end = current.x_end;
   assign store_label = own;
+
+  // the run leaves for the line buffer once it is written or stored
+  assign handed = (release_valid && release_ready) || (store_valid && store_ready)
+    || (state == STATE_COMMIT);
+  assign commit = handed && writer_idle && !frame_lost;
 
   assign row_end_valid = (state == STATE_ROW_END);
   assign row_end_frame = current.frame_end;
@@ -368,7 +418,6 @@ module merge_unit
       left_pending <= 1'b0;
       left_label <= 8'd0;
       carry_label <= 8'd0;
-      raw_label <= 8'd0;
       neighbour <= 8'd0;
       own <= 8'd0;
       tentative <= 8'd0;
@@ -378,9 +427,6 @@ module merge_unit
       node_z <= 8'd0;
       level_x <= 8'd0;
       carry <= 1'b0;
-      own_decided <= 1'b0;
-      line_word <= 8'd0;
-      line_last_word <= 8'd0;
     end else if (flush) begin
       state <= STATE_IDLE;
     end else begin
@@ -388,11 +434,17 @@ module merge_unit
         STATE_IDLE: begin
           if (run_take) begin
             current <= run;
+            left_pending <= (run.x_start != 10'd0);
             if (run.frame_start) begin
               frame_config <= next_config;
             end
             if (frame_lost && !run.frame_start) begin
               state <= run.frame_end ? STATE_ROW_END : STATE_IDLE;
+            end else if (start_fast) begin
+              own <= free_label;
+              tentative <= free_label;
+              find_mode <= 1'b0;
+              state <= STATE_NEXT;
             end else begin
               state <= STATE_START;
             end
@@ -400,13 +452,12 @@ module merge_unit
         end
 
         STATE_START: begin
-          left_pending <= (current.x_start != 10'd0);
-          if (free_valid && command_ready) begin
+          if (start_ready) begin
             own <= free_label;
             tentative <= free_label;
             find_mode <= 1'b0;
             state <= STATE_NEXT;
-          end else if (!free_valid) begin
+          end else if (!free_valid && scan_allowed) begin
             own <= 8'd0;
             tentative <= 8'd0;
             find_mode <= 1'b1;
@@ -415,25 +466,17 @@ module merge_unit
         end
 
         STATE_NEXT: begin
-          if (left_pending) begin
-            raw_label <= left_label;
+          if (next_valid) begin
             left_pending <= 1'b0;
-            state <= STATE_RESOLVE;
-          end else if (scan_label_valid) begin
-            raw_label <= scan_label;
-            state <= STATE_RESOLVE;
-          end else if (scan_done) begin
-            state <= find_mode ? STATE_SKIP : STATE_DRAIN;
-          end
-        end
-
-        STATE_RESOLVE: begin
-          neighbour <= resolved;
-          if (find_mode) begin
+            neighbour <= resolved;
             walk_label <= resolved;
-            state <= STATE_FIND;
-          end else begin
-            state <= STATE_SETUP;
+            if (find_mode) begin
+              state <= STATE_FIND;
+            end else if (resolved != own) begin
+              state <= STATE_SETUP;
+            end
+          end else if (scan_done) begin
+            state <= find_mode ? STATE_SKIP : STATE_FINISH;
           end
         end
 
@@ -457,23 +500,20 @@ module merge_unit
         end
 
         STATE_SETUP: begin
-          if (neighbour == own) begin
-            state <= STATE_NEXT;
-          end else if (port_b_level > current.gray) begin
+          if (port_b_level > current.gray) begin
             node_x <= neighbour;
             level_x <= port_b_level;
             node_y <= own;
             node_z <= port_b_parent;
             carry <= port_b_decided;
-            state <= STATE_LOOP;
           end else begin
             node_x <= own;
             level_x <= current.gray;
             node_y <= neighbour;
             node_z <= port_a_parent;
             carry <= port_a_decided;
-            state <= STATE_LOOP;
           end
+          state <= STATE_LOOP;
         end
 
         STATE_LOOP: begin
@@ -511,50 +551,19 @@ module merge_unit
           end
         end
 
-        STATE_DRAIN: begin
-          if (!attribute_busy) begin
-            state <= STATE_WALK;
-          end
-        end
-
-        STATE_WALK: begin
-          if (!walk_busy) begin
-            state <= STATE_CHECK;
-          end
-        end
-
-        STATE_CHECK: begin
-          own_decided <= port_a_decided;
-          state <= port_a_decided ? STATE_RELEASE : STATE_STORE;
-        end
-
-        STATE_RELEASE: begin
-          if (release_ready) begin
-            state <= STATE_LINE;
-            line_word <= current.x_start[9:2];
-            line_last_word <= current.x_end[9:2];
-          end
-        end
-
-        STATE_STORE: begin
-          if (store_ready) begin
-            state <= STATE_LINE;
-            line_word <= current.x_start[9:2];
-            line_last_word <= current.x_end[9:2];
-          end
-        end
-
-        STATE_LINE: begin
-          if (line_word == line_last_word) begin
-            left_label <= own;
-            carry_label <= scan_end_label;
-            if (current.row_end) begin
-              state <= STATE_ROW_END;
+        STATE_FINISH, STATE_RELEASE, STATE_STORE, STATE_COMMIT: begin
+          if (finish_release && !release_ready) begin
+            state <= STATE_RELEASE;
+          end else if (finish_store && !store_ready) begin
+            state <= STATE_STORE;
+          end else if (handed) begin
+            if (!commit && !frame_lost) begin
+              state <= STATE_COMMIT;
             end else begin
-              state <= STATE_IDLE;
+              left_label <= own;
+              carry_label <= scan_end_label;
+              state <= current.row_end ? STATE_ROW_END : STATE_IDLE;
             end
-          end else begin
-            line_word <= line_word + 8'd1;
           end
         end
 

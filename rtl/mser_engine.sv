@@ -189,6 +189,9 @@ module mser_engine
   logic port_a_decided;
   logic port_a_alias;
   logic port_a_closing;
+  logic [7:0] port_c_label;
+  logic [7:0] port_c_parent;
+  logic port_c_alias;
   logic [7:0] port_b_label;
   logic [7:0] port_b_parent;
   logic [7:0] port_b_level;
@@ -257,6 +260,9 @@ module mser_engine
     .port_a_decided(port_a_decided),
     .port_a_alias(port_a_alias),
     .port_a_closing(port_a_closing),
+    .port_c_label(port_c_label),
+    .port_c_parent(port_c_parent),
+    .port_c_alias(port_c_alias),
     .port_b_label(port_b_label),
     .port_b_parent(port_b_parent),
     .port_b_level(port_b_level),
@@ -350,6 +356,9 @@ module mser_engine
     .port_a_level(port_a_level),
     .port_a_decided(port_a_decided),
     .port_a_alias(port_a_alias),
+    .port_c_label(port_c_label),
+    .port_c_parent(port_c_parent),
+    .port_c_alias(port_c_alias),
     .port_b_label(merge_port_b_label),
     .port_b_parent(port_b_parent),
     .port_b_level(port_b_level),

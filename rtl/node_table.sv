@@ -30,6 +30,9 @@ module node_table
   output logic port_a_decided,
   output logic port_a_alias,
   output logic port_a_closing,
+  input logic [7:0] port_c_label,
+  output logic [7:0] port_c_parent,
+  output logic port_c_alias,
   input logic [7:0] port_b_label,
   output logic [7:0] port_b_parent,
   output logic [7:0] port_b_level,
@@ -76,6 +79,8 @@ module node_table
   assign port_a_decided = decided[port_a_label];
   assign port_a_alias = alias_flag[port_a_label];
   assign port_a_closing = closing[port_a_label];
+  assign port_c_parent = parent[port_c_label];
+  assign port_c_alias = alias_flag[port_c_label];
   assign port_b_parent = parent[port_b_label];
   assign port_b_level = level[port_b_label];
   assign port_b_decided = decided[port_b_label];

@@ -16,6 +16,7 @@ module upper_scan (
   output logic [7:0] end_label,
   output logic read_request,
   output logic [7:0] read_address,
+  input logic read_grant,
   input logic read_valid,
   input logic [63:0] read_data
 );
@@ -27,27 +28,84 @@ module upper_scan (
   logic [7:0] last_label;
   logic emit_valid;
   logic [7:0] emit_label;
-  logic word_valid;
-  logic [7:0] word_index;
-  logic [63:0] word_data;
-  logic in_flight;
-  logic [7:0] flight_index;
-  logic word_hit;
-  logic [7:0] column_label;
-  logic advance;
   logic emit_free;
+  logic in_range;
 
   assign label_valid = emit_valid;
   assign label = emit_label;
   assign done = !active && !emit_valid;
-
   assign emit_free = !emit_valid || label_take;
-  assign word_hit = word_valid && (word_index == column[9:2]);
-  assign column_label = word_data[{column[1:0], 4'd8} +: 8];
-  assign advance = active && emit_free && word_hit && (column <= {1'b0, column_end});
+  assign in_range = (column <= {1'b0, column_end});
 
-  assign read_request = active && !word_hit && !in_flight && (column <= {1'b0, column_end});
-  assign read_address = column[9:2];
+  // four words of the row above, held by the low bits of their index, and
+  // up to three reads in flight to cover the line buffer latency
+  logic [3:0] slot_valid;
+  logic [7:0] slot_index [4];
+  logic [63:0] slot_data [4];
+  logic [2:0] flight_valid;
+  logic [7:0] flight_index [3];
+  logic [7:0] word;
+  logic word_hit;
+  logic [63:0] word_data;
+  logic [3:0] ahead_missing;
+  logic [7:0] ahead_word [4];
+  logic request_found;
+  logic [7:0] request_word;
+
+  assign word = column[9:2];
+  assign word_hit = slot_valid[word[1:0]] && (slot_index[word[1:0]] == word);
+  assign word_data = slot_data[word[1:0]];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      ahead_word[k] = word + 8'(k);
+      ahead_missing[k] = ({2'b00, ahead_word[k]} >= {2'b00, word})
+        && ({ahead_word[k], 2'b00} <= column_end)
+        && !(slot_valid[ahead_word[k][1:0]] && slot_index[ahead_word[k][1:0]] == ahead_word[k]);
+      for (int f = 0; f < 3; f++) begin
+        if (flight_valid[f] && flight_index[f] == ahead_word[k]) begin
+          ahead_missing[k] = 1'b0;
+        end
+      end
+    end
+    request_found = 1'b0;
+    request_word = word;
+    for (int k = 3; k >= 0; k--) begin
+      if (ahead_missing[k]) begin
+        request_found = 1'b1;
+        request_word = ahead_word[k];
+      end
+    end
+  end
+
+  assign read_request = active && in_range && request_found;
+  assign read_address = request_word;
+
+  // next change of label in the current word
+  logic [7:0] lane_label [4];
+  logic [3:0] lane_live;
+  logic [3:0] lane_change;
+  logic found;
+  logic [1:0] found_lane;
+  logic word_last;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_label[lane] = word_data[lane*16+8 +: 8];
+      lane_live[lane] = (2'(lane) >= column[1:0]) && ({word, 2'(lane)} <= column_end);
+      lane_change[lane] = lane_live[lane] && (lane_label[lane] != last_label);
+    end
+    found = 1'b0;
+    found_lane = 2'd0;
+    for (int lane = 3; lane >= 0; lane--) begin
+      if (lane_change[lane]) begin
+        found = 1'b1;
+        found_lane = 2'(lane);
+      end
+    end
+  end
+
+  assign word_last = ({word, 2'b11} >= column_end);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -74,18 +132,24 @@ module upper_scan (
       if (label_take) begin
         emit_valid <= 1'b0;
       end
-      if (advance) begin
-        column <= column + 11'd1;
-        if (column[9:0] == column_x_end) begin
-          end_label <= column_label;
+      if (active && word_hit && word == column_x_end[9:2]) begin
+        end_label <= lane_label[column_x_end[1:0]];
+      end
+      if (active && !in_range) begin
+        if (emit_free) begin
+          active <= 1'b0;
         end
-        if (column_label != last_label) begin
+      end else if (active && word_hit && emit_free) begin
+        if (found) begin
           emit_valid <= 1'b1;
-          emit_label <= column_label;
-          last_label <= column_label;
+          emit_label <= lane_label[found_lane];
+          last_label <= lane_label[found_lane];
+          column <= {1'b0, word, found_lane} + 11'd1;
+        end else if (word_last) begin
+          column <= {1'b0, column_end} + 11'd1;
+        end else begin
+          column <= {1'b0, word + 8'd1, 2'b00};
         end
-      end else if (active && emit_free && column > {1'b0, column_end}) begin
-        active <= 1'b0;
       end
     end
   end
@@ -93,24 +157,27 @@ module upper_scan (
   // word cache
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      word_valid <= 1'b0;
-      word_index <= 8'd0;
-      word_data <= '0;
-      in_flight <= 1'b0;
-      flight_index <= 8'd0;
-    end else begin
-      if (read_request) begin
-        in_flight <= 1'b1;
-        flight_index <= column[9:2];
-      end else if (read_valid) begin
-        in_flight <= 1'b0;
+      slot_valid <= '0;
+      flight_valid <= '0;
+      for (int k = 0; k < 4; k++) begin
+        slot_index[k] <= 8'd0;
+        slot_data[k] <= '0;
       end
-      if (read_valid) begin
-        word_valid <= !invalidate;
-        word_index <= flight_index;
-        word_data <= read_data;
-      end else if (invalidate) begin
-        word_valid <= 1'b0;
+      for (int f = 0; f < 3; f++) begin
+        flight_index[f] <= 8'd0;
+      end
+    end else begin
+      flight_valid <= {flight_valid[1:0], read_request && read_grant} & {3{!invalidate}};
+      flight_index[0] <= read_address;
+      flight_index[1] <= flight_index[0];
+      flight_index[2] <= flight_index[1];
+      if (read_valid && flight_valid[2]) begin
+        slot_valid[flight_index[2][1:0]] <= 1'b1;
+        slot_index[flight_index[2][1:0]] <= flight_index[2];
+        slot_data[flight_index[2][1:0]] <= read_data;
+      end
+      if (invalidate) begin
+        slot_valid <= '0;
       end
     end
   end
