@@ -49,6 +49,7 @@ module merge_unit
   input logic [7:0] port_b_parent,
   input logic [7:0] port_b_level,
   input logic port_b_decided,
+  input logic port_b_alias,
   input logic free_valid,
   input logic [7:0] free_label,
   output logic walk_enable,
@@ -93,7 +94,6 @@ module merge_unit
     STATE_NEXT,
     STATE_FIND,
     STATE_FOUND,
-    STATE_SETUP,
     STATE_LOOP,
     STATE_FINISH,
     STATE_RELEASE,
@@ -113,7 +113,6 @@ module merge_unit
   logic [7:0] own;
   logic [7:0] tentative;
   logic [7:0] walk_label;
-  logic [7:0] neighbour;
   logic [7:0] node_x;
   logic [7:0] node_y;
   logic [7:0] node_z;
@@ -199,10 +198,16 @@ module merge_unit
   // neighbour labels name the node they had when written, so aliases resolve here
   logic [7:0] next_label;
   logic [7:0] resolved;
+  logic staged_valid;
+  logic [7:0] staged;
+  logic staged_use;
+  logic stage_fill;
 
   assign next_label = left_pending ? left_label : scan_label;
   assign port_c_label = next_label;
   assign resolved = port_c_alias ? port_c_parent : next_label;
+  assign stage_fill = (left_pending || scan_label_valid) && (!staged_valid || staged_use)
+    && (state == STATE_NEXT || state == STATE_LOOP || state == STATE_FIND);
 
   // read ports
   always_comb begin
@@ -210,9 +215,9 @@ module merge_unit
     port_b_label = 8'd0;
     unique case (state)
       STATE_FIND: port_a_label = walk_label;
-      STATE_SETUP: begin
+      STATE_NEXT: begin
         port_a_label = own;
-        port_b_label = neighbour;
+        port_b_label = staged;
       end
       STATE_LOOP: begin
         port_a_label = node_z;
@@ -230,6 +235,12 @@ module merge_unit
   logic loop_equal;
   logic loop_tentative;
 
+  logic [7:0] step_x;
+  logic [7:0] step_y;
+  logic [7:0] step_z;
+  logic step_carry;
+  logic step_done;
+
   assign loop_exit = (node_x == node_y) || (node_y == 8'd0);
   assign loop_climb = (node_z != 8'd0) && (port_a_level >= port_b_level);
   assign loop_equal = (level_x == port_b_level);
@@ -246,7 +257,7 @@ module merge_unit
 
   assign start_ready = free_valid && command_ready && scan_allowed;
   assign start_fast = run_valid && !run.frame_start && !frame_lost && start_ready;
-  assign next_valid = left_pending || scan_label_valid;
+  assign next_valid = staged_valid;
   assign settled = (state == STATE_FINISH) && !attribute_busy && !walk_busy;
   assign finish_release = settled && port_a_decided;
   assign finish_store = settled && !port_a_decided;
@@ -312,10 +323,7 @@ module merge_unit
         end
       end
       STATE_NEXT: begin
-        if (!left_pending && scan_label_valid) begin
-          scan_take = 1'b1;
-        end
-        if (find_mode && !next_valid && scan_done) begin
+        if (find_mode && !next_valid && !left_pending && scan_done) begin
           node_overflow = 1'b1;
         end
       end
@@ -333,9 +341,15 @@ module merge_unit
         end
       end
       STATE_LOOP: begin
+        walk_request_label = step_z;
         if (loop_exit) begin
-          walk_request_enable = carry && (node_z != 8'd0) && !port_a_decided;
+          walk_request_enable = carry && (node_z != 8'd0);
           walk_request_label = node_z;
+        end else if (step_done && step_carry && step_z != 8'd0
+                     && (loop_climb || !loop_equal || command_ready)) begin
+          walk_request_enable = 1'b1;
+        end
+        if (loop_exit) begin
         end else if (loop_climb) begin
           decided_enable = carry && !port_a_decided;
           decided_label = node_z;
@@ -376,10 +390,42 @@ module merge_unit
       default: begin
       end
     endcase
+    if (stage_fill && !left_pending) begin
+      scan_take = 1'b1;
+    end
     if (flush) begin
       scan_stop = 1'b1;
     end
   end
+
+  // the loop leaves on the step that joins the chains
+  always_comb begin
+    step_x = node_x;
+    step_y = node_y;
+    step_z = node_z;
+    step_carry = carry;
+    if (loop_climb) begin
+      step_carry = carry || port_a_decided;
+      step_x = node_z;
+      step_z = port_a_parent;
+    end else if (loop_equal && loop_tentative) begin
+      step_carry = carry || port_b_decided;
+      step_y = port_b_parent;
+    end else begin
+      step_carry = carry || port_b_decided;
+      step_x = node_y;
+      step_y = node_z;
+      step_z = port_b_parent;
+    end
+    step_done = (step_x == step_y) || (step_y == 8'd0);
+  end
+
+  logic staged_alias;
+  logic staged_own;
+
+  assign staged_alias = port_b_alias;
+  assign staged_own = (staged == own);
+  assign staged_use = (state == STATE_NEXT) && staged_valid && !staged_alias;
 
   assign scan_invalidate = (state == STATE_ROW_END) || (state == STATE_SKIP);
 
@@ -418,7 +464,8 @@ module merge_unit
       left_pending <= 1'b0;
       left_label <= 8'd0;
       carry_label <= 8'd0;
-      neighbour <= 8'd0;
+      staged_valid <= 1'b0;
+      staged <= 8'd0;
       own <= 8'd0;
       tentative <= 8'd0;
       walk_label <= 8'd0;
@@ -429,7 +476,17 @@ module merge_unit
       carry <= 1'b0;
     end else if (flush) begin
       state <= STATE_IDLE;
+      staged_valid <= 1'b0;
     end else begin
+      if (stage_fill) begin
+        staged_valid <= 1'b1;
+        staged <= resolved;
+        left_pending <= 1'b0;
+      end else if (staged_use || (state == STATE_FOUND)) begin
+        staged_valid <= 1'b0;
+      end else if (state == STATE_NEXT && staged_valid && staged_alias) begin
+        staged <= port_b_parent;
+      end
       unique case (state)
         STATE_IDLE: begin
           if (run_take) begin
@@ -466,16 +523,28 @@ module merge_unit
         end
 
         STATE_NEXT: begin
-          if (next_valid) begin
-            left_pending <= 1'b0;
-            neighbour <= resolved;
-            walk_label <= resolved;
-            if (find_mode) begin
+          if (staged_valid) begin
+            if (staged_alias) begin
+            end else if (find_mode) begin
+              walk_label <= staged;
               state <= STATE_FIND;
-            end else if (resolved != own) begin
-              state <= STATE_SETUP;
+            end else if (staged_own) begin
+            end else if (port_b_level > current.gray) begin
+              node_x <= staged;
+              level_x <= port_b_level;
+              node_y <= own;
+              node_z <= port_b_parent;
+              carry <= port_b_decided;
+              state <= STATE_LOOP;
+            end else begin
+              node_x <= own;
+              level_x <= current.gray;
+              node_y <= staged;
+              node_z <= port_a_parent;
+              carry <= port_a_decided;
+              state <= STATE_LOOP;
             end
-          end else if (scan_done) begin
+          end else if (!left_pending && scan_done) begin
             state <= find_mode ? STATE_SKIP : STATE_FINISH;
           end
         end
@@ -499,26 +568,11 @@ module merge_unit
           end
         end
 
-        STATE_SETUP: begin
-          if (port_b_level > current.gray) begin
-            node_x <= neighbour;
-            level_x <= port_b_level;
-            node_y <= own;
-            node_z <= port_b_parent;
-            carry <= port_b_decided;
-          end else begin
-            node_x <= own;
-            level_x <= current.gray;
-            node_y <= neighbour;
-            node_z <= port_a_parent;
-            carry <= port_a_decided;
-          end
-          state <= STATE_LOOP;
-        end
-
         STATE_LOOP: begin
-          if (loop_exit) begin
+          if (loop_exit || (step_done && (loop_climb || !loop_equal || command_ready))) begin
             state <= STATE_NEXT;
+          end
+          if (loop_exit) begin
           end else if (loop_climb) begin
             carry <= carry || port_a_decided;
             node_x <= node_z;

@@ -196,6 +196,7 @@ module mser_engine
   logic [7:0] port_b_parent;
   logic [7:0] port_b_level;
   logic port_b_decided;
+  logic port_b_alias;
   logic [255:0] valid_vector;
   logic [255:0] alias_vector;
   logic free_valid;
@@ -267,6 +268,7 @@ module mser_engine
     .port_b_parent(port_b_parent),
     .port_b_level(port_b_level),
     .port_b_decided(port_b_decided),
+    .port_b_alias(port_b_alias),
     .valid_vector(valid_vector),
     .alias_vector(alias_vector),
     .free_valid(free_valid),
@@ -363,6 +365,7 @@ module mser_engine
     .port_b_parent(port_b_parent),
     .port_b_level(port_b_level),
     .port_b_decided(port_b_decided),
+    .port_b_alias(port_b_alias),
     .free_valid(free_valid),
     .free_label(free_label),
     .walk_enable(merge_walk_enable),

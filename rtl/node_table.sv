@@ -37,6 +37,7 @@ module node_table
   output logic [7:0] port_b_parent,
   output logic [7:0] port_b_level,
   output logic port_b_decided,
+  output logic port_b_alias,
   output logic [255:0] valid_vector,
   output logic [255:0] alias_vector,
   output logic free_valid,
@@ -84,6 +85,7 @@ module node_table
   assign port_b_parent = parent[port_b_label];
   assign port_b_level = level[port_b_label];
   assign port_b_decided = decided[port_b_label];
+  assign port_b_alias = alias_flag[port_b_label];
   assign valid_vector = valid;
   assign alias_vector = alias_flag;
 
@@ -128,14 +130,18 @@ module node_table
 
   assign walk_parent = parent[walk_label];
   assign walk_decided = decided[walk_label];
-  assign walk_start = walk_enable && !walk_active && (walk_pending != '0);
+  logic [255:0] walk_needed;
+
+  // a pending node that is already decided has decided ancestors
+  assign walk_needed = walk_pending & ~decided;
+  assign walk_start = walk_enable && !walk_active && (walk_needed != '0);
   assign walk_mark = walk_enable && walk_active && !walk_decided;
-  assign walk_busy = walk_active || (walk_pending != '0);
+  assign walk_busy = walk_active || (walk_needed != '0);
 
   always_comb begin
     walk_first = 8'd0;
     for (int i = 255; i >= 1; i--) begin
-      if (walk_pending[i]) begin
+      if (walk_needed[i]) begin
         walk_first = 8'(i);
       end
     end
