@@ -709,8 +709,9 @@ module siderite_mser_tb;
     reset_since_edge = 1'b0;
     if (stall_watch && drivers_busy + out_queue[0].size() + out_queue[1].size() + out_queue[2].size() + out_queue[3].size() > 0
         && cycle - last_transfer_cycle > STALL_LIMIT_CYCLES)
-      fail($sformatf("watchdog: no pixel or beat transferred for %0d cycles, %0d frames checked",
-                     STALL_LIMIT_CYCLES, frames_checked[0] + frames_checked[1] + frames_checked[2] + frames_checked[3]));
+      fail($sformatf("watchdog: no pixel or beat transferred for %0d cycles, pixels taken %0d %0d %0d %0d, frames checked %0d",
+                     STALL_LIMIT_CYCLES, pixels_accepted[0], pixels_accepted[1], pixels_accepted[2], pixels_accepted[3],
+                     frames_checked[0] + frames_checked[1] + frames_checked[2] + frames_checked[3]));
   end
 
   // sink readiness
@@ -725,7 +726,8 @@ module siderite_mser_tb;
 
   always @(posedge clk)
     if (watchdog_cycles > 0 && cycle > watchdog_cycles)
-      fail($sformatf("watchdog: run not finished after %0d cycles, frames checked %0d %0d %0d %0d", cycle,
+      fail($sformatf("watchdog: run not finished after %0d cycles, pixels taken %0d %0d %0d %0d, frames checked %0d %0d %0d %0d",
+                     cycle, pixels_accepted[0], pixels_accepted[1], pixels_accepted[2], pixels_accepted[3],
                      frames_checked[0], frames_checked[1], frames_checked[2], frames_checked[3]));
 
   // Inputs change only while clk is low, because the simulator runs assignments of
@@ -1069,6 +1071,8 @@ module siderite_mser_tb;
       if (job_pixels(e) > longest)
         longest = job_pixels(e);
     watchdog_cycles = cycle + 200000 + 8 * longest + extra;
+    if ($value$plusargs("watchdog_cycles=%d", longest))
+      watchdog_cycles = longest;
   endfunction
 
   // every run that only sends its case's frames
