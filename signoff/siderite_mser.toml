@@ -6,3 +6,49 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_ring.held_toggle", "u_tap.start_request", "g_engine[*].u_engine.u_engine_bist.done", "g_engine[*].u_engine.u_engine_bist.pass"]
+reason = "single-bit levels into two-stage synchronizers: the configuration toggle to clk, BIST start to clk, BIST done and pass to tck"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_ring.held_config"]
+to = ["u_config_sync.config_held"]
+reason = "held configuration, loaded on clk only when the synchronized toggle has changed, after the data has been stable for a ring_clk period"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func", "bist"]
+reason = "asserted asynchronously and released through reset_sync in the domain of each reset"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 resets the TAP asynchronously; the TAP leaves Test-Logic-Reset only on tck edges with tms low, which the host holds high around the release"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n", "trst_n"]
+modes = ["shift"]
+reason = "scan test bypasses the reset synchronizers with test_mode, and the tester changes a reset only while the clocks are stopped"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low and reads scan_in nowhere"
