@@ -338,6 +338,8 @@ module siderite_mser_tb;
   int job_mangle [ENGINES][MAX_JOBS];
   int job_junk [ENGINES][MAX_JOBS];
   int job_sent_pixels [ENGINES][MAX_JOBS];
+  longint job_first_cycle [ENGINES][MAX_JOBS];
+  longint job_last_cycle [ENGINES][MAX_JOBS];
   engine_config_t job_config [ENGINES][MAX_JOBS];
 
   function automatic int add_case_job(int e, int f, int mangle, int junk);
@@ -580,10 +582,11 @@ module siderite_mser_tb;
       end
     end
     if (job_kind[e][j] == JOB_CASE)
-      $display("%0d ns: %s checked, %0d runs %0d regions flags %03b %s, peaks: nodes %0d entries %0d labels %0d",
+      $display("%0d ns: %s checked, %0d runs %0d regions flags %03b %s, peaks: nodes %0d entries %0d labels %0d, %0d pixels a kilocycle",
                $time, job_label(e, j), received_runs[e], received_regions[e], beat[2:0],
                expect_lost[e] ? "lost" : "exact", frame_peak_nodes[e][job_frame[e][j]],
-               frame_peak_entries[e][job_frame[e][j]], frame_peak_labels[e][job_frame[e][j]]);
+               frame_peak_entries[e][job_frame[e][j]], frame_peak_labels[e][job_frame[e][j]],
+               (64'(job_sent_pixels[e][j]) * 1000) / 64'(job_last_cycle[e][j] - job_first_cycle[e][j] + 1));
     else
       $display("%0d ns: %s checked, %0d runs", $time, job_label(e, j), received_runs[e]);
     void'(out_queue[e].pop_front());
@@ -664,7 +667,7 @@ module siderite_mser_tb;
       if (cycle > 2 && (rst_n !== 1'b1 || cycles_since_release < RESET_IDLE_CYCLES) && pix_tready[e] !== 1'b0)
         fail($sformatf("engine %0d: pix_tready %b in reset or %0d cycles after its release", e, pix_tready[e], cycles_since_release));
       if (rst_n === 1'b1 && cycles_since_release > RESET_IDLE_CYCLES && $isunknown({pix_tready[e], out_tvalid[e]}))
-        fail($sformatf("engine %0d: pix_tready or out_tvalid unknown after reset", e));
+        fail($sformatf("engine %0d: pix_tready %b or out_tvalid %b unknown in cycle %0d, %0d cycles after reset", e, pix_tready[e], out_tvalid[e], cycle, cycles_since_release));
       if (bist_watch[e]) begin
         if (out_tvalid[e] !== 1'b0)
           fail($sformatf("engine %0d: out_tvalid during BIST", e));
@@ -791,6 +794,7 @@ module siderite_mser_tb;
         return;
       end
       if (k == 0) begin
+        job_first_cycle[e][j] = cycle;
         if (update_in_frame[e] && start_time == last_pixel_time[e])
           updates_back_to_back += 1;
         update_in_frame[e] = 1'b0;
@@ -799,6 +803,7 @@ module siderite_mser_tb;
       end
     end
     engine_in_frame[e] = 1'b0;
+    job_last_cycle[e][j] = cycle;
     last_pixel_time[e] = $realtime;
     drive_valid[e] = 1'b0;
     drive_user[e] = 1'b0;
@@ -1148,7 +1153,8 @@ module siderite_mser_tb;
     repeat (4) @(posedge clk);
     #(period_ns * 0.4);
     rst_n = 1'b0;
-    $display("%0d ns: rst_n asserted, engine 0 has taken %0d pixels", $time, pixels_accepted[0]);
+    $display("%0d ns: rst_n asserted, engine 0 has taken %0d pixels, %0d engines have a beat waiting",
+             $time, pixels_accepted[0], $countones(out_tvalid));
     for (int e = 0; e < ENGINES; e++)
       driver_abort[e] = 1'b1;
     while (drivers_busy > 0)
