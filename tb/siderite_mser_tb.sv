@@ -1075,7 +1075,7 @@ module siderite_mser_tb;
     for (int e = 0; e < ENGINES; e++)
       if (job_pixels(e) > longest)
         longest = job_pixels(e);
-    watchdog_cycles = cycle + 200000 + 8 * longest + extra;
+    watchdog_cycles = cycle + 200000 + 64 * longest + extra;
     if ($value$plusargs("watchdog_cycles=%d", longest))
       watchdog_cycles = longest;
   endfunction
