@@ -1211,9 +1211,7 @@ module siderite_mser_tb;
   // ring_rst_n alone, mid-frame. The next frame then runs on the reset values, so it is
   // 1024 x 1024: three uniform rows show the width and, with area_open 0, runs released at
   // once. rst_n then drops that frame, because a whole one would take a million cycles.
-  task automatic run_reset_ring();
-    engine_config_t image [ENGINES];
-    engine_config_t next_image [ENGINES];
+  task automatic interrupt_with_ring_rst_n(int job_cut, int job_uniform, engine_config_t next_image [ENGINES]);
     logic [7:0] captured [RING_BYTES];
     int first [ENGINES];
     int last [ENGINES];
@@ -1221,29 +1219,15 @@ module siderite_mser_tb;
     bit zero_image;
     bit released;
     int s;
-    for (int e = 0; e < ENGINES; e++)
-      if (frame_count[e] < 2) begin
-        fail($sformatf("case: engine %0d needs two frames", e));
-        return;
-      end
-    for (int e = 0; e < ENGINES; e++) begin
-      void'(add_case_job(e, 0, MANGLE_NONE, 0));
-      void'(add_uniform_job(e, 1024, 1024, 8'(100 + e), reset_config));
-      job_sent_pixels[e][1] = 3 * 1024;
-      void'(add_case_job(e, 1, MANGLE_NONE, 0));
-      image[e] = job_config[e][0];
-      next_image[e] = job_config[e][2];
-    end
-    set_watchdog(0);
-    ready_percent = 70;
 
-    ring_program(image);
+    ready_percent = 70;
     for (int e = 0; e < ENGINES; e++) begin
-      first[e] = 0;
-      last[e] = 1;
+      first[e] = job_cut;
+      last[e] = job_uniform;
+      pixels_accepted[e] = 0;
     end
     start_drivers(first, last, 0);
-    wait_accepted(0, job_width[0][0] * job_height[0][0] / 3);
+    wait_accepted(0, job_sent_pixels[0][job_cut] / 3);
 
     @(posedge ring_clk);
     #13.0;
@@ -1284,7 +1268,7 @@ module siderite_mser_tb;
     repeat (4096) begin
       released = 1'b1;
       for (int e = 0; e < ENGINES; e++)
-        if (!(out_queue[e].size() == 1 && out_queue[e][0] == 1 && head_loaded[e] && received_runs[e] >= 2))
+        if (!(out_queue[e].size() == 1 && out_queue[e][0] == job_uniform && head_loaded[e] && received_runs[e] >= 2))
           released = 1'b0;
       if (released)
         break;
@@ -1294,7 +1278,7 @@ module siderite_mser_tb;
       fail("after ring_rst_n the next frame did not release the runs of two 1024-wide rows");
       return;
     end
-    $display("%0d ns: frames after ring_rst_n run 1024 wide with area_open 0", $time);
+    $display("%0d ns: the frame after ring_rst_n runs 1024 wide with area_open 0", $time);
 
     @(posedge clk);
     #(period_ns * 0.3);
@@ -1302,11 +1286,50 @@ module siderite_mser_tb;
     repeat (3) @(posedge clk);
     #(period_ns * 0.3);
     rst_n = 1'b1;
+  endtask
+
+  // after one update, then after two, each counted from the ring's own reset
+  task automatic run_reset_ring();
+    engine_config_t image [ENGINES];
+    engine_config_t next_image [ENGINES];
+    int first [ENGINES];
+    int last [ENGINES];
+    for (int e = 0; e < ENGINES; e++)
+      if (frame_count[e] < 2) begin
+        fail($sformatf("case: engine %0d needs two frames", e));
+        return;
+      end
+    for (int e = 0; e < ENGINES; e++) begin
+      void'(add_case_job(e, 0, MANGLE_NONE, 0));
+      void'(add_uniform_job(e, 1024, 1024, 8'(100 + e), reset_config));
+      job_sent_pixels[e][1] = 3 * 1024;
+      void'(add_case_job(e, 1, MANGLE_NONE, 0));
+      void'(add_uniform_job(e, 1024, 1024, 8'(120 + e), reset_config));
+      job_sent_pixels[e][3] = 3 * 1024;
+      void'(add_case_job(e, 0, MANGLE_NONE, 0));
+    end
+    set_watchdog(0);
+
+    for (int e = 0; e < ENGINES; e++) begin
+      image[e] = job_config[e][0];
+      next_image[e] = job_config[e][2];
+    end
+    ring_program(image);
+    interrupt_with_ring_rst_n(0, 1, next_image);
+    if (failed)
+      return;
+
+    ring_program(image);
+    ring_program(next_image);
+    interrupt_with_ring_rst_n(2, 3, image);
+    if (failed)
+      return;
+
     ring_pulse_update();
     ring_readback();
     for (int e = 0; e < ENGINES; e++) begin
-      first[e] = 2;
-      last[e] = 2;
+      first[e] = 4;
+      last[e] = 4;
     end
     start_drivers(first, last, 0);
     wait_outputs_done();
