@@ -67,36 +67,44 @@ module closure_scan
   logic [9:0] row;
   logic [255:0] touched;
   logic [255:0] alive;
-  logic [255:0] counted;
-  logic [255:0] has_child;
   logic [255:0] ready;
-  logic [255:0] folded;
+  logic [255:0] done;
   logic [7:0] walk_label;
   logic [7:0] fold_label;
   logic [7:0] fold_parent;
   logic [7:0] fold_level;
 
-  function automatic logic [8:0] first_set(input logic [255:0] vector);
-    first_set = 9'd0;
-    for (int i = 255; i >= 1; i--) begin
-      if (vector[i]) begin
-        first_set = {1'b1, 8'(i)};
-      end
-    end
-  endfunction
-
-  logic [8:0] touched_first;
-  logic [8:0] count_first;
-  logic [8:0] fold_first;
+  // done marks counted nodes first, then folded ones
+  logic touched_found;
+  logic [7:0] touched_first;
+  logic count_found;
+  logic [7:0] count_first;
+  logic fold_found;
+  logic [7:0] fold_first;
   logic [255:0] unfolded;
 
-  assign touched_first = first_set(touched);
-  assign count_first = first_set(closing & ~counted);
-  assign fold_first = first_set(ready & ~folded);
-  assign unfolded = closing & ~folded;
+  priority_index u_touched_index (
+    .vector(touched),
+    .found(touched_found),
+    .index(touched_first)
+  );
+
+  priority_index u_count_index (
+    .vector(closing & ~done),
+    .found(count_found),
+    .index(count_first)
+  );
+
+  priority_index u_fold_index (
+    .vector(ready & ~done),
+    .found(fold_found),
+    .index(fold_first)
+  );
+
+  assign unfolded = closing & ~done;
 
   assign active = (state != STATE_IDLE);
-  assign walk_enable = active;
+  assign walk_enable = (state == STATE_DRAIN);
   assign compact_frame = frame;
 
   // read ports
@@ -105,7 +113,7 @@ module closure_scan
     port_b_label = 8'd0;
     unique case (state)
       STATE_ALIVE_WALK: port_a_label = walk_label;
-      STATE_COUNT: port_a_label = count_first[7:0];
+      STATE_COUNT: port_a_label = count_first;
       STATE_FOLD_PARENT: port_a_label = fold_label;
       STATE_FOLD_ISSUE: port_b_label = fold_parent;
       default: begin
@@ -122,7 +130,7 @@ module closure_scan
     command_valid = 1'b0;
     command = '0;
     judge_issue = 1'b0;
-    if (state == STATE_COUNT && count_first[8] && count_needed) begin
+    if (state == STATE_COUNT && count_found && count_needed) begin
       command_valid = 1'b1;
       command.operation = NODE_COUNT;
       command.target = port_a_parent;
@@ -157,10 +165,8 @@ module closure_scan
       touched <= '0;
       alive <= '0;
       closing <= '0;
-      counted <= '0;
-      has_child <= '0;
       ready <= '0;
-      folded <= '0;
+      done <= '0;
       walk_label <= 8'd0;
       fold_label <= 8'd0;
       fold_parent <= 8'd0;
@@ -170,10 +176,8 @@ module closure_scan
       touched <= '0;
       alive <= '0;
       closing <= '0;
-      counted <= '0;
-      has_child <= '0;
       ready <= '0;
-      folded <= '0;
+      done <= '0;
     end else begin
       if (touched_enable) begin
         touched[touched_label] <= 1'b1;
@@ -197,9 +201,9 @@ module closure_scan
         end
 
         STATE_ALIVE: begin
-          if (touched_first[8]) begin
-            touched[touched_first[7:0]] <= 1'b0;
-            walk_label <= touched_first[7:0];
+          if (touched_found) begin
+            touched[touched_first] <= 1'b0;
+            walk_label <= touched_first;
             state <= STATE_ALIVE_WALK;
           end else begin
             state <= STATE_CLOSING;
@@ -218,26 +222,28 @@ module closure_scan
         STATE_CLOSING: begin
           if (frame) begin
             closing <= valid_vector & ~alias_vector & ~256'd1;
+            ready <= valid_vector & ~alias_vector & ~256'd1;
           end else begin
             closing <= valid_vector & ~alias_vector & ~alive & ~256'd1;
+            ready <= valid_vector & ~alias_vector & ~alive & ~256'd1;
           end
           state <= STATE_COUNT;
         end
 
         STATE_COUNT: begin
-          if (!count_first[8]) begin
+          if (!count_found) begin
             state <= STATE_COUNT_DRAIN;
           end else if (!count_needed || command_ready) begin
-            counted[count_first[7:0]] <= 1'b1;
+            done[count_first] <= 1'b1;
             if (count_needed) begin
-              has_child[port_a_parent] <= 1'b1;
+              ready[port_a_parent] <= 1'b0;
             end
           end
         end
 
         STATE_COUNT_DRAIN: begin
           if (!attribute_busy) begin
-            ready <= closing & ~has_child;
+            done <= '0;
             state <= STATE_FOLD;
           end
         end
@@ -245,8 +251,8 @@ module closure_scan
         STATE_FOLD: begin
           if (unfolded == '0) begin
             state <= STATE_DRAIN;
-          end else if (fold_first[8]) begin
-            fold_label <= fold_first[7:0];
+          end else if (fold_found) begin
+            fold_label <= fold_first;
             state <= STATE_FOLD_PARENT;
           end
         end
@@ -259,7 +265,7 @@ module closure_scan
 
         STATE_FOLD_ISSUE: begin
           if (judge_credit && command_ready) begin
-            folded[fold_label] <= 1'b1;
+            done[fold_label] <= 1'b1;
             state <= STATE_FOLD;
           end
         end
@@ -280,10 +286,8 @@ module closure_scan
           touched <= '0;
           alive <= '0;
           closing <= '0;
-          counted <= '0;
-          has_child <= '0;
           ready <= '0;
-          folded <= '0;
+          done <= '0;
           state <= frame ? STATE_END : STATE_DONE;
         end
 

@@ -75,11 +75,18 @@ module node_table
   logic [255:0] walk_pending;
 
   // read ports
-  assign port_a_parent = parent[port_a_label];
-  assign port_a_level = level[port_a_label];
-  assign port_a_decided = decided[port_a_label];
-  assign port_a_alias = alias_flag[port_a_label];
-  assign port_a_closing = closing[port_a_label];
+  // The decided walker borrows port a while it is active, which is only when
+  // its users wait for it.
+  logic walk_active;
+  logic [7:0] walk_label;
+  logic [7:0] port_a_address;
+
+  assign port_a_address = walk_active ? walk_label : port_a_label;
+  assign port_a_parent = parent[port_a_address];
+  assign port_a_level = level[port_a_address];
+  assign port_a_decided = decided[port_a_address];
+  assign port_a_alias = alias_flag[port_a_address];
+  assign port_a_closing = closing[port_a_address];
   assign port_c_parent = parent[port_c_label];
   assign port_c_alias = alias_flag[port_c_label];
   assign port_b_parent = parent[port_b_label];
@@ -90,16 +97,11 @@ module node_table
   assign alias_vector = alias_flag;
 
   // free label
-  always_comb begin
-    free_valid = 1'b0;
-    free_label = 8'd0;
-    for (int i = 255; i >= 1; i--) begin
-      if (!valid[i]) begin
-        free_valid = 1'b1;
-        free_label = 8'(i);
-      end
-    end
-  end
+  priority_index u_free_index (
+    .vector(~valid & ~256'd1),
+    .found(free_valid),
+    .index(free_label)
+  );
 
   // parent and level
   always_ff @(posedge clk) begin
@@ -120,16 +122,14 @@ module node_table
   end
 
   // decided walker
-  logic walk_active;
-  logic [7:0] walk_label;
   logic [7:0] walk_parent;
   logic walk_decided;
   logic walk_start;
   logic [7:0] walk_first;
   logic walk_mark;
 
-  assign walk_parent = parent[walk_label];
-  assign walk_decided = decided[walk_label];
+  assign walk_parent = port_a_parent;
+  assign walk_decided = port_a_decided;
   logic [255:0] walk_needed;
 
   // a pending node that is already decided has decided ancestors
@@ -138,14 +138,11 @@ module node_table
   assign walk_mark = walk_enable && walk_active && !walk_decided;
   assign walk_busy = walk_active || (walk_needed != '0);
 
-  always_comb begin
-    walk_first = 8'd0;
-    for (int i = 255; i >= 1; i--) begin
-      if (walk_needed[i]) begin
-        walk_first = 8'(i);
-      end
-    end
-  end
+  priority_index u_walk_index (
+    .vector(walk_needed),
+    .found(),
+    .index(walk_first)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

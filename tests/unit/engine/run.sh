@@ -15,7 +15,7 @@ cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 engine=($rtl/mser_pkg.sv $rtl/clock_gate.sv $rtl/sram_2p_256x32.sv $rtl/sram_1p_256x64.sv
   $rtl/engine_bist.sv $rtl/pixel_input.sv $rtl/output_stream.sv
-  $rtl/run_detector.sv $rtl/line_buffer.sv $rtl/upper_scan.sv $rtl/label_writer.sv $rtl/merge_unit.sv
+  $rtl/run_detector.sv $rtl/line_buffer.sv $rtl/priority_index.sv $rtl/upper_scan.sv $rtl/label_writer.sv $rtl/merge_unit.sv
   $rtl/node_table.sv $rtl/closure_scan.sv $rtl/region_filter.sv $rtl/mser_engine.sv)
 kit=($cells/sg13g2_stdcell.v $cells/sg13g2_udp.v -DFUNCTIONAL
   $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
