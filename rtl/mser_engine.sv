@@ -502,6 +502,49 @@ module mser_engine
     .run_store_data(run_store_data)
   );
 
+`ifndef SYNTHESIS
+  // run latency
+  // A run pushed while nothing is pending reaches its attribute write four
+  // edges after the push, which is six after the port takes its last pixel
+  // when the next pixel follows at once.
+  localparam int RUN_WRITE_EDGES = 4;
+  logic run_pushed;
+  logic latency_watch;
+  logic [2:0] latency_count;
+  logic [7:0] latency_label;
+
+  assign run_pushed = u_run_detector.push_closed || u_run_detector.push_final;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      latency_watch <= 1'b0;
+      latency_count <= '0;
+      latency_label <= 8'd0;
+    end else if (run_pushed && queue_empty && merge_idle && !attribute_busy && free_valid
+                 && !frame_lost && !flush && u_merge_unit.writer_idle
+                 && !(u_run_detector.push_closed && u_run_detector.push_final)
+                 && !(u_run_detector.push_closed ? u_run_detector.closed_run.frame_start
+                      : u_run_detector.final_run.frame_start)) begin
+      latency_watch <= 1'b1;
+      latency_count <= 3'd1;
+      latency_label <= free_label;
+    end else if (latency_watch) begin
+      latency_count <= latency_count + 3'd1;
+      if (u_node_table.write_enable && u_node_table.write_address == latency_label) begin
+        latency_watch <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (latency_watch) begin
+      assert (latency_count < 3'(RUN_WRITE_EDGES)
+              || (u_node_table.write_enable && u_node_table.write_address == latency_label))
+        else $error("run latency: no attribute write %0d edges after the push", RUN_WRITE_EDGES);
+    end
+  end
+`endif
+
   output_stream u_output_stream (
     .clk(clk),
     .rst_n(rst_n),
