@@ -1,5 +1,5 @@
 # layout stages, each read from the last one's database and written to build/layout/STAGE/
-LAYOUT_DIR = build/layout
+LAYOUT_DIR ?= build/layout
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= $(SYNTH_SDC)
 LAYOUT_COMMON = flow/setup.tcl flow/config/common.tcl $(LAYOUT_SDC)

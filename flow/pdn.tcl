@@ -36,11 +36,15 @@ pdngen -dont_add_pins
 # taps and collectors
 # The block is fed at ten TopMetal1 taps on its north edge, one rail after the other at x = (2k+1)W/20. Under each tap a
 # collector in the north margin joins the straps of its rail, and the other rail's straps end at the core edge below it.
+set grid [[ord::get_db_tech] getManufacturingGrid]
+proc on_grid {value} {
+    return [expr {round($value / double($::grid)) * $::grid}]
+}
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set width [$die dx]
 set layer [[ord::get_db_tech] findLayer TopMetal1]
-set reach [expr {round($PDN_COLLECTOR_SPAN * $width / 20.0)}]
+set reach [on_grid [expr {$PDN_COLLECTOR_SPAN * $width / 20.0}]]
 set gap [dbu $PDN_COLLECTOR_GAP]
 set strap [dbu $PDN_TM1_WIDTH]
 set taps [open $stage_dir/supply_taps.csv w]
@@ -49,7 +53,7 @@ set sources {}
 for {set tap 0} {$tap < 2 * $PDN_TAPS_PER_RAIL} {incr tap} {
     set net_name [expr {$tap % 2 ? "VSS" : "VDD"}]
     set net [$block findNet $net_name]
-    set x [expr {round((2 * $tap + 1) * $width / 20.0)}]
+    set x [on_grid [expr {(2 * $tap + 1) * $width / 20.0}]]
     set wire [lindex [$net getSWires] 0]
     set bottom [expr {[$core yMax] + $gap}]
     odb::dbSBox_create $wire $layer [expr {$x - $reach}] $bottom [expr {$x + $reach}] [$die yMax] STRIPE
@@ -71,7 +75,7 @@ for {set tap 0} {$tap < 2 * $PDN_TAPS_PER_RAIL} {incr tap} {
         $bterm setSigType [$net getSigType]
     }
     set pin [odb::dbBPin_create $bterm]
-    set half [expr {[dbu $PDN_TAP_WIDTH] / 2}]
+    set half [on_grid [expr {[dbu $PDN_TAP_WIDTH] / 2}]]
     odb::dbBox_create $pin $layer [expr {$x - $half}] [expr {[$die yMax] - 2 * $half}] [expr {$x + $half}] [$die yMax]
     $pin setPlacementStatus FIRM
     puts $taps [format "%s,TopMetal1,%.3f,%.3f" $net_name [microns $x] [microns [expr {[$die yMax] - $half}]]]

@@ -47,7 +47,19 @@ proc swap_flops {} {
 }
 
 # clock root of a net, through buffers, inverters and clock gates
+set clock_roots {}
 proc clock_root {net} {
+    if {$net ne "NULL" && [dict exists $::clock_roots [$net getId]]} {
+        return [dict get $::clock_roots [$net getId]]
+    }
+    set root [trace_clock $net]
+    if {$net ne "NULL"} {
+        dict set ::clock_roots [$net getId] $root
+    }
+    return $root
+}
+
+proc trace_clock {net} {
     set inverted 0
     set seen 0
     while {$net ne "NULL" && [incr seen] < 64} {
@@ -100,9 +112,8 @@ proc flop_loads {net} {
     return $loads
 }
 
-# registers, ports and constants that feed a net through logic alone
-proc cone_sources {net} {
-    set sources {}
+# whether a register of the domain feeds the net through logic alone, searched breadth first
+proc fed_from {net domain} {
     set visited {}
     set pending [list $net]
     while {[llength $pending] > 0 && [dict size $visited] < 200} {
@@ -111,20 +122,16 @@ proc cone_sources {net} {
             continue
         }
         dict set visited [$net getId] 1
-        if {[llength [$net getBTerms]] > 0} {
-            lappend sources port
-        }
         foreach iterm [$net getITerms] {
             if {![$iterm isOutputSignal]} {
                 continue
             }
             set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
             if {[$inst findITerm CLK] ne "NULL"} {
-                lappend sources [clock_root [[$inst findITerm CLK] getNet]]
-            } elseif {[string match *tie* $master] || [[$inst getMaster] isBlock]} {
-                lappend sources constant
-            } else {
+                if {[clock_root [[$inst findITerm CLK] getNet]] eq $domain} {
+                    return 1
+                }
+            } elseif {![string match *tie* [[$inst getMaster] getName]] && ![[$inst getMaster] isBlock]} {
                 foreach input [$inst getITerms] {
                     if {[$input isInputSignal]} {
                         lappend pending [$input getNet]
@@ -133,7 +140,7 @@ proc cone_sources {net} {
             }
         }
     }
-    return [lsort -unique $sources]
+    return 0
 }
 
 # A first stage takes nothing from its own domain and drives only the D pin of one register of it.
@@ -147,7 +154,7 @@ proc next_stage {inst domains} {
     if {![dict exists $domains $next] || [dict get $domains $next] ne $domain} {
         return ""
     }
-    if {$domain in [cone_sources [[$inst findITerm D] getNet]]} {
+    if {[fed_from [[$inst findITerm D] getNet] $domain]} {
         return ""
     }
     return $next

@@ -400,7 +400,7 @@ def check_chains(report, settings, views, design, chains):
         net = net_of.get((inst, "CLK"))
         if net not in root_cache:
             found = source(net, through_inverters=True)
-            root_cache[net] = ("~" if found[2] else "") + (found[1] if found[0] == "PIN" else f"net:{net}")
+            root_cache[net] = ("~" if found[2] else "") + (found[1] if found[0] == "PIN" and found[1] else f"net:{net}")
         return root_cache[net]
 
     def first_stage(register, clock):
@@ -467,7 +467,8 @@ def check_chains(report, settings, views, design, chains):
             if domains != {chain["clock"]}:
                 faults.append((chain["index"], f"clocks {sorted(domains)} for {chain['clock']}"))
             last = registers[-1]
-            followers = [l for l in loads.get(net_of.get((last, "Q")), []) if l[1] == "D"]
+            followers = [l for l in loads.get(net_of.get((last, "Q")), [])
+                         if l[1] == "D" and "CLK" in views[components[l[0]]["master"]]["pins"]]
             if len(followers) == 1 and clock_root(followers[0][0]) == chain["clock"] and first_stage(last, chain["clock"]):
                 faults.append((chain["index"], f"ends on the synchronizer stage {last}"))
     report.check("chains stitched, one clock each", not faults, str(faults[:3]) if faults else "")
@@ -489,6 +490,6 @@ def check_chains(report, settings, views, design, chains):
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except (OSError, KeyError, ValueError, AttributeError, RuntimeError, json.JSONDecodeError) as error:
+    except (OSError, KeyError, ValueError, AttributeError, TypeError, RuntimeError, json.JSONDecodeError) as error:
         print(f"FAIL: the check could not run: {error!r}")
         sys.exit(1)
