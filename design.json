@@ -15,6 +15,7 @@
     "rtl/node_table.sv",
     "rtl/output_stream.sv",
     "rtl/pixel_input.sv",
+    "rtl/priority_index.sv",
     "rtl/region_filter.sv",
     "rtl/reset_sync.sv",
     "rtl/run_detector.sv",
