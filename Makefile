@@ -81,8 +81,11 @@ COUNT_WORDS = top=$(TOP) out=$(COUNT_DIR) threads=$(SYNTH_THREADS) hierarchical=
 
 cell-count:
 	@$(call stamp_new,$(COUNT_STAMP),$(SYNTH_SOURCES) constraints/func.sdc $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH) $(COUNT_WORDS))
-	@if ! $(call stamp_same,$(COUNT_STAMP)) || ! test -s $(COUNT_DIR)/$(TOP).v; then \
+	@if $(call stamp_same,$(COUNT_STAMP)) && test -s $(COUNT_DIR)/$(TOP).v; then \
+		echo "cell-count: inputs unchanged, $(COUNT_DIR)/$(TOP).v stands"; \
+	else \
 		rm -f $(COUNT_STAMP); \
+		echo "cell-count: $(TOP) with every module kept, log in $(COUNT_DIR)/synth.log"; \
 		if ! $(SYNTH) $(COUNT_WORDS) > $(COUNT_DIR)/synth.log 2>&1; then tail -30 $(COUNT_DIR)/synth.log; exit 1; fi; \
 		$(call stamp_keep,$(COUNT_STAMP)); \
 	fi
