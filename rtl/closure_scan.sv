@@ -212,7 +212,12 @@ module closure_scan
 
         STATE_ALIVE_WALK: begin
           if (walk_label == 8'd0 || alive[walk_label]) begin
-            state <= STATE_ALIVE;
+            if (touched_found) begin
+              touched[touched_first] <= 1'b0;
+              walk_label <= touched_first;
+            end else begin
+              state <= STATE_CLOSING;
+            end
           end else begin
             alive[walk_label] <= 1'b1;
             walk_label <= port_a_parent;

@@ -93,9 +93,7 @@ module region_filter
   // compaction
   typedef enum logic [2:0] {
     COMPACT_IDLE,
-    COMPACT_ISSUE,
-    COMPACT_WAIT,
-    COMPACT_DATA,
+    COMPACT_NEXT,
     COMPACT_RESOLVE,
     COMPACT_EMIT,
     COMPACT_KEEP,
@@ -105,7 +103,17 @@ module region_filter
   compact_state_t compact_state;
   logic [8:0] read_index;
   logic [8:0] write_index;
-  logic [1:0] wait_count;
+  logic [8:0] fetch_index;
+  logic [2:0] fetch_flight;
+  logic [31:0] fetched [4];
+  logic [1:0] fetched_head;
+  logic [1:0] fetched_tail;
+  logic [2:0] fetched_count;
+  logic [2:0] fetch_pending;
+  logic fetch_issue;
+  logic fetch_pop;
+  logic [31:0] fetched_word;
+  logic last_entry;
   logic header_hold;
   logic [9:0] entry_row;
   logic [9:0] entry_x_start;
@@ -121,6 +129,34 @@ module region_filter
   assign compact_done = (compact_state == COMPACT_DONE);
   assign port_label = entry_label;
   assign compact_beat_valid = (compact_state == COMPACT_EMIT);
+
+  // entries are read up to four ahead of the one in work
+  assign fetch_pending = fetched_count + 3'(fetch_flight[0]) + 3'(fetch_flight[1])
+    + 3'(fetch_flight[2]);
+  assign fetch_issue = compact_active && (compact_state != COMPACT_DONE)
+    && (fetch_index != store_count) && (fetch_pending < 3'd4);
+  assign fetch_pop = (compact_state == COMPACT_NEXT) && (fetched_count != '0);
+  assign fetched_word = fetched[fetched_head];
+  assign last_entry = (read_index + 9'd1 == store_count);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_flight <= '0;
+      fetched_head <= '0;
+      fetched_tail <= '0;
+      fetched_count <= '0;
+    end else begin
+      fetch_flight <= {fetch_flight[1:0], fetch_issue};
+      if (fetch_flight[2]) begin
+        fetched[fetched_tail] <= read_word;
+        fetched_tail <= fetched_tail + 2'd1;
+      end
+      if (fetch_pop) begin
+        fetched_head <= fetched_head + 2'd1;
+      end
+      fetched_count <= fetched_count + 3'(fetch_flight[2]) - 3'(fetch_pop);
+    end
+  end
 
   assign resolve_emit = port_decided || (port_closing && port_parent == 8'd0);
   assign resolve_climb = (port_alias || port_closing) && port_parent != 8'd0;
@@ -151,7 +187,7 @@ module region_filter
       compact_state <= COMPACT_IDLE;
       read_index <= '0;
       write_index <= '0;
-      wait_count <= '0;
+      fetch_index <= '0;
       header_hold <= 1'b0;
       entry_row <= '0;
       entry_x_start <= '0;
@@ -190,42 +226,39 @@ module region_filter
         store_count <= store_count + 9'd1;
       end
 
+      if (fetch_issue) begin
+        read_enable <= 1'b1;
+        read_address <= fetch_index[7:0];
+        fetch_index <= fetch_index + 9'd1;
+      end
+
       unique case (compact_state)
         COMPACT_IDLE: begin
           if (compact_start) begin
             header_written <= 1'b0;
             read_index <= '0;
             write_index <= '0;
+            fetch_index <= '0;
             header_hold <= 1'b0;
-            compact_state <= (store_count == '0) ? COMPACT_DONE : COMPACT_ISSUE;
+            compact_state <= (store_count == '0) ? COMPACT_DONE : COMPACT_NEXT;
           end
         end
 
-        COMPACT_ISSUE: begin
-          read_enable <= 1'b1;
-          read_address <= read_index[7:0];
-          wait_count <= 2'd0;
-          compact_state <= COMPACT_WAIT;
-        end
-
-        COMPACT_WAIT: begin
-          wait_count <= wait_count + 2'd1;
-          if (wait_count == 2'd1) begin
-            compact_state <= COMPACT_DATA;
-          end
-        end
-
-        COMPACT_DATA: begin
-          if (read_word[31]) begin
-            entry_row <= read_word[9:0];
-            header_hold <= 1'b1;
-            read_index <= read_index + 9'd1;
-            compact_state <= (read_index + 9'd1 == store_count) ? COMPACT_DONE : COMPACT_ISSUE;
-          end else begin
-            entry_x_start <= read_word[29:20];
-            entry_x_end <= read_word[19:10];
-            entry_label <= read_word[7:0];
-            compact_state <= COMPACT_RESOLVE;
+        COMPACT_NEXT: begin
+          if (fetch_pop) begin
+            if (fetched_word[31]) begin
+              entry_row <= fetched_word[9:0];
+              header_hold <= 1'b1;
+              read_index <= read_index + 9'd1;
+              if (last_entry) begin
+                compact_state <= COMPACT_DONE;
+              end
+            end else begin
+              entry_x_start <= fetched_word[29:20];
+              entry_x_end <= fetched_word[19:10];
+              entry_label <= fetched_word[7:0];
+              compact_state <= COMPACT_RESOLVE;
+            end
           end
         end
 
@@ -243,7 +276,7 @@ module region_filter
         COMPACT_EMIT: begin
           if (compact_beat_taken) begin
             read_index <= read_index + 9'd1;
-            compact_state <= (read_index + 9'd1 == store_count) ? COMPACT_DONE : COMPACT_ISSUE;
+            compact_state <= last_entry ? COMPACT_DONE : COMPACT_NEXT;
           end
         end
 
@@ -257,7 +290,7 @@ module region_filter
           end else begin
             write_word <= {2'b00, entry_x_start, entry_x_end, 2'b00, entry_label};
             read_index <= read_index + 9'd1;
-            compact_state <= (read_index + 9'd1 == store_count) ? COMPACT_DONE : COMPACT_ISSUE;
+            compact_state <= last_entry ? COMPACT_DONE : COMPACT_NEXT;
           end
         end
 
