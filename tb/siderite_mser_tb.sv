@@ -733,8 +733,8 @@ module siderite_mser_tb;
                      cycle, pixels_accepted[0], pixels_accepted[1], pixels_accepted[2], pixels_accepted[3],
                      frames_checked[0], frames_checked[1], frames_checked[2], frames_checked[3]));
 
-  // Inputs change only while clk is low, because the simulator runs assignments of
-  // initial processes at once and a change on the rising edge would race the flops.
+  // inputs change only while clk is low, because Verilator runs nonblocking assignments of
+  // initial processes at once and a change on the rising edge would race the flops
   task automatic low_phase();
     if (clk)
       @(negedge clk);
@@ -898,8 +898,8 @@ module siderite_mser_tb;
     $display("%0d ns: ring read back through ring_dout, %0d bytes", $time, RING_BYTES);
   endtask
 
-  // A frame's configuration can only change between that engine's frames, so each
-  // update waits until the frame before the new one has taken its first pixel.
+  // a configuration belongs to a frame, so an update that changes an engine waits until
+  // the frame before the new one has taken its first pixel
   bit scheduler_stop = 1'b0;
 
   task automatic ring_scheduler();
@@ -1135,7 +1135,7 @@ module siderite_mser_tb;
     ring_readback();
   endtask
 
-  // two engines' frames from the resets case, interrupted by rst_n and sent again
+  // every engine's frame cut by rst_n and sent again
   task automatic interrupt_with_rst_n(int job_cut [ENGINES], int job_again [ENGINES]);
     int first [ENGINES];
     int last [ENGINES];
@@ -1208,7 +1208,7 @@ module siderite_mser_tb;
     interrupt_with_rst_n(cut, again);
   endtask
 
-  // ring_rst_n alone, mid-frame. The next frame then runs on the reset values, so it is
+  // ring_rst_n alone, mid-frame. The next frame runs on the reset values and so is
   // 1024 x 1024: three uniform rows show the width and, with area_open 0, runs released at
   // once. rst_n then drops that frame, because a whole one would take a million cycles.
   task automatic interrupt_with_ring_rst_n(int job_cut, int job_uniform, engine_config_t next_image [ENGINES]);
