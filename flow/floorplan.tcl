@@ -14,17 +14,9 @@ foreach inst [$block getInsts] {
         continue
     }
     set cell_area [expr {$cell_area + $area}]
-    if {[dict exists $SCAN_CELLS [$master getName]]} {
-        set excluded 0
-        foreach pattern $SCAN_EXCLUDE {
-            if {[string match $pattern [plain_name $inst]]} {
-                set excluded 1
-            }
-        }
-        if {!$excluded} {
-            set scan_master [$db findMaster [dict get $SCAN_CELLS [$master getName]]]
-            set scan_area [expr {$scan_area + [microns [$scan_master getWidth]] * [microns [$scan_master getHeight]] - $area}]
-        }
+    if {[dict exists $SCAN_CELLS [$master getName]] && ![scan_excluded $inst]} {
+        set scan_master [$db findMaster [dict get $SCAN_CELLS [$master getName]]]
+        set scan_area [expr {$scan_area + [microns [$scan_master getWidth]] * [microns [$scan_master getHeight]] - $area}]
     }
 }
 puts [format "floorplan: cells %.0f um2, scan flops add %.0f um2, macros %.0f um2" $cell_area $scan_area $macro_area]
@@ -118,8 +110,23 @@ cut_rows -halo_width_x $MACRO_KEEPOUT -halo_width_y $MACRO_KEEPOUT
 
 # The strip beyond each pin edge keeps room for the hold buffers of the macro inputs.
 proc pin_edge {inst} {
-    set orient [$inst getOrient]
-    return [expr {$orient in {R0 MY} ? "bottom" : "top"}]
+    set master [$inst getMaster]
+    set total 0.0
+    set count 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set total [expr {$total + ([$box yMin] + [$box yMax]) / 2.0}]
+                incr count
+            }
+        }
+    }
+    set lower [expr {$total / $count < [$master getHeight] / 2.0}]
+    set flipped [expr {[$inst getOrient] in {MX R180}}]
+    return [expr {$lower != $flipped ? "bottom" : "top"}]
 }
 
 foreach inst [block_macros] {

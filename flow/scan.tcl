@@ -2,15 +2,6 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/pins.tcl
 set db [ord::get_db]
 
-proc excluded {inst} {
-    foreach pattern $::SCAN_EXCLUDE {
-        if {[string match $pattern [plain_name $inst]]} {
-            return 1
-        }
-    }
-    return 0
-}
-
 proc connect_pins {inst} {
     set pins {}
     foreach iterm [$inst getITerms] {
@@ -26,7 +17,7 @@ proc swap_flops {} {
     set swapped 0
     set flops {}
     foreach inst [$::block getInsts] {
-        if {[dict exists $::SCAN_CELLS [[$inst getMaster] getName]] && ![excluded $inst]} {
+        if {[dict exists $::SCAN_CELLS [[$inst getMaster] getName]] && ![scan_excluded $inst]} {
             lappend flops $inst
         }
     }
@@ -43,7 +34,11 @@ proc swap_flops {} {
         }
         incr swapped
     }
-    puts "scan: $swapped flops swapped for scan flops, [expr {[llength [all_registers]] - $swapped}] other registers kept"
+    set kept 0
+    foreach inst [$::block getInsts] {
+        incr kept [dict exists $::SCAN_CELLS [[$inst getMaster] getName]]
+    }
+    puts "scan: $swapped flops swapped for scan flops, $kept excluded flops kept"
 }
 
 # clock root of a net, through buffers, inverters and clock gates

@@ -48,6 +48,15 @@ proc plain_name {object} {
     return [string map {\\ {}} [$object getName]]
 }
 
+proc scan_excluded {inst} {
+    foreach pattern $::SCAN_EXCLUDE {
+        if {[string match $pattern [plain_name $inst]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc save_stage {} {
     write_db $::stage_dir/$::DESIGN.odb
     write_def $::stage_dir/$::DESIGN.def
