@@ -57,9 +57,11 @@ SYNTH_WORDS = top=$(TOP) out=$(SYNTH_DIR) threads=$(SYNTH_THREADS) "parameters=E
 	stdcell_lib=$(STDCELL_LIB_SLOW) "macro_libs=$(MACRO_LIBS_SLOW)" tech_lef=$(TECH_LEF) "lefs=$(CELL_LEFS)" \
 	sdc=constraints/func.sdc sdc_dir=/opt/signoff stages=$(SYNTH_DIR)/stages $(SYNTH_SOURCES)
 
+# Runs of make side by side wait for each other here, and the later one then finds the netlist up to date.
 synth:
-	@$(call stamp_new,$(SYNTH_STAMP),$(SYNTH_SOURCES) constraints/func.sdc $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH) $(SYNTH_WORDS))
-	@if $(call stamp_same,$(SYNTH_STAMP)) && test -s $(SYNTH_NETLIST) && test -s $(SYNTH_SDC); then \
+	@mkdir -p $(SYNTH_DIR); exec 9> $(SYNTH_DIR)/lock; flock 9; \
+	$(call stamp_new,$(SYNTH_STAMP),$(SYNTH_SOURCES) constraints/func.sdc $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH) $(SYNTH_WORDS)); \
+	if $(call stamp_same,$(SYNTH_STAMP)) && test -s $(SYNTH_NETLIST) && test -s $(SYNTH_SDC); then \
 		echo "synth: inputs unchanged, $(SYNTH_NETLIST) stands"; exit 0; \
 	fi; \
 	rm -rf $(SYNTH_STAMP) $(SYNTH_NETLIST) $(SYNTH_SDC) $(SYNTH_DIR)/stages; \
@@ -80,8 +82,9 @@ COUNT_WORDS = top=$(TOP) out=$(COUNT_DIR) threads=$(SYNTH_THREADS) hierarchical=
 	sdc=constraints/func.sdc sdc_dir=/opt/signoff $(SYNTH_SOURCES)
 
 cell-count:
-	@$(call stamp_new,$(COUNT_STAMP),$(SYNTH_SOURCES) constraints/func.sdc $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH) $(COUNT_WORDS))
-	@if $(call stamp_same,$(COUNT_STAMP)) && test -s $(COUNT_DIR)/$(TOP).v; then \
+	@mkdir -p $(COUNT_DIR); exec 9> $(COUNT_DIR)/lock; flock 9; \
+	$(call stamp_new,$(COUNT_STAMP),$(SYNTH_SOURCES) constraints/func.sdc $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH) $(COUNT_WORDS)); \
+	if $(call stamp_same,$(COUNT_STAMP)) && test -s $(COUNT_DIR)/$(TOP).v; then \
 		echo "cell-count: inputs unchanged, $(COUNT_DIR)/$(TOP).v stands"; \
 	else \
 		rm -f $(COUNT_STAMP); \
