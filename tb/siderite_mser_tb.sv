@@ -842,16 +842,19 @@ module siderite_mser_tb;
 
   // configuration ring
   // ring inputs change on the falling edge of ring_clk
-  task automatic ring_shift_image(engine_config_t image [ENGINES], output logic [7:0] captured [RING_BYTES]);
+  task automatic ring_shift_image(engine_config_t image [ENGINES], output logic [7:0] captured [RING_BYTES],
+                                  input bit with_update = 1'b0);
     for (int s = RING_BYTES - 1; s >= 0; s--) begin
       @(negedge ring_clk);
       ring_din = image[s / 17][8 * (s % 17) +: 8];
       ring_shift = 1'b1;
+      ring_update = with_update;
       @(posedge ring_clk);
       captured[RING_BYTES - 1 - s] = ring_dout;
     end
     @(negedge ring_clk);
     ring_shift = 1'b0;
+    ring_update = 1'b0;
     for (int e = 0; e < ENGINES; e++)
       ring_content[e] = image[e];
   endtask
@@ -1123,6 +1126,13 @@ module siderite_mser_tb;
   endtask
 
   task automatic run_config();
+    engine_config_t held_image [ENGINES];
+    engine_config_t other_image [ENGINES];
+    logic [7:0] captured [RING_BYTES];
+    int first [ENGINES];
+    int last [ENGINES];
+    int last_frame;
+    int again;
     ready_percent = 100;
     run_case(0, 0, 1'b0);
     if (failed)
@@ -1133,6 +1143,26 @@ module siderite_mser_tb;
       fail("no configuration update landed inside a frame that was followed back to back by the next");
     @(posedge ring_clk);
     ring_readback();
+    if (failed)
+      return;
+
+    // ring_update together with ring_shift changes nothing, so the last frame comes out again
+    for (int e = 0; e < ENGINES; e++) begin
+      held_image[e] = held_config[e];
+      other_image[e] = job_count[e] > 0 && job_config[e][0] != held_config[e] ? job_config[e][0] : reset_config;
+    end
+    ring_shift_image(other_image, captured, 1'b1);
+    ring_shift_image(held_image, captured);
+    last_frame = job_count[0] - 1;
+    again = add_case_job(0, job_frame[0][last_frame], MANGLE_NONE, 0);
+    for (int e = 0; e < ENGINES; e++) begin
+      first[e] = 1;
+      last[e] = 0;
+    end
+    first[0] = again;
+    last[0] = again;
+    start_drivers(first, last, 0);
+    wait_outputs_done();
   endtask
 
   // every engine's frame cut by rst_n and sent again
