@@ -1087,17 +1087,22 @@ module siderite_mser_tb;
   task automatic run_case(int gap_percent, int junk, bit mangle);
     int first [ENGINES];
     int last [ENGINES];
+    int smallest;
     for (int e = 0; e < ENGINES; e++)
       for (int f = 0; f < frame_count[e]; f++)
         void'(add_case_job(e, f, MANGLE_NONE, junk));
+    // framing errors on each engine's smallest exact frame
     if (mangle)
-      for (int e = 0; e < 2; e++)
+      for (int e = 0; e < 2; e++) begin
+        smallest = -1;
         for (int f = 0; f < frame_count[e]; f++)
-          if (!frame_lost[e][f]) begin
-            void'(add_case_job(e, f, MANGLE_TLAST, junk));
-            void'(add_case_job(e, f, MANGLE_TUSER, junk));
-            break;
-          end
+          if (!frame_lost[e][f] && (smallest < 0 || frame_width[e][f] * frame_height[e][f] < frame_width[e][smallest] * frame_height[e][smallest]))
+            smallest = f;
+        if (smallest >= 0) begin
+          void'(add_case_job(e, smallest, MANGLE_TLAST, junk));
+          void'(add_case_job(e, smallest, MANGLE_TUSER, junk));
+        end
+      end
     set_watchdog(0);
     for (int e = 0; e < ENGINES; e++) begin
       first[e] = 0;
