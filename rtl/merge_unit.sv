@@ -54,6 +54,7 @@ module merge_unit
   input logic [7:0] free_label,
   output logic walk_enable,
   input logic walk_busy,
+  input logic walk_running,
   output logic command_valid,
   output node_command_t command,
   input logic command_ready,
@@ -203,7 +204,7 @@ module merge_unit
   logic staged_use;
   logic stage_fill;
 
-  assign next_label = left_pending ? left_label : scan_label;
+  assign next_label = (left_pending || state == STATE_IDLE) ? left_label : scan_label;
   assign port_c_label = next_label;
   assign resolved = port_c_alias ? port_c_parent : next_label;
   assign stage_fill = (left_pending || scan_label_valid) && (!staged_valid || staged_use)
@@ -251,6 +252,11 @@ module merge_unit
   logic start_fast;
   logic next_valid;
   logic settled;
+  logic early;
+  logic discard_pending;
+  logic [7:0] discard_target;
+  logic discard_fire;
+  logic finish_go;
   logic finish_release;
   logic finish_store;
   logic handed;
@@ -258,8 +264,17 @@ module merge_unit
   assign start_ready = free_valid && command_ready && scan_allowed;
   assign start_fast = run_valid && !run.frame_start && !frame_lost && start_ready;
   assign next_valid = staged_valid;
+  // A decided node stays decided, so its run need not wait for the updates
+  // and marks still in flight. A discarded label must wait for them.
   assign settled = (state == STATE_FINISH) && !attribute_busy && !walk_busy;
-  assign finish_release = settled && port_a_decided;
+  assign early = (state == STATE_FINISH) && !walk_running && port_a_decided
+    && (tentative == 8'd0 || tentative == own || !discard_pending);
+  assign finish_go = settled || early;
+
+  // a label that joined another node is freed once no update for it is in flight
+  assign discard_fire = discard_pending && !attribute_busy && !walk_running
+    && (state != STATE_FINISH || finish_go);
+  assign finish_release = finish_go && port_a_decided;
   assign finish_store = settled && !port_a_decided;
 
   // control outputs
@@ -278,8 +293,8 @@ module merge_unit
     alias_to = node_y;
     decided_enable = 1'b0;
     decided_label = node_y;
-    discard_enable = 1'b0;
-    discard_label = tentative;
+    discard_enable = discard_fire;
+    discard_label = discard_target;
     walk_request_enable = 1'b0;
     walk_request_label = node_z;
     walk_enable = 1'b0;
@@ -318,7 +333,7 @@ module merge_unit
           command.target = free_label;
           command.fresh = 1'b1;
           scan_start = (current.row != 10'd0);
-        end else if (!free_valid && scan_allowed) begin
+        end else if (!free_valid && !discard_pending && scan_allowed) begin
           scan_start = (current.row != 10'd0);
         end
       end
@@ -381,10 +396,9 @@ module merge_unit
         end
       end
       STATE_FINISH: begin
-        walk_enable = 1'b1;
-        if (settled) begin
+        walk_enable = !early;
+        if (finish_go) begin
           touched_enable = 1'b1;
-          discard_enable = (tentative != 8'd0) && (tentative != own);
         end
       end
       default: begin
@@ -445,7 +459,7 @@ module merge_unit
     || (state == STATE_COMMIT);
   assign commit = handed && writer_idle && !frame_lost;
 
-  assign row_end_valid = (state == STATE_ROW_END);
+  assign row_end_valid = (state == STATE_ROW_END) && !discard_pending;
   assign row_end_frame = current.frame_end;
   assign row_end_lost = frame_lost;
   assign row_end_framing_error = current.framing_error;
@@ -466,6 +480,8 @@ module merge_unit
       carry_label <= 8'd0;
       staged_valid <= 1'b0;
       staged <= 8'd0;
+      discard_pending <= 1'b0;
+      discard_target <= 8'd0;
       own <= 8'd0;
       tentative <= 8'd0;
       walk_label <= 8'd0;
@@ -477,11 +493,21 @@ module merge_unit
     end else if (flush) begin
       state <= STATE_IDLE;
       staged_valid <= 1'b0;
+      discard_pending <= 1'b0;
     end else begin
+      if (finish_go && tentative != 8'd0 && tentative != own) begin
+        discard_pending <= 1'b1;
+        discard_target <= tentative;
+      end else if (discard_fire) begin
+        discard_pending <= 1'b0;
+      end
       if (stage_fill) begin
-        staged_valid <= 1'b1;
+        staged_valid <= find_mode || (resolved != own);
         staged <= resolved;
         left_pending <= 1'b0;
+      end else if (start_fast && run_take && run.x_start != 10'd0) begin
+        staged_valid <= 1'b1;
+        staged <= resolved;
       end else if (staged_use || (state == STATE_FOUND)) begin
         staged_valid <= 1'b0;
       end else if (state == STATE_NEXT && staged_valid && staged_alias) begin
@@ -491,7 +517,7 @@ module merge_unit
         STATE_IDLE: begin
           if (run_take) begin
             current <= run;
-            left_pending <= (run.x_start != 10'd0);
+            left_pending <= (run.x_start != 10'd0) && !start_fast;
             if (run.frame_start) begin
               frame_config <= next_config;
             end
@@ -514,7 +540,7 @@ module merge_unit
             tentative <= free_label;
             find_mode <= 1'b0;
             state <= STATE_NEXT;
-          end else if (!free_valid && scan_allowed) begin
+          end else if (!free_valid && !discard_pending && scan_allowed) begin
             own <= 8'd0;
             tentative <= 8'd0;
             find_mode <= 1'b1;
@@ -570,7 +596,7 @@ module merge_unit
 
         STATE_LOOP: begin
           if (loop_exit || (step_done && (loop_climb || !loop_equal || command_ready))) begin
-            state <= STATE_NEXT;
+            state <= (!left_pending && !staged_valid && scan_done) ? STATE_FINISH : STATE_NEXT;
           end
           if (loop_exit) begin
           end else if (loop_climb) begin

@@ -203,6 +203,7 @@ module mser_engine
   logic [7:0] free_label;
   logic walk_enable;
   logic walk_busy;
+  logic walk_running;
   logic command_valid;
   node_command_t command;
   logic command_ready;
@@ -275,6 +276,7 @@ module mser_engine
     .free_label(free_label),
     .walk_enable(walk_enable),
     .walk_busy(walk_busy),
+    .walk_running(walk_running),
     .area_open(frame_config.area_open),
     .command_valid(command_valid),
     .command(command),
@@ -370,6 +372,7 @@ module mser_engine
     .free_label(free_label),
     .walk_enable(merge_walk_enable),
     .walk_busy(walk_busy),
+    .walk_running(walk_running),
     .command_valid(merge_command_valid),
     .command(merge_command),
     .command_ready(command_ready),
@@ -527,9 +530,11 @@ module mser_engine
                       : u_run_detector.final_run.frame_start)) begin
       latency_watch <= 1'b1;
       latency_count <= 3'd1;
-      latency_label <= free_label;
     end else if (latency_watch) begin
       latency_count <= latency_count + 3'd1;
+      if (latency_count == 3'd1) begin
+        latency_label <= command.target;
+      end
       if (u_node_table.write_enable && u_node_table.write_address == latency_label) begin
         latency_watch <= 1'b0;
       end
@@ -538,6 +543,8 @@ module mser_engine
 
   always_ff @(posedge clk) begin
     if (latency_watch) begin
+      assert (latency_count != 3'd1 || node_write)
+        else $error("run latency: no attribute update issued the edge after the push");
       assert (latency_count < 3'(RUN_WRITE_EDGES)
               || (u_node_table.write_enable && u_node_table.write_address == latency_label))
         else $error("run latency: no attribute write %0d edges after the push", RUN_WRITE_EDGES);

@@ -45,6 +45,7 @@ module node_table
 
   input logic walk_enable,
   output logic walk_busy,
+  output logic walk_running,
 
   input logic [AREA_BITS-1:0] area_open,
   input logic command_valid,
@@ -137,6 +138,7 @@ module node_table
   assign walk_start = walk_enable && !walk_active && (walk_needed != '0);
   assign walk_mark = walk_enable && walk_active && !walk_decided;
   assign walk_busy = walk_active || (walk_needed != '0);
+  assign walk_running = walk_active;
 
   priority_index u_walk_index (
     .vector(walk_needed),

@@ -73,12 +73,31 @@ module engine_tb;
   longint merge_cycles [32];
   longint closure_cycles [16];
   longint compaction_cycles [8];
+  longint next_staged = 0;
+  longint next_own = 0;
+  longint next_scanning = 0;
+  longint next_left = 0;
+  longint finish_walk = 0;
+  longint finish_busy = 0;
+  longint finish_undecided = 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
     merge_cycles[dut.u_merge_unit.state]++;
     closure_cycles[dut.u_closure_scan.state]++;
     compaction_cycles[dut.u_region_filter.compact_state]++;
+    if (dut.u_merge_unit.state == 6) begin
+      if (dut.walk_running) finish_walk++;
+      else if (!dut.port_a_decided) finish_undecided++;
+      else if (dut.attribute_busy) finish_busy++;
+    end
+    if (dut.u_merge_unit.state == 2) begin
+      if (dut.u_merge_unit.staged_valid) begin
+        next_staged++;
+        if (dut.u_merge_unit.staged_own) next_own++;
+      end else if (dut.u_merge_unit.left_pending) next_left++;
+      else if (!dut.u_merge_unit.scan_done) next_scanning++;
+    end
   end
 
   task automatic profile();
@@ -88,7 +107,10 @@ module engine_tb;
     foreach (closure_cycles[i]) if (closure_cycles[i] != 0) $write(" %0d:%0d", i, closure_cycles[i]);
     $write("\ncompaction states:");
     foreach (compaction_cycles[i]) if (compaction_cycles[i] != 0) $write(" %0d:%0d", i, compaction_cycles[i]);
-    $write("\n");
+    $write("\nfinish: walking %0d, undecided %0d, busy %0d", finish_walk, finish_undecided,
+           finish_busy);
+    $write("\nnext: staged %0d (own %0d), left %0d, scanning %0d\n", next_staged, next_own,
+           next_left, next_scanning);
   endtask
 
   function automatic logic [31:0] clamp(input logic [31:0] value, input logic [31:0] lowest,
