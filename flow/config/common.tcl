@@ -17,6 +17,4 @@ foreach macro $MACROS {
 }
 set RC_SCRIPT $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set SITE CoreSite
-set DONT_USE {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_*_16}
-set TIE_LOW {sg13g2_tielo L_LO}
-set BUFFER_CELL sg13g2_buf_2
+set DONT_USE {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
