@@ -1,0 +1,152 @@
+First synthesis of the full RTL
+===============================
+
+The whole block was synthesized at ENGINES = 4 against ``constraints/func.sdc``
+at the slow corner, flat for the layout and once more with every module kept
+for the count by unit (``make synth``, ``make cell-count``). Registers are kept
+as written, so the counts include the few percent that this costs.
+
+The first full RTL (engine as of the node-table commit before the tree
+priority encoders) gave 315,102 cells and missed the clock by 15 ns. The
+estimate named one path::
+
+  Path from g_engine[3].u_engine.u_node_table.valid[245]$_DFF_PP0_/Q to
+  g_engine[3].u_engine.u_node_table.decided[4]$_DFF_PP0_/D: ... arrives at 20.840,
+  is needed at 5.819, slack -15.021
+
+It was a chain of about 120 ``a21oi``/``o21ai`` cells, a search over the 256
+label flags written as a loop. With the searches rebuilt as trees
+(``priority_index``), the miss fell to 1.5 ns, and the cell count stayed
+above 300,000.
+
+.. list-table:: Flat netlist
+   :header-rows: 1
+
+   * - RTL
+     - Cells
+     - Registers
+     - Area with macros (um2)
+     - Estimated slack (ns)
+   * - search loops
+     - 315,102
+     - 46,232
+     - 6,612,224
+     - -15.02
+   * - tree priority encoders
+     - 315,791
+     - 41,948
+     - 6,509,645
+     - -1.49
+
+The remaining worst path runs from the closure scan's ``closing`` vector into
+the node table's ``parent`` registers::
+
+  Path from g_engine[1].u_engine.u_closure_scan.closing[100]$_DFFE_PP0P_/Q to
+  g_engine[1].u_engine.u_node_table.parent[255][1]$_DFFE_PP_/D: ... slack -1.518
+
+The next group is the pixel port into ``u_pixel_input.start_config``
+(-0.83 ns against the 2.0 ns budget of the pixel inputs).
+
+Count by unit
+-------------
+
+Counts are from the netlist that keeps every module (338,586 cells, some
+7% above the flat netlist, since no logic crosses a module boundary). A
+unit's cells include those of the units inside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Cells each
+     - Registers in all
+   * - mser_engine
+     - 4
+     - 83,326
+     - 40,396
+   * - node_table
+     - 4
+     - 53,043
+     - 24,128
+   * - closure_scan
+     - 4
+     - 15,090
+     - 5,312
+   * - region_filter
+     - 4
+     - 5,101
+     - 3,800
+   * - merge_unit
+     - 4
+     - 4,679
+     - 2,660
+   * - run_detector
+     - 4
+     - 2,470
+     - 1,892
+   * - upper_scan
+     - 4
+     - 1,592
+     - 992
+   * - pixel_input
+     - 4
+     - 1,205
+     - 1,104
+   * - label_writer
+     - 4
+     - 926
+     - 768
+   * - output_stream
+     - 4
+     - 525
+     - 528
+   * - engine_bist
+     - 4
+     - 427
+     - 148
+   * - line_buffer
+     - 4
+     - 216
+     - 820
+   * - config_ring
+     - 1
+     - 3,363
+     - 1,014
+   * - config_sync
+     - 1
+     - 1,669
+     - 468
+   * - jtag_tap
+     - 1
+     - 224
+     - 66
+
+The plan's estimate is 21,000 cells an engine and 95,000 placed cells in all.
+The engine comes out four times larger, and the node table alone holds 6,032
+registers an engine: ``parent`` and ``level`` of all 256 labels (4,096 bits)
+and five 256-bit flag vectors, with indexed reads of 8 of 2,048 bits that
+synthesis names as the largest share of the gates (BASE-010). The block is
+also twice the 150,000 cells that one sign-off run fits on this machine at
+130 nm, and the standard cells alone take about 4.6 mm2 against the 1.6 mm2
+that the floorplan assumes. The engine count was not changed, because even
+ENGINES = 2 would stay above the size target.
+
+What was not checked
+--------------------
+
+The netlist was not placed, so every figure above is the synthesis estimate
+with ideal clocks. ``make signoff-early`` on the second netlist passed lock,
+sdc (34 items), constrained (26) and exceptions (3) in all three modes, in
+9.5 minutes::
+
+  PASS  exceptions   3 of 3 items passed, 427 s
+  PASS  constrained  26 of 26 items passed, 432 s
+          note: timed by set_max_delay alone, with no port budget: ring_rst_n, rst_n, trst_n
+  PASS  sdc          34 of 34 items passed, 435 s
+
+The scan ports drive nothing before stitching, so the early check did not
+judge them, nor whether every exception matches a path through them. The
+crossing entries were checked only on a stand-in engine with the real
+periphery, where ``--only crossings`` passed with ``trst_n`` and the resets in
+shift mode listed as not verified.
