@@ -127,7 +127,7 @@ module region_filter
 
   assign compact_active = (compact_state != COMPACT_IDLE);
   assign compact_done = (compact_state == COMPACT_DONE);
-  assign port_label = entry_label;
+  assign port_label = (compact_state == COMPACT_NEXT) ? fetched_word[7:0] : entry_label;
   assign compact_beat_valid = (compact_state == COMPACT_EMIT);
 
   // entries are read up to four ahead of the one in work
@@ -256,8 +256,16 @@ module region_filter
             end else begin
               entry_x_start <= fetched_word[29:20];
               entry_x_end <= fetched_word[19:10];
-              entry_label <= fetched_word[7:0];
-              compact_state <= COMPACT_RESOLVE;
+              if (resolve_emit) begin
+                entry_value <= port_level;
+                compact_state <= COMPACT_EMIT;
+              end else if (resolve_climb) begin
+                entry_label <= port_parent;
+                compact_state <= COMPACT_RESOLVE;
+              end else begin
+                entry_label <= fetched_word[7:0];
+                compact_state <= COMPACT_KEEP;
+              end
             end
           end
         end
