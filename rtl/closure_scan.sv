@@ -50,6 +50,7 @@ module closure_scan
     STATE_ALIVE_WALK,
     STATE_CLOSING,
     STATE_COUNT,
+    STATE_COUNT_ISSUE,
     STATE_COUNT_DRAIN,
     STATE_FOLD,
     STATE_FOLD_PARENT,
@@ -70,6 +71,7 @@ module closure_scan
   logic [255:0] ready;
   logic [255:0] done;
   logic [7:0] walk_label;
+  logic [7:0] count_label;
   logic [7:0] fold_label;
   logic [7:0] fold_parent;
   logic [7:0] fold_level;
@@ -113,7 +115,7 @@ module closure_scan
     port_b_label = 8'd0;
     unique case (state)
       STATE_ALIVE_WALK: port_a_label = walk_label;
-      STATE_COUNT: port_a_label = count_first;
+      STATE_COUNT_ISSUE: port_a_label = count_label;
       STATE_FOLD_PARENT: port_a_label = fold_label;
       STATE_FOLD_ISSUE: port_b_label = fold_parent;
       default: begin
@@ -130,7 +132,7 @@ module closure_scan
     command_valid = 1'b0;
     command = '0;
     judge_issue = 1'b0;
-    if (state == STATE_COUNT && count_found && count_needed) begin
+    if (state == STATE_COUNT_ISSUE && count_needed) begin
       command_valid = 1'b1;
       command.operation = NODE_COUNT;
       command.target = port_a_parent;
@@ -168,6 +170,7 @@ module closure_scan
       ready <= '0;
       done <= '0;
       walk_label <= 8'd0;
+      count_label <= 8'd0;
       fold_label <= 8'd0;
       fold_parent <= 8'd0;
       fold_level <= 8'd0;
@@ -238,11 +241,21 @@ module closure_scan
         STATE_COUNT: begin
           if (!count_found) begin
             state <= STATE_COUNT_DRAIN;
-          end else if (!count_needed || command_ready) begin
+          end else begin
+            count_label <= count_first;
             done[count_first] <= 1'b1;
+            state <= STATE_COUNT_ISSUE;
+          end
+        end
+
+        // The parent lookup waits a cycle for the search, because the encoder
+        // and two table reads in one cycle would not meet the clock.
+        STATE_COUNT_ISSUE: begin
+          if (!count_needed || command_ready) begin
             if (count_needed) begin
               ready[port_a_parent] <= 1'b0;
             end
+            state <= STATE_COUNT;
           end
         end
 
