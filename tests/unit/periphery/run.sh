@@ -47,14 +47,14 @@ for test in "${tests[@]}"; do
   if ! verilator --binary --timing -j $jobs --build-jobs $jobs -Wno-fatal \
       -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-WIDTHTRUNC -Wno-DECLFILENAME \
       --timescale 1ns/1ps --Mdir $mdir --top-module ${test}_tb \
-      $here/${test}_tb.sv $files >$mdir/build.log 2>&1; then
+      $files $here/${test}_tb.sv >$mdir/build.log 2>&1; then
     echo "BUILD FAILED $test (see $mdir/build.log)"
     failed+=($test)
     continue
   fi
   seed=${SEED:-1}
-  if $mdir/V${test}_tb +verilator+seed+$seed >$mdir/run.log 2>&1 && grep -q "^PASS $test" $mdir/run.log; then
-    grep -E "^(PASS|clean|corrupted|random)" $mdir/run.log
+  if timeout ${RUN_TIMEOUT:-300} $mdir/V${test}_tb +verilator+seed+$seed >$mdir/run.log 2>&1 && grep -q "^PASS $test" $mdir/run.log; then
+    grep -E "^(PASS|clean|corrupted|random|window)" $mdir/run.log
   else
     grep -E "FAIL|Error|fatal" $mdir/run.log | head -20
     echo "FAILED $test (see $mdir/run.log)"
