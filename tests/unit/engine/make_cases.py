@@ -42,6 +42,9 @@ def cases(generator):
         yield f"texture{seed}", texture, {"area_min": 2, "area_open": 0}
         yield f"texture_open{seed}", texture, {"area_min": 2, "area_open": 20}
     yield "wide", generator.integers(0, 3, size=(4, 1024)) * 50, {"area_min": 3}
+    runs = np.repeat(generator.integers(0, 3, size=(4, 128)) * 60, 8, axis=1)
+    yield "wide_runs", runs, {"area_min": 3, "area_open": 40}
+    yield "wide_one_run", np.array([[30] * 1024, [80] * 1024, [30] * 1024, [55] * 1024]), {"area_min": 1}
     yield "long_row", np.array([[100] * 1024, list(range(0, 256)) * 4, [100] * 1024,
                                 [7] * 1024]), {"area_open": 50}
     yield "blobs", blobs(generator, 64, 24, 12, 200), {"area_min": 4, "area_open": 30}
