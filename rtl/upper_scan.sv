@@ -59,8 +59,9 @@ module upper_scan (
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       ahead_word[k] = word + 8'(k);
-      ahead_missing[k] = ({2'b00, ahead_word[k]} >= {2'b00, word})
-        && ({ahead_word[k], 2'b00} <= column_end)
+      // Reads run ahead of the run into the row above. This is safe because
+      // the labels of the current row are only written behind the scan.
+      ahead_missing[k] = (ahead_word[k] >= word)
         && !(slot_valid[ahead_word[k][1:0]] && slot_index[ahead_word[k][1:0]] == ahead_word[k]);
       for (int f = 0; f < 3; f++) begin
         if (flight_valid[f] && flight_index[f] == ahead_word[k]) begin
@@ -145,8 +146,12 @@ module upper_scan (
           emit_label <= lane_label[found_lane];
           last_label <= lane_label[found_lane];
           column <= {1'b0, word, found_lane} + 11'd1;
+          if ({word, found_lane} == column_end) begin
+            active <= 1'b0;
+          end
         end else if (word_last) begin
           column <= {1'b0, column_end} + 11'd1;
+          active <= 1'b0;
         end else begin
           column <= {1'b0, word + 8'd1, 2'b00};
         end
