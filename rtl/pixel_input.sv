@@ -83,8 +83,9 @@ module pixel_input
   end
 
   // A frame takes its configuration as its first pixel is accepted at the
-  // port. The snapshot is kept from the first pixel with pix_tuser until
-  // that pixel leaves the head, so a second one behind it cannot replace it.
+  // port. The snapshot follows config_held until a pixel with pix_tuser is
+  // accepted and then holds until that pixel leaves the head, so the pins
+  // drive only the pending flag and not the snapshot enables.
   config_t start_config;
   logic start_pending;
   logic head_user_pop;
@@ -96,8 +97,10 @@ module pixel_input
       start_config <= CONFIG_RESET;
       start_pending <= 1'b0;
     end else begin
-      if (accept && pix_tuser && (!start_pending || head_user_pop)) begin
+      if (!start_pending || head_user_pop) begin
         start_config <= config_held;
+      end
+      if (accept && pix_tuser && (!start_pending || head_user_pop)) begin
         start_pending <= 1'b1;
       end else if (head_user_pop) begin
         start_pending <= 1'b0;
@@ -124,8 +127,11 @@ module pixel_input
   assign opening_width_last = 10'(opening_config.width - 11'd1);
   assign opening_height_last = 10'(opening_config.height - 11'd1);
 
+  // Widths are at least 16, so the first pixel of a frame never ends a row.
+  // Outside a frame pixel_x is 0 and width_last at least 15, which keeps the
+  // compare low for the frame-start pixel without a select.
   assign opens_frame = !frame_open && head_user;
-  assign row_end = opens_frame ? (opening_width_last == 10'd0) : (pixel_x == width_last);
+  assign row_end = (pixel_x == width_last);
   assign pixel_error = (head_last != row_end) || (frame_open && head_user);
 
   assign pixel_valid = head_valid && (frame_open || head_user);
@@ -133,7 +139,7 @@ module pixel_input
   assign pixel_gray = head_gray;
   assign pixel_row_end = row_end;
   assign pixel_frame_start = opens_frame;
-  assign pixel_frame_end = row_end && (opens_frame ? (opening_height_last == 10'd0) : (pixel_y == height_last));
+  assign pixel_frame_end = row_end && (pixel_y == height_last);
   assign framing_error = error_seen || pixel_error;
 
   always_ff @(posedge clk or negedge rst_n) begin

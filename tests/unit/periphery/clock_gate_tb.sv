@@ -43,13 +43,17 @@ module clock_gate_tb;
     test_enable = 1'b0;
     expect_edges(10, "test enable");
 
-    // enable changing while clk is high must not clip the pulse
+    // enable changing while clk is high must neither start nor clip a pulse
     @(posedge clk);
     #1 enable = 1'b1;
-    @(negedge clk);
-    if (gated_clk !== 1'b0) errors++;
+    #1;
+    if (gated_clk !== 1'b0) begin
+      $display("FAIL gated clock rose on an enable change in the high phase");
+      errors++;
+    end
     @(posedge clk);
     #1 enable = 1'b0;
+    #1;
     if (gated_clk !== 1'b1) begin
       $display("FAIL gated pulse clipped by a late enable change");
       errors++;

@@ -41,7 +41,7 @@ module mser_engine (
     .gated_clk(bist_clk)
   );
 
-  engine_bist u_bist (
+  engine_bist u_engine_bist (
     .clk(bist_clk),
     .rst_n(rst_n),
     .start(bist_start),

@@ -29,31 +29,33 @@ sources() {
     output_stream) echo $rtl/output_stream.sv ;;
     pixel_input) echo $rtl/mser_pkg.sv $rtl/pixel_input.sv ;;
     config|tap_bist) echo ${periphery[@]} ${kit_cells[@]} ${kit_srams[@]} ;;
+    tap_bist_engine) echo -DENGINE_CORE $rtl/mser_pkg.sv $(ls $rtl/*.sv | grep -v mser_pkg.sv) ${kit_cells[@]} ${kit_srams[@]} ;;
     *) echo "unknown test $1" >&2; return 1 ;;
   esac
 }
 
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(clock_gate sram output_stream pixel_input config tap_bist)
+  tests=(clock_gate sram output_stream pixel_input config tap_bist tap_bist_engine)
 fi
 
 failed=()
 for test in "${tests[@]}"; do
   files=$(sources $test)
   mdir=$build/$test
+  bench=${test%_engine}
   mkdir -p $mdir
   # the kit models have specify blocks and timescales that the RTL lacks
   if ! verilator --binary --timing -j $jobs --build-jobs $jobs -Wno-fatal \
       -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-WIDTHTRUNC -Wno-DECLFILENAME \
-      --timescale 1ns/1ps --Mdir $mdir --top-module ${test}_tb \
-      $files $here/${test}_tb.sv >$mdir/build.log 2>&1; then
+      --timescale 1ns/1ps --Mdir $mdir --top-module ${bench}_tb \
+      $files $here/${bench}_tb.sv >$mdir/build.log 2>&1; then
     echo "BUILD FAILED $test (see $mdir/build.log)"
     failed+=($test)
     continue
   fi
   seed=${SEED:-1}
-  if timeout ${RUN_TIMEOUT:-300} $mdir/V${test}_tb +verilator+seed+$seed >$mdir/run.log 2>&1 && grep -q "^PASS $test" $mdir/run.log; then
+  if timeout ${RUN_TIMEOUT:-300} $mdir/V${bench}_tb +verilator+seed+$seed >$mdir/run.log 2>&1 && grep -q "^PASS $bench" $mdir/run.log; then
     grep -E "^(PASS|clean|corrupted|random|window)" $mdir/run.log
   else
     grep -E "FAIL|Error|fatal" $mdir/run.log | head -20

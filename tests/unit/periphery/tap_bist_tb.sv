@@ -1,4 +1,12 @@
 `timescale 1ns/1ps
+
+// ENGINE_CORE runs the test on the engine core instead of the stand-in
+`ifdef ENGINE_CORE
+`define NODE_BANK1 u_node_table.u_node_bank1
+`else
+`define NODE_BANK1 u_node_bank1
+`endif
+
 module tap_bist_tb;
 
   localparam int ENGINES = 4;
@@ -60,16 +68,19 @@ module tap_bist_tb;
     end
   end
 
-  // the BIST clock stays off unless a run starts or is under way
+  // The BIST clock stays off unless a run starts or is under way. Edges
+  // before the first reset come from unknown gate enables and are left out.
+  logic counting = 1'b0;
   int idle_bist_edges = 0;
+  int bist_clk_edges = 0;
   always @(posedge dut.g_engine[0].u_engine.bist_clk) begin
-    if (!dut.g_engine[0].u_engine.bist_running && !dut.g_engine[0].u_engine.bist_start) begin
-      idle_bist_edges++;
+    if (counting) begin
+      bist_clk_edges++;
+      if (!dut.g_engine[0].u_engine.bist_running && !dut.g_engine[0].u_engine.bist_start) begin
+        idle_bist_edges++;
+      end
     end
   end
-
-  int bist_clk_edges = 0;
-  always @(posedge dut.g_engine[0].u_engine.bist_clk) bist_clk_edges++;
 
   task automatic clock_tap(input logic tms_value, input logic tdi_value, output logic tdo_value);
     tms = tms_value;
@@ -176,6 +187,7 @@ module tap_bist_tb;
     trst_n = 1'b0;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
+    counting = 1'b1;
     #100;
     trst_n = 1'b1;
     rst_n = 1'b1;
@@ -245,8 +257,8 @@ module tap_bist_tb;
 
     // one corrupted word in engine 2, node bank 1, after the w0 element
     start_bist(1'b1);
-    wait (dut.g_engine[2].u_engine.u_bist.element == 3'd1);
-    dut.g_engine[2].u_engine.u_node_bank1.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[77][13] = 1'b1;
+    wait (dut.g_engine[2].u_engine.u_engine_bist.element == 3'd1);
+    dut.g_engine[2].u_engine.`NODE_BANK1.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[77][13] = 1'b1;
     wait_bist_done(cycles);
     read_status(status);
     check(status == status_value('1, 4'b1011), $sformatf("status after a corrupted word %b", status));
