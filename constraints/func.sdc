@@ -23,6 +23,10 @@ if {![info exists ::sdc_all_modes] || !$::sdc_all_modes} {
     # functional mode: memory BIST idle, so the macros take the functional ports
     set_case_analysis 0 [get_pins {g_engine*.u_engine.u_engine_bist.bist_enable$*/Q}]
 }
+if {[info exists ::sdc_all_modes] && $::sdc_all_modes} {
+    # test_mode changes only while the clocks are stopped, and every sign-off mode holds it by case analysis, so the layout need not time it
+    set_false_path -from [get_ports test_mode]
+}
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk ring_clk tck}]
@@ -74,8 +78,6 @@ set_output_delay {*}$clk_edge -max 2.5 $clk_scan_outputs
 set_output_delay {*}$clk_edge -min 0 $clk_scan_outputs
 set_input_delay {*}$ring_edge -max 20 [get_ports {scan_in[15]}]
 set_input_delay {*}$ring_edge -min 0 [get_ports {scan_in[15]}]
-set_input_delay {*}$ring_edge -max 20 -add_delay [get_ports {test_mode scan_en}]
-set_input_delay {*}$ring_edge -min 0 -add_delay [get_ports {test_mode scan_en}]
 set_output_delay {*}$ring_edge -max 20 [get_ports {scan_out[15]}]
 set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[15]}]
 
