@@ -1,5 +1,8 @@
 package mser_pkg;
 
+  // engine count, one camera each
+  localparam int unsigned ENGINES = 2;
+
   // frame geometry
   localparam int unsigned MAX_WIDTH = 1024;
   localparam int unsigned MAX_HEIGHT = 1024;

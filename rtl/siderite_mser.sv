@@ -1,7 +1,7 @@
 module siderite_mser
   import mser_pkg::*;
 #(
-  parameter int ENGINES = 4
+  parameter int ENGINES = mser_pkg::ENGINES
 ) (
   input logic clk,
   input logic rst_n,
