@@ -1,5 +1,5 @@
 module config_ring
-  import mser_pkg::*;
+  import mser_pkg::config_t, mser_pkg::CONFIG_RESET, mser_pkg::CFG_BYTES, mser_pkg::AREA_BITS;
 #(
   parameter int ENGINES = 4
 ) (

@@ -1,5 +1,5 @@
 module config_sync
-  import mser_pkg::*;
+  import mser_pkg::config_t, mser_pkg::CONFIG_RESET;
 #(
   parameter int ENGINES = 4
 ) (

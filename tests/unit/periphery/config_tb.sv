@@ -2,7 +2,7 @@
 module config_tb;
   import mser_pkg::*;
 
-  localparam int ENGINES = 4;
+  parameter int ENGINES = 4;
   localparam int STAGES = 17 * ENGINES;
 
   logic clk = 1'b0;
@@ -129,13 +129,13 @@ module config_tb;
     return image;
   endfunction
 
+  config_t engine_configs [ENGINES];
+  for (genvar n = 0; n < ENGINES; n++) begin : g_probe
+    assign engine_configs[n] = dut.g_engine[n].u_engine.config_held;
+  end
+
   function automatic config_t engine_config(input int n);
-    case (n)
-      0: return dut.g_engine[0].u_engine.config_held;
-      1: return dut.g_engine[1].u_engine.config_held;
-      2: return dut.g_engine[2].u_engine.config_held;
-      default: return dut.g_engine[3].u_engine.config_held;
-    endcase
+    return engine_configs[n];
   endfunction
 
   task automatic expect_configs(input engine_bytes_t engine [ENGINES], input string what);
@@ -239,6 +239,9 @@ module config_tb;
   engine_bytes_t third [ENGINES];
   engine_bytes_t defaults [ENGINES];
   engine_bytes_t clamps [ENGINES];
+  engine_bytes_t clamp_cases [8];
+  int clamp_width [8] = '{16, 1024, 16, 1024, 16, 1024, 16, 17};
+  int clamp_height [8] = '{1, 1024, 1, 1024, 1, 1024, 1023, 2};
   engine_bytes_t short_frame [ENGINES];
   ring_bytes_t image;
   int load_mark;
@@ -253,6 +256,16 @@ module config_tb;
       third[n] = random_bytes();
       short_frame[n] = random_bytes();
     end
+    // width, height: 0 and 0, 2047 and 2047, used bits only, one above
+    // the range, the limits, one below and above them
+    clamp_cases[0] = to_bytes(0, 0, 1, 2, 3, 4, 5, 6, 7);
+    clamp_cases[1] = to_bytes(2047, 2047, 0, 0, 0, 0, 0, 0, 0);
+    clamp_cases[2] = to_bytes(16'hF80F, 16'hF800, 0, 0, 0, 0, 0, 0, 0);
+    clamp_cases[3] = to_bytes(1025, 1025, 16'hFFFF, 24'hFFFFFF, 0, 0, 0, 0, 0);
+    clamp_cases[4] = to_bytes(16, 1, 0, 0, 0, 0, 0, 0, 0);
+    clamp_cases[5] = to_bytes(1024, 1024, 0, 0, 0, 0, 0, 0, 0);
+    clamp_cases[6] = to_bytes(15, 1023, 0, 0, 0, 0, 0, 0, 0);
+    clamp_cases[7] = to_bytes(17, 2, 0, 0, 0, 0, 0, 0, 0);
     allow(defaults);
     allow(first);
     allow(second);
@@ -297,27 +310,18 @@ module config_tb;
     if (readback[0] != 8'hA5) fail("byte shifted with an update lost");
 
     // clamping of width and height after the used bits are taken
-    clamps[0] = to_bytes(0, 0, 1, 2, 3, 4, 5, 6, 7);
-    clamps[1] = to_bytes(2047, 2047, 0, 0, 0, 0, 0, 0, 0);
-    clamps[2] = to_bytes(16'hF80F, 16'hF800, 0, 0, 0, 0, 0, 0, 0);
-    clamps[3] = to_bytes(1025, 1025, 16'hFFFF, 24'hFFFFFF, 0, 0, 0, 0, 0);
-    allow(clamps);
-    ring_write(image_of(clamps), readback);
-    ring_pulse_update();
-    repeat (6) @(posedge clk);
-    expect_configs(clamps, "clamping");
-    if (engine_config(0).width != 16 || engine_config(0).height != 1) fail("width 0 and height 0 clamp to 16 and 1");
-    if (engine_config(1).width != 1024 || engine_config(1).height != 1024) fail("2047 clamps to 1024");
-    if (engine_config(2).width != 16 || engine_config(2).height != 1) fail("bits above 10 are ignored");
-    clamps[0] = to_bytes(16, 1, 0, 0, 0, 0, 0, 0, 0);
-    clamps[1] = to_bytes(1024, 1024, 0, 0, 0, 0, 0, 0, 0);
-    clamps[2] = to_bytes(15, 1023, 0, 0, 0, 0, 0, 0, 0);
-    clamps[3] = to_bytes(17, 2, 0, 0, 0, 0, 0, 0, 0);
-    allow(clamps);
-    ring_write(image_of(clamps), readback);
-    ring_pulse_update();
-    repeat (6) @(posedge clk);
-    expect_configs(clamps, "clamping at the limits");
+    for (int i = 0; i < 8; i += ENGINES) begin
+      for (int n = 0; n < ENGINES; n++) clamps[n] = clamp_cases[(i + n) % 8];
+      allow(clamps);
+      ring_write(image_of(clamps), readback);
+      ring_pulse_update();
+      repeat (6) @(posedge clk);
+      expect_configs(clamps, $sformatf("clamping, cases %0d to %0d", i, i + ENGINES - 1));
+      for (int n = 0; n < ENGINES; n++) begin
+        if (engine_config(n).width != 11'(clamp_width[(i + n) % 8]) || engine_config(n).height != 11'(clamp_height[(i + n) % 8]))
+          fail($sformatf("clamp case %0d: %0d x %0d", (i + n) % 8, engine_config(n).width, engine_config(n).height));
+      end
+    end
 
     // updates back to back on consecutive ring_clk edges
     ring_write(image_of(second), readback);

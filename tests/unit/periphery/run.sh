@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # Builds and runs the periphery unit tests in Verilator. Usage: run.sh [TEST...]
+# ENGINES=N sets the engine count of the top-level tests, SEED the random seed.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -48,7 +49,7 @@ for test in "${tests[@]}"; do
   # the kit models have specify blocks and timescales that the RTL lacks
   if ! verilator --binary --timing -j $jobs --build-jobs $jobs -Wno-fatal \
       -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-WIDTHTRUNC -Wno-DECLFILENAME \
-      --timescale 1ns/1ps --Mdir $mdir --top-module ${bench}_tb \
+      --timescale 1ns/1ps ${ENGINES:+-GENGINES=$ENGINES} --Mdir $mdir --top-module ${bench}_tb \
       $files $here/${bench}_tb.sv >$mdir/build.log 2>&1; then
     echo "BUILD FAILED $test (see $mdir/build.log)"
     failed+=($test)

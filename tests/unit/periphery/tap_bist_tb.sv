@@ -9,7 +9,8 @@
 
 module tap_bist_tb;
 
-  localparam int ENGINES = 4;
+  parameter int ENGINES = 4;
+  localparam int CORRUPTED = ENGINES - 1;
   localparam real CLK_HALF = 3.125;
   localparam real TCK_HALF = 25.0;
   localparam real RING_HALF = 25.0;
@@ -255,13 +256,13 @@ module tap_bist_tb;
     check(status == status_value('1, '1), $sformatf("status after an ignored start %b", status));
     check(bist_clk_edges == BIST_CYCLES, $sformatf("start during a run was taken: %0d edges", bist_clk_edges));
 
-    // one corrupted word in engine 2, node bank 1, after the w0 element
+    // one corrupted word in the last engine, node bank 1, after the w0 element
     start_bist(1'b1);
-    wait (dut.g_engine[2].u_engine.u_engine_bist.element == 3'd1);
-    dut.g_engine[2].u_engine.`NODE_BANK1.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[77][13] = 1'b1;
+    wait (dut.g_engine[CORRUPTED].u_engine.u_engine_bist.element == 3'd1);
+    dut.g_engine[CORRUPTED].u_engine.`NODE_BANK1.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[77][13] = 1'b1;
     wait_bist_done(cycles);
     read_status(status);
-    check(status == status_value('1, 4'b1011), $sformatf("status after a corrupted word %b", status));
+    check(status == status_value('1, ~(ENGINES'(1) << CORRUPTED)), $sformatf("status after a corrupted word %b", status));
     $display("corrupted run: status %b", status);
 
     // trst_n alone in mid-run: the run completes and its result is readable
