@@ -71,8 +71,6 @@ set_output_delay {*}$clk_edge -max 2.5 $clk_scan_outputs
 set_output_delay {*}$clk_edge -min 0 $clk_scan_outputs
 set_input_delay {*}$ring_edge -max 20 [get_ports {scan_in[15]}]
 set_input_delay {*}$ring_edge -min 0 [get_ports {scan_in[15]}]
-set_input_delay {*}$ring_edge -max 20 -add_delay [get_ports {test_mode scan_en}]
-set_input_delay {*}$ring_edge -min 0 -add_delay [get_ports {test_mode scan_en}]
 set_output_delay {*}$ring_edge -max 20 [get_ports {scan_out[15]}]
 set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[15]}]
 
