@@ -16,7 +16,7 @@ module sram_2p_256x32 (
 
   logic [31:0] macro_read_data;
 
-  // port A reads, port B writes; both BIST clocks share the functional net
+  // port A reads and port B writes, BIST clocks on the functional net
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
     .A_CLK(clk),
     .A_MEN(read_enable),

@@ -415,7 +415,7 @@ module config_tb;
       fail($sformatf("shifts after ring_rst_n: stage 0 %h stage 1 %h", readback[0], readback[1]));
 
     // rst_n alone in mid-frame, with the next pixel offered through the
-    // reset; the frame after it takes the ring configuration again
+    // reset, and the frame after it takes the ring configuration again
     ring_write(image_of(short_frame), readback);
     ring_pulse_update();
     repeat (10) @(posedge clk);

@@ -1,5 +1,3 @@
-// Stand-in for the engine core: the real BIST and memories, and a pixel
-// loopback from pixel_input through output_stream.
 module mser_engine (
   input logic clk,
   input logic rst_n,

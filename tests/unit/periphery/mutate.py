@@ -1,7 +1,4 @@
 #!/usr/bin/env python3
-"""Runs each unit test on a copy of the RTL with one known fault and
-expects it to fail. Exit status 1 when a fault goes unnoticed."""
-
 import os
 import pathlib
 import shutil

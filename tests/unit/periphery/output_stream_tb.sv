@@ -25,7 +25,7 @@ module output_stream_tb;
 
   always #5 clk = !clk;
 
-  // source: beats counted up, last on every seventh
+  // source with random data, valid and last
   always @(posedge clk) begin
     if (rst_n) begin
       if (beat_valid && beat_ready) begin
@@ -44,7 +44,7 @@ module output_stream_tb;
     out_tready <= ($urandom_range(99) < ready_percent);
   end
 
-  // sink: order, stability while waiting
+  // sink checks
   always @(posedge clk) begin
     if (!rst_n) begin
       if (out_tvalid) begin

@@ -98,8 +98,8 @@ module pixel_input_tb;
     if (fault < 2) error_frames++;
   endtask
 
-  // source: holds a pixel until it transfers, sets the frame's
-  // configuration as its first pixel is offered, and disturbs it afterwards
+  // The source holds a pixel until it transfers, sets the frame's
+  // configuration as its first pixel is offered, and disturbs it afterwards.
   item_t current;
   logic offering = 1'b0;
   config_t accepted_config[$];

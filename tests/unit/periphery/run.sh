@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# Builds and runs the periphery unit tests in Verilator. Usage: run.sh [TEST...]
-# ENGINES=N sets the engine count of the top-level tests, SEED the random seed.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
