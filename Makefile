@@ -1,5 +1,5 @@
 TOP = siderite_mser
-ENGINES ?= $(shell sed -n 's/.*localparam int unsigned ENGINES = \([0-9]*\);.*/\1/p' rtl/mser_pkg.sv)
+ENGINES ?= $(shell sed -n 's/.*localparam int unsigned ENGINE_COUNT = \([0-9]*\);.*/\1/p' rtl/mser_pkg.sv)
 PDK_ROOT ?= /opt/pdk
 
 SHELL = /bin/bash

@@ -1,7 +1,7 @@
 package mser_pkg;
 
   // engine count, one camera each
-  localparam int unsigned ENGINES = 2;
+  localparam int unsigned ENGINE_COUNT = 2;
 
   // frame geometry
   localparam int unsigned MAX_WIDTH = 1024;

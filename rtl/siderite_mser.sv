@@ -1,7 +1,7 @@
 module siderite_mser
   import mser_pkg::*;
 #(
-  parameter int ENGINES = mser_pkg::ENGINES
+  parameter int ENGINES = mser_pkg::ENGINE_COUNT
 ) (
   input logic clk,
   input logic rst_n,

@@ -2,7 +2,7 @@
 
 module siderite_mser_tb;
 
-  localparam int ENGINES = mser_pkg::ENGINES;
+  localparam int ENGINES = mser_pkg::ENGINE_COUNT;
   localparam int RING_BYTES = 17 * ENGINES;
   localparam int CASE_WORDS = 1 << 19;
   localparam int MAX_FRAMES = 64;
