@@ -121,3 +121,824 @@ entries for every frame.
 
 Note that a smooth ramp over more than 255 gray levels nests more than 255
 open nodes, and cannot be held exactly.
+
+Pipeline
+--------
+
+Each engine (``mser_engine``) is a pipeline of the units below. Pixels enter
+at the pixel input and leave as beats from the output stream, and the merge
+unit, the closure scan and the region filter share the node table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 62
+
+   * - Unit
+     - Module
+     - Function
+   * - Pixel input
+     - ``pixel_input``
+     - registered ``pix_tready``, two-entry skid buffer, row and column
+       counters, framing check against ``W`` and ``H``
+   * - Run detector
+     - ``run_detector``
+     - cuts each row into runs and pushes one entry a run into the run queue
+   * - Line buffer
+     - ``line_buffer``
+     - label and gray of the row above for 1,024 columns, four columns a word
+   * - Merge unit
+     - ``merge_unit``
+     - takes each run's upper neighbours from the line buffer, attaches the
+       run to its node, joins branches, creates nodes, updates area and
+       bounding box, and writes the run's label back
+   * - Node table
+     - ``node_table``
+     - tree structure in flip-flops, node attributes in three two-port banks
+       with forwarding in front of them
+   * - Closure scan
+     - ``closure_scan``
+     - at each row end, finds the nodes that the row did not reach, folds
+       them into their parents children first, and frees their labels
+   * - Stability and area opening
+     - ``region_filter``
+     - MSER test of each closed node, run store with compaction, release of
+       runs with their area-opened value
+   * - Output
+     - ``output_stream``
+     - 64-bit AXI4-Stream formatter with a registered skid buffer
+   * - Memory BIST
+     - ``engine_bist``
+     - March C- controller for the engine's five macros through their BIST
+       ports
+
+The labeling follows the run-based scheme with bounded-depth equivalence trees
+of "A Hardware Acceleration Based Algorithm for Real-time Binary Image
+Connected-component Labeling" (section 2.2) and keeps the same-address
+forwarding in front of the table RAM of its section 3. Finished regions are
+found at the row end and their runs leave a compacting store, as in "A Fast
+Connected-Component Labeling Algorithm Suitable for Hardware Implementation"
+(sections 1 and 2.1). Both references label binary images. Here every gray
+level is a threshold at once, so a label stands for a node of the max-tree.
+
+Run queue
+~~~~~~~~~
+
+The run detector pushes an entry into the run queue on the cycle after a run's
+last pixel is accepted. An entry holds the row, ``x_start``, ``x_end`` and gray
+of the run, with flags for the last run of a row, the first and last run of a
+frame and a framing error. The queue holds 32 entries. ``pix_tready`` falls
+only when it is full, so the input stalls only while the merge unit is 32 runs
+behind, which happens during long merges or when a closure scan has not
+finished before the next row ends.
+
+When no merge is pending, the run's upper neighbours resolve without an alias
+lookup and the next pixel follows at once, a run reaches its node-table write
+within 7 cycles of its last pixel's handshake at ``pix_tdata``. An assertion
+in the RTL checks this bound.
+
+Lookup behind the queue
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The merge unit reads a run's upper neighbours from the line buffer when the
+run leaves the queue, not when its pixels arrive, so every label of the row
+above has been written back before it is read. A run in columns ``x_start`` to
+``x_end`` of row ``y`` has as neighbours columns ``x_start - 1`` to
+``x_end + 1`` of row ``y - 1``, clipped to 0 and ``W - 1``.
+
+* Column ``x_start - 1`` comes from a carry register. It holds the upper entry
+  of the previous run's last column, taken before the previous run overwrote
+  that column, and is null at the start of a row.
+* Columns ``x_start`` to ``x_end + 1`` are read from the line buffer, one word
+  of four columns a read slot.
+* Consecutive columns with the same label count once, so each run gets a short
+  list of distinct upper neighbours with their gray values.
+* After the run is attached, its label and gray are written over columns
+  ``x_start`` to ``x_end`` with a masked write.
+
+The single-port macro alternates read and write slots. A read of a word that
+still has a write pending waits for that write, so row ``y + 1`` never sees a
+label of row ``y - 1`` or of power-up. Row 0 makes no reads, and all its upper
+neighbours are null.
+
+Merge unit
+~~~~~~~~~~
+
+The parent and level of the 255 labels are held in flip-flops, with a valid,
+an alias, a decided and an alive bit for each label. One hop up a chain of
+ancestors therefore takes one cycle and no memory read.
+
+A run of gray ``g`` and an upper neighbour of gray ``h`` belong to one
+component at every threshold up to ``min(g, h)``. The merge unit walks the
+ancestor chain of the neighbour's node and acts on the run as follows:
+
+* When ``h >= g`` and the chain holds a node of level ``g``, the run belongs to
+  that node.
+* When ``h >= g`` and the chain steps from a level above ``g`` to one below it,
+  a new node of level ``g`` takes a free label and is inserted between the two.
+* When ``h < g``, the run's own node (found through another neighbour or
+  created as above) and the neighbour's node are joined from level ``h``
+  down.
+
+Two chains are joined level by level from their upper ends, as two lists
+sorted by level are merged. Nodes of equal level merge: one label becomes an
+alias of the other, the stored area, area at creation and bounding box of the
+alias are added into the survivor, and every parent pointer that named the
+alias is renamed in the same cycle. An alias therefore points straight at its
+survivor, well within the three lookups of the bounded-depth trees. Where the
+levels differ, the higher node's parent is set to the lower one. The join ends
+where the chains meet or at the root. Which of two merging labels survives is
+free, because labels do not appear at the ports.
+
+A run adds its length to its node's stored area and widens the node's box. A
+new node starts with the run's length as stored area, an area at creation of
+zero and ``y_min`` of the run's row. When a stored area reaches ``area_open``
+the node is marked decided, and the mark is carried up the chain one hop a
+cycle until it meets a decided node or passes the root. The run's release
+waits for these marks. A decided run is written as a run beat with its own
+gray. Any other run is appended to the run store, after a row header when it
+is the first waiting run of its row.
+
+Forwarding in front of the node table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Area, area at creation and bounding box are changed by read-modify-write, one
+update a cycle. The read address reaches port A on edge ``t``, the data is
+registered at the macro on edge ``t + 1``, the update is computed in the
+following cycle and written through port B on edge ``t + 2``. A read on edge
+``t`` therefore misses two writes, the one on edge ``t`` itself and the one on
+edge ``t + 1``. The address and data of both are kept in history registers and
+compared with the read address, and the newest match replaces the registered
+read data. Closure folds and alias merges are written through the same port
+and are forwarded alike. The sequence of updates N, M, N on consecutive cycles
+needs the older of the two stages, and N, N the newer one.
+
+Row-end closure and compaction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When the last run of row ``y`` has been attached, the merge unit stalls and
+the closure scan runs. The runs of row ``y + 1`` meanwhile collect in the run
+queue.
+
+#. Every node whose label was written in row ``y`` is marked alive, and the
+   mark is carried up its chain one hop a cycle.
+#. The valid nodes that are neither aliases nor alive are closing. Each
+   closing node counts its closing children (its pending-child count).
+#. A closing node with no pending children folds into its parent. The
+   parent's stored area and area at creation grow by the child's area, the
+   parent's box takes in the child's, and the child's ``y_max`` is ``y - 1``.
+   The parent's pending count then falls by one, so nodes fold children first.
+#. Each folded node is judged with its own level and its parent's level, and
+   the region filter writes a region beat pair when it passes. A fold that
+   makes the parent's stored area reach ``area_open`` marks the parent and its
+   ancestors decided, as in the merge unit.
+#. The region filter compacts the run store as the streaming rules state. It
+   reads the entries in order and writes the ones that stay back from the
+   front of the store, so that a row header still comes before the runs of
+   its row. The reference moves the last entry into a freed slot instead,
+   which would break that order.
+#. The labels of the closed nodes, and of the aliases made before row ``y``,
+   are freed once the compaction has moved their waiting runs.
+
+The merge unit then takes the runs of row ``y + 1``. After the last row the
+same steps run with no node alive, the root is judged with parent level -1,
+the waiting runs are released, and the end-of-frame beat follows.
+
+Memories and entry formats
+--------------------------
+
+Each engine has five macros, each behind a wrapper (``sram_2p_256x32``,
+``sram_1p_256x64``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 20 32
+
+   * - Instance
+     - Macro
+     - Port A
+     - Port B
+   * - ``u_node_bank0``, ``u_node_bank1``, ``u_node_bank2``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - reads (attribute read, BIST)
+     - writes (attribute update)
+   * - ``u_run_ram``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - reads (compaction, BIST)
+     - writes (append, compaction write-back)
+   * - ``u_line_ram``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - reads and writes in alternate slots, BIST
+     -
+
+BIST runs through port A's BIST pins, and port B's BIST interface is held idle.
+``A_DLY`` and ``B_DLY`` are tied to 1. The functional and BIST clock pins of a
+port share one net, because the Liberty times ``DOUT`` only from the
+functional clock. Read data is registered directly at the macro with no logic
+in front of the register, and ``MEN``, ``WEN`` and ``REN`` are driven straight
+from registers (see Timing budgets).
+
+Node-table entry
+~~~~~~~~~~~~~~~~
+
+A node entry is 96 bits wide, spread over the three banks at the address of
+its label. Address 0 (label 0, null) is never written in functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Bits
+     - Field
+   * - 0
+     - 31:11
+     - ``area`` (stored area)
+   * - 0
+     - 10:1
+     - ``x_min``
+   * - 0
+     - 0
+     - spare
+   * - 1
+     - 31:11
+     - ``area_at_creation``
+   * - 1
+     - 10:1
+     - ``x_max``
+   * - 1
+     - 0
+     - spare
+   * - 2
+     - 31:24
+     - ``parent``
+   * - 2
+     - 23:16
+     - ``level``
+   * - 2
+     - 15:6
+     - ``y_min``
+   * - 2
+     - 5:0
+     - spare
+
+The copy of parent and level in the flip-flops is the one that chain walks
+use. The valid, alias, decided and alive bits exist only in flip-flops.
+
+Line-buffer word
+~~~~~~~~~~~~~~~~
+
+Column ``x`` is held in word ``x[9:2]``, lane ``k = x[1:0]``. Writes are masked
+by lane, so a run changes only its own columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``16k+15 : 16k+8``
+     - label of column ``4 * word + k``
+   * - ``16k+7 : 16k``
+     - gray of column ``4 * word + k``
+
+Run-store entry
+~~~~~~~~~~~~~~~
+
+The run store is a list of 32-bit entries in raster order. Each row that has
+waiting runs contributes one header followed by its runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Header
+     - Run
+   * - 31
+     - 1
+     - 0
+   * - 30
+     - zero
+     - zero
+   * - 29:20
+     - zero
+     - ``x_start``
+   * - 19:10
+     - zero
+     - ``x_end``
+   * - 9:0
+     - ``row``
+     - (9:8) zero, (7:0) ``label`` of the node the run waits on
+
+A frame needs ``r + n`` entries for ``n`` waiting runs spread over ``r`` rows.
+The worst case for a given count is one waiting run a row, which fills the 256
+entries with 128 runs.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Pin
+     - Domain
+   * - ``clk``
+     - 6.25 ns (50 ns in scan shift)
+     - west edge, centre
+     - engines, BIST controllers, ``clk`` side of the crossings
+   * - ``ring_clk``
+     - 50 ns, asynchronous
+     - south edge
+     - configuration ring and held configuration
+   * - ``tck``
+     - 50 ns, asynchronous
+     - south edge
+     - test access port
+
+Three signals cross between the domains, each through a two-stage
+synchronizer (``sync_2ff``). Every crossing is bounded with ``set_max_delay``
+of one ``clk`` period and has its hold check removed. No clock groups are
+declared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - From, to
+     - Method
+   * - Configuration
+     - ``ring_clk``, ``clk``
+     - held data qualified by a synchronized toggle
+   * - BIST start
+     - ``tck``, ``clk``
+     - level from the TAP, synchronized
+   * - BIST done and pass
+     - ``clk``, ``tck``
+     - levels, synchronized
+
+``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through
+a ``reset_sync`` in their own domain, which ``test_mode`` bypasses. ``trst_n``
+resets the TAP directly. What each reset clears, and the idle cycles after
+its release, are given in the interface specification (Resets). A reset of
+one domain alone has these effects inside the block:
+
+* ``rst_n`` clears the engines: pixel input, run queue, node-table flags, run
+  store count, output stream and BIST controller. The macros keep their
+  contents, which no unit reads before writing them again. The ring and the
+  TAP are not touched. The ``clk`` side of the crossing loads the held
+  configuration once and holds ``pix_tready`` low until the load has
+  settled, so an engine uses the ring's current configuration from the next
+  frame, whatever happened before. A running BIST stops and its done and pass
+  bits clear.
+* ``ring_rst_n`` returns the ring stages and the held configuration to their
+  reset values, and the toggle flips when the ring leaves reset. The engines
+  load the reset values and use them from their next frame start, so a frame
+  in progress ends with the configuration it started with.
+* ``trst_n`` returns the TAP to Test-Logic-Reset with IDCODE selected. A
+  running BIST completes, and its result stays readable through
+  MBIST_STATUS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Case analysis
+   * - ``func``
+     - ``clk`` 6.25 ns, ``ring_clk`` 50 ns, ``tck`` 50 ns
+     - ``test_mode`` 0, ``scan_en`` 0, BIST enable 0
+   * - ``shift``
+     - all three at 50 ns
+     - ``test_mode`` 1, ``scan_en`` free, so shift and capture are both timed
+   * - ``bist``
+     - ``clk`` 6.25 ns, ``ring_clk`` 50 ns, ``tck`` 50 ns
+     - ``test_mode`` 0, ``scan_en`` 0, BIST enable 1
+
+Test
+----
+
+Every register outside the TAP becomes a muxed-D scan flop (``sg13g2_sdfrbp``
+and ``sg13g2_sdfrbpq``).
+Flops are swapped for scan flops after the floorplan and stitched by location
+after a first global placement. There are 16 chains, each on one clock:
+chains 0 to 14 hold the ``clk`` registers and chain 15 the ``ring_clk``
+registers, balanced by length within each clock. No chain ends on the first
+stage of a synchronizer. ``scan_in[i]`` and ``scan_out[i]`` are the ends of
+chain ``i``. In scan test ``test_mode`` is high, which bypasses the reset
+synchronizers and opens the clock gates, and ``clk`` shifts at 20 MHz.
+
+The TAP's own flops (instance ``u_tap``) are left out of the chains. The TAP
+starts and reads memory BIST and must keep its state through scan shift, and
+``trst_n`` resets it on its own. Its logic is covered by the TAP run of the
+testbench (IDCODE, BYPASS and the BIST instructions) instead.
+
+Clock gates are instances of ``clock_gate`` on ``sg13g2_slgcp_1``, whose test
+enable takes ``scan_en`` or ``test_mode``. The RTL gates the clock of each BIST
+controller, which runs only from a start until its result is ready.
+
+Memory BIST runs March C- at the ``clk`` rate on all five macros of every
+engine at once, through their BIST ports. It is started and read through the
+IEEE 1149.1 test access port (instructions IDCODE, BYPASS, MBIST_START and
+MBIST_STATUS, codes in the interface specification). The controller makes one
+access a cycle on every macro, so a run takes 10 x 256 accesses and a few
+cycles to drain, about 2,570 ``clk`` cycles. BIST must pass in simulation on
+the final netlist.
+
+Floorplan and clocking
+----------------------
+
+Figures in this section rest on estimates until the first synthesis and
+placement replace them. The cell area (about 1.6 mm2 with scan) and the power
+(about 340 mW) are estimates, the macro sizes and the Liberty and LEF figures
+are the PDK's. The outline is recomputed from the synthesized cell area by the
+floorplan script and is fixed at RTL freeze.
+
+Outline
+~~~~~~~
+
+Utilization counts macros, cells and the scan flops' extra area over the core
+area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Macro area
+     - 16 x 96,267 um2 (702.83 x 136.97 um) + 4 x 93,180 um2
+       (784.48 x 118.78 um)
+     - 1.913 mm2
+   * - Cell area with scan
+     - estimate
+     - 1.6 mm2
+   * - Core area
+     - (1.913 + 1.6) / 0.62
+     - 5.666 mm2
+   * - Core height
+     - sqrt(5.666 / 1.6) = 1,882 um, rounded to 4 bands of 124 rows of
+       3.78 um
+     - 1,874.88 um
+   * - Core width
+     - 5.666 mm2 / 1,874.88 um, rounded to the 0.48 um site
+     - 3,022.08 um
+   * - Margins
+     - 15.36 um west and east, 15.12 um south, 30.24 um north for the supply
+       collectors
+     -
+   * - Die
+     - core and margins
+     - 3,052.80 x 1,920.24 um (1.59:1)
+   * - Placeable area
+     - core less macros and their 7.56 um keep-outs (0.262 mm2)
+     - 3.49 mm2, 46% filled by the cells
+
+Bands and macro rows
+~~~~~~~~~~~~~~~~~~~~
+
+The core is cut into four bands of 124 rows (468.72 um), engine 0 at the north,
+so that every engine's data flows from west to east. The macros carry all
+their signal pins on one long edge (Metal2, at the bottom in R0).
+
+* The north row of a band holds the line buffer at the west end, then node
+  banks 0 and 1, in R0 with their pins facing south. With 40 um channels
+  between them the row ends 2,270.14 um from the west core edge, leaving 752 um
+  to the east for the region filter and the output stream.
+* The south row holds node bank 2, centred under the channel between banks 0
+  and 1 (about 1,196 to 1,899 um), and the run store against the east core
+  edge (2,319 to 3,022 um), in MX with their pins facing north.
+* The merge unit and node-table logic sit between the three node banks, the
+  pixel input and run detector west of node bank 2 beside the line buffer, and
+  the region filter beside the run store.
+* The back edges of neighbouring bands' rows face each other 3.78 um apart,
+  with only supply straps between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Size
+   * - Logic channel between the rows
+     - 468.72 - 2 x (136.97 + 1.89)
+     - 191.0 um (209.2 um under the line buffer)
+   * - Keep-out on every macro edge
+     - two rows, for pin access
+     - 7.56 um
+   * - Hold-cell strip beyond each pin edge
+     - six rows at 30% density
+     - 22.68 um
+   * - Channel at full density
+     - 191.0 - 2 x (7.56 + 22.68)
+     - 130.5 um (34 rows)
+   * - Vertical route gaps
+     - between the macros of a row, at 20% density
+     - 40 um
+
+The hold-cell strips take the delay cells of the macro inputs (see Timing
+budgets). Every ``ADDR``, ``DIN`` and ``BM`` pin that a register drives, on
+the functional and BIST ports, needs one ``sg13g2_dlygate4sd3_1`` (16.3 um2).
+That is at most 120 pins a node bank or run store and 208 for the line buffer,
+about 2,750 in the block. The strip of a node bank holds 702.83 x 22.68 x 0.3 =
+4,780 um2 against 1,960 um2 of delay cells, and the line buffer's holds 5,340
+um2 against 3,400 um2.
+
+Pins
+~~~~
+
+Signal pins are on Metal3 on the west and east edges and on Metal2 on the
+south edge, 10 um or more from a corner and clear of the macro keep-outs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count for E = 4
+   * - West, in engine n's band
+     - ``pix_tdata``, ``pix_tvalid``, ``pix_tlast``, ``pix_tuser``,
+       ``pix_tready`` of engine n (12)
+     - 48
+   * - West, centre
+     - ``clk``, ``rst_n``
+     - 2
+   * - East, in engine n's band
+     - ``out_tdata``, ``out_tvalid``, ``out_tlast``, ``out_tready`` of engine
+       n (67)
+     - 268
+   * - South
+     - ``ring_*`` (20), ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``,
+       ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 59
+   * - North
+     - five VDD and five VSS taps on TopMetal1
+     - 10
+
+The 67 east pins of a band need 56 um at every other Metal3 track, and the
+band's east edge has about 300 um free above the run store.
+
+Power grid
+~~~~~~~~~~
+
+Supply enters only at the ten taps on the north edge, where the chip's mesh
+drops onto TopMetal1. The taps alternate between the rails at
+``x = (2k + 1) W / 20`` for ``k = 0 .. 9`` (VDD for even ``k``), 302 um apart,
+so the taps of one rail are 604 um apart. The current must cross all four
+macro rows to reach the south band.
+
+.. list-table:: Load (estimate until the workload run measures it)
+   :header-rows: 1
+
+   * - Part
+     - Derivation
+     - Power
+   * - Macros
+     - Liberty at typical: 2P 26.0 pJ a read and 33.4 pJ a write, 1P 49.6 pJ
+       a read and 63.4 pJ a write. Per engine and cycle three node banks
+       reading and writing, one line-buffer access and up to one run-store
+       read and write, at 160 MHz on four engines
+     - 150 to 190 mW
+   * - Logic and clock
+     - estimate
+     - 150 mW
+   * - Workload total
+     - at 1.2 V
+     - 340 mW, 283 mA a rail
+   * - Design point
+     - 1.25 x workload
+     - 425 mW, 354 mA a rail
+
+The static drop limit is 2% a rail at 1.25 times peak, which is 1.6% (19.2 mV)
+at the workload's own power, the figure the sign-off analysis measures. The
+drop is shared out as follows at the workload's power: TopMetal1 and Metal5
+together 15 mV, Metal1 and the via stacks down to the cells 4 mV.
+
+The grid has three levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Shape
+     - Coverage
+   * - TopMetal1 straps
+     - vertical, 10 um wide, one VDD and one VSS strap every 40 um, over the
+       whole core including the macros
+     - 25% a rail, 50% in all
+   * - TopMetal1 collectors
+     - one under each tap in the north margin, 27.24 um high, reaching 140 um
+       either side of the tap, joined to the straps of its rail below it. The
+       other rail's straps end at the core edge under it
+     -
+   * - Metal5 straps
+     - horizontal, 3.6 um wide, one VDD and one VSS strap every 22.68 um (six
+       rows), across the logic and the macros' Metal4 supply pins (``VDD!``,
+       ``VDDARRAY!``, ``VSS!``)
+     - 16% a rail, 32% in all
+   * - Metal1 rails
+     - follow-pins of every row, 0.44 um, joined to each crossing TopMetal1
+       strap by a via stack
+     -
+
+The TopMetal1 coverage comes from the drop along the straps. With the current
+fed along the north edge and drawn evenly over the core, the drop at the
+south edge is ``R * I * H / (2 * f * W)``. With ``R`` = 0.021 ohm/sq,
+``I`` = 283 mA, ``H`` = 1,875 um and ``W`` = 3,022 um this is 1.84 mV / f, so
+a coverage ``f`` of 25% a rail gives 7.4 mV.
+
+The taps feed only the straps under their own collectors, 46% of each rail's
+straps. The others, which end under the other rail's collectors, get their
+current sideways through Metal5 in the first few hundred micrometres below the
+north edge. A resistive mesh of one rail (straps and Metal5 rows as resistors
+between their crossings, collectors as in the table, load spread evenly)
+gives 12.7 mV in all for TopMetal1 and Metal5, against 7.3 mV for the same
+mesh fed along the whole edge. The spreading therefore costs about 5.4 mV. The
+Metal5 width is set by it: 2.4 um straps with collectors reaching 122 um gave
+15.3 mV in the same mesh, over the 15 mV share.
+
+The lower levels carry little current each. A Metal1 rail segment between two
+straps of its rail (40 um) carries at most 0.01 mA, which drops 0.02 mV, and a
+via stack from a rail to TopMetal1 drops less than 0.1 mV. Each macro draws at
+most 7.9 mA a rail (a node bank reading and writing every cycle) through
+more than 100 crossings of its Metal4 pins with the Metal5 straps of each
+rail.
+
+.. list-table:: Drop at the workload's power (estimate)
+   :header-rows: 1
+
+   * - Path
+     - Share
+     - Estimate
+   * - TopMetal1 straps and collectors, Metal5 spreading
+     - 15 mV
+     - 12.7 mV
+   * - Metal1 rails and via stacks
+     - 4 mV
+     - below 0.2 mV
+   * - Total
+     - 19.2 mV (1.6%)
+     - about 13 mV (1.1%)
+
+The grid therefore holds the limit up to a workload power of about 500 mW,
+which is the margin that it keeps through routing and timing closure.
+
+Current density is checked at 1.25 times peak against 70% of the tech LEF's
+``DCCURRENTDENSITY``. Cut values are taken per cut.
+
+.. list-table:: Current density at 1.25 x peak (estimate)
+   :header-rows: 1
+
+   * - Layer
+     - LEF limit
+     - 70% of it
+     - Worst estimate
+     - Where
+   * - TopMetal1
+     - 15 mA/um
+     - 10.5 mA/um
+     - 1.5 mA/um
+     - straps beside the collectors, and the collectors (35 mA either side of
+       a tap over 27.24 um)
+   * - TopVia1
+     - 1.4 mA a cut
+     - 0.98 mA
+     - 0.07 mA
+     - 44 cuts at each TopMetal1 and Metal5 crossing
+   * - Metal5
+     - 2 mA/um
+     - 1.4 mA/um
+     - 0.85 mA/um
+     - first straps below the collectors
+   * - Via4
+     - 0.4 mA a cut
+     - 0.28 mA
+     - below 0.01 mA
+     - 63 cuts (42 at the line buffer) at each Metal5 crossing of a macro pin
+   * - Metal1
+     - 1 mA/um
+     - 0.7 mA/um
+     - 0.02 mA/um
+     - follow-pins in dense logic
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the west centre and is buffered as one tree over the whole
+core. ``ring_clk`` and ``tck`` enter at the south edge and reach only the ring,
+the configuration crossing, the TAP and the synchronizers. The PDK's fanout
+limit of 8 binds the clock trees, the reset trees and the ``scan_en`` tree.
+
+Every macro's clock pin must arrive no later than the clock of its read
+register, and no more than 0.15 ns earlier. The early side is bounded by the
+setup of ``MEN``, ``WEN`` and ``REN``, and the late side by clock to ``DOUT``.
+The insertion delay of ``clk`` and of the other clocks is reported with the
+layout.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+Setup is checked at the slow corner (1.08 V, 125 C) and hold at the slow and
+fast corners. The SRAM Liberty has no fast view at -40 C, so the macros use
+their fast view at -55 C. Clock uncertainty is 0.19 ns for setup and 50 ps
+for hold in every mode, with 5% on-chip variation on cells and nets. Port
+budgets count from the mean clock arrival at the port registers.
+
+.. list-table:: Ports (``clk`` at 6.25 ns, ``ring_clk`` and ``tck`` at 50 ns)
+   :header-rows: 1
+
+   * - Path
+     - Outside
+     - Inside budget
+     - Design rule
+   * - ``pix_tdata``, ``pix_tvalid``, ``pix_tlast``, ``pix_tuser`` to the
+       first register
+     - 4.06 ns
+     - 6.25 - 4.06 - 0.19 = 2.00 ns, including the scan flop's setup of 0.32
+       to 0.35 ns
+     - register beside the pin, nothing before it
+   * - register to ``pix_tready``
+     - 4.06 ns
+     - 2.00 ns, including clock to Q of about 0.5 ns
+     - a register drives the pin through one buffer
+   * - ``out_tready`` to a register, a register to ``out_tdata``,
+       ``out_tvalid``, ``out_tlast``
+     - 2.8 ns
+     - 3.26 ns
+     - skid-buffer registers at the pins
+   * - ``ring_din``, ``ring_shift``, ``ring_update`` in, ``ring_dout`` out
+     - 20 ns (40%)
+     - 29.81 ns
+     -
+   * - ``tms``, ``tdi`` in
+     - 20 ns
+     - 29.81 ns
+     -
+   * - ``tdo`` out, launched on the falling edge of ``tck``
+     - 20 ns
+     - 50 - 25 - 20 - 0.19 = 4.81 ns
+     -
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - 40% of the period of the chain's clock
+     - 3.56 ns in ``func``, 29.81 ns in ``shift``
+     -
+
+The macro figures below are taken from the slow Liberty of each macro at a
+clock slew of 0.107 ns, an input slew of 0.062 ns and a 5 fF load on
+``DOUT``, with the range over the whole table after them. Each figure is the
+larger of rise and fall.
+
+.. list-table:: Macro pins at the slow corner
+   :header-rows: 1
+
+   * - Pin
+     - 2P 256x32
+     - 1P 256x64
+   * - clock to ``DOUT``
+     - 5.31 ns (5.15 to 5.57)
+     - 5.20 ns (5.04 to 5.46)
+   * - ``MEN`` setup
+     - 0.41 ns (-0.21 to 0.97)
+     - 0.41 ns (-0.21 to 0.97)
+   * - ``WEN`` setup
+     - 0.40 ns (-0.22 to 0.97)
+     - 0.40 ns (-0.22 to 0.97)
+   * - ``REN`` setup
+     - 0.08 ns (-0.61 to 0.65)
+     - 0.08 ns (-0.61 to 0.65)
+   * - ``ADDR`` setup, hold
+     - -0.64 ns, 0.89 ns (hold 0.17 to 1.38)
+     - -0.64 ns, 0.89 ns (hold 0.17 to 1.38)
+   * - ``DIN``, ``BM`` setup, hold
+     - -0.84 ns, 1.02 ns (hold 0.45 to 1.20)
+     - -0.81 ns, 1.03 ns (hold 0.41 to 1.22)
+
+At the fast corner clock to ``DOUT`` is 1.85 to 2.03 ns, and hold is 0.36 ns
+on ``ADDR`` and 0.38 to 0.39 ns on ``DIN`` and ``BM`` at the same slews.
+
+.. list-table:: Macro paths at the slow corner
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - ``DOUT`` to the read register
+     - 5.31 x 1.05 + 0.32 (scan flop setup) = 5.89 ns against 6.06 ns, so
+       +0.16 ns at zero skew for the 2P macros and +0.28 ns for the line
+       buffer, before the wire and the clock derating. About +0.1 ns is left
+       to spend, so the register sits at the macro with no logic before it
+   * - register to ``MEN``, ``WEN``, ``REN``
+     - 6.25 - 0.19 - 0.41 = 5.65 ns, less an early macro clock of up to
+       0.15 ns. These pins are driven straight from registers so that large
+       slews (up to 0.97 ns of setup) and the clock window cannot break them
+   * - register to ``ADDR``, ``DIN``, ``BM``
+     - the negative setup gives 6.06 + 0.64 = 6.70 ns (6.90 ns on ``DIN``),
+       less a delay cell of about 0.8 ns where hold needs one
+   * - hold into ``ADDR``, ``DIN``, ``BM``
+     - 0.89 to 1.02 ns plus 50 ps against a clock to Q of about 0.5 ns,
+       so about 0.6 ns of delay is needed at the slow corner and 0.2 ns at
+       the fast one. One ``sg13g2_dlygate4sd3_1`` (0.54 to 0.82 ns slow, 0.24
+       to 0.39 ns fast) covers both
+   * - node-table update: read register, forwarding compare and mux, area and
+       box update, to ``DIN`` of port B
+     - 6.06 - 0.56 (clock to Q) - 0.86 (delay cell) + 0.84 (``DIN`` setup),
+       about 5.5 ns for the logic and its wires
+   * - scan mux
+     - 0.18 ns on every register path
