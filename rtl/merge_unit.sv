@@ -303,7 +303,6 @@ module merge_unit
     command.x_start = head.x_start;
     command.x_end = head.x_end;
     command.row = head.row;
-    command.length = 11'(head.x_end - head.x_start) + 11'd1;
     touched_enable = 1'b0;
     touched_label = own;
     scan_start = 1'b0;

@@ -74,6 +74,58 @@ module node_table
   logic [255:0] alias_old;
   logic [255:0] decided;
   logic [255:0] walk_pending;
+  // updates a cycle late
+  // The update requests are registered here and written one edge later, so
+  // the read ports, their compares and the 2,040 rename enables are never in
+  // one cycle. The read ports forward the queued update.
+  logic queued_allocate;
+  logic [7:0] queued_allocate_label;
+  logic [7:0] queued_allocate_level;
+  logic queued_allocate_decided;
+  logic queued_link;
+  logic [7:0] queued_link_child;
+  logic [7:0] queued_link_parent;
+  logic queued_alias;
+  logic [7:0] queued_alias_from;
+  logic [7:0] queued_alias_to;
+  logic queued_decided;
+  logic [7:0] queued_decided_label;
+  logic queued_discard;
+  logic [7:0] queued_discard_label;
+  logic queued_walk_request;
+  logic [7:0] queued_walk_request_label;
+  logic [255:0] child_match;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queued_allocate <= 1'b0;
+      queued_link <= 1'b0;
+      queued_alias <= 1'b0;
+      queued_decided <= 1'b0;
+      queued_discard <= 1'b0;
+      queued_walk_request <= 1'b0;
+    end else begin
+      queued_allocate <= allocate_enable && !clear;
+      queued_link <= link_enable && !clear;
+      queued_alias <= alias_enable && !clear;
+      queued_decided <= decided_enable && !clear;
+      queued_discard <= discard_enable && !clear;
+      queued_walk_request <= walk_request_enable && !clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    queued_allocate_label <= allocate_label;
+    queued_allocate_level <= allocate_level;
+    queued_allocate_decided <= allocate_decided;
+    queued_link_child <= link_child;
+    queued_link_parent <= link_parent;
+    queued_alias_from <= alias_from;
+    queued_alias_to <= alias_to;
+    queued_decided_label <= decided_label;
+    queued_discard_label <= discard_label;
+    queued_walk_request_label <= walk_request_label;
+  end
 
   // read ports
   // The decided walker borrows port a while it is active, which is only when
@@ -82,44 +134,118 @@ module node_table
   logic [7:0] walk_label;
   logic [7:0] port_a_address;
 
+  typedef struct packed {
+    logic [7:0] parent;
+    logic [7:0] level;
+    logic decided;
+    logic alias_flag;
+  } table_read_t;
+
+  function automatic table_read_t forward(logic [7:0] label, logic [7:0] stored_parent,
+                                          logic [7:0] stored_level, logic stored_decided,
+                                          logic stored_alias, logic stored_match);
+    table_read_t result;
+    logic hit_allocate;
+    logic hit_discard;
+    hit_allocate = queued_allocate && (queued_allocate_label == label);
+    hit_discard = queued_discard && (queued_discard_label == label);
+    result.parent = stored_parent;
+    if (hit_allocate) begin
+      result.parent = 8'd0;
+    end else if (queued_link && queued_link_child == label) begin
+      result.parent = queued_link_parent;
+    end else if (queued_alias && (queued_alias_from == label || stored_match)) begin
+      result.parent = queued_alias_to;
+    end
+    result.level = hit_allocate ? queued_allocate_level : stored_level;
+    if (hit_allocate) begin
+      result.decided = queued_allocate_decided && !hit_discard;
+    end else begin
+      result.decided = (stored_decided || (queued_decided && queued_decided_label == label))
+        && !hit_discard;
+    end
+    result.alias_flag = (stored_alias || (queued_alias && queued_alias_from == label))
+      && !hit_allocate && !hit_discard;
+    return result;
+  endfunction
+
+  table_read_t read_a;
+  table_read_t read_b;
+  table_read_t read_c;
+
   assign port_a_address = walk_active ? walk_label : port_a_label;
-  assign port_a_parent = parent[port_a_address];
-  assign port_a_level = level[port_a_address];
-  assign port_a_decided = decided[port_a_address];
-  assign port_a_alias = alias_flag[port_a_address];
+  assign read_a = forward(port_a_address, parent[port_a_address], level[port_a_address],
+    decided[port_a_address], alias_flag[port_a_address], child_match[port_a_address]);
+  assign read_b = forward(port_b_label, parent[port_b_label], level[port_b_label],
+    decided[port_b_label], alias_flag[port_b_label], child_match[port_b_label]);
+  assign read_c = forward(port_c_label, parent[port_c_label], 8'd0, 1'b0,
+    alias_flag[port_c_label], child_match[port_c_label]);
+
+  assign port_a_parent = read_a.parent;
+  assign port_a_level = read_a.level;
+  assign port_a_decided = read_a.decided;
+  assign port_a_alias = read_a.alias_flag;
   assign port_a_closing = closing[port_a_address];
-  assign port_c_parent = parent[port_c_label];
-  assign port_c_alias = alias_flag[port_c_label];
-  assign port_b_parent = parent[port_b_label];
-  assign port_b_level = level[port_b_label];
-  assign port_b_decided = decided[port_b_label];
-  assign port_b_alias = alias_flag[port_b_label];
+  assign port_c_parent = read_c.parent;
+  assign port_c_alias = read_c.alias_flag;
+  assign port_b_parent = read_b.parent;
+  assign port_b_level = read_b.level;
+  assign port_b_decided = read_b.decided;
+  assign port_b_alias = read_b.alias_flag;
   assign valid_vector = valid;
   assign alias_vector = alias_flag;
 
-  // free label
+  // one-hot forms of the queued updates
+  logic [255:0] allocate_bit;
+  logic [255:0] alias_bit;
+  logic [255:0] decided_bit;
+  logic [255:0] discard_bit;
+  logic [255:0] walk_request_bit;
+
+  assign allocate_bit = queued_allocate ? (256'd1 << queued_allocate_label) : '0;
+  assign alias_bit = queued_alias ? (256'd1 << queued_alias_from) : '0;
+  assign decided_bit = queued_decided ? (256'd1 << queued_decided_label) : '0;
+  assign discard_bit = queued_discard ? (256'd1 << queued_discard_label) : '0;
+  assign walk_request_bit = queued_walk_request ? (256'd1 << queued_walk_request_label) : '0;
+
+  // free label, as it will be once the queued updates are written
   priority_index u_free_index (
-    .vector(~valid & ~256'd1),
+    .vector((~valid | discard_bit) & ~allocate_bit & ~256'd1),
     .found(free_valid),
-    .index(free_label)
+    .index(free_label),
+    .first()
   );
 
   // parent and level
-  always_ff @(posedge clk) begin
-    for (int i = 1; i < 256; i++) begin
-      if (allocate_enable && allocate_label == 8'(i)) begin
-        parent[i] <= 8'd0;
-        level[i] <= allocate_level;
-      end else if (link_enable && link_child == 8'(i)) begin
-        parent[i] <= link_parent;
-      end else if (alias_enable && alias_from == 8'(i)) begin
-        parent[i] <= alias_to;
-      end else if (alias_enable && parent[i] == alias_from) begin
-        parent[i] <= alias_to;
+  // child_match marks the entries whose parent, once the queued updates are
+  // written, is the label of the next alias, so its rename needs no compare.
+  logic [7:0] parent_next [256];
+
+  always_comb begin
+    for (int i = 0; i < 256; i++) begin
+      parent_next[i] = parent[i];
+      if (i == 0) begin
+        parent_next[i] = 8'd0;
+      end else if (queued_allocate && queued_allocate_label == 8'(i)) begin
+        parent_next[i] = 8'd0;
+      end else if (queued_link && queued_link_child == 8'(i)) begin
+        parent_next[i] = queued_link_parent;
+      end else if (queued_alias && (queued_alias_from == 8'(i) || child_match[i])) begin
+        parent_next[i] = queued_alias_to;
       end
     end
-    parent[0] <= 8'd0;
-    level[0] <= 8'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 256; i++) begin
+      parent[i] <= parent_next[i];
+      child_match[i] <= (i != 0) && (parent_next[i] == alias_from);
+      if (i == 0) begin
+        level[i] <= 8'd0;
+      end else if (queued_allocate && queued_allocate_label == 8'(i)) begin
+        level[i] <= queued_allocate_level;
+      end
+    end
   end
 
   // decided walker
@@ -127,6 +253,7 @@ module node_table
   logic walk_decided;
   logic walk_start;
   logic [7:0] walk_first;
+  logic [255:0] walk_first_bit;
   logic walk_mark;
 
   assign walk_parent = port_a_parent;
@@ -137,13 +264,14 @@ module node_table
   assign walk_needed = walk_pending & ~decided;
   assign walk_start = walk_enable && !walk_active && (walk_needed != '0);
   assign walk_mark = walk_enable && walk_active && !walk_decided;
-  assign walk_busy = walk_active || (walk_needed != '0);
+  assign walk_busy = walk_active || (walk_needed != '0) || queued_walk_request;
   assign walk_running = walk_active;
 
   priority_index u_walk_index (
     .vector(walk_needed),
     .found(),
-    .index(walk_first)
+    .index(walk_first),
+    .first(walk_first_bit)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -167,23 +295,13 @@ module node_table
   // flags
   logic crossing_enable;
   logic [7:0] crossing_label;
-  logic [255:0] allocate_bit;
-  logic [255:0] alias_bit;
-  logic [255:0] decided_bit;
-  logic [255:0] discard_bit;
-  logic [255:0] walk_request_bit;
   logic [255:0] walk_mark_bit;
   logic [255:0] walk_take_bit;
   logic [255:0] crossing_bit;
   logic [255:0] freed;
 
-  assign allocate_bit = allocate_enable ? (256'd1 << allocate_label) : '0;
-  assign alias_bit = alias_enable ? (256'd1 << alias_from) : '0;
-  assign decided_bit = decided_enable ? (256'd1 << decided_label) : '0;
-  assign discard_bit = discard_enable ? (256'd1 << discard_label) : '0;
-  assign walk_request_bit = walk_request_enable ? (256'd1 << walk_request_label) : '0;
   assign walk_mark_bit = walk_mark ? (256'd1 << walk_label) : '0;
-  assign walk_take_bit = walk_start ? (256'd1 << walk_first) : '0;
+  assign walk_take_bit = walk_start ? walk_first_bit : '0;
   assign crossing_bit = crossing_enable ? (256'd1 << crossing_label) : '0;
   assign freed = discard_bit | (row_free ? ((closing & ~alias_flag) | alias_old) : '0);
 
@@ -206,8 +324,8 @@ module node_table
       if (row_free) begin
         alias_old <= alias_flag & ~alias_old;
       end
-      decided <= ((decided | decided_bit | walk_mark_bit | (allocate_decided ? allocate_bit : '0))
-        & ~(allocate_decided ? '0 : allocate_bit) & ~freed) & ~256'd1;
+      decided <= ((decided | decided_bit | walk_mark_bit | (queued_allocate_decided ? allocate_bit : '0))
+        & ~(queued_allocate_decided ? '0 : allocate_bit) & ~freed) & ~256'd1;
       walk_pending <= ((walk_pending | walk_request_bit | crossing_bit) & ~walk_take_bit & ~freed)
         & ~256'd1;
     end
@@ -270,6 +388,7 @@ module node_table
       end
       stage_a <= issue_slot;
       stage_b <= stage_a;
+      stage_b.command.length <= 11'(stage_a.command.x_end - stage_a.command.x_start) + 11'd1;
       stage_c <= stage_b;
     end
   end
