@@ -75,12 +75,16 @@ module closure_scan
   logic [7:0] fold_label;
   logic [7:0] fold_parent;
   logic [7:0] fold_level;
+  logic ready_clear;
+  logic [7:0] ready_clear_label;
 
   // done marks counted nodes first, then folded ones
   logic touched_found;
   logic [7:0] touched_first;
+  logic [255:0] touched_first_bit;
   logic count_found;
   logic [7:0] count_first;
+  logic [255:0] count_first_bit;
   logic fold_found;
   logic [7:0] fold_first;
   logic [255:0] unfolded;
@@ -88,24 +92,26 @@ module closure_scan
   priority_index u_touched_index (
     .vector(touched),
     .found(touched_found),
-    .index(touched_first)
+    .index(touched_first),
+    .first(touched_first_bit)
   );
 
   priority_index u_count_index (
     .vector(closing & ~done),
     .found(count_found),
-    .index(count_first)
+    .index(count_first),
+    .first(count_first_bit)
   );
 
   priority_index u_fold_index (
     .vector(ready & ~done),
     .found(fold_found),
-    .index(fold_first)
+    .index(fold_first),
+    .first()
   );
 
   assign unfolded = closing & ~done;
 
-  assign active = (state != STATE_IDLE);
   assign walk_enable = (state == STATE_DRAIN);
   assign compact_frame = frame;
 
@@ -161,6 +167,9 @@ module closure_scan
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
+      active <= 1'b0;
+      ready_clear <= 1'b0;
+      ready_clear_label <= 8'd0;
       frame <= 1'b0;
       lost <= 1'b0;
       row <= '0;
@@ -176,6 +185,8 @@ module closure_scan
       fold_level <= 8'd0;
     end else if (flush) begin
       state <= STATE_IDLE;
+      active <= 1'b0;
+      ready_clear <= 1'b0;
       touched <= '0;
       alive <= '0;
       closing <= '0;
@@ -188,10 +199,18 @@ module closure_scan
       if (ready_enable) begin
         ready[ready_label] <= 1'b1;
       end
+      // The clear of a counted parent's ready flag is written an edge late,
+      // to keep the decoder off the table read. Ready flags are only read
+      // after the count drains.
+      ready_clear <= 1'b0;
+      if (ready_clear) begin
+        ready[ready_clear_label] <= 1'b0;
+      end
 
       unique case (state)
         STATE_IDLE: begin
           if (row_end_valid) begin
+            active <= 1'b1;
             frame <= row_end_frame;
             lost <= row_end_lost;
             row <= row_end_row;
@@ -205,7 +224,11 @@ module closure_scan
 
         STATE_ALIVE: begin
           if (touched_found) begin
-            touched[touched_first] <= 1'b0;
+            for (int i = 0; i < 256; i++) begin
+              if (touched_first_bit[i]) begin
+                touched[i] <= 1'b0;
+              end
+            end
             walk_label <= touched_first;
             state <= STATE_ALIVE_WALK;
           end else begin
@@ -216,7 +239,11 @@ module closure_scan
         STATE_ALIVE_WALK: begin
           if (walk_label == 8'd0 || alive[walk_label]) begin
             if (touched_found) begin
-              touched[touched_first] <= 1'b0;
+              for (int i = 0; i < 256; i++) begin
+                if (touched_first_bit[i]) begin
+                  touched[i] <= 1'b0;
+                end
+              end
               walk_label <= touched_first;
             end else begin
               state <= STATE_CLOSING;
@@ -243,7 +270,11 @@ module closure_scan
             state <= STATE_COUNT_DRAIN;
           end else begin
             count_label <= count_first;
-            done[count_first] <= 1'b1;
+            for (int i = 0; i < 256; i++) begin
+              if (count_first_bit[i]) begin
+                done[i] <= 1'b1;
+              end
+            end
             state <= STATE_COUNT_ISSUE;
           end
         end
@@ -252,9 +283,8 @@ module closure_scan
         // and two table reads in one cycle would not meet the clock.
         STATE_COUNT_ISSUE: begin
           if (!count_needed || command_ready) begin
-            if (count_needed) begin
-              ready[port_a_parent] <= 1'b0;
-            end
+            ready_clear <= count_needed;
+            ready_clear_label <= port_a_parent;
             state <= STATE_COUNT;
           end
         end
@@ -316,6 +346,7 @@ module closure_scan
         end
 
         STATE_DONE: begin
+          active <= 1'b0;
           state <= STATE_IDLE;
         end
 
