@@ -324,6 +324,10 @@ module region_filter
   end
 
   // stability test
+  // The judged entry leaves the table's forwarding mux late, so it is
+  // registered before the multiply.
+  logic stage0_valid;
+  judge_t stage0;
   logic stage1_valid;
   judge_t stage1;
   logic [28:0] stage1_growth;
@@ -335,6 +339,8 @@ module region_filter
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      stage0_valid <= 1'b0;
+      stage0 <= '0;
       stage1_valid <= 1'b0;
       stage1 <= '0;
       stage1_growth <= '0;
@@ -343,13 +349,16 @@ module region_filter
       stage2_region <= 1'b0;
       stage2 <= '0;
     end else if (flush) begin
+      stage0_valid <= 1'b0;
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
     end else begin
-      stage1_valid <= judge_valid;
-      stage1 <= judge;
-      stage1_growth <= {judge.entry.area - judge.entry.creation, 8'd0};
-      stage1_limit <= judge.entry.area * frame_config.growth_max;
+      stage0_valid <= judge_valid;
+      stage0 <= judge;
+      stage1_valid <= stage0_valid;
+      stage1 <= stage0;
+      stage1_growth <= {stage0.entry.area - stage0.entry.creation, 8'd0};
+      stage1_limit <= stage0.entry.area * frame_config.growth_max;
       stage2_valid <= stage1_valid;
       stage2 <= stage1;
       stage2_region <= (stage1.entry.area >= frame_config.area_min)
@@ -432,7 +441,7 @@ module region_filter
   assign region_head_entry = region_queue[region_head];
   assign beat_load = !beat_valid || beat_ready;
   assign end_ready = end_request && !box_pending && (region_count == '0) && (tokens == '0)
-    && !stage1_valid && !stage2_valid;
+    && !stage0_valid && !stage1_valid && !stage2_valid;
 
   always_comb begin
     region_pop = 1'b0;
