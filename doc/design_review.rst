@@ -1,0 +1,183 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone before design work
+started. Each finding below was shown with a concrete failing case, and the
+fix is now part of the specification. Coverage names the testbench run
+(``test=``) and the reference-model case that exercise the case. Coverage that
+has not been run yet is marked planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 27 9 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-01
+     - A 1,024-wide row with three side-lit parts rising 11 to 110 over 100
+       columns holds 301 nested nodes, and a ramp of gray x/4 holds 256.
+     - serious
+     - No deeper macro fits the cycle (the 2P 512x32 macro has 6.56 to 6.86
+       ns clock to DOUT at the slow corner). The capacity and its cause are
+       stated, overflow output is defined, and the model reports the peak open
+       nodes and store entries of every frame.
+     - ``test=overflow`` and model case overflow (ramp x/4, then a normal
+       frame), peaks of every model case
+   * - DR-02
+     - Row 0 all 200, later rows alternating 200 and 50, ``area_open`` 1,000.
+       The root stays below 1,000 while its child is open, so 512 root runs
+       wait and the store overflows.
+     - serious
+     - A node that reaches ``area_open`` marks itself and all its ancestors
+       decided.
+     - ``test=overflow``, model case overflow
+   * - DR-03
+     - Runs N, M, N one a cycle. The second read of N is sampled on the edge
+       that writes the first update of N, and N ends one pixel short.
+     - serious
+     - The read address is compared with both writes in flight, closure folds
+       included, and the newest match is forwarded.
+     - ``test=directed``, model case directed (N, M, N and a random same-node
+       stress). Timing of the update loop with the wider forwarding: planned
+   * - DR-04
+     - W = 16, all 100. Row 1 reads the line buffer before row 0's run has
+       been written back. A 1,024-wide single run does the same, and a blob
+       closed at row 1 is joined again at row 2 through its freed label.
+     - serious
+     - The lookup runs behind the run queue, and a read waits for a pending
+       write to its word.
+     - ``test=sizes``, model case sizes
+   * - DR-05
+     - A node with waiting runs closes, its label is given to a new node early
+       in the next row, and the old runs leave with the new node's level.
+     - serious
+     - A closed label is freed only after the compaction has moved its
+       waiting runs. Allocation waits if no other label is free.
+     - ``test=directed`` and model case directed (255 labels, 16 freed and
+       taken again), ``test=overflow`` (merged labels held for a row)
+   * - DR-06
+     - The closure of frame f runs after frame f + 1 has started, so a blob of
+       area 500 on the last row is judged with an ``area_min`` written during
+       frame f.
+     - serious
+     - A configuration belongs to a frame, and every unit switches at its own
+       frame boundary.
+     - ``test=config``, model case config
+   * - DR-07
+     - W = 16, H = 130, ``area_open`` 2,080 needs 258 entries for 129 waiting
+       runs, because of the row headers.
+     - serious
+     - Overflow counts entries, headers included, in the RTL and the model.
+       The worst case (128 runs at one a row) is stated.
+     - ``test=overflow``, model case overflow (store exactly full, one entry
+       over)
+   * - DR-08
+     - W = 16, H = 1, ``area_open`` 17. The only run waits, and at frame end
+       its node has no parent.
+     - serious
+     - The root always qualifies, and runs waiting at frame end take its
+       level.
+     - ``test=overflow``, model case overflow (that frame, then a normal one)
+   * - DR-09
+     - After two ring updates the toggle is back at 0, so a ``clk`` reset
+       alone sees no change and runs on defaults.
+     - serious
+     - The ring flips the toggle when it leaves its reset. The ``clk`` side
+       loads once after its own reset and holds ``pix_tready`` low until the
+       load is done.
+     - ``test=reset_clk``, ``test=reset_ring`` (after one and after two
+       updates, in mid-traffic, with a transfer in the first cycle after the
+       release), model case resets
+   * - DR-10
+     - The setup of ``MEN``, ``WEN`` and ``REN`` is +0.3 to +0.45 ns (up to
+       +0.97 ns at large slews), so a run-store enable decided from the
+       updated area misses by 0.67 ns with a macro clock 0.4 ns early.
+     - serious
+     - Budgets per macro pin from the Liberty, enables straight from
+       registers, macro clocks at most 0.15 ns early.
+     - planned: worst paths into macro enables at the trial placement,
+       recorded in ``runs/``
+   * - DR-11
+     - A shaded bar rising 10 to 150 over 140 columns costs 140 dependent
+       reads in every row, 785 pixels per kilocycle.
+     - serious
+     - Parent and level of every label are held in flip-flops, so a chain
+       step takes one cycle and no read.
+     - ``test=directed`` and model case directed (that bar) for the function,
+       ``test=scene`` for the rate (goal 980). The rate on the bar frame:
+       planned
+   * - DR-12
+     - The 7-cycle latency cannot hold for a label three alias lookups deep.
+     - minor
+     - The bound excludes alias lookups, and an RTL assertion checks it.
+     - the assertion, in every testbench run
+   * - DR-13
+     - The root of a 1,024 x 1,024 frame has 2^20 pixels, one more than 20
+       bits hold.
+     - minor
+     - Areas are 21 bits. ``y_max`` is not stored, which frees the bits.
+     - model unit test of a region beat with area 2^20. A full-size frame:
+       planned
+   * - DR-14
+     - A reset synchronizer holds its domain for two edges after release, so
+       ``ring_shift`` edges there are lost.
+     - minor
+     - The idle cycles after each release are stated in the interface
+       specification. ``trst_n`` acts asynchronously.
+     - ``test=reset_ring``, ``test=reset_clk``
+   * - DR-15
+     - An independent random texture holds about 341 local maxima in a
+       1,024-wide row and overflows in row 0.
+     - minor
+     - The workload frame uses a texture that stays within capacity.
+     - ``test=workload``, model case workload (peaks)
+   * - DR-16
+     - With ``scan_en`` held at 1, capture paths are timed in no mode.
+     - minor
+     - The shift mode leaves ``scan_en`` free.
+     - planned: setup and hold in the shift mode at sign-off
+   * - DR-17
+     - The SRAM Liberty times ``DOUT`` only from the functional clocks.
+     - minor
+     - The functional and BIST clock pins of a port share one net.
+     - ``test=tap`` (BIST through the TAP). Timing in the BIST mode: planned
+   * - DR-18
+     - The TAP's flops are in no chain.
+     - minor
+     - An exclusion, stated with its reason in the specification (Test).
+     - planned: scan shift simulation through every chain
+   * - DR-19
+     - Width and height from the ring can be out of range.
+     - minor
+     - Clamped as the interface specification defines.
+     - ``test=sizes``, model case sizes (fields 0 and 2047, bits above the
+       used bits)
+   * - DR-20
+     - Hold into the SRAM inputs is 0.85 to 1.38 ns at the slow corner, so
+       about 3,000 pins need delay cells.
+     - minor
+     - Strips for the delay cells beyond every macro pin edge.
+     - planned: hold at both corners after routing
+   * - DR-21
+     - Macro power is 130 to 190 mW (line buffer 50 and 63 pJ an access).
+     - minor
+     - The grid is sized for about 340 mW until the workload run measures the
+       power.
+     - ``test=workload`` for the activity. Drop and current density at 1.25
+       times the measured power: planned
+   * - DR-22
+     - TopMetal1 needs at least 17% coverage a rail, and more with
+       alternating taps.
+     - minor
+     - Strap widths and pitches derived in the specification (Power grid).
+     - floorplan check (``make floorplan-check``). Sign-off drop analysis:
+       planned
+   * - DR-23
+     - The engine count was to be set from a synthesized count against a
+       placed target.
+     - minor
+     - ``ENGINES`` is set from the placed count.
+     - planned: first synthesis and placement, recorded in ``runs/``

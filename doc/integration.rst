@@ -1,0 +1,216 @@
+Integration notes
+=================
+
+``siderite_mser`` is delivered as one flat hard block in IHP SG13G2 with
+``ENGINES`` engines, one per camera. It routes on Metal1 to TopMetal1 and
+leaves TopMetal2 free over its whole area for the chip's supply mesh. Its
+outline is about 3,053 x 1,920 um (an estimate until the outline is fixed at
+RTL freeze, derived in the specification under Floorplan and clocking). Pixel
+ports are on the west edge, output streams on the east edge, the ring, test
+and scan ports on the south edge and the supply taps on the north edge.
+
+Supply
+------
+
+The block has no supply ring and no other supply pins than ten taps on
+TopMetal1 along its north edge. The chip's mesh must drop onto every tap
+through TopVia2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Net
+     - Centre
+     - Shape
+   * - ``k`` = 0, 2, 4, 6, 8
+     - VDD
+     - ``x = (2k + 1) W / 20`` from the west die edge
+     - 20 x 20 um on TopMetal1 at the north die edge
+   * - ``k`` = 1, 3, 5, 7, 9
+     - VSS
+     - ``x = (2k + 1) W / 20``
+     - 20 x 20 um on TopMetal1 at the north die edge
+
+``W`` is the die width. The exact coordinates are in the LEF abstract. At the
+estimated workload power of 340 mW each tap carries about 57 mA, and 71 mA at
+1.25 times that power. TopVia2 allows 10 mA a cut in the tech LEF, so a tap
+needs at least 11 cuts to stay under 70% of that limit. A 20 um tap holds far
+more.
+
+The block's share of the static drop is 2% a rail at 1.25 times peak power
+(1.6% at the workload's power), measured from the taps down to the cells. The
+drop of the chip's mesh down to the taps adds to it and must fit in the
+chip's own share. The grid assumes that the five taps of a rail are at one
+potential.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Pin
+     - Notes
+   * - ``clk``
+     - 160 MHz, 20 MHz in scan shift
+     - west edge, centre
+     - engines and memory BIST, BIST runs at the full rate
+   * - ``ring_clk``
+     - 20 MHz
+     - south edge
+     - asynchronous to ``clk``
+   * - ``tck``
+     - 20 MHz
+     - south edge
+     - asynchronous to both
+
+The constraints assume a driver as strong as ``sg13g2_buf_8`` on each clock
+pin. The insertion delay of each clock from its pin to the registers is
+reported with the layout. It is contained in the arcs of the block's Liberty
+views, but must be added to the chip's budget wherever the chip works from the
+port budgets below.
+
+Port timing
+-----------
+
+Port budgets count from the mean clock arrival at the port registers, that is
+the edge at the block's clock pin plus the insertion delay. The figures below
+are the chip's share of each path at the slow corner. Inputs must be valid
+and outputs are sampled relative to that arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Chip's share
+     - Driver and load assumed
+   * - ``pix_tdata``, ``pix_tvalid``, ``pix_tlast``, ``pix_tuser`` in
+     - ``clk``
+     - 4.06 ns input delay
+     - ``sg13g2_buf_1``
+   * - ``pix_tready`` out
+     - ``clk``
+     - 4.06 ns output delay
+     - 20 fF
+   * - ``out_tready`` in
+     - ``clk``
+     - 2.8 ns input delay
+     - ``sg13g2_buf_2``
+   * - ``out_tdata``, ``out_tvalid``, ``out_tlast`` out
+     - ``clk``
+     - 2.8 ns output delay
+     - 20 fF
+   * - ``ring_din``, ``ring_shift``, ``ring_update`` in, ``ring_dout`` out
+     - ``ring_clk``
+     - 20 ns
+     - ``sg13g2_buf_2``, 20 fF
+   * - ``tms``, ``tdi`` in, ``tdo`` out
+     - ``tck``
+     - 20 ns (``tdo`` changes on the falling edge)
+     - ``sg13g2_buf_2``, 20 fF
+   * - ``scan_in``, ``scan_en``, ``test_mode`` in, ``scan_out`` out
+     - ``clk`` (chains 0 to 14), ``ring_clk`` (chain 15)
+     - 40% of the period
+     - ``sg13g2_buf_2``, 20 fF
+   * - ``rst_n``, ``ring_rst_n``, ``trst_n``
+     - none
+     - asynchronous, the block bounds its own path from the pin to 6.25 ns
+     - ``sg13g2_buf_2``
+
+Hold is checked with zero external delay at both corners. The pixel budget
+assumes that the ISP's last stage drives the stream unregistered from beyond
+the frame-buffer macros, as the requirements state. ``test_mode`` and
+``scan_en`` must be held low outside scan test.
+
+Reset sequencing
+----------------
+
+Each reset can be asserted at any time and alone, and the interface
+specification (Resets) states what it does and how many cycles stay idle after
+its release. The clocks must run for a release to take effect, because
+``rst_n`` and ``ring_rst_n`` are released through synchronizers. A power-up
+sequence that needs no waiting between the steps is:
+
+#. Hold ``rst_n``, ``ring_rst_n`` and ``trst_n`` low while the clocks start.
+#. Release ``ring_rst_n`` and program the ring (below), starting at the third
+   rising edge of ``ring_clk`` after the release.
+#. Release ``rst_n``. ``pix_tready`` rises after at least 10 ``clk`` cycles,
+   once the engines have loaded the held configuration.
+#. Release ``trst_n``, or leave the TAP in Test-Logic-Reset.
+
+The order of steps 2 and 3 is free. An engine uses the configuration that is
+held when a frame's first pixel is accepted, so a ring update after ``rst_n``
+takes effect from the next frame.
+
+Ring programming
+----------------
+
+The ring holds 17 bytes an engine, 68 bytes for four engines, with the field
+map in the interface specification (Configuration ring). A host writes it as
+follows:
+
+#. Shift in ``17 E`` bytes on ``ring_din`` with ``ring_shift`` high, engine
+   ``E - 1``'s byte 16 first and engine 0's byte 0 last. Multi-byte fields
+   are little-endian.
+#. Raise ``ring_update`` for one edge with ``ring_shift`` low. The whole ring
+   is copied into the held configuration.
+#. Each engine takes the new configuration at its next frame start. A frame in
+   progress finishes with the configuration it started with.
+
+``ring_dout`` shows the last stage, so shifting ``17 E`` more bytes reads the
+ring back in the order it was written. The held configuration is not read
+back. Width and height are clamped by the engines, so any field value is safe.
+
+Memory BIST through the TAP
+---------------------------
+
+BIST runs March C- on all 20 macros at once at the ``clk`` rate. ``clk`` must
+run at its functional rate and ``rst_n`` must be released. The instruction
+register is 4 bits wide, and the codes are in the interface specification
+(Test access port).
+
+#. Reset the TAP, with ``trst_n`` or through ``tms``.
+#. Load MBIST_START (4'b0100), shift a 1 into its data register and pass
+   Update-DR. BIST starts on every engine.
+#. Wait about 2,570 ``clk`` cycles (16 us at 160 MHz). ``pix_tready`` and
+   ``out_tvalid`` stay low meanwhile, and a frame in progress is lost.
+#. Load MBIST_STATUS (4'b0101) and shift out its ``2E`` bits. Bit ``2n`` is
+   engine n's done and bit ``2n + 1`` its pass. Repeat until every done bit is
+   set.
+
+Done and pass stay until the next start or ``rst_n``. A ``trst_n`` during a
+run leaves it running, and its result can still be read.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+   * - GDS
+     - the block's layout with the cells and SRAM macros merged
+   * - LEF abstract
+     - outline, signal pins, the ten supply taps, obstructions on Metal1 to
+       TopMetal1
+   * - Liberty
+     - timing views at the slow and fast corners, arcs from the clock pins
+   * - Netlist
+     - scan-inserted Verilog netlist of the routed block
+   * - SPEF
+     - parasitics of the routed block
+   * - SDC
+     - constraints for the ``func``, ``shift`` and ``bist`` modes
+   * - Scan chains
+     - the 16 chains in shift order, for pattern generation
+   * - Supply reports
+     - static drop and current density at 1.25 times peak power
+
+``make views`` builds the views from the routed database. The layout flow ends
+at routing for now, so no view has been built yet, and every figure above that
+depends on the layout is an estimate.
