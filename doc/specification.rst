@@ -183,18 +183,18 @@ level is a threshold at once, so a label stands for a node of the max-tree.
 Run queue
 ~~~~~~~~~
 
-The run detector pushes an entry into the run queue on the cycle after a run's
-last pixel is accepted. An entry holds the row, ``x_start``, ``x_end`` and gray
-of the run, with flags for the last run of a row, the first and last run of a
-frame and a framing error. The queue holds 32 entries. ``pix_tready`` falls
+The run detector pushes an entry into the run queue as soon as a run ends,
+when a pixel of another gray or the row end arrives. An entry holds the row,
+``x_start``, ``x_end`` and gray of the run, with flags for the last run of a
+row, the first and last run of a frame and a framing error. The queue holds 32 entries. ``pix_tready`` falls
 only when it is full, so the input stalls only while the merge unit is 32 runs
 behind, which happens during long merges or when a closure scan has not
 finished before the next row ends.
 
-When no merge is pending, the run's upper neighbours resolve without an alias
-lookup and the next pixel follows at once, a run reaches its node-table write
-within 7 cycles of its last pixel's handshake at ``pix_tdata``. An assertion
-in the RTL checks this bound.
+A run reaches its node-table write within 7 cycles of its last pixel's
+handshake at the input port when no merge is pending, its upper neighbours
+resolve without an alias lookup and the next pixel follows at once. An
+assertion in the RTL checks this bound.
 
 Lookup behind the queue
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -212,6 +212,8 @@ above has been written back before it is read. A run in columns ``x_start`` to
   of four columns a read slot.
 * Consecutive columns with the same label count once, so each run gets a short
   list of distinct upper neighbours with their gray values.
+* The previous run of the same row, which ends in column ``x_start - 1``, is a
+  neighbour as well, with its gray and its node already known.
 * After the run is attached, its label and gray are written over columns
   ``x_start`` to ``x_end`` with a masked write.
 
@@ -227,26 +229,31 @@ The parent and level of the 255 labels are held in flip-flops, with a valid,
 an alias, a decided and an alive bit for each label. One hop up a chain of
 ancestors therefore takes one cycle and no memory read.
 
-A run of gray ``g`` and an upper neighbour of gray ``h`` belong to one
-component at every threshold up to ``min(g, h)``. The merge unit walks the
-ancestor chain of the neighbour's node and acts on the run as follows:
+A run of gray ``g`` and a neighbour of gray ``h`` belong to one component at
+every threshold up to ``min(g, h)``. For each neighbour in turn the merge unit
+walks the ancestor chain of the neighbour's node and acts on the run as
+follows:
 
 * When ``h >= g`` and the chain holds a node of level ``g``, the run belongs to
   that node.
 * When ``h >= g`` and the chain steps from a level above ``g`` to one below it,
-  a new node of level ``g`` takes a free label and is inserted between the two.
-* When ``h < g``, the run's own node (found through another neighbour or
-  created as above) and the neighbour's node are joined from level ``h``
-  down.
+  or ends above ``g``, a new node of level ``g`` takes a free label and is
+  inserted at that step.
+* When ``h < g``, the chain of the run's node, found through another
+  neighbour or new, is joined with the neighbour's chain.
+
+With several neighbours the candidates for the run's node are joined in turn,
+so the run ends with one node.
 
 Two chains are joined level by level from their upper ends, as two lists
-sorted by level are merged. Nodes of equal level merge: one label becomes an
-alias of the other, the stored area, area at creation and bounding box of the
-alias are added into the survivor, and every parent pointer that named the
-alias is renamed in the same cycle. An alias therefore points straight at its
-survivor, well within the three lookups of the bounded-depth trees. Where the
-levels differ, the higher node's parent is set to the lower one. The join ends
-where the chains meet or at the root. Which of two merging labels survives is
+sorted by level are merged. Where the levels differ, the nodes are linked in
+level order, so that each node's parent becomes the next lower node of the two
+chains. Where two nodes have equal levels they merge. One label becomes an
+alias of the other, the alias's stored area and area at creation are added to
+the survivor's and its box is merged into the survivor's, and every parent
+pointer that named the alias is renamed in the same cycle. An alias therefore
+points straight at its survivor, well within the three lookups of the
+bounded-depth trees. The join ends where the chains meet or at the root. Which of two merging labels survives is
 free, because labels do not appear at the ports.
 
 A run adds its length to its node's stored area and widens the node's box. A
@@ -269,8 +276,9 @@ following cycle and written through port B on edge ``t + 2``. A read on edge
 edge ``t + 1``. The address and data of both are kept in history registers and
 compared with the read address, and the newest match replaces the registered
 read data. Closure folds and alias merges are written through the same port
-and are forwarded alike. The sequence of updates N, M, N on consecutive cycles
-needs the older of the two stages, and N, N the newer one.
+and are forwarded alike. Updates N, M, N on consecutive cycles need the
+comparison with the write on the read's own edge, and N, N the one with the
+next write.
 
 Row-end closure and compaction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -279,7 +287,7 @@ When the last run of row ``y`` has been attached, the merge unit stalls and
 the closure scan runs. The runs of row ``y + 1`` meanwhile collect in the run
 queue.
 
-#. Every node whose label was written in row ``y`` is marked alive, and the
+#. Every node that a run of row ``y`` belongs to is marked alive, and the
    mark is carried up its chain one hop a cycle.
 #. The valid nodes that are neither aliases nor alive are closing. Each
    closing node counts its closing children (its pending-child count).
@@ -294,8 +302,8 @@ queue.
 #. The region filter compacts the run store as the streaming rules state. It
    reads the entries in order and writes the ones that stay back from the
    front of the store, so that a row header still comes before the runs of
-   its row. The reference moves the last entry into a freed slot instead,
-   which would break that order.
+   its row. The store of the reference (section 2.1) moves the last entry
+   into a freed slot instead, which would break that order.
 #. The labels of the closed nodes, and of the aliases made before row ``y``,
    are freed once the compaction has moved their waiting runs.
 
@@ -454,10 +462,9 @@ Clocks, resets and modes
      - south edge
      - test access port
 
-Three signals cross between the domains, each through a two-stage
-synchronizer (``sync_2ff``). Every crossing is bounded with ``set_max_delay``
-of one ``clk`` period and has its hold check removed. No clock groups are
-declared.
+There are three crossings, each qualified by a two-stage synchronizer
+(``sync_2ff``). Every crossing is bounded with ``set_max_delay`` of one
+``clk`` period and has its hold check removed. No clock groups are declared.
 
 .. list-table::
    :header-rows: 1
@@ -519,8 +526,8 @@ Test
 Every register outside the TAP becomes a muxed-D scan flop (``sg13g2_sdfrbp``
 and ``sg13g2_sdfrbpq``).
 Flops are swapped for scan flops after the floorplan and stitched by location
-after a first global placement. There are 16 chains, each on one clock:
-chains 0 to 14 hold the ``clk`` registers and chain 15 the ``ring_clk``
+after a first global placement. There are 16 chains, each on one clock.
+Chains 0 to 14 hold the ``clk`` registers and chain 15 the ``ring_clk``
 registers, balanced by length within each clock. No chain ends on the first
 stage of a synchronizer. ``scan_in[i]`` and ``scan_out[i]`` are the ends of
 chain ``i``. In scan test ``test_mode`` is high, which bypasses the reset
@@ -692,10 +699,10 @@ macro rows to reach the south band.
      - Derivation
      - Power
    * - Macros
-     - Liberty at typical: 2P 26.0 pJ a read and 33.4 pJ a write, 1P 49.6 pJ
-       a read and 63.4 pJ a write. Per engine and cycle three node banks
-       reading and writing, one line-buffer access and up to one run-store
-       read and write, at 160 MHz on four engines
+     - typical Liberty (2P 26.0 pJ a read and 33.4 pJ a write, 1P 49.6 and
+       63.4 pJ), with three node banks reading and writing, one line-buffer
+       access and up to one run-store read and write per engine and cycle, at
+       160 MHz on four engines
      - 150 to 190 mW
    * - Logic and clock
      - estimate
@@ -708,11 +715,11 @@ macro rows to reach the south band.
      - 425 mW, 354 mA a rail
 
 The static drop limit is 2% a rail at 1.25 times peak, which is 1.6% (19.2 mV)
-at the workload's own power, the figure the sign-off analysis measures. The
-drop is shared out as follows at the workload's power: TopMetal1 and Metal5
-together 15 mV, Metal1 and the via stacks down to the cells 4 mV.
+at the workload's own power, the figure the sign-off analysis measures. At the
+workload's power the drop is shared out as 15 mV for TopMetal1 and Metal5
+together and 4 mV for Metal1 and the via stacks down to the cells.
 
-The grid has three levels.
+The grid is built as follows.
 
 .. list-table::
    :header-rows: 1
