@@ -181,3 +181,68 @@ has not been run yet is marked planned.
      - minor
      - ``ENGINES`` is set from the placed count.
      - planned: first synthesis and placement, recorded in ``runs/``
+
+Second review
+-------------
+
+A second reading of the plan and the requirements gave five more cases. Each
+was added to the model's directed case or to a unit test and run on the design
+as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 27 9 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - SR-1
+     - Gray ``x/5`` in every row of a 1,024-wide frame with ``area_open``
+       64. No node closes before the frame ends, and each stored area grows
+       by 5 pixels a row, so 205 runs and a header wait after row 0 and the
+       run store overflows in row 1, although the components already reach
+       64 pixels at the end of row 0.
+     - serious
+     - Open. The decided mark is taken from the stored area, which leaves out
+       open descendants. The fix is to sum the open descendants' areas at
+       each row end and judge on that sum. It is listed in
+       ``signoff/pending``.
+     - ``test=directed``, model case directed (the frame is expected lost,
+       run store overflow at row 1)
+   * - SR-2
+     - 120 one-pixel peaks a row at alternating columns, ``area_open`` 2.
+       241 labels are in use at a row end, and the next row needs 15 more
+       while the closed peaks wait to be freed.
+     - serious
+     - Already handled. The merge unit waits while the row end runs, and the
+       closed labels are free before the next row's first run is merged.
+     - ``test=directed``, model case directed (241 labels, exact)
+   * - SR-3
+     - Two arms of gray 10 join, one becomes an alias, a new peak takes the
+       freed label, and a line of gray 20 that hung from the alias closes
+       later.
+     - serious
+     - Already handled. An equal-level merge renames every parent pointer
+       that names the merged label in the same cycle, and the merged label is
+       held until the end of the row after the merge.
+     - ``test=directed``, model case directed
+   * - SR-4
+     - The single load after ``rst_n`` samples the held configuration while a
+       ring update changes it.
+     - serious
+     - Fixed. ``pix_tready`` stays low until the synchronized toggle has been
+       unchanged for 6 ``clk`` cycles after the load, and a change in that
+       window loads again (interface specification, Crossing to the engine
+       clock).
+     - periphery unit test of the configuration crossing, ``test=reset_clk``
+   * - SR-5
+     - The 4.06 ns budget of ``pix_tready`` counts from the ``clk`` port, so
+       the clock tree's insertion delay eats into it.
+     - serious
+     - Open. The sign-off port budgets count from the mean clock arrival at
+       the port registers, and the integration notes give the block's
+       insertion delay for the chip budget. A short tree to the port
+       registers is not built yet.
+     - planned: clock tree, latency reported in ``runs/``
