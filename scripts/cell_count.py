@@ -50,8 +50,8 @@ def read_library(path):
 
 
 def unit_of(module):
-    """Variants of one module (m$1, m__hash) count as one unit."""
-    return re.sub(r"(\$\d+|__[0-9a-f]{8})$", "", module)
+    """Variants of one module (m$1, m$v1, m__hash) count as one unit."""
+    return re.sub(r"(\$v?\d+|__[0-9a-f]{8})$", "", module)
 
 
 def main():
