@@ -116,23 +116,52 @@ module closure_scan
   assign compact_frame = frame;
 
   // read ports
-  always_comb begin
-    port_a_label = 8'd0;
-    port_b_label = 8'd0;
-    unique case (state)
-      STATE_ALIVE_WALK: port_a_label = walk_label;
-      STATE_COUNT_ISSUE: port_a_label = count_label;
-      STATE_FOLD_PARENT: port_a_label = fold_label;
-      STATE_FOLD_ISSUE: port_b_label = fold_parent;
-      default: begin
-      end
-    endcase
-  end
-
-  // commands
+  // The selects are registered a cycle ahead of the states they stand for,
+  // so the port labels leave flops through one AND-OR.
   logic count_needed;
+  logic read_walk;
+  logic read_count;
+  logic read_fold;
+  logic read_fold_parent;
 
   assign count_needed = (port_a_parent != 8'd0) && closing[port_a_parent];
+  assign port_a_label = ({8{read_walk}} & walk_label) | ({8{read_count}} & count_label)
+    | ({8{read_fold}} & fold_label);
+  assign port_b_label = {8{read_fold_parent}} & fold_parent;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_walk <= 1'b0;
+      read_count <= 1'b0;
+      read_fold <= 1'b0;
+      read_fold_parent <= 1'b0;
+    end else if (flush) begin
+      read_walk <= 1'b0;
+      read_count <= 1'b0;
+      read_fold <= 1'b0;
+      read_fold_parent <= 1'b0;
+    end else begin
+      read_walk <= ((state == STATE_ALIVE) && touched_found)
+        || ((state == STATE_ALIVE_WALK) && (touched_found || !(walk_label == 8'd0 || alive[walk_label])));
+      read_count <= ((state == STATE_COUNT) && count_found)
+        || ((state == STATE_COUNT_ISSUE) && count_needed && !command_ready);
+      read_fold <= (state == STATE_FOLD) && (unfolded != '0) && fold_found;
+      read_fold_parent <= (state == STATE_FOLD_PARENT)
+        || ((state == STATE_FOLD_ISSUE) && !(judge_credit && command_ready));
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((read_walk == (state == STATE_ALIVE_WALK)) && (read_count == (state == STATE_COUNT_ISSUE))
+              && (read_fold == (state == STATE_FOLD_PARENT)) && (read_fold_parent == (state == STATE_FOLD_ISSUE)))
+        else $error("closure scan: read selects disagree with the state");
+    end
+  end
+`endif
+
+  // commands
 
   always_comb begin
     command_valid = 1'b0;

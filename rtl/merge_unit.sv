@@ -52,6 +52,7 @@ module merge_unit
   input logic port_b_alias,
   input logic free_valid,
   input logic [7:0] free_label,
+  input logic free_settling,
   output logic walk_enable,
   input logic walk_busy,
   input logic walk_running,
@@ -211,24 +212,13 @@ module merge_unit
     && (state == STATE_NEXT || state == STATE_LOOP || state == STATE_FIND);
 
   // read ports
-  always_comb begin
-    port_a_label = 8'd0;
-    port_b_label = 8'd0;
-    unique case (state)
-      STATE_FIND: port_a_label = walk_label;
-      STATE_NEXT: begin
-        port_a_label = own;
-        port_b_label = staged;
-      end
-      STATE_LOOP: begin
-        port_a_label = node_z;
-        port_b_label = node_y;
-      end
-      STATE_FINISH: port_a_label = own;
-      default: begin
-      end
-    endcase
-  end
+  logic read_walk;
+  logic read_own;
+  logic read_pair;
+  logic read_staged;
+
+  assign port_a_label = ({8{read_walk}} & walk_label) | ({8{read_own}} & own) | ({8{read_pair}} & node_z);
+  assign port_b_label = ({8{read_staged}} & staged) | ({8{read_pair}} & node_y);
 
   // loop step
   logic loop_exit;
@@ -332,7 +322,7 @@ module merge_unit
           command.target = free_label;
           command.fresh = 1'b1;
           scan_start = (current.row != 10'd0);
-        end else if (!free_valid && !discard_pending && scan_allowed) begin
+        end else if (!free_valid && !free_settling && !discard_pending && scan_allowed) begin
           scan_start = (current.row != 10'd0);
         end
       end
@@ -467,6 +457,114 @@ module merge_unit
   assign idle = (state == STATE_IDLE);
   assign node_write = command_valid && command_ready && (command.operation == NODE_ADD_RUN);
 
+  // next state
+  // The read-port selects are registered from the next state, so the port
+  // labels leave flops through one AND-OR.
+  state_t state_next;
+
+  always_comb begin
+    state_next = state;
+    unique case (state)
+      STATE_IDLE: begin
+        if (run_take) begin
+          if (frame_lost && !run.frame_start) begin
+            state_next = run.frame_end ? STATE_ROW_END : STATE_IDLE;
+          end else if (start_fast) begin
+            state_next = STATE_NEXT;
+          end else begin
+            state_next = STATE_START;
+          end
+        end
+      end
+      STATE_START: begin
+        if (start_ready || (!free_valid && !free_settling && !discard_pending && scan_allowed)) begin
+          state_next = STATE_NEXT;
+        end
+      end
+      STATE_NEXT: begin
+        if (staged_valid) begin
+          if (staged_alias) begin
+          end else if (find_mode) begin
+            state_next = STATE_FIND;
+          end else if (!staged_own) begin
+            state_next = STATE_LOOP;
+          end
+        end else if (!left_pending && scan_done) begin
+          state_next = find_mode ? STATE_SKIP : STATE_FINISH;
+        end
+      end
+      STATE_FIND: begin
+        if (port_a_level == current.gray) begin
+          state_next = STATE_FOUND;
+        end else if (!(port_a_level > current.gray && port_a_parent != 8'd0)) begin
+          state_next = STATE_NEXT;
+        end
+      end
+      STATE_FOUND: begin
+        if (command_ready) begin
+          state_next = STATE_NEXT;
+        end
+      end
+      STATE_LOOP: begin
+        if (loop_exit || (step_done && (loop_climb || !loop_equal || command_ready))) begin
+          state_next = (!left_pending && !staged_valid && scan_done) ? STATE_FINISH : STATE_NEXT;
+        end
+      end
+      STATE_FINISH, STATE_RELEASE, STATE_STORE, STATE_COMMIT: begin
+        if (finish_release && !release_ready) begin
+          state_next = STATE_RELEASE;
+        end else if (finish_store && !store_ready) begin
+          state_next = STATE_STORE;
+        end else if (handed) begin
+          if (!commit && !frame_lost) begin
+            state_next = STATE_COMMIT;
+          end else begin
+            state_next = current.row_end ? STATE_ROW_END : STATE_IDLE;
+          end
+        end
+      end
+      STATE_ROW_END: begin
+        if (row_end_done) begin
+          state_next = STATE_IDLE;
+        end
+      end
+      STATE_SKIP: begin
+        state_next = current.frame_end ? STATE_ROW_END : STATE_IDLE;
+      end
+      default: state_next = STATE_IDLE;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_walk <= 1'b0;
+      read_own <= 1'b0;
+      read_pair <= 1'b0;
+      read_staged <= 1'b0;
+    end else if (flush) begin
+      read_walk <= 1'b0;
+      read_own <= 1'b0;
+      read_pair <= 1'b0;
+      read_staged <= 1'b0;
+    end else begin
+      read_walk <= (state_next == STATE_FIND);
+      read_own <= (state_next == STATE_NEXT) || (state_next == STATE_FINISH);
+      read_pair <= (state_next == STATE_LOOP);
+      read_staged <= (state_next == STATE_NEXT);
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((read_walk == (state == STATE_FIND)) && (read_pair == (state == STATE_LOOP))
+              && (read_own == (state == STATE_NEXT || state == STATE_FINISH))
+              && (read_staged == (state == STATE_NEXT)))
+        else $error("merge unit: read selects disagree with the state");
+    end
+  end
+`endif
+
   // sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -494,6 +592,7 @@ module merge_unit
       staged_valid <= 1'b0;
       discard_pending <= 1'b0;
     end else begin
+      state <= state_next;
       if (finish_go && tentative != 8'd0 && tentative != own) begin
         discard_pending <= 1'b1;
         discard_target <= tentative;
@@ -521,14 +620,11 @@ module merge_unit
               frame_config <= next_config;
             end
             if (frame_lost && !run.frame_start) begin
-              state <= run.frame_end ? STATE_ROW_END : STATE_IDLE;
             end else if (start_fast) begin
               own <= free_label;
               tentative <= free_label;
               find_mode <= 1'b0;
-              state <= STATE_NEXT;
             end else begin
-              state <= STATE_START;
             end
           end
         end
@@ -538,12 +634,10 @@ module merge_unit
             own <= free_label;
             tentative <= free_label;
             find_mode <= 1'b0;
-            state <= STATE_NEXT;
-          end else if (!free_valid && !discard_pending && scan_allowed) begin
+          end else if (!free_valid && !free_settling && !discard_pending && scan_allowed) begin
             own <= 8'd0;
             tentative <= 8'd0;
             find_mode <= 1'b1;
-            state <= STATE_NEXT;
           end
         end
 
@@ -552,7 +646,6 @@ module merge_unit
             if (staged_alias) begin
             end else if (find_mode) begin
               walk_label <= staged;
-              state <= STATE_FIND;
             end else if (staged_own) begin
             end else if (port_b_level > current.gray) begin
               node_x <= staged;
@@ -560,28 +653,23 @@ module merge_unit
               node_y <= own;
               node_z <= port_b_parent;
               carry <= port_b_decided;
-              state <= STATE_LOOP;
             end else begin
               node_x <= own;
               level_x <= current.gray;
               node_y <= staged;
               node_z <= port_a_parent;
               carry <= port_a_decided;
-              state <= STATE_LOOP;
             end
           end else if (!left_pending && scan_done) begin
-            state <= find_mode ? STATE_SKIP : STATE_FINISH;
           end
         end
 
         STATE_FIND: begin
           if (port_a_level == current.gray) begin
             own <= walk_label;
-            state <= STATE_FOUND;
           end else if (port_a_level > current.gray && port_a_parent != 8'd0) begin
             walk_label <= port_a_parent;
           end else begin
-            state <= STATE_NEXT;
           end
         end
 
@@ -589,13 +677,11 @@ module merge_unit
           if (command_ready) begin
             find_mode <= 1'b0;
             left_pending <= (current.x_start != 10'd0);
-            state <= STATE_NEXT;
           end
         end
 
         STATE_LOOP: begin
           if (loop_exit || (step_done && (loop_climb || !loop_equal || command_ready))) begin
-            state <= (!left_pending && !staged_valid && scan_done) ? STATE_FINISH : STATE_NEXT;
           end
           if (loop_exit) begin
           end else if (loop_climb) begin
@@ -632,31 +718,26 @@ module merge_unit
 
         STATE_FINISH, STATE_RELEASE, STATE_STORE, STATE_COMMIT: begin
           if (finish_release && !release_ready) begin
-            state <= STATE_RELEASE;
           end else if (finish_store && !store_ready) begin
-            state <= STATE_STORE;
           end else if (handed) begin
             if (!commit && !frame_lost) begin
-              state <= STATE_COMMIT;
             end else begin
               left_label <= own;
               carry_label <= scan_end_label;
-              state <= current.row_end ? STATE_ROW_END : STATE_IDLE;
             end
           end
         end
 
         STATE_ROW_END: begin
           if (row_end_done) begin
-            state <= STATE_IDLE;
           end
         end
 
         STATE_SKIP: begin
-          state <= current.frame_end ? STATE_ROW_END : STATE_IDLE;
         end
 
-        default: state <= STATE_IDLE;
+        default: begin
+        end
       endcase
     end
   end

@@ -201,6 +201,7 @@ module mser_engine
   logic [255:0] alias_vector;
   logic free_valid;
   logic [7:0] free_label;
+  logic free_settling;
   logic walk_enable;
   logic walk_busy;
   logic walk_running;
@@ -274,6 +275,7 @@ module mser_engine
     .alias_vector(alias_vector),
     .free_valid(free_valid),
     .free_label(free_label),
+    .free_settling(free_settling),
     .walk_enable(walk_enable),
     .walk_busy(walk_busy),
     .walk_running(walk_running),
@@ -370,6 +372,7 @@ module mser_engine
     .port_b_alias(port_b_alias),
     .free_valid(free_valid),
     .free_label(free_label),
+    .free_settling(free_settling),
     .walk_enable(merge_walk_enable),
     .walk_busy(walk_busy),
     .walk_running(walk_running),

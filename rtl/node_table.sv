@@ -42,6 +42,7 @@ module node_table
   output logic [255:0] alias_vector,
   output logic free_valid,
   output logic [7:0] free_label,
+  output logic free_settling,
 
   input logic walk_enable,
   output logic walk_busy,
@@ -209,12 +210,34 @@ module node_table
   assign walk_request_bit = queued_walk_request ? (256'd1 << queued_walk_request_label) : '0;
 
   // free label, as it will be once the queued updates are written
+  // The search result is registered, so it is a cycle old. A label taken in
+  // that cycle is not offered again, and a label discarded in it shows one
+  // edge later, which free_settling tells the merge unit.
+  logic search_found;
+  logic [7:0] search_label;
+  logic offered_valid;
+  logic [7:0] offered_label;
+
   priority_index u_free_index (
     .vector((~valid | discard_bit) & ~allocate_bit & ~256'd1),
-    .found(free_valid),
-    .index(free_label),
+    .found(search_found),
+    .index(search_label),
     .first()
   );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offered_valid <= 1'b0;
+      offered_label <= 8'd0;
+    end else begin
+      offered_valid <= search_found;
+      offered_label <= search_label;
+    end
+  end
+
+  assign free_valid = offered_valid && !(queued_allocate && queued_allocate_label == offered_label);
+  assign free_label = offered_label;
+  assign free_settling = queued_discard;
 
   // parent and level
   // child_match marks the entries whose parent, once the queued updates are
