@@ -106,8 +106,6 @@ module region_filter
   logic [8:0] fetch_index;
   logic [2:0] fetch_flight;
   logic [31:0] fetched [4];
-  logic [1:0] fetched_head;
-  logic [1:0] fetched_tail;
   logic [2:0] fetched_count;
   logic [2:0] fetch_pending;
   logic fetch_issue;
@@ -125,34 +123,32 @@ module region_filter
   logic resolve_emit;
   logic resolve_climb;
 
-  assign compact_active = (compact_state != COMPACT_IDLE);
   assign compact_done = (compact_state == COMPACT_DONE);
   assign port_label = (compact_state == COMPACT_NEXT) ? fetched_word[7:0] : entry_label;
   assign compact_beat_valid = (compact_state == COMPACT_EMIT);
 
-  // entries are read up to four ahead of the one in work
+  // entries are read up to four ahead of the one in work, into a queue that
+  // shifts on each pop, so the entry in front is a register for the port
   assign fetch_pending = fetched_count + 3'(fetch_flight[0]) + 3'(fetch_flight[1])
     + 3'(fetch_flight[2]);
   assign fetch_issue = compact_active && (compact_state != COMPACT_DONE)
     && (fetch_index != store_count) && (fetch_pending < 3'd4);
   assign fetch_pop = (compact_state == COMPACT_NEXT) && (fetched_count != '0);
-  assign fetched_word = fetched[fetched_head];
+  assign fetched_word = fetched[0];
   assign last_entry = (read_index + 9'd1 == store_count);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_flight <= '0;
-      fetched_head <= '0;
-      fetched_tail <= '0;
       fetched_count <= '0;
     end else begin
       fetch_flight <= {fetch_flight[1:0], fetch_issue};
-      if (fetch_flight[2]) begin
-        fetched[fetched_tail] <= read_word;
-        fetched_tail <= fetched_tail + 2'd1;
-      end
-      if (fetch_pop) begin
-        fetched_head <= fetched_head + 2'd1;
+      for (int k = 0; k < 4; k++) begin
+        if (fetch_flight[2] && 3'(k) == fetched_count - 3'(fetch_pop)) begin
+          fetched[k] <= read_word;
+        end else if (fetch_pop && k < 3) begin
+          fetched[k] <= fetched[(k < 3) ? k + 1 : k];
+        end
       end
       fetched_count <= fetched_count + 3'(fetch_flight[2]) - 3'(fetch_pop);
     end
@@ -185,6 +181,7 @@ module region_filter
       node_overflow_flag <= 1'b0;
       store_overflow_flag <= 1'b0;
       compact_state <= COMPACT_IDLE;
+      compact_active <= 1'b0;
       read_index <= '0;
       write_index <= '0;
       fetch_index <= '0;
@@ -202,6 +199,7 @@ module region_filter
       node_overflow_flag <= 1'b0;
       store_overflow_flag <= 1'b0;
       compact_state <= COMPACT_IDLE;
+      compact_active <= 1'b0;
     end else begin
       write_enable <= 1'b0;
       read_enable <= 1'b0;
@@ -240,6 +238,7 @@ module region_filter
             write_index <= '0;
             fetch_index <= '0;
             header_hold <= 1'b0;
+            compact_active <= 1'b1;
             compact_state <= (store_count == '0) ? COMPACT_DONE : COMPACT_NEXT;
           end
         end
@@ -308,6 +307,7 @@ module region_filter
           end else begin
             store_count <= write_index;
           end
+          compact_active <= 1'b0;
           compact_state <= COMPACT_IDLE;
         end
 
