@@ -132,18 +132,33 @@ also twice the 150,000 cells that one sign-off run fits on this machine at
 that the floorplan assumes. The engine count was not changed, because even
 ENGINES = 2 would stay above the size target.
 
+Two engines
+-----------
+
+With ``ENGINES`` set to 2 in the package, the flat netlist (RTL at the region
+filter's compaction queue) has 158,570 cells, 22,592 of them registers, and
+an area of 3.33 mm2 with the ten macros. The estimate misses the clock by
+0.73 ns, on the path from ``u_region_filter.compact_active`` to
+``u_merge_unit.read_staged``. The netlist that keeps every module has 158,967
+cells, of which the node table is 48,893 an engine. The count is still above
+the 150,000 cells of one sign-off run, before scan and repair add theirs.
+
+``make eqcheck`` proved the 156,412-cell netlist of the RTL just before that
+commit equal to its RTL in one minute (exit 0, registers free, three clocks,
+``control_rule: off``, ten macros compared at their pins).
+
 What was not checked
 --------------------
 
 The netlist was not placed, so every figure above is the synthesis estimate
-with ideal clocks. ``make signoff-early`` on the second netlist passed lock,
-sdc (34 items), constrained (26) and exceptions (3) in all three modes, in
-9.5 minutes::
+with ideal clocks. ``make signoff-early`` passed lock, sdc (34 items),
+constrained (26) and exceptions (3) in all three modes on the four-engine
+netlist in 9.5 minutes and on the two-engine one in 4.8::
 
-  PASS  exceptions   3 of 3 items passed, 427 s
-  PASS  constrained  26 of 26 items passed, 432 s
+  PASS  exceptions   3 of 3 items passed, 234 s
+  PASS  constrained  26 of 26 items passed, 235 s
           note: timed by set_max_delay alone, with no port budget: ring_rst_n, rst_n, trst_n
-  PASS  sdc          34 of 34 items passed, 435 s
+  PASS  sdc          34 of 34 items passed, 236 s
 
 The scan ports drive nothing before stitching, so the early check did not
 judge them, nor whether every exception matches a path through them. The
