@@ -12,6 +12,7 @@ EQUIV_REFERENCE = $(GATESYN) ref --top $(TOP) -I rtl --threads $(SYNTH_THREADS)
 PNR = laypnr
 PNR_THREADS = 8
 PNR_FLAGS = -exit -no_splash -threads $(PNR_THREADS)
+PNR_HOOKS = tools/layout_hooks.tcl
 
 # simulation
 SIM = poppy sim
