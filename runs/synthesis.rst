@@ -129,8 +129,7 @@ and five 256-bit flag vectors, with indexed reads of 8 of 2,048 bits that
 synthesis names as the largest share of the gates (BASE-010). The block is
 also twice the 150,000 cells that one sign-off run fits on this machine at
 130 nm, and the standard cells alone take about 4.6 mm2 against the 1.6 mm2
-that the floorplan assumes. The engine count was not changed, because even
-ENGINES = 2 would stay above the size target.
+that the floorplan assumes.
 
 Two engines
 -----------
