@@ -15,7 +15,7 @@ estimate named one path::
   is needed at 5.819, slack -15.021
 
 It was a chain of about 120 ``a21oi``/``o21ai`` cells, a search over the 256
-label flags written as a loop. With the searches rebuilt as trees
+label flags that synthesis kept as a chain. With the searches rebuilt as trees
 (``priority_index``), the miss fell to 1.5 ns, and the cell count stayed
 above 300,000.
 
