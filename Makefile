@@ -166,12 +166,26 @@ signoff-early: synth
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j 8
 
+# continuous integration
+# Each step runs in turn and the first failure stops the run; the last line counts the steps.
+CI_THREADS = 8
+CI_STEPS = \
+	"python3 model/gen_cases.py --check" \
+	"python3 -m pytest -q tests/model" \
+	"signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(CI_THREADS) --out build/signoff_function" \
+	"$(MAKE) --no-print-directory place" \
+	"$(MAKE) --no-print-directory floorplan-check" \
+	"$(MAKE) --no-print-directory signoff-early EARLY_DATABASE=$(LAYOUT_DIR)/detail/$(TOP).def EARLY_OUT=build/signoff_early_placed" \
+	"$(MAKE) --no-print-directory eqcheck"
+
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
-	$(MAKE) route
-	$(MAKE) eqcheck
-	$(MAKE) signoff-early
-	$(MAKE) floorplan-check
+	@passed=0; \
+	for step in $(CI_STEPS); do \
+		echo "ci step: $$step"; \
+		if ! eval "$$step"; then echo "ci: $$passed passed, 1 failed"; exit 1; fi; \
+		passed=$$((passed + 1)); \
+	done; \
+	echo "ci: $$passed passed, 0 failed"
 
 clean-synth:
 	rm -rf $(SYNTH_DIR) $(COUNT_DIR)
