@@ -325,9 +325,14 @@ module region_filter
 
   // stability test
   // The judged entry leaves the table's forwarding mux late, so it is
-  // registered before the multiply.
+  // registered before the multiply, which takes two stages.
   logic stage0_valid;
   judge_t stage0;
+  logic stage_product_valid;
+  judge_t stage_product;
+  logic [28:0] product_growth;
+  logic [24:0] product_low;
+  logic [24:0] product_high;
   logic stage1_valid;
   judge_t stage1;
   logic [28:0] stage1_growth;
@@ -341,6 +346,11 @@ module region_filter
     if (!rst_n) begin
       stage0_valid <= 1'b0;
       stage0 <= '0;
+      stage_product_valid <= 1'b0;
+      stage_product <= '0;
+      product_growth <= '0;
+      product_low <= '0;
+      product_high <= '0;
       stage1_valid <= 1'b0;
       stage1 <= '0;
       stage1_growth <= '0;
@@ -350,15 +360,21 @@ module region_filter
       stage2 <= '0;
     end else if (flush) begin
       stage0_valid <= 1'b0;
+      stage_product_valid <= 1'b0;
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
     end else begin
       stage0_valid <= judge_valid;
       stage0 <= judge;
-      stage1_valid <= stage0_valid;
-      stage1 <= stage0;
-      stage1_growth <= {stage0.entry.area - stage0.entry.creation, 8'd0};
-      stage1_limit <= stage0.entry.area * frame_config.growth_max;
+      stage_product_valid <= stage0_valid;
+      stage_product <= stage0;
+      product_growth <= {stage0.entry.area - stage0.entry.creation, 8'd0};
+      product_low <= stage0.entry.area * frame_config.growth_max[3:0];
+      product_high <= stage0.entry.area * frame_config.growth_max[7:4];
+      stage1_valid <= stage_product_valid;
+      stage1 <= stage_product;
+      stage1_growth <= product_growth;
+      stage1_limit <= 29'(product_low) + {product_high, 4'd0};
       stage2_valid <= stage1_valid;
       stage2 <= stage1;
       stage2_region <= (stage1.entry.area >= frame_config.area_min)
@@ -441,7 +457,7 @@ module region_filter
   assign region_head_entry = region_queue[region_head];
   assign beat_load = !beat_valid || beat_ready;
   assign end_ready = end_request && !box_pending && (region_count == '0) && (tokens == '0)
-    && !stage0_valid && !stage1_valid && !stage2_valid;
+    && !stage0_valid && !stage_product_valid && !stage1_valid && !stage2_valid;
 
   always_comb begin
     region_pop = 1'b0;
