@@ -1,6 +1,16 @@
 include = "signoff/siderite_mser.limits.toml"
 design = "design.json"
 
+[files]
+synth = "build/layout/netlist/siderite_mser.v"
+def = "build/layout/final/siderite_mser.def"
+gds = "build/layout/gds/siderite_mser.gds"
+
+# the ten TopMetal1 taps on the north edge, as the supply grid step writes them
+[power]
+sources.VDD = [["TopMetal1", 155.375, 1955.600], ["TopMetal1", 776.880, 1955.600], ["TopMetal1", 1398.385, 1955.600], ["TopMetal1", 2019.890, 1955.600], ["TopMetal1", 2641.390, 1955.600]]
+sources.VSS = [["TopMetal1", 466.130, 1955.600], ["TopMetal1", 1087.630, 1955.600], ["TopMetal1", 1709.135, 1955.600], ["TopMetal1", 2330.640, 1955.600], ["TopMetal1", 2952.145, 1955.600]]
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
