@@ -402,15 +402,25 @@ def case_random():
     return frames
 
 
+def on_every_engine(make_frames):
+    # the directed frames run on every engine at once, so each engine's tables see them
+    def frames():
+        made = make_frames()
+        first = [frame for frame in made if frame.engine == 0]
+        copies = [dataclasses.replace(frame, engine=engine) for engine in range(1, ENGINES) for frame in first]
+        return made + copies
+    return frames
+
+
 CASES = {
-    "sizes": case_sizes,
-    "directed": case_directed,
+    "sizes": on_every_engine(case_sizes),
+    "directed": on_every_engine(case_directed),
     "workload": case_workload,
     "scene": case_scene,
     "backpressure": case_backpressure,
     "config": case_config,
     "resets": case_resets,
-    "overflow": case_overflow,
+    "overflow": on_every_engine(case_overflow),
     "random": case_random,
 }
 
