@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/pins.tcl
 
 # Liberty's fanout limit of 8 binds the tree as well, so the leaves take at most 8 sinks. The skew bound keeps the
 # tree builder from spending skew on timing.
@@ -9,14 +10,27 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
 
+# Port delays count from the registers' mean clock arrival, which the constraints can only find on a built tree.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_arrivals $stage_dir/clock_arrivals.txt
+
+# repair
 # Hold into the macro inputs needs a margin, which the hold buffers in the pin-side strips provide.
-repair_timing -setup -hold -hold_margin $HOLD_MARGIN_NS
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $HOLD_MARGIN_NS
 detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
+report_clock_arrivals $stage_dir/clock_arrivals.txt
 report_design_area
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+flow_hook stage_paths
 save_stage

@@ -1,8 +1,8 @@
 # layout stages, each read from the last one's database and written to build/layout/STAGE/
 LAYOUT_DIR ?= build/layout
-LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
-LAYOUT_SDC ?= $(SYNTH_SDC)
-LAYOUT_COMMON = flow/setup.tcl flow/config/common.tcl $(LAYOUT_SDC)
+LAYOUT_NETLIST ?= $(LAYOUT_DIR)/netlist/$(TOP).v
+LAYOUT_SDC ?= $(LAYOUT_DIR)/netlist/$(TOP).sdc
+LAYOUT_COMMON = flow/setup.tcl flow/config/common.tcl $(LAYOUT_SDC) $(PNR_HOOKS)
 LAYOUT_DB = $(LAYOUT_DIR)/$(1)/$(TOP).odb
 
 stamp_new ?= mkdir -p $(dir $(1)) && { sha256sum $(2) && printf '%s\n' '$(3)'; } > $(1).new
@@ -19,7 +19,7 @@ $(call LAYOUT_DB,$(1)): $(2) $(3) $(4) $(LAYOUT_COMMON)
 	fi; \
 	rm -f $(LAYOUT_DIR)/$(1)/stage.stamp $$@; \
 	echo "$(1): log in $(LAYOUT_DIR)/$(1)/$(1).log"; \
-	if ! env FLOW_STAGE=$(1) FLOW_INPUT=$(2) FLOW_OUTPUT=$(LAYOUT_DIR)/$(1) FLOW_SDC=$(LAYOUT_SDC) $(5) \
+	if ! env FLOW_STAGE=$(1) FLOW_HOOKS=$(PNR_HOOKS) FLOW_INPUT=$(2) FLOW_OUTPUT=$(LAYOUT_DIR)/$(1) FLOW_SDC=$(LAYOUT_SDC) $(5) \
 		/usr/bin/time -f '%e s wall, %M kB peak' -o $(LAYOUT_DIR)/$(1)/time.txt \
 		$(PNR) $(PNR_FLAGS) $(3) > $(LAYOUT_DIR)/$(1)/$(1).log 2>&1 || ! test -s $$@; then \
 		tail -30 $(LAYOUT_DIR)/$(1)/$(1).log; exit 1; \
@@ -28,30 +28,97 @@ $(call LAYOUT_DB,$(1)): $(2) $(3) $(4) $(LAYOUT_COMMON)
 	$$(call stamp_keep,$(LAYOUT_DIR)/$(1)/stage.stamp)
 endef
 
+# The layout works on its own copy of the netlist, taken under the synthesis lock, because a synthesis run started
+# meanwhile removes the netlist while it works. LAYOUT_SYNTH= keeps the last copy and skips the synthesis check.
+LAYOUT_SYNTH ?= synth
+
+$(LAYOUT_NETLIST): $(LAYOUT_SYNTH)
+	@mkdir -p $(dir $@) $(SYNTH_DIR); exec 9> $(SYNTH_DIR)/lock; flock 9; \
+	for file in $(SYNTH_NETLIST) $(SYNTH_SDC); do \
+		test -s $$file || { echo "layout: $$file is missing" >&2; exit 1; }; \
+	done; \
+	cmp -s $(SYNTH_NETLIST) $@ || cp $(SYNTH_NETLIST) $@; \
+	cmp -s $(SYNTH_SDC) $(LAYOUT_SDC) || cp $(SYNTH_SDC) $(LAYOUT_SDC)
+
+$(LAYOUT_SDC): $(LAYOUT_NETLIST) ;
+
 $(eval $(call layout_stage,floorplan,$(LAYOUT_NETLIST),flow/floorplan.tcl,flow/pins.tcl flow/config/floorplan.tcl flow/config/scan.tcl,))
 $(eval $(call layout_stage,swap,$(call LAYOUT_DB,floorplan),flow/scan.tcl,flow/pins.tcl flow/config/scan.tcl,SCAN_STEP=swap))
 $(eval $(call layout_stage,pdn,$(call LAYOUT_DB,swap),flow/pdn.tcl,flow/config/pdn.tcl,))
-$(eval $(call layout_stage,seed,$(call LAYOUT_DB,pdn),flow/place.tcl,flow/config/place.tcl,PLACE_STEP=seed))
+$(eval $(call layout_stage,seed,$(call LAYOUT_DB,pdn),flow/place.tcl,flow/pins.tcl flow/config/place.tcl,PLACE_STEP=seed))
 $(eval $(call layout_stage,stitch,$(call LAYOUT_DB,seed),flow/scan.tcl,flow/pins.tcl flow/config/scan.tcl flow/config/floorplan.tcl,SCAN_STEP=stitch))
-$(eval $(call layout_stage,global,$(call LAYOUT_DB,stitch),flow/place.tcl,flow/config/place.tcl,PLACE_STEP=global))
-$(eval $(call layout_stage,detail,$(call LAYOUT_DB,global),flow/place.tcl,flow/config/place.tcl,PLACE_STEP=detail))
-$(eval $(call layout_stage,cts,$(call LAYOUT_DB,detail),flow/cts.tcl,flow/config/cts.tcl,))
-$(eval $(call layout_stage,route,$(call LAYOUT_DB,cts),flow/route.tcl,flow/config/route.tcl flow/config/cts.tcl,))
+$(eval $(call layout_stage,global,$(call LAYOUT_DB,stitch),flow/place.tcl,flow/pins.tcl flow/config/place.tcl,PLACE_STEP=global))
+$(eval $(call layout_stage,detail,$(call LAYOUT_DB,global),flow/place.tcl,flow/pins.tcl flow/config/place.tcl,PLACE_STEP=detail))
+$(eval $(call layout_stage,cts,$(call LAYOUT_DB,detail),flow/cts.tcl,flow/pins.tcl flow/config/cts.tcl,))
+$(eval $(call layout_stage,groute,$(call LAYOUT_DB,cts),flow/groute.tcl,flow/pins.tcl flow/config/route.tcl flow/config/cts.tcl,))
+$(eval $(call layout_stage,route,$(call LAYOUT_DB,groute),flow/route.tcl,flow/pins.tcl flow/config/route.tcl,))
+$(eval $(call layout_stage,final,$(call LAYOUT_DB,route),flow/final.tcl,flow/pins.tcl flow/config/route.tcl flow/config/cts.tcl,))
 $(eval $(call layout_stage,eco,$(call LAYOUT_DB,route),flow/eco.tcl,flow/config/route.tcl $(ECO_SCRIPT),ECO_SCRIPT=$(ECO_SCRIPT)))
 
-.PHONY: floorplan place cts route eco final gds views floorplan-check layout-images
+.PHONY: floorplan place cts groute route eco final gds views floorplan-check layout-images current-density
 
 floorplan: $(call LAYOUT_DB,pdn)
 place: $(call LAYOUT_DB,detail)
 cts: $(call LAYOUT_DB,cts)
+groute: $(call LAYOUT_DB,groute)
 route: $(call LAYOUT_DB,route)
+final: $(call LAYOUT_DB,final)
 
 eco: $(call LAYOUT_DB,route)
 	@test -n "$(ECO_SCRIPT)" || { echo "eco: give ECO_SCRIPT, the edits to apply to the routed design" >&2; exit 1; }
 	@$(MAKE) --no-print-directory $(call LAYOUT_DB,eco)
 
-final gds views:
-	@echo "$@: the layout flow ends at routing for now" >&2; exit 1
+# GDS: the routed DEF streamed by KLayout, each cell replaced by its drawn layout from the kit
+LAYOUT_GDS = $(LAYOUT_DIR)/gds/$(TOP).gds
+LAYOUT_GDS_FILES = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
+LAYOUT_LAYER_MAP = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+
+gds: $(LAYOUT_GDS)
+
+$(LAYOUT_GDS): $(call LAYOUT_DB,final) flow/gds.py
+	@mkdir -p $(dir $@)
+	@rm -f $@
+	@/usr/bin/time -f '%e s wall, %M kB peak' -o $(dir $@)time.txt \
+		klayout -b -r flow/gds.py -rd def_file=$(LAYOUT_DIR)/final/$(TOP).def -rd top=$(TOP) -rd output=$@ \
+		-rd "lefs=$(TECH_LEF) $(CELL_LEFS)" -rd "gds_files=$(LAYOUT_GDS_FILES)" -rd layer_map=$(LAYOUT_LAYER_MAP) \
+		> $(dir $@)gds.log 2>&1 || { tail -20 $(dir $@)gds.log; exit 1; }
+	@tail -1 $(dir $@)gds.log; echo "gds: $$(cat $(dir $@)time.txt)"
+
+# hand-off views: abstract, Liberty for each corner, netlist, parasitics and the constraints of every mode
+# The timing views are written one corner a session, from constraints without the ports' driving cells, which
+# would otherwise count into every arc.
+VIEW_DIR = $(LAYOUT_DIR)/views
+VIEW_CORNERS = slow fast
+VIEW_FILES = $(VIEW_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib) \
+	$(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).spef $(addprefix $(VIEW_DIR)/,$(notdir $(CONSTRAINTS)))
+
+views: $(VIEW_FILES)
+
+$(VIEW_DIR)/$(TOP)_%.lib: $(call LAYOUT_DB,final) flow/views.tcl $(LAYOUT_SDC)
+	@mkdir -p $(VIEW_DIR)
+	@grep -v set_driving_cell $(LAYOUT_SDC) > $(VIEW_DIR)/views_$*.sdc
+	@env FLOW_STAGE=views FLOW_HOOKS=$(PNR_HOOKS) FLOW_INPUT=$(call LAYOUT_DB,final) FLOW_OUTPUT=$(VIEW_DIR) \
+		FLOW_SDC=$(VIEW_DIR)/views_$*.sdc FLOW_CORNERS=$* VIEW_CORNER=$* VIEW_SPEF=$(LAYOUT_DIR)/final/$(TOP).spef \
+		/usr/bin/time -f '%e s wall, %M kB peak' -o $(VIEW_DIR)/time_$*.txt \
+		$(PNR) $(PNR_FLAGS) flow/views.tcl > $(VIEW_DIR)/views_$*.log 2>&1 && test -s $@ \
+		|| { tail -20 $(VIEW_DIR)/views_$*.log; exit 1; }
+	@echo "views: $@, $$(cat $(VIEW_DIR)/time_$*.txt)"
+
+$(VIEW_DIR)/$(TOP).lef: $(VIEW_DIR)/$(TOP)_$(firstword $(VIEW_CORNERS)).lib ;
+
+$(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).spef: $(VIEW_DIR)/%: $(call LAYOUT_DB,final)
+	@mkdir -p $(VIEW_DIR)
+	cp $(LAYOUT_DIR)/final/$* $@
+
+$(addprefix $(VIEW_DIR)/,$(notdir $(CONSTRAINTS))): $(VIEW_DIR)/%: constraints/%
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+# supply current density from a sign-off run's grid currents, at 1.25 times the workload's power
+CURRENT_DENSITY_RUN ?= $(LAYOUT_DIR)/signoff_quick
+current-density:
+	python3 scripts/current_density.py --ir $(CURRENT_DENSITY_RUN)/ir --def $(LAYOUT_DIR)/final/$(TOP).def \
+		--tech-lef $(TECH_LEF) --lef $(CELL_LEFS)
 
 # floorplan and scan targets on the placed design
 floorplan-check: $(call LAYOUT_DB,detail)
@@ -61,12 +128,13 @@ floorplan-check: $(call LAYOUT_DB,detail)
 
 # pictures, drawn by the open tool from the DEF files
 LAYOUT_VIEWER ?= openroad -no_init -no_splash -exit
+LAYOUT_IMAGE_RESOLUTION ?= 2
 layout-images:
-	@for view in pdn:on detail:off; do \
+	@for view in pdn:on detail:off final:off; do \
 		stage=$${view%:*}; \
 		test -s $(LAYOUT_DIR)/$$stage/$(TOP).def || continue; \
 		QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_DIR)/$$stage/$(TOP).def LAYOUT_IMAGE=$(LAYOUT_DIR)/$$stage.png \
-			LAYOUT_SUPPLY=$${view#*:} \
+			LAYOUT_SUPPLY=$${view#*:} LAYOUT_RESOLUTION=$(LAYOUT_IMAGE_RESOLUTION) \
 			LAYOUT_LEFS="$(TECH_LEF) $(CELL_LEFS)" $(LAYOUT_VIEWER) flow/image.tcl > $(LAYOUT_DIR)/$$stage.image.log 2>&1 \
 			&& echo "$(LAYOUT_DIR)/$$stage.png" || { tail -5 $(LAYOUT_DIR)/$$stage.image.log; exit 1; }; \
 	done

@@ -6,4 +6,4 @@ set options {}
 if {$::env(LAYOUT_SUPPLY) eq "off"} {
     set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
 }
-save_image -resolution 2 {*}$options $::env(LAYOUT_IMAGE)
+save_image -resolution $::env(LAYOUT_RESOLUTION) {*}$options $::env(LAYOUT_IMAGE)

@@ -356,12 +356,75 @@ proc stitch_chains {} {
     close $file
 }
 
+# The enable reaches every scan flop through a tree of buffers, each driving up to SCAN_ENABLE_FANOUT neighbours in
+# the order of the chains' curve. Left to repair, the net became a chain of 74 buffers, 8 ns long.
+proc build_enable_tree {} {
+    set net [[$::block findBTerm $::SCAN_ENABLE_PORT] getNet]
+    set core [$::block getCoreArea]
+    set scale [expr {1024.0 / max([$core dx], [$core dy])}]
+    set buffer [$::db findMaster $::SCAN_ENABLE_BUFFER]
+    set items {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend items [list $x $y $iterm]
+        }
+    }
+    set level 0
+    set count 0
+    while {[llength $items] > $::SCAN_ENABLE_FANOUT} {
+        set ordered {}
+        foreach item $items {
+            lassign $item x y
+            set hx [expr {min(1023, max(0, int(($x - [$core xMin]) * $scale)))}]
+            set hy [expr {min(1023, max(0, int(($y - [$core yMin]) * $scale)))}]
+            lappend ordered [list [hilbert $hx $hy 10] {*}$item]
+        }
+        set ordered [lsort -integer -index 0 $ordered]
+        set next {}
+        for {set first 0} {$first < [llength $ordered]} {incr first $::SCAN_ENABLE_FANOUT} {
+            set group [lrange $ordered $first [expr {$first + $::SCAN_ENABLE_FANOUT - 1}]]
+            set name "scan_enable_tree${level}_[llength $next]"
+            set branch [odb::dbNet_create $::block $name]
+            set cell [odb::dbInst_create $::block $buffer "${name}_buffer"]
+            set sum_x 0
+            set sum_y 0
+            foreach entry $group {
+                lassign $entry key x y iterm
+                $iterm disconnect
+                $iterm connect $branch
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set x [expr {$sum_x / [llength $group]}]
+            set y [expr {$sum_y / [llength $group]}]
+            $cell setLocation $x $y
+            $cell setPlacementStatus PLACED
+            foreach iterm [$cell getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    $iterm connect $branch
+                } elseif {[$iterm isInputSignal]} {
+                    lappend next [list $x $y $iterm]
+                }
+            }
+            incr count
+        }
+        set items $next
+        incr level
+    }
+    foreach item $items {
+        [lindex $item 2] connect $net
+    }
+    puts "scan: enable tree of $count buffers in $level levels"
+}
+
 switch $::env(SCAN_STEP) {
     swap {
         swap_flops
     }
     stitch {
         stitch_chains
+        build_enable_tree
         global_connect
         place_block_pins
     }

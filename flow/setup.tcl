@@ -2,6 +2,9 @@ set flow_dir [file dirname [file normalize [info script]]]
 foreach part {common floorplan scan pdn place cts route} {
     source $flow_dir/config/$part.tcl
 }
+if {[info exists ::env(FLOW_CORNERS)]} {
+    set CORNERS $::env(FLOW_CORNERS)
+}
 set_thread_count $THREADS
 
 set stage $::env(FLOW_STAGE)
@@ -55,6 +58,89 @@ proc scan_excluded {inst} {
         }
     }
     return 0
+}
+
+# Steps that only the team's own layout program offers come from the tool settings (FLOW_HOOKS), so the scripts here
+# keep to OpenROAD's commands. A point that has no hook does nothing.
+proc flow_hook {point} {
+    if {[info commands ::hook_$point] ne ""} {
+        ::hook_$point
+    }
+}
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+    source $::env(FLOW_HOOKS)
+}
+
+# clock arrivals against the registers' mean
+# Sign-off holds macro clock pins and the registers on port paths to a window around the mean arrival of each clock.
+proc clock_arrival {clock pin corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+    if {[regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
+        return [expr {($early + $late) / 2.0}]
+    }
+    return ""
+}
+
+proc port_registers {} {
+    set registers {}
+    foreach port [get_ports [ports_matching $::PORT_TIMED]] {
+        if {[get_property $port direction] eq "input"} {
+            set cells [get_fanout -from $port -endpoints_only -only_cells]
+        } else {
+            set cells [get_fanin -to $port -startpoints_only -only_cells]
+        }
+        foreach cell $cells {
+            if {[get_full_name $cell] ne ""} {
+                dict set registers [get_full_name $cell] 1
+            }
+        }
+    }
+    return [dict keys $registers]
+}
+
+proc report_clock_arrivals {file} {
+    set out [open $file w]
+    set ports [port_registers]
+    foreach clock [lmap clock [all_clocks] {get_name $clock}] {
+        foreach corner $::CORNERS {
+            if {[catch {mean_clock_arrival $clock $corner} mean] || ![string is double -strict $mean]} {
+                puts $out "clock $clock $corner: no mean arrival ($mean)"
+                continue
+            }
+            set macro_early 0.0
+            set macro_late 0.0
+            set port_worst 0.0
+            set port_name ""
+            foreach inst [block_macros] {
+                foreach iterm [$inst getITerms] {
+                    if {![string match *CLK [[$iterm getMTerm] getName]]} {
+                        continue
+                    }
+                    set at [clock_arrival $clock [get_pins "[plain_name $inst]/[[$iterm getMTerm] getName]"] $corner]
+                    if {$at ne ""} {
+                        set macro_early [expr {min($macro_early, $at - $mean)}]
+                        set macro_late [expr {max($macro_late, $at - $mean)}]
+                    }
+                }
+            }
+            foreach name $ports {
+                set pin [get_pins -quiet "$name/CLK"]
+                if {$pin eq ""} {
+                    continue
+                }
+                set at [clock_arrival $clock $pin $corner]
+                if {$at ne "" && abs($at - $mean) > abs($port_worst)} {
+                    set port_worst [expr {$at - $mean}]
+                    set port_name $name
+                }
+            }
+            set line [format "clock %-8s %-4s mean %.3f ns, macro pins %+.3f to %+.3f, port registers worst %+.3f %s" \
+                $clock $corner $mean $macro_early $macro_late $port_worst $port_name]
+            puts $line
+            puts $out $line
+        }
+    }
+    close $out
 }
 
 proc save_stage {} {

@@ -5,3 +5,5 @@ set CTS_CLUSTER_DIAMETER 60
 set CTS_BUFFER_DISTANCE 300
 set CTS_MAX_SKEW 0.2
 set HOLD_MARGIN_NS 0.1
+# ports timed against a clock, whose registers sign-off holds near the mean arrival
+set PORT_TIMED {pix_* out_* ring_din* ring_shift ring_update ring_dout* tms tdi tdo scan_in* scan_out*}

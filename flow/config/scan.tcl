@@ -10,3 +10,5 @@ set SCAN_IN_PORT scan_in
 set SCAN_OUT_PORT scan_out
 set SCAN_ENABLE_PORT scan_en
 set SCAN_OUT_BUFFER sg13g2_buf_1
+set SCAN_ENABLE_BUFFER sg13g2_buf_4
+set SCAN_ENABLE_FANOUT 8
