@@ -1,7 +1,7 @@
 package mser_pkg;
 
   // engine count, one camera each
-  localparam int unsigned ENGINE_COUNT = 2;
+  localparam int unsigned ENGINE_COUNT = 1;
 
   // frame geometry
   localparam int unsigned MAX_WIDTH = 1024;

@@ -6,7 +6,7 @@ module siderite_mser_tb;
   localparam int RING_BYTES = 17 * ENGINES;
   localparam int CASE_WORDS = 1 << 19;
   localparam int MAX_FRAMES = 64;
-  localparam int MAX_JOBS = 64;
+  localparam int MAX_JOBS = 128;
   localparam int RESET_IDLE_CYCLES = 10;
   localparam int CROSSING_CYCLES = 24;
   localparam int STALL_LIMIT_CYCLES = 100000;
@@ -324,8 +324,7 @@ module siderite_mser_tb;
           fail($sformatf("case %s: engine %0d frame %0d lacks its EXPECT or INFO record", name, e, f));
           return;
         end
-    $display("case %s: %0d words, frames per engine %0d %0d %0d %0d", name, case_length,
-             frame_count[0], frame_count[1], frame_count[2], frame_count[3]);
+    $display("case %s: %0d words, frames per engine%s", name, case_length, per_engine(frame_count));
   endtask
 
   // jobs: frames in the order an engine is sent them
@@ -439,6 +438,20 @@ module siderite_mser_tb;
   logic [63:0] region_first [ENGINES];
   int frame_number [ENGINES];
   int frames_checked [ENGINES];
+
+  function automatic string per_engine(int values [ENGINES]);
+    string text = "";
+    for (int e = 0; e < ENGINES; e++)
+      text = {text, $sformatf(" %0d", values[e])};
+    return text;
+  endfunction
+
+  function automatic int queued_beats();
+    int total = 0;
+    for (int e = 0; e < ENGINES; e++)
+      total += out_queue[e].size();
+    return total;
+  endfunction
   longint beats_checked = 0;
   bit waiting_valid [ENGINES];
   logic [63:0] waiting_data [ENGINES];
@@ -710,11 +723,9 @@ module siderite_mser_tb;
     else
       cycles_since_release = 0;
     reset_since_edge = 1'b0;
-    if (stall_watch && drivers_busy + out_queue[0].size() + out_queue[1].size() + out_queue[2].size() + out_queue[3].size() > 0
-        && cycle - last_transfer_cycle > STALL_LIMIT_CYCLES)
-      fail($sformatf("watchdog: no pixel or beat transferred for %0d cycles, pixels taken %0d %0d %0d %0d, frames checked %0d",
-                     STALL_LIMIT_CYCLES, pixels_accepted[0], pixels_accepted[1], pixels_accepted[2], pixels_accepted[3],
-                     frames_checked[0] + frames_checked[1] + frames_checked[2] + frames_checked[3]));
+    if (stall_watch && drivers_busy + queued_beats() > 0 && cycle - last_transfer_cycle > STALL_LIMIT_CYCLES)
+      fail($sformatf("watchdog: no pixel or beat transferred for %0d cycles, pixels taken%s, frames checked%s",
+                     STALL_LIMIT_CYCLES, per_engine(pixels_accepted), per_engine(frames_checked)));
   end
 
   // sink readiness
@@ -729,9 +740,8 @@ module siderite_mser_tb;
 
   always @(posedge clk)
     if (watchdog_cycles > 0 && cycle > watchdog_cycles)
-      fail($sformatf("watchdog: run not finished after %0d cycles, pixels taken %0d %0d %0d %0d, frames checked %0d %0d %0d %0d",
-                     cycle, pixels_accepted[0], pixels_accepted[1], pixels_accepted[2], pixels_accepted[3],
-                     frames_checked[0], frames_checked[1], frames_checked[2], frames_checked[3]));
+      fail($sformatf("watchdog: run not finished after %0d cycles, pixels taken%s, frames checked%s",
+                     cycle, per_engine(pixels_accepted), per_engine(frames_checked)));
 
   // inputs change only while clk is low, because Verilator runs nonblocking assignments of
   // initial processes at once and a change on the rising edge would race the flops
@@ -831,7 +841,7 @@ module siderite_mser_tb;
   endtask
 
   task automatic wait_outputs_done();
-    while (!failed && (drivers_busy > 0 || out_queue[0].size() + out_queue[1].size() + out_queue[2].size() + out_queue[3].size() > 0))
+    while (!failed && (drivers_busy > 0 || queued_beats() > 0))
       @(posedge clk);
   endtask
 
