@@ -364,6 +364,10 @@ module siderite_mser_tb;
   function automatic int add_uniform_job(int e, int width, int height, logic [7:0] value, engine_config_t config_bytes);
     int j;
     j = job_count[e];
+    if (j >= MAX_JOBS) begin
+      fail("too many jobs");
+      return 0;
+    end
     job_kind[e][j] = JOB_UNIFORM;
     job_frame[e][j] = -1;
     job_width[e][j] = width;
@@ -424,7 +428,11 @@ module siderite_mser_tb;
   longint last_accept_cycle [ENGINES];
 
   // output checking
-  int out_queue [ENGINES][$];
+  // Frames in flight sit in a plain ring and not in a queue per engine, because Verilator 5.046
+  // loses a queue's content in a one-element array when the index is a variable.
+  int open_job [ENGINES][MAX_JOBS];
+  int open_head [ENGINES];
+  int open_tail [ENGINES];
   bit head_loaded [ENGINES];
   int run_set [ENGINES][logic [63:0]];
   int region_set [ENGINES][logic [127:0]];
@@ -446,10 +454,30 @@ module siderite_mser_tb;
     return text;
   endfunction
 
-  function automatic int queued_beats();
+  function automatic int frames_open(int e);
+    return open_tail[e] - open_head[e];
+  endfunction
+
+  function automatic int head_job(int e);
+    return open_job[e][open_head[e] % MAX_JOBS];
+  endfunction
+
+  function automatic void open_frame(int e, int j);
+    open_job[e][open_tail[e] % MAX_JOBS] = j;
+    open_tail[e] += 1;
+  endfunction
+
+  function automatic int queued_frames();
     int total = 0;
     for (int e = 0; e < ENGINES; e++)
-      total += out_queue[e].size();
+      total += frames_open(e);
+    return total;
+  endfunction
+
+  function automatic int sum(int values [ENGINES]);
+    int total = 0;
+    for (int e = 0; e < ENGINES; e++)
+      total += values[e];
     return total;
   endfunction
   longint beats_checked = 0;
@@ -461,6 +489,13 @@ module siderite_mser_tb;
   bit bist_watch [ENGINES];
   longint bist_start_cycle [ENGINES];
   longint bist_end_cycle [ENGINES];
+
+  function automatic bit bist_running();
+    for (int e = 0; e < ENGINES; e++)
+      if (bist_watch[e])
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
   initial begin
     for (int e = 0; e < ENGINES; e++) begin
@@ -476,6 +511,8 @@ module siderite_mser_tb;
       pixels_accepted[e] = 0;
       first_accept_cycle[e] = -1;
       last_accept_cycle[e] = -1;
+      open_head[e] = 0;
+      open_tail[e] = 0;
       head_loaded[e] = 1'b0;
       region_pending[e] = 1'b0;
       frame_number[e] = 0;
@@ -502,7 +539,7 @@ module siderite_mser_tb;
     logic [63:0] beat;
     logic [63:0] second;
 
-    j = out_queue[e][0];
+    j = head_job(e);
     run_set[e].delete();
     region_set[e].delete();
     expect_runs[e] = 0;
@@ -563,7 +600,7 @@ module siderite_mser_tb;
 
   function automatic void check_end(int e, logic [63:0] beat);
     int j;
-    j = out_queue[e][0];
+    j = head_job(e);
     if (beat[59:52] != 8'(frame_number[e])) begin
       fail($sformatf("%s: end-of-frame number %0d, expected %0d", job_label(e, j), beat[59:52], frame_number[e] % 256));
       return;
@@ -602,7 +639,7 @@ module siderite_mser_tb;
                (64'(job_sent_pixels[e][j]) * 1000) / 64'(job_last_cycle[e][j] - job_first_cycle[e][j] + 1));
     else
       $display("%0d ns: %s checked, %0d runs", $time, job_label(e, j), received_runs[e]);
-    void'(out_queue[e].pop_front());
+    open_head[e] += 1;
     head_loaded[e] = 1'b0;
     frame_number[e] += 1;
     frames_checked[e] += 1;
@@ -610,7 +647,7 @@ module siderite_mser_tb;
 
   function automatic void check_beat(int e, logic [63:0] beat, logic last);
     logic [127:0] pair;
-    if (out_queue[e].size() == 0) begin
+    if (frames_open(e) == 0) begin
       fail($sformatf("engine %0d: beat %016h while no frame is open", e, beat));
       return;
     end
@@ -620,18 +657,18 @@ module siderite_mser_tb;
       return;
     beats_checked += 1;
     if (last !== (beat[63:60] == 4'hF)) begin
-      fail($sformatf("%s: out_tlast %b on beat %016h", job_label(e, out_queue[e][0]), last, beat));
+      fail($sformatf("%s: out_tlast %b on beat %016h", job_label(e, head_job(e)), last, beat));
       return;
     end
     if (region_pending[e]) begin
       region_pending[e] = 1'b0;
       if (beat[63:60] != 4'h3) begin
-        fail($sformatf("%s: type 2 beat %016h followed by %016h", job_label(e, out_queue[e][0]), region_first[e], beat));
+        fail($sformatf("%s: type 2 beat %016h followed by %016h", job_label(e, head_job(e)), region_first[e], beat));
         return;
       end
       pair = {region_first[e], beat};
       if (!region_set[e].exists(pair) || region_set[e][pair] == 0) begin
-        fail($sformatf("%s: region %016h %016h not expected", job_label(e, out_queue[e][0]), region_first[e], beat));
+        fail($sformatf("%s: region %016h %016h not expected", job_label(e, head_job(e)), region_first[e], beat));
         return;
       end
       region_set[e][pair] -= 1;
@@ -642,7 +679,7 @@ module siderite_mser_tb;
       4'h1: begin
         if (!run_set[e].exists(beat) || run_set[e][beat] == 0) begin
           fail($sformatf("%s: run %016h not expected (row %0d, columns %0d to %0d, value %0d)",
-                         job_label(e, out_queue[e][0]), beat, beat[59:50], beat[49:40], beat[39:30], beat[7:0]));
+                         job_label(e, head_job(e)), beat, beat[59:50], beat[49:40], beat[39:30], beat[7:0]));
           return;
         end
         run_set[e][beat] -= 1;
@@ -653,13 +690,13 @@ module siderite_mser_tb;
         region_first[e] = beat;
       end
       4'hF: check_end(e, beat);
-      default: fail($sformatf("%s: beat %016h of unknown type", job_label(e, out_queue[e][0]), beat));
+      default: fail($sformatf("%s: beat %016h of unknown type", job_label(e, head_job(e)), beat));
     endcase
   endfunction
 
   function automatic void flush_outputs();
     for (int e = 0; e < ENGINES; e++) begin
-      out_queue[e].delete();
+      open_head[e] = open_tail[e];
       head_loaded[e] = 1'b0;
       region_pending[e] = 1'b0;
       frame_number[e] = 0;
@@ -723,7 +760,7 @@ module siderite_mser_tb;
     else
       cycles_since_release = 0;
     reset_since_edge = 1'b0;
-    if (stall_watch && drivers_busy + queued_beats() > 0 && cycle - last_transfer_cycle > STALL_LIMIT_CYCLES)
+    if (stall_watch && drivers_busy + queued_frames() > 0 && cycle - last_transfer_cycle > STALL_LIMIT_CYCLES)
       fail($sformatf("watchdog: no pixel or beat transferred for %0d cycles, pixels taken%s, frames checked%s",
                      STALL_LIMIT_CYCLES, per_engine(pixels_accepted), per_engine(frames_checked)));
   end
@@ -792,7 +829,7 @@ module siderite_mser_tb;
       return;
 
     start_time = $realtime;
-    out_queue[e].push_back(j);
+    open_frame(e, j);
     for (int k = 0; k < total; k++) begin
       user = k == 0 || (job_mangle[e][j] == MANGLE_TUSER && k == 5);
       last = k % width == width - 1;
@@ -841,7 +878,7 @@ module siderite_mser_tb;
   endtask
 
   task automatic wait_outputs_done();
-    while (!failed && (drivers_busy > 0 || queued_beats() > 0))
+    while (!failed && (drivers_busy > 0 || queued_frames() > 0))
       @(posedge clk);
   endtask
 
@@ -1105,7 +1142,7 @@ module siderite_mser_tb;
         void'(add_case_job(e, f, MANGLE_NONE, junk));
     // framing errors on each engine's smallest exact frame
     if (mangle)
-      for (int e = 0; e < 2; e++) begin
+      for (int e = 0; e < ENGINES; e++) begin
         smallest = -1;
         for (int f = 0; f < frame_count[e]; f++)
           if (!frame_lost[e][f] && (smallest < 0 || frame_width[e][f] * frame_height[e][f] < frame_width[e][smallest] * frame_height[e][smallest]))
@@ -1315,7 +1352,7 @@ module siderite_mser_tb;
     repeat (4096) begin
       released = 1'b1;
       for (int e = 0; e < ENGINES; e++)
-        if (!(out_queue[e].size() == 1 && out_queue[e][0] == job_uniform && head_loaded[e] && received_runs[e] >= 2))
+        if (!(frames_open(e) == 1 && head_job(e) == job_uniform && head_loaded[e] && received_runs[e] >= 2))
           released = 1'b0;
       if (released)
         break;
@@ -1471,7 +1508,7 @@ module siderite_mser_tb;
     $display("%0d ns: trst_n pulsed during BIST", $time);
     tap_step(1'b0, 1'b0, unused[0]);
     tap_check_idcode("after trst_n during BIST");
-    while (!failed && (bist_watch[0] || bist_watch[1] || bist_watch[2] || bist_watch[3]))
+    while (!failed && bist_running())
       @(posedge clk);
     tap_instruction(IR_MBIST_STATUS);
     tap_status(status);
@@ -1552,7 +1589,7 @@ module siderite_mser_tb;
     // a beat after the last frame fails as a beat with no frame open
     repeat (QUIET_CYCLES) @(posedge clk);
     if (!failed) begin
-      $display("%0d frames and %0d beats checked in %0d cycles", frames_checked[0] + frames_checked[1] + frames_checked[2] + frames_checked[3],
+      $display("%0d frames and %0d beats checked in %0d cycles", sum(frames_checked),
                beats_checked, cycle);
       $display("BENCH PASS");
       $finish;
