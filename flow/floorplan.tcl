@@ -77,8 +77,18 @@ for {set engine 0} {$engine < $engines} {incr engine} {
     set band_top [expr {$core_top - $engine * $band_height}]
     set band_bottom [expr {$band_top - $band_height}]
 
-    # north row from the west edge: line buffer beside the pixel input, then node banks 0 and 1
-    set x $core_left
+    # line buffer on the west edge beside the pixel input, turned so that its pins face east into the logic
+    set line [engine_macro $engine $MACRO_WEST]
+    $line setOrient $MACRO_WEST_ORIENT
+    set line_width [microns [[$line getBBox] dx]]
+    set line_height [microns [[$line getBBox] dy]]
+    if {$line_height > $band_height} {
+        error "floorplan: the line buffer ($line_height um) does not fit in a band of $band_height um"
+    }
+    put_macro $line $core_left [expr {$band_bottom + ($band_height - $line_height) / 2}] $MACRO_WEST_ORIENT
+
+    # north row east of the line buffer: node banks 0 and 1
+    set x [expr {$core_left + $line_width + $MACRO_CHANNEL}]
     set north_x {}
     foreach role $MACRO_NORTH_ROW {
         set inst [engine_macro $engine $role]
@@ -92,55 +102,48 @@ for {set engine 0} {$engine < $engines} {incr engine} {
     set y [expr {$band_bottom + $MACRO_BACK_GAP / 2}]
     set bank2 [engine_macro $engine [lindex $MACRO_SOUTH_ROW 0]]
     set width [microns [[$bank2 getMaster] getWidth]]
-    set middle [expr {[dict get $north_x [lindex $MACRO_NORTH_ROW 2]] - $MACRO_CHANNEL / 2}]
+    set middle [expr {[dict get $north_x [lindex $MACRO_NORTH_ROW 1]] - $MACRO_CHANNEL / 2}]
     put_macro $bank2 [expr {$middle - $width / 2}] $y $MACRO_SOUTH_ORIENT
     set store [engine_macro $engine [lindex $MACRO_SOUTH_ROW 1]]
     set width [microns [[$store getMaster] getWidth]]
     put_macro $store [expr {floor(($core_right - $width - $core_left) / $site_width) * $site_width + $core_left}] $y $MACRO_SOUTH_ORIENT
 }
 
+set core [$block getCoreArea]
+set placed {}
 foreach inst [block_macros] {
     if {[$inst getPlacementStatus] ne "FIRM"} {
         error "floorplan: macro [plain_name $inst] has no place in the plan"
     }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        error "floorplan: macro [plain_name $inst] leaves the core"
+    }
+    foreach other $placed {
+        set near [$other getBBox]
+        if {[$box xMin] < [$near xMax] && [$near xMin] < [$box xMax] && [$box yMin] < [$near yMax] && [$near yMin] < [$box yMax]} {
+            error "floorplan: macros [plain_name $inst] and [plain_name $other] overlap"
+        }
+    }
+    lappend placed $inst
+    puts [format "floorplan: %-60s %-5s (%.2f, %.2f) to (%.2f, %.2f), pins %s" [plain_name $inst] [$inst getOrient] \
+        [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] [pin_edge $inst]]
 }
 
 # keep-outs
 cut_rows -halo_width_x $MACRO_KEEPOUT -halo_width_y $MACRO_KEEPOUT
 
 # The strip beyond each pin edge keeps room for the hold buffers of the macro inputs.
-proc pin_edge {inst} {
-    set master [$inst getMaster]
-    set total 0.0
-    set count 0
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] ne "SIGNAL"} {
-            continue
-        }
-        foreach mpin [$mterm getMPins] {
-            foreach box [$mpin getGeometry] {
-                set total [expr {$total + ([$box yMin] + [$box yMax]) / 2.0}]
-                incr count
-            }
-        }
-    }
-    set lower [expr {$total / $count < [$master getHeight] / 2.0}]
-    set flipped [expr {[$inst getOrient] in {MX R180}}]
-    return [expr {$lower != $flipped ? "bottom" : "top"}]
-}
-
 foreach inst [block_macros] {
     set box [$inst getBBox]
-    set x1 [microns [$box xMin]]
-    set x2 [microns [$box xMax]]
-    if {[pin_edge $inst] eq "bottom"} {
-        set y2 [expr {[microns [$box yMin]] - $MACRO_KEEPOUT}]
-        set y1 [expr {$y2 - $HOLD_MARGIN}]
-    } else {
-        set y1 [expr {[microns [$box yMax]] + $MACRO_KEEPOUT}]
-        set y2 [expr {$y1 + $HOLD_MARGIN}]
+    lassign [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]] x1 y1 x2 y2
+    switch [pin_edge $inst] {
+        bottom { set strip [list $x1 [expr {$y1 - $MACRO_KEEPOUT - $HOLD_MARGIN}] $x2 [expr {$y1 - $MACRO_KEEPOUT}]] }
+        top    { set strip [list $x1 [expr {$y2 + $MACRO_KEEPOUT}] $x2 [expr {$y2 + $MACRO_KEEPOUT + $HOLD_MARGIN}]] }
+        left   { set strip [list [expr {$x1 - $MACRO_KEEPOUT - $HOLD_MARGIN}] $y1 [expr {$x1 - $MACRO_KEEPOUT}] $y2] }
+        right  { set strip [list [expr {$x2 + $MACRO_KEEPOUT}] $y1 [expr {$x2 + $MACRO_KEEPOUT + $HOLD_MARGIN}] $y2] }
     }
-    create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $HOLD_MARGIN_DENSITY
+    create_blockage -region $strip -max_density $HOLD_MARGIN_DENSITY
 }
 
 # Channels between macros of one row keep their tracks for the vertical routes, so the placer keeps logic thin there.

@@ -27,9 +27,12 @@ add_pdn_stripe -grid spread -layer Metal5 -width $PDN_M5_WIDTH -pitch $PDN_M5_PI
 add_pdn_connect -grid spread -layers {Metal5 TopMetal1}
 
 # macros
-# Their supply pins run upright on Metal4 and meet the Metal5 straps that cross them.
-define_pdn_grid -macro -name macros -cells [join $MACROS |] -grid_over_boundary
+# Their supply pins run upright on Metal4 and meet the Metal5 straps that cross them. A macro turned by 90 degrees has
+# them across, parallel to Metal5, so it takes stacked vias from its pins up to the TopMetal1 straps above.
+define_pdn_grid -macro -name macros -cells [join $MACROS |] -orient {R0 R180 MX MY} -grid_over_boundary
 add_pdn_connect -grid macros -layers {Metal4 Metal5}
+define_pdn_grid -macro -name turned_macros -cells [join $MACROS |] -orient {R90 R270 MXR90 MYR90} -grid_over_boundary
+add_pdn_connect -grid turned_macros -layers {Metal4 TopMetal1}
 
 pdngen -dont_add_pins
 

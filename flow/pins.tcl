@@ -8,6 +8,35 @@ proc block_macros {} {
     return $macros
 }
 
+# edge of a placed macro that holds its signal pins, from the pins' mean position
+proc pin_edge {inst} {
+    set box [$inst getBBox]
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        set x [expr {$x + ([$pin xMin] + [$pin xMax]) / 2.0}]
+        set y [expr {$y + ([$pin yMin] + [$pin yMax]) / 2.0}]
+        incr count
+    }
+    set x [expr {$x / $count}]
+    set y [expr {$y / $count}]
+    set distances [list \
+        bottom [expr {$y - [$box yMin]}] top [expr {[$box yMax] - $y}] \
+        left [expr {$x - [$box xMin]}] right [expr {[$box xMax] - $x}]]
+    set best bottom
+    dict for {edge distance} $distances {
+        if {$distance < [dict get $distances $best]} {
+            set best $edge
+        }
+    }
+    return $best
+}
+
 proc engine_count {} {
     set engines {}
     foreach inst [block_macros] {
@@ -117,21 +146,11 @@ proc place_block_pins {} {
         }
     }
 
-    # clock and reset at the west centre, in the free stretch nearest to it
+    # Clock and reset enter at the west centre. The line buffer stands there, and their wires cross it above Metal4.
     set centre [expr {([$core yMin] + [$core yMax]) / 2}]
     set window [dbu 60]
-    set best {}
-    foreach span [free_edge_spans left [$core yMin] [$core yMax]] {
-        lassign $span from to
-        set distance [expr {$centre < $from ? $from - $centre : ($centre > $to ? $centre - $to : 0)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance $from $to]
-        }
-    }
-    lassign $best distance from to
-    set low [expr {max($from, min($centre, $to) - $window)}]
-    set high [expr {min($to, $low + 2 * $window)}]
-    set_io_pin_constraint -pin_names [ports_matching $::PIN_CENTRE_PORTS] -region [region left [list $low $high]]
+    set_io_pin_constraint -pin_names [ports_matching $::PIN_CENTRE_PORTS] \
+        -region [region left [list [expr {$centre - $window}] [expr {$centre + $window}]]]
 
     # ring and test on the south edge, clear of the macros standing on it
     set south [ports_matching $::PIN_SOUTH_PORTS]

@@ -2,13 +2,18 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/pins.tcl
 
 # Clock to DOUT leaves under a nanosecond of the period, so every register that a macro output drives is fixed in the
-# first rows beyond the keep-out and the hold strip at the pin edge, at the pin's x where the row is free. The placer
-# otherwise pulls these registers towards their loads, up to 1.4 mm away.
+# first rows or sites beyond the keep-out and the hold strip at the pin edge, beside its pin. The placer otherwise pulls
+# these registers towards their loads, up to 1.4 mm away.
 proc place_read_registers {} {
     set core [$::block getCoreArea]
-    set row_height [[[lindex [$::block getRows] 0] getSite] getHeight]
-    set site_width [[[lindex [$::block getRows] 0] getSite] getWidth]
+    set site [[lindex [$::block getRows] 0] getSite]
+    set row_height [$site getHeight]
+    set site_width [$site getWidth]
     set keepout [dbu [expr {$::MACRO_KEEPOUT + $::HOLD_MARGIN}]]
+    set row_orient {}
+    foreach row [$::block getRows] {
+        dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+    }
     set placed 0
     set worst 0
     foreach macro [block_macros] {
@@ -31,40 +36,58 @@ proc place_read_registers {} {
             continue
         }
 
-        # rows beyond the keep-out, nearest first
-        set below [expr {[lindex [lindex $registers 0] 1] < ([$box yMin] + [$box yMax]) / 2}]
-        set rows {}
-        for {set row 0} {$row < $::READ_REGISTER_ROWS} {incr row} {
-            if {$below} {
-                set y [expr {[$core yMin] + (([$box yMin] - $keepout - [$core yMin]) / $row_height - 1 - $row) * $row_height}]
-            } else {
-                set y [expr {[$core yMin] + (([$box yMax] + $keepout - [$core yMin] + $row_height - 1) / $row_height + $row) * $row_height}]
+        # Each slot is a row with the next free x in it. Beside a south or north pin edge the slots are the nearest rows,
+        # ranked by distance; beside an east or west edge they are the rows that the pins face, each with its first x.
+        set edge [pin_edge $macro]
+        set slots {}
+        switch $edge {
+            bottom - top {
+                for {set row 0} {$row < $::READ_REGISTER_ROWS} {incr row} {
+                    if {$edge eq "bottom"} {
+                        set y [expr {[$core yMin] + (([$box yMin] - $keepout - [$core yMin]) / $row_height - 1 - $row) * $row_height}]
+                    } else {
+                        set y [expr {[$core yMin] + (([$box yMax] + $keepout - [$core yMin] + $row_height - 1) / $row_height + $row) * $row_height}]
+                    }
+                    lappend slots [list $y [$box xMin] $row]
+                }
+                set order 0
             }
-            lappend rows [list $y [$box xMin]]
+            left - right {
+                if {$edge eq "right"} {
+                    set x [expr {[$core xMin] + (([$box xMax] + $keepout - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
+                } else {
+                    set x [expr {[$core xMin] + (([$box xMin] - $keepout - [$core xMin]) / $site_width) * $site_width}]
+                }
+                for {set y [expr {[$core yMin] + (([$box yMin] - [$core yMin]) / $row_height) * $row_height}]} {$y < [$box yMax]} {incr y $row_height} {
+                    lappend slots [list $y $x $x]
+                }
+                set order 1
+            }
         }
-        foreach entry [lsort -integer -index 0 $registers] {
+
+        foreach entry [lsort -integer -index $order $registers] {
             lassign $entry pin_x pin_y inst
             set width [[$inst getMaster] getWidth]
-            set wanted [expr {[$core xMin] + (($pin_x - $width / 2 - [$core xMin]) / $site_width) * $site_width}]
             set best -1
-            for {set row 0} {$row < [llength $rows]} {incr row} {
-                lassign [lindex $rows $row] y free
-                set x [expr {max($wanted, $free)}]
-                if {$best < 0 || abs($x - $wanted) + $row * $row_height < $best_cost} {
-                    set best $row
+            for {set slot 0} {$slot < [llength $slots]} {incr slot} {
+                lassign [lindex $slots $slot] y free rank
+                if {$order == 0} {
+                    set wanted [expr {[$core xMin] + (($pin_x - $width / 2 - [$core xMin]) / $site_width) * $site_width}]
+                    set x [expr {max($wanted, $free)}]
+                    set cost [expr {abs($x - $wanted) + $rank * $row_height}]
+                } else {
+                    set x [expr {$edge eq "right" ? $free : $free - $width}]
+                    set cost [expr {abs($y + $row_height / 2 - $pin_y) + abs($free - $rank)}]
+                }
+                if {$best < 0 || $cost < $best_cost} {
+                    set best $slot
                     set best_x $x
-                    set best_cost [expr {abs($x - $wanted) + $row * $row_height}]
+                    set best_cost $cost
                 }
             }
-            lassign [lindex $rows $best] y free
-            lset rows $best 1 [expr {$best_x + $width}]
-            foreach row [$::block getRows] {
-                set origin [$row getOrigin]
-                if {[lindex $origin 1] == $y} {
-                    $inst setOrient [$row getOrient]
-                    break
-                }
-            }
+            lassign [lindex $slots $best] y free rank
+            lset slots $best 1 [expr {$edge eq "left" ? $best_x : $best_x + $width}]
+            $inst setOrient [dict get $row_orient $y]
             $inst setLocation $best_x $y
             $inst setPlacementStatus FIRM
             set worst [expr {max($worst, $best_cost)}]

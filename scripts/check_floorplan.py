@@ -146,14 +146,26 @@ def macro_box(component, view):
     return (component["x"], component["y"], component["x"] + width, component["y"] + height)
 
 
+def oriented(x, y, width, height, orient):
+    """A point of a macro's own frame in the placed frame, whose origin is the placed box's lower left corner."""
+    return {
+        "N": (x, y), "S": (width - x, height - y), "FN": (width - x, y), "FS": (x, height - y),
+        "W": (height - y, x), "E": (y, width - x), "FW": (y, x), "FE": (height - y, width - x),
+    }[orient]
+
+
 def pin_side(component, view):
-    """Edge of the placed macro on which its signal pins lie."""
-    ys = [(r[1] + r[3]) / 2 for pin in view["pins"].values() if pin["use"] == "SIGNAL" for r in pin["rects"]]
-    if not ys:
+    """Edge of the placed macro nearest to the mean of its signal pins."""
+    points = [oriented((r[0] + r[2]) / 2, (r[1] + r[3]) / 2, view["width"], view["height"], component["orient"])
+              for pin in view["pins"].values() if pin["use"] == "SIGNAL" for r in pin["rects"]]
+    if not points:
         return None
-    lower = sum(ys) / len(ys) < view["height"] / 2
-    flipped = component["orient"] in ("FS", "S")
-    return "bottom" if lower != flipped else "top"
+    x = sum(p[0] for p in points) / len(points)
+    y = sum(p[1] for p in points) / len(points)
+    turned = component["orient"] in ("E", "W", "FE", "FW")
+    width, height = (view["height"], view["width"]) if turned else (view["width"], view["height"])
+    distances = {"bottom": y, "top": height - y, "left": x, "right": width - x}
+    return min(distances, key=distances.get)
 
 
 def overlap(a, b):
@@ -191,8 +203,10 @@ def main():
                  and TARGETS["forbidden_layer"] not in layers, " ".join(settings["SIGNAL_LAYERS"]))
     coverage = 100 * float(settings["PDN_TM1_WIDTH"]) / float(settings["PDN_TM1_PITCH"])
     report.check("TopMetal1 strap coverage a rail", coverage >= TARGETS["tm1_coverage_pct"], f"{coverage:.1f}%")
-    report.check("macro orientations", settings["MACRO_NORTH_ORIENT"] == "R0" and settings["MACRO_SOUTH_ORIENT"] == "MX",
-                 f"north {settings['MACRO_NORTH_ORIENT']}, south {settings['MACRO_SOUTH_ORIENT']}")
+    report.check("macro orientations", settings["MACRO_NORTH_ORIENT"] == "R0" and settings["MACRO_SOUTH_ORIENT"] == "MX"
+                 and settings["MACRO_WEST_ORIENT"] == "R90",
+                 f"north {settings['MACRO_NORTH_ORIENT']}, south {settings['MACRO_SOUTH_ORIENT']}, "
+                 f"west {settings['MACRO_WEST_ORIENT']}")
 
     # outline
     rows = design["rows"]
@@ -222,7 +236,13 @@ def main():
     # macros: bands, rows, orientation, pins toward the logic
     engines = sorted({int(m.group(1)) for n in macros for m in [re.search(r"g_engine\[(\d+)\]", n)] if m})
     band_height = height / max(1, len(engines))
-    roles = {role: "north" for role in settings["MACRO_NORTH_ROW"]} | {role: "south" for role in settings["MACRO_SOUTH_ROW"]}
+    roles = ({role: "north" for role in settings["MACRO_NORTH_ROW"]} | {role: "south" for role in settings["MACRO_SOUTH_ROW"]}
+             | {settings["MACRO_WEST"]: "west"})
+    placement = {
+        "north": (ORIENT_DEF[settings["MACRO_NORTH_ORIENT"]], "bottom"),
+        "south": (ORIENT_DEF[settings["MACRO_SOUTH_ORIENT"]], "top"),
+        "west": (ORIENT_DEF[settings["MACRO_WEST_ORIENT"]], "right"),
+    }
     boxes = {}
     for name, component in sorted(macros.items()):
         view = views[component["master"]]
@@ -236,13 +256,15 @@ def main():
         band_top = core[3] - int(engine.group(1)) * band_height
         inside = box[1] >= band_top - band_height - 0.01 and box[3] <= band_top + 0.01
         side = pin_side(component, view)
-        want_orient = ORIENT_DEF[settings["MACRO_NORTH_ORIENT"] if roles[role] == "north" else settings["MACRO_SOUTH_ORIENT"]]
-        want_side = "bottom" if roles[role] == "north" else "top"
+        want_orient, want_side = placement[roles[role]]
+        on_edge = {"north": box[3] >= band_top - float(settings["MACRO_BACK_GAP"]),
+                   "south": box[1] <= band_top - band_height + float(settings["MACRO_BACK_GAP"]),
+                   "west": box[0] <= core[0] + 0.01}[roles[role]]
         report.check(f"macro {role} of engine {engine.group(1)}",
-                     inside and component["orient"] == want_orient and side == want_side
+                     inside and on_edge and component["orient"] == want_orient and side == want_side
                      and core[0] <= box[0] and box[2] <= core[2],
                      f"{component['orient']} at ({box[0]:.2f}, {box[1]:.2f}), pins {side}, "
-                     f"{'inside' if inside else 'outside'} its band")
+                     f"{'inside' if inside else 'outside'} its band, {'on' if on_edge else 'off'} its {roles[role]} edge")
     names = sorted(boxes)
     clashes = [(a, b) for i, a in enumerate(names) for b in names[i + 1:] if overlap(boxes[a], boxes[b])]
     report.check("macros apart", not clashes, str(clashes[:2]) if clashes else f"{len(names)} macros")
@@ -263,9 +285,16 @@ def main():
                  f"{len(intruders)} cells, such as {intruders[0]}" if intruders else f"{keepout} um")
     without_strip = []
     for name, box in boxes.items():
-        edge = box[1] - keepout if pin_side(macros[name], views[macros[name]["master"]]) == "bottom" else box[3] + keepout
-        if not any(b[0] <= box[0] + 0.01 and b[2] >= box[2] - 0.01 and (abs(b[3] - edge) < 0.02 or abs(b[1] - edge) < 0.02)
-                   for b in design["blockages"]):
+        side = pin_side(macros[name], views[macros[name]["master"]])
+        if side in ("bottom", "top"):
+            edge = box[1] - keepout if side == "bottom" else box[3] + keepout
+            found = any(b[0] <= box[0] + 0.01 and b[2] >= box[2] - 0.01 and (abs(b[3] - edge) < 0.02 or abs(b[1] - edge) < 0.02)
+                        for b in design["blockages"])
+        else:
+            edge = box[0] - keepout if side == "left" else box[2] + keepout
+            found = any(b[1] <= box[1] + 0.01 and b[3] >= box[3] - 0.01 and (abs(b[2] - edge) < 0.02 or abs(b[0] - edge) < 0.02)
+                        for b in design["blockages"])
+        if not found:
             without_strip.append(name)
     report.check("hold strip along every pin edge", not without_strip, ", ".join(without_strip[:2]))
 

@@ -3,7 +3,10 @@ set CORE_UTILIZATION 62
 set CORE_ASPECT 1.6
 # margins in whole rows and sites: bottom top left right; the north margin holds the supply collectors
 set CORE_MARGIN {15.12 30.24 15.36 15.36}
-set MACRO_NORTH_ROW {u_line_ram u_node_bank0 u_node_bank1}
+# Two node banks and the line buffer (2.19 mm) are wider than the core, so the line buffer stands on the west edge.
+set MACRO_WEST u_line_ram
+set MACRO_WEST_ORIENT R90
+set MACRO_NORTH_ROW {u_node_bank0 u_node_bank1}
 set MACRO_SOUTH_ROW {u_node_bank2 u_run_ram}
 set MACRO_NORTH_ORIENT R0
 set MACRO_SOUTH_ORIENT MX
