@@ -50,7 +50,6 @@ module closure_scan
     STATE_ALIVE_WALK,
     STATE_CLOSING,
     STATE_COUNT,
-    STATE_COUNT_ISSUE,
     STATE_COUNT_DRAIN,
     STATE_FOLD,
     STATE_FOLD_PARENT,
@@ -72,6 +71,10 @@ module closure_scan
   logic [255:0] done;
   logic [7:0] walk_label;
   logic [7:0] count_label;
+  logic count_read;
+  logic count_parent_valid;
+  logic [7:0] count_parent;
+  logic count_issue;
   logic [7:0] fold_label;
   logic [7:0] fold_parent;
   logic [7:0] fold_level;
@@ -116,50 +119,98 @@ module closure_scan
   assign compact_frame = frame;
 
   // read ports
-  // The selects are registered a cycle ahead of the states they stand for,
-  // so the port labels leave flops through one AND-OR.
-  logic count_needed;
-  logic read_walk;
-  logic read_count;
-  logic read_fold;
-  logic read_fold_parent;
+  // The port labels are registers, loaded with the label that the next
+  // state reads, so no select lies between them and the table.
+  logic [7:0] port_a_next;
+  logic [7:0] port_b_next;
 
-  assign count_needed = (port_a_parent != 8'd0) && closing[port_a_parent];
-  assign port_a_label = ({8{read_walk}} & walk_label) | ({8{read_count}} & count_label)
-    | ({8{read_fold}} & fold_label);
-  assign port_b_label = {8{read_fold_parent}} & fold_parent;
+  always_comb begin
+    port_a_next = 8'd0;
+    port_b_next = 8'd0;
+    unique case (state)
+      STATE_ALIVE: begin
+        if (touched_found) begin
+          port_a_next = touched_first;
+        end
+      end
+      STATE_ALIVE_WALK: begin
+        if (walk_label == 8'd0 || alive[walk_label]) begin
+          if (touched_found) begin
+            port_a_next = touched_first;
+          end
+        end else begin
+          port_a_next = port_a_parent;
+        end
+      end
+      STATE_COUNT: begin
+        if (count_found) begin
+          port_a_next = count_first;
+        end
+      end
+      STATE_FOLD: begin
+        if (unfolded != '0 && fold_found) begin
+          port_a_next = fold_first;
+        end
+      end
+      STATE_FOLD_PARENT: begin
+        port_b_next = port_a_parent;
+      end
+      STATE_FOLD_ISSUE: begin
+        if (!(judge_credit && command_ready)) begin
+          port_b_next = fold_parent;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_walk <= 1'b0;
-      read_count <= 1'b0;
-      read_fold <= 1'b0;
-      read_fold_parent <= 1'b0;
+      port_a_label <= 8'd0;
+      port_b_label <= 8'd0;
     end else if (flush) begin
-      read_walk <= 1'b0;
-      read_count <= 1'b0;
-      read_fold <= 1'b0;
-      read_fold_parent <= 1'b0;
+      port_a_label <= 8'd0;
+      port_b_label <= 8'd0;
     end else begin
-      read_walk <= ((state == STATE_ALIVE) && touched_found)
-        || ((state == STATE_ALIVE_WALK) && (touched_found || !(walk_label == 8'd0 || alive[walk_label])));
-      read_count <= ((state == STATE_COUNT) && count_found)
-        || ((state == STATE_COUNT_ISSUE) && count_needed && !command_ready);
-      read_fold <= (state == STATE_FOLD) && (unfolded != '0) && fold_found;
-      read_fold_parent <= (state == STATE_FOLD_PARENT)
-        || ((state == STATE_FOLD_ISSUE) && !(judge_credit && command_ready));
+      port_a_label <= port_a_next;
+      port_b_label <= port_b_next;
     end
   end
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert ((read_walk == (state == STATE_ALIVE_WALK)) && (read_count == (state == STATE_COUNT_ISSUE))
-              && (read_fold == (state == STATE_FOLD_PARENT)) && (read_fold_parent == (state == STATE_FOLD_ISSUE)))
-        else $error("closure scan: read selects disagree with the state");
+      assert (port_a_label == ((state == STATE_ALIVE_WALK) ? walk_label
+                               : (state == STATE_FOLD_PARENT) ? fold_label
+                               : count_read ? count_label : 8'd0)
+              && port_b_label == ((state == STATE_FOLD_ISSUE) ? fold_parent : 8'd0))
+        else $error("closure scan: port labels disagree with the state");
+      assert (!count_issue || command_ready)
+        else $error("closure scan: a parent count was refused");
     end
   end
 `endif
+
+  // parent counts
+  // Each closing node is picked, its parent read and the count issued in
+  // three cycles that overlap, so one node is counted a cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_read <= 1'b0;
+      count_parent_valid <= 1'b0;
+      count_parent <= 8'd0;
+    end else if (flush) begin
+      count_read <= 1'b0;
+      count_parent_valid <= 1'b0;
+    end else begin
+      count_read <= (state == STATE_COUNT) && count_found;
+      count_parent_valid <= count_read && (port_a_parent != 8'd0);
+      count_parent <= port_a_parent;
+    end
+  end
+
+  assign count_issue = count_parent_valid && closing[count_parent];
 
   // commands
 
@@ -167,10 +218,10 @@ module closure_scan
     command_valid = 1'b0;
     command = '0;
     judge_issue = 1'b0;
-    if (state == STATE_COUNT_ISSUE && count_needed) begin
+    if (count_issue) begin
       command_valid = 1'b1;
       command.operation = NODE_COUNT;
-      command.target = port_a_parent;
+      command.target = count_parent;
     end
     if (state == STATE_FOLD_ISSUE && judge_credit) begin
       command_valid = 1'b1;
@@ -231,7 +282,8 @@ module closure_scan
       // The clear of a counted parent's ready flag is written an edge late,
       // to keep the decoder off the table read. Ready flags are only read
       // after the count drains.
-      ready_clear <= 1'b0;
+      ready_clear <= count_issue;
+      ready_clear_label <= count_parent;
       if (ready_clear) begin
         ready[ready_clear_label] <= 1'b0;
       end
@@ -304,22 +356,11 @@ module closure_scan
                 done[i] <= 1'b1;
               end
             end
-            state <= STATE_COUNT_ISSUE;
-          end
-        end
-
-        // The parent lookup waits a cycle for the search, because the encoder
-        // and two table reads in one cycle would not meet the clock.
-        STATE_COUNT_ISSUE: begin
-          if (!count_needed || command_ready) begin
-            ready_clear <= count_needed;
-            ready_clear_label <= port_a_parent;
-            state <= STATE_COUNT;
           end
         end
 
         STATE_COUNT_DRAIN: begin
-          if (!attribute_busy) begin
+          if (!count_read && !count_parent_valid && !attribute_busy) begin
             done <= '0;
             state <= STATE_FOLD;
           end

@@ -205,20 +205,23 @@ module merge_unit
   logic staged_use;
   logic stage_fill;
 
-  assign next_label = (left_pending || state == STATE_IDLE) ? left_label : scan_label;
+  logic left_read;
+  logic left_pending_next;
+
+  assign next_label = left_read ? left_label : scan_label;
   assign port_c_label = next_label;
   assign resolved = port_c_alias ? port_c_parent : next_label;
   assign stage_fill = (left_pending || scan_label_valid) && (!staged_valid || staged_use)
     && (state == STATE_NEXT || state == STATE_LOOP || state == STATE_FIND);
 
   // read ports
-  logic read_walk;
-  logic read_own;
-  logic read_pair;
-  logic read_staged;
-
-  assign port_a_label = ({8{read_walk}} & walk_label) | ({8{read_own}} & own) | ({8{read_pair}} & node_z);
-  assign port_b_label = ({8{read_staged}} & staged) | ({8{read_pair}} & node_y);
+  // The port labels are registers, loaded from the next state and the next
+  // register values, so no select lies between them and the table.
+  logic [7:0] own_next;
+  logic [7:0] walk_label_next;
+  logic [7:0] node_y_next;
+  logic [7:0] node_z_next;
+  logic [7:0] staged_next;
 
   // loop step
   logic loop_exit;
@@ -279,8 +282,8 @@ module merge_unit
     link_child = node_x;
     link_parent = node_y;
     alias_enable = 1'b0;
-    alias_from = node_x;
-    alias_to = node_y;
+    alias_from = loop_tentative ? node_y : node_x;
+    alias_to = loop_tentative ? node_x : node_y;
     decided_enable = 1'b0;
     decided_label = node_y;
     discard_enable = discard_fire;
@@ -363,15 +366,11 @@ module merge_unit
             command_valid = 1'b1;
             command.operation = NODE_FOLD_ALIAS;
             if (loop_tentative) begin
-              alias_from = node_y;
-              alias_to = node_x;
               command.source = node_y;
               command.target = node_x;
               decided_enable = port_b_decided && !carry;
               decided_label = node_x;
             end else begin
-              alias_from = node_x;
-              alias_to = node_y;
               command.source = node_x;
               command.target = node_y;
               decided_enable = carry && !port_b_decided;
@@ -458,8 +457,6 @@ module merge_unit
   assign node_write = command_valid && command_ready && (command.operation == NODE_ADD_RUN);
 
   // next state
-  // The read-port selects are registered from the next state, so the port
-  // labels leave flops through one AND-OR.
   state_t state_next;
 
   always_comb begin
@@ -535,32 +532,128 @@ module merge_unit
     endcase
   end
 
+  always_comb begin
+    own_next = own;
+    walk_label_next = walk_label;
+    node_y_next = node_y;
+    node_z_next = node_z;
+    staged_next = staged;
+    if (stage_fill || (start_fast && run_take && run.x_start != 10'd0)) begin
+      staged_next = resolved;
+    end else if (staged_use || (state == STATE_FOUND)) begin
+    end else if (state == STATE_NEXT && staged_valid && staged_alias) begin
+      staged_next = port_b_parent;
+    end
+    unique case (state)
+      STATE_IDLE: begin
+        if (start_fast) begin
+          own_next = free_label;
+        end
+      end
+      STATE_START: begin
+        if (start_ready) begin
+          own_next = free_label;
+        end else if (!free_valid && !free_settling && !discard_pending && scan_allowed) begin
+          own_next = 8'd0;
+        end
+      end
+      STATE_NEXT: begin
+        if (staged_valid && !staged_alias) begin
+          if (find_mode) begin
+            walk_label_next = staged;
+          end else if (staged_own) begin
+          end else if (port_b_level > current.gray) begin
+            node_y_next = own;
+            node_z_next = port_b_parent;
+          end else begin
+            node_y_next = staged;
+            node_z_next = port_a_parent;
+          end
+        end
+      end
+      STATE_FIND: begin
+        if (port_a_level == current.gray) begin
+          own_next = walk_label;
+        end else if (port_a_level > current.gray && port_a_parent != 8'd0) begin
+          walk_label_next = port_a_parent;
+        end
+      end
+      STATE_LOOP: begin
+        if (loop_exit) begin
+        end else if (loop_climb) begin
+          node_z_next = port_a_parent;
+        end else if (loop_equal) begin
+          if (command_ready) begin
+            if (loop_tentative) begin
+              if (own == node_y) begin
+                own_next = node_x;
+              end
+              node_y_next = port_b_parent;
+            end else begin
+              if (own == node_x) begin
+                own_next = node_y;
+              end
+              node_y_next = node_z;
+              node_z_next = port_b_parent;
+            end
+          end
+        end else begin
+          node_y_next = node_z;
+          node_z_next = port_b_parent;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  always_comb begin
+    left_pending_next = left_pending;
+    if (state == STATE_IDLE && run_take) begin
+      left_pending_next = (run.x_start != 10'd0) && !start_fast;
+    end else if (state == STATE_FOUND && command_ready) begin
+      left_pending_next = (current.x_start != 10'd0);
+    end else if (stage_fill) begin
+      left_pending_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_walk <= 1'b0;
-      read_own <= 1'b0;
-      read_pair <= 1'b0;
-      read_staged <= 1'b0;
+      port_a_label <= 8'd0;
+      port_b_label <= 8'd0;
+      left_read <= 1'b1;
     end else if (flush) begin
-      read_walk <= 1'b0;
-      read_own <= 1'b0;
-      read_pair <= 1'b0;
-      read_staged <= 1'b0;
+      port_a_label <= 8'd0;
+      port_b_label <= 8'd0;
+      left_read <= 1'b1;
     end else begin
-      read_walk <= (state_next == STATE_FIND);
-      read_own <= (state_next == STATE_NEXT) || (state_next == STATE_FINISH);
-      read_pair <= (state_next == STATE_LOOP);
-      read_staged <= (state_next == STATE_NEXT);
+      left_read <= (state_next == STATE_IDLE) || left_pending_next;
+      unique case (state_next)
+        STATE_FIND: port_a_label <= walk_label_next;
+        STATE_NEXT, STATE_FINISH: port_a_label <= own_next;
+        STATE_LOOP: port_a_label <= node_z_next;
+        default: port_a_label <= 8'd0;
+      endcase
+      unique case (state_next)
+        STATE_NEXT: port_b_label <= staged_next;
+        STATE_LOOP: port_b_label <= node_y_next;
+        default: port_b_label <= 8'd0;
+      endcase
     end
   end
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert ((read_walk == (state == STATE_FIND)) && (read_pair == (state == STATE_LOOP))
-              && (read_own == (state == STATE_NEXT || state == STATE_FINISH))
-              && (read_staged == (state == STATE_NEXT)))
-        else $error("merge unit: read selects disagree with the state");
+      assert (port_a_label == ((state == STATE_FIND) ? walk_label
+                               : (state == STATE_NEXT || state == STATE_FINISH) ? own
+                               : (state == STATE_LOOP) ? node_z : 8'd0)
+              && port_b_label == ((state == STATE_NEXT) ? staged
+                                  : (state == STATE_LOOP) ? node_y : 8'd0))
+        else $error("merge unit: port labels disagree with the state");
+      assert (left_read == (left_pending || state == STATE_IDLE))
+        else $error("merge unit: left select disagrees with the state");
     end
   end
 `endif
@@ -599,43 +692,38 @@ module merge_unit
       end else if (discard_fire) begin
         discard_pending <= 1'b0;
       end
+      own <= own_next;
+      walk_label <= walk_label_next;
+      node_y <= node_y_next;
+      node_z <= node_z_next;
+      staged <= staged_next;
+      left_pending <= left_pending_next;
       if (stage_fill) begin
         staged_valid <= find_mode || (resolved != own);
-        staged <= resolved;
-        left_pending <= 1'b0;
       end else if (start_fast && run_take && run.x_start != 10'd0) begin
         staged_valid <= 1'b1;
-        staged <= resolved;
       end else if (staged_use || (state == STATE_FOUND)) begin
         staged_valid <= 1'b0;
-      end else if (state == STATE_NEXT && staged_valid && staged_alias) begin
-        staged <= port_b_parent;
       end
       unique case (state)
         STATE_IDLE: begin
           if (run_take) begin
             current <= run;
-            left_pending <= (run.x_start != 10'd0) && !start_fast;
             if (run.frame_start) begin
               frame_config <= next_config;
             end
-            if (frame_lost && !run.frame_start) begin
-            end else if (start_fast) begin
-              own <= free_label;
+            if (start_fast) begin
               tentative <= free_label;
               find_mode <= 1'b0;
-            end else begin
             end
           end
         end
 
         STATE_START: begin
           if (start_ready) begin
-            own <= free_label;
             tentative <= free_label;
             find_mode <= 1'b0;
           end else if (!free_valid && !free_settling && !discard_pending && scan_allowed) begin
-            own <= 8'd0;
             tentative <= 8'd0;
             find_mode <= 1'b1;
           end
@@ -643,76 +731,45 @@ module merge_unit
 
         STATE_NEXT: begin
           if (staged_valid) begin
-            if (staged_alias) begin
-            end else if (find_mode) begin
-              walk_label <= staged;
-            end else if (staged_own) begin
+            if (staged_alias || find_mode || staged_own) begin
             end else if (port_b_level > current.gray) begin
               node_x <= staged;
               level_x <= port_b_level;
-              node_y <= own;
-              node_z <= port_b_parent;
               carry <= port_b_decided;
             end else begin
               node_x <= own;
               level_x <= current.gray;
-              node_y <= staged;
-              node_z <= port_a_parent;
               carry <= port_a_decided;
             end
           end else if (!left_pending && scan_done) begin
           end
         end
 
-        STATE_FIND: begin
-          if (port_a_level == current.gray) begin
-            own <= walk_label;
-          end else if (port_a_level > current.gray && port_a_parent != 8'd0) begin
-            walk_label <= port_a_parent;
-          end else begin
-          end
-        end
 
         STATE_FOUND: begin
           if (command_ready) begin
             find_mode <= 1'b0;
-            left_pending <= (current.x_start != 10'd0);
           end
         end
 
         STATE_LOOP: begin
-          if (loop_exit || (step_done && (loop_climb || !loop_equal || command_ready))) begin
-          end
           if (loop_exit) begin
           end else if (loop_climb) begin
             carry <= carry || port_a_decided;
             node_x <= node_z;
             level_x <= port_a_level;
-            node_z <= port_a_parent;
           end else if (loop_equal) begin
             if (command_ready) begin
               carry <= carry || port_b_decided;
-              if (loop_tentative) begin
-                if (own == node_y) begin
-                  own <= node_x;
-                end
-                node_y <= port_b_parent;
-              end else begin
-                if (own == node_x) begin
-                  own <= node_y;
-                end
+              if (!loop_tentative) begin
                 node_x <= node_y;
                 level_x <= port_b_level;
-                node_y <= node_z;
-                node_z <= port_b_parent;
               end
             end
           end else begin
             carry <= carry || port_b_decided;
             node_x <= node_y;
             level_x <= port_b_level;
-            node_y <= node_z;
-            node_z <= port_b_parent;
           end
         end
 

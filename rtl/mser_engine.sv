@@ -228,9 +228,9 @@ module mser_engine
   logic compact_active;
   logic [7:0] compact_port_label;
 
-  assign port_a_label = compact_active ? compact_port_label
-    : closure_active ? closure_port_a_label : merge_port_a_label;
-  assign port_b_label = closure_active ? closure_port_b_label : merge_port_b_label;
+  // each user holds its port labels at zero while another one reads
+  assign port_a_label = compact_port_label | closure_port_a_label | merge_port_a_label;
+  assign port_b_label = closure_port_b_label | merge_port_b_label;
   assign command_valid = closure_active ? closure_command_valid : merge_command_valid;
   assign command = closure_active ? closure_command : merge_command;
   assign walk_enable = closure_active ? closure_walk_enable : merge_walk_enable;

@@ -129,11 +129,12 @@ module node_table
   end
 
   // read ports
-  // The decided walker borrows port a while it is active, which is only when
-  // its users wait for it.
+  // The decided walker reads through port b while it is active, which is only
+  // while its users wait for it and leave port b idle. Its label is zero
+  // otherwise, so the port address is a plain OR of the two.
   logic walk_active;
   logic [7:0] walk_label;
-  logic [7:0] port_a_address;
+  logic [7:0] port_b_address;
 
   typedef struct packed {
     logic [7:0] parent;
@@ -174,11 +175,11 @@ module node_table
   table_read_t read_b;
   table_read_t read_c;
 
-  assign port_a_address = walk_active ? walk_label : port_a_label;
-  assign read_a = forward(port_a_address, parent[port_a_address], level[port_a_address],
-    decided[port_a_address], alias_flag[port_a_address], child_match[port_a_address]);
-  assign read_b = forward(port_b_label, parent[port_b_label], level[port_b_label],
-    decided[port_b_label], alias_flag[port_b_label], child_match[port_b_label]);
+  assign port_b_address = port_b_label | walk_label;
+  assign read_a = forward(port_a_label, parent[port_a_label], level[port_a_label],
+    decided[port_a_label], alias_flag[port_a_label], child_match[port_a_label]);
+  assign read_b = forward(port_b_address, parent[port_b_address], level[port_b_address],
+    decided[port_b_address], alias_flag[port_b_address], child_match[port_b_address]);
   assign read_c = forward(port_c_label, parent[port_c_label], 8'd0, 1'b0,
     alias_flag[port_c_label], child_match[port_c_label]);
 
@@ -186,7 +187,7 @@ module node_table
   assign port_a_level = read_a.level;
   assign port_a_decided = read_a.decided;
   assign port_a_alias = read_a.alias_flag;
-  assign port_a_closing = closing[port_a_address];
+  assign port_a_closing = closing[port_a_label];
   assign port_c_parent = read_c.parent;
   assign port_c_alias = read_c.alias_flag;
   assign port_b_parent = read_b.parent;
@@ -279,8 +280,8 @@ module node_table
   logic [255:0] walk_first_bit;
   logic walk_mark;
 
-  assign walk_parent = port_a_parent;
-  assign walk_decided = port_a_decided;
+  assign walk_parent = port_b_parent;
+  assign walk_decided = port_b_decided;
   logic [255:0] walk_needed;
 
   // a pending node that is already decided has decided ancestors
@@ -310,10 +311,23 @@ module node_table
     end else if (walk_enable && walk_active) begin
       if (walk_decided || walk_parent == 8'd0) begin
         walk_active <= 1'b0;
+        walk_label <= 8'd0;
+      end else begin
+        walk_label <= walk_parent;
       end
-      walk_label <= walk_parent;
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (walk_active || walk_label == 8'd0)
+        else $error("node table: idle walker holds a label");
+      assert (!walk_active || port_b_label == 8'd0)
+        else $error("node table: port b read while the walker has it");
+    end
+  end
+`endif
 
   // flags
   logic crossing_enable;

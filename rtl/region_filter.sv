@@ -124,7 +124,81 @@ module region_filter
   logic resolve_climb;
 
   assign compact_done = (compact_state == COMPACT_DONE);
-  assign port_label = (compact_state == COMPACT_NEXT) ? fetched_word[7:0] : entry_label;
+
+  // The port selects are registered from the next state and are both low
+  // outside a compaction, so the engine can OR this label with the others.
+  compact_state_t compact_next;
+  logic read_fetched;
+  logic read_entry;
+
+  always_comb begin
+    compact_next = compact_state;
+    unique case (compact_state)
+      COMPACT_IDLE: begin
+        if (compact_start) begin
+          compact_next = (store_count == '0) ? COMPACT_DONE : COMPACT_NEXT;
+        end
+      end
+      COMPACT_NEXT: begin
+        if (fetch_pop) begin
+          if (fetched_word[31]) begin
+            compact_next = last_entry ? COMPACT_DONE : COMPACT_NEXT;
+          end else if (resolve_emit) begin
+            compact_next = COMPACT_EMIT;
+          end else if (resolve_climb) begin
+            compact_next = COMPACT_RESOLVE;
+          end else begin
+            compact_next = COMPACT_KEEP;
+          end
+        end
+      end
+      COMPACT_RESOLVE: begin
+        if (resolve_emit) begin
+          compact_next = COMPACT_EMIT;
+        end else if (!resolve_climb) begin
+          compact_next = COMPACT_KEEP;
+        end
+      end
+      COMPACT_EMIT: begin
+        if (compact_beat_taken) begin
+          compact_next = last_entry ? COMPACT_DONE : COMPACT_NEXT;
+        end
+      end
+      COMPACT_KEEP: begin
+        if (!header_hold) begin
+          compact_next = last_entry ? COMPACT_DONE : COMPACT_NEXT;
+        end
+      end
+      COMPACT_DONE: begin
+        compact_next = COMPACT_IDLE;
+      end
+      default: compact_next = COMPACT_IDLE;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_fetched <= 1'b0;
+      read_entry <= 1'b0;
+    end else if (flush) begin
+      read_fetched <= 1'b0;
+      read_entry <= 1'b0;
+    end else begin
+      read_fetched <= (compact_next == COMPACT_NEXT);
+      read_entry <= (compact_next == COMPACT_RESOLVE);
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (read_fetched == (compact_state == COMPACT_NEXT) && read_entry == (compact_state == COMPACT_RESOLVE))
+        else $error("region filter: port selects disagree with the state");
+    end
+  end
+`endif
+
+  assign port_label = ({8{read_fetched}} & fetched_word[7:0]) | ({8{read_entry}} & entry_label);
   assign compact_beat_valid = (compact_state == COMPACT_EMIT);
 
   // entries are read up to four ahead of the one in work, into a queue that
@@ -203,6 +277,7 @@ module region_filter
     end else begin
       write_enable <= 1'b0;
       read_enable <= 1'b0;
+      compact_state <= compact_next;
 
       if (node_overflow) begin
         node_overflow_flag <= 1'b1;
@@ -239,7 +314,6 @@ module region_filter
             fetch_index <= '0;
             header_hold <= 1'b0;
             compact_active <= 1'b1;
-            compact_state <= (store_count == '0) ? COMPACT_DONE : COMPACT_NEXT;
           end
         end
 
@@ -249,21 +323,15 @@ module region_filter
               entry_row <= fetched_word[9:0];
               header_hold <= 1'b1;
               read_index <= read_index + 9'd1;
-              if (last_entry) begin
-                compact_state <= COMPACT_DONE;
-              end
             end else begin
               entry_x_start <= fetched_word[29:20];
               entry_x_end <= fetched_word[19:10];
               if (resolve_emit) begin
                 entry_value <= port_level;
-                compact_state <= COMPACT_EMIT;
               end else if (resolve_climb) begin
                 entry_label <= port_parent;
-                compact_state <= COMPACT_RESOLVE;
               end else begin
                 entry_label <= fetched_word[7:0];
-                compact_state <= COMPACT_KEEP;
               end
             end
           end
@@ -272,18 +340,14 @@ module region_filter
         COMPACT_RESOLVE: begin
           if (resolve_emit) begin
             entry_value <= port_level;
-            compact_state <= COMPACT_EMIT;
           end else if (resolve_climb) begin
             entry_label <= port_parent;
-          end else begin
-            compact_state <= COMPACT_KEEP;
           end
         end
 
         COMPACT_EMIT: begin
           if (compact_beat_taken) begin
             read_index <= read_index + 9'd1;
-            compact_state <= last_entry ? COMPACT_DONE : COMPACT_NEXT;
           end
         end
 
@@ -297,7 +361,6 @@ module region_filter
           end else begin
             write_word <= {2'b00, entry_x_start, entry_x_end, 2'b00, entry_label};
             read_index <= read_index + 9'd1;
-            compact_state <= last_entry ? COMPACT_DONE : COMPACT_NEXT;
           end
         end
 
@@ -308,10 +371,10 @@ module region_filter
             store_count <= write_index;
           end
           compact_active <= 1'b0;
-          compact_state <= COMPACT_IDLE;
         end
 
-        default: compact_state <= COMPACT_IDLE;
+        default: begin
+        end
       endcase
 
       if (end_done) begin
