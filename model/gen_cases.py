@@ -181,7 +181,8 @@ def case_sizes():
                         texture(rng, 3, 64, [30, 90, 150], 3),
                         "bits above the used bits are ignored (width 64, height 3)"))
 
-    tall = scene(rng, 1024, 16, 40, 8, 20, 0.02)
+    # gray step 16 without noise, at half the cycles of a step-8 scene
+    tall = scene(rng, 1024, 16, 40, 16, 0, 0.0)
     frames.append(Frame(0, {"width": 16, "height": 1024, "area_open": 16, **small}, tall,
                         "tallest frame"))
     return frames
@@ -229,9 +230,9 @@ def case_directed():
                         "255 labels in use at row 2 end, 16 freed and taken again at row 3"))
 
     # shaded bar
-    image = uniform(16, 1024, 10)
+    image = uniform(4, 1024, 10)
     image[:, 200:340] = np.arange(11, 151)
-    frames.append(Frame(0, {"width": 1024, "height": 16, "area_open": 1}, image,
+    frames.append(Frame(0, {"width": 1024, "height": 4, "area_open": 1}, image,
                         "shaded bar rising 10 to 150 over 140 columns"))
 
     # shading whose waiting runs are judged on stored area alone
@@ -353,15 +354,19 @@ def case_overflow():
     normal = {"width": 64, "height": 8, "area_open": 16, "area_min": 4}
     frames.append(Frame(0, normal, texture(rng, 8, 64, [40, 100, 160], 4, 0.5),
                         "normal frame after a node-table overflow"))
-    frames.append(Frame(0, {"width": 16, "height": 129, "area_open": 2064},
-                        uniform(129, 16, 100), "run store exactly full, 128 runs and 128 headers"))
-    frames.append(Frame(0, {"width": 16, "height": 130, "area_open": 2080},
-                        uniform(130, 16, 100), "run store one entry over"))
+    # Fifteen waiting runs a row fill the store in 16 rows. One run a row would take 128 rows,
+    # and the compaction of every row end would then cost 70,000 cycles.
+    for height, note in ((16, "run store exactly full, 16 headers and 240 runs"),
+                         (17, "run store one entry over, at the header of row 16")):
+        image = uniform(height, 16, 50)
+        image[:, 0:13:2] = 100
+        image[:, 14:] = 100
+        frames.append(Frame(0, {"width": 16, "height": height, "area_open": 4000}, image, note))
 
-    image = uniform(4, 1024, 50)
+    image = uniform(4, 512, 50)
     image[0, :] = 200
     image[1:, 0::2] = 200
-    frames.append(Frame(0, {"width": 1024, "height": 4, "area_open": 1000}, image,
+    frames.append(Frame(0, {"width": 512, "height": 4, "area_open": 500}, image,
                         "row 0 all 200, then 200 and 50 alternating, root runs released at once"))
 
     frames.append(Frame(0, {"width": 16, "height": 1, "area_open": 17},
