@@ -384,7 +384,9 @@ def test_cases_within_capacity(name):
     frames = case_frames(name)
     assert not any(frame["lost"] for frame in frames)
     if name in ("workload", "scene"):
-        assert sorted(frame["engine"] for frame in frames) == [0, 1, 2, 3]
+        import gen_cases
+
+        assert sorted(frame["engine"] for frame in frames) == list(range(gen_cases.ENGINES))
 
 
 def test_committed_cases_are_current(capsys):
