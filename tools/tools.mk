@@ -19,6 +19,7 @@ SIM = poppy sim
 SIM_THREADS = 4
 SIM_FLAGS = --threads $(SIM_THREADS)
 SIM_LIBRARY = -v
+SIM_NETLIST_FLAGS = -nospecify
 
 # equivalence
 EQUIV = eqcheck
