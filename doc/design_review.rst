@@ -3,9 +3,13 @@ Design review
 
 The plan was reviewed against the requirements alone before design work
 started. Each finding below was shown with a concrete failing case, and the
-fix is now part of the specification. Coverage names the testbench run
-(``test=``) and the reference-model case that exercise the case. Coverage that
-has not been run yet is marked planned.
+fix is now part of the specification. DR-24 records the change of the engine
+count that followed the first synthesis. Coverage names the testbench run
+(``test=``) and the reference-model case that exercise the case, or the run
+record in ``runs/``. The testbench has eleven runs: ``workload``, ``scene``,
+``backpressure``, ``config``, ``reset_clk``, ``reset_ring``, ``overflow``,
+``sizes``, ``directed``, ``random`` and ``tap``. Coverage that has not been
+run yet is marked planned.
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +45,8 @@ has not been run yet is marked planned.
      - The read address is compared with both writes in flight, closure folds
        included, and the newest match is forwarded.
      - ``test=directed``, model case directed (N, M, N and a random same-node
-       stress). Timing of the update loop with the wider forwarding: planned
+       stress). Timing of the update loop with the wider forwarding: planned,
+       at the routed one-engine layout
    * - DR-04
      - W = 16, all 100. Row 1 reads the line buffer before row 0's run has
        been written back. A 1,024-wide single run does the same, and a blob
@@ -98,17 +103,19 @@ has not been run yet is marked planned.
      - serious
      - Budgets per macro pin from the Liberty, enables straight from
        registers, macro clocks at most 0.15 ns early.
-     - planned: worst paths into macro enables at the trial placement,
-       recorded in ``runs/``
+     - two-engine placement and clock tree (``runs/``, cts-1): read-data
+       paths pass once their registers are fixed at the macro pins, and the
+       macro clock pins lie -0.048 to +0.018 ns from the mean arrival. The
+       enable paths by name at the routed one-engine layout: planned
    * - DR-11
      - A shaded bar rising 10 to 150 over 140 columns costs 140 dependent
        reads in every row, 785 pixels per kilocycle.
      - serious
      - Parent and level of every label are held in flip-flops, so a chain
        step takes one cycle and no read.
-     - ``test=directed`` and model case directed (that bar) for the function,
-       ``test=scene`` for the rate (goal 980). The rate on the bar frame:
-       planned
+     - ``test=directed`` and model case directed (that bar over four rows)
+       for the function, ``test=scene`` for the rate (goal 980). The rate on
+       the bar frame: planned
    * - DR-12
      - The 7-cycle latency cannot hold for a label three alias lookups deep.
      - minor
@@ -164,8 +171,8 @@ has not been run yet is marked planned.
    * - DR-21
      - Macro power is 130 to 190 mW (line buffer 50 and 63 pJ an access).
      - minor
-     - The grid is sized for about 340 mW until the workload run measures the
-       power.
+     - The grid is derived for an estimated 86 mW at one engine and holds the
+       limit up to about 340 mW, until the workload run measures the power.
      - ``test=workload`` for the activity. Drop and current density at 1.25
        times the measured power: planned
    * - DR-22
@@ -179,8 +186,23 @@ has not been run yet is marked planned.
      - The engine count was to be set from a synthesized count against a
        placed target.
      - minor
-     - ``ENGINES`` is set from the placed count.
-     - planned: first synthesis and placement, recorded in ``runs/``
+     - ``ENGINES`` is set from the synthesized count, the capacity of one
+       sign-off run and the placed target (DR-24).
+     - Done: synthesis record in ``runs/`` (83,326 cells an engine by unit,
+       158,570 cells at two engines), ``ENGINES`` = 1
+   * - DR-24
+     - The plan sizes an engine at 21,000 cells, so that four engines come to
+       about 95,000 placed cells. The built engine synthesizes to about
+       80,000, mostly the node table's parent and level flip-flops with their
+       indexed reads and renames. Four engines give 315,000 cells and two
+       about 157,000, above the 150,000 that one sign-off run takes at 130 nm.
+     - serious
+     - One engine, below the range of 2 to 4, as the requirements allow when
+       trial synthesis exceeds one sign-off run. One engine is also the count
+       whose placed size comes nearest 95,000. The block serves one camera,
+       and the floorplan is one band (specification, Floorplan and clocking).
+     - synthesis record and two-engine placement and global-route records in
+       ``runs/``. The one-engine synthesis and layout records: planned
 
 Second review
 -------------

@@ -1,13 +1,14 @@
 Integration notes
 =================
 
-``siderite_mser`` is delivered as one flat hard block in IHP SG13G2 with
-``ENGINES`` engines, one per camera. It routes on Metal1 to TopMetal1 and
-leaves TopMetal2 free over its whole area for the chip's supply mesh. Its
-outline is about 3,053 x 1,920 um (an estimate until the outline is fixed at
-RTL freeze, derived in the specification under Floorplan and clocking). Pixel
-ports are on the west edge, output streams on the east edge, the ring, test
-and scan ports on the south edge and the supply taps on the north edge.
+``siderite_mser`` is delivered as one flat hard block in IHP SG13G2 with one
+engine (``ENGINES`` = 1), so it serves one camera. It routes on Metal1 to
+TopMetal1 and leaves TopMetal2 free over its whole area for the chip's supply
+mesh. Its outline is about 2,212 x 1,410 um (an estimate until the outline is
+fixed at RTL freeze, derived in the specification under Floorplan and
+clocking). Pixel ports are on the west edge, output streams on the east edge,
+the ring, test and scan ports on the south edge and the supply taps on the
+north edge.
 
 Supply
 ------
@@ -32,11 +33,11 @@ through TopVia2.
      - ``x = (2k + 1) W / 20``
      - 20 x 20 um on TopMetal1 at the north die edge
 
-``W`` is the die width. The exact coordinates are in the LEF abstract. At the
-estimated workload power of 340 mW each tap carries about 57 mA, and 71 mA at
-1.25 times that power. TopVia2 allows 10 mA a cut in the tech LEF, so a tap
-needs at least 11 cuts to stay under 70% of that limit. A 20 um tap holds far
-more.
+``W`` is the die width, so the taps are about 221 um apart. The exact
+coordinates are in the LEF abstract. At the estimated workload power of 86 mW
+each tap carries about 14 mA, and 18 mA at 1.25 times that power. TopVia2
+allows 10 mA a cut in the tech LEF, so a tap needs at least 3 cuts to stay
+under 70% of that limit. A 20 um tap holds far more.
 
 The block's share of the static drop is 2% a rail at 1.25 times peak power
 (1.6% at the workload's power), measured from the taps down to the cells. The
@@ -68,10 +69,11 @@ Clocks
      - asynchronous to both
 
 The constraints assume a driver as strong as ``sg13g2_buf_8`` on each clock
-pin. The insertion delay of each clock from its pin to the registers is
-reported with the layout. It is contained in the arcs of the block's Liberty
-views, but must be added to the chip's budget wherever the chip works from the
-port budgets below.
+pin. The insertion delay of ``clk`` from its pin to the registers was about
+2.7 to 2.8 ns at the slow corner in the two-engine clock tree. It will be
+restated from the routed one-engine layout. The delay is contained in the arcs of the block's Liberty views, but
+must be added to the chip's budget wherever the chip works from the port
+budgets below.
 
 Port timing
 -----------
@@ -149,8 +151,8 @@ takes effect from the next frame.
 Ring programming
 ----------------
 
-The ring holds 17 bytes an engine, 68 bytes for four engines, with the field
-map in the interface specification (Configuration ring). A host writes it as
+The ring holds 17 bytes an engine, so 17 bytes as built, with the field map
+in the interface specification (Configuration ring). A host writes it as
 follows:
 
 #. Shift in ``17 E`` bytes on ``ring_din`` with ``ring_shift`` high, engine
@@ -168,7 +170,7 @@ back. Width and height are clamped by the engines, so any field value is safe.
 Memory BIST through the TAP
 ---------------------------
 
-BIST runs March C- on all 20 macros at once at the ``clk`` rate. ``clk`` must
+BIST runs March C- on all five macros at once at the ``clk`` rate. ``clk`` must
 run at its functional rate and ``rst_n`` must be released. The instruction
 register is 4 bits wide, and the codes are in the interface specification
 (Test access port).

@@ -3,9 +3,12 @@ Interface
 
 siderite-mser has one clock domain for the engines (``clk``), one for the
 configuration ring (``ring_clk``) and one for the test access port (``tck``).
-``E`` is the engine count, set by the top-level parameter ``ENGINES`` (2 to 4).
-Engine *n* owns bits ``[8n+7:8n]`` of ``pix_tdata``, bits ``[64n+63:64n]`` of
-``out_tdata`` and bit *n* of every other per-engine port.
+``E`` is the engine count, set by the top-level parameter ``ENGINES``. The
+parameter is meant for 2 to 4 engines, and the block is built with ``E`` = 1,
+below that range, because two engines exceed what one sign-off run can take
+(see the specification). Engine *n* owns bits ``[8n+7:8n]`` of ``pix_tdata``,
+bits ``[64n+63:64n]`` of ``out_tdata`` and bit *n* of every other per-engine
+port.
 
 Ports
 -----

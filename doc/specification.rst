@@ -6,9 +6,19 @@ It holds one engine per camera. Each engine reads 8-bit gray pixels in raster
 order, builds the max-tree of the frame in one pass, and writes an MSER record
 for every stable region together with every run of the frame, each run tagged
 with its area-opened gray value. The block is one flat hardened macro,
-``siderite_mser``, in IHP SG13G2 at 160 MHz, with ``ENGINES`` engines (2 to 4,
-planned 4) and five SRAM macros per engine. Ports, registers and beat formats
+``siderite_mser``, in IHP SG13G2 at 160 MHz. Ports, registers and beat formats
 are given in the interface specification (``doc/interface.rst``).
+
+The engine count is the top-level parameter ``ENGINES``, taken from
+``ENGINE_COUNT`` in ``mser_pkg``. Its range is 2 to 4 and the plan called for
+4, but the block is built with one engine and its five SRAM macros, below that
+range. The engine synthesizes to about 80,000 cells against the 21,000 of the
+plan, because the node table keeps the parent and level of every label in
+flip-flops (see Memories and entry formats). Two engines come to about 157,000
+cells, more than the 150,000 that one sign-off run takes at 130 nm, and the
+requirements let the count go below its range in that case. One engine is
+also the count whose placed size comes nearest the 95,000-cell target. The
+camera count follows the engine count, so the block serves one camera.
 
 Function
 --------
@@ -186,10 +196,12 @@ Run queue
 The run detector pushes an entry into the run queue as soon as a run ends,
 when a pixel of another gray or the row end arrives. An entry holds the row,
 ``x_start``, ``x_end`` and gray of the run, with flags for the last run of a
-row, the first and last run of a frame and a framing error. The queue holds 32 entries. ``pix_tready`` falls
-only when it is full, so the input stalls only while the merge unit is 32 runs
-behind, which happens during long merges or when a closure scan has not
-finished before the next row ends.
+row, the first and last run of a frame and a framing error. The queue holds 16
+entries (``RUN_QUEUE_DEPTH``). The detector takes no pixel while fewer than
+two entries are free, because one pixel can close a run and end a row at once.
+The input therefore stalls only while the merge unit is 15 runs behind, which
+happens during long merges or when a closure scan has not finished before the
+next row ends.
 
 A run reaches its node-table write within 7 cycles of its last pixel's
 handshake at the input port when no merge is pending, its upper neighbours
@@ -348,8 +360,10 @@ from registers (see Timing budgets).
 Node-table entry
 ~~~~~~~~~~~~~~~~
 
-A node entry is 96 bits wide, spread over the three banks at the address of
-its label. Address 0 (label 0, null) is never written in functional mode.
+A node entry holds the attributes that are changed by read-modify-write. It
+is spread over the three banks at the address of its label. Address 0 (label
+0, null) is never written in functional mode, and spare bits are written as
+zero.
 
 .. list-table::
    :header-rows: 1
@@ -377,19 +391,23 @@ its label. Address 0 (label 0, null) is never written in functional mode.
      - spare
    * - 2
      - 31:24
-     - ``parent``
+     - ``pending``, the closing children not yet folded (closure scan)
    * - 2
-     - 23:16
-     - ``level``
-   * - 2
-     - 15:6
+     - 23:14
      - ``y_min``
    * - 2
-     - 5:0
+     - 13:0
      - spare
 
-The copy of parent and level in the flip-flops is the one that chain walks
-use. The valid, alias, decided and alive bits exist only in flip-flops.
+The parent and level of every label are held in flip-flops only, with the
+valid, alias, decided and alive bits. No bank keeps a copy. A chain walk takes
+one hop a cycle with no memory read, which the shaded-bar case needs to keep
+the pixel rate, and an equal-level merge renames every parent pointer that
+names the alias in the same cycle, which a RAM port cannot do. The merge
+unit, the closure scan and the compaction read parent and level through the
+table's read ports, which index these registers. The 4,096 bits with their
+indexed reads and renames make up most of the engine's cells (see the
+synthesis record in ``runs/``).
 
 Line-buffer word
 ~~~~~~~~~~~~~~~~
@@ -553,11 +571,11 @@ the final netlist.
 Floorplan and clocking
 ----------------------
 
-Figures in this section rest on estimates until the first synthesis and
-placement replace them. The cell area (about 1.6 mm2 with scan) and the power
-(about 340 mW) are estimates, the macro sizes and the Liberty and LEF figures
-are the PDK's. The outline is recomputed from the synthesized cell area by the
-floorplan script and is fixed at RTL freeze.
+The figures in this section come from the one-engine netlist (about 80,500
+cells) and the PDK's LEF and Liberty data. The floorplan script recomputes the
+outline from the synthesized cell area on every run, so the outline follows
+the RTL until it is fixed at RTL freeze. The power figures are estimates until
+the workload run measures the activity.
 
 Outline
 ~~~~~~~
@@ -572,52 +590,54 @@ area.
      - Derivation
      - Value
    * - Macro area
-     - 16 x 96,267 um2 (702.83 x 136.97 um) + 4 x 93,180 um2
-       (784.48 x 118.78 um)
-     - 1.913 mm2
+     - 4 x 96,267 um2 (702.83 x 136.97 um) + 93,180 um2 (784.48 x 118.78 um)
+     - 0.478 mm2
    * - Cell area with scan
-     - estimate
-     - 1.6 mm2
+     - 1.201 mm2 synthesized, 0.166 mm2 more for the scan flops
+     - 1.367 mm2
    * - Core area
-     - (1.913 + 1.6) / 0.62
-     - 5.666 mm2
+     - (0.478 + 1.367) / 0.62
+     - 2.977 mm2
    * - Core height
-     - sqrt(5.666 / 1.6) = 1,882 um, rounded to 4 bands of 124 rows of
-       3.78 um
-     - 1,874.88 um
+     - sqrt(2.977 / 1.6) = 1,364 um, rounded to 361 rows of 3.78 um
+     - 1,364.58 um
    * - Core width
-     - 5.666 mm2 / 1,874.88 um, rounded to the 0.48 um site
-     - 3,022.08 um
+     - 2.977 mm2 / 1,364.58 um, rounded to the 0.48 um site
+     - 2,181.60 um
    * - Margins
      - 15.36 um west and east, 15.12 um south, 30.24 um north for the supply
        collectors
      -
    * - Die
      - core and margins
-     - 3,052.80 x 1,920.24 um (1.59:1)
+     - 2,212.32 x 1,409.94 um (core 1.60:1)
    * - Placeable area
-     - core less macros and their 7.56 um keep-outs (0.262 mm2)
-     - 3.49 mm2, 46% filled by the cells
+     - core less macros and their 7.56 um keep-outs (about 0.04 mm2)
+     - 2.46 mm2, 56% filled by the cells
 
-Bands and macro rows
-~~~~~~~~~~~~~~~~~~~~
+Macro placement
+~~~~~~~~~~~~~~~
 
-The core is cut into four bands of 124 rows (468.72 um), engine 0 at the north,
-so that every engine's data flows from west to east. The macros carry all
-their signal pins on one long edge (Metal2, at the bottom in R0).
+With one engine the core is a single band, and the data flows from the pixel
+pins on the west edge to the output pins on the east edge. The macros carry
+all their signal pins on one long edge (Metal2, at the bottom in R0).
+Coordinates below are from the die's south-west corner.
 
-* The north row of a band holds the line buffer at the west end, then node
-  banks 0 and 1, in R0 with their pins facing south. With 40 um channels
-  between them the row ends 2,270.14 um from the west core edge, leaving 752 um
-  to the east for the region filter and the output stream.
-* The south row holds node bank 2, centred under the channel between banks 0
-  and 1 (about 1,196 to 1,899 um), and the run store against the east core
-  edge (2,319 to 3,022 um), in MX with their pins facing north.
-* The merge unit and node-table logic sit between the three node banks, the
-  pixel input and run detector west of node bank 2 beside the line buffer, and
-  the region filter beside the run store.
-* The back edges of neighbouring bands' rows face each other 3.78 um apart,
-  with only supply straps between them.
+* The line buffer and two node banks in one row would need 2,190 um without
+  channels, more than the core width. The line buffer is therefore turned
+  (R90) and stands on the west core edge, centred in the core height
+  (y = 306.18 to 1,090.66 um), with its pins facing east into the logic beside
+  the pixel input and run detector.
+* The north row holds node banks 0 and 1 in R0 with their pins facing south,
+  from 40 um east of the line buffer (x = 174.24 to 1,620.11 um) against the
+  north core edge. The 577 um east of them is left to the region filter and
+  the output stream.
+* The south row holds node bank 2 and the run store in MX with their pins
+  facing north, on the south core edge. Node bank 2 is centred under the
+  channel between banks 0 and 1 (x = 545.76 to 1,248.59 um), so the three
+  banks face the merge unit and node-table logic from both sides at about the
+  same distance. The run store stands against the east core edge
+  (x = 1,493.76 to 2,196.59 um), beside the region filter and the output.
 
 .. list-table::
    :header-rows: 1
@@ -626,28 +646,25 @@ their signal pins on one long edge (Metal2, at the bottom in R0).
      - Derivation
      - Size
    * - Logic channel between the rows
-     - 468.72 - 2 x (136.97 + 1.89)
-     - 191.0 um (209.2 um under the line buffer)
+     - 1,239.84 - 152.09
+     - 1,087.75 um
    * - Keep-out on every macro edge
      - two rows, for pin access
      - 7.56 um
    * - Hold-cell strip beyond each pin edge
      - six rows at 30% density
      - 22.68 um
-   * - Channel at full density
-     - 191.0 - 2 x (7.56 + 22.68)
-     - 130.5 um (34 rows)
-   * - Vertical route gaps
-     - between the macros of a row, at 20% density
+   * - Route gap between node banks 0 and 1
+     - at 20% density
      - 40 um
 
 The hold-cell strips take the delay cells of the macro inputs (see Timing
 budgets). Every ``ADDR``, ``DIN`` and ``BM`` pin that a register drives, on
 the functional and BIST ports, needs one ``sg13g2_dlygate4sd3_1`` (16.3 um2).
 That is at most 120 pins a node bank or run store and 208 for the line buffer,
-about 2,750 in the block. The strip of a node bank holds 702.83 x 22.68 x 0.3 =
-4,780 um2 against 1,960 um2 of delay cells, and the line buffer's holds 5,340
-um2 against 3,400 um2.
+688 in the block. The strip of a node bank holds 702.83 x 22.68 x 0.3 =
+4,780 um2 against 1,960 um2 of delay cells, and the line buffer's, along its
+east edge, holds 5,340 um2 against 3,400 um2.
 
 Pins
 ~~~~
@@ -660,19 +677,18 @@ south edge, 10 um or more from a corner and clear of the macro keep-outs.
 
    * - Edge
      - Pins
-     - Count for E = 4
-   * - West, in engine n's band
+     - Count
+   * - West, south of the line buffer (y = 25 to 279 um)
      - ``pix_tdata``, ``pix_tvalid``, ``pix_tlast``, ``pix_tuser``,
-       ``pix_tready`` of engine n (12)
-     - 48
-   * - West, centre
+       ``pix_tready``
+     - 12
+   * - West, centre (y = 647 to 747 um)
      - ``clk``, ``rst_n``
      - 2
-   * - East, in engine n's band
-     - ``out_tdata``, ``out_tvalid``, ``out_tlast``, ``out_tready`` of engine
-       n (67)
-     - 268
-   * - South
+   * - East, north of the run store (y = 180 to 1,370 um)
+     - ``out_tdata``, ``out_tvalid``, ``out_tlast``, ``out_tready``
+     - 67
+   * - South, west of node bank 2 and between it and the run store
      - ``ring_*`` (20), ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``,
        ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - 59
@@ -680,17 +696,19 @@ south edge, 10 um or more from a corner and clear of the macro keep-outs.
      - five VDD and five VSS taps on TopMetal1
      - 10
 
-The 67 east pins of a band need 56 um at every other Metal3 track, and the
-band's east edge has about 300 um free above the run store.
+The line buffer covers the middle of the west edge, so ``clk`` and ``rst_n``
+reach the logic over it above Metal4. The 67 east pins need 56 um at every
+other Metal3 track, and the east edge has about 1,190 um free.
 
 Power grid
 ~~~~~~~~~~
 
 Supply enters only at the ten taps on the north edge, where the chip's mesh
 drops onto TopMetal1. The taps alternate between the rails at
-``x = (2k + 1) W / 20`` for ``k = 0 .. 9`` (VDD for even ``k``), 302 um apart,
-so the taps of one rail are 604 um apart. The current must cross all four
-macro rows to reach the south band.
+``x = (2k + 1) W / 20`` for ``k = 0 .. 9`` (VDD for even ``k``), with ``W``
+the die width of 2,212.32 um. They are 221 um apart, so the taps of one rail
+are 442 um apart. The current must cross the north macro row and the logic
+to reach the south row.
 
 .. list-table:: Load (estimate until the workload run measures it)
    :header-rows: 1
@@ -701,18 +719,22 @@ macro rows to reach the south band.
    * - Macros
      - typical Liberty (2P 26.0 pJ a read and 33.4 pJ a write, 1P 49.6 and
        63.4 pJ), with three node banks reading and writing, one line-buffer
-       access and up to one run-store read and write per engine and cycle, at
-       160 MHz on four engines
-     - 150 to 190 mW
+       access and up to one run-store read and write each cycle, at 160 MHz
+     - 36 to 48 mW
    * - Logic and clock
-     - estimate
-     - 150 mW
+     - a quarter of the 150 mW estimated for four engines
+     - 38 mW
    * - Workload total
      - at 1.2 V
-     - 340 mW, 283 mA a rail
+     - 86 mW, 72 mA a rail
    * - Design point
      - 1.25 x workload
-     - 425 mW, 354 mA a rail
+     - 108 mW, 90 mA a rail
+
+The logic figure scales the plan's estimate by the engine count, while the
+engine has about four times the planned cells. It is the least certain part
+of the load, and the grid below holds the limit with the logic at the full
+150 mW as well.
 
 The static drop limit is 2% a rail at 1.25 times peak, which is 1.6% (19.2 mV)
 at the workload's own power, the figure the sign-off analysis measures. At the
@@ -732,42 +754,48 @@ The grid is built as follows.
        whole core including the macros
      - 25% a rail, 50% in all
    * - TopMetal1 collectors
-     - one under each tap in the north margin, 27.24 um high, reaching 140 um
-       either side of the tap, joined to the straps of its rail below it. The
-       other rail's straps end at the core edge under it
+     - one under each tap in the north margin, 27.24 um high, reaching
+       88.5 um (0.8 of half the tap spacing) either side of the tap, joined
+       to the straps of its rail below it. The other rail's straps end at the
+       core edge under it
      -
    * - Metal5 straps
-     - horizontal, 3.6 um wide, one VDD and one VSS strap every 22.68 um (six
-       rows), across the logic and the macros' Metal4 supply pins (``VDD!``,
-       ``VDDARRAY!``, ``VSS!``)
-     - 16% a rail, 32% in all
+     - horizontal, 2.4 um wide, one VDD and one VSS strap every 22.68 um (six
+       rows) in the middle of a row, across the logic and the Metal4 supply
+       pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) of the four macros in R0 and
+       MX
+     - 10.6% a rail, 21% in all
+   * - Line-buffer stacks
+     - the turned line buffer has its Metal4 supply pins parallel to Metal5,
+       so each crossing with a TopMetal1 strap of its rail gets a via stack
+       from Metal4 to TopMetal1
+     -
    * - Metal1 rails
      - follow-pins of every row, 0.44 um, joined to each crossing TopMetal1
-       strap by a via stack
+       strap by a via stack of four cuts a level
      -
 
-The TopMetal1 coverage comes from the drop along the straps. With the current
-fed along the north edge and drawn evenly over the core, the drop at the
-south edge is ``R * I * H / (2 * f * W)``. With ``R`` = 0.021 ohm/sq,
-``I`` = 283 mA, ``H`` = 1,875 um and ``W`` = 3,022 um this is 1.84 mV / f, so
-a coverage ``f`` of 25% a rail gives 7.4 mV.
+With the current fed along the north edge and drawn evenly over the core,
+the drop along the TopMetal1 straps at the south edge is
+``R * I * H / (2 * f * W)``. With ``R`` = 0.021 ohm/sq, ``I`` = 72 mA,
+``H`` = 1,364.58 um and ``W`` = 2,181.60 um (the core) this is 0.47 mV / f,
+so the coverage ``f`` of 25% a rail gives 1.9 mV.
 
-The taps feed only the straps under their own collectors, 46% of each rail's
-straps. The others, which end under the other rail's collectors, get their
-current sideways through Metal5 in the first few hundred micrometres below the
-north edge. A resistive mesh of one rail (straps and Metal5 rows as resistors
-between their crossings, collectors as in the table, load spread evenly)
-gives 12.7 mV in all for TopMetal1 and Metal5, against 7.3 mV for the same
-mesh fed along the whole edge. The spreading therefore costs about 5.4 mV. The
-Metal5 width is set by it: 2.4 um straps with collectors reaching 122 um gave
-15.3 mV in the same mesh, over the 15 mV share.
+The taps feed only the straps under their own collectors, 22 of the 55
+straps of each rail. The others get their current sideways through Metal5.
+A resistive mesh of one rail gives 3.8 mV in all for TopMetal1 and Metal5,
+worst at the south-east corner, against 1.9 mV for the same mesh fed along
+the whole north edge. The mesh has the straps and Metal5 rows as resistors
+between their crossings, a TopVia1 array of 22 cuts at each crossing, the
+collectors as TopMetal1 sheets and the load spread evenly over the straps.
+The spreading therefore costs about 1.9 mV.
 
 The lower levels carry little current each. A Metal1 rail segment between two
-straps of its rail (40 um) carries at most 0.01 mA, which drops 0.02 mV, and a
-via stack from a rail to TopMetal1 drops less than 0.1 mV. Each macro draws at
-most 7.9 mA a rail (a node bank reading and writing every cycle) through
-more than 100 crossings of its Metal4 pins with the Metal5 straps of each
-rail.
+straps of its rail (40 um) carries at most 4 uA, which drops 0.01 mV, and a
+via stack from a rail to TopMetal1 carries 7 uA through about 21 ohm, which
+drops 0.15 mV. Each macro draws at most 7.9 mA a rail (a node bank reading
+and writing every cycle) through 200 or more crossings of its Metal4 pins
+with the Metal5 straps or TopMetal1 straps of each rail.
 
 .. list-table:: Drop at the workload's power (estimate)
    :header-rows: 1
@@ -777,16 +805,17 @@ rail.
      - Estimate
    * - TopMetal1 straps and collectors, Metal5 spreading
      - 15 mV
-     - 12.7 mV
+     - 3.8 mV
    * - Metal1 rails and via stacks
      - 4 mV
-     - below 0.2 mV
+     - about 0.2 mV
    * - Total
      - 19.2 mV (1.6%)
-     - about 13 mV (1.1%)
+     - about 4 mV (0.3%)
 
-The grid therefore holds the limit up to a workload power of about 500 mW,
-which is the margin that it keeps through routing and timing closure.
+The drop grows in proportion to the power, so the grid holds the limit up to
+a workload power of about 340 mW. This is the margin that it keeps for the
+logic estimate and through routing and timing closure.
 
 Current density is checked at 1.25 times peak against 70% of the tech LEF's
 ``DCCURRENTDENSITY``. Cut values are taken per cut.
@@ -802,29 +831,29 @@ Current density is checked at 1.25 times peak against 70% of the tech LEF's
    * - TopMetal1
      - 15 mA/um
      - 10.5 mA/um
-     - 1.5 mA/um
-     - straps beside the collectors, and the collectors (35 mA either side of
-       a tap over 27.24 um)
+     - 0.61 mA/um
+     - fed straps, and the collectors (0.40 mA/um over 27.24 um)
    * - TopVia1
      - 1.4 mA a cut
      - 0.98 mA
-     - 0.07 mA
-     - 44 cuts at each TopMetal1 and Metal5 crossing
+     - 0.03 mA
+     - 22 cuts at each TopMetal1 and Metal5 crossing
    * - Metal5
      - 2 mA/um
      - 1.4 mA/um
-     - 0.85 mA/um
+     - 0.36 mA/um
      - first straps below the collectors
    * - Via4
      - 0.4 mA a cut
      - 0.28 mA
      - below 0.01 mA
-     - 63 cuts (42 at the line buffer) at each Metal5 crossing of a macro pin
+     - 30 to 45 cuts at each Metal5 crossing of a macro pin, 126 in each
+       line-buffer stack
    * - Metal1
      - 1 mA/um
      - 0.7 mA/um
-     - 0.02 mA/um
-     - follow-pins in dense logic
+     - 0.01 mA/um
+     - follow-pins beside a strap
 
 Clock tree
 ~~~~~~~~~~
