@@ -406,8 +406,8 @@ the pixel rate, and an equal-level merge renames every parent pointer that
 names the alias in the same cycle, which a RAM port cannot do. The merge
 unit, the closure scan and the compaction read parent and level through the
 table's read ports, which index these registers. The 4,096 bits with their
-indexed reads and renames make up most of the engine's cells (see the
-synthesis record in ``runs/``).
+indexed reads and renames are the largest share of the engine's cells (see
+the synthesis record in ``runs/``).
 
 Line-buffer word
 ~~~~~~~~~~~~~~~~
