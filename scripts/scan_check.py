@@ -83,6 +83,12 @@ def main():
     out = pathlib.Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     table = chain_table(arguments.chains)
+
+    # every flop with a connected scan input must stand on a chain
+    stitched = len(re.findall(r"\.SCD\(\s*[^)\s]", pathlib.Path(arguments.netlist).read_text()))
+    listed = sum(chain["length"] for chain in table)
+    if stitched != listed:
+        fail(f"{stitched} flops in {arguments.netlist} have a scan input, the chains list {listed}")
     write_include(table, out / "scan_chains.svh")
     print(f"scan-check: {len(table)} chains, {sum(chain['length'] for chain in table)} registers, "
           f"{arguments.netlist}")
