@@ -12,8 +12,11 @@ MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 STDCELL_LIB_SLOW = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 MACRO_LIBS_SLOW = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 LIBS_SLOW = $(STDCELL_LIB_SLOW) $(MACRO_LIBS_SLOW)
-TECH_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
-CELL_LEFS = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+# technology and cell LEFs as the sign-off checks read them
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+TECH_LEF = $(PLATFORM_LEF)/sg13g2_tech.lef
+CELL_LEFS = $(PLATFORM_LEF)/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
 SRAM_MODELS = $(KIT)/sg13g2_sram/verilog
 CELL_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(foreach macro,$(MACROS),$(SRAM_MODELS)/$(macro).v) \

@@ -3,10 +3,13 @@ set DESIGN siderite_mser
 set THREADS 8
 
 # kit
+# The technology and cell LEFs are the flow platform's copies, because the sign-off checks read those: the kit's own
+# technology LEF names its TopVia1 rule differently, and a DEF written against it does not read back there.
 set KIT $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set TECH_LEF $KIT/sg13g2_stdcell/lef/sg13g2_tech.lef
+set PLATFORM_LEF [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/ihp-sg13g2/lef
+set TECH_LEF $PLATFORM_LEF/sg13g2_tech.lef
 set MACROS {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
-set CELL_LEFS [list $KIT/sg13g2_stdcell/lef/sg13g2_stdcell.lef]
+set CELL_LEFS [list $PLATFORM_LEF/sg13g2_stdcell.lef]
 foreach macro $MACROS { lappend CELL_LEFS $KIT/sg13g2_sram/lef/$macro.lef }
 set CORNERS {slow fast}
 set LIBERTY(slow) [list $KIT/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
