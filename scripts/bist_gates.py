@@ -11,7 +11,7 @@ import re
 import subprocess
 import sys
 
-WRITE = re.compile(r"(memory\[(\w+)\]\s*<=\s*)(\(memory\[\2\][^;]*);")
+WRITE = re.compile(r"((\w+)\[(\w+)\]\s*<=\s*)(\(\2\[\3\][^;]*);")
 
 
 def fail(message):
@@ -21,7 +21,7 @@ def fail(message):
 
 def corrupted_copy(model, word, out):
     text = pathlib.Path(model).read_text()
-    text, count = WRITE.subn(lambda match: f"{match.group(1)}({match.group(3)}) ^ {{{match.group(2)} == {word}}};", text)
+    text, count = WRITE.subn(lambda match: f"{match.group(1)}({match.group(4)}) ^ {{{match.group(3)} == {word}}};", text)
     if count == 0:
         fail(f"no memory write found in {model}, so no word can be corrupted")
     copy = out / pathlib.Path(model).name
@@ -69,7 +69,7 @@ def main():
             print(line)
     ran = any("BIST status" in line for line in lines)
     if status != 0 or not ran or not lines or lines[-1].strip() != "BENCH PASS":
-        print("\n".join(lines[-4:]))
+        print("\n".join(line for line in lines[-4:] if "BIST" not in line))
         fail(f"failed (exit {status}), log in {log}")
     print("bist-gates: pass")
 
