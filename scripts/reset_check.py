@@ -43,7 +43,7 @@ def main():
         if " is unknown" in line or line.startswith("control outputs"):
             print(line)
     if status != 0 or not lines or lines[-1].strip() != "RESET PASS":
-        print("\n".join(lines[-4:]))
+        print("\n".join(line for line in lines[-4:] if " is unknown" not in line))
         fail(f"failed (exit {status}), log in {log}")
     print("reset-check: pass")
 
