@@ -1,0 +1,142 @@
+Scan, reset and BIST checks
+===========================
+
+Three checks of the project's own cover what the sign-off command does not
+measure: shifting through every scan chain of the stitched netlist, known
+control outputs after reset, and memory BIST on a layout netlist. Each runs a
+bench in the simulator (see ``tools/``) from a make target, and passes only
+when the simulator exits with 0 and the bench's last line is its pass line. A
+missing netlist, chain file or source, or a simulator that fails to start,
+fails the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Design under test
+     - Bench
+     - Passes when
+   * - ``make scan-check``
+     - netlist of ``CHECK_STAGE`` (``detail`` unless given), with
+       ``test_mode`` and ``scan_en`` high and both functional resets high
+     - ``tests/unit/checks/scan_shift_tb.sv``
+     - every register of every chain holds its expected bit after each
+       pattern, and ``scan_out`` matches from the chain's length on
+   * - ``make reset-check``
+     - RTL, four states, from X
+     - ``tests/unit/checks/reset_check_tb.sv``
+     - ``pix_tready``, ``out_tvalid``, ``out_tlast``, ``ring_dout`` and
+       ``tdo`` are never unknown from the assertion of the resets to 400
+       ``clk`` cycles after ``rst_n`` rises
+   * - ``make bist-gates``
+     - netlist of ``CHECK_STAGE`` with the kit's cell and SRAM models, from X
+     - the testbench's ``+test=tap`` run
+     - the run ends in ``BENCH PASS`` after reporting a BIST status
+
+The scan check reads each chain's clock, ports, length and register order
+from ``scan_chains.json`` of the stage, or of ``stitch`` where the stage has
+none. It fails when the netlist holds a flop with a connected scan input that
+no chain lists. The bench shifts eleven patterns and a flush through each
+chain. In pattern *p* the register at position *k* (0 next to ``scan_in``)
+receives bit *p* of *k* + 1, and the eleventh pattern inverts bit 0, so every
+register carries a code of its own and sees both values. After each pattern
+every register's Q is read by its instance name from the chain file, so a
+register in another place than the file says fails even though the chain
+still shifts. The 15 ``clk`` chains shift with ``ring_clk`` held still, and
+then chain 15 shifts on ``ring_clk`` with ``clk`` held still, so a register on
+the wrong clock fails too. Cells run without their timing and shift at 20 MHz.
+
+The reset bench starts all three clocks at their nominal periods, asserts
+``rst_n``, ``ring_rst_n`` and ``trst_n`` together before the first clock edge,
+and releases ``ring_rst_n`` and ``trst_n`` after four ``ring_clk`` periods and
+``rst_n`` three ``ring_clk`` periods later. The outputs are sampled on every
+falling edge of ``clk`` and ``ring_clk`` and 1 ns after each edge of ``tck``.
+The resets fall before the first edge because the RTL's assertions judge the
+node table's registers whenever ``rst_n`` is high, which fails on registers
+that no reset has reached.
+
+``BIST_CORRUPT_WORD=N`` runs the BIST target on a copy of the single-port SRAM
+model (``BIST_CORRUPT_MODEL`` names another) whose writes to word N come back
+with bit 0 inverted.
+
+Results
+-------
+
+The runs used the placed netlist ``build/layout/detail/siderite_mser.v``
+(SHA-256 ``601bf9463bb6...``) and the chain file
+``build/layout/stitch/scan_chains.json`` (``5ca2efbfde5d...``) of the
+one-engine layout, and the RTL at commit 225ff0b.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result lines
+     - Wall time
+   * - ``scan-check``
+     - ``scan-check: 16 chains, 11459 registers``, chains 0 to 14 on ``clk``
+       with 746 or 747 registers and 8,964 shift cycles, ``chain 15 on
+       ring_clk: 257 registers, 11 planes shifted in 3084 cycles``,
+       ``scan-check: pass``
+     - 24 s
+   * - ``reset-check``
+     - ``control outputs known for 400 clk cycles after reset``,
+       ``reset-check: pass``
+     - under 1 s
+   * - ``bist-gates``
+     - ``26961 ns: BIST status 11 after 45 reads``, ``engine 0: pix_tready
+       low for 2572 cycles of BIST``, ``BENCH PASS``
+     - 7 s
+
+The scan and BIST checks also passed on the clock-tree netlist
+(``CHECK_STAGE=cts``) of the same layout run.
+
+Each check was made to fail once on a bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Target
+     - Result
+   * - copy of the chain file with registers 100 and 400 of chain 3 exchanged
+     - ``scan-check``
+     - ``chain 3: register 100 holds 0 after plane 2, expected 1`` and the
+       same for register 400, in 6 of the 11 patterns
+   * - copy of the netlist with registers 10 and 11 of chain 5 exchanged in
+       the chain's wiring
+     - ``scan-check``
+     - ``chain 5: register 10 holds 0 after plane 0, expected 1``
+   * - copy of the chain file without the last register of chain 2
+     - ``scan-check``
+     - ``11459 flops ... have a scan input, the chains list 11458``
+   * - ``CHECK_STAGE=final``, which has no netlist yet
+     - ``scan-check``
+     - ``build/layout/final/siderite_mser.v is missing``
+   * - copy of ``output_stream.sv`` without the reset of ``out_tvalid``
+     - ``reset-check``
+     - ``2.0 ns, reset asserted: out_tvalid is unknown``, 76 unknown samples,
+       ``RESET FAIL``
+   * - ``SIM=false``
+     - ``reset-check``
+     - ``reset-check: failed (exit 1)``
+   * - word 17 of the single-port SRAM model corrupted
+     - ``bist-gates``
+     - ``26961 ns: BIST status 01 after 45 reads``, ``BENCH FAIL TAP: BIST
+       status 01, every engine must be done and pass``
+   * - word 200 of the two-port SRAM model corrupted
+     - ``bist-gates``
+     - the same status and failure
+
+Not checked
+-----------
+
+The routed netlist was not simulated, because routing of the one-engine
+layout has not completed. ``build/layout/route`` holds a netlist of an earlier
+four-engine layout, which cannot run against the one-engine testbench. BIST
+status has one pass bit per engine, so the check shows that a fault in any of
+the five macros fails the engine, not which macro failed. The scan check runs
+without cell timing, so shift timing and hold are left to the shift mode's
+timing analysis, and the capture cycle with ``scan_en`` low is not simulated.
+The reset check covers the listed control outputs only, not ``out_tdata`` or
+``scan_out``.
