@@ -170,7 +170,9 @@ BIST_RUN = +test=tap +period_ns=6.25
 BIST_CORRUPT_MODEL = $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 BIST_CORRUPT_WORD ?=
 
-.PHONY: scan-check reset-check bist-gates coverage
+.PHONY: checks scan-check reset-check bist-gates coverage
+
+checks: scan-check reset-check bist-gates
 
 scan-check:
 	python3 scripts/scan_check.py --chains $(CHECK_CHAINS) --netlist $(CHECK_NETLIST) --bench tests/unit/checks/scan_shift_tb.sv \
