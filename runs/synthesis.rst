@@ -164,3 +164,68 @@ judge them, nor whether every exception matches a path through them. The
 crossing entries were checked only on a stand-in engine with the real
 periphery, where ``--only crossings`` passed with ``trst_n`` and the resets in
 shift mode listed as not verified.
+
+One engine
+----------
+
+Two engines give about 157,000 synthesized cells, above the 150,000 that one
+sign-off run takes at 130 nm, so the engine count went below its range of 2
+to 4, and one engine is also the count whose placed size lies nearest the
+95,000-cell target. ``ENGINE_COUNT`` in ``rtl/mser_pkg.sv`` is 1.
+
+At commit 99d7e2a (the RTL after two rounds of timing work in the engine) the
+flat netlist has 81,997 cells, 11,515 of them registers, and 1.68 mm2 with the
+five macros. The estimate before repair is -0.94 ns, and the layout estimate
+-0.01 ns. ``make place`` on a clean clone of that commit placed 96,711 cells
+(11,461 of them scan flops) at 66.3% utilization on a die of 2,219.04 x
+1,409.94 um, with a worst slack of -0.30 ns and a total of -5.52 ns at the
+slow corner, scan flops, 5% derates and 0.19 ns uncertainty included.
+
+.. list-table:: Count by unit, one engine, every module kept (79,857 cells)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+   * - mser_engine
+     - 78,353
+     - 11,079
+   * - node_table
+     - 48,886
+     - 6,354
+   * - closure_scan
+     - 11,480
+     - 1,364
+   * - region_filter
+     - 6,096
+     - 1,207
+   * - merge_unit
+     - 4,806
+     - 691
+   * - run_detector
+     - 4,394
+     - 812
+   * - upper_scan
+     - 1,554
+     - 248
+   * - pixel_input
+     - 1,189
+     - 276
+   * - label_writer
+     - 973
+     - 192
+   * - config_ring
+     - 857
+     - 255
+   * - output_stream
+     - 518
+     - 132
+   * - config_sync
+     - 431
+     - 123
+   * - engine_bist
+     - 409
+     - 37
+   * - jtag_tap
+     - 192
+     - 54
