@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Run the reset bench on the RTL in four states and judge its last line.
-
-The bench asserts rst_n, ring_rst_n and trst_n with every clock running and
-then watches pix_tready, out_tvalid, out_tlast, ring_dout and tdo for unknown
-values. The simulator command and the sources follow --.
-"""
+"""Run the reset bench on the RTL in four states and judge its last line."""
 
 import argparse
 import pathlib

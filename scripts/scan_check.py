@@ -1,9 +1,8 @@
 #!/usr/bin/env python3
-"""Shift a pattern through every scan chain of a stitched netlist in the simulator.
+"""Shift patterns through every scan chain of a stitched netlist in the simulator.
 
-The chain file gives each chain's clock, ports and registers from scan input to
-scan output. The bench reads every register's Q by name, so a chain whose order
-differs from the file fails as well as one that loses or delays a bit.
+The bench reads every register's Q by its name in the chain file, so a chain
+whose order differs from the file fails, although it still shifts.
 """
 
 import argparse
@@ -39,7 +38,7 @@ def chain_table(chains_file):
     table = []
     for position, chain in enumerate(chains):
         index = port_index(chain["scan_in"], "scan_in")
-        if port_index(chain["scan_out"], "scan_out") != index or chain["index"] != position:
+        if port_index(chain["scan_out"], "scan_out") != index or chain["index"] != index or index != position:
             fail(f"chain {chain['index']} runs from {chain['scan_in']} to {chain['scan_out']}")
         if chain["clock"] not in CLOCKS:
             fail(f"chain {index} is on {chain['clock']}, which the bench does not drive")
