@@ -419,8 +419,28 @@ module merge_unit
       step_y = node_z;
       step_z = port_b_parent;
     end
-    step_done = (step_x == step_y) || (step_y == 8'd0);
   end
+
+  // The join test is taken for each step kind from the registers, except
+  // after a fold into the tentative node, so the level compare that picks the
+  // kind does not wait for an equality compare behind it.
+  logic done_climb;
+  logic done_fold;
+  logic done_link;
+
+  assign done_climb = (node_z == node_y) || (node_y == 8'd0);
+  assign done_fold = (node_x == port_b_parent) || (port_b_parent == 8'd0);
+  assign done_link = (node_y == node_z) || (node_z == 8'd0);
+  assign step_done = loop_climb ? done_climb : (loop_equal && loop_tentative) ? done_fold : done_link;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n && state == STATE_LOOP) begin
+      assert (step_done == ((step_x == step_y) || (step_y == 8'd0)))
+        else $error("merge unit: join test disagrees with the step");
+    end
+  end
+`endif
 
   logic staged_alias;
   logic staged_own;

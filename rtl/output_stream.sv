@@ -29,8 +29,6 @@ module output_stream (
       out_tdata <= '0;
       out_tlast <= 1'b0;
       out_tvalid <= 1'b0;
-      skid_data <= '0;
-      skid_last <= 1'b0;
       skid_valid <= 1'b0;
     end else if (out_free) begin
       if (skid_valid) begin
@@ -44,9 +42,19 @@ module output_stream (
         out_tvalid <= beat_taken;
       end
     end else if (beat_taken) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  // The skid register follows every beat offered while it is empty, so
+  // out_tready drives only the output register and the skid flag.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_data <= '0;
+      skid_last <= 1'b0;
+    end else if (beat_ready) begin
       skid_data <= beat_data;
       skid_last <= beat_last;
-      skid_valid <= 1'b1;
     end
   end
 

@@ -79,6 +79,8 @@ module engine_tb;
   longint next_left = 0;
   longint finish_walk = 0;
   longint finish_busy = 0;
+  longint loop_starts = 0;
+  longint loop_starts_root = 0;
   longint finish_undecided = 0;
 
   always @(posedge clk) begin
@@ -97,6 +99,10 @@ module engine_tb;
         if (dut.u_merge_unit.staged_own) next_own++;
       end else if (dut.u_merge_unit.left_pending) next_left++;
       else if (!dut.u_merge_unit.scan_done) next_scanning++;
+      if (dut.u_merge_unit.state_next == 5) begin
+        loop_starts++;
+        if (dut.u_merge_unit.node_z_next == 0) loop_starts_root++;
+      end
     end
   end
 
@@ -111,6 +117,7 @@ module engine_tb;
            finish_busy);
     $write("\nnext: staged %0d (own %0d), left %0d, scanning %0d\n", next_staged, next_own,
            next_left, next_scanning);
+    $write("loops: %0d started, %0d of them from a root\n", loop_starts, loop_starts_root);
   endtask
 
   function automatic logic [31:0] clamp(input logic [31:0] value, input logic [31:0] lowest,
