@@ -107,6 +107,10 @@ Each check was made to fail once on a bad input.
        the chain's wiring
      - ``scan-check``
      - ``chain 5: register 10 holds 0 after plane 0, expected 1``
+   * - copy of the chain file that puts chain 15 on ``clk``
+     - ``scan-check``
+     - ``chain 15: scan_out x after 257 shifts, expected 1``, since its
+       registers hold while ``ring_clk`` is still
    * - copy of the chain file without the last register of chain 2
      - ``scan-check``
      - ``11459 flops ... have a scan input, the chains list 11458``
