@@ -9,7 +9,7 @@ module siderite_mser_tb;
   localparam int MAX_JOBS = 128;
   localparam int RESET_IDLE_CYCLES = 10;
   localparam int CROSSING_CYCLES = 24;
-  localparam int STALL_LIMIT_CYCLES = 100000;
+  localparam int STALL_LIMIT_CYCLES = 20000;
   localparam int QUIET_CYCLES = 200;
 
   localparam int JOB_CASE = 0;
@@ -1430,6 +1430,7 @@ module siderite_mser_tb;
     for (int e = 0; e < ENGINES; e++)
       if (frame_count[e] > 0) begin
         void'(add_case_job(e, 0, MANGLE_NONE, 0));
+        void'(add_case_job(e, 0, MANGLE_NONE, 0));
         image[e] = job_config[e][0];
       end else
         image[e] = reset_config;
@@ -1519,7 +1520,7 @@ module siderite_mser_tb;
     // engines work after BIST
     for (int e = 0; e < ENGINES; e++) begin
       first[e] = 0;
-      last[e] = job_count[e] - 1;
+      last[e] = job_count[e] > 0 ? 0 : -1;
     end
     start_drivers(first, last, 0);
     wait_outputs_done();
@@ -1535,6 +1536,24 @@ module siderite_mser_tb;
     tap_status(status);
     if ((status & {ENGINES{2'b01}}) !== '0)
       fail($sformatf("TAP: BIST status %b after rst_n, done must clear", status));
+    if (failed)
+      return;
+
+    // Test mode opens every clock gate, so the BIST controllers now see every clk edge while
+    // idle. They must stay idle, and the engines must work as before.
+    @(negedge clk);
+    test_mode = 1'b1;
+    repeat (100) @(posedge clk);
+    tap_status(status);
+    if ((status & {ENGINES{2'b01}}) !== '0)
+      fail($sformatf("TAP: BIST status %b with test_mode high and no start, done must stay clear", status));
+    for (int e = 0; e < ENGINES; e++) begin
+      first[e] = 1;
+      last[e] = job_count[e] - 1;
+    end
+    start_drivers(first, last, 0);
+    wait_outputs_done();
+    $display("%0d ns: frame checked with test_mode high", $time);
   endtask
 
   // main sequence
