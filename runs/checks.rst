@@ -89,7 +89,9 @@ one-engine layout, and the RTL at commit 225ff0b.
      - 7 s
 
 The scan and BIST checks also passed on the clock-tree netlist
-(``CHECK_STAGE=cts``) of the same layout run.
+(``CHECK_STAGE=cts``) of the same layout run, and again on the next placed
+netlist (``c4ef93a95b0e...``) with the testbench of commit 9dd187b, whose TAP
+run ends with ``test_mode`` high. The corrupted word still failed there.
 
 Each check was made to fail once on a bad input.
 
