@@ -31,6 +31,7 @@ report_design_area
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_corner_slacks
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 flow_hook stage_paths
 save_stage

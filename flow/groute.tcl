@@ -11,14 +11,12 @@ dict for {layer adjustment} $LAYER_ADJUSTMENT {
 # global route and repair on its wires
 global_route -guide_file $stage_dir/route.guide -congestion_report_file $stage_dir/congestion.rpt
 estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+report_corner_slacks
+global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $HOLD_MARGIN_NS
 detailed_placement
-global_route -start_incremental
 global_route -end_incremental
 
 # antennas
@@ -30,6 +28,7 @@ report_design_area
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_corner_slacks
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_arrivals $stage_dir/clock_arrivals.txt
 flow_hook stage_paths

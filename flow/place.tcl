@@ -105,7 +105,7 @@ switch $::env(PLACE_STEP) {
         global_placement -skip_io -density $PLACE_DENSITY
     }
     global {
-        global_placement -timing_driven -density $PLACE_DENSITY
+        global_placement -timing_driven -routability_driven -density $PLACE_DENSITY
         estimate_parasitics -placement
         report_design_area
         report_worst_slack -max
@@ -127,6 +127,7 @@ switch $::env(PLACE_STEP) {
         report_checks -path_delay max -group_path_count 5 -format end
         report_worst_slack -max
         report_tns
+        report_corner_slacks
         report_check_types -max_slew -max_capacitance -max_fanout -violators
         flow_hook stage_paths
 

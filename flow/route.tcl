@@ -16,4 +16,5 @@ report_design_area
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_corner_slacks
 save_stage

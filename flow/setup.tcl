@@ -31,6 +31,10 @@ if {[file extension $stage_input] eq ".v"} {
 } else {
     read_db $stage_input
 }
+# Port delays count from the registers' mean clock arrival, once there is a tree to measure it on.
+if {$stage in {groute route final eco views}} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(FLOW_SDC)
 source $RC_SCRIPT
 set_dont_use $DONT_USE
@@ -141,6 +145,17 @@ proc report_clock_arrivals {file} {
         }
     }
     close $out
+}
+
+proc report_corner_slacks {} {
+    foreach corner $::CORNERS {
+        set scene [sta::find_scene $corner]
+        puts [format "slack %-4s setup WNS %.3f ns TNS %.2f ns, hold WNS %.3f ns TNS %.2f ns" $corner \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+    }
 }
 
 proc save_stage {} {

@@ -1,6 +1,6 @@
 set SIGNAL_LAYERS {Metal2 TopMetal1}
 set CLOCK_LAYERS {Metal3 TopMetal1}
-set LAYER_ADJUSTMENT {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set LAYER_ADJUSTMENT {Metal2 0.2 Metal3 0.1 Metal4 0 Metal5 0 TopMetal1 0}
 set FILL_CELLS {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set ANTENNA_DIODE sg13g2_antennanp
 set ROUTE_ITERATIONS 64
