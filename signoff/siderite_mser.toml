@@ -8,8 +8,8 @@ gds = "build/layout/gds/siderite_mser.gds"
 
 # the ten TopMetal1 taps on the north edge, as the supply grid step writes them
 [power]
-sources.VDD = [["TopMetal1", 155.375, 1955.600], ["TopMetal1", 776.880, 1955.600], ["TopMetal1", 1398.385, 1955.600], ["TopMetal1", 2019.890, 1955.600], ["TopMetal1", 2641.390, 1955.600]]
-sources.VSS = [["TopMetal1", 466.130, 1955.600], ["TopMetal1", 1087.630, 1955.600], ["TopMetal1", 1709.135, 1955.600], ["TopMetal1", 2330.640, 1955.600], ["TopMetal1", 2952.145, 1955.600]]
+sources.VDD = [["TopMetal1", 110.615, 1399.940], ["TopMetal1", 553.080, 1399.940], ["TopMetal1", 995.545, 1399.940], ["TopMetal1", 1438.010, 1399.940], ["TopMetal1", 1880.470, 1399.940]]
+sources.VSS = [["TopMetal1", 331.850, 1399.940], ["TopMetal1", 774.310, 1399.940], ["TopMetal1", 1216.775, 1399.940], ["TopMetal1", 1659.240, 1399.940], ["TopMetal1", 2101.705, 1399.940]]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
