@@ -209,9 +209,10 @@ CI_THREADS = 8
 CI_STEPS = \
 	"python3 model/gen_cases.py --check" \
 	"python3 -m pytest -q tests/model" \
-	"signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(CI_THREADS) --out build/signoff_function" \
+	"signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out build/signoff_function" \
 	"$(MAKE) --no-print-directory place" \
 	"$(MAKE) --no-print-directory floorplan-check" \
+	"$(MAKE) --no-print-directory checks CHECK_STAGE=detail" \
 	"$(MAKE) --no-print-directory signoff-early EARLY_DATABASE=$(LAYOUT_DIR)/detail/$(TOP).def EARLY_OUT=build/signoff_early_placed" \
 	"$(MAKE) --no-print-directory eqcheck"
 
