@@ -181,7 +181,7 @@ def case_sizes():
                         texture(rng, 3, 64, [30, 90, 150], 3),
                         "bits above the used bits are ignored (width 64, height 3)"))
 
-    # gray step 16 without noise, at half the cycles of a step-8 scene
+    # gray step 16 without noise, for 74,000 cycles against 125,000 at step 8
     tall = scene(rng, 1024, 16, 40, 16, 0, 0.0)
     frames.append(Frame(0, {"width": 16, "height": 1024, "area_open": 16, **small}, tall,
                         "tallest frame"))
@@ -355,7 +355,7 @@ def case_overflow():
     frames.append(Frame(0, normal, texture(rng, 8, 64, [40, 100, 160], 4, 0.5),
                         "normal frame after a node-table overflow"))
     # Fifteen waiting runs a row fill the store in 16 rows. One run a row would take 128 rows,
-    # and the compaction of every row end would then cost 70,000 cycles.
+    # and the compaction at every row end would then cost about 37,000 cycles a frame.
     for height, note in ((16, "run store exactly full, 16 headers and 240 runs"),
                          (17, "run store one entry over, at the header of row 16")):
         image = uniform(height, 16, 50)
