@@ -348,6 +348,10 @@ module merge_unit
         end
       end
       STATE_LOOP: begin
+        // the fold's fields come from the registers alone, only its valid waits on the reads
+        command.operation = NODE_FOLD_ALIAS;
+        command.source = loop_tentative ? node_y : node_x;
+        command.target = loop_tentative ? node_x : node_y;
         walk_request_label = step_z;
         if (loop_exit) begin
           walk_request_enable = carry && (node_z != 8'd0);
@@ -364,15 +368,10 @@ module merge_unit
           if (command_ready) begin
             alias_enable = 1'b1;
             command_valid = 1'b1;
-            command.operation = NODE_FOLD_ALIAS;
             if (loop_tentative) begin
-              command.source = node_y;
-              command.target = node_x;
               decided_enable = port_b_decided && !carry;
               decided_label = node_x;
             end else begin
-              command.source = node_x;
-              command.target = node_y;
               decided_enable = carry && !port_b_decided;
               decided_label = node_y;
             end

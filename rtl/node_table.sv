@@ -213,14 +213,16 @@ module node_table
   // free label, as it will be once the queued updates are written
   // The search result is registered, so it is a cycle old. A label taken in
   // that cycle is not offered again, and a label discarded in it shows one
-  // edge later, which free_settling tells the merge unit.
+  // edge later, which free_settling tells the merge unit. The valid flag of
+  // an allocated label is set at the request's own edge, ahead of the queued
+  // write, so the search needs no decode of the queued label.
   logic search_found;
   logic [7:0] search_label;
   logic offered_valid;
   logic [7:0] offered_label;
 
   priority_index u_free_index (
-    .vector((~valid | discard_bit) & ~allocate_bit & ~256'd1),
+    .vector((~valid | discard_bit) & ~256'd1),
     .found(search_found),
     .index(search_label),
     .first()
@@ -342,6 +344,10 @@ module node_table
   assign crossing_bit = crossing_enable ? (256'd1 << crossing_label) : '0;
   assign freed = discard_bit | (row_free ? ((closing & ~alias_flag) | alias_old) : '0);
 
+  logic [255:0] taken_bit;
+
+  assign taken_bit = allocate_enable ? (256'd1 << allocate_label) : '0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid <= '0;
@@ -356,7 +362,7 @@ module node_table
       decided <= '0;
       walk_pending <= '0;
     end else begin
-      valid <= ((valid | allocate_bit) & ~freed) & ~256'd1;
+      valid <= ((valid | taken_bit) & ~freed) & ~256'd1;
       alias_flag <= ((alias_flag | alias_bit) & ~allocate_bit & ~freed) & ~256'd1;
       if (row_free) begin
         alias_old <= alias_flag & ~alias_old;
@@ -417,10 +423,11 @@ module node_table
       stage_b <= '0;
       stage_c <= '0;
     end else begin
+      // the held command loads on every free cycle, off the valid decode
       if (second_pending) begin
         second_pending <= 1'b0;
-      end else if (command_valid && two_reads) begin
-        second_pending <= 1'b1;
+      end else begin
+        second_pending <= command_valid && two_reads;
         second_command <= command;
       end
       stage_a <= issue_slot;
