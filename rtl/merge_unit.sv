@@ -637,6 +637,41 @@ module merge_unit
     end
   end
 
+  // port labels after a loop step
+  // Each step kind gives its labels from registers and early tests, so the
+  // two level compares pick among them last.
+  logic [7:0] loop_port_a;
+  logic [7:0] loop_port_b;
+  logic [7:0] own_folded;
+  logic [7:0] own_joined;
+  logic [7:0] leave_b;
+
+  assign own_folded = (own == node_y) ? node_x : own;
+  assign own_joined = (own == node_x) ? node_y : own;
+  assign leave_b = (!left_pending && !staged_valid && scan_done) ? 8'd0 : staged_next;
+
+  always_comb begin
+    if (loop_exit) begin
+      loop_port_a = own;
+      loop_port_b = leave_b;
+    end else if (loop_climb) begin
+      loop_port_a = done_climb ? own : port_a_parent;
+      loop_port_b = done_climb ? leave_b : node_y;
+    end else if (!loop_equal) begin
+      loop_port_a = done_link ? own : port_b_parent;
+      loop_port_b = done_link ? leave_b : node_z;
+    end else if (!command_ready) begin
+      loop_port_a = node_z;
+      loop_port_b = node_y;
+    end else if (loop_tentative) begin
+      loop_port_a = done_fold ? own_folded : node_z;
+      loop_port_b = done_fold ? leave_b : port_b_parent;
+    end else begin
+      loop_port_a = done_link ? own_joined : port_b_parent;
+      loop_port_b = done_link ? leave_b : node_z;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port_a_label <= 8'd0;
@@ -648,17 +683,22 @@ module merge_unit
       left_read <= 1'b1;
     end else begin
       left_read <= (state_next == STATE_IDLE) || left_pending_next;
-      unique case (state_next)
-        STATE_FIND: port_a_label <= walk_label_next;
-        STATE_NEXT, STATE_FINISH: port_a_label <= own_next;
-        STATE_LOOP: port_a_label <= node_z_next;
-        default: port_a_label <= 8'd0;
-      endcase
-      unique case (state_next)
-        STATE_NEXT: port_b_label <= staged_next;
-        STATE_LOOP: port_b_label <= node_y_next;
-        default: port_b_label <= 8'd0;
-      endcase
+      if (state == STATE_LOOP) begin
+        port_a_label <= loop_port_a;
+        port_b_label <= loop_port_b;
+      end else begin
+        unique case (state_next)
+          STATE_FIND: port_a_label <= walk_label_next;
+          STATE_NEXT, STATE_FINISH: port_a_label <= own_next;
+          STATE_LOOP: port_a_label <= node_z_next;
+          default: port_a_label <= 8'd0;
+        endcase
+        unique case (state_next)
+          STATE_NEXT: port_b_label <= staged_next;
+          STATE_LOOP: port_b_label <= node_y_next;
+          default: port_b_label <= 8'd0;
+        endcase
+      end
     end
   end
 
