@@ -334,11 +334,6 @@ module merge_unit
           node_overflow = 1'b1;
         end
       end
-      STATE_FIND: begin
-        if (port_a_level == current.gray) begin
-          scan_stop = 1'b1;
-        end
-      end
       STATE_FOUND: begin
         if (command_ready) begin
           command_valid = 1'b1;

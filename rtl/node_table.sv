@@ -214,15 +214,15 @@ module node_table
   // The search result is registered, so it is a cycle old. A label taken in
   // that cycle is not offered again, and a label discarded in it shows one
   // edge later, which free_settling tells the merge unit. The valid flag of
-  // an allocated label is set at the request's own edge, ahead of the queued
-  // write, so the search needs no decode of the queued label.
+  // an allocated or discarded label changes at the request's own edge, ahead
+  // of the queued write, so the search needs no decode of a queued label.
   logic search_found;
   logic [7:0] search_label;
   logic offered_valid;
   logic [7:0] offered_label;
 
   priority_index u_free_index (
-    .vector((~valid | discard_bit) & ~256'd1),
+    .vector(~valid & ~256'd1),
     .found(search_found),
     .index(search_label),
     .first()
@@ -345,8 +345,10 @@ module node_table
   assign freed = discard_bit | (row_free ? ((closing & ~alias_flag) | alias_old) : '0);
 
   logic [255:0] taken_bit;
+  logic [255:0] released_bit;
 
   assign taken_bit = allocate_enable ? (256'd1 << allocate_label) : '0;
+  assign released_bit = discard_enable ? (256'd1 << discard_label) : '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -362,7 +364,8 @@ module node_table
       decided <= '0;
       walk_pending <= '0;
     end else begin
-      valid <= ((valid | taken_bit) & ~freed) & ~256'd1;
+      valid <= ((valid | taken_bit) & ~released_bit
+        & ~(row_free ? ((closing & ~alias_flag) | alias_old) : '0)) & ~256'd1;
       alias_flag <= ((alias_flag | alias_bit) & ~allocate_bit & ~freed) & ~256'd1;
       if (row_free) begin
         alias_old <= alias_flag & ~alias_old;

@@ -176,6 +176,26 @@ module region_filter
     endcase
   end
 
+  // Both selects are written out from the state, so only the entry select
+  // waits on the table read, and only through the resolve test.
+  logic fetch_next;
+  logic resolve_next;
+
+  always_comb begin
+    fetch_next = 1'b0;
+    unique case (compact_state)
+      COMPACT_IDLE: fetch_next = compact_start && (store_count != '0);
+      COMPACT_NEXT: fetch_next = !fetch_pop || (fetched_word[31] && !last_entry);
+      COMPACT_EMIT: fetch_next = compact_beat_taken ? !last_entry : 1'b0;
+      COMPACT_KEEP: fetch_next = !header_hold && !last_entry;
+      default: fetch_next = 1'b0;
+    endcase
+  end
+
+  assign resolve_next = !resolve_emit && resolve_climb
+    && ((compact_state == COMPACT_NEXT && fetch_pop && !fetched_word[31])
+        || compact_state == COMPACT_RESOLVE);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_fetched <= 1'b0;
@@ -184,8 +204,8 @@ module region_filter
       read_fetched <= 1'b0;
       read_entry <= 1'b0;
     end else begin
-      read_fetched <= (compact_next == COMPACT_NEXT);
-      read_entry <= (compact_next == COMPACT_RESOLVE);
+      read_fetched <= fetch_next;
+      read_entry <= resolve_next;
     end
   end
 
@@ -437,7 +457,7 @@ module region_filter
       stage1_valid <= stage_product_valid;
       stage1 <= stage_product;
       stage1_growth <= product_growth;
-      stage1_limit <= 29'(product_low) + {product_high, 4'd0};
+      stage1_limit <= {limit_high, limit_low[12:0], product_low[3:0]};
       stage2_valid <= stage1_valid;
       stage2 <= stage1;
       stage2_region <= (stage1.entry.area >= frame_config.area_min)
@@ -448,6 +468,26 @@ module region_filter
         && (stage1_growth <= stage1_limit);
     end
   end
+
+  // growth limit sum as a carry select of two 13-bit halves
+  logic [20:0] limit_addend;
+  logic [13:0] limit_low;
+  logic [11:0] limit_high;
+
+  assign limit_addend = product_low[24:4];
+  assign limit_low = {1'b0, limit_addend[12:0]} + {1'b0, product_high[12:0]};
+  assign limit_high = limit_low[13]
+    ? 12'({4'd0, limit_addend[20:13]} + product_high[24:13] + 12'd1)
+    : 12'({4'd0, limit_addend[20:13]} + product_high[24:13]);
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ({limit_high, limit_low[12:0], product_low[3:0]} == 29'(product_low) + {product_high, 4'd0})
+        else $error("region filter: growth limit sum disagrees");
+    end
+  end
+`endif
 
   assign step_difference = stage1.root ? ({2'b00, stage1.level} + 10'd1)
     : ({2'b00, stage1.level} - {2'b00, stage1.parent_level});
