@@ -55,7 +55,7 @@ $(eval $(call layout_stage,route,$(call LAYOUT_DB,groute),flow/route.tcl,flow/pi
 $(eval $(call layout_stage,final,$(call LAYOUT_DB,route),flow/final.tcl,flow/pins.tcl flow/config/route.tcl flow/config/cts.tcl,))
 $(eval $(call layout_stage,eco,$(call LAYOUT_DB,route),flow/eco.tcl,flow/config/route.tcl $(ECO_SCRIPT),ECO_SCRIPT=$(ECO_SCRIPT)))
 
-.PHONY: floorplan place cts groute route eco final gds views floorplan-check layout-images current-density
+.PHONY: floorplan place cts groute route eco final gds views floorplan-check route-check layout-images layout-picture current-density
 
 floorplan: $(call LAYOUT_DB,pdn)
 place: $(call LAYOUT_DB,detail)
@@ -120,11 +120,34 @@ current-density:
 	python3 scripts/current_density.py --ir $(CURRENT_DENSITY_RUN)/ir --def $(LAYOUT_DIR)/final/$(TOP).def \
 		--tech-lef $(TECH_LEF) --lef $(CELL_LEFS)
 
+# what the continuous integration asks of the routed design: legal placement, a connected supply, every net routed,
+# no router violation, no unconstrained endpoint or constraint that matches nothing, and no negative slack unless
+# signoff/pending lists it
+route-check: $(call LAYOUT_DB,route)
+	@mkdir -p $(LAYOUT_DIR)/route_check
+	@env FLOW_STAGE=route_check FLOW_HOOKS=$(PNR_HOOKS) FLOW_INPUT=$(call LAYOUT_DB,route) FLOW_OUTPUT=$(LAYOUT_DIR)/route_check \
+		FLOW_SDC=$(LAYOUT_SDC) $(PNR) $(PNR_FLAGS) flow/route_check.tcl > $(LAYOUT_DIR)/route_check/route_check.log 2>&1; \
+	status=$$?; \
+	grep -E '^(route check|slack)' $(LAYOUT_DIR)/route_check/route_check.log; \
+	if grep -E '\[WARNING STA-' $(LAYOUT_DIR)/route_check/route_check.log; then echo "route check FAIL constraints"; status=1; fi; \
+	test $$status -eq 0 || { tail -5 $(LAYOUT_DIR)/route_check/route_check.log; exit 1; }
+
 # floorplan and scan targets on the placed design
 floorplan-check: $(call LAYOUT_DB,detail)
 	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/detail/$(TOP).def --config flow/config \
 		--chains $(LAYOUT_DIR)/stitch/scan_chains.json --taps $(LAYOUT_DIR)/pdn/supply_taps.csv \
 		--lef $(TECH_LEF) $(CELL_LEFS)
+
+# pictures, drawn by the open tool from the DEF files; the picture of the run record shows the cells of the final
+# layout without wires, at a width that a document can show
+LAYOUT_PICTURE ?= runs/layout.png
+LAYOUT_PICTURE_WIDTH ?= 640
+layout-picture: $(call LAYOUT_DB,final)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_DIR)/final/$(TOP).def LAYOUT_IMAGE=$(LAYOUT_DIR)/final_cells.png \
+		LAYOUT_SUPPLY=off LAYOUT_WIRES=off LAYOUT_RESOLUTION=1.5 LAYOUT_LEFS="$(TECH_LEF) $(CELL_LEFS)" \
+		$(LAYOUT_VIEWER) flow/image.tcl > $(LAYOUT_DIR)/final_cells.log 2>&1 || { tail -5 $(LAYOUT_DIR)/final_cells.log; exit 1; }
+	klayout -b -r flow/scale_image.py -rd source=$(LAYOUT_DIR)/final_cells.png -rd output=$(LAYOUT_PICTURE) \
+		-rd width=$(LAYOUT_PICTURE_WIDTH)
 
 # pictures, drawn by the open tool from the DEF files
 LAYOUT_VIEWER ?= openroad -no_init -no_splash -exit

@@ -32,7 +32,7 @@ if {[file extension $stage_input] eq ".v"} {
     read_db $stage_input
 }
 # Port delays count from the registers' mean clock arrival, once there is a tree to measure it on.
-if {$stage in {groute route final eco views}} {
+if {$stage in {groute route final eco views route_check}} {
     set ::clock_tree_built 1
 }
 read_sdc $::env(FLOW_SDC)
