@@ -344,23 +344,18 @@ module region_filter
               header_hold <= 1'b1;
               read_index <= read_index + 9'd1;
             end else begin
+              // value and label load on every entry, the resolve test only picks the label
               entry_x_start <= fetched_word[29:20];
               entry_x_end <= fetched_word[19:10];
-              if (resolve_emit) begin
-                entry_value <= port_level;
-              end else if (resolve_climb) begin
-                entry_label <= port_parent;
-              end else begin
-                entry_label <= fetched_word[7:0];
-              end
+              entry_value <= port_level;
+              entry_label <= resolve_climb ? port_parent : fetched_word[7:0];
             end
           end
         end
 
         COMPACT_RESOLVE: begin
-          if (resolve_emit) begin
-            entry_value <= port_level;
-          end else if (resolve_climb) begin
+          entry_value <= port_level;
+          if (resolve_climb) begin
             entry_label <= port_parent;
           end
         end
