@@ -315,6 +315,56 @@ def case_backpressure():
     return frames
 
 
+def blob_row(height, blobs, background):
+    """Blobs side by side, each a block at its own level less its last trim pixels in raster
+    order, whose first core pixels stand 1 above it, so that area, level and growth are exact."""
+    width = sum(blob[0] + 2 for blob in blobs) + 2
+    image = uniform(height, width, background)
+    x = 2
+    for blob_width, blob_height, level, core, trim in blobs:
+        block = np.full(blob_width * blob_height, level, dtype=np.uint8)
+        block[:core] = level + 1
+        if trim:
+            block[-trim:] = background
+        image[1:1 + blob_height, x:x + blob_width] = block.reshape(blob_height, blob_width)
+        x += blob_width + 2
+    return image
+
+
+def config_bounds():
+    """Each limit with one blob on it and one a step past it, once at a value whose low bits are
+    ones and once at the next power of two, so that a held bit of the limit stuck at either
+    value changes a region."""
+    frames = []
+    for low in (True, False):
+        area_min, area_max = (63, 255) if low else (64, 256)
+        level_min, level_max = (63, 127) if low else (64, 128)
+        step, growth = (31, 127) if low else (32, 128)
+        areas = {"width": 0, "height": 0, "area_min": area_min, "area_max": area_max,
+                 "area_open": 0, "level_min": 0, "level_max": 255, "stability_step": 0,
+                 "growth_max": 255}
+        levels = dict(areas, area_min=0, area_max=1 << 20, level_min=level_min,
+                      level_max=level_max)
+        steps = dict(levels, level_min=0, level_max=255, stability_step=step, growth_max=growth)
+        # ring of 256 - core pixels around the core of a 16 x 16 blob, at the growth limit
+        core = 256 - growth
+        for raw, image, note in (
+                (areas, blob_row(18, [(8, 8, 150, 8, 65 - area_min), (8, 8, 150, 8, 64 - area_min),
+                                      (18, 15, 150, 220, 270 - area_max),
+                                      (18, 15, 150, 220, 269 - area_max)], 50),
+                 f"area_min {area_min} and area_max {area_max}, blobs on each and one past it"),
+                (levels, blob_row(10, [(8, 8, level, 32, 0) for level in
+                                       (level_min - 1, level_min, level_max, level_max + 1)], 20),
+                 f"level_min {level_min} and level_max {level_max}, blobs on each and one past it"),
+                (steps, blob_row(18, [(8, 8, 100 + step - 1, 40, 0), (8, 8, 100 + step, 40, 0),
+                                      (16, 16, 200, core, 0), (16, 16, 200, core - 1, 0)], 100),
+                 f"stability_step {step} and growth_max {growth}, blobs {step - 1} and {step} "
+                 f"above their parent, and growth of {growth} and {growth + 1} in 256")):
+            height, width = image.shape
+            frames.append(Frame(0, dict(raw, width=width, height=height), image, note))
+    return frames
+
+
 def case_config():
     rng = np.random.default_rng(700)
     image = texture(rng, 16, 80, [40, 40, 40, 70, 110], 5, 0.6)
@@ -330,7 +380,7 @@ def case_config():
         Frame(0, dict(first, area_open=0), texture(rng, 16, 80, [20, 90, 160, 230], 3),
               "area_open 0, every run keeps its gray"),
     ]
-    return frames
+    return frames + config_bounds()
 
 
 def case_resets():

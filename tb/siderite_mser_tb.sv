@@ -13,7 +13,7 @@ module siderite_mser_tb;
   localparam int QUIET_CYCLES = 200;
 
   localparam int JOB_CASE = 0;
-  localparam int JOB_UNIFORM = 1;
+  localparam int JOB_PEAKS = 1;
   localparam int MANGLE_NONE = 0;
   localparam int MANGLE_TLAST = 1;
   localparam int MANGLE_TUSER = 2;
@@ -361,14 +361,14 @@ module siderite_mser_tb;
     return j;
   endfunction
 
-  function automatic int add_uniform_job(int e, int width, int height, logic [7:0] value, engine_config_t config_bytes);
+  function automatic int add_peaks_job(int e, int width, int height, logic [7:0] value, engine_config_t config_bytes);
     int j;
     j = job_count[e];
     if (j >= MAX_JOBS) begin
       fail("too many jobs");
       return 0;
     end
-    job_kind[e][j] = JOB_UNIFORM;
+    job_kind[e][j] = JOB_PEAKS;
     job_frame[e][j] = -1;
     job_width[e][j] = width;
     job_height[e][j] = height;
@@ -381,18 +381,32 @@ module siderite_mser_tb;
     return j;
   endfunction
 
+  // One-pixel peaks 50 above the background in every sixteenth column, shifted by eight on
+  // odd rows so that no two touch. Two rows of them take 129 labels, well within the table.
+  function automatic logic [7:0] peak_pixel(logic [7:0] background, int x, int y);
+    return x % 16 == (y % 2 == 0 ? 12 : 4) ? background + 8'd50 : background;
+  endfunction
+
+  function automatic int peak_row_runs(logic [7:0] background, int width, int y);
+    int count = 1;
+    for (int x = 1; x < width; x++)
+      if (peak_pixel(background, x, y) != peak_pixel(background, x - 1, y))
+        count += 1;
+    return count;
+  endfunction
+
   function automatic logic [7:0] job_pixel(int e, int j, int k);
     logic [63:0] word;
-    if (job_kind[e][j] == JOB_UNIFORM)
-      return job_value[e][j];
+    if (job_kind[e][j] == JOB_PEAKS)
+      return peak_pixel(job_value[e][j], k % job_width[e][j], k / job_width[e][j]);
     word = case_word[frame_pixels_at[e][job_frame[e][j]] + k / 8];
     return word[8 * (k % 8) +: 8];
   endfunction
 
   function automatic string job_label(int e, int j);
     string label;
-    if (job_kind[e][j] == JOB_UNIFORM)
-      return $sformatf("engine %0d uniform %0dx%0d", e, job_width[e][j], job_height[e][j]);
+    if (job_kind[e][j] == JOB_PEAKS)
+      return $sformatf("engine %0d peaks %0dx%0d", e, job_width[e][j], job_height[e][j]);
     label = $sformatf("engine %0d frame %0d", e, job_frame[e][j]);
     if (job_mangle[e][j] == MANGLE_TLAST)
       label = {label, " (tlast error)"};
@@ -538,6 +552,7 @@ module siderite_mser_tb;
     int i;
     logic [63:0] beat;
     logic [63:0] second;
+    int x_start;
 
     j = head_job(e);
     run_set[e].delete();
@@ -548,12 +563,18 @@ module siderite_mser_tb;
     received_regions[e] = 0;
     expect_lost[e] = 1'b0;
 
-    if (job_kind[e][j] == JOB_UNIFORM) begin
-      // one run a row, and no region: a single node fails the growth test
-      for (int y = 0; y < job_height[e][j]; y++)
-        run_set[e][run_beat(y, 0, job_width[e][j] - 1, job_value[e][j])] = 1;
-      expect_runs[e] = job_height[e][j];
-      expect_end[e] = {4'hF, 8'h00, 16'd0, 20'(job_height[e][j]), 13'd0, 3'b000};
+    if (job_kind[e][j] == JOB_PEAKS) begin
+      // with area_open 0 every run keeps its gray, and no region: a peak fails the growth test
+      for (int y = 0; y * job_width[e][j] < job_sent_pixels[e][j]; y++) begin
+        x_start = 0;
+        for (int x = 1; x <= job_width[e][j]; x++)
+          if (x == job_width[e][j] || peak_pixel(job_value[e][j], x, y) != peak_pixel(job_value[e][j], x_start, y)) begin
+            run_set[e][run_beat(y, x_start, x - 1, peak_pixel(job_value[e][j], x_start, y))] = 1;
+            expect_runs[e] += 1;
+            x_start = x;
+          end
+      end
+      expect_end[e] = {4'hF, 8'h00, 16'd0, 20'(expect_runs[e]), 13'd0, 3'b000};
     end else begin
       f = job_frame[e][j];
       at = frame_expect_at[e][f];
@@ -1293,9 +1314,10 @@ module siderite_mser_tb;
   endtask
 
   // ring_rst_n alone, mid-frame. The next frame runs on the reset values and so is
-  // 1024 x 1024: three uniform rows show the width and, with area_open 0, runs released at
-  // once. rst_n then drops that frame, because a whole one would take a million cycles.
-  task automatic interrupt_with_ring_rst_n(int job_cut, int job_uniform, engine_config_t next_image [ENGINES]);
+  // 1024 x 1024: three rows of one-pixel peaks show the width and, with area_open 0, every
+  // run released at once with its own gray. rst_n then drops that frame, because a whole one
+  // would take a million cycles.
+  task automatic interrupt_with_ring_rst_n(int job_cut, int job_peaks, engine_config_t next_image [ENGINES]);
     logic [7:0] captured [RING_BYTES];
     int first [ENGINES];
     int last [ENGINES];
@@ -1303,15 +1325,24 @@ module siderite_mser_tb;
     bit zero_image;
     bit released;
     int s;
+    engine_config_t inverse_image [ENGINES];
+    int two_rows [ENGINES];
+
+    // The held configuration takes the inverse of every reset value just before ring_rst_n,
+    // so a held bit that the reset misses changes the next frame.
+    for (int e = 0; e < ENGINES; e++)
+      inverse_image[e] = ~reset_config;
+    ring_shift_image(inverse_image, captured);
 
     ready_percent = 70;
     for (int e = 0; e < ENGINES; e++) begin
       first[e] = job_cut;
-      last[e] = job_uniform;
+      last[e] = job_peaks;
       pixels_accepted[e] = 0;
     end
     start_drivers(first, last, 0);
     wait_accepted(0, job_sent_pixels[0][job_cut] / 3);
+    ring_pulse_update();
 
     @(posedge ring_clk);
     #13.0;
@@ -1347,19 +1378,23 @@ module siderite_mser_tb;
     $display("%0d ns: ring stages read %s after ring_rst_n, with the two shifts after release ignored",
              $time, reset_image ? "the reset values" : "zero");
 
+    for (int e = 0; e < ENGINES; e++)
+      two_rows[e] = peak_row_runs(job_value[e][job_peaks], job_width[e][job_peaks], 0)
+                    + peak_row_runs(job_value[e][job_peaks], job_width[e][job_peaks], 1);
     while (!failed && drivers_busy > 0)
       @(posedge clk);
     repeat (4096) begin
       released = 1'b1;
       for (int e = 0; e < ENGINES; e++)
-        if (!(frames_open(e) == 1 && head_job(e) == job_uniform && head_loaded[e] && received_runs[e] >= 2))
+        if (!(frames_open(e) == 1 && head_job(e) == job_peaks && head_loaded[e] && received_runs[e] >= two_rows[e]))
           released = 1'b0;
       if (released)
         break;
       @(posedge clk);
     end
     if (!released) begin
-      fail("after ring_rst_n the next frame did not release the runs of two 1024-wide rows");
+      fail($sformatf("after ring_rst_n the next frame did not release the %0d runs of its first two rows (%s, %0d runs)",
+                     two_rows[0], job_label(0, head_job(0)), received_runs[0]));
       return;
     end
     $display("%0d ns: the frame after ring_rst_n runs 1024 wide with area_open 0", $time);
@@ -1385,10 +1420,10 @@ module siderite_mser_tb;
       end
     for (int e = 0; e < ENGINES; e++) begin
       void'(add_case_job(e, 0, MANGLE_NONE, 0));
-      void'(add_uniform_job(e, 1024, 1024, 8'(100 + e), reset_config));
+      void'(add_peaks_job(e, 1024, 1024, 8'(100 + e), reset_config));
       job_sent_pixels[e][1] = 3 * 1024;
       void'(add_case_job(e, 1, MANGLE_NONE, 0));
-      void'(add_uniform_job(e, 1024, 1024, 8'(120 + e), reset_config));
+      void'(add_peaks_job(e, 1024, 1024, 8'(120 + e), reset_config));
       job_sent_pixels[e][3] = 3 * 1024;
       void'(add_case_job(e, 0, MANGLE_NONE, 0));
     end
