@@ -528,8 +528,6 @@ module node_table
   logic history1_valid;
   logic [7:0] history1_address;
   node_entry_t history1_entry;
-  logic history2_valid;
-  logic [7:0] history2_address;
   node_entry_t history2_entry;
 
   assign read_entry.area = read_word0[31:11];
@@ -539,10 +537,15 @@ module node_table
   assign read_entry.pending = read_word2[31:24];
   assign read_entry.y_min = read_word2[23:14];
 
+  // The address compares are made a cycle ahead against stage b, so the
+  // update starts from registered selects.
+  logic history1_hit;
+  logic history2_hit;
+
   always_comb begin
-    if (history1_valid && history1_address == stage_c.address) begin
+    if (history1_hit) begin
       current = history1_entry;
-    end else if (history2_valid && history2_address == stage_c.address) begin
+    end else if (history2_hit) begin
       current = history2_entry;
     end else begin
       current = read_entry;
@@ -551,18 +554,33 @@ module node_table
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      history1_hit <= 1'b0;
+      history2_hit <= 1'b0;
+    end else begin
+      history1_hit <= write_enable && write_address == stage_b.address;
+      history2_hit <= history1_valid && history1_address == stage_b.address;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (history1_hit == (history1_valid && history1_address == stage_c.address))
+        else $error("node table: forwarding selects disagree with the history");
+    end
+  end
+`endif
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       history1_valid <= 1'b0;
       history1_address <= 8'd0;
       history1_entry <= '0;
-      history2_valid <= 1'b0;
-      history2_address <= 8'd0;
       history2_entry <= '0;
     end else begin
       history1_valid <= write_enable;
       history1_address <= write_address;
       history1_entry <= written;
-      history2_valid <= history1_valid;
-      history2_address <= history1_address;
       history2_entry <= history1_entry;
     end
   end
