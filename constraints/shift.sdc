@@ -70,6 +70,10 @@ set_input_delay {*}$ring_edge -max 20 -add_delay [get_ports {test_mode scan_en}]
 set_input_delay {*}$ring_edge -min 0 -add_delay [get_ports {test_mode scan_en}]
 set_output_delay {*}$ring_edge -max 20 [get_ports {scan_out[15]}]
 set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[15]}]
+# scan_en arrives against both scan clocks, each delay serving its own chains, so neither is timed into the other
+# clock's registers, where the crossing bound of one clk period would apply to a 50 ns tester step.
+set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
 
 # resets
 # Each reset is asserted without a clock and released through a synchronizer (trst_n straight into the TAP), so its port is bounded like a crossing and its hold check is dropped.
