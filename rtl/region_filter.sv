@@ -477,7 +477,8 @@ module region_filter
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    // the products are data registers without a reset, so the check waits until they hold a value
+    if (rst_n && !$isunknown({product_low, product_high})) begin
       assert ({limit_high, limit_low[12:0], product_low[3:0]} == 29'(product_low) + {product_high, 4'd0})
         else $error("region filter: growth limit sum disagrees");
     end
