@@ -353,7 +353,8 @@ Resets
      - engines, their output streams, BIST controllers, the ``clk`` side of
        the configuration crossing
      - ``pix_tready`` stays low for at least 10 ``clk`` cycles after
-       ``rst_n`` rises
+       ``rst_n`` rises with ``test_mode`` low (9 with ``test_mode`` high,
+       because the synchronizer is bypassed)
    * - ``ring_rst_n``
      - ring stages, held configuration (to the reset values above), toggle
      - ``ring_shift`` and ``ring_update`` are ignored on the first 2 rising
