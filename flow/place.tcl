@@ -112,6 +112,8 @@ switch $::env(PLACE_STEP) {
         report_tns
     }
     detail {
+        # Every port meets a buffer of its own, so that the block's timing views hold at any outside load.
+        buffer_ports
         estimate_parasitics -placement
         repair_design
         report_worst_slack -max

@@ -4,3 +4,9 @@ place-2,same,detail placement (failed check),-5.30,-10018,,,,,,,,read-data regis
 place-3,same,detail placement,-1.21,-1193,,,,3884937,66,187,2.0,scan enable tree and read-data registers beyond the hold strip; before setup repair -3.06 and -4155
 cts-1,same,clock tree and repair,-1.34,-1462,0.10,,,4026089,68,150,2.6,macro clock pins -0.048 to +0.018 ns and port registers within 0.049 ns of the mean arrival
 groute-1,same,global route (failed),,,,"18% of the die over capacity, up to 1158%",,,,61,1.4,GRT-1285: 3484 nets across the north macro row of engine 1 for 2386 tracks; half of each engine's registers placed in the other band
+place-4,"ENGINES=1, 80,553 cells",detail placement,-0.39,-18.4,,,,,66.4,41,1.1,line buffer turned on the west edge; before setup repair -2.69 and -486
+cts-2,same,clock tree and repair,-0.46,-42.5,0.10,,,,68.4,89,2.0,fast-corner hold at the 0.1 ns margin; macro clock pins within -0.048 ns of the mean
+groute-2,same,global route (failed),,,,"6% of the die over 115%, up to 160% near (1828.8, 864.0) um",,,,,,GRT-0116 east of node bank 1 where the node table placed densest
+groute-3,same,global route and repair,-1.23,-141.2,0.098,"9,875 gcell edges over the adjusted capacity, all within free tracks",,,69.3,117,1.7,routability-driven placement; repair at global route lost 0.4 ns to detours
+route-1,same,final (extracted),-0.96,-130.6,0.067,none,0,2032477,68.6,64,2.0,"adjustments 0.2, 0.1, 0 above Metal3; platform LEFs; wire 7,366,863 um, 918,394 vias, antennas 0; global route -0.50 and detailed route -0.52 on estimates"
+route-2,same,final (extracted),-0.92,-123.5,0.056,none,0,2059126,69,120,1.9,"port buffers (42 in, 92 out); wire 7,370,332 um, 922,393 vias, antennas 0; route check fails only on slack"
