@@ -1,5 +1,7 @@
 set SIGNAL_LAYERS {Metal2 TopMetal1}
 set CLOCK_LAYERS {Metal3 TopMetal1}
+# Adjustments of 0.65 and 0.5 overflowed where the node table crowds east of node bank 1; at these the detailed
+# router still finishes in one to two minutes.
 set LAYER_ADJUSTMENT {Metal2 0.2 Metal3 0.1 Metal4 0 Metal5 0 TopMetal1 0}
 set FILL_CELLS {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set ANTENNA_DIODE sg13g2_antennanp
