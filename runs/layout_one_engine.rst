@@ -208,10 +208,27 @@ on route-1 took 28 minutes:
    * - slack, shift
      - fail, -17.77 ns from ``scan_en`` to the scan enable pins
 
-The shift-mode miss is a constraint and not a path: ``constraints/shift.sdc``
-gives ``scan_en`` an input delay of 20 ns against ``ring_clk`` as well as
-``clk``, and the sign-off bounds every path between the two clocks by the
-6.25 ns of ``max_delay_ns``.
+The shift-mode miss was a constraint and not a path: ``scan_en`` had an input
+delay of 20 ns against ``ring_clk`` as well as ``clk``, and the sign-off
+bounds every path between the two clocks by the 6.25 ns of ``max_delay_ns``.
+The shift constraints have since stopped timing that arrival into the other
+clock's registers.
+
+The electrical and slack checks were run again on route-2, with the port
+buffers and the mended shift constraints (14 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - electrical
+     - pass, 28 items
+   * - slack, shift
+     - pass
+   * - slack, func and bist
+     - fail, -0.89 ns at the slow corner, 405 endpoints, 110 ns in all, from
+       ``u_node_table.queued_link_parent[3]`` to ``u_node_table.child_match[16]``
 
 ``make current-density`` on the sign-off's currents, at 1.25 times the
 workload's power, passes with the worst segments at 45.1% of the limit on
