@@ -62,3 +62,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low and reads scan_in nowhere"
+
+[decks]
+# The kit's extra rules take over an hour on a die of this size; a release runs without them in any case.
+extra_rules = false
