@@ -200,8 +200,14 @@ EARLY_OUT ?= build/signoff_early_synth
 signoff-early: synth
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DATABASE) --out $(EARLY_OUT) -j 8
 
+# the whole sign-off, then the project's own checks on the final layout; every step runs and any miss fails the target
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j 8
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory current-density CURRENT_DENSITY_RUN=build/signoff/$(TOP) || status=1; \
+	$(MAKE) --no-print-directory floorplan-check || status=1; \
+	exit $$status
 
 # continuous integration
 # Each step runs in turn and the first failure stops the run; the last line counts the steps.
@@ -214,7 +220,8 @@ CI_STEPS = \
 	"$(MAKE) --no-print-directory floorplan-check" \
 	"$(MAKE) --no-print-directory checks CHECK_STAGE=detail" \
 	"$(MAKE) --no-print-directory signoff-early EARLY_DATABASE=$(LAYOUT_DIR)/detail/$(TOP).def EARLY_OUT=build/signoff_early_placed" \
-	"$(MAKE) --no-print-directory eqcheck"
+	"$(MAKE) --no-print-directory route-check" \
+	"$(MAKE) --no-print-directory eqcheck EQUIV_NETLIST=$(LAYOUT_DIR)/route/$(TOP).v EQUIV_SCAN=1"
 
 ci:
 	@passed=0; \
