@@ -214,8 +214,8 @@ bounds every path between the two clocks by the 6.25 ns of ``max_delay_ns``.
 The shift constraints have since stopped timing that arrival into the other
 clock's registers.
 
-The electrical and slack checks were run again on route-2, with the port
-buffers and the mended shift constraints (14 minutes):
+The electrical, slack and routing checks were run again on route-2, with the
+port buffers and the mended shift constraints (25 minutes):
 
 .. list-table::
    :header-rows: 1
@@ -224,8 +224,12 @@ buffers and the mended shift constraints (14 minutes):
      - Result
    * - electrical
      - pass, 28 items
+   * - routing
+     - pass, no router violation, open or short
    * - slack, shift
      - pass
+   * - hold, every mode
+     - pass, +0.054 ns at the fast corner
    * - slack, func and bist
      - fail, -0.89 ns at the slow corner, 405 endpoints, 110 ns in all, from
        ``u_node_table.queued_link_parent[3]`` to ``u_node_table.child_match[16]``
