@@ -1,16 +1,170 @@
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/pins.tcl
+source $flow_dir/config/eco.tcl
 set_propagated_clock [all_clocks]
 
-# The change itself is a script of database edits on the routed design, named by ECO_SCRIPT.
+# timing on the extracted wires of the routed design
+# New and changed nets take the global-route estimate, every other net keeps its extracted parasitics.
+estimate_parasitics -global_routing
+foreach corner $CORNERS {
+    read_spef -corner $corner $::env(FLOW_SPEF)
+}
+puts "eco before"
+report_tns
+report_corner_slacks
+
+# cells and net connections as routed
+set routed_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set routed_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set routed_nets [dict create]
+foreach net [$block getNets] {
+    dict set routed_nets [$net getName] [llength [$net getITerms]]
+}
+
 remove_fillers
 global_route -start_incremental
-source $::env(ECO_SCRIPT)
+
+# useful skew
+# A failing register gets a delay cell on its leaf clock net when its outputs and its hold check can spare the time.
+# Passes stack on the new nets, so a register can take more than one cell.
+proc register_margins {cell} {
+    set hold 1e9
+    set late 1e9
+    foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+        set slack [get_property $pin slack_min]
+        if {![get_property $pin is_clock] && $slack ne "" && $slack < $hold} {
+            set hold $slack
+        }
+    }
+    foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $late} {
+            set late $slack
+        }
+    }
+    return [list $hold $late]
+}
+
+set skew_cells 0
+for {set pass 1} {$pass <= $ECO_SKEW_PASSES} {incr pass} {
+    set leaf_nets [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.0] {
+        set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+        if {$cell eq "" || ![get_property [get_lib_cells -of_objects $cell] is_sequential]} {
+            continue
+        }
+        set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock==1"]
+        if {[llength $clock_pin] != 1} {
+            continue
+        }
+        lassign [register_margins $cell] hold late
+        set budget [expr {min(-[get_property $path slack], $late - $ECO_SKEW_SETUP_MARGIN, $hold - $ECO_SKEW_HOLD_MARGIN)}]
+        dict lappend leaf_nets [get_full_name [get_nets -of_objects $clock_pin]] [list $clock_pin $budget]
+    }
+    set inserted 0
+    dict for {net registers} $leaf_nets {
+        foreach {delay_cell delay} $ECO_SKEW_CELLS {
+            set pins {}
+            foreach register $registers {
+                if {[lindex $register 1] >= $delay} {
+                    lappend pins [lindex $register 0]
+                }
+            }
+            if {$pins ne ""} {
+                insert_buffer -buffer_cell $delay_cell -load_pins $pins -buffer_name eco_skew -net_name eco_skew_net
+                incr inserted
+                break
+            }
+        }
+    }
+    puts "useful skew pass $pass: $inserted delay cells on [dict size $leaf_nets] leaf nets"
+    incr skew_cells $inserted
+}
+
+if {[info exists ::env(ECO_SCRIPT)] && $::env(ECO_SCRIPT) ne ""} {
+    source $::env(ECO_SCRIPT)
+}
+
+# repair
+repair_timing -setup
+repair_timing -hold -hold_margin $ECO_HOLD_MARGIN_NS
+
+puts "eco before routing"
+report_tns
+report_corner_slacks
+
+# placement of new and resized cells only
+set added 0
+set resized 0
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $routed_cells $name]} {
+        incr added
+    } elseif {[lindex [dict get $routed_cells $name] 0] ne [[$inst getMaster] getName]} {
+        incr resized
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
 detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "eco cells: $added added, $resized resized, $skew_cells of them delay cells on clock leaves"
+
+# The wires of every new net, of every net that gained or lost a pin and of every net on a new, resized or moved
+# cell are removed, so that the router wires it again.
+set rewired [dict create]
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $routed_nets $name] || [dict get $routed_nets $name] != [llength [$net getITerms]]} {
+        dict set rewired $name $net
+    }
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed_cells $name] && [dict get $routed_cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            dict set rewired [$net getName] $net
+        }
+    }
+}
+dict for {name net} $rewired {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco nets rewired: [dict size $rewired]"
 global_route -end_incremental
+
+# route
 filler_placement $FILL_CELLS
 global_connect
-detailed_route -output_drc $stage_dir/eco_drc.rpt
+detailed_route -output_drc $stage_dir/eco_drc.rpt -bottom_routing_layer [lindex $SIGNAL_LAYERS 0] \
+    -top_routing_layer [lindex $SIGNAL_LAYERS 1] -droute_end_iter $ROUTE_ITERATIONS
+check_antennas
+save_stage
 
+# timing on extracted wires
+extract_parasitics -ext_model_file $RCX_RULES
+write_spef $stage_dir/$DESIGN.spef
+foreach corner $CORNERS {
+    read_spef -corner $corner $stage_dir/$DESIGN.spef
+}
+puts "eco after"
+report_design_area
 report_worst_slack -max
 report_worst_slack -min
-save_stage
+report_tns
+report_corner_slacks
+flow_hook stage_paths

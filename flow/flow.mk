@@ -52,8 +52,17 @@ $(eval $(call layout_stage,detail,$(call LAYOUT_DB,global),flow/place.tcl,flow/p
 $(eval $(call layout_stage,cts,$(call LAYOUT_DB,detail),flow/cts.tcl,flow/pins.tcl flow/config/cts.tcl,))
 $(eval $(call layout_stage,groute,$(call LAYOUT_DB,cts),flow/groute.tcl,flow/pins.tcl flow/config/route.tcl flow/config/cts.tcl,))
 $(eval $(call layout_stage,route,$(call LAYOUT_DB,groute),flow/route.tcl,flow/pins.tcl flow/config/route.tcl,))
-$(eval $(call layout_stage,final,$(call LAYOUT_DB,route),flow/final.tcl,flow/pins.tcl flow/config/route.tcl flow/config/cts.tcl,))
-$(eval $(call layout_stage,eco,$(call LAYOUT_DB,route),flow/eco.tcl,flow/config/route.tcl $(ECO_SCRIPT),ECO_SCRIPT=$(ECO_SCRIPT)))
+
+# timing ECO on the routed design, from the routed design's own extraction
+# The extraction runs as the final script in a stage of its own, because extracting drops the router's patches from
+# the database that the ECO goes on to save. It is timed as the final stage, with port delays from the built tree.
+# ECO_SCRIPT can name further edits, which run ahead of the repairs. LAYOUT_ECO=0 takes the final stage from route.
+LAYOUT_ECO ?= 1
+ECO_SCRIPT ?=
+$(eval $(call layout_stage,eco_input,$(call LAYOUT_DB,route),flow/final.tcl,flow/pins.tcl flow/config/route.tcl flow/config/cts.tcl,FLOW_STAGE=final))
+$(eval $(call layout_stage,eco,$(call LAYOUT_DB,route),flow/eco.tcl,$(LAYOUT_DIR)/eco_input/$(TOP).odb flow/pins.tcl flow/config/route.tcl flow/config/eco.tcl $(ECO_SCRIPT),FLOW_SPEF=$(LAYOUT_DIR)/eco_input/$(TOP).spef ECO_SCRIPT=$(ECO_SCRIPT)))
+FINAL_FROM = $(if $(filter 1,$(LAYOUT_ECO)),eco,route)
+$(eval $(call layout_stage,final,$(call LAYOUT_DB,$(FINAL_FROM)),flow/final.tcl,flow/pins.tcl flow/config/route.tcl flow/config/cts.tcl,))
 
 .PHONY: floorplan place cts groute route eco final gds views floorplan-check route-check layout-images layout-picture current-density
 
@@ -64,9 +73,7 @@ groute: $(call LAYOUT_DB,groute)
 route: $(call LAYOUT_DB,route)
 final: $(call LAYOUT_DB,final)
 
-eco: $(call LAYOUT_DB,route)
-	@test -n "$(ECO_SCRIPT)" || { echo "eco: give ECO_SCRIPT, the edits to apply to the routed design" >&2; exit 1; }
-	@$(MAKE) --no-print-directory $(call LAYOUT_DB,eco)
+eco: $(call LAYOUT_DB,eco)
 
 # GDS: the routed DEF streamed by KLayout, each cell replaced by its drawn layout from the kit
 LAYOUT_GDS = $(LAYOUT_DIR)/gds/$(TOP).gds
