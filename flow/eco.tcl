@@ -26,6 +26,87 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
+# Registers on port paths stay on their tree, because sign-off holds them near the mean clock arrival.
+set port_cells [dict create]
+foreach name [port_registers] {
+    dict set port_cells $name 1
+}
+
+# earlier launch
+proc driver_input_net {net} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+        return ""
+    }
+    set input [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction==input"]
+    if {[llength $input] != 1} {
+        return ""
+    }
+    return [get_nets -of_objects $input]
+}
+
+set launch_nets [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.0] {
+    set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+    if {$cell eq "" || ![get_property [get_lib_cells -of_objects $cell] is_sequential]
+        || [dict exists $port_cells [get_full_name $cell]]} {
+        continue
+    }
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock==1"]
+    if {[llength $clock_pin] != 1} {
+        continue
+    }
+    set late 1e9
+    foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+        set slack [get_property $pin slack_max]
+        if {![get_property $pin is_clock] && $slack ne "" && $slack < $late} {
+            set late $slack
+        }
+    }
+    set hold 1e9
+    foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack < $hold} {
+            set hold $slack
+        }
+    }
+    if {min($late - $ECO_SKEW_SETUP_MARGIN, $hold - $ECO_SKEW_HOLD_MARGIN) >= $ECO_ADVANCE_NS} {
+        dict set launch_nets [get_full_name [get_nets -of_objects $clock_pin]] [get_full_name $clock_pin] 1
+    }
+}
+
+set advance_cells 0
+dict for {leaf pins} $launch_nets {
+    set parent [driver_input_net [get_nets $leaf]]
+    if {$parent eq ""} {
+        continue
+    }
+    set source [driver_input_net $parent]
+    if {$source eq "" || [llength [get_pins -of_objects $source -filter "direction==input"]] >= $ECO_CLOCK_FANOUT} {
+        continue
+    }
+    incr advance_cells
+    set name eco_advance_$advance_cells
+    make_instance $name $ECO_ADVANCE_CELL
+    make_net ${name}_net
+    connect_pin [get_full_name $source] $name/A
+    connect_pin ${name}_net $name/X
+    set x 0
+    set y 0
+    foreach pin [dict keys $pins] {
+        disconnect_pin $leaf $pin
+        connect_pin ${name}_net $pin
+        set box [[[$block findITerm $pin] getInst] getBBox]
+        set x [expr {$x + [$box xMin]}]
+        set y [expr {$y + [$box yMin]}]
+    }
+    set inst [$block findInst $name]
+    $inst setLocation [expr {$x / [dict size $pins]}] [expr {$y / [dict size $pins]}]
+    $inst setPlacementStatus PLACED
+    [$block findNet ${name}_net] setSigType CLOCK
+}
+puts "earlier launch: $advance_cells buffers for [dict size $launch_nets] leaf nets"
+
 # useful skew
 # A failing register gets a delay cell on its leaf clock net when its outputs and its hold check can spare the time.
 # Passes stack on the new nets, so a register can take more than one cell.
@@ -52,7 +133,8 @@ for {set pass 1} {$pass <= $ECO_SKEW_PASSES} {incr pass} {
     set leaf_nets [dict create]
     foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.0] {
         set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
-        if {$cell eq "" || ![get_property [get_lib_cells -of_objects $cell] is_sequential]} {
+        if {$cell eq "" || ![get_property [get_lib_cells -of_objects $cell] is_sequential]
+            || [dict exists $port_cells [get_full_name $cell]]} {
             continue
         }
         set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock==1"]
@@ -115,7 +197,7 @@ foreach inst $held {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-puts "eco cells: $added added, $resized resized, $skew_cells of them delay cells on clock leaves"
+puts "eco cells: $added added, $resized resized, of them $skew_cells delay cells and $advance_cells buffers on the clock tree"
 
 # The wires of every new net, of every net that gained or lost a pin and of every net on a new, resized or moved
 # cell are removed, so that the router wires it again.
@@ -150,7 +232,7 @@ global_route -end_incremental
 # route
 filler_placement $FILL_CELLS
 global_connect
-detailed_route -output_drc $stage_dir/eco_drc.rpt -bottom_routing_layer [lindex $SIGNAL_LAYERS 0] \
+detailed_route -output_drc $stage_dir/route_drc.rpt -bottom_routing_layer [lindex $SIGNAL_LAYERS 0] \
     -top_routing_layer [lindex $SIGNAL_LAYERS 1] -droute_end_iter $ROUTE_ITERATIONS
 check_antennas
 save_stage
