@@ -70,10 +70,6 @@ set_input_delay {*}$ring_edge -max 20 -add_delay [get_ports {test_mode scan_en}]
 set_input_delay {*}$ring_edge -min 0 -add_delay [get_ports {test_mode scan_en}]
 set_output_delay {*}$ring_edge -max 20 [get_ports {scan_out[15]}]
 set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[15]}]
-# scan_en arrives against both scan clocks, each delay serving its own chains, so neither is timed into the other
-# clock's registers, where the crossing bound of one clk period would apply to a 50 ns tester step.
-set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
 
 # resets
 # Each reset is asserted without a clock and released through a synchronizer (trst_n straight into the TAP), so its port is bounded like a crossing and its hold check is dropped.
@@ -81,8 +77,9 @@ set_max_delay 6.25 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n trst
 set_false_path -hold -from [get_ports {rst_n ring_rst_n trst_n}]
 
 # crossings
-# Configuration reaches clk as held data qualified by a two-stage synchronized toggle, so one clk period bounds it.
-set_max_delay 6.25 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# In shift mode the tester steps clk and ring_clk together at 50 ns, so paths from ring_clk to clk, scan_en's among
+# them, are timed as one step. Their hold check is dropped, because the two trees differ by over a nanosecond and
+# the configuration path into clk is a synchronized crossing in functional use.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # BIST start crosses from the TAP to clk through a two-stage synchronizer.
 set_max_delay 6.25 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
