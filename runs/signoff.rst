@@ -2,7 +2,7 @@ Whole sign-off run
 ==================
 
 ``signoff run signoff/siderite_mser.toml -j 8`` ran once on a clean clone of
-commit 0bb3aab (one engine, RTL frozen at 71b32dd), after ``make gds`` had
+commit 0bb3aab (one engine, RTL as of 71b32dd), after ``make gds`` had
 rebuilt the layout from synthesis to a routed, filled and merged GDS in about
 13 minutes on 8 threads. The run took 39 minutes. The clone had no lock
 folder beside it, so ``lock`` read N/A there. The CI clone compares the lock
