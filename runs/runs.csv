@@ -11,3 +11,5 @@ groute-3,same,global route and repair,-1.23,-141.2,0.098,"9,875 gcell edges over
 route-1,same,final (extracted),-0.96,-130.6,0.067,none,0,2032477,68.6,64,2.0,"adjustments 0.2, 0.1, 0 above Metal3; platform LEFs; wire 7,366,863 um, 918,394 vias, antennas 0; global route -0.50 and detailed route -0.52 on estimates"
 route-2,same,final (extracted),-0.92,-123.5,0.056,none,0,2059126,69,120,1.9,"port buffers (42 in, 92 out); wire 7,370,332 um, 922,393 vias, antennas 0; route check fails only on slack"
 eco-1,same,final (extracted),-0.81,-94.1,0.061,none,0,2060607,69,33,2.2,"ECO on route-2: 139 delay cells on clock leaves, 8 earlier clock buffers, 7 hold buffers, 89 resized; 431 nets routed again; route check fails only on slack"
+route-3,"ENGINES=1, 82,691 cells (0bb3aab, clean clone)",final (extracted),-0.393,-8.93,0.065,none,0,,67.6,780,2.4,"make gds from a clean clone in about 13 minutes; placed -0.389 and -6.40; global route -0.182 before repair"
+signoff-1,same,whole sign-off run,-0.567,,0.057,none,0,,67.6,2340,,"SIGNOFF FAIL: 25 checks pass, slack, constrained, goals and record fail (runs/signoff.rst)"
