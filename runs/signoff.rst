@@ -91,7 +91,16 @@ Own checks
 
 ``make checks`` on the placed netlist passed the scan shift through all 16
 chains, the four-state reset check and BIST on the gate-level netlist
-(``runs/checks.rst``). ``make current-density`` was started on this run's
-current files and is recorded in ``runs/layout_one_engine.rst`` from the
-earlier quick run (45.1% of the limit on Metal1 at 1.25 times peak, limit
-70%).
+(``runs/checks.rst``). ``make current-density`` on this run's current files, at 1.25 times the
+workload's power, found every matched segment within its limit and still
+failed, because 3 VSS segments outside the macros match no supply wire or via
+in the final DEF::
+
+  pass  VDD Metal1: 0.403 mA/um at (1951.7, 1379.7), 40.3% of the limit 1.0
+  pass  VSS Metal1: 0.326 mA/um at (2036.2, 1375.9), 32.6% of the limit 1.0
+  pass  VDD TopMetal1: 0.755 mA/um at (545.4, 1370.9), 5.0% of the limit 15.0
+  FAIL  VSS: 3 segments outside the macros match no supply wire or via in the DEF
+
+The earlier quick run on the working layout passed at 45.1% on Metal1
+(``runs/layout_one_engine.rst``). The unmatched segments are not explained
+yet.
