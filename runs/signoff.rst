@@ -104,3 +104,25 @@ in the final DEF::
 The earlier quick run on the working layout passed at 45.1% on Metal1
 (``runs/layout_one_engine.rst``). The unmatched segments are not explained
 yet.
+
+Second run
+----------
+
+The whole run was repeated with ``--record`` on a clean clone of commit
+80de560 (the shift constraints fixed, the ECO stage in the flow), after
+``make gds``. It wrote ``runs/signoff.csv`` and ended::
+
+  OPEN  slack        58 of 60 items passed, 775 s
+        fail setup/func/slow_1p08V_125C: -0.25204 ns (at least 0), g_engine[0].u_engine.u_merge_unit.port_a_label[7]$_DFF_PP0_/Q
+        to g_engine[0].u_engine.u_closure_scan.port_b_label[7]$_DFF_PP0_/D; 29 of 23270 endpoints miss, by 1.735 ns in all
+  PASS  constrained  26 of 26 items passed, 1614 s
+  OPEN  goals        0 of 1 items passed, 0 s
+  FAIL  record       0 of 1 items passed, 0 s
+        fail pending/*: nothing fails under the pending row siderite_mser:record: remove the row
+  SIGNOFF FAIL siderite_mser (not signed off): 26 passed; failed: record; open: slack, goals
+
+Every other check passed again (bench, coverage, mutants, gatesim, equiv, rtl,
+crossings, DRC, LVS, antenna, routing, IR, power, clocks, electrical). The
+record row was then removed from ``signoff/pending``, so the only open items
+of this run are slack (-0.252 ns) and the scene goal. Hold was +0.059 ns and
+the workload's power 112.8 mW.
