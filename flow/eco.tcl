@@ -6,9 +6,7 @@ set_propagated_clock [all_clocks]
 # timing on the extracted wires of the routed design
 # New and changed nets take the global-route estimate, every other net keeps its extracted parasitics.
 estimate_parasitics -global_routing
-foreach corner $CORNERS {
-    read_spef -corner $corner $::env(FLOW_SPEF)
-}
+read_corner_spefs $::env(FLOW_SPEF)
 puts "eco before"
 report_tns
 report_corner_slacks
@@ -240,9 +238,7 @@ save_stage
 # timing on extracted wires
 extract_parasitics -ext_model_file $RCX_RULES
 write_spef $stage_dir/$DESIGN.spef
-foreach corner $CORNERS {
-    read_spef -corner $corner $stage_dir/$DESIGN.spef
-}
+read_corner_spefs $stage_dir/$DESIGN.spef
 puts "eco after"
 report_design_area
 report_worst_slack -max

@@ -8,9 +8,7 @@ save_stage
 # timing on extracted wires
 extract_parasitics -ext_model_file $RCX_RULES
 write_spef $stage_dir/$DESIGN.spef
-foreach corner $CORNERS {
-    read_spef -corner $corner $stage_dir/$DESIGN.spef
-}
+read_corner_spefs $stage_dir/$DESIGN.spef
 report_design_area
 report_worst_slack -max
 report_worst_slack -min

@@ -49,9 +49,7 @@ if {[string trim $unconstrained] ne ""} {
 # A miss passes only while the sign-off's pending list names the slack check.
 extract_parasitics -ext_model_file $RCX_RULES
 write_spef $stage_dir/$DESIGN.spef
-foreach corner $CORNERS {
-    read_spef -corner $corner $stage_dir/$DESIGN.spef
-}
+read_corner_spefs $stage_dir/$DESIGN.spef
 report_corner_slacks
 set pending 0
 set pending_file [file join $flow_dir .. signoff pending]

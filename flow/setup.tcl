@@ -36,7 +36,31 @@ if {$stage in {groute route final eco views route_check}} {
     set ::clock_tree_built 1
 }
 read_sdc $::env(FLOW_SDC)
+
+# wire values
+# Sign-off extracts once and reads the slow corner with 1.12 times the capacitance and the fast corner with 0.88
+# times (C_UNIT of its SPEF files). The platform's values are taken for every corner and scaled the same way, so that
+# the estimates and repairs here see the corners that sign-off times.
+set rc_calls {}
+rename set_layer_rc flow_set_layer_rc
+rename set_wire_rc flow_set_wire_rc
+proc set_layer_rc {args} { lappend ::rc_calls [list flow_set_layer_rc $args] }
+proc set_wire_rc {args} { lappend ::rc_calls [list flow_set_wire_rc $args] }
 source $RC_SCRIPT
+rename set_layer_rc {}
+rename set_wire_rc {}
+rename flow_set_layer_rc set_layer_rc
+rename flow_set_wire_rc set_wire_rc
+foreach corner $CORNERS {
+    foreach call $rc_calls {
+        lassign $call command arguments
+        set at [lsearch -exact $arguments -capacitance]
+        if {$at >= 0} {
+            lset arguments [expr {$at + 1}] [expr {[lindex $arguments [expr {$at + 1}]] * $CAPACITANCE_SCALE($corner)}]
+        }
+        [string map {flow_ {}} $command] {*}$arguments -corner $corner
+    }
+}
 set_dont_use $DONT_USE
 
 set block [ord::get_db_block]
@@ -48,6 +72,15 @@ proc microns {value} {
 
 proc dbu {value} {
     return [expr {round($value * $::dbu)}]
+}
+
+# extracted parasitics for every corner, with sign-off's capacitance scale
+proc read_corner_spefs {spef} {
+    foreach corner $::CORNERS {
+        set scaled [file rootname $spef].$corner.spef
+        exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $::CAPACITANCE_SCALE($corner) PF/" $spef > $scaled
+        read_spef -corner $corner $scaled
+    }
 }
 
 # Names come back from the database with escaped brackets; compare them without.

@@ -12,8 +12,12 @@ set MACROS {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 set CELL_LEFS [list $PLATFORM_LEF/sg13g2_stdcell.lef]
 foreach macro $MACROS { lappend CELL_LEFS $KIT/sg13g2_sram/lef/$macro.lef }
 set CORNERS {slow fast}
-set LIBERTY(slow) [list $KIT/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
-set LIBERTY(fast) [list $KIT/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+# The cells' timing is the flow platform's copy of the kit's Liberty, which sign-off reads too.
+set PLATFORM_LIB [file dirname $PLATFORM_LEF]/lib
+set LIBERTY(slow) [list $PLATFORM_LIB/sg13g2_stdcell_slow_1p08V_125C.lib]
+set LIBERTY(fast) [list $PLATFORM_LIB/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set CAPACITANCE_SCALE(slow) 1.12
+set CAPACITANCE_SCALE(fast) 0.88
 foreach macro $MACROS {
     lappend LIBERTY(slow) $KIT/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
     lappend LIBERTY(fast) $KIT/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
