@@ -60,6 +60,16 @@ class Shapes:
                 return box, value
         return None
 
+    def meeting(self, box):
+        """First shape that meets a box, such as the span between the two nodes of a via branch."""
+        x1, y1, x2, y2 = box
+        for bx in range(int(x1 // BIN_UM), int(x2 // BIN_UM) + 1):
+            for by in range(int(y1 // BIN_UM), int(y2 // BIN_UM) + 1):
+                for shape, value in self.bins.get((bx, by), []):
+                    if shape[0] <= x2 + 1e-3 and x1 <= shape[2] + 1e-3 and shape[1] <= y2 + 1e-3 and y1 <= shape[3] + 1e-3:
+                        return shape, value
+        return None
+
     def width_at(self, x, y, horizontal):
         """Widest wire across the segment's direction that holds the point."""
         best = None
@@ -178,6 +188,10 @@ def check_net(path, scale, share, limits, cut_layers, shapes, vias, macros):
                 found = None
                 for point in (middle, (xa, ya), (xb, yb)):
                     found = found or (vias[pair].holding(*point) if pair in vias else None)
+                # The grid model can join a via array at nodes just outside its cuts, so the span between the two
+                # nodes is searched last.
+                if found is None and pair in vias:
+                    found = vias[pair].meeting((min(xa, xb), min(ya, yb), max(xa, xb), max(ya, yb)))
                 if found is None:
                     if inside(middle, macros):
                         in_macros += 1
