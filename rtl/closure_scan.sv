@@ -92,8 +92,9 @@ module closure_scan
   logic [7:0] fold_first;
   logic [255:0] unfolded;
 
+  // a touched node that an earlier walk marked alive needs no walk of its own
   priority_index u_touched_index (
-    .vector(touched),
+    .vector(touched & ~alive),
     .found(touched_found),
     .index(touched_first),
     .first(touched_first_bit)
