@@ -122,6 +122,7 @@ module region_filter
   logic compact_beat_taken;
   logic resolve_emit;
   logic resolve_climb;
+  logic keep_direct;
 
   assign compact_done = (compact_state == COMPACT_DONE);
 
@@ -147,6 +148,8 @@ module region_filter
             compact_next = COMPACT_EMIT;
           end else if (resolve_climb) begin
             compact_next = COMPACT_RESOLVE;
+          end else if (keep_direct) begin
+            compact_next = last_entry ? COMPACT_DONE : COMPACT_NEXT;
           end else begin
             compact_next = COMPACT_KEEP;
           end
@@ -185,7 +188,7 @@ module region_filter
     fetch_next = 1'b0;
     unique case (compact_state)
       COMPACT_IDLE: fetch_next = compact_start && (store_count != '0);
-      COMPACT_NEXT: fetch_next = !fetch_pop || (fetched_word[31] && !last_entry);
+      COMPACT_NEXT: fetch_next = !fetch_pop || ((fetched_word[31] || keep_direct) && !last_entry);
       COMPACT_EMIT: fetch_next = compact_beat_taken ? !last_entry : 1'b0;
       COMPACT_KEEP: fetch_next = !header_hold && !last_entry;
       default: fetch_next = 1'b0;
@@ -250,6 +253,10 @@ module region_filter
 
   assign resolve_emit = port_decided || (port_closing && port_parent == 8'd0);
   assign resolve_climb = (port_alias || port_closing) && port_parent != 8'd0;
+
+  // A run that stays under its own label is written back on the cycle it
+  // leaves the queue. Only a run behind a held header takes the keep state.
+  assign keep_direct = !fetched_word[31] && !resolve_emit && !resolve_climb && !header_hold;
 
   // appends and compaction share the write port
   logic append_header;
@@ -342,6 +349,12 @@ module region_filter
             if (fetched_word[31]) begin
               entry_row <= fetched_word[9:0];
               header_hold <= 1'b1;
+              read_index <= read_index + 9'd1;
+            end else if (keep_direct) begin
+              write_enable <= 1'b1;
+              write_address <= write_index[7:0];
+              write_word <= {2'b00, fetched_word[29:10], 2'b00, fetched_word[7:0]};
+              write_index <= write_index + 9'd1;
               read_index <= read_index + 9'd1;
             end else begin
               // value and label load on every entry, the resolve test only picks the label
