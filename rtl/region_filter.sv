@@ -350,13 +350,17 @@ module region_filter
               entry_row <= fetched_word[9:0];
               header_hold <= 1'b1;
               read_index <= read_index + 9'd1;
-            end else if (keep_direct) begin
-              write_enable <= 1'b1;
+            end else begin
+              // The write-back word loads on every run entry and only its
+              // enable waits on the resolve test, to keep the table read off
+              // the data mux.
+              write_enable <= keep_direct;
               write_address <= write_index[7:0];
               write_word <= {2'b00, fetched_word[29:10], 2'b00, fetched_word[7:0]};
-              write_index <= write_index + 9'd1;
-              read_index <= read_index + 9'd1;
-            end else begin
+              if (keep_direct) begin
+                write_index <= write_index + 9'd1;
+                read_index <= read_index + 9'd1;
+              end
               // value and label load on every entry, the resolve test only picks the label
               entry_x_start <= fetched_word[29:20];
               entry_x_end <= fetched_word[19:10];
