@@ -137,8 +137,14 @@ module merge_unit
   logic [7:0] scan_read_address;
   logic [9:0] scan_last_column;
   logic scan_allowed;
+  logic scan_prefetch;
 
   assign scan_last_column = head.row_end ? head.x_end : head.x_end + 10'd1;
+
+  // The row above may be read ahead of the scan only while the row goes on.
+  // A row's first run waits in the start state until the row before is written.
+  assign scan_prefetch = !flush && !current.row_end
+    && (state != STATE_START || current.x_start != 10'd0);
 
   upper_scan u_upper_scan (
     .clk(clk),
@@ -149,6 +155,7 @@ module merge_unit
     .x_start(head.x_start),
     .x_end(head.x_end),
     .last_column(scan_last_column),
+    .prefetch(scan_prefetch),
     .carry_valid(head.x_start != 10'd0),
     .carry_label(carry_label),
     .label_valid(scan_label_valid),

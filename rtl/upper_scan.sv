@@ -7,6 +7,7 @@ module upper_scan (
   input logic [9:0] x_start,
   input logic [9:0] x_end,
   input logic [9:0] last_column,
+  input logic prefetch,
   input logic carry_valid,
   input logic [7:0] carry_label,
   output logic label_valid,
@@ -37,32 +38,34 @@ module upper_scan (
   assign emit_free = !emit_valid || label_take;
   assign in_range = (column <= {1'b0, column_end});
 
-  // four words of the row above, held by the low bits of their index, and
+  // eight words of the row above, held by the low bits of their index, and
   // up to three reads in flight to cover the line buffer latency
-  logic [3:0] slot_valid;
-  logic [7:0] slot_index [4];
-  logic [63:0] slot_data [4];
+  localparam int SLOTS = 8;
+
+  logic [SLOTS-1:0] slot_valid;
+  logic [7:0] slot_index [SLOTS];
+  logic [63:0] slot_data [SLOTS];
   logic [2:0] flight_valid;
   logic [7:0] flight_index [3];
   logic [7:0] word;
   logic word_hit;
   logic [63:0] word_data;
-  logic [3:0] ahead_missing;
-  logic [7:0] ahead_word [4];
+  logic [SLOTS-1:0] ahead_missing;
+  logic [7:0] ahead_word [SLOTS];
   logic request_found;
   logic [7:0] request_word;
 
   assign word = column[9:2];
-  assign word_hit = slot_valid[word[1:0]] && (slot_index[word[1:0]] == word);
-  assign word_data = slot_data[word[1:0]];
+  assign word_hit = slot_valid[word[2:0]] && (slot_index[word[2:0]] == word);
+  assign word_data = slot_data[word[2:0]];
 
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < SLOTS; k++) begin
       ahead_word[k] = word + 8'(k);
       // Reads run ahead of the run into the row above. This is safe because
       // the labels of the current row are only written behind the scan.
-      ahead_missing[k] = (ahead_word[k] >= word)
-        && !(slot_valid[ahead_word[k][1:0]] && slot_index[ahead_word[k][1:0]] == ahead_word[k]);
+      ahead_missing[k] = (ahead_word[k] >= word) && (active || k < SLOTS - 1)
+        && !(slot_valid[ahead_word[k][2:0]] && slot_index[ahead_word[k][2:0]] == ahead_word[k]);
       for (int f = 0; f < 3; f++) begin
         if (flight_valid[f] && flight_index[f] == ahead_word[k]) begin
           ahead_missing[k] = 1'b0;
@@ -71,7 +74,7 @@ module upper_scan (
     end
     request_found = 1'b0;
     request_word = word;
-    for (int k = 3; k >= 0; k--) begin
+    for (int k = SLOTS - 1; k >= 0; k--) begin
       if (ahead_missing[k]) begin
         request_found = 1'b1;
         request_word = ahead_word[k];
@@ -79,7 +82,9 @@ module upper_scan (
     end
   end
 
-  assign read_request = active && in_range && request_found;
+  // Between runs of a row the reads stop a word short of a full window, so
+  // the slot of the next run's first word stays in place.
+  assign read_request = request_found && (active ? in_range : prefetch);
   assign read_address = request_word;
 
   // next change of label in the current word
@@ -164,7 +169,7 @@ module upper_scan (
     if (!rst_n) begin
       slot_valid <= '0;
       flight_valid <= '0;
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < SLOTS; k++) begin
         slot_index[k] <= 8'd0;
         slot_data[k] <= '0;
       end
@@ -177,9 +182,9 @@ module upper_scan (
       flight_index[1] <= flight_index[0];
       flight_index[2] <= flight_index[1];
       if (read_valid && flight_valid[2]) begin
-        slot_valid[flight_index[2][1:0]] <= 1'b1;
-        slot_index[flight_index[2][1:0]] <= flight_index[2];
-        slot_data[flight_index[2][1:0]] <= read_data;
+        slot_valid[flight_index[2][2:0]] <= 1'b1;
+        slot_index[flight_index[2][2:0]] <= flight_index[2];
+        slot_data[flight_index[2][2:0]] <= read_data;
       end
       if (invalidate) begin
         slot_valid <= '0;
