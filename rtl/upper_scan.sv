@@ -113,6 +113,36 @@ module upper_scan (
 
   assign word_last = ({word, 2'b11} >= column_end);
 
+  // the word after, stepped through in the same cycle when the current word holds no change
+  logic [7:0] after_word;
+  logic after_hit;
+  logic [63:0] after_data;
+  logic [7:0] after_label [4];
+  logic [3:0] after_change;
+  logic after_found;
+  logic [1:0] after_lane;
+  logic after_last;
+
+  assign after_word = word + 8'd1;
+  assign after_hit = slot_valid[after_word[2:0]] && (slot_index[after_word[2:0]] == after_word);
+  assign after_data = slot_data[after_word[2:0]];
+  assign after_last = ({after_word, 2'b11} >= column_end);
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      after_label[lane] = after_data[lane*16+8 +: 8];
+      after_change[lane] = ({after_word, 2'(lane)} <= column_end) && (after_label[lane] != last_label);
+    end
+    after_found = 1'b0;
+    after_lane = 2'd0;
+    for (int lane = 3; lane >= 0; lane--) begin
+      if (after_change[lane]) begin
+        after_found = 1'b1;
+        after_lane = 2'(lane);
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
@@ -140,6 +170,8 @@ module upper_scan (
       end
       if (active && word_hit && word == column_x_end[9:2]) begin
         end_label <= lane_label[column_x_end[1:0]];
+      end else if (active && after_hit && after_word == column_x_end[9:2]) begin
+        end_label <= after_label[column_x_end[1:0]];
       end
       if (active && !in_range) begin
         if (emit_free) begin
@@ -157,8 +189,21 @@ module upper_scan (
         end else if (word_last) begin
           column <= {1'b0, column_end} + 11'd1;
           active <= 1'b0;
+        end else if (!after_hit) begin
+          column <= {1'b0, after_word, 2'b00};
+        end else if (after_found) begin
+          emit_valid <= 1'b1;
+          emit_label <= after_label[after_lane];
+          last_label <= after_label[after_lane];
+          column <= {1'b0, after_word, after_lane} + 11'd1;
+          if ({after_word, after_lane} == column_end) begin
+            active <= 1'b0;
+          end
+        end else if (after_last) begin
+          column <= {1'b0, column_end} + 11'd1;
+          active <= 1'b0;
         end else begin
-          column <= {1'b0, word + 8'd1, 2'b00};
+          column <= {1'b0, word + 8'd2, 2'b00};
         end
       end
     end
