@@ -196,12 +196,14 @@ Run queue
 The run detector pushes an entry into the run queue as soon as a run ends,
 when a pixel of another gray or the row end arrives. An entry holds the row,
 ``x_start``, ``x_end`` and gray of the run, with flags for the last run of a
-row, the first and last run of a frame and a framing error. The queue holds 16
+row, the first and last run of a frame and a framing error. The queue holds 32
 entries (``RUN_QUEUE_DEPTH``). The detector takes no pixel while fewer than
 two entries are free, because one pixel can close a run and end a row at once.
-The input therefore stalls only while the merge unit is 15 runs behind, which
+The input therefore stalls only while the merge unit is 31 runs behind, which
 happens during long merges or when a closure scan has not finished before the
-next row ends.
+next row ends. With about 11 pixels a run in a natural scene, 31 runs cover
+some 350 cycles of input, more than the 190 cycles that a row end of the scene
+case takes.
 
 A run reaches its node-table write within 7 cycles of its last pixel's
 handshake at the input port when no merge is pending, its upper neighbours

@@ -45,7 +45,7 @@ package mser_pkg;
   };
 
   // engine core
-  localparam int unsigned RUN_QUEUE_DEPTH = 16;
+  localparam int unsigned RUN_QUEUE_DEPTH = 32;
   localparam int unsigned RUN_STORE_ENTRIES = 256;
 
   typedef struct packed {
