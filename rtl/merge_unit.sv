@@ -70,6 +70,7 @@ module merge_unit
   output logic [9:0] release_x_end,
   output logic [7:0] release_value,
   input logic release_ready,
+  input logic handoff_ready,
   output logic store_valid,
   output logic [9:0] store_row,
   output logic [9:0] store_x_start,
@@ -120,9 +121,11 @@ module merge_unit
   logic [7:0] node_z;
   logic [7:0] level_x;
   logic carry;
+  logic finish_take;
+  logic own_decided;
 
   // the run being taken or the run in work
-  assign head = (state == STATE_IDLE) ? run : current;
+  assign head = (state == STATE_IDLE || finish_take) ? run : current;
 
   // upper neighbours
   logic scan_start;
@@ -157,7 +160,7 @@ module merge_unit
     .last_column(scan_last_column),
     .prefetch(scan_prefetch),
     .carry_valid(head.x_start != 10'd0),
-    .carry_label(carry_label),
+    .carry_label((state == STATE_FINISH) ? scan_end_label : carry_label),
     .label_valid(scan_label_valid),
     .label(scan_label),
     .label_take(scan_take),
@@ -277,6 +280,16 @@ module merge_unit
   assign finish_release = finish_go && port_a_decided;
   assign finish_store = settled && !port_a_decided;
 
+  // A run that is sure to be handed over takes the next run of its row in
+  // the same cycle, without the idle state. Every term comes from registers,
+  // so the table reads stay off the port labels. The decided flag of the own
+  // node is the one read a cycle earlier, which holds because a decided node
+  // stays decided.
+  assign finish_take = (state == STATE_FINISH) && handoff_ready && writer_idle && !current.row_end
+    && run_valid && !run.frame_start && !frame_lost && free_valid && command_ready
+    && (settled || (own_decided && !walk_running
+                    && (tentative == 8'd0 || tentative == own || !discard_pending)));
+
   // control outputs
   always_comb begin
     run_take = 1'b0;
@@ -388,6 +401,15 @@ module merge_unit
         walk_enable = !early;
         if (finish_go) begin
           touched_enable = 1'b1;
+        end
+        if (finish_take) begin
+          run_take = 1'b1;
+          allocate_enable = 1'b1;
+          command_valid = 1'b1;
+          command.operation = NODE_ADD_RUN;
+          command.target = free_label;
+          command.fresh = 1'b1;
+          scan_start = (run.row != 10'd0);
         end
       end
       default: begin
@@ -529,7 +551,9 @@ module merge_unit
         end
       end
       STATE_FINISH, STATE_RELEASE, STATE_STORE, STATE_COMMIT: begin
-        if (finish_release && !release_ready) begin
+        if (finish_take) begin
+          state_next = STATE_NEXT;
+        end else if (finish_release && !release_ready) begin
           state_next = STATE_RELEASE;
         end else if (finish_store && !store_ready) begin
           state_next = STATE_STORE;
@@ -559,7 +583,7 @@ module merge_unit
     node_y_next = node_y;
     node_z_next = node_z;
     staged_next = staged;
-    if (stage_fill || (start_fast && run_take && run.x_start != 10'd0)) begin
+    if (stage_fill || (start_fast && run_take && run.x_start != 10'd0) || finish_take) begin
       staged_next = resolved;
     end else if (staged_use || (state == STATE_FOUND)) begin
     end else if (state == STATE_NEXT && staged_valid && staged_alias) begin
@@ -590,6 +614,11 @@ module merge_unit
             node_y_next = staged;
             node_z_next = port_a_parent;
           end
+        end
+      end
+      STATE_FINISH: begin
+        if (finish_take) begin
+          own_next = free_label;
         end
       end
       STATE_FIND: begin
@@ -684,7 +713,7 @@ module merge_unit
       port_b_label <= 8'd0;
       left_read <= 1'b1;
     end else begin
-      left_read <= (state_next == STATE_IDLE) || left_pending_next;
+      left_read <= (state_next == STATE_IDLE) || (state_next == STATE_FINISH) || left_pending_next;
       if (state == STATE_LOOP) begin
         port_a_label <= loop_port_a;
         port_b_label <= loop_port_b;
@@ -713,7 +742,7 @@ module merge_unit
               && port_b_label == ((state == STATE_NEXT) ? staged
                                   : (state == STATE_LOOP) ? node_y : 8'd0))
         else $error("merge unit: port labels disagree with the state");
-      assert (left_read == (left_pending || state == STATE_IDLE))
+      assert (left_read == (left_pending || state == STATE_IDLE || state == STATE_FINISH))
         else $error("merge unit: left select disagrees with the state");
     end
   end
@@ -741,12 +770,18 @@ module merge_unit
       node_z <= 8'd0;
       level_x <= 8'd0;
       carry <= 1'b0;
+      own_decided <= 1'b0;
     end else if (flush) begin
       state <= STATE_IDLE;
       staged_valid <= 1'b0;
       discard_pending <= 1'b0;
     end else begin
       state <= state_next;
+      own_decided <= (state == STATE_NEXT || state == STATE_FINISH) && port_a_decided && (own_next == own);
+      // the finishing run's label is the next run's left neighbour, read on port C
+      if (state_next == STATE_FINISH) begin
+        left_label <= own_next;
+      end
       if (finish_go && tentative != 8'd0 && tentative != own) begin
         discard_pending <= 1'b1;
         discard_target <= tentative;
@@ -761,7 +796,7 @@ module merge_unit
       left_pending <= left_pending_next;
       if (stage_fill) begin
         staged_valid <= find_mode || (resolved != own);
-      end else if (start_fast && run_take && run.x_start != 10'd0) begin
+      end else if ((start_fast && run_take && run.x_start != 10'd0) || finish_take) begin
         staged_valid <= 1'b1;
       end else if (staged_use || (state == STATE_FOUND)) begin
         staged_valid <= 1'b0;
@@ -843,6 +878,11 @@ module merge_unit
               left_label <= own;
               carry_label <= scan_end_label;
             end
+          end
+          if (finish_take) begin
+            current <= run;
+            tentative <= free_label;
+            find_mode <= 1'b0;
           end
         end
 

@@ -306,6 +306,7 @@ module mser_engine
   logic [9:0] release_x_end;
   logic [7:0] release_value;
   logic release_ready;
+  logic handoff_ready;
   logic store_valid;
   logic [9:0] store_row;
   logic [9:0] store_x_start;
@@ -388,6 +389,7 @@ module mser_engine
     .release_x_end(release_x_end),
     .release_value(release_value),
     .release_ready(release_ready),
+    .handoff_ready(handoff_ready),
     .store_valid(store_valid),
     .store_row(store_row),
     .store_x_start(store_x_start),
@@ -475,6 +477,7 @@ module mser_engine
     .release_x_end(release_x_end),
     .release_value(release_value),
     .release_ready(release_ready),
+    .handoff_ready(handoff_ready),
     .store_valid(store_valid),
     .store_row(store_row),
     .store_x_start(store_x_start),

@@ -18,6 +18,7 @@ module region_filter
   input logic [7:0] release_value,
   output logic release_ready,
 
+  output logic handoff_ready,
   input logic store_valid,
   input logic [9:0] store_row,
   input logic [9:0] store_x_start,
@@ -597,6 +598,10 @@ module region_filter
   assign token_box = beat_load && box_pending;
 
   assign release_ready = release_taken || (release_valid && frame_lost);
+
+  // a run offered now is taken this cycle, whether it is released or stored
+  assign handoff_ready = beat_load && !box_pending && (region_count == '0) && !compact_beat_valid
+    && header_written && (store_count != 9'd256) && !frame_lost;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
