@@ -9,6 +9,7 @@ module label_writer (
   input logic [7:0] commit_gray,
   input logic commit_row_end,
   output logic idle,
+  output logic ready,
   output logic write_request,
   output logic [7:0] write_address,
   output logic [63:0] write_data,
@@ -30,7 +31,47 @@ module label_writer (
   logic [63:0] lane_mask;
   logic buffer_hit;
 
-  assign idle = !active && !flushing;
+  // one commit waits here while the previous run is written
+  logic pending_valid;
+  logic [9:0] pending_x_start;
+  logic [9:0] pending_x_end;
+  logic [15:0] pending_value;
+  logic pending_row_end;
+  logic start;
+
+  assign ready = !pending_valid;
+  assign idle = !active && !flushing && !pending_valid;
+  assign start = !active && !flushing && (pending_valid || commit_valid);
+
+  // a commit comes only while ready, so none arrives as the waiting one starts
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_valid <= 1'b0;
+      pending_x_start <= '0;
+      pending_x_end <= '0;
+      pending_value <= 16'd0;
+      pending_row_end <= 1'b0;
+    end else if (clear) begin
+      pending_valid <= 1'b0;
+    end else if (start) begin
+      pending_valid <= 1'b0;
+    end else if (commit_valid) begin
+      pending_valid <= 1'b1;
+      pending_x_start <= commit_x_start;
+      pending_x_end <= commit_x_end;
+      pending_value <= {commit_label, commit_gray};
+      pending_row_end <= commit_row_end;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!commit_valid || ready)
+        else $error("label writer: a commit arrived with one waiting");
+    end
+  end
+`endif
 
   always_comb begin
     lane_mask = '0;
@@ -67,14 +108,23 @@ module label_writer (
       active <= 1'b0;
       flushing <= 1'b0;
       buffer_valid <= 1'b0;
-    end else if (commit_valid) begin
+    end else if (start) begin
       active <= 1'b1;
-      x_start <= commit_x_start;
-      x_end <= commit_x_end;
-      word <= commit_x_start[9:2];
-      last_word <= commit_x_end[9:2];
-      lane_value <= {commit_label, commit_gray};
-      row_end <= commit_row_end;
+      if (pending_valid) begin
+        x_start <= pending_x_start;
+        x_end <= pending_x_end;
+        word <= pending_x_start[9:2];
+        last_word <= pending_x_end[9:2];
+        lane_value <= pending_value;
+        row_end <= pending_row_end;
+      end else begin
+        x_start <= commit_x_start;
+        x_end <= commit_x_end;
+        word <= commit_x_start[9:2];
+        last_word <= commit_x_end[9:2];
+        lane_value <= {commit_label, commit_gray};
+        row_end <= commit_row_end;
+      end
     end else if (flushing) begin
       flushing <= 1'b0;
       buffer_valid <= 1'b0;

@@ -175,6 +175,7 @@ module merge_unit
 
   // labels of the current row
   logic writer_idle;
+  logic writer_ready;
   logic writer_request;
   logic [7:0] writer_address;
   logic [63:0] writer_data;
@@ -192,6 +193,7 @@ module merge_unit
     .commit_gray(current.gray),
     .commit_row_end(current.row_end),
     .idle(writer_idle),
+    .ready(writer_ready),
     .write_request(writer_request),
     .write_address(writer_address),
     .write_data(writer_data),
@@ -285,7 +287,7 @@ module merge_unit
   // so the table reads stay off the port labels. The decided flag of the own
   // node is the one read a cycle earlier, which holds because a decided node
   // stays decided.
-  assign finish_take = (state == STATE_FINISH) && handoff_ready && writer_idle && !current.row_end
+  assign finish_take = (state == STATE_FINISH) && handoff_ready && writer_ready && !current.row_end
     && run_valid && !run.frame_start && !frame_lost && free_valid && command_ready
     && (settled || (own_decided && !walk_running
                     && (tentative == 8'd0 || tentative == own || !discard_pending)));
@@ -488,7 +490,7 @@ module merge_unit
   // the run leaves for the line buffer once it is written or stored
   assign handed = (release_valid && release_ready) || (store_valid && store_ready)
     || (state == STATE_COMMIT);
-  assign commit = handed && writer_idle && !frame_lost;
+  assign commit = handed && writer_ready && !frame_lost;
 
   assign row_end_valid = (state == STATE_ROW_END) && !discard_pending;
   assign row_end_frame = current.frame_end;
