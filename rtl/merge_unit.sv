@@ -124,8 +124,9 @@ module merge_unit
   logic finish_take;
   logic own_decided;
 
-  // the run being taken or the run in work
-  assign head = (state == STATE_IDLE || finish_take) ? run : current;
+  // The run being taken or the run in work. A finishing run only issues
+  // what the next run needs, so the queue head stands there as well.
+  assign head = (state == STATE_IDLE || state == STATE_FINISH) ? run : current;
 
   // upper neighbours
   logic scan_start;
@@ -286,7 +287,8 @@ module merge_unit
   // the same cycle, without the idle state. Every term comes from registers,
   // so the table reads stay off the port labels. The decided flag of the own
   // node is the one read a cycle earlier, which holds because a decided node
-  // stays decided.
+  // stays decided. The own node is never an alias, so it is staged as the
+  // next run's left neighbour without a lookup on port C.
   assign finish_take = (state == STATE_FINISH) && handoff_ready && writer_ready && !current.row_end
     && run_valid && !run.frame_start && !frame_lost && free_valid && command_ready
     && (settled || (own_decided && !walk_running
@@ -530,6 +532,8 @@ module merge_unit
             state_next = STATE_FIND;
           end else if (!staged_own) begin
             state_next = STATE_LOOP;
+          end else if (!left_pending && scan_done) begin
+            state_next = STATE_FINISH;
           end
         end else if (!left_pending && scan_done) begin
           state_next = find_mode ? STATE_SKIP : STATE_FINISH;
@@ -585,7 +589,9 @@ module merge_unit
     node_y_next = node_y;
     node_z_next = node_z;
     staged_next = staged;
-    if (stage_fill || (start_fast && run_take && run.x_start != 10'd0) || finish_take) begin
+    if (finish_take) begin
+      staged_next = own;
+    end else if (stage_fill || (start_fast && run_take && run.x_start != 10'd0)) begin
       staged_next = resolved;
     end else if (staged_use || (state == STATE_FOUND)) begin
     end else if (state == STATE_NEXT && staged_valid && staged_alias) begin
@@ -715,7 +721,7 @@ module merge_unit
       port_b_label <= 8'd0;
       left_read <= 1'b1;
     end else begin
-      left_read <= (state_next == STATE_IDLE) || (state_next == STATE_FINISH) || left_pending_next;
+      left_read <= (state_next == STATE_IDLE) || left_pending_next;
       if (state == STATE_LOOP) begin
         port_a_label <= loop_port_a;
         port_b_label <= loop_port_b;
@@ -744,8 +750,10 @@ module merge_unit
               && port_b_label == ((state == STATE_NEXT) ? staged
                                   : (state == STATE_LOOP) ? node_y : 8'd0))
         else $error("merge unit: port labels disagree with the state");
-      assert (left_read == (left_pending || state == STATE_IDLE || state == STATE_FINISH))
+      assert (left_read == (left_pending || state == STATE_IDLE))
         else $error("merge unit: left select disagrees with the state");
+      assert (!(finish_take && port_a_alias))
+        else $error("merge unit: a finishing run's own node is an alias");
     end
   end
 `endif
@@ -779,11 +787,7 @@ module merge_unit
       discard_pending <= 1'b0;
     end else begin
       state <= state_next;
-      own_decided <= (state == STATE_NEXT || state == STATE_FINISH) && port_a_decided && (own_next == own);
-      // the finishing run's label is the next run's left neighbour, read on port C
-      if (state_next == STATE_FINISH) begin
-        left_label <= own_next;
-      end
+      own_decided <= port_a_decided && (state == STATE_NEXT || (state == STATE_FINISH && !finish_take));
       if (finish_go && tentative != 8'd0 && tentative != own) begin
         discard_pending <= 1'b1;
         discard_target <= tentative;
