@@ -22,6 +22,7 @@ module closure_scan
   input logic [7:0] port_a_parent,
   input logic [7:0] port_a_level,
   output logic [7:0] port_b_label,
+  input logic [7:0] port_b_parent,
   input logic [7:0] port_b_level,
 
   output logic command_valid,
@@ -70,6 +71,7 @@ module closure_scan
   logic [255:0] ready;
   logic [255:0] done;
   logic [7:0] walk_label;
+  logic [7:0] second_label;
   logic [7:0] count_label;
   logic count_read;
   logic count_parent_valid;
@@ -99,6 +101,35 @@ module closure_scan
     .index(touched_first),
     .first(touched_first_bit)
   );
+
+  // A second walker on port B takes touched nodes from the top. Two walks
+  // that meet only mark a node twice, and each goes on to a node that was
+  // alive before it or to the root.
+  logic [255:0] touched_reversed;
+  logic [7:0] touched_last_reversed;
+  logic [255:0] touched_last_reversed_bit;
+  logic [7:0] touched_last;
+  logic [255:0] touched_last_bit;
+  logic walk_done;
+  logic second_done;
+
+  always_comb begin
+    for (int i = 0; i < 256; i++) begin
+      touched_reversed[i] = touched[255-i] && !alive[255-i];
+      touched_last_bit[i] = touched_last_reversed_bit[255-i];
+    end
+  end
+
+  priority_index u_touched_last_index (
+    .vector(touched_reversed),
+    .found(),
+    .index(touched_last_reversed),
+    .first(touched_last_reversed_bit)
+  );
+
+  assign touched_last = ~touched_last_reversed;
+  assign walk_done = (walk_label == 8'd0) || alive[walk_label];
+  assign second_done = (second_label == 8'd0) || alive[second_label];
 
   priority_index u_count_index (
     .vector(closing & ~done),
@@ -132,15 +163,23 @@ module closure_scan
       STATE_ALIVE: begin
         if (touched_found) begin
           port_a_next = touched_first;
+          port_b_next = touched_last;
         end
       end
       STATE_ALIVE_WALK: begin
-        if (walk_label == 8'd0 || alive[walk_label]) begin
+        if (walk_done) begin
           if (touched_found) begin
             port_a_next = touched_first;
           end
         end else begin
           port_a_next = port_a_parent;
+        end
+        if (second_done) begin
+          if (touched_found) begin
+            port_b_next = touched_last;
+          end
+        end else begin
+          port_b_next = port_b_parent;
         end
       end
       STATE_COUNT: begin
@@ -185,7 +224,8 @@ module closure_scan
       assert (port_a_label == ((state == STATE_ALIVE_WALK) ? walk_label
                                : (state == STATE_FOLD_PARENT) ? fold_label
                                : count_read ? count_label : 8'd0)
-              && port_b_label == ((state == STATE_FOLD_ISSUE) ? fold_parent : 8'd0))
+              && port_b_label == ((state == STATE_ALIVE_WALK) ? second_label
+                                  : (state == STATE_FOLD_ISSUE) ? fold_parent : 8'd0))
         else $error("closure scan: port labels disagree with the state");
       assert (!count_issue || command_ready)
         else $error("closure scan: a parent count was refused");
@@ -260,6 +300,7 @@ module closure_scan
       ready <= '0;
       done <= '0;
       walk_label <= 8'd0;
+      second_label <= 8'd0;
       count_label <= 8'd0;
       fold_label <= 8'd0;
       fold_parent <= 8'd0;
@@ -307,11 +348,12 @@ module closure_scan
         STATE_ALIVE: begin
           if (touched_found) begin
             for (int i = 0; i < 256; i++) begin
-              if (touched_first_bit[i]) begin
+              if (touched_first_bit[i] || touched_last_bit[i]) begin
                 touched[i] <= 1'b0;
               end
             end
             walk_label <= touched_first;
+            second_label <= touched_last;
             state <= STATE_ALIVE_WALK;
           end else begin
             state <= STATE_CLOSING;
@@ -319,20 +361,25 @@ module closure_scan
         end
 
         STATE_ALIVE_WALK: begin
-          if (walk_label == 8'd0 || alive[walk_label]) begin
-            if (touched_found) begin
-              for (int i = 0; i < 256; i++) begin
-                if (touched_first_bit[i]) begin
-                  touched[i] <= 1'b0;
-                end
-              end
-              walk_label <= touched_first;
-            end else begin
-              state <= STATE_CLOSING;
+          if (walk_done && second_done && !touched_found) begin
+            state <= STATE_CLOSING;
+          end
+          for (int i = 0; i < 256; i++) begin
+            if ((walk_done && touched_first_bit[i]) || (second_done && touched_last_bit[i])) begin
+              touched[i] <= 1'b0;
             end
+          end
+          if (walk_done) begin
+            walk_label <= touched_found ? touched_first : 8'd0;
           end else begin
             alive[walk_label] <= 1'b1;
             walk_label <= port_a_parent;
+          end
+          if (second_done) begin
+            second_label <= touched_found ? touched_last : 8'd0;
+          end else begin
+            alive[second_label] <= 1'b1;
+            second_label <= port_b_parent;
           end
         end
 

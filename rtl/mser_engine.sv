@@ -436,6 +436,7 @@ module mser_engine
     .port_a_parent(port_a_parent),
     .port_a_level(port_a_level),
     .port_b_label(closure_port_b_label),
+    .port_b_parent(port_b_parent),
     .port_b_level(port_b_level),
     .command_valid(closure_command_valid),
     .command(closure_command),
