@@ -110,6 +110,7 @@ module region_filter
   logic [2:0] fetched_count;
   logic [2:0] fetch_pending;
   logic fetch_issue;
+  logic fetch_first;
   logic fetch_pop;
   logic [31:0] fetched_word;
   logic last_entry;
@@ -124,6 +125,9 @@ module region_filter
   logic resolve_emit;
   logic resolve_climb;
   logic keep_direct;
+  logic emit_taken;
+  logic pop_last;
+  compact_state_t pop_next;
 
   assign compact_done = (compact_state == COMPACT_DONE);
 
@@ -143,17 +147,7 @@ module region_filter
       end
       COMPACT_NEXT: begin
         if (fetch_pop) begin
-          if (fetched_word[31]) begin
-            compact_next = last_entry ? COMPACT_DONE : COMPACT_NEXT;
-          end else if (resolve_emit) begin
-            compact_next = COMPACT_EMIT;
-          end else if (resolve_climb) begin
-            compact_next = COMPACT_RESOLVE;
-          end else if (keep_direct) begin
-            compact_next = last_entry ? COMPACT_DONE : COMPACT_NEXT;
-          end else begin
-            compact_next = COMPACT_KEEP;
-          end
+          compact_next = pop_next;
         end
       end
       COMPACT_RESOLVE: begin
@@ -165,7 +159,7 @@ module region_filter
       end
       COMPACT_EMIT: begin
         if (compact_beat_taken) begin
-          compact_next = last_entry ? COMPACT_DONE : COMPACT_NEXT;
+          compact_next = last_entry ? COMPACT_DONE : fetch_pop ? pop_next : COMPACT_NEXT;
         end
       end
       COMPACT_KEEP: begin
@@ -185,20 +179,30 @@ module region_filter
   logic fetch_next;
   logic resolve_next;
 
+  // The emit state also shows the next entry on the port, so an entry can
+  // leave the queue on the cycle the run beat before it is taken.
   always_comb begin
     fetch_next = 1'b0;
     unique case (compact_state)
       COMPACT_IDLE: fetch_next = compact_start && (store_count != '0);
-      COMPACT_NEXT: fetch_next = !fetch_pop || ((fetched_word[31] || keep_direct) && !last_entry);
-      COMPACT_EMIT: fetch_next = compact_beat_taken ? !last_entry : 1'b0;
+      COMPACT_NEXT: fetch_next = !fetch_pop || ((fetched_word[31] || resolve_emit || keep_direct) && !pop_last);
+      COMPACT_EMIT: begin
+        if (!compact_beat_taken) begin
+          fetch_next = !last_entry;
+        end else if (fetch_pop) begin
+          fetch_next = (fetched_word[31] || resolve_emit || keep_direct) && !pop_last;
+        end else begin
+          fetch_next = !last_entry;
+        end
+      end
+      COMPACT_RESOLVE: fetch_next = resolve_emit && !last_entry;
       COMPACT_KEEP: fetch_next = !header_hold && !last_entry;
       default: fetch_next = 1'b0;
     endcase
   end
 
   assign resolve_next = !resolve_emit && resolve_climb
-    && ((compact_state == COMPACT_NEXT && fetch_pop && !fetched_word[31])
-        || compact_state == COMPACT_RESOLVE);
+    && ((fetch_pop && !fetched_word[31]) || compact_state == COMPACT_RESOLVE);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -216,7 +220,8 @@ module region_filter
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (read_fetched == (compact_state == COMPACT_NEXT) && read_entry == (compact_state == COMPACT_RESOLVE))
+      assert (read_fetched == (compact_state == COMPACT_NEXT || (compact_state == COMPACT_EMIT && !last_entry))
+              && read_entry == (compact_state == COMPACT_RESOLVE))
         else $error("region filter: port selects disagree with the state");
     end
   end
@@ -231,16 +236,20 @@ module region_filter
     + 3'(fetch_flight[2]);
   assign fetch_issue = compact_active && (compact_state != COMPACT_DONE)
     && (fetch_index != store_count) && (fetch_pending < 3'd4);
-  assign fetch_pop = (compact_state == COMPACT_NEXT) && (fetched_count != '0);
+  // the first entry is read on the start edge itself
+  assign fetch_first = (compact_state == COMPACT_IDLE) && compact_start && (store_count != '0);
+  assign emit_taken = (compact_state == COMPACT_EMIT) && compact_beat_taken;
+  assign fetch_pop = (compact_state == COMPACT_NEXT || (emit_taken && !last_entry)) && (fetched_count != '0);
   assign fetched_word = fetched[0];
   assign last_entry = (read_index + 9'd1 == store_count);
+  assign pop_last = emit_taken ? (read_index + 9'd2 == store_count) : last_entry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_flight <= '0;
       fetched_count <= '0;
     end else begin
-      fetch_flight <= {fetch_flight[1:0], fetch_issue};
+      fetch_flight <= {fetch_flight[1:0], fetch_issue || fetch_first};
       for (int k = 0; k < 4; k++) begin
         if (fetch_flight[2] && 3'(k) == fetched_count - 3'(fetch_pop)) begin
           fetched[k] <= read_word;
@@ -258,6 +267,20 @@ module region_filter
   // A run that stays under its own label is written back on the cycle it
   // leaves the queue. Only a run behind a held header takes the keep state.
   assign keep_direct = !fetched_word[31] && !resolve_emit && !resolve_climb && !header_hold;
+
+  always_comb begin
+    if (fetched_word[31]) begin
+      pop_next = pop_last ? COMPACT_DONE : COMPACT_NEXT;
+    end else if (resolve_emit) begin
+      pop_next = COMPACT_EMIT;
+    end else if (resolve_climb) begin
+      pop_next = COMPACT_RESOLVE;
+    end else if (keep_direct) begin
+      pop_next = pop_last ? COMPACT_DONE : COMPACT_NEXT;
+    end else begin
+      pop_next = COMPACT_KEEP;
+    end
+  end
 
   // appends and compaction share the write port
   logic append_header;
@@ -339,18 +362,22 @@ module region_filter
             header_written <= 1'b0;
             read_index <= '0;
             write_index <= '0;
-            fetch_index <= '0;
+            fetch_index <= 9'(fetch_first);
             header_hold <= 1'b0;
             compact_active <= 1'b1;
+            if (fetch_first) begin
+              read_enable <= 1'b1;
+              read_address <= 8'd0;
+            end
           end
         end
 
-        COMPACT_NEXT: begin
+        COMPACT_NEXT, COMPACT_EMIT: begin
+          read_index <= read_index + 9'(emit_taken) + 9'(fetch_pop && (fetched_word[31] || keep_direct));
           if (fetch_pop) begin
             if (fetched_word[31]) begin
               entry_row <= fetched_word[9:0];
               header_hold <= 1'b1;
-              read_index <= read_index + 9'd1;
             end else begin
               // The write-back word loads on every run entry and only its
               // enable waits on the resolve test, to keep the table read off
@@ -360,7 +387,6 @@ module region_filter
               write_word <= {2'b00, fetched_word[29:10], 2'b00, fetched_word[7:0]};
               if (keep_direct) begin
                 write_index <= write_index + 9'd1;
-                read_index <= read_index + 9'd1;
               end
               // value and label load on every entry, the resolve test only picks the label
               entry_x_start <= fetched_word[29:20];
@@ -375,12 +401,6 @@ module region_filter
           entry_value <= port_level;
           if (resolve_climb) begin
             entry_label <= port_parent;
-          end
-        end
-
-        COMPACT_EMIT: begin
-          if (compact_beat_taken) begin
-            read_index <= read_index + 9'd1;
           end
         end
 
