@@ -47,7 +47,6 @@ module closure_scan
 
   typedef enum logic [3:0] {
     STATE_IDLE,
-    STATE_ALIVE,
     STATE_ALIVE_WALK,
     STATE_CLOSING,
     STATE_COUNT,
@@ -160,8 +159,8 @@ module closure_scan
     port_a_next = 8'd0;
     port_b_next = 8'd0;
     unique case (state)
-      STATE_ALIVE: begin
-        if (touched_found) begin
+      STATE_IDLE: begin
+        if (row_end_valid && !row_end_lost && touched_found) begin
           port_a_next = touched_first;
           port_b_next = touched_last;
         end
@@ -339,24 +338,18 @@ module closure_scan
             row <= row_end_row;
             if (row_end_lost) begin
               state <= row_end_frame ? STATE_FREE : STATE_DONE;
-            end else begin
-              state <= STATE_ALIVE;
-            end
-          end
-        end
-
-        STATE_ALIVE: begin
-          if (touched_found) begin
-            for (int i = 0; i < 256; i++) begin
-              if (touched_first_bit[i] || touched_last_bit[i]) begin
-                touched[i] <= 1'b0;
+            end else if (touched_found) begin
+              for (int i = 0; i < 256; i++) begin
+                if (touched_first_bit[i] || touched_last_bit[i]) begin
+                  touched[i] <= 1'b0;
+                end
               end
+              walk_label <= touched_first;
+              second_label <= touched_last;
+              state <= STATE_ALIVE_WALK;
+            end else begin
+              state <= STATE_CLOSING;
             end
-            walk_label <= touched_first;
-            second_label <= touched_last;
-            state <= STATE_ALIVE_WALK;
-          end else begin
-            state <= STATE_CLOSING;
           end
         end
 
