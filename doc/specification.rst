@@ -302,7 +302,8 @@ the closure scan runs. The runs of row ``y + 1`` meanwhile collect in the run
 queue.
 
 #. Every node that a run of row ``y`` belongs to is marked alive, and the
-   mark is carried up its chain one hop a cycle.
+   mark is carried up its chain one hop a cycle. Two walks run at once, on
+   table ports A and B, and a walk ends at a node that is already alive.
 #. The valid nodes that are neither aliases nor alive are closing. Each
    closing node counts its closing children (its pending-child count).
 #. A closing node with no pending children folds into its parent. The
