@@ -70,6 +70,7 @@ module merge_unit
   output logic [9:0] release_x_end,
   output logic [7:0] release_value,
   input logic release_ready,
+  input logic handoff_ready,
   output logic store_valid,
   output logic [9:0] store_row,
   output logic [9:0] store_x_start,
@@ -120,9 +121,12 @@ module merge_unit
   logic [7:0] node_z;
   logic [7:0] level_x;
   logic carry;
+  logic finish_take;
+  logic own_decided;
 
-  // the run being taken or the run in work
-  assign head = (state == STATE_IDLE) ? run : current;
+  // The run being taken or the run in work. A finishing run only issues
+  // what the next run needs, so the queue head stands there as well.
+  assign head = (state == STATE_IDLE || state == STATE_FINISH) ? run : current;
 
   // upper neighbours
   logic scan_start;
@@ -137,8 +141,14 @@ module merge_unit
   logic [7:0] scan_read_address;
   logic [9:0] scan_last_column;
   logic scan_allowed;
+  logic scan_prefetch;
 
   assign scan_last_column = head.row_end ? head.x_end : head.x_end + 10'd1;
+
+  // The row above may be read ahead of the scan only while the row goes on.
+  // A row's first run waits in the start state until the row before is written.
+  assign scan_prefetch = !flush && !current.row_end
+    && (state != STATE_START || current.x_start != 10'd0);
 
   upper_scan u_upper_scan (
     .clk(clk),
@@ -149,8 +159,9 @@ module merge_unit
     .x_start(head.x_start),
     .x_end(head.x_end),
     .last_column(scan_last_column),
+    .prefetch(scan_prefetch),
     .carry_valid(head.x_start != 10'd0),
-    .carry_label(carry_label),
+    .carry_label((state == STATE_FINISH) ? scan_end_label : carry_label),
     .label_valid(scan_label_valid),
     .label(scan_label),
     .label_take(scan_take),
@@ -165,6 +176,7 @@ module merge_unit
 
   // labels of the current row
   logic writer_idle;
+  logic writer_ready;
   logic writer_request;
   logic [7:0] writer_address;
   logic [63:0] writer_data;
@@ -182,6 +194,7 @@ module merge_unit
     .commit_gray(current.gray),
     .commit_row_end(current.row_end),
     .idle(writer_idle),
+    .ready(writer_ready),
     .write_request(writer_request),
     .write_address(writer_address),
     .write_data(writer_data),
@@ -269,6 +282,17 @@ module merge_unit
     && (state != STATE_FINISH || finish_go);
   assign finish_release = finish_go && port_a_decided;
   assign finish_store = settled && !port_a_decided;
+
+  // A run that is sure to be handed over takes the next run of its row in
+  // the same cycle, without the idle state. Every term comes from registers,
+  // so the table reads stay off the port labels. The decided flag of the own
+  // node is the one read a cycle earlier, which holds because a decided node
+  // stays decided. The own node is never an alias, so it is staged as the
+  // next run's left neighbour without a lookup on port C.
+  assign finish_take = (state == STATE_FINISH) && handoff_ready && writer_ready && !current.row_end
+    && run_valid && !run.frame_start && !frame_lost && free_valid && command_ready
+    && (settled || (own_decided && !walk_running
+                    && (tentative == 8'd0 || tentative == own || !discard_pending)));
 
   // control outputs
   always_comb begin
@@ -382,6 +406,15 @@ module merge_unit
         if (finish_go) begin
           touched_enable = 1'b1;
         end
+        if (finish_take) begin
+          run_take = 1'b1;
+          allocate_enable = 1'b1;
+          command_valid = 1'b1;
+          command.operation = NODE_ADD_RUN;
+          command.target = free_label;
+          command.fresh = 1'b1;
+          scan_start = (run.row != 10'd0);
+        end
       end
       default: begin
       end
@@ -459,7 +492,7 @@ module merge_unit
   // the run leaves for the line buffer once it is written or stored
   assign handed = (release_valid && release_ready) || (store_valid && store_ready)
     || (state == STATE_COMMIT);
-  assign commit = handed && writer_idle && !frame_lost;
+  assign commit = handed && writer_ready && !frame_lost;
 
   assign row_end_valid = (state == STATE_ROW_END) && !discard_pending;
   assign row_end_frame = current.frame_end;
@@ -499,6 +532,8 @@ module merge_unit
             state_next = STATE_FIND;
           end else if (!staged_own) begin
             state_next = STATE_LOOP;
+          end else if (!left_pending && scan_done) begin
+            state_next = STATE_FINISH;
           end
         end else if (!left_pending && scan_done) begin
           state_next = find_mode ? STATE_SKIP : STATE_FINISH;
@@ -522,7 +557,9 @@ module merge_unit
         end
       end
       STATE_FINISH, STATE_RELEASE, STATE_STORE, STATE_COMMIT: begin
-        if (finish_release && !release_ready) begin
+        if (finish_take) begin
+          state_next = STATE_NEXT;
+        end else if (finish_release && !release_ready) begin
           state_next = STATE_RELEASE;
         end else if (finish_store && !store_ready) begin
           state_next = STATE_STORE;
@@ -552,7 +589,9 @@ module merge_unit
     node_y_next = node_y;
     node_z_next = node_z;
     staged_next = staged;
-    if (stage_fill || (start_fast && run_take && run.x_start != 10'd0)) begin
+    if (finish_take) begin
+      staged_next = own;
+    end else if (stage_fill || (start_fast && run_take && run.x_start != 10'd0)) begin
       staged_next = resolved;
     end else if (staged_use || (state == STATE_FOUND)) begin
     end else if (state == STATE_NEXT && staged_valid && staged_alias) begin
@@ -583,6 +622,11 @@ module merge_unit
             node_y_next = staged;
             node_z_next = port_a_parent;
           end
+        end
+      end
+      STATE_FINISH: begin
+        if (finish_take) begin
+          own_next = free_label;
         end
       end
       STATE_FIND: begin
@@ -708,6 +752,8 @@ module merge_unit
         else $error("merge unit: port labels disagree with the state");
       assert (left_read == (left_pending || state == STATE_IDLE))
         else $error("merge unit: left select disagrees with the state");
+      assert (!(finish_take && port_a_alias))
+        else $error("merge unit: a finishing run's own node is an alias");
     end
   end
 `endif
@@ -734,12 +780,14 @@ module merge_unit
       node_z <= 8'd0;
       level_x <= 8'd0;
       carry <= 1'b0;
+      own_decided <= 1'b0;
     end else if (flush) begin
       state <= STATE_IDLE;
       staged_valid <= 1'b0;
       discard_pending <= 1'b0;
     end else begin
       state <= state_next;
+      own_decided <= port_a_decided && (state == STATE_NEXT || (state == STATE_FINISH && !finish_take));
       if (finish_go && tentative != 8'd0 && tentative != own) begin
         discard_pending <= 1'b1;
         discard_target <= tentative;
@@ -754,7 +802,7 @@ module merge_unit
       left_pending <= left_pending_next;
       if (stage_fill) begin
         staged_valid <= find_mode || (resolved != own);
-      end else if (start_fast && run_take && run.x_start != 10'd0) begin
+      end else if ((start_fast && run_take && run.x_start != 10'd0) || finish_take) begin
         staged_valid <= 1'b1;
       end else if (staged_use || (state == STATE_FOUND)) begin
         staged_valid <= 1'b0;
@@ -836,6 +884,11 @@ module merge_unit
               left_label <= own;
               carry_label <= scan_end_label;
             end
+          end
+          if (finish_take) begin
+            current <= run;
+            tentative <= free_label;
+            find_mode <= 1'b0;
           end
         end
 
