@@ -80,6 +80,12 @@ set_input_delay {*}$ring_edge -max 20 [get_ports {scan_in[15]}]
 set_input_delay {*}$ring_edge -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$ring_edge -max 20 [get_ports {scan_out[15]}]
 set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[15]}]
+if {[info exists ::sdc_all_modes] && $::sdc_all_modes} {
+    # scan_en reaches the ring_clk registers only in scan test, where the tester steps clk and ring_clk together at 50 ns (shift mode), so the layout times it against ring_clk and not against the next clk edge
+    set_input_delay {*}$ring_edge -max 20 -add_delay [get_ports scan_en]
+    set_input_delay {*}$ring_edge -min 0 -add_delay [get_ports scan_en]
+    set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+}
 
 # resets
 # Each reset is asserted without a clock and released through a synchronizer (trst_n straight into the TAP), so its port is bounded like a crossing and its hold check is dropped.

@@ -2,10 +2,11 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/pins.tcl
 
 # Liberty's fanout limit of 8 binds the tree as well, so the leaves take at most 8 sinks. The skew bound keeps the
-# tree builder from spending skew on timing.
+# tree builder from spending skew on timing. The tree places its own repeaters: a 300 um bound between them gave 17
+# levels and 2.5 ns of insertion delay at the slow corner, whose 5% derates then cost the register paths up to 0.25 ns.
 clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS -sink_clustering_enable \
     -sink_clustering_size $CTS_CLUSTER_SIZE -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER \
-    -distance_between_buffers $CTS_BUFFER_DISTANCE -max_skew $CTS_MAX_SKEW
+    -max_skew $CTS_MAX_SKEW
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew

@@ -1,8 +1,7 @@
-set CTS_BUFFERS {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-set CTS_ROOT_BUFFER sg13g2_buf_8
+set CTS_BUFFERS {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set CTS_ROOT_BUFFER sg13g2_buf_16
 set CTS_CLUSTER_SIZE 8
 set CTS_CLUSTER_DIAMETER 60
-set CTS_BUFFER_DISTANCE 300
 set CTS_MAX_SKEW 0.2
 set HOLD_MARGIN_NS 0.1
 # ports timed against a clock, whose registers sign-off holds near the mean arrival
