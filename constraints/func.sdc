@@ -85,6 +85,8 @@ if {[info exists ::sdc_all_modes] && $::sdc_all_modes} {
     set_input_delay {*}$ring_edge -max 20 -add_delay [get_ports scan_en]
     set_input_delay {*}$ring_edge -min 0 -add_delay [get_ports scan_en]
     set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+    # and its ring_clk-relative delay stands for the ring_clk registers alone
+    set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
 }
 
 # resets
