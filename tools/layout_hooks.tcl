@@ -7,3 +7,8 @@ proc hook_placed_paths {} {
 proc hook_stage_paths {} {
     report_failing_paths -format tsv -bits -file $::stage_dir/failing_paths.tsv
 }
+
+# every stage's placement and repairs at high effort; the layout repeats exactly at the pinned thread count
+proc hook_session {} {
+    set_effort high
+}

@@ -10,7 +10,7 @@ EQUIV_REFERENCE = $(GATESYN) ref --top $(TOP) -I rtl --threads $(SYNTH_THREADS)
 
 # place and route
 PNR = laypnr
-PNR_THREADS = 8
+PNR_THREADS = 6
 PNR_FLAGS = -exit -no_splash -threads $(PNR_THREADS)
 PNR_HOOKS = tools/layout_hooks.tcl
 
