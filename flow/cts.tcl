@@ -16,6 +16,40 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# macro clock pins
+# A macro whose clock pins come more than MACRO_EARLY_NS ahead of the registers' mean at the slow corner gets a
+# buffer in front of them, so its read data leave no earlier than the budget allows. Hold repair follows.
+set macro_buffers 0
+foreach inst [block_macros] {
+    set mean [mean_clock_arrival clk slow]
+    set by_net [dict create]
+    set earliest ""
+    foreach iterm [$inst getITerms] {
+        if {![string match *CLK [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin [get_pins "[plain_name $inst]/[[$iterm getMTerm] getName]"]
+        set at [clock_arrival clk $pin slow]
+        if {$at eq ""} {
+            continue
+        }
+        dict lappend by_net [[$iterm getNet] getName] [get_full_name $pin]
+        set earliest [expr {$earliest eq "" ? $at : min($earliest, $at)}]
+    }
+    if {$earliest eq "" || $mean - $earliest <= $MACRO_EARLY_NS} {
+        continue
+    }
+    dict for {net pins} $by_net {
+        insert_buffer -buffer_cell $MACRO_CLOCK_BUFFER -load_pins $pins -buffer_name macro_clock -net_name macro_clock_net
+        incr macro_buffers
+    }
+    puts "macro [plain_name $inst]: clock pins [format %.3f [expr {$earliest - $mean}]] ns from the mean, buffered"
+}
+if {$macro_buffers > 0} {
+    detailed_placement
+    estimate_parasitics -placement
+}
 report_clock_arrivals $stage_dir/clock_arrivals.txt
 
 # repair

@@ -107,6 +107,7 @@ proc flow_hook {point} {
 if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
     source $::env(FLOW_HOOKS)
 }
+flow_hook session
 
 # clock arrivals against the registers' mean
 # Sign-off holds macro clock pins and the registers on port paths to a window around the mean arrival of each clock.
