@@ -265,6 +265,7 @@ as it stands.
      - serious
      - Open. The sign-off port budgets count from the mean clock arrival at
        the port registers, and the integration notes give the block's
-       insertion delay for the chip budget. A short tree to the port
-       registers is not built yet.
-     - planned: clock tree, latency reported in ``runs/``
+       insertion delay for the chip budget, 1.66 ns at the slow corner on the
+       routed layout (2.55 ns before the tree's repeater bound was dropped).
+       A short tree to the port registers is not built.
+     - ``runs/layout_closure.rst``

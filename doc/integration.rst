@@ -69,11 +69,11 @@ Clocks
      - asynchronous to both
 
 The constraints assume a driver as strong as ``sg13g2_buf_8`` on each clock
-pin. The insertion delay of ``clk`` from its pin to the registers was about
-2.7 to 2.8 ns at the slow corner in the two-engine clock tree. It will be
-restated from the routed one-engine layout. The delay is contained in the arcs of the block's Liberty views, but
-must be added to the chip's budget wherever the chip works from the port
-budgets below.
+pin. The mean insertion delay of ``clk`` from its pin to the registers is
+1.66 ns at the slow corner and 0.71 ns at the fast corner on the routed
+one-engine layout (``runs/layout_closure.rst``). The delay is contained in the
+arcs of the block's Liberty views, but must be added to the chip's budget
+wherever the chip works from the port budgets below.
 
 Port timing
 -----------

@@ -13,3 +13,10 @@ route-2,same,final (extracted),-0.92,-123.5,0.056,none,0,2059126,69,120,1.9,"por
 eco-1,same,final (extracted),-0.81,-94.1,0.061,none,0,2060607,69,33,2.2,"ECO on route-2: 139 delay cells on clock leaves, 8 earlier clock buffers, 7 hold buffers, 89 resized; 431 nets routed again; route check fails only on slack"
 route-3,"ENGINES=1, 82,691 cells (0bb3aab, clean clone)",final (extracted),-0.393,-8.93,0.065,none,0,,67.6,780,2.4,"make gds from a clean clone in about 13 minutes; placed -0.389 and -6.40; global route -0.182 before repair"
 signoff-1,same,whole sign-off run,-0.567,,0.057,none,0,,67.6,2340,,"SIGNOFF FAIL: 25 checks pass, slack, constrained, goals and record fail (runs/signoff.rst)"
+signoff-2,"ENGINES=1 (80de560, clean clone, ECO stage)",whole sign-off run,-0.252,-1.735,0.059,none,0,,67.6,,,"slack and the scene goal open, record written (runs/signoff.rst)"
+route-4,"same RTL (71b32dd), working tree",final (extracted),-0.039,-0.34,,none,0,,,,,"sign-off's corners in the flow: capacitance 1.12 slow and 0.88 fast, platform Liberty (runs/layout_closure.rst)"
+route-5,same,final (extracted),0.004,0,0.065,none,0,,,,,"clock tree without the 300 um repeater bound, root sg13g2_buf_16; 4 threads"
+route-6,"ENGINES=1, 86,691 cells (5a6b94d, scene 980)",final (extracted),-0.199,-3.30,0.082,none,0,,,,,"normal effort, 8 threads; misses in the merge unit's table loops and its port A into the compaction"
+route-7,"same, compaction on a port of its own (trial)",final (extracted),-0.267,-4.71,,none,0,,,,,"normal effort, 6 threads; not kept"
+route-8,"ENGINES=1, 86,691 cells (5a6b94d)",final (extracted),0.010,0,0.077,none,0,2165543,69,754,2.4,"high effort in every stage, 6 threads; line buffer clock pins 0.186 ns ahead of the mean"
+route-9,same,final (extracted),0.065,0,0.082,none,0,2145842,68,519,2.3,"and a buffer before macro clock pins over 0.1 ns early; clk mean insertion 1.66 ns slow, macro pins -0.100 to 0; 900,795 vias"
