@@ -179,9 +179,12 @@ scan-check:
 		--out $(CHECK_DIR)/scan -- $(SIM) $(SIM_FLAGS) $(SIM_NETLIST_FLAGS) $(addprefix $(SIM_LIBRARY) ,$(CELL_MODELS)) \
 		--top scan_shift_tb $(RTL_PACKAGES)
 
+# The RTL has no delays, so the SRAM models' timing checks compare events of one instant and report holds that
+# mean nothing; they are left out, as for the netlists.
 reset-check:
 	python3 scripts/reset_check.py --bench tests/unit/checks/reset_check_tb.sv --out $(CHECK_DIR)/reset -- \
-		$(SIM) $(SIM_FLAGS) $(addprefix $(SIM_LIBRARY) ,$(CELL_MODELS)) -Irtl --top reset_check_tb $(RESET_CHECK_SOURCES)
+		$(SIM) $(SIM_FLAGS) $(SIM_NETLIST_FLAGS) $(addprefix $(SIM_LIBRARY) ,$(CELL_MODELS)) -Irtl --top reset_check_tb \
+		$(RESET_CHECK_SOURCES)
 
 bist-gates:
 	python3 scripts/bist_gates.py --netlist $(CHECK_NETLIST) --out $(CHECK_DIR)/bist$(if $(BIST_CORRUPT_WORD),_corrupt) \
