@@ -224,7 +224,7 @@ CI_STEPS = \
 	"$(MAKE) --no-print-directory checks CHECK_STAGE=detail" \
 	"$(MAKE) --no-print-directory signoff-early EARLY_DATABASE=$(LAYOUT_DIR)/detail/$(TOP).def EARLY_OUT=build/signoff_early_placed" \
 	"$(MAKE) --no-print-directory route-check" \
-	"$(MAKE) --no-print-directory eqcheck EQUIV_NETLIST=$(LAYOUT_DIR)/route/$(TOP).v EQUIV_SCAN=1"
+	"$(MAKE) --no-print-directory eqcheck EQUIV_NETLIST=$(LAYOUT_DIR)/$(FINAL_FROM)/$(TOP).v EQUIV_SCAN=1"
 
 ci:
 	@passed=0; \

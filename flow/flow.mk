@@ -127,12 +127,12 @@ current-density:
 	python3 scripts/current_density.py --ir $(CURRENT_DENSITY_RUN)/ir --def $(LAYOUT_DIR)/final/$(TOP).def \
 		--tech-lef $(TECH_LEF) --lef $(CELL_LEFS)
 
-# what the continuous integration asks of the routed design: legal placement, a connected supply, every net routed,
+# what the continuous integration asks of the routed design after the ECO stage: legal placement, a connected supply, every net routed,
 # no router violation, no unconstrained endpoint or constraint that matches nothing, and no negative slack unless
 # signoff/pending lists it
-route-check: $(call LAYOUT_DB,route)
+route-check: $(call LAYOUT_DB,$(FINAL_FROM))
 	@mkdir -p $(LAYOUT_DIR)/route_check
-	@env FLOW_STAGE=route_check FLOW_HOOKS=$(PNR_HOOKS) FLOW_INPUT=$(call LAYOUT_DB,route) FLOW_OUTPUT=$(LAYOUT_DIR)/route_check \
+	@env FLOW_STAGE=route_check FLOW_HOOKS=$(PNR_HOOKS) FLOW_INPUT=$(call LAYOUT_DB,$(FINAL_FROM)) FLOW_OUTPUT=$(LAYOUT_DIR)/route_check \
 		FLOW_SDC=$(LAYOUT_SDC) $(PNR) $(PNR_FLAGS) flow/route_check.tcl > $(LAYOUT_DIR)/route_check/route_check.log 2>&1; \
 	status=$$?; \
 	grep -E '^(route check|slack)' $(LAYOUT_DIR)/route_check/route_check.log; \
