@@ -8,8 +8,8 @@ gds = "build/layout/gds/siderite_mser.gds"
 
 # the ten TopMetal1 taps on the north edge, as the supply grid step writes them
 [power]
-sources.VDD = [["TopMetal1", 110.615, 1399.940], ["TopMetal1", 553.080, 1399.940], ["TopMetal1", 995.545, 1399.940], ["TopMetal1", 1438.010, 1399.940], ["TopMetal1", 1880.470, 1399.940]]
-sources.VSS = [["TopMetal1", 331.850, 1399.940], ["TopMetal1", 774.310, 1399.940], ["TopMetal1", 1216.775, 1399.940], ["TopMetal1", 1659.240, 1399.940], ["TopMetal1", 2101.705, 1399.940]]
+sources.VDD = [["TopMetal1", 113.690, 1437.740], ["TopMetal1", 568.440, 1437.740], ["TopMetal1", 1023.190, 1437.740], ["TopMetal1", 1477.945, 1437.740], ["TopMetal1", 1932.695, 1437.740]]
+sources.VSS = [["TopMetal1", 341.065, 1437.740], ["TopMetal1", 795.815, 1437.740], ["TopMetal1", 1250.570, 1437.740], ["TopMetal1", 1705.320, 1437.740], ["TopMetal1", 2160.070, 1437.740]]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
