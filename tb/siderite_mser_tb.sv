@@ -11,6 +11,7 @@ module siderite_mser_tb;
   localparam int CROSSING_CYCLES = 24;
   localparam int STALL_LIMIT_CYCLES = 20000;
   localparam int QUIET_CYCLES = 200;
+  localparam int SCENE_GOAL_PIXELS_PER_KCYCLE = 980;
 
   localparam int JOB_CASE = 0;
   localparam int JOB_PEAKS = 1;
@@ -1188,15 +1189,20 @@ module siderite_mser_tb;
   endtask
 
   task automatic run_throughput(bit scene);
+    int rate;
     for (int e = 0; e < ENGINES; e++)
       for (int f = 0; f < frame_count[e]; f++)
         if (frame_lost[e][f])
           fail($sformatf("case: engine %0d frame %0d of this run exceeds the engine's capacity", e, f));
     ready_percent = 100;
     run_case(0, 0, 1'b0);
-    if (scene && !failed)
-      $display("FIGURE scene_pixels_per_kcycle %0d", slowest_rate());
-    else if (!failed)
+    if (scene && !failed) begin
+      rate = slowest_rate();
+      $display("FIGURE scene_pixels_per_kcycle %0d", rate);
+      // rate goal of the limits file
+      if (rate < SCENE_GOAL_PIXELS_PER_KCYCLE)
+        fail($sformatf("scene: %0d pixels a kilocycle, below the goal of %0d", rate, SCENE_GOAL_PIXELS_PER_KCYCLE));
+    end else if (!failed)
       void'(slowest_rate());
   endtask
 
