@@ -4,9 +4,8 @@ Integration notes
 ``siderite_mser`` is delivered as one flat hard block in IHP SG13G2 with one
 engine (``ENGINES`` = 1), so it serves one camera. It routes on Metal1 to
 TopMetal1 and leaves TopMetal2 free over its whole area for the chip's supply
-mesh. Its outline is about 2,212 x 1,410 um (an estimate until the outline is
-fixed at RTL freeze, derived in the specification under Floorplan and
-clocking). Pixel ports are on the west edge, output streams on the east edge,
+mesh. Its outline is 2,273.76 x 1,447.74 um (3.292 mm2), fixed at RTL freeze
+and derived in the specification under Floorplan and clocking. Pixel ports are on the west edge, output streams on the east edge,
 the ring, test and scan ports on the south edge and the supply taps on the
 north edge.
 
@@ -33,7 +32,7 @@ through TopVia2.
      - ``x = (2k + 1) W / 20``
      - 20 x 20 um on TopMetal1 at the north die edge
 
-``W`` is the die width, so the taps are about 221 um apart. The exact
+``W`` is the die width, so the taps are about 227 um apart. The exact
 coordinates are in the LEF abstract. At the estimated workload power of 86 mW
 each tap carries about 14 mA, and 18 mA at 1.25 times that power. TopVia2
 allows 10 mA a cut in the tech LEF, so a tap needs at least 3 cuts to stay

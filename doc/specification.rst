@@ -574,10 +574,10 @@ the final netlist.
 Floorplan and clocking
 ----------------------
 
-The figures in this section come from the one-engine netlist (about 80,500
-cells) and the PDK's LEF and Liberty data. The floorplan script recomputes the
-outline from the synthesized cell area on every run, so the outline follows
-the RTL until it is fixed at RTL freeze. The power figures are estimates until
+The figures in this section come from the one-engine netlist of the RTL
+freeze (86,691 cells) and the PDK's LEF and Liberty data. The floorplan script
+recomputes the outline from the synthesized cell area on every run, so the
+outline below holds while the RTL stays frozen. The power figures are estimates until
 the workload run measures the activity.
 
 Outline
@@ -596,27 +596,27 @@ area.
      - 4 x 96,267 um2 (702.83 x 136.97 um) + 93,180 um2 (784.48 x 118.78 um)
      - 0.478 mm2
    * - Cell area with scan
-     - 1.201 mm2 synthesized, 0.166 mm2 more for the scan flops
-     - 1.367 mm2
+     - 1.293 mm2 synthesized, 0.179 mm2 more for the scan flops
+     - 1.472 mm2
    * - Core area
-     - (0.478 + 1.367) / 0.62
-     - 2.977 mm2
+     - (0.478 + 1.472) / 0.62
+     - 3.145 mm2
    * - Core height
-     - sqrt(2.977 / 1.6) = 1,364 um, rounded to 361 rows of 3.78 um
-     - 1,364.58 um
+     - sqrt(3.145 / 1.6) = 1,402 um, rounded to 371 rows of 3.78 um
+     - 1,402.38 um
    * - Core width
-     - 2.977 mm2 / 1,364.58 um, rounded to the 0.48 um site
-     - 2,181.60 um
+     - 3.145 mm2 / 1,402.38 um, rounded to the 0.48 um site
+     - 2,243.04 um
    * - Margins
      - 15.36 um west and east, 15.12 um south, 30.24 um north for the supply
        collectors
      -
    * - Die
      - core and margins
-     - 2,212.32 x 1,409.94 um (core 1.60:1)
+     - 2,273.76 x 1,447.74 um, 3.292 mm2 (core 1.60:1)
    * - Placeable area
      - core less macros and their 7.56 um keep-outs (about 0.04 mm2)
-     - 2.46 mm2, 56% filled by the cells
+     - 2.63 mm2, 56% filled by the cells
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -629,18 +629,18 @@ Coordinates below are from the die's south-west corner.
 * The line buffer and two node banks in one row would need 2,190 um without
   channels, more than the core width. The line buffer is therefore turned
   (R90) and stands on the west core edge, centred in the core height
-  (y = 306.18 to 1,090.66 um), with its pins facing east into the logic beside
+  (y = 325.08 to 1,109.56 um), with its pins facing east into the logic beside
   the pixel input and run detector.
 * The north row holds node banks 0 and 1 in R0 with their pins facing south,
   from 40 um east of the line buffer (x = 174.24 to 1,620.11 um) against the
-  north core edge. The 577 um east of them is left to the region filter and
+  north core edge. The 638 um east of them is left to the region filter and
   the output stream.
 * The south row holds node bank 2 and the run store in MX with their pins
   facing north, on the south core edge. Node bank 2 is centred under the
   channel between banks 0 and 1 (x = 545.76 to 1,248.59 um), so the three
   banks face the merge unit and node-table logic from both sides at about the
   same distance. The run store stands against the east core edge
-  (x = 1,493.76 to 2,196.59 um), beside the region filter and the output.
+  (x = 1,555.20 to 2,258.03 um), beside the region filter and the output.
 
 .. list-table::
    :header-rows: 1
@@ -649,8 +649,8 @@ Coordinates below are from the die's south-west corner.
      - Derivation
      - Size
    * - Logic channel between the rows
-     - 1,239.84 - 152.09
-     - 1,087.75 um
+     - 1,277.64 - 152.09
+     - 1,125.55 um
    * - Keep-out on every macro edge
      - two rows, for pin access
      - 7.56 um
@@ -709,8 +709,8 @@ Power grid
 Supply enters only at the ten taps on the north edge, where the chip's mesh
 drops onto TopMetal1. The taps alternate between the rails at
 ``x = (2k + 1) W / 20`` for ``k = 0 .. 9`` (VDD for even ``k``), with ``W``
-the die width of 2,212.32 um. They are 221 um apart, so the taps of one rail
-are 442 um apart. The current must cross the north macro row and the logic
+the die width of 2,273.76 um. They are 227 um apart, so the taps of one rail
+are 455 um apart. The current must cross the north macro row and the logic
 to reach the south row.
 
 .. list-table:: Load (estimate until the workload run measures it)
