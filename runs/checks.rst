@@ -62,6 +62,20 @@ with bit 0 inverted.
 Results
 -------
 
+``make checks CHECK_STAGE=final`` ran on the routed netlist of layout run
+route-9 (``build/layout/final/siderite_mser.v``, RTL 5a6b94d, commit
+f50b11c), with the reset check on the same commit's RTL, and passed:
+``scan-check: 16 chains, 12340 registers``, chains 0 to 14 on ``clk`` with 805
+or 806 registers and 9,672 shift cycles, chain 15 on ``ring_clk`` with 257;
+``reset-check: pass``; ``26961 ns: BIST status 11 after 45 reads``,
+``bist-gates: pass``. Since commit d523aa3 the reset check runs without the
+SRAM models' timing checks, as the netlist checks do, because in the
+zero-delay RTL they reported holds of one instant after the pass line. A TAP
+whose ``tdo`` resets to X still failed it (``45 unknown control outputs after
+reset``, ``RESET FAIL``).
+
+The figures below are from the first runs of these checks.
+
 The runs used the placed netlist ``build/layout/detail/siderite_mser.v``
 (SHA-256 ``601bf9463bb6...``) and the chain file
 ``build/layout/stitch/scan_chains.json`` (``5ca2efbfde5d...``) of the

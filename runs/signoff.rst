@@ -1,29 +1,29 @@
-Whole sign-off run
-==================
+Whole sign-off runs
+===================
 
-``signoff run signoff/siderite_mser.toml -j 8`` ran once on a clean clone of
-commit 0bb3aab (one engine, RTL as of 71b32dd), after ``make gds`` had
-rebuilt the layout from synthesis to a routed, filled and merged GDS in about
-13 minutes on 8 threads. The run took 39 minutes. The clone had no lock
-folder beside it, so ``lock`` read N/A there. The CI clone compares the lock
-and passes it.
+Third run
+---------
 
-Verdict: ``SIGNOFF FAIL``, 25 checks passed, 4 failed (slack, constrained,
-goals, record), 5 not applicable::
+``signoff run signoff/siderite_mser.toml -j 8 --record`` ran on commit
+f50b11c (RTL freeze 5a6b94d), with the lock beside the checkout, after the
+layout had been rebuilt from the netlist to GDS in 8.6 minutes on 6 threads
+(``runs/layout_closure.rst``, route-9). The run took 40 minutes and wrote
+``runs/signoff.csv``.
 
-  PASS  bench        16 of 16 items passed, 84 s
-  PASS  coverage     3 of 3 items passed, 198 s
-  PASS  equiv        6 of 6 items passed, 511 s
-  PASS  gatesim      22 of 22 items passed, 1268 s
-  PASS  lvs          11 of 11 items passed, 1894 s
-  PASS  drc          3 of 3 items passed
-  PASS  routing      6 of 6 items passed, 2123 s
-  PASS  ir           2 of 2 items passed, 2151 s
-  PASS  mutants      2 of 2 items passed, 2335 s
-  FAIL  slack        58 of 60 items passed, 792 s
-  FAIL  constrained  25 of 26 items passed, 1160 s
-  FAIL  goals        0 of 1 items passed, 0 s
-  ERROR record       0 of 1 items passed, 0 s
+Verdict: ``SIGNOFF PASS siderite_mser: 29 passed; not applicable: frozen,
+rebuilt, levels, faults, record``. Excerpts::
+
+  PASS  slack        60 of 60 items passed, 912 s
+  PASS  clocks       33 of 33 items passed, 1434 s
+  PASS  constrained  26 of 26 items passed, 1434 s
+  PASS  ir           2 of 2 items passed, 2050 s
+  PASS  lvs          11 of 11 items passed, 2205 s
+  PASS  mutants      2 of 2 items passed, 2424 s
+  PASS  drc          3 of 3 items passed, 2430 s
+  PASS  goals        1 of 1 items passed, 0 s
+  figures: bench_scene_pixels_per_kcycle=980 synth_cells=86686 die_area_um2=3.2918e+06
+  core_area_um2=3.1456e+06 cell_area_um2=1.6676e+06 wire_length_um=7.4072e+06 power_mw=122.42
+  period_ns=6.25 setup_slack_ns=0.064786 hold_slack_ns=0.079774
 
 .. list-table:: Figures of the run
    :header-rows: 1
@@ -31,34 +31,51 @@ goals, record), 5 not applicable::
    * - Figure
      - Value
    * - placed cells
-     - 101,107 (82,691 synthesized)
+     - 106,762 (86,686 synthesized, 12,394 registers)
    * - die
-     - 2,216.16 x 1,413.72 um, utilization 67.6%
-   * - setup slack, func, slow corner
-     - -0.567 ns
-   * - hold slack, func, fast corner
-     - +0.057 ns
+     - 2,273.76 x 1,447.74 um, utilization 68.2%
+   * - setup slack, func and bist, slow corner
+     - +0.065 ns (run store ``A_DOUT`` to its read register,
+       ``runs/final_paths.txt``)
+   * - hold slack, fast corner
+     - +0.080 ns (line buffer write mask to the macro)
    * - setup slack, shift, slow corner
-     - +0.754 ns
+     - +1.18 ns
    * - clock latency and skew (clk, slow)
-     - 2.48 ns, 0.26 ns
+     - 1.66 ns mean, 0.294 ns skew, clock-pin slew 57 ps
    * - port skew (clk, slow)
-     - 0.106 ns, 0 of 121 port registers over
+     - 0.113 ns, 0 of 121 port registers over
    * - power on test=workload (typical)
-     - 112.7 mW
+     - 122.4 mW (clock 34.6 mW)
    * - static IR drop
-     - 0.366% VDD (4.39 mV), 0.344% VSS, limit 1.6%
+     - 0.406% VDD (4.88 mV), 0.368% VSS, limit 1.6%
    * - router violations, DRC, LVS
-     - 0, pass (590 KLayout rules, extra rules off), pass
+     - 0, pass (KLayout deck, extra rules off), pass
    * - coverage
-     - 98.2% of lines, 94.5% of branches
+     - 98.3% of lines, 95.0% of branches
    * - mutants
-     - 27 of 30, and 16 of 20 in control
+     - 28 of 30, 15 of 20 in control (``runs/mutants.rst``)
    * - scene rate
-     - 814 pixels per kilocycle (goal 980)
+     - 980 pixels per kilocycle (goal 980)
 
-Failures
---------
+Notes of the run that bound what it shows: the DRC ran without the kit's
+extra rules and without density, and the macros are black boxes in DRC and
+LVS; the crossing check takes the scan inputs as 0; power comes from a run
+without cell delays, so glitch power is left out; the IR drop is static.
+
+The project's own checks on the final layout (``make signoff`` runs them after
+the sign-off command) are in ``runs/checks.rst``.
+
+First and second runs
+---------------------
+
+The two earlier runs read the RTL before the freeze. The first, on commit
+0bb3aab, ended ``SIGNOFF FAIL`` with slack at -0.567 ns and the scene goal at
+814; the second, on 80de560 with the ECO stage, left slack at -0.252 ns on 29
+endpoints and the scene goal open. Their records follow.
+
+First run: failures
+~~~~~~~~~~~~~~~~~~~
 
 *Slack.* Setup misses at the slow corner in the func and bist modes::
 
@@ -86,8 +103,8 @@ climbs one chain step a cycle, and the row end stalls it.
 *Record.* ``runs/signoff.csv`` is written by a run with ``--record``, which
 this run was not.
 
-Own checks
-----------
+First run: own checks
+~~~~~~~~~~~~~~~~~~~~~
 
 ``make checks`` on the placed netlist passed the scan shift through all 16
 chains, the four-state reset check and BIST on the gate-level netlist
@@ -106,7 +123,7 @@ The earlier quick run on the working layout passed at 45.1% on Metal1
 yet.
 
 Second run
-----------
+~~~~~~~~~~
 
 The whole run was repeated with ``--record`` on a clean clone of commit
 80de560 (the shift constraints fixed, the ECO stage in the flow), after
