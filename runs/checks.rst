@@ -74,6 +74,13 @@ zero-delay RTL they reported holds of one instant after the pass line. A TAP
 whose ``tdo`` resets to X still failed it (``45 unknown control outputs after
 reset``, ``RESET FAIL``).
 
+``make current-density`` on the third sign-off run's current files matched
+every one of 608,454 VDD and 585,219 VSS segments outside the macros, at 1.25
+times the workload's power: worst VDD Metal1 0.481 mA/um (48.1% of the limit),
+VSS Metal1 37.9%, every via 11.6% or less. ``make floorplan-check`` passed
+(chains balanced, 15 of 805 or 806 registers on ``clk`` and one of 257 on
+``ring_clk``, 12,340 registers each in one chain).
+
 The figures below are from the first runs of these checks.
 
 The runs used the placed netlist ``build/layout/detail/siderite_mser.v``
