@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 190000
+cells = 11000
 
 [[corner]]
 name = "slow_1p08V_125C"
@@ -15,7 +15,7 @@ name = "fast_1p32V_m40C"
 role = "fast"
 
 [limits]
-ir_drop_pct = 1.6
+ir_drop_pct = 0.9
 
 [routing]
 top_layer = "TopMetal1"
@@ -74,3 +74,7 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_scene_pixels_per_kcycle"
 min = 980
+
+[[goal]]
+figure = "die_area_um2"
+max = 15500000
