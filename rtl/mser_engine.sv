@@ -5,6 +5,8 @@ module mser_engine
   input logic rst_n,
   input logic test_mode,
   input logic scan_en,
+  input logic [ENGINE_SCAN_CHAINS-1:0] scan_in,
+  output logic [ENGINE_SCAN_CHAINS-1:0] scan_out,
   input logic [7:0] pix_tdata,
   input logic pix_tvalid,
   input logic pix_tlast,
@@ -571,5 +573,9 @@ module mser_engine
     .out_tlast(out_tlast),
     .out_tready(out_tready)
   );
+
+  // The chains are stitched in the engine's layout, which reads scan_in and
+  // drives scan_out.
+  assign scan_out = '0;
 
 endmodule

@@ -1,7 +1,11 @@
 package mser_pkg;
 
   // engine count, one camera each
-  localparam int unsigned ENGINE_COUNT = 1;
+  localparam int unsigned ENGINE_COUNT = 4;
+
+  // scan chains of one engine and of the block
+  localparam int unsigned ENGINE_SCAN_CHAINS = 3;
+  localparam int unsigned SCAN_CHAINS = 16;
 
   // frame geometry
   localparam int unsigned MAX_WIDTH = 1024;

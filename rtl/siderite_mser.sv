@@ -27,8 +27,8 @@ module siderite_mser
   output logic tdo,
   input logic test_mode,
   input logic scan_en,
-  input logic [15:0] scan_in,
-  output logic [15:0] scan_out
+  input logic [SCAN_CHAINS-1:0] scan_in,
+  output logic [SCAN_CHAINS-1:0] scan_out
 );
 
   logic engine_rst_n;
@@ -104,6 +104,8 @@ module siderite_mser
       .rst_n(engine_rst_n),
       .test_mode(test_mode),
       .scan_en(scan_en),
+      .scan_in(scan_in[ENGINE_SCAN_CHAINS*n +: ENGINE_SCAN_CHAINS]),
+      .scan_out(scan_out[ENGINE_SCAN_CHAINS*n +: ENGINE_SCAN_CHAINS]),
       .pix_tdata(pix_tdata[8*n +: 8]),
       .pix_tvalid(pix_tvalid[n]),
       .pix_tlast(pix_tlast[n]),
@@ -121,8 +123,8 @@ module siderite_mser
     );
   end
 
-  // The chains are stitched after placement, which drives scan_out and
-  // reads scan_in.
-  assign scan_out = '0;
+  // The top's own chains follow the engines' and are stitched after
+  // placement, which drives these scan_out bits and reads their scan_in.
+  assign scan_out[SCAN_CHAINS-1:ENGINE_SCAN_CHAINS*ENGINES] = '0;
 
 endmodule
