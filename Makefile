@@ -1,5 +1,9 @@
-TOP = siderite_mser
+# Two levels: the engine is hardened once (TOP=mser_engine), and the top (TOP=siderite_mser) places it four times.
+TOP ?= siderite_mser
+ENGINE = mser_engine
+LEVELS = $(ENGINE) siderite_mser
 ENGINES ?= $(shell sed -n 's/.*localparam int unsigned ENGINE_COUNT = \([0-9]*\);.*/\1/p' rtl/mser_pkg.sv)
+BUILD = build/$(TOP)
 PDK_ROOT ?= /opt/pdk
 
 SHELL = /bin/bash
@@ -26,9 +30,28 @@ KIT_CELLS_IN_RTL = sg13g2_slgcp_1
 # sources, package first
 RTL_PACKAGES = rtl/mser_pkg.sv
 RTL_FILES = $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
-CONSTRAINTS = constraints/func.sdc constraints/shift.sdc constraints/bist.sdc
+CONSTRAINTS = $(foreach mode,func shift bist,constraints/$(TOP)/$(mode).sdc)
 SIGNOFF_CONFIG = signoff/$(TOP).toml
+
+# level settings
+# The top reads the engine's abstract and timing views, which the engine's own layout writes.
+ENGINE_VIEW_DIR = build/$(ENGINE)/layout/views
+VIEW_CORNERS = slow typ fast
+ifeq ($(TOP),$(ENGINE))
+RESETS = rst_n
+LEVEL_CLOCKS = clk
+LEVEL_PARAMETERS =
+LEVEL_BLACKBOXES =
+LEVEL_VIEW_DIR =
+LEVEL_VIEW_FILES =
+else
 RESETS = rst_n ring_rst_n trst_n
+LEVEL_CLOCKS = clk ring_clk tck
+LEVEL_PARAMETERS = ENGINES $(ENGINES)
+LEVEL_BLACKBOXES = $(ENGINE)
+LEVEL_VIEW_DIR = $(ENGINE_VIEW_DIR)
+LEVEL_VIEW_FILES = $(ENGINE_VIEW_DIR)/$(ENGINE).lef $(foreach corner,$(VIEW_CORNERS),$(ENGINE_VIEW_DIR)/$(ENGINE)_$(corner).lib)
+endif
 
 include tools/tools.mk
 
@@ -51,42 +74,42 @@ rtl-lint:
 	verilator --lint-only -Wno-fatal --top-module $(TOP) -Irtl $(LINT_DIR)/shells.v $(RTL_FILES)
 
 # synthesis
-SYNTH_DIR = build/synth
+SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 SYNTH_SDC = $(SYNTH_DIR)/$(TOP).sdc
 SYNTH_STAMP = $(SYNTH_DIR)/$(TOP).stamp
 SYNTH_SOURCES = $(RTL_FILES)
-SYNTH_WORDS = top=$(TOP) out=$(SYNTH_DIR) threads=$(SYNTH_THREADS) "parameters=ENGINES $(ENGINES)" "resets=$(RESETS)" \
+SYNTH_WORDS = top=$(TOP) out=$(SYNTH_DIR) threads=$(SYNTH_THREADS) "parameters=$(LEVEL_PARAMETERS)" "blackboxes=$(LEVEL_BLACKBOXES)" "resets=$(RESETS)" \
 	stdcell_lib=$(STDCELL_LIB_SLOW) "macro_libs=$(MACRO_LIBS_SLOW)" tech_lef=$(TECH_LEF) "lefs=$(CELL_LEFS)" \
-	sdc=constraints/func.sdc sdc_dir=/opt/signoff stages=$(SYNTH_DIR)/stages $(SYNTH_SOURCES)
+	sdc=constraints/$(TOP)/func.sdc sdc_dir=/opt/signoff stages=$(SYNTH_DIR)/stages $(SYNTH_SOURCES)
 
 # Runs of make side by side wait for each other here, and the later one then finds the netlist up to date.
 synth:
 	@mkdir -p $(SYNTH_DIR); exec 9> $(SYNTH_DIR)/lock; flock 9; \
-	$(call stamp_new,$(SYNTH_STAMP),$(SYNTH_SOURCES) constraints/func.sdc $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH) $(SYNTH_WORDS)); \
+	$(call stamp_new,$(SYNTH_STAMP),$(SYNTH_SOURCES) constraints/$(TOP)/func.sdc $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH) $(SYNTH_WORDS)); \
 	if $(call stamp_same,$(SYNTH_STAMP)) && test -s $(SYNTH_NETLIST) && test -s $(SYNTH_SDC); then \
 		echo "synth: inputs unchanged, $(SYNTH_NETLIST) stands"; exit 0; \
 	fi; \
 	rm -rf $(SYNTH_STAMP) $(SYNTH_NETLIST) $(SYNTH_SDC) $(SYNTH_DIR)/stages; \
-	echo "synth: $(TOP) with ENGINES=$(ENGINES), log in $(SYNTH_DIR)/synth.log"; \
+	echo "synth: $(TOP), log in $(SYNTH_DIR)/synth.log"; \
 	if ! $(SYNTH) $(SYNTH_WORDS) > $(SYNTH_DIR)/synth.log 2>&1; then tail -30 $(SYNTH_DIR)/synth.log; exit 1; fi; \
 	grep -E '^(Note|Warning|ERROR): \[(FLOW-040|FLOW-042|OUT-0|SDC-00)' $(SYNTH_DIR)/synth.log || true; \
-	{ echo "set ::sdc_all_modes 1"; cat constraints/func.sdc; } > $(SYNTH_SDC); \
+	{ echo "set ::sdc_all_modes 1"; cat constraints/$(TOP)/func.sdc; } > $(SYNTH_SDC); \
 	$(call stamp_keep,$(SYNTH_STAMP))
 
 # the layout reads these two files, which the guarded recipe above brings up to date
 $(SYNTH_NETLIST) $(SYNTH_SDC): synth ;
 
 # count by unit, from a run that keeps the module boundaries
-COUNT_DIR = build/synth_hier
+COUNT_DIR = $(BUILD)/synth_hier
 COUNT_STAMP = $(COUNT_DIR)/$(TOP).stamp
-COUNT_WORDS = top=$(TOP) out=$(COUNT_DIR) threads=$(SYNTH_THREADS) hierarchical=1 "parameters=ENGINES $(ENGINES)" "resets=$(RESETS)" \
+COUNT_WORDS = top=$(TOP) out=$(COUNT_DIR) threads=$(SYNTH_THREADS) hierarchical=1 "parameters=$(LEVEL_PARAMETERS)" "blackboxes=$(LEVEL_BLACKBOXES)" "resets=$(RESETS)" \
 	stdcell_lib=$(STDCELL_LIB_SLOW) "macro_libs=$(MACRO_LIBS_SLOW)" tech_lef=$(TECH_LEF) "lefs=$(CELL_LEFS)" \
-	sdc=constraints/func.sdc sdc_dir=/opt/signoff $(SYNTH_SOURCES)
+	sdc=constraints/$(TOP)/func.sdc sdc_dir=/opt/signoff $(SYNTH_SOURCES)
 
 cell-count:
 	@mkdir -p $(COUNT_DIR); exec 9> $(COUNT_DIR)/lock; flock 9; \
-	$(call stamp_new,$(COUNT_STAMP),$(SYNTH_SOURCES) constraints/func.sdc $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH) $(COUNT_WORDS)); \
+	$(call stamp_new,$(COUNT_STAMP),$(SYNTH_SOURCES) constraints/$(TOP)/func.sdc $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH) $(COUNT_WORDS)); \
 	if $(call stamp_same,$(COUNT_STAMP)) && test -s $(COUNT_DIR)/$(TOP).v; then \
 		echo "cell-count: inputs unchanged, $(COUNT_DIR)/$(TOP).v stands"; \
 	else \
@@ -96,6 +119,15 @@ cell-count:
 		$(call stamp_keep,$(COUNT_STAMP)); \
 	fi
 	python3 scripts/cell_count.py --top $(TOP) --liberty $(STDCELL_LIB_SLOW) $(COUNT_DIR)/$(TOP).v
+
+# the engine's views for the top, from the engine's own layout
+ifneq ($(TOP),$(ENGINE))
+.PHONY: engine-views
+engine-views:
+	@$(MAKE) --no-print-directory TOP=$(ENGINE) views
+
+$(LEVEL_VIEW_FILES): engine-views ;
+endif
 
 # layout stages
 LAYOUT_STAGES = floorplan place cts route eco final gds views floorplan-check
@@ -110,7 +142,7 @@ endif
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real folder with the inputs one level down.
 # A scan-stitched netlist (EQUIV_SCAN=1) is compared with shift held off and the scan outputs taken off both sides.
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
-EQUIV_DIR = build/eqcheck
+EQUIV_DIR = $(BUILD)/eqcheck
 EQUIV_SCAN ?= 0
 EQUIV_CONSTANTS = $(if $(filter 1,$(EQUIV_SCAN)),$(EQUIV_SCAN_CONSTANTS))
 EQUIV_REMOVED = $(if $(filter 1,$(EQUIV_SCAN)),scan_out)
@@ -120,7 +152,8 @@ eqcheck: synth
 	@set -e; \
 	real=$$(realpath -m $(EQUIV_DIR)); \
 	rm -rf $$real; mkdir -p $$real/inputs; \
-	$(EQUIV_REFERENCE) $(addprefix --lib ,$(LIBS_SLOW)) $(addprefix $(EQUIV_REMOVE_PORT) ,$(EQUIV_REMOVED)) -G ENGINES=$(ENGINES) \
+	$(EQUIV_REFERENCE) $(addprefix --lib ,$(LIBS_SLOW)) $(addprefix $(EQUIV_REMOVE_PORT) ,$(EQUIV_REMOVED)) $(addprefix -G ,$(subst $(space),=,$(LEVEL_PARAMETERS))) \
+		$(addprefix $(EQUIV_BLACKBOX) ,$(LEVEL_BLACKBOXES)) \
 		-o $$real/inputs/reference.v $(SYNTH_SOURCES) > $$real/reference.log 2>&1 || { tail -20 $$real/reference.log; exit 1; }; \
 	if test -n "$(EQUIV_REMOVED)"; then \
 		python3 scripts/netlist_without_port.py --top $(TOP) $(addprefix --port ,$(EQUIV_REMOVED)) $(EQUIV_NETLIST) $$real/inputs/netlist.v; \
@@ -132,7 +165,7 @@ eqcheck: synth
 		cp -rL $(SYNTH_DIR)/stages $$real/inputs/stages; hints="'inputs/stages'"; \
 	fi; \
 	sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBS@|$(EQUIV_LIB_LIST)|" -e "s|@HINTS@|$$hints|" \
-		-e 's|@CONSTANTS@|$(EQUIV_CONSTANTS)|' -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' \
+		-e 's|@CONSTANTS@|$(EQUIV_CONSTANTS)|' -e "s|@CLOCKS@|$(EQUIV_CLOCK_LIST)|" -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' \
 		$(EQUIV_JOB) > $$real/job.yaml; \
 	echo "eqcheck: $(EQUIV_NETLIST) against the RTL in $$real"; \
 	cd $$real && $(EQUIV) $(EQUIV_FLAGS) --config job.yaml
@@ -140,6 +173,7 @@ eqcheck: synth
 comma = ,
 space = $() $()
 EQUIV_LIB_LIST = $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(strip $(LIBS_SLOW))))
+EQUIV_CLOCK_LIST = $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(LEVEL_CLOCKS)))
 
 # testbench runs in the simulator, as listed in design.json
 BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(r.replace(" ", "@") for r in json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null)
@@ -161,7 +195,7 @@ bench:
 
 # own checks: scan shift and BIST on a layout netlist, outputs known after reset, coverage
 # The netlist is the one that CHECK_STAGE wrote (detail is the placed design, final the routed one).
-CHECK_DIR = build/checks
+CHECK_DIR = $(BUILD)/checks
 CHECK_STAGE ?= detail
 CHECK_NETLIST = $(LAYOUT_DIR)/$(CHECK_STAGE)/$(TOP).v
 CHECK_CHAINS ?= $(firstword $(wildcard $(LAYOUT_DIR)/$(CHECK_STAGE)/scan_chains.json) $(LAYOUT_DIR)/stitch/scan_chains.json)

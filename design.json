@@ -95,7 +95,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/siderite_mser/func.sdc"
     ]
   },
   "goal": {

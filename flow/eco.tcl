@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/pins.tcl
-source $flow_dir/config/eco.tcl
+source $block_dir/config/eco.tcl
 set_propagated_clock [all_clocks]
 
 # timing on the extracted wires of the routed design

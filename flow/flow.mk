@@ -1,8 +1,11 @@
 # layout stages, each read from the last one's database and written to build/layout/STAGE/
-LAYOUT_DIR ?= build/layout
+# Each level has its settings in flow/LEVEL/config and may replace a stage's script with flow/LEVEL/STAGE.tcl.
+LAYOUT_DIR ?= build/$(TOP)/layout
 LAYOUT_NETLIST ?= $(LAYOUT_DIR)/netlist/$(TOP).v
 LAYOUT_SDC ?= $(LAYOUT_DIR)/netlist/$(TOP).sdc
-LAYOUT_COMMON = flow/setup.tcl flow/config/common.tcl $(LAYOUT_SDC) $(PNR_HOOKS)
+FLOW_CONFIG = flow/$(TOP)/config
+flow_script = $(firstword $(wildcard flow/$(TOP)/$(1).tcl) flow/$(1).tcl)
+LAYOUT_COMMON = flow/setup.tcl flow/$(TOP)/pins.tcl $(FLOW_CONFIG)/common.tcl $(LAYOUT_SDC) $(PNR_HOOKS) $(LEVEL_VIEW_FILES)
 LAYOUT_DB = $(LAYOUT_DIR)/$(1)/$(TOP).odb
 
 stamp_new ?= mkdir -p $(dir $(1)) && { sha256sum $(2) && printf '%s\n' '$(3)'; } > $(1).new
@@ -19,7 +22,7 @@ $(call LAYOUT_DB,$(1)): $(2) $(3) $(4) $(LAYOUT_COMMON)
 	fi; \
 	rm -f $(LAYOUT_DIR)/$(1)/stage.stamp $$@; \
 	echo "$(1): log in $(LAYOUT_DIR)/$(1)/$(1).log"; \
-	if ! env FLOW_STAGE=$(1) FLOW_HOOKS=$(PNR_HOOKS) FLOW_INPUT=$(2) FLOW_OUTPUT=$(LAYOUT_DIR)/$(1) FLOW_SDC=$(LAYOUT_SDC) $(5) \
+	if ! env FLOW_BLOCK=$(TOP) FLOW_VIEWS=$(LEVEL_VIEW_DIR) FLOW_STAGE=$(1) FLOW_HOOKS=$(PNR_HOOKS) FLOW_INPUT=$(2) FLOW_OUTPUT=$(LAYOUT_DIR)/$(1) FLOW_SDC=$(LAYOUT_SDC) $(5) \
 		/usr/bin/time -f '%e s wall, %M kB peak' -o $(LAYOUT_DIR)/$(1)/time.txt \
 		$(PNR) $(PNR_FLAGS) $(3) > $(LAYOUT_DIR)/$(1)/$(1).log 2>&1 || ! test -s $$@; then \
 		tail -30 $(LAYOUT_DIR)/$(1)/$(1).log; exit 1; \
@@ -42,16 +45,16 @@ $(LAYOUT_NETLIST): $(LAYOUT_SYNTH)
 
 $(LAYOUT_SDC): $(LAYOUT_NETLIST) ;
 
-$(eval $(call layout_stage,floorplan,$(LAYOUT_NETLIST),flow/floorplan.tcl,flow/pins.tcl flow/config/floorplan.tcl flow/config/scan.tcl,))
-$(eval $(call layout_stage,swap,$(call LAYOUT_DB,floorplan),flow/scan.tcl,flow/pins.tcl flow/config/scan.tcl,SCAN_STEP=swap))
-$(eval $(call layout_stage,pdn,$(call LAYOUT_DB,swap),flow/pdn.tcl,flow/config/pdn.tcl,))
-$(eval $(call layout_stage,seed,$(call LAYOUT_DB,pdn),flow/place.tcl,flow/pins.tcl flow/config/place.tcl,PLACE_STEP=seed))
-$(eval $(call layout_stage,stitch,$(call LAYOUT_DB,seed),flow/scan.tcl,flow/pins.tcl flow/config/scan.tcl flow/config/floorplan.tcl,SCAN_STEP=stitch))
-$(eval $(call layout_stage,global,$(call LAYOUT_DB,stitch),flow/place.tcl,flow/pins.tcl flow/config/place.tcl,PLACE_STEP=global))
-$(eval $(call layout_stage,detail,$(call LAYOUT_DB,global),flow/place.tcl,flow/pins.tcl flow/config/place.tcl,PLACE_STEP=detail))
-$(eval $(call layout_stage,cts,$(call LAYOUT_DB,detail),flow/cts.tcl,flow/pins.tcl flow/config/cts.tcl,))
-$(eval $(call layout_stage,groute,$(call LAYOUT_DB,cts),flow/groute.tcl,flow/pins.tcl flow/config/route.tcl flow/config/cts.tcl,))
-$(eval $(call layout_stage,route,$(call LAYOUT_DB,groute),flow/route.tcl,flow/pins.tcl flow/config/route.tcl,))
+$(eval $(call layout_stage,floorplan,$(LAYOUT_NETLIST),$(call flow_script,floorplan),flow/pins.tcl $(FLOW_CONFIG)/floorplan.tcl $(FLOW_CONFIG)/pdn.tcl $(FLOW_CONFIG)/scan.tcl,))
+$(eval $(call layout_stage,swap,$(call LAYOUT_DB,floorplan),$(call flow_script,scan),flow/pins.tcl $(FLOW_CONFIG)/scan.tcl,SCAN_STEP=swap))
+$(eval $(call layout_stage,pdn,$(call LAYOUT_DB,swap),$(call flow_script,pdn),$(FLOW_CONFIG)/pdn.tcl,))
+$(eval $(call layout_stage,seed,$(call LAYOUT_DB,pdn),$(call flow_script,place),flow/pins.tcl $(FLOW_CONFIG)/place.tcl,PLACE_STEP=seed))
+$(eval $(call layout_stage,stitch,$(call LAYOUT_DB,seed),$(call flow_script,scan),flow/pins.tcl $(FLOW_CONFIG)/scan.tcl $(FLOW_CONFIG)/floorplan.tcl,SCAN_STEP=stitch))
+$(eval $(call layout_stage,global,$(call LAYOUT_DB,stitch),$(call flow_script,place),flow/pins.tcl $(FLOW_CONFIG)/place.tcl,PLACE_STEP=global))
+$(eval $(call layout_stage,detail,$(call LAYOUT_DB,global),$(call flow_script,place),flow/pins.tcl $(FLOW_CONFIG)/place.tcl,PLACE_STEP=detail))
+$(eval $(call layout_stage,cts,$(call LAYOUT_DB,detail),$(call flow_script,cts),flow/pins.tcl $(FLOW_CONFIG)/cts.tcl,))
+$(eval $(call layout_stage,groute,$(call LAYOUT_DB,cts),$(call flow_script,groute),flow/pins.tcl $(FLOW_CONFIG)/route.tcl $(FLOW_CONFIG)/cts.tcl,))
+$(eval $(call layout_stage,route,$(call LAYOUT_DB,groute),$(call flow_script,route),flow/pins.tcl $(FLOW_CONFIG)/route.tcl,))
 
 # timing ECO on the routed design, from the routed design's own extraction
 # The extraction runs as the final script in a stage of its own, because extracting drops the router's patches from
@@ -59,10 +62,10 @@ $(eval $(call layout_stage,route,$(call LAYOUT_DB,groute),flow/route.tcl,flow/pi
 # ECO_SCRIPT can name further edits, which run ahead of the repairs. LAYOUT_ECO=0 takes the final stage from route.
 LAYOUT_ECO ?= 1
 ECO_SCRIPT ?=
-$(eval $(call layout_stage,eco_input,$(call LAYOUT_DB,route),flow/final.tcl,flow/pins.tcl flow/config/route.tcl flow/config/cts.tcl,FLOW_STAGE=final))
-$(eval $(call layout_stage,eco,$(call LAYOUT_DB,route),flow/eco.tcl,$(LAYOUT_DIR)/eco_input/$(TOP).odb flow/pins.tcl flow/config/route.tcl flow/config/eco.tcl $(ECO_SCRIPT),FLOW_SPEF=$(LAYOUT_DIR)/eco_input/$(TOP).spef ECO_SCRIPT=$(ECO_SCRIPT)))
+$(eval $(call layout_stage,eco_input,$(call LAYOUT_DB,route),$(call flow_script,final),flow/pins.tcl $(FLOW_CONFIG)/route.tcl $(FLOW_CONFIG)/cts.tcl,FLOW_STAGE=final))
+$(eval $(call layout_stage,eco,$(call LAYOUT_DB,route),$(call flow_script,eco),$(LAYOUT_DIR)/eco_input/$(TOP).odb flow/pins.tcl $(FLOW_CONFIG)/route.tcl $(FLOW_CONFIG)/eco.tcl $(ECO_SCRIPT),FLOW_SPEF=$(LAYOUT_DIR)/eco_input/$(TOP).spef ECO_SCRIPT=$(ECO_SCRIPT)))
 FINAL_FROM = $(if $(filter 1,$(LAYOUT_ECO)),eco,route)
-$(eval $(call layout_stage,final,$(call LAYOUT_DB,$(FINAL_FROM)),flow/final.tcl,flow/pins.tcl flow/config/route.tcl flow/config/cts.tcl,))
+$(eval $(call layout_stage,final,$(call LAYOUT_DB,$(FINAL_FROM)),$(call flow_script,final),flow/pins.tcl $(FLOW_CONFIG)/route.tcl $(FLOW_CONFIG)/cts.tcl,))
 
 .PHONY: floorplan place cts groute route eco final gds views floorplan-check route-check layout-images layout-picture current-density
 
@@ -92,19 +95,19 @@ $(LAYOUT_GDS): $(call LAYOUT_DB,final) flow/gds.py
 	@tail -1 $(dir $@)gds.log; echo "gds: $$(cat $(dir $@)time.txt)"
 
 # hand-off views: abstract, Liberty for each corner, netlist, parasitics and the constraints of every mode
-# The timing views are written one corner a session, from constraints without the ports' driving cells, which
-# would otherwise count into every arc.
+# The timing views are written one corner a session, from the functional constraints without the ports' driving
+# cells, which would otherwise count into every arc. Each session also writes the insertion delay from the clk port
+# to the registers' mean at its corner.
 VIEW_DIR = $(LAYOUT_DIR)/views
-VIEW_CORNERS = slow fast
 VIEW_FILES = $(VIEW_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib) \
 	$(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).spef $(addprefix $(VIEW_DIR)/,$(notdir $(CONSTRAINTS)))
 
 views: $(VIEW_FILES)
 
-$(VIEW_DIR)/$(TOP)_%.lib: $(call LAYOUT_DB,final) flow/views.tcl $(LAYOUT_SDC)
+$(VIEW_DIR)/$(TOP)_%.lib: $(call LAYOUT_DB,final) flow/views.tcl constraints/$(TOP)/func.sdc
 	@mkdir -p $(VIEW_DIR)
-	@grep -v set_driving_cell $(LAYOUT_SDC) > $(VIEW_DIR)/views_$*.sdc
-	@env FLOW_STAGE=views FLOW_HOOKS=$(PNR_HOOKS) FLOW_INPUT=$(call LAYOUT_DB,final) FLOW_OUTPUT=$(VIEW_DIR) \
+	@grep -v set_driving_cell constraints/$(TOP)/func.sdc > $(VIEW_DIR)/views_$*.sdc
+	@env FLOW_BLOCK=$(TOP) FLOW_VIEWS=$(LEVEL_VIEW_DIR) FLOW_STAGE=views FLOW_HOOKS=$(PNR_HOOKS) FLOW_INPUT=$(call LAYOUT_DB,final) FLOW_OUTPUT=$(VIEW_DIR) \
 		FLOW_SDC=$(VIEW_DIR)/views_$*.sdc FLOW_CORNERS=$* VIEW_CORNER=$* VIEW_SPEF=$(LAYOUT_DIR)/final/$(TOP).spef \
 		/usr/bin/time -f '%e s wall, %M kB peak' -o $(VIEW_DIR)/time_$*.txt \
 		$(PNR) $(PNR_FLAGS) flow/views.tcl > $(VIEW_DIR)/views_$*.log 2>&1 && test -s $@ \
@@ -117,7 +120,7 @@ $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).spef: $(VIEW_DIR)/%: $(call LAYOUT_DB,fi
 	@mkdir -p $(VIEW_DIR)
 	cp $(LAYOUT_DIR)/final/$* $@
 
-$(addprefix $(VIEW_DIR)/,$(notdir $(CONSTRAINTS))): $(VIEW_DIR)/%: constraints/%
+$(addprefix $(VIEW_DIR)/,$(notdir $(CONSTRAINTS))): $(VIEW_DIR)/%: constraints/$(TOP)/%
 	@mkdir -p $(VIEW_DIR)
 	cp $< $@
 
@@ -132,7 +135,7 @@ current-density:
 # signoff/pending lists it
 route-check: $(call LAYOUT_DB,$(FINAL_FROM))
 	@mkdir -p $(LAYOUT_DIR)/route_check
-	@env FLOW_STAGE=route_check FLOW_HOOKS=$(PNR_HOOKS) FLOW_INPUT=$(call LAYOUT_DB,$(FINAL_FROM)) FLOW_OUTPUT=$(LAYOUT_DIR)/route_check \
+	@env FLOW_BLOCK=$(TOP) FLOW_VIEWS=$(LEVEL_VIEW_DIR) FLOW_STAGE=route_check FLOW_HOOKS=$(PNR_HOOKS) FLOW_INPUT=$(call LAYOUT_DB,$(FINAL_FROM)) FLOW_OUTPUT=$(LAYOUT_DIR)/route_check \
 		FLOW_SDC=$(LAYOUT_SDC) $(PNR) $(PNR_FLAGS) flow/route_check.tcl > $(LAYOUT_DIR)/route_check/route_check.log 2>&1; \
 	status=$$?; \
 	grep -E '^(route check|slack)' $(LAYOUT_DIR)/route_check/route_check.log; \

@@ -8,6 +8,58 @@ dict for {layer adjustment} $LAYER_ADJUSTMENT {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# diodes at the partition's edge
+# An abstract carries no antenna figures, so neither level sees the gates or wires of the other. A diode goes beside
+# the gate that each engine input drives (in the engine) and beside each gate of the top that an engine output drives.
+proc boundary_loads {} {
+    set loads {}
+    if {$::ANTENNA_BOUNDARY eq "inputs"} {
+        foreach bterm [$::block getBTerms] {
+            if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach iterm [[$bterm getNet] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads $iterm
+                }
+            }
+        }
+    } elseif {$::ANTENNA_BOUNDARY eq "macro_outputs"} {
+        foreach inst [block_macros] {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                    continue
+                }
+                foreach load [[$iterm getNet] getITerms] {
+                    if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+                        lappend loads $load
+                    }
+                }
+            }
+        }
+    }
+    return $loads
+}
+set diode_master [[ord::get_db] findMaster $ANTENNA_DIODE]
+foreach mterm [$diode_master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+        set diode_pin [$mterm getName]
+    }
+}
+set diodes 0
+foreach load [boundary_loads] {
+    set inst [odb::dbInst_create $block $diode_master "boundary_diode$diodes"]
+    [$inst findITerm $diode_pin] connect [$load getNet]
+    $inst setLocation {*}[[$load getInst] getLocation]
+    $inst setPlacementStatus PLACED
+    incr diodes
+}
+if {$diodes > 0} {
+    global_connect
+    detailed_placement
+    puts "groute: $diodes diodes at the partition's edge"
+}
+
 # global route and repair on its wires
 global_route -guide_file $stage_dir/route.guide -congestion_report_file $stage_dir/congestion.rpt
 estimate_parasitics -global_routing

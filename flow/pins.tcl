@@ -37,24 +37,6 @@ proc pin_edge {inst} {
     return $best
 }
 
-proc engine_count {} {
-    set engines {}
-    foreach inst [block_macros] {
-        if {[regexp {g_engine\[(\d+)\]} [plain_name $inst] -> engine]} {
-            dict set engines $engine 1
-        }
-    }
-    return [dict size $engines]
-}
-
-# band n of the core, engine 0 at the north
-proc band_span {engine} {
-    set core [$::block getCoreArea]
-    set height [expr {([$core yMax] - [$core yMin]) / double([engine_count])}]
-    set top [expr {[$core yMax] - $engine * $height}]
-    return [list [expr {round($top - $height)}] [expr {round($top)}]]
-}
-
 # free stretches of an edge between lo and hi, where no macro comes within the keep-out of it
 proc free_edge_spans {edge lo hi} {
     set core [$::block getCoreArea]
@@ -118,55 +100,5 @@ proc ports_matching {patterns} {
     return $names
 }
 
-# engine of a port bit: buses carry the engines side by side, engine 0 in the low bits
-proc port_engine {name engines} {
-    if {![regexp {^(.*)\[(\d+)\]$} $name -> bus bit]} {
-        return 0
-    }
-    set width [llength [ports_matching [list "$bus\\\[*\\\]"]]]
-    return [expr {$bit / ($width / $engines)}]
-}
-
-proc place_block_pins {} {
-    set engines [engine_count]
-    set core [$::block getCoreArea]
-
-    # pixel inputs west and output streams east, each inside its engine's band
-    foreach {edge patterns} [list left $::PIN_WEST_PORTS right $::PIN_EAST_PORTS] {
-        set ports [ports_matching $patterns]
-        for {set engine 0} {$engine < $engines} {incr engine} {
-            set names {}
-            foreach name $ports {
-                if {[port_engine $name $engines] == $engine} {
-                    lappend names $name
-                }
-            }
-            set span [widest_span [free_edge_spans $edge {*}[band_span $engine]]]
-            set_io_pin_constraint -pin_names $names -region [region $edge $span]
-        }
-    }
-
-    # Clock and reset enter at the west centre. The line buffer stands there, and their wires cross it above Metal4.
-    set centre [expr {([$core yMin] + [$core yMax]) / 2}]
-    set window [dbu 60]
-    set_io_pin_constraint -pin_names [ports_matching $::PIN_CENTRE_PORTS] \
-        -region [region left [list [expr {$centre - $window}] [expr {$centre + $window}]]]
-
-    # ring and test on the south edge, clear of the macros standing on it
-    set south [ports_matching $::PIN_SOUTH_PORTS]
-    set_io_pin_constraint -pin_names $south -region bottom:*
-    set excluded {}
-    set start [$core xMin]
-    foreach span [free_edge_spans bottom [$core xMin] [$core xMax]] {
-        if {[lindex $span 0] > $start} {
-            lappend excluded -exclude [format "bottom:%.2f-%.2f" [microns $start] [microns [lindex $span 0]]]
-        }
-        set start [lindex $span 1]
-    }
-    if {$start < [$core xMax]} {
-        lappend excluded -exclude [format "bottom:%.2f-%.2f" [microns $start] [microns [$core xMax]]]
-    }
-
-    place_pins -hor_layers $::PIN_HOR_LAYER -ver_layers $::PIN_VER_LAYER -corner_avoidance 20 -min_distance 2 \
-        -min_distance_in_tracks {*}$excluded -exclude top:*
-}
+# the level's own pin placement, place_block_pins
+source $::block_dir/pins.tcl

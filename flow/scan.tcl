@@ -288,7 +288,7 @@ proc stitch_chains {} {
     # wiring
     set enable [[$::block findBTerm $::SCAN_ENABLE_PORT] getNet]
     set buffer [$::db findMaster $::SCAN_OUT_BUFFER]
-    set index 0
+    set index $::SCAN_FIRST_CHAIN
     set listing {}
     foreach entry $chains {
         lassign $entry clock chain

@@ -1,6 +1,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
+set block_dir $flow_dir/$::env(FLOW_BLOCK)
 foreach part {common floorplan scan pdn place cts route} {
-    source $flow_dir/config/$part.tcl
+    source $block_dir/config/$part.tcl
 }
 if {[info exists ::env(FLOW_CORNERS)]} {
     set CORNERS $::env(FLOW_CORNERS)

@@ -2,14 +2,21 @@ include = "signoff/siderite_mser.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/layout/netlist/siderite_mser.v"
-def = "build/layout/final/siderite_mser.def"
-gds = "build/layout/gds/siderite_mser.gds"
+synth = "build/siderite_mser/layout/netlist/siderite_mser.v"
+def = "build/siderite_mser/layout/final/siderite_mser.def"
+gds = "build/siderite_mser/layout/gds/siderite_mser.gds"
 
 # the ten TopMetal1 taps on the north edge, as the supply grid step writes them
 [power]
 sources.VDD = [["TopMetal1", 113.690, 1437.740], ["TopMetal1", 568.440, 1437.740], ["TopMetal1", 1023.190, 1437.740], ["TopMetal1", 1477.945, 1437.740], ["TopMetal1", 1932.695, 1437.740]]
 sources.VSS = [["TopMetal1", 341.065, 1437.740], ["TopMetal1", 795.815, 1437.740], ["TopMetal1", 1250.570, 1437.740], ["TopMetal1", 1705.320, 1437.740], ["TopMetal1", 2160.070, 1437.740]]
+
+# the hardened engine, placed four times, with the views of its final layout
+[[macro]]
+name = "mser_engine"
+lef = "build/mser_engine/layout/views/mser_engine.lef"
+gds = "build/mser_engine/layout/gds/mser_engine.gds"
+lib = { slow = "build/mser_engine/layout/views/mser_engine_slow.lib", typical = "build/mser_engine/layout/views/mser_engine_typ.lib", fast = "build/mser_engine/layout/views/mser_engine_fast.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -19,15 +26,15 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/siderite_mser/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/siderite_mser/shift.sdc"]
 
 [[mode]]
 name = "bist"
-sdc = ["constraints/bist.sdc"]
+sdc = ["constraints/siderite_mser/bist.sdc"]
 
 [[crossing]]
 scheme = "synchroniser"

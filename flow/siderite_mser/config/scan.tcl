@@ -5,8 +5,10 @@ set SCAN_CELLS {
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 set SCAN_EXCLUDE {*u_tap.* *u_tap/*}
-set SCAN_CHAIN_CLOCKS {clk 15 ring_clk 1}
+set SCAN_CHAIN_CLOCKS {clk 3 ring_clk 1}
 set SCAN_IN_PORT scan_in
+# chains 0 to 11 run through the engines, which stitch their own
+set SCAN_FIRST_CHAIN 12
 set SCAN_OUT_PORT scan_out
 set SCAN_ENABLE_PORT scan_en
 set SCAN_OUT_BUFFER sg13g2_buf_1

@@ -5,7 +5,7 @@ set CTS_CLUSTER_DIAMETER 60
 set CTS_MAX_SKEW 0.2
 set HOLD_MARGIN_NS 0.1
 # ports timed against a clock, whose registers sign-off holds near the mean arrival
-set PORT_TIMED {pix_* out_* ring_din* ring_shift ring_update ring_dout* tms tdi tdo scan_in* scan_out*}
+set PORT_TIMED {pix_* out_* config_* bist_* scan_in* scan_out*}
 # macro clock pins may lead the registers' mean by 0.15 ns at most, and the later stages move the mean
 set MACRO_EARLY_NS 0.1
 set MACRO_CLOCK_BUFFER sg13g2_buf_2

@@ -1,5 +1,5 @@
 # clocks
-create_clock -name clk -period 6.25 [get_ports clk]
+create_clock -name clk -period 50 [get_ports clk]
 create_clock -name ring_clk -period 50 [get_ports ring_clk]
 create_clock -name tck -period 50 [get_ports tck]
 set_clock_uncertainty -setup 0.19 [all_clocks]
@@ -14,24 +14,12 @@ set_timing_derate -late 1.05 -net_delay
 set_max_fanout 8 [current_design]
 
 # mode
-# The layout flow sets sdc_all_modes, so that one database is repaired for the scan and BIST paths too.
-if {![info exists ::sdc_all_modes] || !$::sdc_all_modes} {
-    # functional mode: scan test off
-    set_case_analysis 0 [get_ports test_mode]
-    # functional mode: scan shift off
-    set_case_analysis 0 [get_ports scan_en]
-    # functional mode: memory BIST idle, so the macros take the functional ports
-    set_case_analysis 0 [get_pins {g_engine*.u_engine.u_engine_bist.bist_enable$*/Q}]
-}
-if {[info exists ::sdc_all_modes] && $::sdc_all_modes} {
-    # test_mode changes only while the clocks are stopped, and every sign-off mode holds it by case analysis, so the layout need not time it
-    set_false_path -from [get_ports test_mode]
-}
+# Scan test: resets come straight from the pins and clock gates stay open. scan_en is left free, so shift and capture are both timed.
+set_case_analysis 1 [get_ports test_mode]
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk ring_clk tck}]
-set_driving_cell -lib_cell sg13g2_buf_1 -pin X [get_ports {pix_tdata* pix_tvalid* pix_tlast* pix_tuser*}]
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {out_tready* rst_n ring_rst_n ring_din* ring_shift ring_update tms tdi trst_n test_mode scan_en scan_in*}]
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {pix_tdata* pix_tvalid* pix_tlast* pix_tuser* out_tready* rst_n ring_rst_n ring_din* ring_shift ring_update tms tdi trst_n test_mode scan_en scan_in*}]
 set_load 0.02 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -41,15 +29,15 @@ set tck_edge [at_mean_arrival tck]
 
 # pixel streams
 set pixel_inputs [get_ports {pix_tdata* pix_tvalid* pix_tlast* pix_tuser*}]
-set_input_delay {*}$clk_edge -max 4.06 $pixel_inputs
+set_input_delay {*}$clk_edge -max 20 $pixel_inputs
 set_input_delay {*}$clk_edge -min 0 $pixel_inputs
-set_output_delay {*}$clk_edge -max 4.06 [get_ports pix_tready*]
+set_output_delay {*}$clk_edge -max 20 [get_ports pix_tready*]
 set_output_delay {*}$clk_edge -min 0 [get_ports pix_tready*]
 
 # output streams
-set_input_delay {*}$clk_edge -max 2.8 [get_ports out_tready*]
+set_input_delay {*}$clk_edge -max 20 [get_ports out_tready*]
 set_input_delay {*}$clk_edge -min 0 [get_ports out_tready*]
-set_output_delay {*}$clk_edge -max 2.8 [get_ports {out_tdata* out_tvalid* out_tlast*}]
+set_output_delay {*}$clk_edge -max 20 [get_ports {out_tdata* out_tvalid* out_tlast*}]
 set_output_delay {*}$clk_edge -min 0 [get_ports {out_tdata* out_tvalid* out_tlast*}]
 
 # configuration ring
@@ -65,29 +53,23 @@ set_output_delay {*}$tck_edge -max 20 [get_ports tdo]
 set_output_delay {*}$tck_edge -min 0 [get_ports tdo]
 
 # scan ports
-# chains 0 to 14 hold clk registers and chain 15 the ring_clk registers
+# chains 0 to 11 run through the engines, 12 to 14 hold the top's clk registers and chain 15 its ring_clk registers
 set clk_scan_inputs [get_ports {test_mode scan_en}]
 set clk_scan_outputs {}
 for {set chain 0} {$chain < 15} {incr chain} {
     lappend clk_scan_inputs [get_ports "scan_in\[$chain\]"]
     lappend clk_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$clk_edge -max 2.5 $clk_scan_inputs
+set_input_delay {*}$clk_edge -max 20 $clk_scan_inputs
 set_input_delay {*}$clk_edge -min 0 $clk_scan_inputs
-set_output_delay {*}$clk_edge -max 2.5 $clk_scan_outputs
+set_output_delay {*}$clk_edge -max 20 $clk_scan_outputs
 set_output_delay {*}$clk_edge -min 0 $clk_scan_outputs
 set_input_delay {*}$ring_edge -max 20 [get_ports {scan_in[15]}]
 set_input_delay {*}$ring_edge -min 0 [get_ports {scan_in[15]}]
+set_input_delay {*}$ring_edge -max 20 -add_delay [get_ports {test_mode scan_en}]
+set_input_delay {*}$ring_edge -min 0 -add_delay [get_ports {test_mode scan_en}]
 set_output_delay {*}$ring_edge -max 20 [get_ports {scan_out[15]}]
 set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[15]}]
-if {[info exists ::sdc_all_modes] && $::sdc_all_modes} {
-    # scan_en reaches the ring_clk registers only in scan test, where the tester steps clk and ring_clk together at 50 ns (shift mode), so the layout times it against ring_clk and not against the next clk edge
-    set_input_delay {*}$ring_edge -max 20 -add_delay [get_ports scan_en]
-    set_input_delay {*}$ring_edge -min 0 -add_delay [get_ports scan_en]
-    set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-    # and its ring_clk-relative delay stands for the ring_clk registers alone
-    set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
-}
 
 # resets
 # Each reset is asserted without a clock and released through a synchronizer (trst_n straight into the TAP), so its port is bounded like a crossing and its hold check is dropped.
@@ -95,8 +77,9 @@ set_max_delay 6.25 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n trst
 set_false_path -hold -from [get_ports {rst_n ring_rst_n trst_n}]
 
 # crossings
-# Configuration reaches clk as held data qualified by a two-stage synchronized toggle, so one clk period bounds it.
-set_max_delay 6.25 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# In shift mode the tester steps clk and ring_clk together at 50 ns, so paths from ring_clk to clk, scan_en's among
+# them, are timed as one step. Their hold check is dropped, because the two trees differ by over a nanosecond and
+# the configuration path into clk is a synchronized crossing in functional use.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # BIST start crosses from the TAP to clk through a two-stage synchronizer.
 set_max_delay 6.25 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]

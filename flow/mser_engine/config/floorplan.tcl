@@ -1,8 +1,9 @@
 # Utilization counts macros, cells and the scan flops' extra area over the core.
 set CORE_UTILIZATION 62
-set CORE_ASPECT 1.6
-# margins in whole rows and sites: bottom top left right; the north margin holds the supply collectors
-set CORE_MARGIN {15.12 30.24 15.36 15.36}
+# The top places the engine two by two with its channels and supply band, and comes out at 1.6:1 from this shape.
+set CORE_ASPECT 1.67
+# margins in whole rows and sites: bottom top left right
+set CORE_MARGIN {7.56 7.56 7.68 7.68}
 # Two node banks and the line buffer (2.19 mm) are wider than the core, so the line buffer stands on the west edge.
 set MACRO_WEST u_line_ram
 set MACRO_WEST_ORIENT R90
@@ -19,8 +20,10 @@ set HOLD_MARGIN_DENSITY 30
 set CHANNEL_DENSITY 20
 set PIN_HOR_LAYER Metal3
 set PIN_VER_LAYER Metal2
-set PIN_SOUTH_PORTS {ring_* tck tms tdi tdo trst_n test_mode scan_en scan_in* scan_out*}
+# pixel pins at the south end of the west edge, output pins at the south end of the east edge, and one cluster of
+# the rest in the middle of the south edge, between node bank 2 and the run store
 set PIN_WEST_PORTS {pix_*}
 set PIN_EAST_PORTS {out_*}
-set PIN_CENTRE_PORTS {clk rst_n}
+set PIN_SOUTH_PORTS {clk rst_n test_mode scan_en scan_in* scan_out* config_* bist_*}
 set PIN_EDGE_MARGIN 10.0
+set PIN_STREAM_SPAN 300.0

@@ -18,8 +18,7 @@ set_max_fanout 8 [current_design]
 set_case_analysis 0 [get_ports test_mode]
 # BIST mode: scan shift off
 set_case_analysis 0 [get_ports scan_en]
-# BIST mode: every engine's BIST controller owns its macros through their BIST ports
-set_case_analysis 1 [get_pins {g_engine*.u_engine.u_engine_bist.bist_enable$*/Q}]
+# BIST mode: the engines' views are timed in their functional mode, and their own bist mode is signed off with them
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk ring_clk tck}]
@@ -58,7 +57,7 @@ set_output_delay {*}$tck_edge -max 20 [get_ports tdo]
 set_output_delay {*}$tck_edge -min 0 [get_ports tdo]
 
 # scan ports
-# chains 0 to 14 hold clk registers and chain 15 the ring_clk registers
+# chains 0 to 11 run through the engines, 12 to 14 hold the top's clk registers and chain 15 its ring_clk registers
 set clk_scan_inputs [get_ports {test_mode scan_en}]
 set clk_scan_outputs {}
 for {set chain 0} {$chain < 15} {incr chain} {

@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. setup.tcl]
 source $flow_dir/pins.tcl
 
 # areas
@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
 puts [format "floorplan: cells %.0f um2, scan flops add %.0f um2, macros %.0f um2" $cell_area $scan_area $macro_area]
 
 # outline
-# The core height is a whole number of rows in every band, and the width a whole number of sites.
+# The core height is a whole number of rows, and the width a whole number of sites.
 foreach lib [$db getLibs] {
     if {[$lib findSite $SITE] ne "NULL"} {
         set site [$lib findSite $SITE]
@@ -30,17 +30,16 @@ foreach lib [$db getLibs] {
 }
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
-set engines [engine_count]
 set core_area [expr {($cell_area + $scan_area + $macro_area) * 100.0 / $CORE_UTILIZATION}]
-set band_rows [expr {round(sqrt($core_area / $CORE_ASPECT) / $engines / $row_height)}]
-set core_height [expr {$band_rows * $engines * $row_height}]
+set core_rows [expr {round(sqrt($core_area / $CORE_ASPECT) / $row_height)}]
+set core_height [expr {$core_rows * $row_height}]
 set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
 lassign $CORE_MARGIN margin_bottom margin_top margin_left margin_right
 set core_box [list $margin_left $margin_bottom [expr {$margin_left + $core_width}] [expr {$margin_bottom + $core_height}]]
 set die_box [list 0 0 [expr {$core_width + $margin_left + $margin_right}] [expr {$core_height + $margin_bottom + $margin_top}]]
 initialize_floorplan -die_area $die_box -core_area $core_box -site $SITE
-puts [format "floorplan: core %.2f x %.2f um, %d bands of %d rows, utilization %.1f%%" $core_width $core_height \
-    $engines $band_rows [expr {100.0 * ($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "floorplan: core %.2f x %.2f um, %d rows, utilization %.1f%%" $core_width $core_height \
+    $core_rows [expr {100.0 * ($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]]
 
 # tracks on the cell grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -53,16 +52,6 @@ proc snap {value origin step} {
     return [expr {$origin + floor(($value - $origin) / $step + 0.5) * $step}]
 }
 
-proc engine_macro {engine role} {
-    foreach inst [block_macros] {
-        set name [string map {/ .} [plain_name $inst]]
-        if {[string match "*g_engine\\\[$engine\\\].*.$role.*" $name]} {
-            return $inst
-        }
-    }
-    error "floorplan: no macro for $role in engine $engine"
-}
-
 proc put_macro {inst x y orient} {
     set x [snap $x [lindex $::core_box 0] $::site_width]
     set y [snap $y [lindex $::core_box 1] $::row_height]
@@ -72,42 +61,34 @@ proc put_macro {inst x y orient} {
 }
 
 lassign $core_box core_left core_bottom core_right core_top
-set band_height [expr {$core_height / $engines}]
-for {set engine 0} {$engine < $engines} {incr engine} {
-    set band_top [expr {$core_top - $engine * $band_height}]
-    set band_bottom [expr {$band_top - $band_height}]
 
-    # line buffer on the west edge beside the pixel input, turned so that its pins face east into the logic
-    set line [engine_macro $engine $MACRO_WEST]
-    $line setOrient $MACRO_WEST_ORIENT
-    set line_width [microns [[$line getBBox] dx]]
-    set line_height [microns [[$line getBBox] dy]]
-    if {$line_height > $band_height} {
-        error "floorplan: the line buffer ($line_height um) does not fit in a band of $band_height um"
-    }
-    put_macro $line $core_left [expr {$band_bottom + ($band_height - $line_height) / 2}] $MACRO_WEST_ORIENT
+# line buffer on the west edge beside the pixel input, turned so that its pins face east into the logic
+set line [engine_macro $MACRO_WEST]
+$line setOrient $MACRO_WEST_ORIENT
+set line_width [microns [[$line getBBox] dx]]
+set line_height [microns [[$line getBBox] dy]]
+put_macro $line $core_left [expr {$core_bottom + ($core_height - $line_height) / 2}] $MACRO_WEST_ORIENT
 
-    # north row east of the line buffer: node banks 0 and 1
-    set x [expr {$core_left + $line_width + $MACRO_CHANNEL}]
-    set north_x {}
-    foreach role $MACRO_NORTH_ROW {
-        set inst [engine_macro $engine $role]
-        set height [microns [[$inst getMaster] getHeight]]
-        put_macro $inst $x [expr {$band_top - $MACRO_BACK_GAP / 2 - $height}] $MACRO_NORTH_ORIENT
-        dict set north_x $role [microns [[$inst getBBox] xMin]]
-        set x [expr {[microns [[$inst getBBox] xMax]] + $MACRO_CHANNEL}]
-    }
-
-    # south row: node bank 2 under the channel between banks 0 and 1, run store at the east edge beside the output
-    set y [expr {$band_bottom + $MACRO_BACK_GAP / 2}]
-    set bank2 [engine_macro $engine [lindex $MACRO_SOUTH_ROW 0]]
-    set width [microns [[$bank2 getMaster] getWidth]]
-    set middle [expr {[dict get $north_x [lindex $MACRO_NORTH_ROW 1]] - $MACRO_CHANNEL / 2}]
-    put_macro $bank2 [expr {$middle - $width / 2}] $y $MACRO_SOUTH_ORIENT
-    set store [engine_macro $engine [lindex $MACRO_SOUTH_ROW 1]]
-    set width [microns [[$store getMaster] getWidth]]
-    put_macro $store [expr {floor(($core_right - $width - $core_left) / $site_width) * $site_width + $core_left}] $y $MACRO_SOUTH_ORIENT
+# north row east of the line buffer: node banks 0 and 1
+set x [expr {$core_left + $line_width + $MACRO_CHANNEL}]
+set north_x {}
+foreach role $MACRO_NORTH_ROW {
+    set inst [engine_macro $role]
+    set height [microns [[$inst getMaster] getHeight]]
+    put_macro $inst $x [expr {$core_top - $MACRO_BACK_GAP / 2 - $height}] $MACRO_NORTH_ORIENT
+    dict set north_x $role [microns [[$inst getBBox] xMin]]
+    set x [expr {[microns [[$inst getBBox] xMax]] + $MACRO_CHANNEL}]
 }
+
+# south row: node bank 2 under the channel between banks 0 and 1, run store at the east edge beside the output
+set y [expr {$core_bottom + $MACRO_BACK_GAP / 2}]
+set bank2 [engine_macro [lindex $MACRO_SOUTH_ROW 0]]
+set width [microns [[$bank2 getMaster] getWidth]]
+set middle [expr {[dict get $north_x [lindex $MACRO_NORTH_ROW 1]] - $MACRO_CHANNEL / 2}]
+put_macro $bank2 [expr {$middle - $width / 2}] $y $MACRO_SOUTH_ORIENT
+set store [engine_macro [lindex $MACRO_SOUTH_ROW 1]]
+set width [microns [[$store getMaster] getWidth]]
+put_macro $store [expr {floor(($core_right - $width - $core_left) / $site_width) * $site_width + $core_left}] $y $MACRO_SOUTH_ORIENT
 
 set core [$block getCoreArea]
 set placed {}

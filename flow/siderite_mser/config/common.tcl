@@ -8,7 +8,8 @@ set THREADS 8
 set KIT $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set PLATFORM_LEF [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/ihp-sg13g2/lef
 set TECH_LEF $PLATFORM_LEF/sg13g2_tech.lef
-set MACROS {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+# The SRAM macros stand inside the engines, so the top reads none of their views.
+set MACROS {}
 set CELL_LEFS [list $PLATFORM_LEF/sg13g2_stdcell.lef]
 foreach macro $MACROS { lappend CELL_LEFS $KIT/sg13g2_sram/lef/$macro.lef }
 set CORNERS {slow fast}
@@ -16,11 +17,16 @@ set CORNERS {slow fast}
 set PLATFORM_LIB [file dirname $PLATFORM_LEF]/lib
 set LIBERTY(slow) [list $PLATFORM_LIB/sg13g2_stdcell_slow_1p08V_125C.lib]
 set LIBERTY(fast) [list $PLATFORM_LIB/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set LIBERTY(typ) [list $PLATFORM_LIB/sg13g2_stdcell_typ_1p20V_25C.lib]
 set CAPACITANCE_SCALE(slow) 1.12
 set CAPACITANCE_SCALE(fast) 0.88
-foreach macro $MACROS {
-    lappend LIBERTY(slow) $KIT/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
-    lappend LIBERTY(fast) $KIT/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
+set CAPACITANCE_SCALE(typ) 1.0
+
+# the engine's abstract and its timing view at each corner, from the engine's own layout
+set ENGINE_VIEWS $::env(FLOW_VIEWS)
+lappend CELL_LEFS $ENGINE_VIEWS/mser_engine.lef
+foreach corner {slow fast typ} {
+    lappend LIBERTY($corner) $ENGINE_VIEWS/mser_engine_$corner.lib
 }
 set RC_SCRIPT $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set SITE CoreSite

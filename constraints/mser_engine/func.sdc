@@ -1,0 +1,70 @@
+# clocks
+create_clock -name clk -period 6.25 [get_ports clk]
+set_clock_uncertainty -setup 0.19 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+set_max_fanout 8 [current_design]
+
+# mode
+# The layout flow sets sdc_all_modes, so that one database is repaired for the scan and BIST paths too.
+if {![info exists ::sdc_all_modes] || !$::sdc_all_modes} {
+    # functional mode: scan test off
+    set_case_analysis 0 [get_ports test_mode]
+    # functional mode: scan shift off
+    set_case_analysis 0 [get_ports scan_en]
+    # functional mode: memory BIST idle, so the macros take the functional ports
+    set_case_analysis 0 [get_pins {u_engine_bist.bist_enable$*/Q}]
+}
+if {[info exists ::sdc_all_modes] && $::sdc_all_modes} {
+    # test_mode changes only while the clocks are stopped, and every sign-off mode holds it by case analysis, so the layout need not time it
+    set_false_path -from [get_ports test_mode]
+}
+
+# drivers and loads
+# The top drives every engine pin from a buffer of its own channel, and loads each output with one.
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk]
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {rst_n test_mode scan_en scan_in* pix_tdata* pix_tvalid pix_tlast pix_tuser out_tready config_held* config_loaded bist_start}]
+set_load 0.02 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set clk_edge [at_mean_arrival clk]
+
+# pixel stream
+# 4.06 ns at the block's port, 0.95 ns of top route and 0.1 ns between the levels' clock means
+set pixel_inputs [get_ports {pix_tdata* pix_tvalid pix_tlast pix_tuser}]
+set_input_delay {*}$clk_edge -max 5.11 $pixel_inputs
+set_input_delay {*}$clk_edge -min 0 $pixel_inputs
+set_output_delay {*}$clk_edge -max 5.11 [get_ports pix_tready]
+set_output_delay {*}$clk_edge -min 0 [get_ports pix_tready]
+
+# output stream
+# 2.8 ns at the block's port, 0.95 ns of top route and 0.1 ns between the means
+set_input_delay {*}$clk_edge -max 3.85 [get_ports out_tready]
+set_input_delay {*}$clk_edge -min 0 [get_ports out_tready]
+set_output_delay {*}$clk_edge -max 3.85 [get_ports {out_tdata* out_tvalid out_tlast}]
+set_output_delay {*}$clk_edge -min 0 [get_ports {out_tdata* out_tvalid out_tlast}]
+
+# configuration and BIST from the top's clk registers, half the period each side
+set top_inputs [get_ports {config_held* config_loaded bist_start}]
+set_input_delay {*}$clk_edge -max 3.1 $top_inputs
+set_input_delay {*}$clk_edge -min 0 $top_inputs
+set_output_delay {*}$clk_edge -max 3.1 [get_ports {bist_done bist_pass}]
+set_output_delay {*}$clk_edge -min 0 [get_ports {bist_done bist_pass}]
+
+# reset from the top's synchronizer, which stands at the channels' crossing; its release leaves the engine's reset
+# tree the rest of the period for recovery at every register
+set_input_delay {*}$clk_edge -max 1.5 [get_ports rst_n]
+set_input_delay {*}$clk_edge -min 0 [get_ports rst_n]
+
+# scan ports, 40% of the period
+set scan_inputs [get_ports {test_mode scan_en scan_in*}]
+set_input_delay {*}$clk_edge -max 2.5 $scan_inputs
+set_input_delay {*}$clk_edge -min 0 $scan_inputs
+set_output_delay {*}$clk_edge -max 2.5 [get_ports scan_out*]
+set_output_delay {*}$clk_edge -min 0 [get_ports scan_out*]
