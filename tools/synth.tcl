@@ -1,5 +1,5 @@
 # words: name=value settings, then the sources
-set settings [dict create threads 1 hierarchical 0 parameters {} resets {} macro_libs {} lefs {} sdc_dir {} stages {}]
+set settings [dict create threads 1 hierarchical 0 parameters {} blackboxes {} resets {} macro_libs {} lefs {} sdc_dir {} stages {}]
 set sources {}
 foreach word $argv {
     if {[regexp {^([a-z_]+)=(.*)$} $word -> name value]} {
@@ -48,6 +48,7 @@ if {[dict get $settings hierarchical]} {
 
 set options [list -top $top -include rtl]
 foreach {name value} [dict get $settings parameters] { lappend options -parameter $name=$value }
+foreach module [dict get $settings blackboxes] { lappend options -blackbox $module }
 read_rtl {*}$options $sources
 
 # the constraints may source helpers from one folder outside the project

@@ -28,4 +28,5 @@ EQUIV_BUDGET_S = 3600
 EQUIV_FLAGS =
 EQUIV_JOB = tools/eqcheck/job.yaml.in
 EQUIV_REMOVE_PORT = --remove-port
+EQUIV_BLACKBOX = --blackbox
 EQUIV_SCAN_CONSTANTS = constants: {scan_en: 0}
