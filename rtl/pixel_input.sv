@@ -36,9 +36,10 @@ module pixel_input
 
   assign accept = pix_tvalid && pix_tready;
 
-  // Two entries behind a registered ready. The pins reach the head
-  // registers through one mux and the skid registers directly, to keep the
-  // input path inside its 2 ns.
+  // Two entries behind a registered ready. The pins reach the head and skid
+  // registers through one mux whose select is a register, to keep the input
+  // path inside the engine's 0.95 ns: an empty skid entry takes the pins in
+  // every cycle, and only skid_valid says whether it holds a pixel.
   always_comb begin
     skid_valid_next = skid_valid;
     if (!head_valid || head_pop) begin
@@ -72,7 +73,7 @@ module pixel_input
           head_user <= pix_tuser;
           head_valid <= accept;
         end
-      end else if (accept) begin
+      end else if (!skid_valid) begin
         skid_gray <= pix_tdata;
         skid_last <= pix_tlast;
         skid_user <= pix_tuser;
