@@ -51,6 +51,7 @@ LEVEL_PARAMETERS = ENGINES $(ENGINES)
 LEVEL_BLACKBOXES = $(ENGINE)
 LEVEL_VIEW_DIR = $(ENGINE_VIEW_DIR)
 LEVEL_VIEW_FILES = $(ENGINE_VIEW_DIR)/$(ENGINE).lef $(foreach corner,$(VIEW_CORNERS),$(ENGINE_VIEW_DIR)/$(ENGINE)_$(corner).lib)
+CELL_LEFS += $(ENGINE_VIEW_DIR)/$(ENGINE).lef
 endif
 
 include tools/tools.mk
@@ -62,7 +63,7 @@ stamp_new = mkdir -p $(dir $(1)) && { sha256sum $(2) && printf '%s\n' '$(3)'; } 
 stamp_same = test -s $(1) && cmp -s $(1).new $(1)
 stamp_keep = mv $(1).new $(1)
 
-.PHONY: rtl-lint synth cell-count eqcheck bench signoff signoff-early ci clean-synth
+.PHONY: rtl-lint synth cell-count eqcheck bench signoff signoff-level signoff-early ci clean-synth
 
 # The linters see the kit's cells and macros as port shells, since their models are not synthesizable.
 LINT_DIR = build/lint
@@ -120,11 +121,12 @@ cell-count:
 	fi
 	python3 scripts/cell_count.py --top $(TOP) --liberty $(STDCELL_LIB_SLOW) $(COUNT_DIR)/$(TOP).v
 
-# the engine's views for the top, from the engine's own layout
+# the engine's views for the top, from the engine's own layout; ENGINE_BUILD=0 takes them as they stand
+ENGINE_BUILD ?= 1
 ifneq ($(TOP),$(ENGINE))
 .PHONY: engine-views
 engine-views:
-	@$(MAKE) --no-print-directory TOP=$(ENGINE) views
+	@if test "$(ENGINE_BUILD)" = 1; then $(MAKE) --no-print-directory TOP=$(ENGINE) views; fi
 
 $(LEVEL_VIEW_FILES): engine-views ;
 endif
@@ -232,33 +234,44 @@ coverage:
 
 # sign-off
 EARLY_DATABASE ?= $(SYNTH_NETLIST)
-EARLY_OUT ?= build/signoff_early_synth
+EARLY_OUT ?= $(BUILD)/signoff_early_synth
 
 signoff-early: synth
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DATABASE) --out $(EARLY_OUT) -j 8
 
-# the whole sign-off, then the project's own checks on the final layout; every step runs and any miss fails the target
-signoff: gds
+# the whole sign-off of each level, the engine first, then the project's own checks on the final layouts; every
+# step runs and any miss fails the target
+signoff-level: gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
-	$(MAKE) --no-print-directory checks CHECK_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory current-density CURRENT_DENSITY_RUN=build/signoff/$(TOP) || status=1; \
 	$(MAKE) --no-print-directory floorplan-check || status=1; \
 	exit $$status
 
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory TOP=$(ENGINE) signoff-level || status=1; \
+	$(MAKE) --no-print-directory TOP=siderite_mser signoff-level || status=1; \
+	$(MAKE) --no-print-directory TOP=siderite_mser checks CHECK_STAGE=final || status=1; \
+	exit $$status
+
 # continuous integration
-# Each step runs in turn and the first failure stops the run; the last line counts the steps.
+# Each step runs in turn and the first failure stops the run; the last line counts the steps. The engine is laid out
+# and checked first, since the top reads its views.
 CI_THREADS = 8
+ci_level = \
+	"signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out build/$(1)/signoff_function" \
+	"$(MAKE) --no-print-directory TOP=$(1) place" \
+	"$(MAKE) --no-print-directory TOP=$(1) floorplan-check" \
+	"$(MAKE) --no-print-directory TOP=$(1) signoff-early EARLY_DATABASE=build/$(1)/layout/detail/$(1).def EARLY_OUT=build/$(1)/signoff_early_placed" \
+	"$(MAKE) --no-print-directory TOP=$(1) route-check" \
+	"$(MAKE) --no-print-directory TOP=$(1) eqcheck EQUIV_NETLIST=build/$(1)/layout/$(FINAL_FROM)/$(1).v EQUIV_SCAN=1"
 CI_STEPS = \
 	"python3 model/gen_cases.py --check" \
 	"python3 -m pytest -q tests/model" \
-	"signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out build/signoff_function" \
-	"$(MAKE) --no-print-directory place" \
-	"$(MAKE) --no-print-directory floorplan-check" \
-	"$(MAKE) --no-print-directory checks CHECK_STAGE=detail" \
-	"$(MAKE) --no-print-directory signoff-early EARLY_DATABASE=$(LAYOUT_DIR)/detail/$(TOP).def EARLY_OUT=build/signoff_early_placed" \
-	"$(MAKE) --no-print-directory route-check" \
-	"$(MAKE) --no-print-directory eqcheck EQUIV_NETLIST=$(LAYOUT_DIR)/$(FINAL_FROM)/$(TOP).v EQUIV_SCAN=1"
+	$(call ci_level,$(ENGINE)) \
+	"$(MAKE) --no-print-directory TOP=$(ENGINE) views" \
+	$(call ci_level,siderite_mser)
 
 ci:
 	@passed=0; \

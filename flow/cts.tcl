@@ -54,7 +54,7 @@ report_clock_arrivals $stage_dir/clock_arrivals.txt
 
 # repair
 # Hold into the macro inputs needs a margin, which the hold buffers in the pin-side strips provide.
-repair_design
+repair_design {*}$REPAIR_DESIGN_OPTIONS
 repair_timing -setup
 repair_timing -hold -hold_margin $HOLD_MARGIN_NS
 detailed_placement

@@ -7,6 +7,7 @@ set_propagated_clock [all_clocks]
 # New and changed nets take the global-route estimate, every other net keeps its extracted parasitics.
 estimate_parasitics -global_routing
 read_corner_spefs $::env(FLOW_SPEF)
+reread_constraints
 puts "eco before"
 report_tns
 report_corner_slacks
@@ -22,6 +23,13 @@ foreach net [$block getNets] {
 }
 
 remove_fillers
+set ::long_route_nets {}
+foreach net [$block getNets] {
+    if {[string match $LONG_ROUTE_NETS [$net getName]]} {
+        lappend ::long_route_nets [$net getName]
+    }
+}
+flow_hook long_routes
 global_route -start_incremental
 
 # Registers on port paths stay on their tree, because sign-off holds them near the mean clock arrival.
@@ -46,7 +54,8 @@ proc driver_input_net {net} {
 set launch_nets [dict create]
 foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.0] {
     set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
-    if {$cell eq "" || ![get_property [get_lib_cells -of_objects $cell] is_sequential]
+    if {$cell eq "" || [get_lib_cells -quiet -of_objects $cell] eq ""
+        || ![get_property [get_lib_cells -of_objects $cell] is_sequential]
         || [dict exists $port_cells [get_full_name $cell]]} {
         continue
     }
@@ -127,12 +136,13 @@ proc register_margins {cell} {
 }
 
 set skew_cells 0
+set port_mean [mean_clock_arrival clk slow]
 for {set pass 1} {$pass <= $ECO_SKEW_PASSES} {incr pass} {
     set leaf_nets [dict create]
     foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.0] {
         set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
-        if {$cell eq "" || ![get_property [get_lib_cells -of_objects $cell] is_sequential]
-            || [dict exists $port_cells [get_full_name $cell]]} {
+        if {$cell eq "" || [get_lib_cells -quiet -of_objects $cell] eq ""
+            || ![get_property [get_lib_cells -of_objects $cell] is_sequential]} {
             continue
         }
         set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock==1"]
@@ -140,23 +150,37 @@ for {set pass 1} {$pass <= $ECO_SKEW_PASSES} {incr pass} {
             continue
         }
         lassign [register_margins $cell] hold late
-        set budget [expr {min(-[get_property $path slack], $late - $ECO_SKEW_SETUP_MARGIN, $hold - $ECO_SKEW_HOLD_MARGIN)}]
-        dict lappend leaf_nets [get_full_name [get_nets -of_objects $clock_pin]] [list $clock_pin $budget]
+        set budget [expr {min($late - $ECO_SKEW_SETUP_MARGIN, $hold - $ECO_SKEW_HOLD_MARGIN)}]
+        # A port register may come no later than ECO_PORT_LATE_NS after the mean, inside sign-off's window.
+        if {[dict exists $port_cells [get_full_name $cell]]} {
+            set at [clock_arrival clk $clock_pin slow]
+            if {$at eq ""} {
+                continue
+            }
+            set budget [expr {min($budget, $port_mean + $ECO_PORT_LATE_NS - $at)}]
+        }
+        dict lappend leaf_nets [get_full_name [get_nets -of_objects $clock_pin]] [list $clock_pin $budget [expr {-[get_property $path slack]}]]
     }
+
+    # The smallest cell that mends the register's miss serves it, or else the largest that its margins allow.
     set inserted 0
     dict for {net registers} $leaf_nets {
-        foreach {delay_cell delay} $ECO_SKEW_CELLS {
-            set pins {}
-            foreach register $registers {
-                if {[lindex $register 1] >= $delay} {
-                    lappend pins [lindex $register 0]
+        set by_cell [dict create]
+        foreach register $registers {
+            lassign $register pin budget need
+            set chosen ""
+            foreach {delay_cell delay} $ECO_SKEW_CELLS {
+                if {$delay <= $budget && ($chosen eq "" || $delay >= $need)} {
+                    set chosen $delay_cell
                 }
             }
-            if {$pins ne ""} {
-                insert_buffer -buffer_cell $delay_cell -load_pins $pins -buffer_name eco_skew -net_name eco_skew_net
-                incr inserted
-                break
+            if {$chosen ne ""} {
+                dict lappend by_cell $chosen $pin
             }
+        }
+        dict for {delay_cell pins} $by_cell {
+            insert_buffer -buffer_cell $delay_cell -load_pins $pins -buffer_name eco_skew -net_name eco_skew_net
+            incr inserted
         }
     }
     puts "useful skew pass $pass: $inserted delay cells on [dict size $leaf_nets] leaf nets"
@@ -239,6 +263,7 @@ save_stage
 extract_parasitics -ext_model_file $RCX_RULES
 write_spef $stage_dir/$DESIGN.spef
 read_corner_spefs $stage_dir/$DESIGN.spef
+reread_constraints
 puts "eco after"
 report_design_area
 report_worst_slack -max

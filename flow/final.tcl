@@ -9,6 +9,7 @@ save_stage
 extract_parasitics -ext_model_file $RCX_RULES
 write_spef $stage_dir/$DESIGN.spef
 read_corner_spefs $stage_dir/$DESIGN.spef
+reread_constraints
 report_design_area
 report_worst_slack -max
 report_worst_slack -min

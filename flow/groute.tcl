@@ -60,12 +60,23 @@ if {$diodes > 0} {
     puts "groute: $diodes diodes at the partition's edge"
 }
 
+# long routes
+# The repeater chains between the engines and the ports take the upper layers, whose resistance is a third of Metal3's.
+set ::long_route_nets {}
+foreach net [$block getNets] {
+    if {[string match $LONG_ROUTE_NETS [$net getName]]} {
+        lappend ::long_route_nets [$net getName]
+    }
+}
+flow_hook long_routes
+
 # global route and repair on its wires
 global_route -guide_file $stage_dir/route.guide -congestion_report_file $stage_dir/congestion.rpt
 estimate_parasitics -global_routing
+reread_constraints
 report_corner_slacks
 global_route -start_incremental
-repair_design
+repair_design {*}$REPAIR_DESIGN_OPTIONS
 repair_timing -setup
 repair_timing -hold -hold_margin $HOLD_MARGIN_NS
 detailed_placement
@@ -76,6 +87,7 @@ repair_antennas $ANTENNA_DIODE -iterations 5 -ratio_margin 30
 check_placement -verbose
 
 estimate_parasitics -global_routing
+reread_constraints
 report_design_area
 report_worst_slack -max
 report_worst_slack -min

@@ -5,6 +5,9 @@ source $flow_dir/pins.tcl
 # first rows or sites beyond the keep-out and the hold strip at the pin edge, beside its pin. The placer otherwise pulls
 # these registers towards their loads, up to 1.4 mm away.
 proc place_read_registers {} {
+    if {$::READ_REGISTER_ROWS == 0} {
+        return
+    }
     set core [$::block getCoreArea]
     set site [[lindex [$::block getRows] 0] getSite]
     set row_height [$site getHeight]
@@ -100,11 +103,13 @@ proc place_read_registers {} {
 switch $::env(PLACE_STEP) {
     seed {
         place_read_registers
+        place_groups
 
         # a first placement without timing, only to order the scan chains by location
         global_placement -skip_io -density $PLACE_DENSITY
     }
     global {
+        repeat_long_routes
         global_placement -timing_driven -routability_driven -density $PLACE_DENSITY
         estimate_parasitics -placement
         report_design_area
@@ -112,10 +117,12 @@ switch $::env(PLACE_STEP) {
         report_tns
     }
     detail {
-        # Every port meets a buffer of its own, so that the block's timing views hold at any outside load.
-        buffer_ports
+        # Every port of the engine meets a buffer of its own, so that its timing views hold at any outside load.
+        if {$BUFFER_PORTS} {
+            buffer_ports
+        }
         estimate_parasitics -placement
-        repair_design
+        repair_design {*}$REPAIR_DESIGN_OPTIONS
         report_worst_slack -max
         report_tns
         flow_hook placed_paths

@@ -12,6 +12,7 @@ detailed_route -output_drc $stage_dir/route_drc.rpt -bottom_routing_layer [linde
 check_antennas
 
 estimate_parasitics -global_routing
+reread_constraints
 report_design_area
 report_worst_slack -max
 report_worst_slack -min

@@ -50,6 +50,7 @@ if {[string trim $unconstrained] ne ""} {
 extract_parasitics -ext_model_file $RCX_RULES
 write_spef $stage_dir/$DESIGN.spef
 read_corner_spefs $stage_dir/$DESIGN.spef
+reread_constraints
 report_corner_slacks
 set pending 0
 set pending_file [file join $flow_dir .. signoff pending]

@@ -259,30 +259,30 @@ proc stitch_chains {} {
         }
     }
 
-    # chains of a clock by location, cut to equal lengths
+    # chains of a clock by location
+    # The units along the curve are dealt in turn to the shortest chain of their clock, so that every chain of a clock
+    # spans the whole area at an even length, and each has a register near its own scan ports.
     set chains {}
     dict for {clock count} $::SCAN_CHAIN_CLOCKS {
         if {![dict exists $units $clock]} {
             error "scan: no registers on $clock"
         }
-        set ordered [lsort -integer -index 0 [dict get $units $clock]]
-        set total 0
-        foreach entry $ordered {
-            incr total [llength [lindex $entry 1]]
+        array unset parts
+        for {set part 0} {$part < $count} {incr part} {
+            set parts($part) {}
         }
-        set chain {}
-        set done 0
-        set part 1
-        foreach entry $ordered {
-            lappend chain {*}[lindex $entry 1]
-            incr done [llength [lindex $entry 1]]
-            if {$done >= $part * $total / double($count) && $part < $count} {
-                lappend chains [list $clock $chain]
-                set chain {}
-                incr part
+        foreach entry [lsort -integer -index 0 [dict get $units $clock]] {
+            set shortest 0
+            for {set part 1} {$part < $count} {incr part} {
+                if {[llength $parts($part)] < [llength $parts($shortest)]} {
+                    set shortest $part
+                }
             }
+            lappend parts($shortest) {*}[lindex $entry 1]
         }
-        lappend chains [list $clock $chain]
+        for {set part 0} {$part < $count} {incr part} {
+            lappend chains [list $clock $parts($part)]
+        }
     }
 
     # wiring
@@ -296,6 +296,27 @@ proc stitch_chains {} {
         set out_port [$::block findBTerm "$::SCAN_OUT_PORT\[$index\]"]
         if {$in_port eq "NULL" || $out_port eq "NULL"} {
             error "scan: chain $index has no $::SCAN_IN_PORT or $::SCAN_OUT_PORT port"
+        }
+
+        # The chain is turned along its curve to end at the register nearest its scan output, which keeps the path
+        # from the last register to the port short in every mode. The curve's own ends then meet in one longer wire,
+        # which only shift uses.
+        set pins [$out_port getBPins]
+        if {[llength $pins] > 0} {
+            set box [[lindex $pins 0] getBBox]
+            set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set nearest 0
+            set best ""
+            for {set position 0} {$position < [llength $chain]} {incr position} {
+                lassign [[lindex $chain $position] getLocation] x y
+                set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+                if {$best eq "" || $distance < $best} {
+                    set best $distance
+                    set nearest $position
+                }
+            }
+            set chain [concat [lrange $chain [expr {$nearest + 1}] end] [lrange $chain 0 $nearest]]
         }
         if {[$in_port getNet] eq "NULL"} {
             $in_port connect [odb::dbNet_create $::block [$in_port getName]]

@@ -61,6 +61,10 @@ foreach corner $CORNERS {
         }
         [string map {flow_ {}} $command] {*}$arguments -corner $corner
     }
+    # A level whose signal wires lie mostly on one kind of layer estimates them with that layer's values.
+    if {[info exists WIRE_RC_SIGNAL_LAYER]} {
+        set_wire_rc -signal -layer $WIRE_RC_SIGNAL_LAYER -corner $corner
+    }
 }
 set_dont_use $DONT_USE
 
@@ -82,6 +86,13 @@ proc read_corner_spefs {spef} {
         exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $::CAPACITANCE_SCALE($corner) PF/" $spef > $scaled
         read_spef -corner $corner $scaled
     }
+}
+
+# The constraints name the register nearest the mean clock arrival as the reference of every port budget, so they are
+# read again once the wires have values, as sign-off reads them with its parasitics.
+proc reread_constraints {} {
+    source $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
 }
 
 # Names come back from the database with escaped brackets; compare them without.

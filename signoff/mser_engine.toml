@@ -69,6 +69,14 @@ driver = "sg13g2_buf_2"
 load_ff = 20.0
 
 [[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func", "bist"]
+input_ns = [0.0, 3.55]
+output_ns = [0.0, 3.55]
+driver = "sg13g2_buf_2"
+load_ff = 20.0
+
+[[timing.port]]
 name = ["*"]
 modes = ["func", "shift", "bist"]
 input_pct = [0.0, 40.0]

@@ -55,9 +55,9 @@ set_output_delay {*}$clk_edge -min 0 [get_ports {bist_done bist_pass}]
 set_input_delay {*}$clk_edge -max 1.5 [get_ports rst_n]
 set_input_delay {*}$clk_edge -min 0 [get_ports rst_n]
 
-# scan ports, 40% of the period
+# scan ports: 40% of the period at the block's ports, 0.95 ns of top route and 0.1 ns between the means
 set scan_inputs [get_ports {test_mode scan_en scan_in*}]
-set_input_delay {*}$clk_edge -max 2.5 $scan_inputs
+set_input_delay {*}$clk_edge -max 3.55 $scan_inputs
 set_input_delay {*}$clk_edge -min 0 $scan_inputs
-set_output_delay {*}$clk_edge -max 2.5 [get_ports scan_out*]
+set_output_delay {*}$clk_edge -max 3.55 [get_ports scan_out*]
 set_output_delay {*}$clk_edge -min 0 [get_ports scan_out*]

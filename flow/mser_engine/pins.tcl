@@ -27,6 +27,14 @@ proc place_block_pins {} {
     set bank2_box [$bank2 getBBox]
     set south [list [expr {[$bank2_box xMax] + $reach}] [expr {[$store_box xMin] - $reach}]]
     set_io_pin_constraint -pin_names [ports_matching $::PIN_SOUTH_PORTS] -region [region bottom $south]
-    place_pins -hor_layers $::PIN_HOR_LAYER -ver_layers $::PIN_VER_LAYER -corner_avoidance 20 -min_distance 2 \
-        -min_distance_in_tracks -exclude top:*
+    place_pins -hor_layers $::PIN_HOR_LAYER -ver_layers $::PIN_VER_LAYER -corner_avoidance 20 \
+        -min_distance $::PIN_MIN_DISTANCE -exclude top:*
+}
+
+# the engine keeps no cells in groups
+proc place_groups {} {
+}
+
+# the engine's port routes are short
+proc repeat_long_routes {} {
 }

@@ -2,10 +2,12 @@ source [file join [file dirname [info script]] .. setup.tcl]
 source $flow_dir/pins.tcl
 
 # trunks
-# The engines' clock pins hang on a branch of their own from the clk port, and the top's own clk registers on a
-# second one that starts with a delay line. The line is later made as long as the engines' internal insertion delay,
-# so that the top's registers and the engines' registers share one mean arrival.
-set clock_net [[$block findBTerm clk] getNet]
+# The clk port drives a repeated trunk to the channels' crossing. There one branch of repeaters runs to each engine's
+# clock pin, as short as the route allows, and the top's own clk registers hang on a second root that starts with a
+# delay line. The line is made as long as the engines' internal insertion delay, so that the top's registers and the
+# engines' registers share one mean arrival.
+set db [ord::get_db]
+set trunk_nets {}
 proc new_buffer {name master net x y} {
     set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
     foreach iterm [$inst getITerms] {
@@ -18,40 +20,67 @@ proc new_buffer {name master net x y} {
     $output connect [odb::dbNet_create $::block ${name}_net]
     $inst setLocation [dbu $x] [dbu $y]
     $inst setPlacementStatus PLACED
+    lappend ::trunk_nets ${name}_net
     return $inst
 }
-set db [ord::get_db]
-set engine_pins {}
-set sum_x 0
-set sum_y 0
+
+# a chain of repeaters from the net's driver at (x1, y1) towards (x2, y2), one every CTS_TRUNK_STEP; returns its last net
+proc repeat_towards {name net x1 y1 x2 y2} {
+    set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    set count [expr {int(ceil($length / $::CTS_TRUNK_STEP)) - 1}]
+    for {set index 1} {$index <= $count} {incr index} {
+        set share [expr {double($index) / ($count + 1)}]
+        set x [expr {$x1 + ($x2 - $x1) * $share}]
+        set y [expr {$y1 + ($y2 - $y1) * $share}]
+        set net [[[new_buffer ${name}_$index $::CTS_TRUNK_BUFFER $net $x $y] findITerm X] getNet]
+    }
+    return $net
+}
+
+set clock_net [[$block findBTerm clk] getNet]
+set loads {}
 foreach iterm [$clock_net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq $ENGINE_MASTER} {
-        lappend engine_pins $iterm
-        lassign [$iterm getAvgXY] found x y
-        incr sum_x $x
-        incr sum_y $y
+    if {[$iterm isInputSignal]} {
+        lappend loads $iterm
     }
 }
-set centre_x [microns [expr {$sum_x / [llength $engine_pins]}]]
-set centre_y [microns [expr {$sum_y / [llength $engine_pins]}]]
-set engine_root [new_buffer engine_clock_root $CTS_ROOT_BUFFER $clock_net $centre_x $centre_y]
-set engine_net [[$engine_root findITerm X] getNet]
-set register_root [new_buffer register_clock_root $CTS_ROOT_BUFFER $clock_net $centre_x $centre_y]
+foreach iterm $loads {
+    $iterm disconnect
+}
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set port_y [microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+set west [engine_box 2]
+set east [engine_box 3]
+set north [engine_box 0]
+set centre_x [microns [expr {([$west xMax] + [$east xMin]) / 2}]]
+set centre_y [microns [expr {([$west yMax] + [$north yMin]) / 2}]]
+set trunk [repeat_towards clock_trunk $clock_net $port_x $port_y $centre_x $centre_y]
+set register_root [new_buffer register_clock_root $CTS_ROOT_BUFFER $trunk $centre_x $centre_y]
 set register_net [[$register_root findITerm X] getNet]
-foreach iterm [$clock_net getITerms] {
+set engine_pins {}
+foreach iterm $loads {
     set inst [$iterm getInst]
-    if {$inst eq $engine_root || $inst eq $register_root || ![$iterm isInputSignal]} {
+    if {[[$inst getMaster] getName] ne $ENGINE_MASTER} {
+        $iterm connect $register_net
         continue
     }
-    $iterm disconnect
-    $iterm connect [expr {[[$inst getMaster] getName] eq $ENGINE_MASTER ? $engine_net : $register_net}]
+    lassign [$iterm getAvgXY] found x y
+    set index [engine_index $inst]
+    set root [new_buffer engine_clock_root$index $CTS_ROOT_BUFFER $trunk $centre_x $centre_y]
+    set branch [repeat_towards engine_clock$index [[$root findITerm X] getNet] $centre_x $centre_y [microns $x] [microns $y]]
+    $iterm connect $branch
+    lappend engine_pins $iterm
 }
-puts "cts: [llength $engine_pins] engine clock pins on [$engine_net getName], top registers on [$register_net getName]"
+puts "cts: [llength $engine_pins] engine clock pins on branches of their own, top registers on [$register_net getName]"
 detailed_placement
+# Repair leaves the trunk and the branches as they are built, since it would take them for long signal nets.
+lappend trunk_nets [$clock_net getName]
+set_dont_touch [get_nets [lsearch -all -inline -not $trunk_nets [$register_net getName]]]
 
 # trees
 # Liberty's fanout limit of 8 binds the tree as well, so the leaves take at most 8 sinks.
-set tree_nets [list [$engine_net getName] [$register_net getName]]
+set tree_nets [list [$register_net getName]]
 foreach port {ring_clk tck} {
     lappend tree_nets [[[$block findBTerm $port] getNet] getName]
 }
@@ -107,7 +136,7 @@ estimate_parasitics -placement
 report_clock_arrivals $stage_dir/clock_arrivals.txt
 
 # repair
-repair_design
+repair_design {*}$REPAIR_DESIGN_OPTIONS
 repair_timing -setup
 repair_timing -hold -hold_margin $HOLD_MARGIN_NS
 detailed_placement

@@ -25,9 +25,10 @@ foreach lib [$db getLibs] {
 }
 set row_height [microns [$site getHeight]]
 set site_width [microns [$site getWidth]]
-set core_top [expr {$DIE_MARGIN + floor((2 * $engine_height + $horizontal) / $row_height) * $row_height}]
-set core_right [expr {$DIE_MARGIN + floor((2 * $engine_width + $vertical) / $site_width) * $site_width}]
-initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list $DIE_MARGIN $DIE_MARGIN $core_right $core_top] \
+# The rows reach into the margins round the engines, so that port buffers stand beside their pins.
+set core_top [expr {$CORE_EDGE + floor(($die_height - $SUPPLY_BAND - $CORE_EDGE) / $row_height) * $row_height}]
+set core_right [expr {$CORE_EDGE + floor(($die_width - 2 * $CORE_EDGE) / $site_width) * $site_width}]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list $CORE_EDGE $CORE_EDGE $core_right $core_top] \
     -site $SITE
 puts [format "floorplan: die %.2f x %.2f um (%.3f:1), engines %.2f x %.2f um, channels %.2f um vertical and %.2f um horizontal" \
     $die_width $die_height [expr {$die_width / $die_height}] $engine_width $engine_height $vertical $horizontal]
@@ -39,7 +40,7 @@ make_tracks TopMetal1
 
 # engines
 set west_x $DIE_MARGIN
-set east_x [expr {$DIE_MARGIN + $engine_width + $vertical}]
+set east_x [expr {$west_x + $engine_width + $vertical}]
 set south_y $DIE_MARGIN
 set north_y [expr {$die_height - $SUPPLY_BAND - $engine_height}]
 set places [dict create 0 [list $west_x $north_y] 1 [list $east_x $north_y] 2 [list $west_x $south_y] 3 [list $east_x $south_y]]

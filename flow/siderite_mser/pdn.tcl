@@ -9,10 +9,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # straps
 # TopMetal1 straps of both rails run over the whole core, engines included, and take stacked vias down to the rails
 # of the channel rows. Narrow stacks keep most of the Metal2 to Metal5 tracks in the channels free.
+# The straps keep their place on every engine: the offset counts from the core's corner to the west engines' origin.
+set engine_x ""
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $ENGINE_MASTER} {
+        set x [microns [lindex [$inst getLocation] 0]]
+        set engine_x [expr {$engine_x eq "" ? $x : min($engine_x, $x)}]
+    }
+}
+set core_x [microns [[$block getCoreArea] xMin]]
+set offset [expr {fmod($engine_x - $core_x + $PDN_TM1_OFFSET - $PDN_TM1_WIDTH / 2, $PDN_TM1_PITCH)}]
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width $PDN_RAIL_WIDTH -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width $PDN_TM1_WIDTH -pitch $PDN_TM1_PITCH \
-    -offset [expr {$PDN_TM1_OFFSET - $PDN_TM1_WIDTH / 2}]
+add_pdn_stripe -grid core -layer TopMetal1 -width $PDN_TM1_WIDTH -pitch $PDN_TM1_PITCH -offset $offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 
 # Every strap meets every Metal5 supply pin of an engine that it crosses in a TopVia1 array.
@@ -85,14 +94,14 @@ set strap [dbu $PDN_TM1_WIDTH]
 set bridges {}
 foreach net_name {VDD VSS} {
     foreach box [$wire($net_name) getWires] {
-        if {[$box isVia] || [$box getTechLayer] ne $tm1 || [$box getDX] != $strap || [$box yMax] < [$core yMax]} {
+        if {[$box isVia] || [$box getTechLayer] ne $tm1 || [$box getDX] != $strap || [$box yMax] < [$core yMax] - [dbu 20]} {
             continue
         }
-        lappend straps($net_name) [list [$box xMin] [$box xMax]]
+        lappend straps($net_name) [list [$box xMin] [$box xMax] [$box yMax]]
     }
     foreach span $straps($net_name) {
-        lassign $span x1 x2
-        odb::dbSBox_create $wire($net_name) $tm1 $x1 [$core yMax] $x2 $strap_end($net_name) STRIPE
+        lassign $span x1 x2 y1
+        odb::dbSBox_create $wire($net_name) $tm1 $x1 $y1 $x2 $strap_end($net_name) STRIPE
         if {$net_name eq "VDD"} {
             odb::dbSBox_create $wire(VDD) $m5 $x1 [lindex $bridge 0] $x2 [lindex $bridge 1] STRIPE
             tile_vias $wire(VDD) $x1 [lindex $bridge 0] $x2 $strap_end(VDD)
@@ -127,7 +136,7 @@ for {set tap 0} {$tap < 2 * $PDN_TAPS_PER_RAIL} {incr tap} {
                 continue
             }
             set to [expr {min($left, $x + $pad_half)}]
-            if {$to - $from >= [dbu 4]} {
+            if {$to - $from >= [$via_box dx]} {
                 odb::dbSBox_create $wire(VSS) $m5 $from [lindex $inner 0] $to [expr {$top - $gap}] STRIPE
                 tile_vias $wire(VSS) $from $tap_bottom $to [expr {$top - $gap}]
                 tile_vias $wire(VSS) $from [lindex $inner 0] $to [lindex $inner 1]

@@ -27,3 +27,5 @@ set PIN_EAST_PORTS {out_*}
 set PIN_SOUTH_PORTS {clk rst_n test_mode scan_en scan_in* scan_out* config_* bist_*}
 set PIN_EDGE_MARGIN 10.0
 set PIN_STREAM_SPAN 300.0
+# Pins stand at least this far apart, so that the top's router reaches a few in each of its cells along the edge.
+set PIN_MIN_DISTANCE 1.92

@@ -31,3 +31,6 @@ foreach corner {slow fast typ} {
 set RC_SCRIPT $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set SITE CoreSite
 set DONT_USE {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+# The top's signals run the channels' length on Metal4 and Metal5 (see the layer adjustments), so placement and
+# repair estimate its wires as Metal4, the slower of the two.
+set WIRE_RC_SIGNAL_LAYER Metal4

@@ -12,3 +12,6 @@ set MACRO_CLOCK_BUFFER sg13g2_buf_2
 # the delay line in front of the top's own clk registers, and the gap that one of its buffers closes at the slow corner
 set CTS_LINE_BUFFER sg13g2_buf_8
 set CTS_LINE_STEP_NS 0.1
+# repeaters of the clock trunk and of the engines' branches
+set CTS_TRUNK_BUFFER sg13g2_buf_16
+set CTS_TRUNK_STEP 350.0

@@ -5,6 +5,8 @@ set ECO_SKEW_CELLS {sg13g2_dlygate4sd1_1 0.25 sg13g2_buf_2 0.12}
 set ECO_SKEW_PASSES 3
 set ECO_SKEW_SETUP_MARGIN 0.05
 set ECO_SKEW_HOLD_MARGIN 0.1
+# port registers stay within 300 ps of the mean at sign-off
+set ECO_PORT_LATE_NS 0.2
 
 # repair
 # The routed design meets hold at the fast corner by less than the placement margin, and repairing to that margin

@@ -5,6 +5,8 @@ set ENGINE_ORIENT {0 R0 1 R0 2 MX 3 MX}
 set CORE_ASPECT 1.6
 set CHANNEL_MIN 150.0
 set DIE_MARGIN 20.0
+# rows start this far inside the die
+set CORE_EDGE 3.84
 # the supply band along the north edge holds the two collectors
 set SUPPLY_BAND 60.0
 # rows keep this distance from an engine's edge
@@ -20,5 +22,3 @@ set PIN_WEST_PORTS {pix_*}
 set PIN_EAST_PORTS {out_*}
 set PIN_CENTRE_PORTS {clk rst_n}
 set PIN_EDGE_MARGIN 10.0
-# pins of one engine's stream within its span stand in this length next to the channel
-set PIN_STREAM_SPAN 150.0

@@ -14,4 +14,4 @@ set PDN_TAP_WIDTH 20.0
 set PDN_COLLECTOR_HEIGHT 18.0
 set PDN_COLLECTOR_GAP 4.0
 # Metal5 bridges under a collector: one a strap for the outer rail's straps, and a plate under each tap of the inner rail
-set PDN_TAP_BRIDGE_WIDTH 100.0
+set PDN_TAP_BRIDGE_WIDTH 220.0
