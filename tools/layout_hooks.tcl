@@ -12,3 +12,10 @@ proc hook_stage_paths {} {
 proc hook_session {} {
     set_effort high
 }
+
+# long routes on the layers that the level's settings name
+proc hook_long_routes {} {
+    if {[llength $::long_route_nets] > 0} {
+        set_net_routing -layers $::LONG_ROUTE_LAYERS [get_nets $::long_route_nets]
+    }
+}
