@@ -63,7 +63,7 @@ stamp_new = mkdir -p $(dir $(1)) && { sha256sum $(2) && printf '%s\n' '$(3)'; } 
 stamp_same = test -s $(1) && cmp -s $(1).new $(1)
 stamp_keep = mv $(1).new $(1)
 
-.PHONY: rtl-lint synth cell-count eqcheck bench signoff signoff-level signoff-early ci clean-synth
+.PHONY: rtl-lint synth cell-count eqcheck bench sources signoff signoff-level signoff-early ci clean-synth
 
 # The linters see the kit's cells and macros as port shells, since their models are not synthesizable.
 LINT_DIR = build/lint
@@ -231,6 +231,10 @@ bist-gates:
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage -j 4 --out $(CHECK_DIR)/coverage
 	@echo "uncovered points by module:"; cut -f2 $(CHECK_DIR)/coverage/coverage/uncovered.txt | sort | uniq -c
+
+# The supply grid step writes each level's feed points, and sign-off reads them from signoff/LEVEL.sources.toml.
+sources: $(call LAYOUT_DB,pdn)
+	cp $(LAYOUT_DIR)/pdn/supply_taps.toml signoff/$(TOP).sources.toml
 
 # sign-off
 EARLY_DATABASE ?= $(SYNTH_NETLIST)

@@ -151,13 +151,15 @@ for {set pass 1} {$pass <= $ECO_SKEW_PASSES} {incr pass} {
         }
         lassign [register_margins $cell] hold late
         set budget [expr {min($late - $ECO_SKEW_SETUP_MARGIN, $hold - $ECO_SKEW_HOLD_MARGIN)}]
-        # A port register may come no later than ECO_PORT_LATE_NS after the mean, inside sign-off's window.
+        # A port register may come no later than ECO_PORT_LATE_NS after the mean, inside sign-off's window. Its input
+        # comes from a port whose hold budget starts at zero, so hold repair pads the short path that a later clock
+        # leaves, and its own hold slack does not bound the delay.
         if {[dict exists $port_cells [get_full_name $cell]]} {
             set at [clock_arrival clk $clock_pin slow]
             if {$at eq ""} {
                 continue
             }
-            set budget [expr {min($budget, $port_mean + $ECO_PORT_LATE_NS - $at)}]
+            set budget [expr {min($late - $ECO_SKEW_SETUP_MARGIN, $port_mean + $ECO_PORT_LATE_NS - $at)}]
         }
         dict lappend leaf_nets [get_full_name [get_nets -of_objects $clock_pin]] [list $clock_pin $budget [expr {-[get_property $path slack]}]]
     }

@@ -1,4 +1,4 @@
-include = "signoff/siderite_mser.limits.toml"
+include = ["signoff/siderite_mser.limits.toml", "signoff/siderite_mser.sources.toml"]
 design = "design.json"
 
 [files]
@@ -6,12 +6,6 @@ synth = "build/siderite_mser/layout/netlist/siderite_mser.v"
 def = "build/siderite_mser/layout/final/siderite_mser.def"
 gds = "build/siderite_mser/layout/gds/siderite_mser.gds"
 
-# the ten TopMetal1 taps on the north edge, as the supply grid step writes them
-[power]
-sources.VDD = [["TopMetal1", 113.690, 1437.740], ["TopMetal1", 568.440, 1437.740], ["TopMetal1", 1023.190, 1437.740], ["TopMetal1", 1477.945, 1437.740], ["TopMetal1", 1932.695, 1437.740]]
-sources.VSS = [["TopMetal1", 341.065, 1437.740], ["TopMetal1", 795.815, 1437.740], ["TopMetal1", 1250.570, 1437.740], ["TopMetal1", 1705.320, 1437.740], ["TopMetal1", 2160.070, 1437.740]]
-
-# the hardened engine, placed four times, with the views of its final layout
 [[macro]]
 name = "mser_engine"
 lef = "build/mser_engine/layout/views/mser_engine.lef"

@@ -165,6 +165,8 @@ close $taps
 
 # the same taps as feed points for the sign-off configuration
 set toml [open $stage_dir/supply_taps.toml w]
+puts $toml "# the ten taps of the block, written by the supply grid step (flow/siderite_mser/pdn.tcl)"
+puts $toml "\[power\]"
 dict for {net_name points} $sources {
     puts $toml "sources.$net_name = \[[join $points {, }]\]"
 }
