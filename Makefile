@@ -44,6 +44,7 @@ LEVEL_PARAMETERS =
 LEVEL_BLACKBOXES =
 LEVEL_VIEW_DIR =
 LEVEL_VIEW_FILES =
+LEVEL_GDS_FILES =
 else
 RESETS = rst_n ring_rst_n trst_n
 LEVEL_CLOCKS = clk ring_clk tck
@@ -52,6 +53,8 @@ LEVEL_BLACKBOXES = $(ENGINE)
 LEVEL_VIEW_DIR = $(ENGINE_VIEW_DIR)
 LEVEL_VIEW_FILES = $(ENGINE_VIEW_DIR)/$(ENGINE).lef $(foreach corner,$(VIEW_CORNERS),$(ENGINE_VIEW_DIR)/$(ENGINE)_$(corner).lib)
 CELL_LEFS += $(ENGINE_VIEW_DIR)/$(ENGINE).lef
+# the top's GDS takes in the engine's own
+LEVEL_GDS_FILES = build/$(ENGINE)/layout/gds/$(ENGINE).gds
 endif
 
 include tools/tools.mk
@@ -126,9 +129,9 @@ ENGINE_BUILD ?= 1
 ifneq ($(TOP),$(ENGINE))
 .PHONY: engine-views
 engine-views:
-	@if test "$(ENGINE_BUILD)" = 1; then $(MAKE) --no-print-directory TOP=$(ENGINE) views; fi
+	@if test "$(ENGINE_BUILD)" = 1; then $(MAKE) --no-print-directory TOP=$(ENGINE) views gds; fi
 
-$(LEVEL_VIEW_FILES): engine-views ;
+$(LEVEL_VIEW_FILES) $(LEVEL_GDS_FILES): engine-views ;
 endif
 
 # layout stages

@@ -80,12 +80,12 @@ eco: $(call LAYOUT_DB,eco)
 
 # GDS: the routed DEF streamed by KLayout, each cell replaced by its drawn layout from the kit
 LAYOUT_GDS = $(LAYOUT_DIR)/gds/$(TOP).gds
-LAYOUT_GDS_FILES = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
+LAYOUT_GDS_FILES = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds) $(LEVEL_GDS_FILES)
 LAYOUT_LAYER_MAP = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 
 gds: $(LAYOUT_GDS)
 
-$(LAYOUT_GDS): $(call LAYOUT_DB,final) flow/gds.py
+$(LAYOUT_GDS): $(call LAYOUT_DB,final) flow/gds.py $(LEVEL_GDS_FILES)
 	@mkdir -p $(dir $@)
 	@rm -f $@
 	@/usr/bin/time -f '%e s wall, %M kB peak' -o $(dir $@)time.txt \
