@@ -25,7 +25,7 @@ foreach net [$block getNets] {
 remove_fillers
 set ::long_route_nets {}
 foreach net [$block getNets] {
-    if {[string match $LONG_ROUTE_NETS [$net getName]]} {
+    if {$LONG_ROUTE_LAYERS ne "" && [$net isDoNotTouch]} {
         lappend ::long_route_nets [$net getName]
     }
 }

@@ -61,10 +61,11 @@ if {$diodes > 0} {
 }
 
 # long routes
-# The repeater chains between the engines and the ports take the upper layers, whose resistance is a third of Metal3's.
+# The repeater chains across the die, whose nets are the only ones held from repair, take the upper layers, whose
+# resistance is a third of Metal3's.
 set ::long_route_nets {}
 foreach net [$block getNets] {
-    if {[string match $LONG_ROUTE_NETS [$net getName]]} {
+    if {$LONG_ROUTE_LAYERS ne "" && [$net isDoNotTouch]} {
         lappend ::long_route_nets [$net getName]
     }
 }

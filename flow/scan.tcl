@@ -309,6 +309,10 @@ proc stitch_chains {} {
             set nearest 0
             set best ""
             for {set position 0} {$position < [llength $chain]} {incr position} {
+                # a synchronizer's first stage keeps its second behind it
+                if {[dict exists $follows [lindex $chain $position]]} {
+                    continue
+                }
                 lassign [[lindex $chain $position] getLocation] x y
                 set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
                 if {$best eq "" || $distance < $best} {

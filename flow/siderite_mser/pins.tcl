@@ -125,9 +125,9 @@ proc inside_engine {x y} {
 }
 
 # a chain of repeaters from (x1, y1) to (x2, y2) on an L through the channels, the first one beside the driver;
-# the driver keeps its net and the chain's last net is returned. Repair leaves the chain's own nets alone, since it
+# the driver keeps its net, and the last repeater drives the net end, or else a new net that is returned. Repair leaves the chain's own nets alone, since it
 # reads their wires as slower than the routes on Metal3 and Metal5 are.
-proc repeater_chain {name net x1 y1 x2 y2} {
+proc repeater_chain {name net x1 y1 x2 y2 {end ""}} {
     set master [[ord::get_db] findMaster $::STREAM_REPEATER]
     set step [dbu $::STREAM_REPEATER_STEP]
     set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
@@ -154,8 +154,12 @@ proc repeater_chain {name net x1 y1 x2 y2} {
             set y [expr {round([lindex $corner 1] + ($y2 - [lindex $corner 1]) * $share)}]
         }
         set inst [odb::dbInst_create $::block $master ${name}_$index]
-        set output [odb::dbNet_create $::block ${name}_${index}_net]
-        lappend ::chain_nets $output
+        if {$end ne "" && $index == [llength $stops]} {
+            set output $end
+        } else {
+            set output [odb::dbNet_create $::block ${name}_${index}_net]
+            lappend ::chain_nets $output
+        }
         foreach pin [$inst getITerms] {
             if {[$pin isInputSignal]} {
                 $pin connect $net
@@ -198,8 +202,12 @@ proc repeat_long_routes {} {
             $iterm disconnect
             $iterm connect [repeater_chain stream_repeater$routes $net $port_x $port_y $pin_x $pin_y]
         } else {
-            $bterm disconnect
-            $bterm connect [repeater_chain stream_repeater$routes $net $pin_x $pin_y $port_x $port_y]
+            # the port keeps its net, so that the netlist names no wire after a port bit
+            set source [odb::dbNet_create $::block stream_repeater${routes}_0_net]
+            $iterm disconnect
+            $iterm connect $source
+            lappend ::chain_nets $source $net
+            repeater_chain stream_repeater$routes $source $pin_x $pin_y $port_x $port_y $net
         }
         incr routes
     }

@@ -11,5 +11,4 @@ set RCX_RULES $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 # diodes beside the gates that the engine's inputs drive, which the top's routes reach through the abstract
 set ANTENNA_BOUNDARY inputs
 # the engine has no long routes of its own
-set LONG_ROUTE_NETS {}
 set LONG_ROUTE_LAYERS {}

@@ -10,6 +10,5 @@ set ROUTE_ITERATIONS 64
 set RCX_RULES $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 # diodes beside the top's gates that the engines' outputs drive
 set ANTENNA_BOUNDARY macro_outputs
-# nets of the repeater chains across the die, and the layers they keep to
-set LONG_ROUTE_NETS stream_repeater*
+# layers of the repeater chains across the die
 set LONG_ROUTE_LAYERS Metal4-Metal5
