@@ -371,12 +371,16 @@ def case_frames(name):
 
 
 def test_overflow_case_flags():
-    flags = [frame["beats"][-1] & 7 for frame in case_frames("overflow")]
+    import gen_cases
+
+    frames = case_frames("overflow")
     store = model.FLAG_RUN_STORE
     node = model.FLAG_NODE_TABLE
-    assert flags == [node, 0, 0, store, 0, 0, 0, 0, node, 0]
-    peaks = [frame["peaks"] for frame in case_frames("overflow")]
-    assert peaks[2][1] == 256 and peaks[4][1] == 0 and peaks[7][2] == 255
+    for engine in range(gen_cases.ENGINES):
+        own = [frame for frame in frames if frame["engine"] == engine]
+        assert [frame["beats"][-1] & 7 for frame in own] == [node, 0, 0, store, 0, 0, 0, 0, node, 0]
+        peaks = [frame["peaks"] for frame in own]
+        assert peaks[2][1] == 256 and peaks[4][1] == 0 and peaks[7][2] == 255
 
 
 @pytest.mark.parametrize("name", ["workload", "scene", "backpressure", "resets", "config"])
