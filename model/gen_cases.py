@@ -235,7 +235,7 @@ def case_directed():
     frames.append(Frame(0, {"width": 1024, "height": 4, "area_open": 1}, image,
                         "shaded bar rising 10 to 150 over 140 columns"))
 
-    # shading whose waiting runs are judged on stored area alone
+    # shading that no node's stored area decides before row 12, so its runs leave on open sums
     image = np.tile((np.arange(1024) // 5).astype(np.uint8), (4, 1))
     frames.append(Frame(0, {"width": 1024, "height": 4, "area_open": 64}, image,
                         "gray x/5 in every row, area_open 64"))

@@ -460,8 +460,22 @@ class StreamEngine:
         closing.sort(key=lambda node: node.level, reverse=True)
         for node in closing:
             self.close(node, row - 1)
+        self.mark_open_sums()
         self.held.pop(row - 1, None)
         self.compact()
+
+    def mark_open_sums(self):
+        # open sums, children before parents
+        open_sum = dict.fromkeys(self.open, 0)
+        for node in sorted(self.open, key=lambda node: node.level, reverse=True):
+            open_sum[node] += node.stored
+            parent = self.parent_of(node)
+            if parent is not None:
+                open_sum[parent] += open_sum[node]
+        for node, area in open_sum.items():
+            if area >= self.config.area_open and not node.decided:
+                node.decided = True
+                self.mark_ancestors(node)
 
     def compact(self):
         kept = []

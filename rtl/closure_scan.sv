@@ -21,9 +21,11 @@ module closure_scan
   output logic [7:0] port_a_label,
   input logic [7:0] port_a_parent,
   input logic [7:0] port_a_level,
+  input logic port_a_decided,
   output logic [7:0] port_b_label,
   input logic [7:0] port_b_parent,
   input logic [7:0] port_b_level,
+  input logic port_b_decided,
 
   output logic command_valid,
   output node_command_t command,
@@ -54,6 +56,8 @@ module closure_scan
     STATE_FOLD,
     STATE_FOLD_PARENT,
     STATE_FOLD_ISSUE,
+    STATE_SUM_READ,
+    STATE_SUM_WALK,
     STATE_DRAIN,
     STATE_COMPACT,
     STATE_FREE,
@@ -81,6 +85,12 @@ module closure_scan
   logic [7:0] fold_level;
   logic ready_clear;
   logic [7:0] ready_clear_label;
+  logic [255:0] inner;
+  logic first_open_valid;
+  logic [7:0] first_open_label;
+  logic second_open_valid;
+  logic [7:0] second_open_label;
+  logic [7:0] sum_label;
 
   // done marks counted nodes first, then folded ones
   logic touched_found;
@@ -146,7 +156,47 @@ module closure_scan
 
   assign unfolded = closing & ~done;
 
-  assign walk_enable = (state == STATE_DRAIN);
+  // open sums
+  // Inner nodes (open and undecided under an undecided parent, as the alive
+  // walks found them) are taken from the top label down. Each one adds its
+  // stored area and the sum left with it to its ancestors, up to the first
+  // inner node not yet taken, which carries the total on. While the sums run,
+  // done marks the nodes taken and ready the nodes that hold a sum.
+  logic [255:0] inner_open;
+  logic [255:0] inner_reversed;
+  logic [7:0] sum_pick_reversed;
+  logic [7:0] sum_pick;
+  logic sum_found;
+  logic sum_read_go;
+  logic sum_skip;
+  logic sum_add;
+  logic sum_carry;
+  logic sum_next;
+
+  // an alias is alive when its node was touched before the merge, and its area is in the survivor
+  assign inner_open = inner & ~alias_vector & ~done;
+
+  always_comb begin
+    for (int i = 0; i < 256; i++) begin
+      inner_reversed[i] = inner_open[255-i];
+    end
+  end
+
+  priority_index u_sum_index (
+    .vector(inner_reversed),
+    .found(sum_found),
+    .index(sum_pick_reversed),
+    .first()
+  );
+
+  assign sum_pick = ~sum_pick_reversed;
+  assign sum_skip = port_a_decided || (port_a_parent == 8'd0);
+  assign sum_read_go = (state == STATE_SUM_READ) && !sum_skip;
+  assign sum_add = (state == STATE_SUM_WALK) && !port_a_decided;
+  assign sum_carry = sum_add && inner[sum_label] && done[sum_label];
+  assign sum_next = ((state == STATE_SUM_READ) && sum_skip) || ((state == STATE_SUM_WALK) && !sum_carry);
+
+  assign walk_enable = (state == STATE_DRAIN) || (state == STATE_SUM_READ) || (state == STATE_SUM_WALK);
   assign compact_frame = frame;
 
   // read ports
@@ -189,6 +239,15 @@ module closure_scan
       STATE_FOLD: begin
         if (unfolded != '0 && fold_found) begin
           port_a_next = fold_first;
+        end else if (unfolded == '0 && !frame && sum_found) begin
+          port_a_next = sum_pick;
+        end
+      end
+      STATE_SUM_READ, STATE_SUM_WALK: begin
+        if (sum_read_go || sum_carry) begin
+          port_a_next = port_a_parent;
+        end else if (sum_found) begin
+          port_a_next = sum_pick;
         end
       end
       STATE_FOLD_PARENT: begin
@@ -222,12 +281,15 @@ module closure_scan
     if (rst_n) begin
       assert (port_a_label == ((state == STATE_ALIVE_WALK) ? walk_label
                                : (state == STATE_FOLD_PARENT) ? fold_label
+                               : (state == STATE_SUM_READ || state == STATE_SUM_WALK) ? sum_label
                                : count_read ? count_label : 8'd0)
               && port_b_label == ((state == STATE_ALIVE_WALK) ? second_label
                                   : (state == STATE_FOLD_ISSUE) ? fold_parent : 8'd0))
         else $error("closure scan: port labels disagree with the state");
       assert (!count_issue || command_ready)
         else $error("closure scan: a parent count was refused");
+      assert (!(state == STATE_SUM_READ || state == STATE_SUM_WALK) || command_ready)
+        else $error("closure scan: an open sum was refused");
     end
   end
 `endif
@@ -262,6 +324,20 @@ module closure_scan
       command_valid = 1'b1;
       command.operation = NODE_COUNT;
       command.target = count_parent;
+      // the first count of a row end starts from zero, whatever the bits held
+      command.fresh = ready[count_parent] && !(ready_clear && ready_clear_label == count_parent);
+    end
+    if (sum_read_go) begin
+      command_valid = 1'b1;
+      command.operation = NODE_SUM_READ;
+      command.source = sum_label;
+      command.fresh = !ready[sum_label];
+    end
+    if (sum_add) begin
+      command_valid = 1'b1;
+      command.operation = NODE_SUM_ADD;
+      command.target = sum_label;
+      command.fresh = !ready[sum_label];
     end
     if (state == STATE_FOLD_ISSUE && judge_credit) begin
       command_valid = 1'b1;
@@ -300,6 +376,12 @@ module closure_scan
       done <= '0;
       walk_label <= 8'd0;
       second_label <= 8'd0;
+      inner <= '0;
+      first_open_valid <= 1'b0;
+      first_open_label <= 8'd0;
+      second_open_valid <= 1'b0;
+      second_open_label <= 8'd0;
+      sum_label <= 8'd0;
       count_label <= 8'd0;
       fold_label <= 8'd0;
       fold_parent <= 8'd0;
@@ -310,6 +392,9 @@ module closure_scan
       ready_clear <= 1'b0;
       touched <= '0;
       alive <= '0;
+      inner <= '0;
+      first_open_valid <= 1'b0;
+      second_open_valid <= 1'b0;
       closing <= '0;
       ready <= '0;
       done <= '0;
@@ -357,6 +442,17 @@ module closure_scan
           if (walk_done && second_done && !touched_found) begin
             state <= STATE_CLOSING;
           end
+          // each walk reads the decided flag of the parent of the node it marked before
+          if (first_open_valid && !port_a_decided) begin
+            inner[first_open_label] <= 1'b1;
+          end
+          if (second_open_valid && !port_b_decided) begin
+            inner[second_open_label] <= 1'b1;
+          end
+          first_open_valid <= !walk_done && !port_a_decided && (port_a_parent != 8'd0);
+          first_open_label <= walk_label;
+          second_open_valid <= !second_done && !port_b_decided && (port_b_parent != 8'd0);
+          second_open_label <= second_label;
           for (int i = 0; i < 256; i++) begin
             if ((walk_done && touched_first_bit[i]) || (second_done && touched_last_bit[i])) begin
               touched[i] <= 1'b0;
@@ -408,7 +504,11 @@ module closure_scan
         end
 
         STATE_FOLD: begin
-          if (unfolded == '0) begin
+          if (unfolded == '0 && !frame && sum_found) begin
+            sum_label <= sum_pick;
+            done[sum_pick] <= 1'b1;
+            state <= STATE_SUM_READ;
+          end else if (unfolded == '0) begin
             state <= STATE_DRAIN;
           end else if (fold_found) begin
             fold_label <= fold_first;
@@ -429,6 +529,22 @@ module closure_scan
           end
         end
 
+        STATE_SUM_READ, STATE_SUM_WALK: begin
+          if (sum_add) begin
+            ready[sum_label] <= 1'b1;
+          end
+          if (sum_read_go || sum_carry) begin
+            sum_label <= port_a_parent;
+            state <= STATE_SUM_WALK;
+          end else if (sum_next && sum_found) begin
+            sum_label <= sum_pick;
+            done[sum_pick] <= 1'b1;
+            state <= STATE_SUM_READ;
+          end else if (sum_next) begin
+            state <= STATE_DRAIN;
+          end
+        end
+
         STATE_DRAIN: begin
           if (!attribute_busy && !walk_busy) begin
             state <= STATE_COMPACT;
@@ -444,6 +560,7 @@ module closure_scan
         STATE_FREE: begin
           touched <= '0;
           alive <= '0;
+          inner <= '0;
           closing <= '0;
           ready <= '0;
           done <= '0;

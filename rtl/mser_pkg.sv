@@ -68,7 +68,9 @@ package mser_pkg;
     NODE_FOLD_ALIAS = 3'd1,
     NODE_FOLD_CLOSE = 3'd2,
     NODE_COUNT = 3'd3,
-    NODE_JUDGE = 3'd4
+    NODE_JUDGE = 3'd4,
+    NODE_SUM_READ = 3'd5,
+    NODE_SUM_ADD = 3'd6
   } node_operation_t;
 
   typedef struct packed {
@@ -93,6 +95,7 @@ package mser_pkg;
     logic [9:0] x_max;
     logic [9:0] y_min;
     logic [7:0] pending;
+    logic [12:0] sum_low;
   } node_entry_t;
 
   typedef struct packed {

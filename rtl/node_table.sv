@@ -75,6 +75,12 @@ module node_table
   logic [255:0] alias_old;
   logic [255:0] decided;
   logic [255:0] walk_pending;
+  logic sum_check_valid;
+  logic [7:0] sum_check_label;
+  logic [AREA_BITS-1:0] sum_check_area;
+  logic [20:0] sum_check_sum;
+  logic sum_crossing;
+  logic [255:0] sum_crossing_bit;
   // updates a cycle late
   // The update requests are registered here and written one edge later, so
   // the read ports, their compares and the 2,040 rename enables are never in
@@ -290,7 +296,7 @@ module node_table
   assign walk_needed = walk_pending & ~decided;
   assign walk_start = walk_enable && !walk_active && (walk_needed != '0);
   assign walk_mark = walk_enable && walk_active && !walk_decided;
-  assign walk_busy = walk_active || (walk_needed != '0) || queued_walk_request;
+  assign walk_busy = walk_active || (walk_needed != '0) || queued_walk_request || sum_check_valid;
   assign walk_running = walk_active;
 
   priority_index u_walk_index (
@@ -372,8 +378,8 @@ module node_table
       end
       decided <= ((decided | decided_bit | walk_mark_bit | (queued_allocate_decided ? allocate_bit : '0))
         & ~(queued_allocate_decided ? '0 : allocate_bit) & ~freed) & ~256'd1;
-      walk_pending <= ((walk_pending | walk_request_bit | crossing_bit) & ~walk_take_bit & ~freed)
-        & ~256'd1;
+      walk_pending <= ((walk_pending | walk_request_bit | crossing_bit | sum_crossing_bit)
+        & ~walk_take_bit & ~freed) & ~256'd1;
     end
   end
 
@@ -395,7 +401,7 @@ module node_table
   logic two_reads;
   logic single_source;
 
-  assign single_source = (command.operation == NODE_JUDGE)
+  assign single_source = (command.operation == NODE_JUDGE) || (command.operation == NODE_SUM_READ)
     || (command.operation == NODE_FOLD_CLOSE && command.root);
   assign two_reads = (command.operation == NODE_FOLD_ALIAS)
     || (command.operation == NODE_FOLD_CLOSE && !command.root);
@@ -536,11 +542,20 @@ module node_table
   assign read_entry.x_max = read_word1[10:1];
   assign read_entry.pending = read_word2[31:24];
   assign read_entry.y_min = read_word2[23:14];
+  assign read_entry.sum_low = read_word2[12:0];
 
   // The address compares are made a cycle ahead against stage b, so the
   // update starts from registered selects.
   logic history1_hit;
   logic history2_hit;
+  logic history1_next;
+  logic history2_next;
+
+  // The pending count and the open sum share bits, and a command marked fresh
+  // finds them zero. The clear is part of the registered selects, so it adds
+  // no gate in front of the adders.
+  logic [2:0] sum_select;
+  logic [20:0] current_sum;
 
   always_comb begin
     if (history1_hit) begin
@@ -550,15 +565,27 @@ module node_table
     end else begin
       current = read_entry;
     end
+    current.pending = ({8{sum_select[0]}} & history1_entry.pending)
+      | ({8{sum_select[1]}} & history2_entry.pending) | ({8{sum_select[2]}} & read_entry.pending);
+    current.sum_low = ({13{sum_select[0]}} & history1_entry.sum_low)
+      | ({13{sum_select[1]}} & history2_entry.sum_low) | ({13{sum_select[2]}} & read_entry.sum_low);
   end
+
+  assign current_sum = {current.pending, current.sum_low};
+  assign history1_next = write_enable && write_address == stage_b.address;
+  assign history2_next = history1_valid && history1_address == stage_b.address;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       history1_hit <= 1'b0;
       history2_hit <= 1'b0;
+      sum_select <= '0;
     end else begin
-      history1_hit <= write_enable && write_address == stage_b.address;
-      history2_hit <= history1_valid && history1_address == stage_b.address;
+      history1_hit <= history1_next;
+      history2_hit <= history2_next;
+      sum_select[0] <= history1_next && !stage_b.command.fresh;
+      sum_select[1] <= !history1_next && history2_next && !stage_b.command.fresh;
+      sum_select[2] <= !history1_next && !history2_next && !stage_b.command.fresh;
     end
   end
 
@@ -591,6 +618,15 @@ module node_table
   always_ff @(posedge clk) begin
     if (stage_c.valid && stage_c.source) begin
       source_entry <= current;
+    end
+  end
+
+  // open sum that a row end carries up from a node
+  logic [AREA_BITS-1:0] open_value;
+
+  always_ff @(posedge clk) begin
+    if (stage_c.valid && stage_c.command.operation == NODE_SUM_READ) begin
+      open_value <= current.area + current_sum;
     end
   end
 
@@ -638,6 +674,9 @@ module node_table
       NODE_COUNT: begin
         written.pending = current.pending + 8'd1;
       end
+      NODE_SUM_ADD: begin
+        {written.pending, written.sum_low} = current_sum + open_value;
+      end
       default: begin
       end
     endcase
@@ -647,7 +686,7 @@ module node_table
 
   assign write_word0 = {written.area, written.x_min, 1'b0};
   assign write_word1 = {written.creation, written.x_max, 1'b0};
-  assign write_word2 = {written.pending, written.y_min, 14'd0};
+  assign write_word2 = {written.pending, written.y_min, 1'b0, written.sum_low};
 
   // events
   logic target_stage;
@@ -655,6 +694,27 @@ module node_table
   assign target_stage = stage_c.valid && stage_c.writes;
   assign crossing_enable = target_stage && (old_area < area_open) && (new_area >= area_open);
   assign crossing_label = stage_c.address;
+
+  // An open sum is held against the limit a cycle after its write, to keep
+  // the second adder off the update path.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_check_valid <= 1'b0;
+    end else begin
+      sum_check_valid <= target_stage && (operation.operation == NODE_SUM_ADD) && !clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sum_check_label <= stage_c.address;
+    sum_check_area <= current.area;
+    sum_check_sum <= {written.pending, written.sum_low};
+  end
+
+  assign sum_crossing = sum_check_valid
+    && ({1'b0, sum_check_area} + {1'b0, sum_check_sum} >= {1'b0, area_open});
+  assign sum_crossing_bit = sum_crossing ? (256'd1 << sum_check_label) : '0;
+
   assign ready_enable = target_stage && (operation.operation == NODE_FOLD_CLOSE)
     && operation.count_down && (current.pending == 8'd1);
   assign ready_label = stage_c.address;

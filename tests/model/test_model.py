@@ -191,6 +191,78 @@ def test_dr02_needs_ancestor_marks():
     assert result.flags == model.FLAG_RUN_STORE
 
 
+class StoredAreaOnly(model.StreamEngine):
+    def mark_open_sums(self):
+        pass
+
+
+class DecidedAtRowEnd(model.StreamEngine):
+    """Holds every open node's decided mark after each row end against its component's area
+    in the rows taken so far, found by flood fill from the first pixel of the node."""
+
+    def __init__(self, config, image):
+        super().__init__(config)
+        self.image = np.asarray(image)
+        self.first_pixel = {}
+        self.mismatches = 0
+
+    def take_run(self, row, x_start, x_end, gray, neighbours):
+        node = super().take_run(row, x_start, x_end, gray, neighbours)
+        self.first_pixel.setdefault(node, (row, x_start))
+        return node
+
+    def end_row(self, row, row_nodes):
+        self.row = row
+        super().end_row(row, row_nodes)
+
+    def mark_open_sums(self):
+        super().mark_open_sums()
+        import gen_cases
+
+        rows = self.image[:self.row + 1]
+        for node in self.open:
+            y, x = self.first_pixel[node]
+            area = gen_cases.component_area(rows, y, x, node.level)
+            self.mismatches += node.decided != (area >= self.config.area_open)
+
+
+def decided_mismatches(engine_class, rng, frames):
+    mismatches = 0
+    for _ in range(frames):
+        image = random_frame(rng, tallest=8, widest=20)
+        config = model.Config(area_open=int(rng.integers(1, 40)))
+        engine = type("Checked", (DecidedAtRowEnd, engine_class), {})(config, image)
+        engine.run(image)
+        mismatches += engine.mismatches
+    return mismatches
+
+
+def test_decided_marks_follow_component_area():
+    assert decided_mismatches(model.StreamEngine, np.random.default_rng(15), 150) == 0
+
+
+def test_decided_check_catches_stored_area_only():
+    assert decided_mismatches(StoredAreaOnly, np.random.default_rng(15), 150) > 0
+
+
+def shading_frame():
+    return np.tile((np.arange(1024) // 5).astype(np.uint8), (4, 1))
+
+
+def test_sr1_shading_released_at_first_row_end():
+    result = model.model_frame(shading_frame(), model.Config(height=4, area_open=64))
+    assert not result.lost
+    assert result.stream.peak_store_entries == 206
+    assert result.stream.peak_open_nodes == 205
+
+
+def test_sr1_overflows_on_stored_area():
+    result = model.stream_frame(shading_frame(), model.Config(height=4, area_open=64),
+                                StoredAreaOnly)
+    assert result.flags == model.FLAG_RUN_STORE
+    assert result.overflow_row == 1
+
+
 def test_run_store_exactly_full_and_one_over():
     full = model.model_frame(np.full((129, 16), 100), model.Config(area_open=2064))
     assert not full.lost
