@@ -227,12 +227,16 @@ as it stands.
        run store overflows in row 1, although the components already reach
        64 pixels at the end of row 0.
      - serious
-     - Open. The decided mark is taken from the stored area, which leaves out
-       open descendants. The fix is to sum the open descendants' areas at
-       each row end and judge on that sum. It is listed in
-       ``signoff/pending``.
-     - ``test=directed``, model case directed (the frame is expected lost,
-       run store overflow at row 1)
+     - Fixed. At each row end, after the folds, every open node is also
+       judged on its open sum, the stored area with the areas of its open
+       descendants, and the marks are carried up before the compaction
+       (specification, Streaming rules and Row-end closure and compaction).
+       The nodes below level 193 are decided at the end of row 0 and their
+       runs leave there, so the store peaks at 206 entries.
+     - ``test=directed``, model case directed (exact, peak 206 store
+       entries). Model tests hold every open node's mark at each row end
+       against its flood-filled component area, and lose the frame at row 1
+       on the stored area alone
    * - SR-2
      - 120 one-pixel peaks a row at alternating columns, ``area_open`` 2.
        241 labels are in use at a row end, and the next row needs 15 more

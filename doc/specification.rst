@@ -95,9 +95,18 @@ stored area: the pixels taken so far whose nearest open ancestor-or-self is
 is added to its parent when it folds, and when two nodes of one level are
 found to be one, their stored areas add.
 
-*Decided.* A node is decided once its stored area reaches ``area_open``. Every
-ancestor of a decided node is decided as well, at once, including a node that
-becomes an ancestor later through a merge. A decided node stays decided.
+*Open sum.* At a row end, once the closed nodes have folded, the open sum of
+an open node is its stored area plus the open sums of its open children. It
+is the area of the node's component in the rows taken so far.
+
+*Decided.* A node is decided once its stored area reaches ``area_open``, or at
+a row end once its open sum does. Every ancestor of a decided node is decided
+as well, at once, including a node that becomes an ancestor later through a
+merge. A decided node stays decided. The stored area alone is not enough,
+because it leaves out the pixels of open descendants. In a 1,024-wide frame
+of gray ``x/5`` with ``area_open`` 64, every node below level 193 holds 64
+pixels at the end of row 0, but no stored area reaches 64 before row 12, and
+the run store would overflow in row 1.
 
 *Release.* After a run has been taken into its node, together with all its
 merges and the decided marks that follow, the run is written at once with its
@@ -107,7 +116,8 @@ row.
 
 *Row end.* After the last run of row ``y``, the closure scan closes every open
 node that has no pixel in row ``y``, children before parents, judges each one
-and folds it into its parent. The run store is then compacted in order: each
+and folds it into its parent. Every open node is then judged on its open sum.
+The run store is then compacted in order: each
 waiting run follows its node to the node's representative (when merged) or
 parent (when closed), repeatedly, and stops at the first decided node, open or
 closed, or at the first open node. Note that a node can be decided at its own
@@ -289,8 +299,8 @@ following cycle and written through port B on edge ``t + 2``. A read on edge
 ``t`` therefore misses two writes, the one on edge ``t`` itself and the one on
 edge ``t + 1``. The address and data of both are kept in history registers and
 compared with the read address, and the newest match replaces the registered
-read data. Closure folds and alias merges are written through the same port
-and are forwarded alike. Updates N, M, N on consecutive cycles need the
+read data. Closure folds, counts, open sums and alias merges are written
+through the same port and are forwarded alike. Updates N, M, N on consecutive cycles need the
 comparison with the write on the read's own edge, and N, N the one with the
 next write.
 
@@ -304,6 +314,8 @@ queue.
 #. Every node that a run of row ``y`` belongs to is marked alive, and the
    mark is carried up its chain one hop a cycle. Two walks run at once, on
    table ports A and B, and a walk ends at a node that is already alive.
+   A node that is not an alias, is undecided and has an undecided parent is
+   marked inner on the way.
 #. The valid nodes that are neither aliases nor alive are closing. Each
    closing node counts its closing children (its pending-child count).
 #. A closing node with no pending children folds into its parent. The
@@ -314,6 +326,15 @@ queue.
    the region filter writes a region beat pair when it passes. A fold that
    makes the parent's stored area reach ``area_open`` marks the parent and its
    ancestors decided, as in the merge unit.
+#. The inner nodes are taken from the highest label down. Each one reads its
+   stored area and the sum that its descendants have left with it, and adds
+   both to the sum of each ancestor, up to the first inner node not yet
+   taken, which carries the total on. A walk also ends at a decided node. A
+   sum that reaches ``area_open`` together with its node's stored area marks
+   the node and its ancestors decided. The test is taken a cycle after the
+   sum is written, so it adds no adder to the update. An undecided node
+   without an inner child has no open child, so its open sum is its stored
+   area, which was tested when it was written.
 #. The region filter compacts the run store as the streaming rules state. It
    reads the entries in order and writes the ones that stay back from the
    front of the store, so that a row header still comes before the runs of
@@ -394,13 +415,22 @@ zero.
      - spare
    * - 2
      - 31:24
-     - ``pending``, the closing children not yet folded (closure scan)
+     - ``pending``, the closing children not yet folded (closure scan), or
+       bits 20:13 of the open sum
    * - 2
      - 23:14
      - ``y_min``
    * - 2
-     - 13:0
+     - 13
      - spare
+   * - 2
+     - 12:0
+     - bits 12:0 of the open sum
+
+A node is either closing or open within one row end, so ``pending`` and the
+open sum share bits. The bits can hold an earlier row
+end's value, so the first count and the first sum of a node in a row end
+take them as zero.
 
 The parent and level of every label are held in flip-flops only, with the
 valid, alias, decided and alive bits. No bank keeps a copy. A chain walk takes
