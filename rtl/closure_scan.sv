@@ -38,6 +38,7 @@ module closure_scan
   input logic judge_credit,
   output logic judge_issue,
 
+  output logic compact_prefetch,
   output logic compact_start,
   output logic compact_frame,
   input logic compact_done,
@@ -357,13 +358,14 @@ module closure_scan
   assign row_free = (state == STATE_FREE) && !frame;
   assign table_clear = (state == STATE_FREE) && frame;
   assign end_request = (state == STATE_END);
-  assign row_end_done = (state == STATE_DONE);
+  assign row_end_done = (state == STATE_DONE) || (state == STATE_FREE && !frame);
 
   // sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
       active <= 1'b0;
+      compact_prefetch <= 1'b0;
       ready_clear <= 1'b0;
       ready_clear_label <= 8'd0;
       frame <= 1'b0;
@@ -389,6 +391,7 @@ module closure_scan
     end else if (flush) begin
       state <= STATE_IDLE;
       active <= 1'b0;
+      compact_prefetch <= 1'b0;
       ready_clear <= 1'b0;
       touched <= '0;
       alive <= '0;
@@ -418,6 +421,7 @@ module closure_scan
         STATE_IDLE: begin
           if (row_end_valid) begin
             active <= 1'b1;
+            compact_prefetch <= !row_end_lost;
             frame <= row_end_frame;
             lost <= row_end_lost;
             row <= row_end_row;
@@ -552,6 +556,7 @@ module closure_scan
         end
 
         STATE_COMPACT: begin
+          compact_prefetch <= 1'b0;
           if (compact_done) begin
             state <= STATE_FREE;
           end
@@ -564,7 +569,12 @@ module closure_scan
           closing <= '0;
           ready <= '0;
           done <= '0;
-          state <= frame ? STATE_END : STATE_DONE;
+          if (frame) begin
+            state <= STATE_END;
+          end else begin
+            active <= 1'b0;
+            state <= STATE_IDLE;
+          end
         end
 
         STATE_END: begin

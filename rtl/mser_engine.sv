@@ -413,6 +413,7 @@ module mser_engine
   // row end
   logic judge_credit;
   logic judge_issue;
+  logic compact_prefetch;
   logic compact_start;
   logic compact_frame;
   logic compact_done;
@@ -452,6 +453,7 @@ module mser_engine
     .walk_busy(walk_busy),
     .judge_credit(judge_credit),
     .judge_issue(judge_issue),
+    .compact_prefetch(compact_prefetch),
     .compact_start(compact_start),
     .compact_frame(compact_frame),
     .compact_done(compact_done),
@@ -491,6 +493,7 @@ module mser_engine
     .store_ready(store_ready),
     .node_overflow(node_overflow),
     .frame_lost(frame_lost),
+    .compact_prefetch(compact_prefetch),
     .compact_start(compact_start),
     .compact_frame(compact_frame),
     .compact_done(compact_done),

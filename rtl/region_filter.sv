@@ -28,6 +28,7 @@ module region_filter
   input logic node_overflow,
   output logic frame_lost,
 
+  input logic compact_prefetch,
   input logic compact_start,
   input logic compact_frame,
   output logic compact_done,
@@ -97,7 +98,6 @@ module region_filter
     COMPACT_NEXT,
     COMPACT_RESOLVE,
     COMPACT_EMIT,
-    COMPACT_KEEP,
     COMPACT_DONE
   } compact_state_t;
 
@@ -124,18 +124,21 @@ module region_filter
   logic compact_beat_taken;
   logic resolve_emit;
   logic resolve_climb;
+  logic resolve_keep;
   logic keep_direct;
+  logic [7:0] keep_address;
   logic emit_taken;
   logic pop_last;
   compact_state_t pop_next;
-
-  assign compact_done = (compact_state == COMPACT_DONE);
 
   // The port selects are registered from the next state and are both low
   // outside a compaction, so the engine can OR this label with the others.
   compact_state_t compact_next;
   logic read_fetched;
   logic read_entry;
+
+  // done is told on the edge that enters the done state
+  assign compact_done = (compact_next == COMPACT_DONE);
 
   always_comb begin
     compact_next = compact_state;
@@ -154,17 +157,12 @@ module region_filter
         if (resolve_emit) begin
           compact_next = COMPACT_EMIT;
         end else if (!resolve_climb) begin
-          compact_next = COMPACT_KEEP;
+          compact_next = last_entry ? COMPACT_DONE : COMPACT_NEXT;
         end
       end
       COMPACT_EMIT: begin
         if (compact_beat_taken) begin
           compact_next = last_entry ? COMPACT_DONE : fetch_pop ? pop_next : COMPACT_NEXT;
-        end
-      end
-      COMPACT_KEEP: begin
-        if (!header_hold) begin
-          compact_next = last_entry ? COMPACT_DONE : COMPACT_NEXT;
         end
       end
       COMPACT_DONE: begin
@@ -195,8 +193,7 @@ module region_filter
           fetch_next = !last_entry;
         end
       end
-      COMPACT_RESOLVE: fetch_next = resolve_emit && !last_entry;
-      COMPACT_KEEP: fetch_next = !header_hold && !last_entry;
+      COMPACT_RESOLVE: fetch_next = (resolve_emit || resolve_keep) && !last_entry;
       default: fetch_next = 1'b0;
     endcase
   end
@@ -236,8 +233,11 @@ module region_filter
     + 3'(fetch_flight[2]);
   assign fetch_issue = compact_active && (compact_state != COMPACT_DONE)
     && (fetch_index != store_count) && (fetch_pending < 3'd4);
-  // the first entry is read on the start edge itself
-  assign fetch_first = (compact_state == COMPACT_IDLE) && compact_start && (store_count != '0);
+  // The first entry is read on the edge that starts the prefetch, which the
+  // closure scan asks for as the row end begins. No run is appended while
+  // the row end runs, so the store holds still until the compaction.
+  assign fetch_first = (compact_state == COMPACT_IDLE) && !compact_active
+    && (compact_prefetch || compact_start) && (store_count != '0);
   assign emit_taken = (compact_state == COMPACT_EMIT) && compact_beat_taken;
   assign fetch_pop = (compact_state == COMPACT_NEXT || (emit_taken && !last_entry)) && (fetched_count != '0);
   assign fetched_word = fetched[0];
@@ -263,10 +263,14 @@ module region_filter
 
   assign resolve_emit = port_decided || (port_closing && port_parent == 8'd0);
   assign resolve_climb = (port_alias || port_closing) && port_parent != 8'd0;
+  assign resolve_keep = !resolve_emit && !resolve_climb;
 
-  // A run that stays under its own label is written back on the cycle it
-  // leaves the queue. Only a run behind a held header takes the keep state.
-  assign keep_direct = !fetched_word[31] && !resolve_emit && !resolve_climb && !header_hold;
+  // A run that stays is written back on the cycle it leaves the queue or
+  // ends its climb. A header is written as it leaves the queue, at the next
+  // free place, and held there uncounted until a run of its row stays, which
+  // goes in behind it. Another header overwrites one that no run followed.
+  assign keep_direct = !fetched_word[31] && resolve_keep;
+  assign keep_address = write_index[7:0] + 8'(header_hold);
 
   always_comb begin
     if (fetched_word[31]) begin
@@ -275,10 +279,8 @@ module region_filter
       pop_next = COMPACT_EMIT;
     end else if (resolve_climb) begin
       pop_next = COMPACT_RESOLVE;
-    end else if (keep_direct) begin
-      pop_next = pop_last ? COMPACT_DONE : COMPACT_NEXT;
     end else begin
-      pop_next = COMPACT_KEEP;
+      pop_next = pop_last ? COMPACT_DONE : COMPACT_NEXT;
     end
   end
 
@@ -360,6 +362,8 @@ module region_filter
         COMPACT_IDLE: begin
           if (compact_start) begin
             header_written <= 1'b0;
+          end
+          if (!compact_active && (compact_prefetch || compact_start)) begin
             read_index <= '0;
             write_index <= '0;
             fetch_index <= 9'(fetch_first);
@@ -378,15 +382,19 @@ module region_filter
             if (fetched_word[31]) begin
               entry_row <= fetched_word[9:0];
               header_hold <= 1'b1;
+              write_enable <= 1'b1;
+              write_address <= write_index[7:0];
+              write_word <= {1'b1, 21'd0, fetched_word[9:0]};
             end else begin
               // The write-back word loads on every run entry and only its
               // enable waits on the resolve test, to keep the table read off
               // the data mux.
               write_enable <= keep_direct;
-              write_address <= write_index[7:0];
+              write_address <= keep_address;
               write_word <= {2'b00, fetched_word[29:10], 2'b00, fetched_word[7:0]};
               if (keep_direct) begin
-                write_index <= write_index + 9'd1;
+                write_index <= write_index + 9'd1 + 9'(header_hold);
+                header_hold <= 1'b0;
               end
               // value and label load on every entry, the resolve test only picks the label
               entry_x_start <= fetched_word[29:20];
@@ -402,17 +410,12 @@ module region_filter
           if (resolve_climb) begin
             entry_label <= port_parent;
           end
-        end
-
-        COMPACT_KEEP: begin
-          write_enable <= 1'b1;
-          write_address <= write_index[7:0];
-          write_index <= write_index + 9'd1;
-          if (header_hold) begin
-            write_word <= {1'b1, 21'd0, entry_row};
+          write_enable <= resolve_keep;
+          write_address <= keep_address;
+          write_word <= {2'b00, entry_x_start, entry_x_end, 2'b00, entry_label};
+          if (resolve_keep) begin
+            write_index <= write_index + 9'd1 + 9'(header_hold);
             header_hold <= 1'b0;
-          end else begin
-            write_word <= {2'b00, entry_x_start, entry_x_end, 2'b00, entry_label};
             read_index <= read_index + 9'd1;
           end
         end
