@@ -148,14 +148,24 @@ module closure_scan
     .first(count_first_bit)
   );
 
+  // The next fold is picked on the cycle that issues the one before, which
+  // is left out of the search until its done flag is set.
+  logic [255:0] fold_current;
+  logic fold_issue;
+  logic fold_pick;
+
+  assign fold_current = (state == STATE_FOLD_ISSUE) ? (256'd1 << fold_label) : '0;
+  assign fold_issue = (state == STATE_FOLD_ISSUE) && judge_credit && command_ready;
+  assign fold_pick = (state == STATE_FOLD) || fold_issue;
+
   priority_index u_fold_index (
-    .vector(ready & ~done),
+    .vector(ready & ~done & ~fold_current),
     .found(fold_found),
     .index(fold_first),
     .first()
   );
 
-  assign unfolded = closing & ~done;
+  assign unfolded = closing & ~done & ~fold_current;
 
   // open sums
   // Inner nodes (open and undecided under an undecided parent, as the alive
@@ -192,10 +202,12 @@ module closure_scan
 
   assign sum_pick = ~sum_pick_reversed;
   assign sum_skip = port_a_decided || (port_a_parent == 8'd0);
-  assign sum_read_go = (state == STATE_SUM_READ) && !sum_skip;
-  assign sum_add = (state == STATE_SUM_WALK) && !port_a_decided;
+  // the first sum can wait a cycle behind the last fold's second read
+  assign sum_read_go = (state == STATE_SUM_READ) && !sum_skip && command_ready;
+  assign sum_add = (state == STATE_SUM_WALK) && !port_a_decided && command_ready;
   assign sum_carry = sum_add && inner[sum_label] && done[sum_label];
-  assign sum_next = ((state == STATE_SUM_READ) && sum_skip) || ((state == STATE_SUM_WALK) && !sum_carry);
+  assign sum_next = command_ready
+    && (((state == STATE_SUM_READ) && sum_skip) || ((state == STATE_SUM_WALK) && !sum_carry));
 
   assign walk_enable = (state == STATE_DRAIN) || (state == STATE_SUM_READ) || (state == STATE_SUM_WALK);
   assign compact_frame = frame;
@@ -237,27 +249,28 @@ module closure_scan
           port_a_next = count_first;
         end
       end
-      STATE_FOLD: begin
-        if (unfolded != '0 && fold_found) begin
+      STATE_FOLD, STATE_FOLD_ISSUE: begin
+        if (!fold_pick) begin
+        end else if (unfolded != '0 && fold_found) begin
           port_a_next = fold_first;
         end else if (unfolded == '0 && !frame && sum_found) begin
           port_a_next = sum_pick;
+        end
+        if (state == STATE_FOLD_ISSUE && !fold_issue) begin
+          port_b_next = fold_parent;
         end
       end
       STATE_SUM_READ, STATE_SUM_WALK: begin
         if (sum_read_go || sum_carry) begin
           port_a_next = port_a_parent;
+        end else if (!sum_next) begin
+          port_a_next = sum_label;
         end else if (sum_found) begin
           port_a_next = sum_pick;
         end
       end
       STATE_FOLD_PARENT: begin
         port_b_next = port_a_parent;
-      end
-      STATE_FOLD_ISSUE: begin
-        if (!(judge_credit && command_ready)) begin
-          port_b_next = fold_parent;
-        end
       end
       default: begin
       end
@@ -289,8 +302,6 @@ module closure_scan
         else $error("closure scan: port labels disagree with the state");
       assert (!count_issue || command_ready)
         else $error("closure scan: a parent count was refused");
-      assert (!(state == STATE_SUM_READ || state == STATE_SUM_WALK) || command_ready)
-        else $error("closure scan: an open sum was refused");
     end
   end
 `endif
@@ -501,14 +512,18 @@ module closure_scan
         end
 
         STATE_COUNT_DRAIN: begin
-          if (!count_read && !count_parent_valid && !attribute_busy) begin
+          if (!count_read && !count_parent_valid && !ready_clear) begin
             done <= '0;
             state <= STATE_FOLD;
           end
         end
 
-        STATE_FOLD: begin
-          if (unfolded == '0 && !frame && sum_found) begin
+        STATE_FOLD, STATE_FOLD_ISSUE: begin
+          if (fold_issue) begin
+            done[fold_label] <= 1'b1;
+          end
+          if (!fold_pick) begin
+          end else if (unfolded == '0 && !frame && sum_found) begin
             sum_label <= sum_pick;
             done[sum_pick] <= 1'b1;
             state <= STATE_SUM_READ;
@@ -517,6 +532,8 @@ module closure_scan
           end else if (fold_found) begin
             fold_label <= fold_first;
             state <= STATE_FOLD_PARENT;
+          end else begin
+            state <= STATE_FOLD;
           end
         end
 
@@ -524,13 +541,6 @@ module closure_scan
           fold_parent <= port_a_parent;
           fold_level <= port_a_level;
           state <= STATE_FOLD_ISSUE;
-        end
-
-        STATE_FOLD_ISSUE: begin
-          if (judge_credit && command_ready) begin
-            done[fold_label] <= 1'b1;
-            state <= STATE_FOLD;
-          end
         end
 
         STATE_SUM_READ, STATE_SUM_WALK: begin
