@@ -122,7 +122,6 @@ module merge_unit
   logic [7:0] level_x;
   logic carry;
   logic finish_take;
-  logic own_decided;
 
   // The run being taken or the run in work. A finishing run only issues
   // what the next run needs, so the queue head stands there as well.
@@ -284,15 +283,12 @@ module merge_unit
   assign finish_store = settled && !port_a_decided;
 
   // A run that is sure to be handed over takes the next run of its row in
-  // the same cycle, without the idle state. Every term comes from registers,
-  // so the table reads stay off the port labels. The decided flag of the own
-  // node is the one read a cycle earlier, which holds because a decided node
-  // stays decided. The own node is never an alias, so it is staged as the
-  // next run's left neighbour without a lookup on port C.
+  // the same cycle, without the idle state. A run released early on its own
+  // node's decided flag does so as well, so that flag, read on port A, steers
+  // the take. The own node is never an alias, so it is staged as the next
+  // run's left neighbour without a lookup on port C.
   assign finish_take = (state == STATE_FINISH) && handoff_ready && writer_ready && !current.row_end
-    && run_valid && !run.frame_start && !frame_lost && free_valid && command_ready
-    && (settled || (own_decided && !walk_running
-                    && (tentative == 8'd0 || tentative == own || !discard_pending)));
+    && run_valid && !run.frame_start && !frame_lost && free_valid && command_ready && finish_go;
 
   // control outputs
   always_comb begin
@@ -780,14 +776,12 @@ module merge_unit
       node_z <= 8'd0;
       level_x <= 8'd0;
       carry <= 1'b0;
-      own_decided <= 1'b0;
     end else if (flush) begin
       state <= STATE_IDLE;
       staged_valid <= 1'b0;
       discard_pending <= 1'b0;
     end else begin
       state <= state_next;
-      own_decided <= port_a_decided && (state == STATE_NEXT || (state == STATE_FINISH && !finish_take));
       if (finish_go && tentative != 8'd0 && tentative != own) begin
         discard_pending <= 1'b1;
         discard_target <= tentative;

@@ -131,14 +131,13 @@ module region_filter
   logic pop_last;
   compact_state_t pop_next;
 
+  assign compact_done = (compact_state == COMPACT_DONE);
+
   // The port selects are registered from the next state and are both low
   // outside a compaction, so the engine can OR this label with the others.
   compact_state_t compact_next;
   logic read_fetched;
   logic read_entry;
-
-  // done is told on the edge that enters the done state
-  assign compact_done = (compact_next == COMPACT_DONE);
 
   always_comb begin
     compact_next = compact_state;
