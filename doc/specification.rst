@@ -212,8 +212,9 @@ two entries are free, because one pixel can close a run and end a row at once.
 The input therefore stalls only while the merge unit is 31 runs behind, which
 happens during long merges or when a closure scan has not finished before the
 next row ends. With about 11 pixels a run in a natural scene, 31 runs cover
-some 350 cycles of input, more than the 190 cycles that a row end of the scene
-case takes.
+some 350 cycles of input, against 110 to 130 cycles for the mean row end of
+the scene frames. The first row end of a frame takes up to about 300 cycles,
+because every node of the first row is still open then.
 
 A run reaches its node-table write within 7 cycles of its last pixel's
 handshake at the input port when no merge is pending, its upper neighbours
@@ -287,7 +288,9 @@ the node is marked decided, and the mark is carried up the chain one hop a
 cycle until it meets a decided node or passes the root. The run's release
 waits for these marks. A decided run is written as a run beat with its own
 gray. Any other run is appended to the run store, after a row header when it
-is the first waiting run of its row.
+is the first waiting run of its row. A run whose node already reads as decided
+is written without waiting for the updates still in flight, since a decided
+node stays decided, and the next run of the row is taken in the same cycle.
 
 Forwarding in front of the node table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -318,7 +321,9 @@ queue.
    marked inner on the way.
 #. The valid nodes that are neither aliases nor alive are closing. Each
    closing node counts its closing children (its pending-child count).
-#. A closing node with no pending children folds into its parent. The
+#. A closing node with no pending children folds into its parent. A fold
+   takes two cycles, and the next node is picked while the one before
+   issues. The
    parent's stored area and area at creation grow by the child's area, the
    parent's box takes in the child's, and the child's ``y_max`` is ``y - 1``.
    The parent's pending count then falls by one, so nodes fold children first.
@@ -339,7 +344,11 @@ queue.
    reads the entries in order and writes the ones that stay back from the
    front of the store, so that a row header still comes before the runs of
    its row. The store of the reference (section 2.1) moves the last entry
-   into a freed slot instead, which would break that order.
+   into a freed slot instead, which would break that order. A header is
+   written back as it is read and counted only once a run of its row stays,
+   which then goes in behind it, so a header costs no cycle of its own. No
+   run is appended while the row end runs, so the first four entries are read
+   ahead from the start of the row end.
 #. The labels of the closed nodes, and of the aliases made before row ``y``,
    are freed once the compaction has moved their waiting runs.
 
