@@ -156,10 +156,11 @@ for {set tap 0} {$tap < 2 * $PDN_TAPS_PER_RAIL} {incr tap} {
         $bterm setSigType [[$block findNet $net_name] getSigType]
     }
     set pin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $pin $tm1 [expr {$x - $pin_half}] [expr {$top - 2 * $pin_half}] [expr {$x + $pin_half}] $top
+    odb::dbBox_create $pin $tm1 [expr {$x - $pin_half}] $tap_bottom [expr {$x + $pin_half}] $top
     $pin setPlacementStatus FIRM
-    puts $taps [format "%s,TopMetal1,%.3f,%.3f" $net_name [microns $x] [microns [expr {$top - $pin_half}]]]
-    dict lappend sources $net_name [format {["TopMetal1", %.3f, %.3f]} [microns $x] [microns [expr {$top - $pin_half}]]]
+    set y [expr {($tap_bottom + $top) / 2}]
+    puts $taps [format "%s,TopMetal1,%.3f,%.3f" $net_name [microns $x] [microns $y]]
+    dict lappend sources $net_name [format {["TopMetal1", %.3f, %.3f]} [microns $x] [microns $y]]
 }
 close $taps
 

@@ -128,13 +128,14 @@ proc inside_engine {x y} {
 # the driver keeps its net, and the last repeater drives the net end, or else a new net that is returned. Repair leaves the chain's own nets alone, since it
 # reads their wires as slower than the routes on Metal3 and Metal5 are.
 proc repeater_chain {name net x1 y1 x2 y2 {end ""}} {
-    set master [[ord::get_db] findMaster $::STREAM_REPEATER]
     set step [dbu $::STREAM_REPEATER_STEP]
     set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
-    set stops [list [dbu $::STREAM_REPEATER_FIRST]]
+    set stops [list [expr {min([dbu $::STREAM_REPEATER_FIRST], $length / 2)}]]
     while {[lindex $stops end] + $step < $length - $step / 4} {
         lappend stops [expr {[lindex $stops end] + $step}]
     }
+    # a short route has a single small buffer, beside the port
+    set master [[ord::get_db] findMaster [expr {[llength $stops] > 1 ? $::STREAM_REPEATER : $::PORT_BUFFER}]]
     if {[inside_engine $x2 $y1]} {
         set corner [list $x1 $y2]
     } else {
@@ -176,7 +177,8 @@ proc repeater_chain {name net x1 y1 x2 y2 {end ""}} {
 }
 
 # Routes between a port and an engine pin, and from the reset and BIST synchronizers at the crossing to the four
-# engines, take their own chains; the clock is left to the clock tree step.
+# engines, take their own chains; the clock is left to the clock tree step. Every port that meets an engine pin gets
+# at least the buffer beside it that sign-off asks of every port.
 proc repeat_long_routes {} {
     set step [dbu $::STREAM_REPEATER_STEP]
     set ::repeaters {}
@@ -195,9 +197,6 @@ proc repeat_long_routes {} {
         set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
         set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
         lassign [$iterm getAvgXY] found pin_x pin_y
-        if {abs($pin_x - $port_x) + abs($pin_y - $port_y) < $step} {
-            continue
-        }
         if {[$bterm getIoType] eq "INPUT"} {
             $iterm disconnect
             $iterm connect [repeater_chain stream_repeater$routes $net $port_x $port_y $pin_x $pin_y]
@@ -235,6 +234,54 @@ proc repeat_long_routes {} {
             $iterm connect [repeater_chain stream_repeater$routes $net $x1 $y1 $x2 $y2]
             incr routes
         }
+    }
+
+    # Every other signal port but the clocks takes a buffer of its own beside it, as the engine's ports do.
+    set master [[ord::get_db] findMaster $::PORT_BUFFER]
+    foreach bterm [$::block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || [llength [$bterm getBPins]] == 0
+            || [$bterm getName] in $::CLOCK_PORTS || [$net isDoNotTouch] || [llength [$net getITerms]] == 0} {
+            continue
+        }
+        set ours 0
+        foreach iterm [$net getITerms] {
+            if {[string match port_buffer* [[$iterm getInst] getName]] || [string match stream_repeater* [[$iterm getInst] getName]]} {
+                set ours 1
+            }
+        }
+        if {$ours} {
+            continue
+        }
+        set name port_buffer[llength $::repeaters]
+        set inst [odb::dbInst_create $::block $master $name]
+        set inner [odb::dbNet_create $::block ${name}_net]
+        if {[$bterm getIoType] eq "INPUT"} {
+            foreach iterm [$net getITerms] {
+                $iterm disconnect
+                $iterm connect $inner
+            }
+            set from $net
+            set to $inner
+        } else {
+            foreach iterm [$net getITerms] {
+                $iterm disconnect
+                $iterm connect $inner
+            }
+            set from $inner
+            set to $net
+        }
+        foreach pin [$inst getITerms] {
+            if {[$pin isInputSignal]} {
+                $pin connect $from
+            } elseif {[$pin isOutputSignal]} {
+                $pin connect $to
+            }
+        }
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $inst setPlacementStatus PLACED
+        lappend ::repeaters $inst
     }
 
     # Legal at once and then fixed, so that the timing-driven placement keeps them on their route.
