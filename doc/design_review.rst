@@ -267,9 +267,76 @@ as it stands.
      - The 4.06 ns budget of ``pix_tready`` counts from the ``clk`` port, so
        the clock tree's insertion delay eats into it.
      - serious
-     - Open. The sign-off port budgets count from the mean clock arrival at
-       the port registers, and the integration notes give the block's
-       insertion delay for the chip budget, 1.66 ns at the slow corner on the
-       routed layout (2.55 ns before the tree's repeater bound was dropped).
-       A short tree to the port registers is not built.
-     - ``runs/layout_closure.rst``
+     - Answered by the integration notes. The sign-off port budgets count
+       from the mean clock arrival of the registers, and the integration notes
+       give the block's insertion delay from the ``clk`` port to that mean at
+       every corner, which the chip's clock tree balances. An early branch for
+       the port registers alone is not built, because sign-off holds every
+       register on a port path within 300 ps of the mean.
+     - integration notes, Clocks; the clock arrivals of the whole sign-off
+       runs in ``runs/signoff.rst``
+
+Review of the partitioned plan
+------------------------------
+
+The plan was revised when the engine became a hardened partition placed four
+times. The revision was reviewed in the same way, by reading and arithmetic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 27 9 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - HR-01
+     - Both rails are vertical TopMetal1 straps, so a tap cannot reach the
+       other straps of its rail on TopMetal1, and the north engines leave no
+       band for a collector. In the engine, Metal5 straps and Metal1 rails
+       are both horizontal and meet only where they overlap.
+     - serious
+     - Fixed. A 60 um supply band along the north edge holds an outer VDD
+       collector under the taps and an inner VSS collector below it. VDD
+       straps cross the inner collector on Metal5 bridges, and each VSS tap
+       reaches its collector on Metal5 fingers under the outer one. The
+       engine joins its Metal5 supply pins to its rails through vertical
+       Metal4 straps (specification, Power grid).
+     - the grid and drop checks of both levels' sign-off runs
+       (``runs/signoff.rst``); the supply step's connectivity check of each
+       level
+   * - HR-02
+     - With the ring and the crossing in one place, the 468 held bits and
+       four toggles climb one channel beside streams, scan and BIST lines,
+       about 600 wires against 624 tracks.
+     - serious
+     - Fixed in the plan. Each engine's configuration registers sit beside
+       that engine's pin cluster, and only the ring bus runs between the
+       clusters; the TAP and the reset synchronizers stand at the crossing.
+     - the top's global route without overflow (``runs/layout_levels.rst``)
+   * - HR-03
+     - A pin cluster near one end of the engine's edge is 0.15 mm from the
+       top's centre in one copy and 2.38 mm in the others.
+     - serious
+     - Fixed. The cluster stands in the middle of the engine's south edge,
+       between node bank 2 and the run store.
+     - the floorplan check of both levels
+   * - HR-04
+     - Engine 1's pixel route is at least 2.5 mm (0.92 ns) against 0.8 ns,
+       and a 0.3 ns offset between the levels' clock means costs another
+       0.42 ns.
+     - serious
+     - Fixed. The top route gets 0.95 ns, the levels' means agree within
+       0.1 ns at every corner, and the engine's port budgets are 5.11 ns for
+       the pixel stream and 3.85 ns for the output stream. Repeater chains on
+       Metal4 and Metal5 carry the far engines' streams, and a delay line in
+       front of the top's registers matches the engines' insertion delay.
+     - the top's slack in its whole sign-off run and the flat timing of both
+       levels (``runs/checks.rst``)
+   * - HR-05
+     - A square engine of 3.30 mm2 makes the top 1.0:1.
+     - serious
+     - Fixed. The engine is laid out afresh at 2,334.24 x 1,402.38 um
+       (3.27 mm2), and the top comes out at 1.6:1.
+     - the engine's whole sign-off run and the top's floorplan check

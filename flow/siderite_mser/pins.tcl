@@ -110,6 +110,65 @@ proc place_groups {} {
         }
     }
     puts "place: $count cells of [join $::CROSSING_MODULES {, }] in the crossing region"
+
+    # Each engine's ring bytes, held configuration and crossing registers stand in the channel beside its pin
+    # cluster, so that only the ring bus runs between the clusters.
+    set middle [expr {([$west yMax] + [$north yMin]) / 2}]
+    set reach [dbu $::CONFIG_REGION_REACH]
+    for {set engine 0} {$engine < 4} {incr engine} {
+        lassign [engine_pin_span_x $engine $::CONFIG_PINS] low high
+        set box [engine_box $engine]
+        if {$engine < 2} {
+            set y1 $middle
+            set y2 [expr {[$box yMin] - $margin}]
+        } else {
+            set y1 [expr {[$box yMax] + $margin}]
+            set y2 $middle
+        }
+        set region [odb::dbRegion_create $::block configuration$engine]
+        $region setRegionType INCLUSIVE
+        odb::dbBox_create $region [expr {$low - $reach}] $y1 [expr {$high + $reach}] $y2
+        set group [odb::dbGroup_create $region configuration$engine]
+        set count 0
+        foreach inst [$::block getInsts] {
+            set name [plain_name $inst]
+            if {[regexp {^u_config_(?:sync\.config_held|ring\.held_config)\[(\d+)\]} $name -> bit]} {
+                set owner [expr {$bit / $::CONFIG_BITS}]
+            } elseif {[regexp {^u_config_ring\.stage\[(\d+)\]} $name -> bit]} {
+                set owner [expr {$bit / ($::CONFIG_BYTES * 8)}]
+            } else {
+                continue
+            }
+            if {$owner == $engine} {
+                $group addInst $inst
+                incr count
+            }
+        }
+        puts "place: $count configuration registers of engine $engine beside its pin cluster"
+    }
+}
+
+# x span of an engine's pins that match the patterns
+proc engine_pin_span_x {index patterns} {
+    foreach inst [block_macros] {
+        if {[engine_index $inst] != $index} {
+            continue
+        }
+        set low ""
+        set high ""
+        foreach iterm [$inst getITerms] {
+            set name [[$iterm getMTerm] getName]
+            foreach pattern $patterns {
+                if {[string match $pattern $name]} {
+                    lassign [$iterm getAvgXY] found x y
+                    set low [expr {$low eq "" ? $x : min($low, $x)}]
+                    set high [expr {$high eq "" ? $x : max($high, $x)}]
+                }
+            }
+        }
+        return [list $low $high]
+    }
+    error "no engine $index"
 }
 
 # Routes that cross the die take repeaters at even steps along an L through the channels, turned at the corner that

@@ -2,9 +2,9 @@
 # Delay cells with their late delay at the slow corner on a leaf net, largest first. A register's clock is delayed
 # only within its own setup slack downstream and its hold slack, each less the margin below.
 set ECO_SKEW_CELLS {sg13g2_dlygate4sd1_1 0.25 sg13g2_buf_2 0.12}
-set ECO_SKEW_PASSES 3
+set ECO_SKEW_PASSES 5
 set ECO_SKEW_SETUP_MARGIN 0.05
-set ECO_SKEW_HOLD_MARGIN 0.1
+set ECO_SKEW_HOLD_MARGIN 0.05
 # port registers stay within 300 ps of the mean at sign-off
 set ECO_PORT_LATE_NS 0.2
 

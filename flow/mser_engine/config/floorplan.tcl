@@ -3,7 +3,7 @@ set CORE_UTILIZATION 62
 # The top places the engine two by two with its channels and supply band, and comes out at 1.6:1 from this shape.
 set CORE_ASPECT 1.67
 # margins in whole rows and sites: bottom top left right
-set CORE_MARGIN {7.56 7.56 7.68 7.68}
+set CORE_MARGIN {3.78 3.78 3.84 3.84}
 # Two node banks and the line buffer (2.19 mm) are wider than the core, so the line buffer stands on the west edge.
 set MACRO_WEST u_line_ram
 set MACRO_WEST_ORIENT R90
