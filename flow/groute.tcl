@@ -49,7 +49,11 @@ foreach mterm [$diode_master getMTerms] {
 set diodes 0
 foreach load [boundary_loads] {
     set inst [odb::dbInst_create $block $diode_master "boundary_diode$diodes"]
-    [$inst findITerm $diode_pin] connect [$load getNet]
+    set net [$load getNet]
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$inst findITerm $diode_pin] connect $net
+    $net setDoNotTouch $held
     $inst setLocation {*}[[$load getInst] getLocation]
     $inst setPlacementStatus PLACED
     incr diodes

@@ -110,73 +110,24 @@ proc place_groups {} {
         }
     }
     puts "place: $count cells of [join $::CROSSING_MODULES {, }] in the crossing region"
-
-    # Each engine's ring bytes, held configuration and crossing registers stand in the channel beside its pin
-    # cluster, so that only the ring bus runs between the clusters.
-    set middle [expr {([$west yMax] + [$north yMin]) / 2}]
-    set reach [dbu $::CONFIG_REGION_REACH]
-    for {set engine 0} {$engine < 4} {incr engine} {
-        lassign [engine_pin_span_x $engine $::CONFIG_PINS] low high
-        set box [engine_box $engine]
-        if {$engine < 2} {
-            set y1 $middle
-            set y2 [expr {[$box yMin] - $margin}]
-        } else {
-            set y1 [expr {[$box yMax] + $margin}]
-            set y2 $middle
-        }
-        set region [odb::dbRegion_create $::block configuration$engine]
-        $region setRegionType INCLUSIVE
-        odb::dbBox_create $region [expr {$low - $reach}] $y1 [expr {$high + $reach}] $y2
-        set group [odb::dbGroup_create $region configuration$engine]
-        set count 0
-        foreach inst [$::block getInsts] {
-            set name [plain_name $inst]
-            if {[regexp {^u_config_(?:sync\.config_held|ring\.held_config)\[(\d+)\]} $name -> bit]} {
-                set owner [expr {$bit / $::CONFIG_BITS}]
-            } elseif {[regexp {^u_config_ring\.stage\[(\d+)\]} $name -> bit]} {
-                set owner [expr {$bit / ($::CONFIG_BYTES * 8)}]
-            } else {
-                continue
-            }
-            if {$owner == $engine} {
-                $group addInst $inst
-                incr count
-            }
-        }
-        puts "place: $count configuration registers of engine $engine beside its pin cluster"
-    }
 }
 
-# x span of an engine's pins that match the patterns
-proc engine_pin_span_x {index patterns} {
-    foreach inst [block_macros] {
-        if {[engine_index $inst] != $index} {
-            continue
-        }
-        set low ""
-        set high ""
-        foreach iterm [$inst getITerms] {
-            set name [[$iterm getMTerm] getName]
-            foreach pattern $patterns {
-                if {[string match $pattern $name]} {
-                    lassign [$iterm getAvgXY] found x y
-                    set low [expr {$low eq "" ? $x : min($low, $x)}]
-                    set high [expr {$high eq "" ? $x : max($high, $x)}]
-                }
-            }
-        }
-        return [list $low $high]
-    }
-    error "no engine $index"
+# Routes that cross the die take repeaters at even steps along an L through the channels, turned at the corner whose
+# legs cross no engine, ahead of the timing-driven placement. Repair then sizes them.
+# a new cell at (x, y), moved inside the core, where the legalizer finds rows near it
+proc place_inside {inst x y} {
+    set core [$::block getCoreArea]
+    set master [$inst getMaster]
+    set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+    set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
 }
 
-# Routes that cross the die take repeaters at even steps along an L through the channels, turned at the corner that
-# lies outside every engine, ahead of the timing-driven placement. Repair then sizes them.
-proc inside_engine {x y} {
+proc crosses_engine {x1 y1 x2 y2} {
     foreach inst [block_macros] {
         set box [$inst getBBox]
-        if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+        if {min($x1, $x2) < [$box xMax] && max($x1, $x2) > [$box xMin] && min($y1, $y2) < [$box yMax] && max($y1, $y2) > [$box yMin]} {
             return 1
         }
     }
@@ -195,7 +146,7 @@ proc repeater_chain {name net x1 y1 x2 y2 {end ""}} {
     }
     # a short route has a single small buffer, beside the port
     set master [[ord::get_db] findMaster [expr {[llength $stops] > 1 ? $::STREAM_REPEATER : $::PORT_BUFFER}]]
-    if {[inside_engine $x2 $y1]} {
+    if {[crosses_engine $x1 $y1 $x2 $y1] || [crosses_engine $x2 $y1 $x2 $y2]} {
         set corner [list $x1 $y2]
     } else {
         set corner [list $x2 $y1]
@@ -227,8 +178,7 @@ proc repeater_chain {name net x1 y1 x2 y2 {end ""}} {
                 $pin connect $output
             }
         }
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
+        place_inside $inst $x $y
         lappend ::repeaters $inst
         set net $output
     }
@@ -338,8 +288,7 @@ proc repeat_long_routes {} {
             }
         }
         set box [[lindex [$bterm getBPins] 0] getBBox]
-        $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-        $inst setPlacementStatus PLACED
+        place_inside $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
         lappend ::repeaters $inst
     }
 

@@ -4,7 +4,7 @@ set ENGINE_MASTER mser_engine
 set ENGINE_ORIENT {0 R0 1 R0 2 MX 3 MX}
 set CORE_ASPECT 1.6
 set CHANNEL_MIN 150.0
-set DIE_MARGIN 20.0
+set DIE_MARGIN 40.0
 # rows start this far inside the die
 set CORE_EDGE 3.84
 # the supply band along the north edge holds the two collectors

@@ -16,9 +16,3 @@ set STREAM_REPEATER_STEP 1000.0
 set STREAM_REPEATER_FIRST 30.0
 set PORT_BUFFER sg13g2_buf_4
 set REPEATED_ENGINE_INPUTS {rst_n bist_start}
-# each engine's configuration registers in a region of the channel beside its configuration pins, reaching this far
-# past them on either side; an engine's held configuration has 117 bits and its ring 17 bytes
-set CONFIG_PINS {config_*}
-set CONFIG_REGION_REACH 300.0
-set CONFIG_BITS 117
-set CONFIG_BYTES 17
