@@ -52,7 +52,7 @@ proc driver_input_net {net} {
 }
 
 set launch_nets [dict create]
-foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.0] {
+foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $ECO_SETUP_TARGET_NS] {
     set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
     if {$cell eq "" || [get_lib_cells -quiet -of_objects $cell] eq ""
         || ![get_property [get_lib_cells -of_objects $cell] is_sequential]
@@ -139,7 +139,7 @@ set skew_cells 0
 set port_mean [mean_clock_arrival clk slow]
 for {set pass 1} {$pass <= $ECO_SKEW_PASSES} {incr pass} {
     set leaf_nets [dict create]
-    foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $ECO_SETUP_TARGET_NS] {
         set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
         if {$cell eq "" || [get_lib_cells -quiet -of_objects $cell] eq ""
             || ![get_property [get_lib_cells -of_objects $cell] is_sequential]} {
@@ -161,7 +161,7 @@ for {set pass 1} {$pass <= $ECO_SKEW_PASSES} {incr pass} {
             }
             set budget [expr {min($late - $ECO_SKEW_SETUP_MARGIN, $port_mean + $ECO_PORT_LATE_NS - $at)}]
         }
-        dict lappend leaf_nets [get_full_name [get_nets -of_objects $clock_pin]] [list $clock_pin $budget [expr {-[get_property $path slack]}]]
+        dict lappend leaf_nets [get_full_name [get_nets -of_objects $clock_pin]] [list $clock_pin $budget [expr {$ECO_SETUP_TARGET_NS - [get_property $path slack]}]]
     }
 
     # The smallest cell that mends the register's miss serves it, or else the largest that its margins allow.
@@ -194,7 +194,7 @@ if {[info exists ::env(ECO_SCRIPT)] && $::env(ECO_SCRIPT) ne ""} {
 }
 
 # repair
-repair_timing -setup
+repair_timing -setup -setup_margin $ECO_SETUP_TARGET_NS
 repair_timing -hold -hold_margin $ECO_HOLD_MARGIN_NS
 
 puts "eco before routing"

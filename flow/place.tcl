@@ -120,6 +120,18 @@ switch $::env(PLACE_STEP) {
         # Every port of the engine meets a buffer of its own, so that its timing views hold at any outside load.
         if {$BUFFER_PORTS} {
             buffer_ports
+            # Later repairs would take some of these out again.
+            foreach bterm [$block getBTerms] {
+                if {[$bterm getNet] eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                foreach iterm [[$bterm getNet] getITerms] {
+                    set inst [$iterm getInst]
+                    if {[string match {input*} [$inst getName]] || [string match {output*} [$inst getName]]} {
+                        $inst setDoNotTouch 1
+                    }
+                }
+            }
         }
         estimate_parasitics -placement
         repair_design {*}$REPAIR_DESIGN_OPTIONS

@@ -102,7 +102,7 @@ foreach corner $CORNERS {
     if {![file exists $file]} {
         error "cts: $file is missing"
     }
-    set insertion($corner) [string trim [read [open $file]]]
+    set insertion($corner) [expr {[string trim [read [open $file]]] + [dict get $ENGINE_CLOCK_LOAD_NS $corner]}]
 }
 proc engine_mean {corner} {
     set sum 0.0

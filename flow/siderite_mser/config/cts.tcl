@@ -15,3 +15,7 @@ set CTS_LINE_STEP_NS 0.1
 # repeaters of the clock trunk and of the engines' branches
 set CTS_TRUNK_BUFFER sg13g2_buf_16
 set CTS_TRUNK_STEP 350.0
+# The engine's timing view measures its insertion from an ideal edge at its clock pin. Driven by the top's branch
+# through the engine's own wire to its root, the flat timing of both levels put the engines' mean 0.187 ns (slow) and
+# 0.130 ns (fast) later than the top's estimate from the views (runs/checks.rst), so the line allows for that.
+set ENGINE_CLOCK_LOAD_NS {slow 0.187 fast 0.130}
