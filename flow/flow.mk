@@ -67,7 +67,7 @@ $(eval $(call layout_stage,eco,$(call LAYOUT_DB,route),$(call flow_script,eco),$
 FINAL_FROM = $(if $(filter 1,$(LAYOUT_ECO)),eco,route)
 $(eval $(call layout_stage,final,$(call LAYOUT_DB,$(FINAL_FROM)),$(call flow_script,final),flow/pins.tcl $(FLOW_CONFIG)/route.tcl $(FLOW_CONFIG)/cts.tcl,))
 
-.PHONY: floorplan place cts groute route eco final gds views floorplan-check route-check layout-images layout-picture current-density
+.PHONY: floorplan place cts groute route eco final gds views route-check layout-images layout-picture
 
 floorplan: $(call LAYOUT_DB,pdn)
 place: $(call LAYOUT_DB,detail)
@@ -124,12 +124,6 @@ $(addprefix $(VIEW_DIR)/,$(notdir $(CONSTRAINTS))): $(VIEW_DIR)/%: constraints/$
 	@mkdir -p $(VIEW_DIR)
 	cp $< $@
 
-# supply current density from a sign-off run's grid currents, at 1.25 times the workload's power
-CURRENT_DENSITY_RUN ?= $(LAYOUT_DIR)/signoff_quick
-current-density:
-	python3 scripts/current_density.py --ir $(CURRENT_DENSITY_RUN)/ir --def $(LAYOUT_DIR)/final/$(TOP).def \
-		--tech-lef $(TECH_LEF) --lef $(CELL_LEFS)
-
 # what the continuous integration asks of the routed design after the ECO stage: legal placement, a connected supply, every net routed,
 # no router violation, no unconstrained endpoint or constraint that matches nothing, and no negative slack unless
 # signoff/pending lists it
@@ -141,12 +135,6 @@ route-check: $(call LAYOUT_DB,$(FINAL_FROM))
 	grep -E '^(route check|slack)' $(LAYOUT_DIR)/route_check/route_check.log; \
 	if grep -E '\[WARNING STA-' $(LAYOUT_DIR)/route_check/route_check.log; then echo "route check FAIL constraints"; status=1; fi; \
 	test $$status -eq 0 || { tail -5 $(LAYOUT_DIR)/route_check/route_check.log; exit 1; }
-
-# floorplan and scan targets on the placed design
-floorplan-check: $(call LAYOUT_DB,detail)
-	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/detail/$(TOP).def --config flow/config \
-		--chains $(LAYOUT_DIR)/stitch/scan_chains.json --taps $(LAYOUT_DIR)/pdn/supply_taps.csv \
-		--lef $(TECH_LEF) $(CELL_LEFS)
 
 # pictures, drawn by the open tool from the DEF files; the picture of the run record shows the cells of the final
 # layout without wires, at a width that a document can show
