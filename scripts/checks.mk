@@ -1,20 +1,36 @@
-# own checks: scan shift and BIST on a layout netlist, outputs known after reset, coverage
-# The netlist is the one that CHECK_STAGE wrote (detail is the placed design, final the routed one).
+# own checks: flat timing of both levels, scan shift and BIST on the layout netlists, outputs known after reset,
+# floorplan and scan targets, supply current density and coverage
+# LAYOUT_ROOT holds each level's layout in LEVEL/layout/STAGE and its sign-off run in signoff/LEVEL. The netlist checks
+# take the stage CHECK_STAGE (detail is the placed design, final the routed one), and at the top they read the engine's
+# netlist of the same stage for its four instances.
+LAYOUT_ROOT ?= build
+CHIP = $(lastword $(LEVELS))
 CHECK_DIR = $(BUILD)/checks
 CHECK_STAGE ?= detail
-CHECK_NETLIST = $(LAYOUT_DIR)/$(CHECK_STAGE)/$(TOP).v
-CHECK_CHAINS ?= $(firstword $(wildcard $(LAYOUT_DIR)/$(CHECK_STAGE)/scan_chains.json) $(LAYOUT_DIR)/stitch/scan_chains.json)
+level_layout = $(LAYOUT_ROOT)/$(1)/layout
+level_chains = $(firstword $(wildcard $(call level_layout,$(1))/$(CHECK_STAGE)/scan_chains.json) $(call level_layout,$(1))/stitch/scan_chains.json)
+CHECK_LEVELS = $(TOP) $(LEVEL_BLACKBOXES)
+CHECK_NETLISTS ?= $(foreach level,$(CHECK_LEVELS),$(call level_layout,$(level))/$(CHECK_STAGE)/$(level).v)
+CHECK_CHAINS ?= $(call level_chains,$(TOP))
+ENGINE_CHAINS ?= $(call level_chains,$(ENGINE))
+# the engine's abstract, for the checks that read the top's DEF
+CHECK_LEFS = $(CELL_LEFS) $(if $(LEVEL_BLACKBOXES),$(call level_layout,$(ENGINE))/views/$(ENGINE).lef)
 RESET_CHECK_SOURCES ?= $(RTL_FILES)
+# The engine runs the testbench inside the top's RTL, as its sign-off does.
+CHECK_DESIGN = $(firstword $(wildcard designs/$(TOP).json) design.json)
+CHECK_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))["bench"]["files"]))' 2>/dev/null)
 BIST_RUN = +test=tap +period_ns=6.25
 BIST_CORRUPT_MODEL = $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 BIST_CORRUPT_WORD ?=
 
-.PHONY: checks scan-check reset-check bist-gates coverage
+.PHONY: checks scan-check reset-check bist-gates flat-timing floorplan-check current-density coverage
 
 checks: scan-check reset-check bist-gates
 
 scan-check:
-	python3 scripts/scan_check.py --chains $(CHECK_CHAINS) --netlist $(CHECK_NETLIST) --bench tests/unit/checks/scan_shift_tb.sv \
+	python3 scripts/scan_check.py --top $(TOP) --chains $(CHECK_CHAINS) \
+		$(if $(LEVEL_BLACKBOXES),--engine-chains $(ENGINE_CHAINS) --engines $(ENGINES)) \
+		--netlist $(CHECK_NETLISTS) --bench tests/unit/checks/scan_shift_tb.sv \
 		--out $(CHECK_DIR)/scan -- $(SIM) $(SIM_FLAGS) $(SIM_NETLIST_FLAGS) $(addprefix $(SIM_LIBRARY) ,$(CELL_MODELS)) \
 		--top scan_shift_tb $(RTL_PACKAGES)
 
@@ -26,23 +42,50 @@ reset-check:
 		$(RESET_CHECK_SOURCES)
 
 bist-gates:
-	python3 scripts/bist_gates.py --netlist $(CHECK_NETLIST) --out $(CHECK_DIR)/bist$(if $(BIST_CORRUPT_WORD),_corrupt) \
+	python3 scripts/bist_gates.py --netlist $(CHECK_NETLISTS) --out $(CHECK_DIR)/bist$(if $(BIST_CORRUPT_WORD),_corrupt) \
 		--library-flag=$(SIM_LIBRARY) --models $(CELL_MODELS) \
 		$(if $(BIST_CORRUPT_WORD),--corrupt $(BIST_CORRUPT_MODEL):$(BIST_CORRUPT_WORD)) \
-		-- $(SIM) $(SIM_FLAGS) $(SIM_NETLIST_FLAGS) --top $(BENCH_TOP) $(RTL_PACKAGES) $(BENCH_FILES) $(BIST_RUN)
+		-- $(SIM) $(SIM_FLAGS) $(SIM_NETLIST_FLAGS) --top $(BENCH_TOP) $(RTL_PACKAGES) $(CHECK_BENCH_FILES) $(BIST_RUN)
+
+# flat timing of the top's final netlist with the engine's in each of its instances, every mode at both corners,
+# one mode and corner a session
+FLAT_TOP_DIR ?= $(call level_layout,$(CHIP))/final
+FLAT_ENGINE_DIR ?= $(call level_layout,$(ENGINE))/final
+FLAT_MODES = func shift bist
+FLAT_CORNERS = slow fast
+FLAT_INPUTS = $(FLAT_TOP_DIR)/$(CHIP).v $(FLAT_TOP_DIR)/$(CHIP).spef $(FLAT_ENGINE_DIR)/$(ENGINE).v $(FLAT_ENGINE_DIR)/$(ENGINE).spef
+
+flat-timing:
+	@for file in $(FLAT_INPUTS); do test -s $$file || { echo "flat-timing: $$file is missing" >&2; exit 1; }; done
+	@mkdir -p $(CHECK_DIR)/flat_timing; \
+	status=0; \
+	for corner in $(FLAT_CORNERS); do \
+		for mode in $(FLAT_MODES); do \
+			log=$(CHECK_DIR)/flat_timing/$${mode}_$$corner.log; \
+			if ! env FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) FLAT_CONFIG=flow/$(ENGINE)/config/common.tcl \
+				FLAT_TOP=$(CHIP) FLAT_ENGINE=$(ENGINE) FLAT_ENGINES=$(ENGINES) FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_ENGINE_DIR=$(FLAT_ENGINE_DIR) \
+				FLAT_SDC=constraints/$(CHIP)/$$mode.sdc FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(CHECK_DIR)/flat_timing \
+				$(PNR) $(PNR_FLAGS) scripts/flat_timing.tcl > $$log 2>&1; then \
+				status=1; \
+			fi; \
+			grep -E '^(flat timing|clock mean)' $$log || { tail -5 $$log; status=1; }; \
+		done; \
+	done; \
+	test $$status -eq 0 && echo "flat-timing: pass" || { echo "flat-timing: FAIL, logs in $(CHECK_DIR)/flat_timing" >&2; exit 1; }
+
+# floorplan and scan targets on the placed design of the level
+FLOORPLAN_DIR = $(call level_layout,$(TOP))
+floorplan-check:
+	python3 scripts/check_floorplan.py --level $(TOP) --def $(FLOORPLAN_DIR)/detail/$(TOP).def --config $(FLOW_CONFIG) \
+		--chains $(FLOORPLAN_DIR)/stitch/scan_chains.json $(if $(LEVEL_BLACKBOXES),--taps $(FLOORPLAN_DIR)/pdn/supply_taps.csv) \
+		--lef $(TECH_LEF) $(CHECK_LEFS)
+
+# supply current density from a sign-off run's grid currents, at 1.25 times the workload's power
+CURRENT_DENSITY_RUN ?= $(LAYOUT_ROOT)/signoff/$(TOP)
+current-density:
+	python3 scripts/current_density.py --ir $(CURRENT_DENSITY_RUN)/ir --def $(call level_layout,$(TOP))/final/$(TOP).def \
+		--tech-lef $(TECH_LEF) --lef $(CHECK_LEFS)
 
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage -j 4 --out $(CHECK_DIR)/coverage
 	@echo "uncovered points by module:"; cut -f2 $(CHECK_DIR)/coverage/coverage/uncovered.txt | sort | uniq -c
-
-# supply current density from a sign-off run's grid currents, at 1.25 times the workload's power
-CURRENT_DENSITY_RUN ?= $(LAYOUT_DIR)/signoff_quick
-current-density:
-	python3 scripts/current_density.py --ir $(CURRENT_DENSITY_RUN)/ir --def $(LAYOUT_DIR)/final/$(TOP).def \
-		--tech-lef $(TECH_LEF) --lef $(CELL_LEFS)
-
-# floorplan and scan targets on the placed design
-floorplan-check: $(call LAYOUT_DB,detail)
-	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/detail/$(TOP).def --config flow/config \
-		--chains $(LAYOUT_DIR)/stitch/scan_chains.json --taps $(LAYOUT_DIR)/pdn/supply_taps.csv \
-		--lef $(TECH_LEF) $(CELL_LEFS)

@@ -28,11 +28,14 @@ def read_limits(tech_lef):
 
 
 def read_macro_sizes(lefs):
+    """Outlines of the blocks (SRAM macros, or the engine at the top), whose own grids are not judged here."""
     sizes = {}
     for path in lefs:
         text = Path(path).read_text(errors="replace")
-        for match in re.finditer(r"^MACRO (\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.M | re.S):
-            sizes[match.group(1)] = (float(match.group(2)), float(match.group(3)))
+        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.M | re.S):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
+            if size and re.search(r"CLASS\s+BLOCK", match.group(2)):
+                sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
     return sizes
 
 
