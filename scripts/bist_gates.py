@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Run the testbench's TAP and BIST run on a layout netlist with the kit's cell and SRAM models.
+"""Run the testbench's TAP and BIST run on layout netlists with the kit's cell and SRAM models.
+
+At the top the engine's netlist follows the top's, so every engine instance
+runs the engine's layout netlist with its five macros.
 
 --corrupt MODEL:WORD runs it on a copy of one SRAM model whose writes to that
 word come back with bit 0 inverted, which BIST must report as a failure.
@@ -32,7 +35,7 @@ def corrupted_copy(model, word, out):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--netlist", nargs="+", required=True, help="the level's netlist, then the engine's at the top")
     parser.add_argument("--out", required=True, help="folder for the log")
     parser.add_argument("--library-flag", required=True, help="simulator option that marks a model library")
     parser.add_argument("--models", nargs="+", required=True, help="cell and SRAM models")
@@ -43,7 +46,7 @@ def main():
     command = arguments.command[1:] if arguments.command[:1] == ["--"] else arguments.command
     if not command:
         fail("no simulator command given after --")
-    for path in [arguments.netlist] + arguments.models:
+    for path in arguments.netlist + arguments.models:
         if not pathlib.Path(path).is_file():
             fail(f"{path} is missing")
 
@@ -57,10 +60,10 @@ def main():
         models[models.index(model)] = corrupted_copy(model, int(word), out)
 
     libraries = [word for model in models for word in (arguments.library_flag, model)]
-    print(f"bist-gates: {arguments.netlist}")
+    print(f"bist-gates: {' and '.join(arguments.netlist)}")
     log = out / "bist_gates.log"
     with open(log, "w") as output:
-        status = subprocess.run(command + libraries + [arguments.netlist],
+        status = subprocess.run(command + libraries + arguments.netlist,
                                 stdout=output, stderr=subprocess.STDOUT).returncode
 
     lines = log.read_text().splitlines()

@@ -5,7 +5,7 @@ module scan_shift_tb;
   localparam int ENGINES = mser_pkg::ENGINE_COUNT;
   localparam real SHIFT_PERIOD_NS = 50.0;
 
-  // CHAINS, LONGEST, LENGTH, ON_RING and chain_q (each register's Q, scan input first)
+  // CHAINS, LONGEST, LENGTH, ON_RING and chain_q (each register's Q, scan input first), and the module under test
   `include "scan_chains.svh"
 
   localparam int CODE_PLANES = $clog2(LONGEST + 1);
@@ -38,6 +38,17 @@ module scan_shift_tb;
   logic tdi = 1'b0;
   logic tdo;
 
+`ifdef SCAN_DUT_MSER_ENGINE
+  // the engine alone: its three chains on scan_in[2:0], the stream and configuration ports left open
+  mser_engine dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in[2:0]),
+    .scan_out  (scan_out[2:0])
+  );
+`else
   siderite_mser dut (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -66,6 +77,7 @@ module scan_shift_tb;
     .scan_in     (scan_in),
     .scan_out    (scan_out)
   );
+`endif
 
   int errors = 0;
 

@@ -1,0 +1,116 @@
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set top $::env(FLAT_TOP)
+set engine $::env(FLAT_ENGINE)
+set out $::env(FLAT_OUT)
+file mkdir $out
+
+# views of the cells and macros, from the engine's settings
+# The engine's own abstract and timing views are not read, so that its netlist is linked in every instance.
+source $::env(FLAT_CONFIG)
+read_lef $TECH_LEF
+foreach lef $CELL_LEFS {
+    read_lef $lef
+}
+foreach lib $LIBERTY($corner) {
+    read_liberty $lib
+}
+
+# design
+read_verilog $::env(FLAT_ENGINE_DIR)/$engine.v
+read_verilog $::env(FLAT_TOP_DIR)/$top.v
+link_design $top
+
+# parasitics
+# Both levels' files hold the raw extraction (C_UNIT 1 PF). Each is read with the corner's capacitance scale, as
+# sign-off reads it, and the engine's file once for every instance.
+proc scaled_spef {spef} {
+    set scaled $::out/[file rootname [file tail $spef]].$::corner.spef
+    exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $::CAPACITANCE_SCALE($::corner) PF/" $spef > $scaled
+    return $scaled
+}
+read_spef [scaled_spef $::env(FLAT_TOP_DIR)/$top.spef]
+set engine_spef [scaled_spef $::env(FLAT_ENGINE_DIR)/$engine.spef]
+set instances {}
+for {set index 0} {$index < $::env(FLAT_ENGINES)} {incr index} {
+    lappend instances "g_engine\[$index\].u_engine"
+    read_spef -path "g_engine\[$index\].u_engine" $engine_spef
+}
+file delete $engine_spef
+
+# constraints
+# Port delays count from the registers' mean arrival on the built tree, as at sign-off.
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# The top's BIST constraints leave the engines' own BIST enable free, and the engines' views were timed with it off.
+# Flat timing holds it on in the BIST mode and off in the functional one; shift leaves it free, as the engine's does.
+if {$mode in {func bist}} {
+    set enables {}
+    foreach instance $instances {
+        set pins [get_pins -quiet "[string map {[ \\[ ] \\]} $instance]/u_engine_bist.bist_enable\$*/Q"]
+        if {[llength $pins] == 0} {
+            puts "flat timing $mode $corner FAIL: no BIST enable register in $instance"
+            exit 1
+        }
+        lappend enables {*}$pins
+    }
+    set_case_analysis [expr {$mode eq "bist"}] $enables
+}
+
+# slack
+set failed 0
+foreach {side check} {max setup min hold} {
+    set worst [worst_slack -$side]
+    set total [total_negative_slack -$side]
+    if {$worst < 0} {
+        set failed 1
+    }
+    puts [format "flat timing %-5s %-4s %-5s WNS %7.3f ns TNS %9.3f ns %s" $mode $corner $check $worst $total \
+        [expr {$worst < 0 ? "FAIL" : "pass"}]]
+}
+
+# worst paths of each side, in full and as endpoints
+set report $out/${mode}_$corner.paths.txt
+report_checks -path_delay max -format full_clock -digits 3 > $report
+report_checks -path_delay min -format full_clock -digits 3 >> $report
+report_checks -path_delay max -group_path_count 20 -format end -digits 3 >> $report
+report_checks -path_delay min -group_path_count 20 -format end -digits 3 >> $report
+
+# mean clk arrival at the top's registers and at the engines' registers
+proc arrival {pin} {
+    with_output_to_variable text {report_arrival -digits 4 $pin}
+    if {[regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2.0}]
+    }
+    return ""
+}
+set sums {top 0.0 engines 0.0}
+set counts {top 0 engines 0}
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    if {![string match sg13g2_*df* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        continue
+    }
+    set at [arrival $pin]
+    if {$at eq ""} {
+        continue
+    }
+    set part [expr {[string match g_engine* [get_full_name $pin]] ? "engines" : "top"}]
+    dict set sums $part [expr {[dict get $sums $part] + $at}]
+    dict incr counts $part
+}
+foreach part {top engines} {
+    set count [dict get $counts $part]
+    if {$count == 0} {
+        puts "flat timing $mode $corner FAIL: no clk register found in the $part"
+        set failed 1
+        continue
+    }
+    puts [format "clock mean  %-5s %-4s clk at the %-7s registers %.3f ns (%d registers)" $mode $corner $part \
+        [expr {[dict get $sums $part] / $count}] $count]
+}
+
+if {$failed} {
+    exit 1
+}
