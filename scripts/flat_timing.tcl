@@ -17,26 +17,28 @@ foreach lib $LIBERTY($corner) {
 }
 
 # design
+# With the hierarchy kept, read_spef -path finds no instance whose name holds brackets, so the engines'
+# instances g_engine[N].u_engine are read as g_engine_N.u_engine, in copies of the top's netlist and parasitics.
+set rename {s/g_engine\\?\[([0-9]+)\\?\]\.u_engine/g_engine_\1.u_engine/g}
+exec sed -E $rename $::env(FLAT_TOP_DIR)/$top.v > $out/$top.v
 read_verilog $::env(FLAT_ENGINE_DIR)/$engine.v
-read_verilog $::env(FLAT_TOP_DIR)/$top.v
-link_design $top
+read_verilog $out/$top.v
+# The hierarchy is kept, because the engine's parasitics are read below its instances.
+link_design -hier $top
 
 # parasitics
 # Both levels' files hold the raw extraction (C_UNIT 1 PF). Each is read with the corner's capacitance scale, as
 # sign-off reads it, and the engine's file once for every instance.
-proc scaled_spef {spef} {
-    set scaled $::out/[file rootname [file tail $spef]].$::corner.spef
-    exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $::CAPACITANCE_SCALE($::corner) PF/" $spef > $scaled
-    return $scaled
-}
-read_spef [scaled_spef $::env(FLAT_TOP_DIR)/$top.spef]
-set engine_spef [scaled_spef $::env(FLAT_ENGINE_DIR)/$engine.spef]
+set scale "s/^\\*C_UNIT 1 PF\$/*C_UNIT $CAPACITANCE_SCALE($corner) PF/"
+exec sed -E -e $rename -e $scale $::env(FLAT_TOP_DIR)/$top.spef > $out/$top.$corner.spef
+exec sed -e $scale $::env(FLAT_ENGINE_DIR)/$engine.spef > $out/$engine.$corner.spef
+read_spef $out/$top.$corner.spef
 set instances {}
 for {set index 0} {$index < $::env(FLAT_ENGINES)} {incr index} {
-    lappend instances "g_engine\[$index\].u_engine"
-    read_spef -path "g_engine\[$index\].u_engine" $engine_spef
+    lappend instances g_engine_$index.u_engine
+    read_spef -path g_engine_$index.u_engine $out/$engine.$corner.spef
 }
-file delete $engine_spef
+file delete $out/$top.v $out/$top.$corner.spef $out/$engine.$corner.spef
 
 # constraints
 # Port delays count from the registers' mean arrival on the built tree, as at sign-off.
@@ -49,7 +51,7 @@ set_propagated_clock [all_clocks]
 if {$mode in {func bist}} {
     set enables {}
     foreach instance $instances {
-        set pins [get_pins -quiet "[string map {[ \\[ ] \\]} $instance]/u_engine_bist.bist_enable\$*/Q"]
+        set pins [get_pins -quiet "$instance/u_engine_bist.bist_enable\$*/Q"]
         if {[llength $pins] == 0} {
             puts "flat timing $mode $corner FAIL: no BIST enable register in $instance"
             exit 1
