@@ -25,7 +25,8 @@ BIST_CORRUPT_WORD ?=
 
 .PHONY: checks scan-check reset-check bist-gates flat-timing floorplan-check current-density coverage
 
-checks: scan-check reset-check bist-gates
+# Flat timing needs the final parasitics, so it joins the others on the final stage.
+checks: scan-check reset-check bist-gates $(if $(filter final,$(CHECK_STAGE)),$(if $(LEVEL_BLACKBOXES),flat-timing))
 
 scan-check:
 	python3 scripts/scan_check.py --top $(TOP) --chains $(CHECK_CHAINS) \
@@ -81,9 +82,13 @@ floorplan-check:
 		--lef $(TECH_LEF) $(CHECK_LEFS)
 
 # supply current density from a sign-off run's grid currents, at 1.25 times the workload's power
+# The placement stage writes grid currents of the same form from its own estimate, which CURRENT_DENSITY_IR and
+# CURRENT_DENSITY_DEF can name before a sign-off run.
 CURRENT_DENSITY_RUN ?= $(LAYOUT_ROOT)/signoff/$(TOP)
+CURRENT_DENSITY_IR ?= $(CURRENT_DENSITY_RUN)/ir
+CURRENT_DENSITY_DEF ?= $(call level_layout,$(TOP))/final/$(TOP).def
 current-density:
-	python3 scripts/current_density.py --ir $(CURRENT_DENSITY_RUN)/ir --def $(call level_layout,$(TOP))/final/$(TOP).def \
+	python3 scripts/current_density.py --ir $(CURRENT_DENSITY_IR) --def $(CURRENT_DENSITY_DEF) \
 		--tech-lef $(TECH_LEF) --lef $(CHECK_LEFS)
 
 coverage:
