@@ -102,16 +102,18 @@ foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
     dict set sums $part [expr {[dict get $sums $part] + $at}]
     dict incr counts $part
 }
+set means {}
 foreach part {top engines} {
     set count [dict get $counts $part]
     if {$count == 0} {
         puts "flat timing $mode $corner FAIL: no clk register found in the $part"
-        set failed 1
-        continue
+        exit 1
     }
-    puts [format "clock mean  %-5s %-4s clk at the %-7s registers %.3f ns (%d registers)" $mode $corner $part \
-        [expr {[dict get $sums $part] / $count}] $count]
+    dict set means $part [expr {[dict get $sums $part] / $count}]
 }
+puts [format "clock mean  %-5s %-4s clk at the top's %d registers %.3f ns, at the engines' %d registers %.3f ns (%+.3f ns)" \
+    $mode $corner [dict get $counts top] [dict get $means top] [dict get $counts engines] [dict get $means engines] \
+    [expr {[dict get $means engines] - [dict get $means top]}]]
 
 if {$failed} {
     exit 1
