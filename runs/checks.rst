@@ -1,118 +1,285 @@
-Scan, reset and BIST checks
-===========================
+Own checks at both levels
+=========================
 
-Three checks of the project's own cover what the sign-off command does not
-measure: shifting through every scan chain of the stitched netlist, known
-control outputs after reset, and memory BIST on a layout netlist. Each runs a
-bench in the simulator (see ``tools/``) from a make target, and passes only
-when the simulator exits with 0 and the bench's last line is its pass line. A
-missing netlist, chain file or source, or a simulator that fails to start,
-fails the target.
+siderite-mser is built in two levels. The engine (``mser_engine``, five SRAM
+macros) is hardened once, and the top (``siderite_mser``) places it four
+times as ``g_engine[0..3].u_engine`` with the configuration ring and crossing,
+the TAP, the reset synchronizers and the repeaters. The sign-off command
+judges each level on its own, and times the top with the engine's Liberty
+view. The project's own checks cover what it does not measure: the flat
+timing of both levels together, scan shift through every chain of the full
+netlist, known control outputs after reset, memory BIST on the layout
+netlists, the floorplan and scan targets of each level, and the supply
+current density.
+
+The checks are make targets in ``scripts/checks.mk``. ``TOP`` chooses the
+level (``siderite_mser`` unless given), and each check reads the layouts
+below ``LAYOUT_ROOT`` (``build`` unless given), one folder a level as the
+layout writes them (``LEVEL/layout/STAGE``). A layout built elsewhere is
+checked in place, for example::
+
+    make flat-timing LAYOUT_ROOT=/path/to/build
+
+Every check fails when one of its inputs is missing or its tool fails to
+start, and only a pass line counts as a pass.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
-     - Design under test
-     - Bench
+     - Level
+     - Reads
      - Passes when
+   * - ``make flat-timing``
+     - top with its engines
+     - final netlists and SPEF files of both levels, the top's constraints
+     - no negative setup or hold slack in any mode at either corner
    * - ``make scan-check``
-     - netlist of ``CHECK_STAGE`` (``detail`` unless given), with
-       ``test_mode`` and ``scan_en`` high and both functional resets high
-     - ``tests/unit/checks/scan_shift_tb.sv``
+     - either
+     - netlists of ``CHECK_STAGE`` (the engine's in every instance at the
+       top) and the chain files
      - every register of every chain holds its expected bit after each
        pattern, and ``scan_out`` matches from the chain's length on
    * - ``make reset-check``
-     - RTL, four states, from X
-     - ``tests/unit/checks/reset_check_tb.sv``
+     - top RTL with four engines
+     - RTL in four states, from X
      - ``pix_tready``, ``out_tvalid``, ``out_tlast``, ``ring_dout`` and
        ``tdo`` are never unknown from the assertion of the resets to 400
        ``clk`` cycles after ``rst_n`` rises
    * - ``make bist-gates``
-     - netlist of ``CHECK_STAGE`` with the kit's cell and SRAM models, from X
-     - the testbench's ``+test=tap`` run
-     - the run ends in ``BENCH PASS`` after reporting a BIST status
+     - either
+     - netlists of ``CHECK_STAGE`` with the kit's cell and SRAM models; the
+       engine runs inside the top's RTL
+     - the testbench's ``+test=tap`` run ends in ``BENCH PASS`` after a BIST
+       status
+   * - ``make floorplan-check``
+     - either
+     - the level's placed DEF, chain file and settings in
+       ``flow/LEVEL/config``
+     - every floorplan and scan target of the level holds
+   * - ``make current-density``
+     - either
+     - a sign-off run's ``ir/NET.current.csv`` and the level's final DEF
+     - every supply wire and via stays under 70% of the technology LEF's
+       ``DCCURRENTDENSITY`` at 1.25 times the run's current
 
-The scan check reads each chain's clock, ports, length and register order
-from ``scan_chains.json`` of the stage, or of ``stitch`` where the stage has
-none. It fails when the netlist holds a flop with a connected scan input that
-no chain lists. The bench shifts eleven patterns and a flush through each
-chain. In pattern *p* the register at position *k* (0 next to ``scan_in``)
-receives bit *p* of *k* + 1, and the eleventh pattern inverts bit 0, so every
-register carries a code of its own and sees both values. After each pattern
-every register's Q is read by its instance name from the chain file, so a
-register in another place than the file says fails even though the chain
-still shifts. The 15 ``clk`` chains shift with ``ring_clk`` held still, and
-then chain 15 shifts on ``ring_clk`` with ``clk`` held still, so a register on
-the wrong clock fails too. Cells run without their timing and shift at 20 MHz.
+``make checks`` runs the scan, reset and BIST checks, and flat timing too at
+the top when ``CHECK_STAGE=final``.
+
+.. list-table:: Variables
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Use
+   * - ``LAYOUT_ROOT``
+     - ``build``
+     - folder of both levels' layouts and sign-off runs
+   * - ``CHECK_STAGE``
+     - ``detail``
+     - stage whose netlists the scan and BIST checks read
+   * - ``CHECK_NETLISTS``
+     - the level's netlist, then the engine's at the top
+     - netlists for the scan and BIST checks
+   * - ``CHECK_CHAINS``, ``ENGINE_CHAINS``
+     - ``scan_chains.json`` of the stage, else of ``stitch``
+     - chain files of the level and of the engine
+   * - ``FLAT_TOP_DIR``, ``FLAT_ENGINE_DIR``
+     - ``final`` of each level
+     - folders of the netlist and SPEF that flat timing reads
+   * - ``CURRENT_DENSITY_RUN``
+     - ``signoff/LEVEL``
+     - sign-off run whose ``ir`` folder holds the grid currents
+   * - ``CURRENT_DENSITY_IR``, ``CURRENT_DENSITY_DEF``
+     - the run's ``ir``, the level's final DEF
+     - grid currents and DEF, such as those of the placement stage
+   * - ``RESET_CHECK_SOURCES``
+     - the RTL files
+     - sources of the reset check
+   * - ``BIST_CORRUPT_WORD``, ``BIST_CORRUPT_MODEL``
+     - none, the single-port SRAM model
+     - a word whose writes come back with bit 0 inverted
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` runs in the layout program, one session for each
+mode (``func``, ``shift``, ``bist``) and corner (slow, then fast). It reads
+the engine's final netlist and the top's, links the top with the hierarchy
+kept, and reads the top's SPEF and then the engine's below each of the four
+instances (``read_spef -path``). Both files hold the raw extraction and are
+read with the corner's capacitance scale, 1.12 at the slow corner and 0.88 at
+the fast one, as sign-off reads them. The top's constraints of the mode follow
+with every clock propagated, and port delays count from the registers' mean
+arrival as at sign-off. The engine's own views are not read.
+
+The top's BIST constraints leave the engines' BIST enable free, because the
+engine's views are timed in the functional mode. Flat timing holds the Q pins
+of the engines' ``u_engine_bist.bist_enable`` registers at 1 in the BIST mode
+and at 0 in the functional mode, and leaves them free in shift, as the
+engine's own shift constraints do.
+
+Each session prints the worst and total negative slack of setup and hold,
+writes the worst path of each side in full and the 20 worst endpoints to
+``MODE_CORNER.paths.txt``, and gives the mean ``clk`` arrival (midway between
+early and late) at the top's flip-flops and at the engines' flip-flops. Any
+negative slack fails the target.
+
+Scan shift
+----------
+
+The engine has three chains on ``scan_in[2:0]`` and ``scan_out[2:0]``. At the
+top, chain ``k`` of engine ``n`` is the top's chain ``3n + k``, which the RTL
+connects through the engine's ports, so the check takes the engine's chain
+file once for each instance, below ``g_engine[n].u_engine``. The top's own
+chain file lists chains 12 to 14 (its ``clk`` registers) and 15 (its
+``ring_clk`` registers). The check fails when the netlists hold a flop with a
+connected scan input that no chain lists, counting the engine's flops once
+for each instance.
+
+The bench shifts a code and a flush through each chain. In pattern *p* the
+register at position *k* (0 next to ``scan_in``) receives bit *p* of
+*k* + 1, and a last pattern inverts bit 0, so every register carries a code of
+its own and sees both values. After each pattern every register's Q is read
+by its instance name from the chain file, so a register in another place than
+the file says fails even though the chain still shifts. The ``clk`` chains
+shift with ``ring_clk`` held still, and then chain 15 shifts on ``ring_clk``
+with ``clk`` held still. Cells run without their timing and shift at 20 MHz.
+With ``TOP=mser_engine`` the bench instantiates the engine alone and shifts
+its three chains.
+
+Reset and BIST
+--------------
 
 The reset bench starts all three clocks at their nominal periods, asserts
 ``rst_n``, ``ring_rst_n`` and ``trst_n`` together before the first clock edge,
 and releases ``ring_rst_n`` and ``trst_n`` after four ``ring_clk`` periods and
 ``rst_n`` three ``ring_clk`` periods later. The outputs are sampled on every
 falling edge of ``clk`` and ``ring_clk`` and 1 ns after each edge of ``tck``.
-The resets fall before the first edge because the RTL's assertions judge the
-node table's registers whenever ``rst_n`` is high, which fails on registers
-that no reset has reached.
+It runs without the SRAM models' timing checks, as the netlist checks do,
+because in the zero-delay RTL they report holds of one instant.
 
-``BIST_CORRUPT_WORD=N`` runs the BIST target on a copy of the single-port SRAM
-model (``BIST_CORRUPT_MODEL`` names another) whose writes to word N come back
-with bit 0 inverted.
+The BIST check runs the testbench's TAP run on the top's netlist with the
+engine's netlist in all four instances, 20 macros in all. With
+``TOP=mser_engine`` the engine's netlist runs inside the top's RTL, as in the
+engine's sign-off.
 
-Results
--------
+Floorplan and scan targets
+--------------------------
 
-``make checks CHECK_STAGE=final`` ran on the routed netlist of layout run
-route-9 (``build/layout/final/siderite_mser.v``, RTL 5a6b94d, commit
-f50b11c), with the reset check on the same commit's RTL, and passed:
-``scan-check: 16 chains, 12340 registers``, chains 0 to 14 on ``clk`` with 805
-or 806 registers and 9,672 shift cycles, chain 15 on ``ring_clk`` with 257;
-``reset-check: pass``; ``26961 ns: BIST status 11 after 45 reads``,
-``bist-gates: pass``. Since commit d523aa3 the reset check runs without the
-SRAM models' timing checks, as the netlist checks do, because in the
-zero-delay RTL they reported holds of one instant after the pass line. A TAP
-whose ``tdo`` resets to X still failed it (``45 unknown control outputs after
-reset``, ``RESET FAIL``).
-
-``make current-density`` on the third sign-off run's current files matched
-every one of 608,454 VDD and 585,219 VSS segments outside the macros, at 1.25
-times the workload's power: worst VDD Metal1 0.481 mA/um (48.1% of the limit),
-VSS Metal1 37.9%, every via 11.6% or less. ``make floorplan-check`` passed
-(chains balanced, 15 of 805 or 806 registers on ``clk`` and one of 257 on
-``ring_clk``, 12,340 registers each in one chain).
-
-The figures below are from the first runs of these checks.
-
-The runs used the placed netlist ``build/layout/detail/siderite_mser.v``
-(SHA-256 ``601bf9463bb6...``) and the chain file
-``build/layout/stitch/scan_chains.json`` (``5ca2efbfde5d...``) of the
-one-engine layout, and the RTL at commit 225ff0b.
+``scripts/check_floorplan.py --level LEVEL`` holds the placed DEF and the
+level's settings to the targets below, which it keeps for each level.
 
 .. list-table::
    :header-rows: 1
 
-   * - Target
-     - Result lines
-     - Wall time
-   * - ``scan-check``
-     - ``scan-check: 16 chains, 11459 registers``, chains 0 to 14 on ``clk``
-       with 746 or 747 registers and 8,964 shift cycles, ``chain 15 on
-       ring_clk: 257 registers, 11 planes shifted in 3084 cycles``,
-       ``scan-check: pass``
-     - 24 s
-   * - ``reset-check``
-     - ``control outputs known for 400 clk cycles after reset``,
-       ``reset-check: pass``
-     - under 1 s
-   * - ``bist-gates``
-     - ``26961 ns: BIST status 11 after 45 reads``, ``engine 0: pix_tready
-       low for 2572 cycles of BIST``, ``BENCH PASS``
-     - 7 s
+   * - Item
+     - Engine
+     - Top
+   * - Outline
+     - die at most 3.30 mm2, within 5% of 2,330 x 1,400 um, 62% starting
+       utilization
+     - die 1.6:1 within 0.02, at most 15.5 mm2
+   * - Blocks
+     - line buffer R90 on the west edge with its pins east, node banks 0 and
+       1 R0 on the north edge, node bank 2 and the run store MX on the south
+       edge, keep-outs clear, hold strips along every pin edge
+     - engines two by two (0 north-west R0, 1 north-east R0, 2 south-west MX,
+       3 south-east MX), channels at least 150 um, keep-outs clear
+   * - Pins
+     - pixel pins on the west edge south of the line buffer, output pins on
+       the east edge just north of the run store, the configuration, BIST,
+       scan, reset and clock cluster on the south edge between node bank 2
+       and the run store
+     - pixel pins west, output pins east, ``clk`` and ``rst_n`` west between
+       the engine rows, ring and test ports south in the vertical channel
+   * - Layers
+     - no signal above Metal5, nothing on TopMetal1
+     - no signal above Metal5, nothing on TopMetal2
+   * - Supply
+     - no taps of its own, fed where the top's straps cross its Metal5 pins
+     - five taps a rail on TopMetal1 on the north edge at x = (2k + 1) W / 20,
+       as ``supply_taps.csv`` lists them, TopMetal1 straps 35% a rail within
+       2%
+   * - Chains
+     - 3 at the ports, on ``clk``
+     - 16 at the ports, 12 through the engines, 3 on ``clk`` and 1 on
+       ``ring_clk`` of the top's own
 
-The scan and BIST checks also passed on the clock-tree netlist
-(``CHECK_STAGE=cts``) of the same layout run, and again on the next placed
-netlist (``c4ef93a95b0e...``) with the testbench of commit 9dd187b, whose TAP
-run ends with ``test_mode`` high. The corrupted word still failed there.
+At both levels each chain of the level's own must run from its ``scan_in``
+through scan flops to its ``scan_out`` on one clock, with ``scan_en`` on every
+flop, and must not end on the first stage of a synchronizer. Chains of one
+clock are balanced within two registers, and every register but the excluded
+ones (the TAP's) is in exactly one chain. At the top the DEF must also carry
+``scan_in[3n + k]`` to pin ``scan_in[k]`` of engine ``n`` and its
+``scan_out[k]`` back to ``scan_out[3n + k]``, through buffers only.
+
+Current density
+---------------
+
+``scripts/current_density.py`` takes the grid currents of each supply net,
+scales them by 1.25 and divides each wire segment's current by the width of
+the supply wire that holds it, and each via branch's by the cuts of the via
+array that it meets (the branches of one array summed). Segments inside a
+block (the SRAM macros in the engine, the engines at the top) are left to that
+block's own run. A segment outside the blocks that matches no supply wire or
+via of the DEF fails the check.
+
+At the engine the grid has Metal1 rails, vertical Metal4 straps and
+horizontal Metal5 straps with via stacks from Metal1 to Metal4 and Via4
+arrays. At the top it has TopMetal1 straps and the collectors and taps of the
+north supply band, Metal5 bridges and fingers with TopVia1 arrays, and the
+channel rows' Metal1 rails with stacked vias up to TopMetal1.
+
+Results
+-------
+
+Results on the layouts of the current flow, read from the layout cache in
+place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Inputs
+     - Result
+   * - ``floorplan-check TOP=mser_engine``
+     - engine placed DEF (2,285.28 x 1,372.14 um), stitch chain file
+     - all 25 items pass: 3.136 mm2, placed utilization 67.7%, 12 pixel, 67
+       output and 131 cluster pins, 3 chains of 3,986 registers
+   * - ``floorplan-check``
+     - top placed DEF (4,779.04 x 2,986.90 um), stitch chain file, engine
+       abstract
+     - 24 of 25 items pass: 14.275 mm2 at 1.600:1, channels 173.28 um
+       vertical and 162.62 um horizontal, TopMetal1 34.4% VDD and 34.8% VSS,
+       12 chains through the engines. Chain 14 ends on
+       ``u_reset_sync.stage[0]``, the first stage of the ``clk`` reset
+       synchronizer, whose second stage begins the same chain
+   * - ``scan-check TOP=mser_engine CHECK_STAGE=final``
+     - engine final netlist
+     - 3 chains of 3,986 registers, 55,804 shift cycles, pass (2 min)
+   * - ``scan-check``
+     - top and engine placed netlists
+     - 16 chains, 49,326 registers: chains 0 to 11 of 3,986, 12 to 14 of 160
+       or 159, chain 15 of 1,016 on ``ring_clk``, pass (7 min 20 s)
+   * - ``reset-check``
+     - RTL with four engines
+     - ``control outputs known for 400 clk cycles after reset``, pass
+   * - ``bist-gates``
+     - top and engine placed netlists
+     - ``30311 ns: BIST status 11111111 after 25 reads``, each engine's
+       ``pix_tready`` low for 2,572 cycles of BIST, pass (15 s)
+   * - ``bist-gates TOP=mser_engine CHECK_STAGE=final``
+     - engine final netlist in the top's RTL
+     - the same status and cycles, pass (26 s)
+   * - ``current-density`` with the placement stage's grid currents
+     - engine placed DEF
+     - 67,217 VDD and 67,766 VSS segments, all matched: worst Via1 to Via3
+       17.0% (VDD) of the limit, Metal4 7.1%, Metal1 1.1%
+   * - the same
+     - top placed DEF
+     - 265,142 VDD and 265,475 VSS segments, all matched: worst TopVia1
+       10.4% (VSS), Via1 to Via4 5.0%, TopMetal1 1.7%, Metal5 3.0%
 
 Each check was made to fail once on a bad input.
 
@@ -120,50 +287,54 @@ Each check was made to fail once on a bad input.
    :header-rows: 1
 
    * - Bad input
-     - Target
+     - Command
      - Result
-   * - copy of the chain file with registers 100 and 400 of chain 3 exchanged
-     - ``scan-check``
-     - ``chain 3: register 100 holds 0 after plane 2, expected 1`` and the
-       same for register 400, in 6 of the 11 patterns
-   * - copy of the netlist with registers 10 and 11 of chain 5 exchanged in
-       the chain's wiring
-     - ``scan-check``
-     - ``chain 5: register 10 holds 0 after plane 0, expected 1``
-   * - copy of the chain file that puts chain 15 on ``clk``
-     - ``scan-check``
-     - ``chain 15: scan_out x after 257 shifts, expected 1``, since its
-       registers hold while ``ring_clk`` is still
-   * - copy of the chain file without the last register of chain 2
-     - ``scan-check``
-     - ``11459 flops ... have a scan input, the chains list 11458``
-   * - ``CHECK_STAGE=final``, which has no netlist yet
-     - ``scan-check``
-     - ``build/layout/final/siderite_mser.v is missing``
-   * - copy of ``output_stream.sv`` without the reset of ``out_tvalid``
-     - ``reset-check``
+   * - engine chain file with registers 100 and 400 of chain 1 exchanged
+     - ``make scan-check ENGINE_CHAINS=bad.json``
+     - ``chain 1: register 100 holds 0 after plane 2, expected 1``, and the
+       same for chains 4, 7 and 10, the engine's chain 1 in the other three
+       instances
+   * - ``output_stream.sv`` without the reset of ``out_tvalid``
+     - ``make reset-check RESET_CHECK_SOURCES=...``
      - ``2.0 ns, reset asserted: out_tvalid is unknown``, 76 unknown samples,
        ``RESET FAIL``
-   * - ``SIM=false``
-     - ``reset-check``
-     - ``reset-check: failed (exit 1)``
    * - word 17 of the single-port SRAM model corrupted
-     - ``bist-gates``
-     - ``26961 ns: BIST status 01 after 45 reads``, ``BENCH FAIL TAP: BIST
-       status 01, every engine must be done and pass``
-   * - word 200 of the two-port SRAM model corrupted
-     - ``bist-gates``
-     - the same status and failure
+     - ``make bist-gates BIST_CORRUPT_WORD=17``
+     - ``30311 ns: BIST status 01010101 after 25 reads``, ``BENCH FAIL TAP:
+       BIST status 01010101, every engine must be done and pass``
+   * - engine folder without the final netlist
+     - ``make flat-timing FLAT_ENGINE_DIR=...``
+     - ``flat-timing: .../mser_engine.v is missing``
+   * - top DEF with engine 2 in R0
+     - ``check_floorplan.py --level siderite_mser``
+     - ``FAIL  engines two by two: ... 2 N at (20.0, 20.0) ...``
+   * - engine DEF with node bank 2 in R0
+     - ``check_floorplan.py --level mser_engine``
+     - ``FAIL  macro u_node_bank2: N at (538.08, 11.34), pins bottom``, and
+       its hold strip no longer on the pin edge
+   * - the top's grid currents times 20
+     - ``make current-density CURRENT_DENSITY_IR=...``
+     - ``FAIL  VSS TopVia1: 2.914 mA a cut ... 208.2% of the limit 1.4``,
+       ``FAIL: 2 nets fail``
+   * - no final DEF yet
+     - ``make current-density``
+     - ``FAIL  [Errno 2] No such file or directory``
 
 Not checked
 -----------
 
-The routed netlist was not simulated, because routing of the one-engine
-layout has not completed. ``build/layout/route`` holds a netlist of an earlier
-four-engine layout, which cannot run against the one-engine testbench. BIST
-status has one pass bit per engine, so the check shows that a fault in any of
-the five macros fails the engine, not which macro failed. The scan check runs
-without cell timing, so shift timing and hold are left to the shift mode's
-timing analysis, and the capture cycle with ``scan_en`` low is not simulated.
-The reset check covers the listed control outputs only, not ``out_tdata`` or
-``scan_out``.
+The layouts were rebuilt while the checks ran, so the rows above come from
+more than one layout run, and each row names the stage it read. The top had no
+routed layout yet, so flat timing, the full netlist's final scan and BIST
+runs and the top's current density on the final DEF are still to run. The
+current density rows use the placement stage's own grid analysis, which
+feeds the engine at the top's strap crossings on Metal5 and so gives Metal5
+no current there, and no sign-off run of either level has written its grid
+currents yet.
+
+BIST status has one done and one pass bit per engine, so the check shows that
+a fault in any of the five macros fails the engine, not which macro failed.
+The scan check runs without cell timing, so shift timing and hold are left to
+the shift mode's timing analysis, and the capture cycle with ``scan_en`` low
+is not simulated. The reset check covers the listed control outputs only, not
+``out_tdata`` or ``scan_out``.
