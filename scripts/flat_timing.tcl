@@ -30,7 +30,18 @@ link_design -hier $top
 # Both levels' files hold the raw extraction (C_UNIT 1 PF). Each is read with the corner's capacitance scale, as
 # sign-off reads it, and the engine's file once for every instance.
 set scale "s/^\\*C_UNIT 1 PF\$/*C_UNIT $CAPACITANCE_SCALE($corner) PF/"
-exec sed -E -e $rename -e $scale $::env(FLAT_TOP_DIR)/$top.spef > $out/$top.$corner.spef
+# A net that bears a port's name without reaching the port is written to the netlist as net_PORT_ (brackets to
+# underscores), while the parasitics keep its first name, which beside the netlist would mean the port's net.
+# The copy of the parasitics gives such nets their netlist names.
+set edits [list -e $rename -e $scale]
+foreach port [get_ports *] {
+    set name [get_name $port]
+    set written net_[string map {[ _ ] _} $name]
+    if {[llength [get_nets -quiet $written]] > 0} {
+        lappend edits -e "s/^(\\*\[0-9\]+ )[string map {[ \\[ ] \\]} $name]\$/\\1$written/"
+    }
+}
+exec sed -E {*}$edits $::env(FLAT_TOP_DIR)/$top.spef > $out/$top.$corner.spef
 exec sed -e $scale $::env(FLAT_ENGINE_DIR)/$engine.spef > $out/$engine.$corner.spef
 read_spef $out/$top.$corner.spef
 set instances {}
@@ -39,6 +50,7 @@ for {set index 0} {$index < $::env(FLAT_ENGINES)} {incr index} {
     read_spef -path g_engine_$index.u_engine $out/$engine.$corner.spef
 }
 file delete $out/$top.v $out/$top.$corner.spef $out/$engine.$corner.spef
+report_parasitic_annotation
 
 # constraints
 # Port delays count from the registers' mean arrival on the built tree, as at sign-off.
