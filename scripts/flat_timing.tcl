@@ -81,8 +81,13 @@ foreach {side check} {max setup min hold} {
     if {$worst < 0} {
         set failed 1
     }
-    puts [format "flat timing %-5s %-4s %-5s WNS %7.3f ns TNS %9.3f ns %s" $mode $corner $check $worst $total \
-        [expr {$worst < 0 ? "FAIL" : "pass"}]]
+    set path [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+    set ends ""
+    if {$path ne ""} {
+        set ends "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+    }
+    puts [format "flat timing %-5s %-4s %-5s WNS %7.3f ns TNS %9.3f ns %s, %s" $mode $corner $check $worst $total \
+        [expr {$worst < 0 ? "FAIL" : "pass"}] $ends]
 }
 
 # worst paths of each side, in full and as endpoints
