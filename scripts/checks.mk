@@ -1,8 +1,7 @@
-# own checks: flat timing of both levels, scan shift and BIST on the layout netlists, outputs known after reset,
-# floorplan and scan targets, supply current density and coverage
-# LAYOUT_ROOT holds each level's layout in LEVEL/layout/STAGE and its sign-off run in signoff/LEVEL. The netlist checks
-# take the stage CHECK_STAGE (detail is the placed design, final the routed one), and at the top they read the engine's
-# netlist of the same stage for its four instances.
+# own checks
+# LAYOUT_ROOT holds each level's layout (LEVEL/layout/STAGE) and sign-off run (signoff/LEVEL), so a layout built
+# elsewhere is checked in place. The netlist checks read CHECK_STAGE (detail is the placed design, final the routed
+# one), and at the top the engine's netlist of the same stage stands in each of its instances.
 LAYOUT_ROOT ?= build
 CHIP = $(lastword $(LEVELS))
 CHECK_DIR = $(BUILD)/checks
