@@ -51,9 +51,11 @@ bist-gates:
 # one mode and corner a session
 FLAT_TOP_DIR ?= $(call level_layout,$(CHIP))/final
 FLAT_ENGINE_DIR ?= $(call level_layout,$(ENGINE))/final
+FLAT_SDC_DIR ?= constraints/$(CHIP)
 FLAT_MODES = func shift bist
 FLAT_CORNERS = slow fast
-FLAT_INPUTS = $(FLAT_TOP_DIR)/$(CHIP).v $(FLAT_TOP_DIR)/$(CHIP).spef $(FLAT_ENGINE_DIR)/$(ENGINE).v $(FLAT_ENGINE_DIR)/$(ENGINE).spef
+FLAT_INPUTS = $(FLAT_TOP_DIR)/$(CHIP).v $(FLAT_TOP_DIR)/$(CHIP).spef $(FLAT_ENGINE_DIR)/$(ENGINE).v $(FLAT_ENGINE_DIR)/$(ENGINE).spef \
+	$(foreach mode,$(FLAT_MODES),$(FLAT_SDC_DIR)/$(mode).sdc)
 
 flat-timing:
 	@for file in $(FLAT_INPUTS); do test -s $$file || { echo "flat-timing: $$file is missing" >&2; exit 1; }; done
@@ -64,7 +66,7 @@ flat-timing:
 			log=$(CHECK_DIR)/flat_timing/$${mode}_$$corner.log; \
 			if ! env FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) FLAT_CONFIG=flow/$(ENGINE)/config/common.tcl \
 				FLAT_TOP=$(CHIP) FLAT_ENGINE=$(ENGINE) FLAT_ENGINES=$(ENGINES) FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_ENGINE_DIR=$(FLAT_ENGINE_DIR) \
-				FLAT_SDC=constraints/$(CHIP)/$$mode.sdc FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(CHECK_DIR)/flat_timing \
+				FLAT_SDC=$(FLAT_SDC_DIR)/$$mode.sdc FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(CHECK_DIR)/flat_timing \
 				$(PNR) $(PNR_FLAGS) scripts/flat_timing.tcl > $$log 2>&1; then \
 				status=1; \
 			fi; \
