@@ -19,7 +19,7 @@ foreach lib $LIBERTY($corner) {
 # design
 # With the hierarchy kept, read_spef -path finds no instance whose name holds brackets, so the engines'
 # instances g_engine[N].u_engine are read as g_engine_N.u_engine, in copies of the top's netlist and parasitics.
-set rename {s/g_engine\\?\[([0-9]+)\\?\]\.u_engine/g_engine_\1.u_engine/g}
+set rename {s/g_engine\\?\[([0-9]+)\\?\](\\?)\.u_engine/g_engine_\1\2.u_engine/g}
 exec sed -E $rename $::env(FLAT_TOP_DIR)/$top.v > $out/$top.v
 read_verilog $::env(FLAT_ENGINE_DIR)/$engine.v
 read_verilog $out/$top.v
