@@ -413,6 +413,7 @@ module mser_engine
   // row end
   logic judge_credit;
   logic judge_issue;
+  logic compact_prefetch;
   logic compact_start;
   logic compact_frame;
   logic compact_done;
@@ -437,9 +438,11 @@ module mser_engine
     .port_a_label(closure_port_a_label),
     .port_a_parent(port_a_parent),
     .port_a_level(port_a_level),
+    .port_a_decided(port_a_decided),
     .port_b_label(closure_port_b_label),
     .port_b_parent(port_b_parent),
     .port_b_level(port_b_level),
+    .port_b_decided(port_b_decided),
     .command_valid(closure_command_valid),
     .command(closure_command),
     .command_ready(command_ready),
@@ -450,6 +453,7 @@ module mser_engine
     .walk_busy(walk_busy),
     .judge_credit(judge_credit),
     .judge_issue(judge_issue),
+    .compact_prefetch(compact_prefetch),
     .compact_start(compact_start),
     .compact_frame(compact_frame),
     .compact_done(compact_done),
@@ -489,6 +493,7 @@ module mser_engine
     .store_ready(store_ready),
     .node_overflow(node_overflow),
     .frame_lost(frame_lost),
+    .compact_prefetch(compact_prefetch),
     .compact_start(compact_start),
     .compact_frame(compact_frame),
     .compact_done(compact_done),
