@@ -12,8 +12,8 @@ CHECK_LEVELS = $(TOP) $(LEVEL_BLACKBOXES)
 CHECK_NETLISTS ?= $(foreach level,$(CHECK_LEVELS),$(call level_layout,$(level))/$(CHECK_STAGE)/$(level).v)
 CHECK_CHAINS ?= $(call level_chains,$(TOP))
 ENGINE_CHAINS ?= $(call level_chains,$(ENGINE))
-# the engine's abstract, for the checks that read the top's DEF
-CHECK_LEFS = $(CELL_LEFS) $(if $(LEVEL_BLACKBOXES),$(call level_layout,$(ENGINE))/views/$(ENGINE).lef)
+# the engine's abstract from LAYOUT_ROOT, for the checks that read the top's DEF
+CHECK_LEFS = $(filter-out %/$(ENGINE).lef,$(CELL_LEFS)) $(if $(LEVEL_BLACKBOXES),$(call level_layout,$(ENGINE))/views/$(ENGINE).lef)
 RESET_CHECK_SOURCES ?= $(RTL_FILES)
 # The engine runs the testbench inside the top's RTL, as its sign-off does.
 CHECK_DESIGN = $(firstword $(wildcard designs/$(TOP).json) design.json)
