@@ -87,6 +87,12 @@ the top when ``CHECK_STAGE=final``.
    * - ``FLAT_TOP_DIR``, ``FLAT_ENGINE_DIR``
      - ``final`` of each level
      - folders of the netlist and SPEF that flat timing reads
+   * - ``FLAT_SDC_DIR``
+     - ``constraints/siderite_mser``
+     - the top's constraints of every mode
+   * - ``FLAT_MODES``, ``FLAT_CORNERS``
+     - ``func shift bist``, ``slow fast``
+     - modes and corners that flat timing times
    * - ``CURRENT_DENSITY_RUN``
      - ``signoff/LEVEL``
      - sign-off run whose ``ir`` folder holds the grid currents
@@ -112,6 +118,14 @@ read with the corner's capacitance scale, 1.12 at the slow corner and 0.88 at
 the fast one, as sign-off reads them. The top's constraints of the mode follow
 with every clock propagated, and port delays count from the registers' mean
 arrival as at sign-off. The engine's own views are not read.
+
+The script reads copies of the top's netlist and SPEF in which the engine
+instances are named ``g_engine_N.u_engine``, because the timer finds no
+instance below a bracketed name when the hierarchy is kept, so the reports
+name them that way. In the same copy of the SPEF, nets that the netlist
+writes under a new name because they bear a port's name without reaching the
+port (``net_out_tdata_0_`` and the like) take that new name, since otherwise
+their parasitics would land on the port's net.
 
 The top's BIST constraints leave the engines' BIST enable free, because the
 engine's views are timed in the functional mode. Flat timing holds the Q pins
@@ -234,52 +248,144 @@ channel rows' Metal1 rails with stacked vias up to TopMetal1.
 Results
 -------
 
-Results on the layouts of the current flow, read from the layout cache in
-place.
+The final and placed layouts of both levels were copied from the layout cache
+as they stood together (the top built on the engine's views of that engine
+layout) and checked as ``LAYOUT_ROOT=build/snap``, with layout threads at 4
+(``PNR_THREADS=4``).
 
 .. list-table::
    :header-rows: 1
 
+   * - File
+     - SHA-256 (first 12)
+   * - ``mser_engine/layout/final/mser_engine.v``
+     - ``fab4c3b7d0fc``
+   * - ``mser_engine/layout/final/mser_engine.spef``
+     - ``b96a564959b5``
+   * - ``mser_engine/layout/final/mser_engine.def``
+     - ``485be288b301``
+   * - ``mser_engine/layout/stitch/scan_chains.json``
+     - ``21f9aa9d5e60``
+   * - ``mser_engine/layout/views/mser_engine.lef``
+     - ``64d36df33728``
+   * - ``siderite_mser/layout/final/siderite_mser.v``
+     - ``f4842d65376e``
+   * - ``siderite_mser/layout/final/siderite_mser.spef``
+     - ``8f50de56a9ac``
+   * - ``siderite_mser/layout/final/siderite_mser.def``
+     - ``0403deaf449c``
+   * - ``siderite_mser/layout/detail/siderite_mser.def``
+     - ``ce299f4a0f0b``
+   * - ``siderite_mser/layout/stitch/scan_chains.json``
+     - ``00c6f8a2c9e0``
+
+Flat timing fails. The functional and BIST modes miss setup at the slow
+corner by 6 ps on one path inside engine 1, which the engine's own final
+timing shows as well (setup WNS -0.006 ns). The shift mode misses by 0.546 ns
+at the slow corner: with ``test_mode`` high, ``rst_n`` runs from its port
+through the top's bypass multiplexer and repeaters (2.8 ns) and an engine's
+reset tree (3.8 ns) to a recovery check, against the top's 6.25 ns bound on
+paths from ``rst_n``. The engine's shift constraints give ``rst_n`` 20 ns of
+input delay in a 50 ns period, so the two levels' budgets for this path do not
+meet. Hold passes in every mode at both corners.
+
+.. list-table:: Flat timing, worst and total negative slack (ns)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Worst setup path
+   * - func
+     - slow
+     - -0.006
+     - -0.027
+     - 0.173
+     - ``queued_alias_from[1]`` to ``child_match[243]`` in engine 1
+   * - shift
+     - slow
+     - -0.546
+     - -88.074
+     - 0.173
+     - ``rst_n`` to ``u_node_table.decided[86]`` reset in engine 3
+   * - bist
+     - slow
+     - -0.006
+     - -0.027
+     - 0.173
+     - as func
+   * - func
+     - fast
+     - 1.185
+     - 0
+     - 0.026
+     - ``pix_tdata[14]`` into engine 1
+   * - shift
+     - fast
+     - 3.393
+     - 0
+     - 0.026
+     - ``rst_n`` into engine 3
+   * - bist
+     - fast
+     - 1.185
+     - 0
+     - 0.026
+     - as func
+
+The worst hold path at both corners runs from engine 0's ``pix_tready``
+register to its port. The mean ``clk`` arrival is 2.898 ns at the top's 482
+flip-flops and 3.119 ns at the engines' 49,364 (+0.221 ns) at the slow
+corner, and 1.292 ns against 1.402 ns (+0.110 ns) at the fast corner. Each
+session read all five parasitics files with every driver annotated but the
+512 unused ``B_DOUT`` pins of the engines' two-port macros. The six sessions
+took 3 minutes.
+
+.. list-table:: Other checks
+   :header-rows: 1
+
    * - Check
-     - Inputs
      - Result
    * - ``floorplan-check TOP=mser_engine``
-     - engine placed DEF (2,285.28 x 1,372.14 um), stitch chain file
-     - all 25 items pass: 3.136 mm2, placed utilization 67.7%, 12 pixel, 67
-       output and 131 cluster pins, 3 chains of 3,986 registers
+     - 26 items pass: die 2,334.24 x 1,402.38 um (3.273 mm2), placed
+       utilization 68.0%, every macro in its row with its pins toward the
+       logic, 12 pixel, 67 output and 131 cluster pins, 3 chains of 4,113 or
+       4,114 registers
    * - ``floorplan-check``
-     - top placed DEF (4,779.04 x 2,986.90 um), stitch chain file, engine
-       abstract
-     - 24 of 25 items pass: 14.275 mm2 at 1.600:1, channels 173.28 um
-       vertical and 162.62 um horizontal, TopMetal1 34.4% VDD and 34.8% VSS,
-       12 chains through the engines. Chain 14 ends on
-       ``u_reset_sync.stage[0]``, the first stage of the ``clk`` reset
-       synchronizer, whose second stage begins the same chain
-   * - ``scan-check TOP=mser_engine CHECK_STAGE=final``
-     - engine final netlist
-     - 3 chains of 3,986 registers, 55,804 shift cycles, pass (2 min)
-   * - ``scan-check``
-     - top and engine placed netlists
-     - 16 chains, 49,326 registers: chains 0 to 11 of 3,986, 12 to 14 of 160
-       or 159, chain 15 of 1,016 on ``ring_clk``, pass (7 min 20 s)
-   * - ``reset-check``
-     - RTL with four engines
-     - ``control outputs known for 400 clk cycles after reset``, pass
-   * - ``bist-gates``
-     - top and engine placed netlists
+     - 24 items pass: die 4,898.96 x 3,061.85 um (15.000 mm2, 1.600:1),
+       channels 150.48 um vertical and 157.09 um horizontal, taps at
+       x = 245 to 4,654 um, TopMetal1 35.0% a rail, 12 chains through the
+       engines, 1,494 registers of the top's own in chains 12 to 15 and 66 of
+       the TAP left out
+   * - ``scan-check CHECK_STAGE=final``
+     - 16 chains, 50,858 registers: chains 0 to 11 of 4,113 or 4,114 in
+       61,710 shift cycles, 12 to 14 of 160 or 159, chain 15 of 1,016 on
+       ``ring_clk``, pass (4 min 24 s)
+   * - ``bist-gates CHECK_STAGE=final``
      - ``30311 ns: BIST status 11111111 after 25 reads``, each engine's
-       ``pix_tready`` low for 2,572 cycles of BIST, pass (15 s)
-   * - ``bist-gates TOP=mser_engine CHECK_STAGE=final``
-     - engine final netlist in the top's RTL
-     - the same status and cycles, pass (26 s)
-   * - ``current-density`` with the placement stage's grid currents
-     - engine placed DEF
-     - 67,217 VDD and 67,766 VSS segments, all matched: worst Via1 to Via3
-       17.0% (VDD) of the limit, Metal4 7.1%, Metal1 1.1%
-   * - the same
-     - top placed DEF
-     - 265,142 VDD and 265,475 VSS segments, all matched: worst TopVia1
-       10.4% (VSS), Via1 to Via4 5.0%, TopMetal1 1.7%, Metal5 3.0%
+       ``pix_tready`` low for 2,572 cycles of BIST, pass (14 s)
+   * - ``scan-check`` and ``bist-gates``, ``TOP=mser_engine``,
+       ``CHECK_STAGE=final``
+     - 3 chains of 4,113 or 4,114 registers, pass (1 min); BIST as above in
+       the top's RTL, pass
+   * - ``reset-check``
+     - ``control outputs known for 400 clk cycles after reset``, pass
+   * - ``current-density TOP=mser_engine`` with the placement stage's grid
+       currents on the final DEF
+     - 71,852 VDD and 70,644 VSS segments, all matched: worst Via1 to Via3
+       46.9% of the limit (VDD), Metal4 34.1%, Via4 22.3%, Metal1 2.9%
+   * - ``current-density`` with the placement stage's grid currents on the
+       final DEF
+     - 286,230 VDD and 286,988 VSS segments, all matched: worst TopVia1 14.8%
+       (VSS), Via1 to Via4 11.1%, Metal5 3.8%, TopMetal1 1.7%
+
+On two earlier top layouts the floorplan check failed ``chains stitched``:
+chain 13, and then chain 14, began with ``u_reset_sync.stage[1]`` and ended on
+``u_reset_sync.stage[0]``, the first stage of the ``clk`` reset synchronizer.
+The stitch has since turned such a chain to end by its port, and the layout
+above passes.
 
 Each check was made to fail once on a bad input.
 
@@ -289,22 +395,32 @@ Each check was made to fail once on a bad input.
    * - Bad input
      - Command
      - Result
-   * - engine chain file with registers 100 and 400 of chain 1 exchanged
+   * - ``func.sdc`` with ``clk`` at 5.5 ns
+     - ``make flat-timing FLAT_SDC_DIR=bad FLAT_MODES=func
+       FLAT_CORNERS=slow``
+     - ``flat timing func slow setup WNS -0.717 ns TNS -1112.566 ns FAIL``
+   * - engine folder without the final netlist
+     - ``make flat-timing FLAT_ENGINE_DIR=...``
+     - ``flat-timing: .../mser_engine.v is missing``
+   * - engine chain file with registers 100 and 400 of chain 1 exchanged, on
+       the placed netlists
      - ``make scan-check ENGINE_CHAINS=bad.json``
      - ``chain 1: register 100 holds 0 after plane 2, expected 1``, and the
        same for chains 4, 7 and 10, the engine's chain 1 in the other three
        instances
+   * - engine chain file of a later engine layout
+     - ``make scan-check TOP=mser_engine CHECK_STAGE=final``
+     - ``11958 flops in .../mser_engine.v have a scan input, the chains list
+       12341``
    * - ``output_stream.sv`` without the reset of ``out_tvalid``
      - ``make reset-check RESET_CHECK_SOURCES=...``
      - ``2.0 ns, reset asserted: out_tvalid is unknown``, 76 unknown samples,
        ``RESET FAIL``
-   * - word 17 of the single-port SRAM model corrupted
-     - ``make bist-gates BIST_CORRUPT_WORD=17``
+   * - word 200 of the two-port SRAM model corrupted, on the final netlists
+     - ``make bist-gates BIST_CORRUPT_WORD=200 BIST_CORRUPT_MODEL=...``
      - ``30311 ns: BIST status 01010101 after 25 reads``, ``BENCH FAIL TAP:
-       BIST status 01010101, every engine must be done and pass``
-   * - engine folder without the final netlist
-     - ``make flat-timing FLAT_ENGINE_DIR=...``
-     - ``flat-timing: .../mser_engine.v is missing``
+       BIST status 01010101, every engine must be done and pass``; word 17
+       of the single-port model gave the same on the placed netlists
    * - top DEF with engine 2 in R0
      - ``check_floorplan.py --level siderite_mser``
      - ``FAIL  engines two by two: ... 2 N at (20.0, 20.0) ...``
@@ -323,14 +439,14 @@ Each check was made to fail once on a bad input.
 Not checked
 -----------
 
-The layouts were rebuilt while the checks ran, so the rows above come from
-more than one layout run, and each row names the stage it read. The top had no
-routed layout yet, so flat timing, the full netlist's final scan and BIST
-runs and the top's current density on the final DEF are still to run. The
-current density rows use the placement stage's own grid analysis, which
-feeds the engine at the top's strap crossings on Metal5 and so gives Metal5
-no current there, and no sign-off run of either level has written its grid
-currents yet.
+The current density rows use the placement stage's own grid analysis, since
+no sign-off run of either level had written its grid currents. That analysis
+feeds the engine where the top's straps cross its Metal5 pins, so Metal5
+carries no current there. A sign-off run of the engine (``--only ir``) ended
+in its workload simulation after 30 minutes without a verdict and was not
+repeated. The placed netlists of an earlier layout run served for the scan
+fail-once input, and the floorplan fail-once inputs are copies of earlier
+placed DEF files.
 
 BIST status has one done and one pass bit per engine, so the check shows that
 a fault in any of the five macros fails the engine, not which macro failed.
