@@ -124,8 +124,9 @@ instances are named ``g_engine_N.u_engine``, because the timer finds no
 instance below a bracketed name when the hierarchy is kept, so the reports
 name them that way. In the same copy of the SPEF, nets that the netlist
 writes under a new name because they bear a port's name without reaching the
-port (``net_out_tdata_0_`` and the like) take that new name, since otherwise
-their parasitics would land on the port's net.
+port (``net_out_tdata_0_`` and the like, 146 nets on an earlier top layout
+and none on the one below) take that new name, since otherwise their
+parasitics would land on the port's net.
 
 The top's BIST constraints leave the engines' BIST enable free, because the
 engine's views are timed in the functional mode. Flat timing holds the Q pins
