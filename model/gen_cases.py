@@ -41,6 +41,7 @@ class Frame:
     raw: dict
     image: np.ndarray
     note: str = ""
+    follows: bool = False
 
 
 # images
@@ -286,13 +287,12 @@ def case_workload():
 
 
 def case_scene():
-    frames = []
-    for engine in range(ENGINES):
-        rng = np.random.default_rng(500 + engine)
-        frames.append(Frame(engine, {"width": 1024, "height": 32, "area_open": 64},
-                            scene(rng, 32, 1024, 12, 8, 20, 0.02),
-                            "smooth blobs on a gradient, 2% noise, gray step 8"))
-    return frames
+    # The rate goal was set on this frame, so every engine gets the same one.
+    rng = np.random.default_rng(500)
+    image = scene(rng, 32, 1024, 12, 8, 20, 0.02)
+    return [Frame(engine, {"width": 1024, "height": 32, "area_open": 64}, image,
+                  "smooth blobs on a gradient, 2% noise, gray step 8")
+            for engine in range(ENGINES)]
 
 
 def exact_random_frame(rng, width, height, image_maker):
@@ -403,7 +403,7 @@ def case_overflow():
                         "ramp of gray x/4 nests 256 nodes"))
     normal = {"width": 64, "height": 8, "area_open": 16, "area_min": 4}
     frames.append(Frame(0, normal, texture(rng, 8, 64, [40, 100, 160], 4, 0.5),
-                        "normal frame after a node-table overflow"))
+                        "normal frame after a node-table overflow", follows=True))
     # Fifteen waiting runs a row fill the store in 16 rows. One run a row would take 128 rows,
     # and the compaction at every row end would then cost about 37,000 cycles a frame.
     for height, note in ((16, "run store exactly full, 16 headers and 240 runs"),
@@ -423,7 +423,7 @@ def case_overflow():
                         np.array([[100] * 8 + [120] * 8], dtype=np.uint8),
                         "frame smaller than area_open opens to its minimum"))
     frames.append(Frame(0, normal, texture(rng, 8, 64, [40, 100, 160], 4, 0.5),
-                        "normal frame after it"))
+                        "normal frame after it", follows=True))
 
     for fresh in (54, 55):
         image = uniform(3, 1024, 0)
@@ -435,7 +435,7 @@ def case_overflow():
         frames.append(Frame(0, {"width": 1024, "height": 3, "area_open": 0}, image,
                             f"100 labels merged in row 1 stay taken in row 2, {fresh} new there"))
     frames.append(Frame(0, normal, texture(rng, 8, 64, [40, 100, 160], 4, 0.5),
-                        "normal frame after it"))
+                        "normal frame after it", follows=True))
     return frames
 
 
@@ -458,11 +458,18 @@ def case_random():
 
 
 def on_every_engine(make_frames):
-    # the directed frames run on every engine at once, so each engine's tables see them
+    """Engine 0's frames go to every engine, each engine starting further into the list, so that
+    the engines work on different frames at once. A frame marked follows stays behind the one
+    before it."""
     def frames():
         made = make_frames()
         first = [frame for frame in made if frame.engine == 0]
-        copies = [dataclasses.replace(frame, engine=engine) for engine in range(1, ENGINES) for frame in first]
+        starts = [index for index, frame in enumerate(first) if not frame.follows]
+        copies = []
+        for engine in range(1, ENGINES):
+            start = starts[engine * len(starts) // ENGINES]
+            turned = first[start:] + first[:start]
+            copies += [dataclasses.replace(frame, engine=engine) for frame in turned]
         return made + copies
     return frames
 
@@ -473,7 +480,7 @@ CASES = {
     "workload": case_workload,
     "scene": case_scene,
     "backpressure": case_backpressure,
-    "config": case_config,
+    "config": on_every_engine(case_config),
     "resets": case_resets,
     "overflow": on_every_engine(case_overflow),
     "random": case_random,

@@ -371,12 +371,30 @@ def case_frames(name):
 
 
 def test_overflow_case_flags():
-    flags = [frame["beats"][-1] & 7 for frame in case_frames("overflow")]
+    first = [frame for frame in case_frames("overflow") if frame["engine"] == 0]
+    flags = [frame["beats"][-1] & 7 for frame in first]
     store = model.FLAG_RUN_STORE
     node = model.FLAG_NODE_TABLE
     assert flags == [node, 0, 0, store, 0, 0, 0, 0, node, 0]
-    peaks = [frame["peaks"] for frame in case_frames("overflow")]
+    peaks = [frame["peaks"] for frame in first]
     assert peaks[2][1] == 256 and peaks[4][1] == 0 and peaks[7][2] == 255
+
+
+@pytest.mark.parametrize("name", ["sizes", "overflow", "directed", "config"])
+def test_every_engine_takes_engine_0_frames_turned(name):
+    import gen_cases
+
+    def key(frame):
+        return frame["image"].tobytes(), tuple(sorted(frame["raw"].items()))
+
+    frames = case_frames(name)
+    first = [key(frame) for frame in frames if frame["engine"] == 0]
+    for engine in range(1, gen_cases.ENGINES):
+        own = [key(frame) for frame in frames if frame["engine"] == engine and key(frame) in first]
+        start = first.index(own[0])
+        assert start > 0 and own == first[start:] + first[:start]
+        # each normal frame after an overflow stays behind it
+        assert name != "overflow" or start not in (1, 6, 9)
 
 
 @pytest.mark.parametrize("name", ["workload", "scene", "backpressure", "resets", "config"])
