@@ -259,6 +259,16 @@ def case_directed():
                             "stability_step": 1, "growth_max": 255}, image,
                         "child of a merged label closes after a new peak takes a label"))
 
+    # Row 1 alternates bright and dark runs under one bright run, each reaching area_open on
+    # its own. Each joins a node of row 0 through its upper neighbours, so the label it took
+    # is given back while the decided walk of its own area is still pending.
+    for period, area_open in (([200, 200, 40, 40, 40, 200, 200, 40], 1), ([200] * 4 + [40] * 2 + [200], 2)):
+        image = uniform(3, 64, 40)
+        image[0, 8:56] = 200
+        image[1, 8:56] = np.resize(period, 48)
+        frames.append(Frame(0, {"width": 64, "height": 3, "area_open": area_open, "area_min": 1}, image,
+                            f"bright and dark runs under one bright run, area_open {area_open}"))
+
     for seed in range(8):
         rng = np.random.default_rng(2000 + seed)
         width = int(rng.integers(16, 41))
