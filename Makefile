@@ -22,6 +22,10 @@ CELL_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdce
 	$(foreach macro,$(MACROS),$(SRAM_MODELS)/$(macro).v) \
 	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 KIT_CELLS_IN_RTL = sg13g2_slgcp_1
+# The testbench runs the macros on its own models, which take the kit's behavioural cores.
+BENCH_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(foreach macro,$(MACROS),tb/models/$(macro).sv) \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 # sources, package first
 RTL_PACKAGES = rtl/mser_pkg.sv
@@ -153,7 +157,7 @@ bench:
 	for run in $(BENCH_RUNS); do \
 		words=$${run//@/ }; \
 		log=build/bench_runs/$$(echo $$words | tr -c 'A-Za-z0-9=\n' '_').log; \
-		$(SIM) $(SIM_FLAGS) $(addprefix $(SIM_LIBRARY) ,$(CELL_MODELS)) -Irtl --top $(BENCH_TOP) $(RTL_FILES) $(BENCH_FILES) \
+		$(SIM) $(SIM_FLAGS) $(addprefix $(SIM_LIBRARY) ,$(BENCH_MODELS)) -Irtl --top $(BENCH_TOP) $(RTL_FILES) $(BENCH_FILES) \
 			$$words +period_ns=6.25 > $$log 2>&1; \
 		if test $$? -eq 0 && tail -1 $$log | grep -q '^BENCH PASS'; then echo "pass $$words"; else echo "FAIL $$words ($$log)"; failed=1; fi; \
 	done; \

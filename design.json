@@ -63,6 +63,7 @@
   "bench": {
     "top": "siderite_mser_tb",
     "files": [
+      "tb/sram_bench_pkg.sv",
       "tb/siderite_mser_tb.sv"
     ],
     "inc": [],

@@ -11,11 +11,14 @@ gds = "build/layout/gds/siderite_mser.gds"
 sources.VDD = [["TopMetal1", 113.690, 1437.740], ["TopMetal1", 568.440, 1437.740], ["TopMetal1", 1023.190, 1437.740], ["TopMetal1", 1477.945, 1437.740], ["TopMetal1", 1932.695, 1437.740]]
 sources.VSS = [["TopMetal1", 341.065, 1437.740], ["TopMetal1", 795.815, 1437.740], ["TopMetal1", 1250.570, 1437.740], ["TopMetal1", 1705.320, 1437.740], ["TopMetal1", 2160.070, 1437.740]]
 
+# The testbench's own models wrap the kit's behavioural cores, to plant faults and follow BIST.
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
 
 [[mode]]
 name = "func"
