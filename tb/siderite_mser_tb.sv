@@ -787,12 +787,54 @@ module siderite_mser_tb;
                      STALL_LIMIT_CYCLES, per_engine(pixels_accepted), per_engine(frames_checked)));
   end
 
-  // sink readiness
-  int ready_percent = 100;
+  // sink readiness, a pattern for each engine
+  localparam int READY_RANDOM = 0;
+  localparam int READY_BURSTS = 1;
+  localparam int READY_STALLS = 2;
+
+  int ready_pattern [ENGINES];
+  int ready_percent [ENGINES];
+  int ready_high [ENGINES];
+  int ready_low [ENGINES];
+  int ready_count [ENGINES];
+
+  function automatic void all_ready(int percent);
+    for (int e = 0; e < ENGINES; e++) begin
+      ready_pattern[e] = READY_RANDOM;
+      ready_percent[e] = percent;
+    end
+  endfunction
+
+  // READY_BURSTS is ready_high cycles ready and ready_low cycles not, READY_STALLS is ready
+  // except for stalls of ready_low cycles that start with ready_percent per mille a cycle
+  function automatic void set_ready(int e, int pattern, int percent, int high = 0, int low = 0);
+    ready_pattern[e] = pattern;
+    ready_percent[e] = percent;
+    ready_high[e] = high;
+    ready_low[e] = low;
+    ready_count[e] = 0;
+  endfunction
+
+  initial
+    all_ready(100);
 
   always @(posedge clk)
     for (int e = 0; e < ENGINES; e++)
-      sink_ready[e] <= ready_percent >= 100 ? 1'b1 : chance(ready_percent);
+      case (ready_pattern[e])
+        READY_BURSTS: begin
+          ready_count[e] = (ready_count[e] + 1) % (ready_high[e] + ready_low[e]);
+          sink_ready[e] <= ready_count[e] < ready_high[e];
+        end
+        READY_STALLS: begin
+          if (ready_count[e] > 0)
+            ready_count[e] -= 1;
+          else if (next_random() % 1000 < ready_percent[e])
+            ready_count[e] = ready_low[e];
+          sink_ready[e] <= ready_count[e] == 0;
+        end
+        default:
+          sink_ready[e] <= ready_percent[e] >= 100 ? 1'b1 : chance(ready_percent[e]);
+      endcase
 
   // overall watchdog
   longint watchdog_cycles = 0;
@@ -809,11 +851,64 @@ module siderite_mser_tb;
       @(negedge clk);
   endtask
 
+  // driver settings for each engine
+  // A driver waits start_delay cycles once its first frame's configuration is in place, and
+  // holds before pixel pause_pixel of job pause_job (the job's length holds after its last
+  // pixel) until pause_release is set.
+  int input_gap [ENGINES];
+  int start_delay [ENGINES];
+  int pause_job [ENGINES];
+  int pause_pixel [ENGINES];
+  bit paused [ENGINES];
+  bit pause_release = 1'b0;
+
+  initial
+    for (int e = 0; e < ENGINES; e++) begin
+      input_gap[e] = 0;
+      start_delay[e] = 0;
+      pause_job[e] = -1;
+      pause_pixel[e] = 0;
+      paused[e] = 1'b0;
+    end
+
+  function automatic void all_gaps(int percent);
+    for (int e = 0; e < ENGINES; e++)
+      input_gap[e] = percent;
+  endfunction
+
+  task automatic hold_at(int e, int j, int k);
+    if (j != pause_job[e] || k != pause_pixel[e] || pause_release)
+      return;
+    drive_valid[e] = 1'b0;
+    paused[e] = 1'b1;
+    while (!pause_release && !driver_abort[e])
+      @(negedge clk);
+    paused[e] = 1'b0;
+  endtask
+
+  function automatic bit all_paused();
+    for (int e = 0; e < ENGINES; e++)
+      if (pause_job[e] >= 0 && !paused[e])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic wait_paused();
+    while (!failed && !all_paused())
+      @(posedge clk);
+  endtask
+
+  function automatic void clear_pauses();
+    for (int e = 0; e < ENGINES; e++)
+      pause_job[e] = -1;
+    pause_release = 1'b0;
+  endfunction
+
   // returns on the falling edge after the pixel was taken
-  task automatic offer_pixel(int e, logic [7:0] value, logic user, logic last, int gap_percent);
+  task automatic offer_pixel(int e, logic [7:0] value, logic user, logic last);
     bit taken;
     low_phase();
-    while (gap_percent > 0 && chance(gap_percent)) begin
+    while (input_gap[e] > 0 && chance(input_gap[e])) begin
       drive_valid[e] = 1'b0;
       @(negedge clk);
       if (driver_abort[e])
@@ -832,7 +927,7 @@ module siderite_mser_tb;
     end while (!taken);
   endtask
 
-  task automatic send_job(int e, int j, int gap_percent);
+  task automatic send_job(int e, int j);
     int width;
     int total;
     logic user;
@@ -844,9 +939,11 @@ module siderite_mser_tb;
     low_phase();
     while (!(held_config[e] == job_config[e][j] && cycle >= config_ready_cycle[e] && !preload_hold[e]) && !driver_abort[e])
       @(negedge clk);
+    for (; start_delay[e] > 0 && !driver_abort[e]; start_delay[e]--)
+      @(negedge clk);
 
     for (int k = 0; k < job_junk[e][j] && !driver_abort[e]; k++)
-      offer_pixel(e, 8'(next_random()), 1'b0, 1'(next_random()), gap_percent);
+      offer_pixel(e, 8'(next_random()), 1'b0, 1'(next_random()));
     if (driver_abort[e])
       return;
 
@@ -857,7 +954,8 @@ module siderite_mser_tb;
       last = k % width == width - 1;
       if (job_mangle[e][j] == MANGLE_TLAST && k == width - 1)
         last = 1'b0;
-      offer_pixel(e, job_pixel(e, j, k), user, last, gap_percent);
+      hold_at(e, j, k);
+      offer_pixel(e, job_pixel(e, j, k), user, last);
       if (driver_abort[e]) begin
         engine_in_frame[e] = 1'b0;
         return;
@@ -871,16 +969,17 @@ module siderite_mser_tb;
         engine_in_frame[e] = 1'b1;
       end
     end
-    engine_in_frame[e] = 1'b0;
     job_last_cycle[e][j] = cycle;
     last_pixel_time[e] = $realtime;
     drive_valid[e] = 1'b0;
     drive_user[e] = 1'b0;
     drive_last[e] = 1'b0;
+    hold_at(e, j, total);
+    engine_in_frame[e] = 1'b0;
     jobs_sent[e] += 1;
   endtask
 
-  task automatic start_drivers(int first_job [ENGINES], int last_job [ENGINES], int gap_percent);
+  task automatic start_drivers(int first_job [ENGINES], int last_job [ENGINES]);
     for (int e = 0; e < ENGINES; e++) begin
       if (first_job[e] <= last_job[e]) begin
         drivers_busy += 1;
@@ -888,10 +987,9 @@ module siderite_mser_tb;
           automatic int engine = e;
           automatic int first = first_job[e];
           automatic int final_job = last_job[e];
-          automatic int gap = gap_percent;
           begin
             for (int j = first; j <= final_job && !failed && !driver_abort[engine]; j++)
-              send_job(engine, j, gap);
+              send_job(engine, j);
             drivers_busy -= 1;
           end
         join_none
@@ -901,11 +999,6 @@ module siderite_mser_tb;
 
   task automatic wait_outputs_done();
     while (!failed && (drivers_busy > 0 || queued_frames() > 0))
-      @(posedge clk);
-  endtask
-
-  task automatic wait_accepted(int e, int count);
-    while (!failed && pixels_accepted[e] < count)
       @(posedge clk);
   endtask
 
@@ -1155,7 +1248,7 @@ module siderite_mser_tb;
   endfunction
 
   // every run that only sends its case's frames
-  task automatic run_case(int gap_percent, int junk, bit mangle);
+  task automatic run_case(int junk, bit mangle);
     int first [ENGINES];
     int last [ENGINES];
     int smallest;
@@ -1183,7 +1276,7 @@ module siderite_mser_tb;
     fork
       ring_scheduler();
     join_none
-    start_drivers(first, last, gap_percent);
+    start_drivers(first, last);
     wait_outputs_done();
     scheduler_stop = 1'b1;
   endtask
@@ -1194,8 +1287,13 @@ module siderite_mser_tb;
       for (int f = 0; f < frame_count[e]; f++)
         if (frame_lost[e][f])
           fail($sformatf("case: engine %0d frame %0d of this run exceeds the engine's capacity", e, f));
-    ready_percent = 100;
-    run_case(0, 0, 1'b0);
+    all_ready(100);
+    all_gaps(0);
+    // The scene engines start 131 cycles apart, so that none works in step with another.
+    if (scene)
+      for (int e = 0; e < ENGINES; e++)
+        start_delay[e] = 131 * e;
+    run_case(0, 1'b0);
     if (scene && !failed) begin
       rate = slowest_rate();
       $display("FIGURE scene_pixels_per_kcycle %0d", rate);
@@ -1212,10 +1310,10 @@ module siderite_mser_tb;
     logic [7:0] captured [RING_BYTES];
     int first [ENGINES];
     int last [ENGINES];
-    int last_frame;
-    int again;
-    ready_percent = 100;
-    run_case(0, 0, 1'b0);
+    all_gaps(0);
+    for (int e = 0; e < ENGINES; e++)
+      set_ready(e, READY_RANDOM, e % 2 == 0 ? 100 : 60);
+    run_case(0, 1'b0);
     if (failed)
       return;
     $display("configuration updates inside a frame: %0d, followed by a back-to-back frame: %0d",
@@ -1227,56 +1325,87 @@ module siderite_mser_tb;
     if (failed)
       return;
 
-    // ring_update together with ring_shift changes nothing, so the last frame comes out again
+    // ring_update together with ring_shift changes nothing, so every engine's last frame comes out again
     for (int e = 0; e < ENGINES; e++) begin
       held_image[e] = held_config[e];
       other_image[e] = job_count[e] > 0 && job_config[e][0] != held_config[e] ? job_config[e][0] : reset_config;
     end
     ring_shift_image(other_image, captured, 1'b1);
     ring_shift_image(held_image, captured);
-    last_frame = job_count[0] - 1;
-    again = add_case_job(0, job_frame[0][last_frame], MANGLE_NONE, 0);
     for (int e = 0; e < ENGINES; e++) begin
-      first[e] = 1;
-      last[e] = 0;
+      first[e] = add_case_job(e, job_frame[e][job_count[e] - 1], MANGLE_NONE, 0);
+      last[e] = first[e];
     end
-    first[0] = again;
-    last[0] = again;
-    start_drivers(first, last, 0);
+    start_drivers(first, last);
     wait_outputs_done();
   endtask
 
+  task automatic release_pauses();
+    pause_release = 1'b1;
+    for (int e = 0; e < ENGINES; e++)
+      while (paused[e])
+        @(negedge clk);
+    clear_pauses();
+  endtask
+
+  // Each engine is held at a phase of its own when a reset comes: inside a row, at the end
+  // of its second row, after the frame's last pixel, and three pixels into the frame.
+  function automatic void set_phases(int job [ENGINES], int round);
+    int width;
+    int total;
+    for (int e = 0; e < ENGINES; e++) begin
+      width = job_width[e][job[e]];
+      total = job_sent_pixels[e][job[e]];
+      pause_job[e] = job[e];
+      case ((e + round) % 4)
+        0: pause_pixel[e] = total / 2 + width / 3;
+        1: pause_pixel[e] = 2 * width;
+        2: pause_pixel[e] = total;
+        default: pause_pixel[e] = 3;
+      endcase
+    end
+  endfunction
+
   // every engine's frame cut by rst_n and sent again
-  task automatic interrupt_with_rst_n(int job_cut [ENGINES], int job_again [ENGINES]);
+  task automatic interrupt_with_rst_n(int job_cut [ENGINES], int job_again [ENGINES], int round);
     int first [ENGINES];
     int last [ENGINES];
-    ready_percent = 50;
+    all_ready(50);
     for (int e = 0; e < ENGINES; e++) begin
       first[e] = job_cut[e];
       last[e] = job_cut[e];
       pixels_accepted[e] = 0;
     end
-    start_drivers(first, last, 0);
-    wait_accepted(0, job_width[0][job_cut[0]] * job_height[0][job_cut[0]] / 2);
+    set_phases(job_cut, round);
+    start_drivers(first, last);
 
-    // assert between edges, with beats waiting at the sink
-    ready_percent = 0;
+    // A held engine's sink stops at once, so its beats are still waiting when rst_n falls.
+    while (!failed && !all_paused()) begin
+      for (int e = 0; e < ENGINES; e++)
+        if (paused[e])
+          set_ready(e, READY_RANDOM, 0);
+      @(posedge clk);
+    end
+
+    // assert between edges
+    all_ready(0);
     repeat (4) @(posedge clk);
     #(period_ns * 0.4);
     rst_n = 1'b0;
-    $display("%0d ns: rst_n asserted, engine 0 has taken %0d pixels, %0d engines have a beat waiting",
-             $time, pixels_accepted[0], $countones(out_tvalid));
+    $display("%0d ns: rst_n asserted, pixels taken%s, %0d engines have a beat waiting",
+             $time, per_engine(pixels_accepted), $countones(out_tvalid));
     for (int e = 0; e < ENGINES; e++)
       driver_abort[e] = 1'b1;
     while (drivers_busy > 0)
       @(posedge clk);
+    clear_pauses();
     for (int e = 0; e < ENGINES; e++) begin
       driver_abort[e] = 1'b0;
       first[e] = job_again[e];
       last[e] = job_again[e];
     end
-    ready_percent = 100;
-    start_drivers(first, last, 0);
+    all_ready(100);
+    start_drivers(first, last);
     repeat (5) @(posedge clk);
     #(period_ns * 0.6);
     rst_n = 1'b1;
@@ -1305,7 +1434,7 @@ module siderite_mser_tb;
     for (int e = 0; e < ENGINES; e++)
       image[e] = job_config[e][cut[e]];
     ring_program(image);
-    interrupt_with_rst_n(cut, again);
+    interrupt_with_rst_n(cut, again, 0);
     if (failed)
       return;
 
@@ -1316,14 +1445,14 @@ module siderite_mser_tb;
       again[e] += 2;
     end
     ring_program(image);
-    interrupt_with_rst_n(cut, again);
+    interrupt_with_rst_n(cut, again, 1);
   endtask
 
-  // ring_rst_n alone, mid-frame. The next frame runs on the reset values and so is
-  // 1024 x 1024: three rows of one-pixel peaks show the width and, with area_open 0, every
-  // run released at once with its own gray. rst_n then drops that frame, because a whole one
-  // would take a million cycles.
-  task automatic interrupt_with_ring_rst_n(int job_cut, int job_peaks, engine_config_t next_image [ENGINES]);
+  // ring_rst_n alone, mid-frame, each engine at another point of its frame. The next frame
+  // runs on the reset values and so is 1024 x 1024: three rows of one-pixel peaks show the
+  // width and, with area_open 0, every run released at once with its own gray. rst_n then
+  // drops that frame, because a whole one would take a million cycles.
+  task automatic interrupt_with_ring_rst_n(int job_cut, int job_peaks, engine_config_t next_image [ENGINES], int round);
     logic [7:0] captured [RING_BYTES];
     int first [ENGINES];
     int last [ENGINES];
@@ -1340,20 +1469,23 @@ module siderite_mser_tb;
       inverse_image[e] = ~reset_config;
     ring_shift_image(inverse_image, captured);
 
-    ready_percent = 70;
+    all_ready(70);
     for (int e = 0; e < ENGINES; e++) begin
       first[e] = job_cut;
       last[e] = job_peaks;
       pixels_accepted[e] = 0;
+      pause_job[e] = job_cut;
+      pause_pixel[e] = job_sent_pixels[e][job_cut] * ((e + round) % ENGINES + 1) / (ENGINES + 2);
     end
-    start_drivers(first, last, 0);
-    wait_accepted(0, job_sent_pixels[0][job_cut] / 3);
+    start_drivers(first, last);
+    wait_paused();
+    release_pauses();
     ring_pulse_update();
 
     @(posedge ring_clk);
     #13.0;
     ring_rst_n = 1'b0;
-    $display("%0d ns: ring_rst_n asserted, engine 0 has taken %0d pixels", $time, pixels_accepted[0]);
+    $display("%0d ns: ring_rst_n asserted, pixels taken%s", $time, per_engine(pixels_accepted));
     repeat (3) @(posedge ring_clk);
     #17.0;
     ring_rst_n = 1'b1;
@@ -1440,13 +1572,13 @@ module siderite_mser_tb;
       next_image[e] = job_config[e][2];
     end
     ring_program(image);
-    interrupt_with_ring_rst_n(0, 1, next_image);
+    interrupt_with_ring_rst_n(0, 1, next_image, 0);
     if (failed)
       return;
 
     ring_program(image);
     ring_program(next_image);
-    interrupt_with_ring_rst_n(2, 3, image);
+    interrupt_with_ring_rst_n(2, 3, image, 2);
     if (failed)
       return;
 
@@ -1456,9 +1588,10 @@ module siderite_mser_tb;
       first[e] = 4;
       last[e] = 4;
     end
-    start_drivers(first, last, 0);
+    start_drivers(first, last);
     wait_outputs_done();
   endtask
+
 
   task automatic run_tap();
     engine_config_t image [ENGINES];
@@ -1476,7 +1609,7 @@ module siderite_mser_tb;
       end else
         image[e] = reset_config;
     set_watchdog(400000);
-    ready_percent = 100;
+    all_ready(100);
     tck_enable = 1'b1;
 
     tap_reset();
@@ -1563,7 +1696,7 @@ module siderite_mser_tb;
       first[e] = 0;
       last[e] = job_count[e] > 0 ? 0 : -1;
     end
-    start_drivers(first, last, 0);
+    start_drivers(first, last);
     wait_outputs_done();
 
     // rst_n clears done
@@ -1592,14 +1725,52 @@ module siderite_mser_tb;
       first[e] = 1;
       last[e] = job_count[e] - 1;
     end
-    start_drivers(first, last, 0);
+    start_drivers(first, last);
     wait_outputs_done();
     $display("%0d ns: frame checked with test_mode high", $time);
   endtask
 
+
+  // Engine 0 keeps each run's settings as they were with one engine, and the others
+  // take a sink pattern and input gaps of their own.
+  function automatic void engine_settings();
+    for (int e = 0; e < ENGINES; e++)
+      case (test_name)
+        "backpressure":
+          case (e % 4)
+            0: begin set_ready(e, READY_RANDOM, 50); input_gap[e] = 40; end
+            1: begin set_ready(e, READY_BURSTS, 0, 3, 5); input_gap[e] = 10; end
+            2: begin set_ready(e, READY_STALLS, 4, 0, 300); input_gap[e] = 60; end
+            default: begin set_ready(e, READY_BURSTS, 0, 1, 1); input_gap[e] = 25; end
+          endcase
+        "overflow", "sizes":
+          case (e % 4)
+            0: begin set_ready(e, READY_RANDOM, 100); input_gap[e] = 0; end
+            1: begin set_ready(e, READY_RANDOM, 100); input_gap[e] = 10; end
+            2: begin set_ready(e, READY_RANDOM, 85); input_gap[e] = 0; end
+            default: begin set_ready(e, READY_BURSTS, 0, 7, 1); input_gap[e] = 5; end
+          endcase
+        "directed":
+          case (e % 4)
+            0: begin set_ready(e, READY_RANDOM, 90); input_gap[e] = 5; end
+            1: begin set_ready(e, READY_RANDOM, 70); input_gap[e] = 15; end
+            2: begin set_ready(e, READY_STALLS, 2, 0, 150); input_gap[e] = 0; end
+            default: begin set_ready(e, READY_RANDOM, 100); input_gap[e] = 0; end
+          endcase
+        "random":
+          case (e % 4)
+            0: begin set_ready(e, READY_RANDOM, 80); input_gap[e] = 10; end
+            1: begin set_ready(e, READY_RANDOM, 95); input_gap[e] = 30; end
+            2: begin set_ready(e, READY_BURSTS, 0, 2, 2); input_gap[e] = 0; end
+            default: begin set_ready(e, READY_RANDOM, 60); input_gap[e] = 5; end
+          endcase
+        default: begin
+        end
+      endcase
+  endfunction
+
   // main sequence
   initial begin
-    int gap;
     make_reset_config();
     if (!$value$plusargs("test=%s", test_name)) begin
       fail("no +test= given");
@@ -1619,38 +1790,31 @@ module siderite_mser_tb;
     load_case(case_name);
     power_up();
 
+    engine_settings();
     if (!failed)
       case (test_name)
         "workload": run_throughput(1'b0);
         "scene": run_throughput(1'b1);
-        "backpressure": begin
-          ready_percent = 50;
-          run_case(40, 3, 1'b0);
-        end
+        "backpressure": run_case(3, 1'b0);
         "config": run_config();
         "reset_clk": run_reset_clk();
         "reset_ring": run_reset_ring();
-        "overflow", "sizes": begin
-          ready_percent = 100;
-          run_case(0, 0, 1'b0);
-        end
-        "directed": begin
-          ready_percent = 90;
-          run_case(5, 2, 1'b1);
-        end
-        "random": begin
-          ready_percent = 80;
-          run_case(10, 0, 1'b0);
-        end
+        "overflow", "sizes", "random": run_case(0, 1'b0);
+        "directed": run_case(2, 1'b1);
         "tap": run_tap();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 
+    // every engine has had frames of its own
+    for (int e = 0; e < ENGINES && !failed; e++)
+      if (frames_checked[e] == 0)
+        fail($sformatf("engine %0d: no frame checked in this run", e));
+
     // a beat after the last frame fails as a beat with no frame open
     repeat (QUIET_CYCLES) @(posedge clk);
     if (!failed) begin
-      $display("%0d frames and %0d beats checked in %0d cycles", sum(frames_checked),
-               beats_checked, cycle);
+      $display("%0d frames (by engine%s) and %0d beats checked in %0d cycles", sum(frames_checked),
+               per_engine(frames_checked), beats_checked, cycle);
       $display("BENCH PASS");
       $finish;
     end
