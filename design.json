@@ -83,7 +83,8 @@
       "+test=sizes",
       "+test=directed +seed=3",
       "+test=random +seed=4",
-      "+test=tap"
+      "+test=tap",
+      "+test=tap +sram_fault=stuck:0.u_line_ram:100:37:1,coupling:1.u_node_bank1:200:3:rise:17:30:0,stuck:2.u_run_ram:255:0:0"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1593,6 +1593,83 @@ module siderite_mser_tb;
   endtask
 
 
+  // memory BIST as the macros saw it
+  localparam int ENGINE_MACROS = 5;
+
+  function automatic string macro_name(int n);
+    case (n)
+      0: return "u_node_bank0";
+      1: return "u_node_bank1";
+      2: return "u_node_bank2";
+      3: return "u_run_ram";
+      default: return "u_line_ram";
+    endcase
+  endfunction
+
+  int march_before [sram_bench_pkg::MOST_MACROS];
+
+  function automatic void march_mark();
+    for (int m = 0; m < sram_bench_pkg::macro_count; m++)
+      march_before[m] = sram_bench_pkg::march_passes[m];
+  endfunction
+
+  // every macro of every engine took exactly one more whole March C- on its BIST port
+  function automatic void march_check(string when);
+    int m;
+    if (sram_bench_pkg::macro_count != ENGINE_MACROS * ENGINES) begin
+      fail($sformatf("%0d SRAM models report, %0d expected, so the macros do not run on the models in tb/models",
+                     sram_bench_pkg::macro_count, ENGINE_MACROS * ENGINES));
+      return;
+    end
+    for (int e = 0; e < ENGINES; e++)
+      for (int n = 0; n < ENGINE_MACROS; n++) begin
+        m = sram_bench_pkg::find_macro(e, macro_name(n));
+        if (m < 0)
+          fail($sformatf("engine %0d %s: no SRAM model reports for it", e, macro_name(n)));
+        else if (sram_bench_pkg::march_error[m] != "")
+          fail($sformatf("engine %0d %s: BIST port out of March C- order %s: %s", e, macro_name(n), when,
+                         sram_bench_pkg::march_error[m]));
+        else if (sram_bench_pkg::march_passes[m] != march_before[m] + 1)
+          fail($sformatf("engine %0d %s: %0d whole March C- runs at its BIST port %s, one expected (%0d accesses, %0d cut short)",
+                         e, macro_name(n), sram_bench_pkg::march_passes[m] - march_before[m], when,
+                         sram_bench_pkg::march_accesses[m], sram_bench_pkg::march_cuts[m]));
+        if (failed)
+          return;
+      end
+    m = sram_bench_pkg::find_macro(0, macro_name(0));
+    $display("%0d ns: BIST %s: each of the %0d macros took one whole March C- in element order, background %h",
+             $time, when, ENGINE_MACROS * ENGINES, sram_bench_pkg::march_background[m]);
+  endfunction
+
+  // an engine with a planted fault must fail, the others pass
+  function automatic logic [2*ENGINES-1:0] expected_status();
+    logic [2*ENGINES-1:0] status;
+    status = {ENGINES{2'b11}};
+    for (int f = 0; f < sram_bench_pkg::fault_count; f++)
+      if (sram_bench_pkg::fault_engine[f] < ENGINES)
+        status[2 * sram_bench_pkg::fault_engine[f] + 1] = 1'b0;
+    return status;
+  endfunction
+
+  // A fault that no model took, or that never changed a cell, leaves BIST nothing to find.
+  function automatic void fault_check();
+    if (sram_bench_pkg::plan_error != "") begin
+      fail(sram_bench_pkg::plan_error);
+      return;
+    end
+    for (int f = 0; f < sram_bench_pkg::fault_count; f++) begin
+      if (sram_bench_pkg::fault_hosts[f] != 1)
+        fail($sformatf("fault %s: %0d SRAM models took it, one expected", sram_bench_pkg::fault_text(f),
+                       sram_bench_pkg::fault_hosts[f]));
+      else if (sram_bench_pkg::fault_acts[f] == 0)
+        fail($sformatf("fault %s never changed a cell", sram_bench_pkg::fault_text(f)));
+      else
+        $display("fault %s: changed a cell %0d times", sram_bench_pkg::fault_text(f), sram_bench_pkg::fault_acts[f]);
+      if (failed)
+        return;
+    end
+  endfunction
+
   task automatic run_tap();
     engine_config_t image [ENGINES];
     logic [2*ENGINES-1:0] status;
@@ -1633,6 +1710,7 @@ module siderite_mser_tb;
       drive_last[e] = 1'b0;
     end
     stall_watch = 1'b0;
+    march_mark();
     tap_instruction(IR_MBIST_START);
     tap_scan_dr(1, 64'h1, unused);
     repeat (20) @(posedge clk);
@@ -1647,8 +1725,14 @@ module siderite_mser_tb;
       polls += 1;
     end while ((status & {ENGINES{2'b01}}) !== {ENGINES{2'b01}} && polls < 4000 && !failed);
     $display("%0d ns: BIST status %b after %0d reads", $time, status, polls);
-    if (status !== {ENGINES{2'b11}})
-      fail($sformatf("TAP: BIST status %b, every engine must be done and pass", status));
+    if (sram_bench_pkg::fault_count > 0)
+      fault_check();
+    if (failed)
+      return;
+    if (status !== expected_status())
+      fail($sformatf("TAP: BIST status %b, expected %b (every engine done, and passed unless a fault is planted in it)",
+                     status, expected_status()));
+    march_check("with pixels offered");
     repeat (4) @(posedge clk);
     @(negedge clk);
     for (int e = 0; e < ENGINES; e++) begin
@@ -1662,7 +1746,15 @@ module siderite_mser_tb;
       drive_valid[e] = 1'b0;
     end
 
+    // planted faults end the run here, since the engines are no longer expected to work
+    if (sram_bench_pkg::fault_count > 0) begin
+      if (!failed)
+        $display("%0d ns: BIST reports the planted faults, status %b", $time, status);
+      return;
+    end
+
     // second BIST, with trst_n alone while it runs
+    march_mark();
     tap_instruction(IR_MBIST_START);
     tap_scan_dr(1, 64'h1, unused);
     repeat (20) @(posedge clk);
@@ -1689,6 +1781,7 @@ module siderite_mser_tb;
     tap_status(status);
     if (status !== {ENGINES{2'b11}})
       fail($sformatf("TAP: BIST status %b after trst_n during the run, every engine must be done and pass", status));
+    march_check("after trst_n during the run");
     stall_watch = 1'b1;
 
     // engines work after BIST
@@ -1786,6 +1879,13 @@ module siderite_mser_tb;
         default: case_name = test_name;
       endcase
     $display("test %s, case %s, seed %0d, clk period %.3f ns", test_name, case_name, seed, period_ns);
+    sram_bench_pkg::read_plan();
+    if (sram_bench_pkg::plan_error != "")
+      fail(sram_bench_pkg::plan_error);
+    if (sram_bench_pkg::fault_count > 0 && test_name != "tap")
+      fail("+sram_fault is for +test=tap");
+    for (int f = 0; f < sram_bench_pkg::fault_count; f++)
+      $display("fault planted: %s", sram_bench_pkg::fault_text(f));
 
     load_case(case_name);
     power_up();
@@ -1805,10 +1905,11 @@ module siderite_mser_tb;
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 
-    // every engine has had frames of its own
-    for (int e = 0; e < ENGINES && !failed; e++)
-      if (frames_checked[e] == 0)
-        fail($sformatf("engine %0d: no frame checked in this run", e));
+    // every engine has had frames of its own, unless planted faults stopped the run after BIST
+    if (sram_bench_pkg::fault_count == 0)
+      for (int e = 0; e < ENGINES && !failed; e++)
+        if (frames_checked[e] == 0)
+          fail($sformatf("engine %0d: no frame checked in this run", e));
 
     // a beat after the last frame fails as a beat with no frame open
     repeat (QUIET_CYCLES) @(posedge clk);
