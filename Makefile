@@ -192,7 +192,7 @@ reset-check:
 
 bist-gates:
 	python3 scripts/bist_gates.py --netlist $(CHECK_NETLIST) --out $(CHECK_DIR)/bist$(if $(BIST_CORRUPT_WORD),_corrupt) \
-		--library-flag=$(SIM_LIBRARY) --models $(CELL_MODELS) \
+		--library-flag=$(SIM_LIBRARY) --models $(BENCH_MODELS) \
 		$(if $(BIST_CORRUPT_WORD),--corrupt $(BIST_CORRUPT_MODEL):$(BIST_CORRUPT_WORD)) \
 		-- $(SIM) $(SIM_FLAGS) $(SIM_NETLIST_FLAGS) --top $(BENCH_TOP) $(RTL_PACKAGES) $(BENCH_FILES) $(BIST_RUN)
 

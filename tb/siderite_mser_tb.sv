@@ -1607,15 +1607,27 @@ module siderite_mser_tb;
   endfunction
 
   int march_before [sram_bench_pkg::MOST_MACROS];
+  int wrong_reads_before [sram_bench_pkg::MOST_MACROS];
 
   function automatic void march_mark();
-    for (int m = 0; m < sram_bench_pkg::macro_count; m++)
+    for (int m = 0; m < sram_bench_pkg::macro_count; m++) begin
       march_before[m] = sram_bench_pkg::march_passes[m];
+      wrong_reads_before[m] = sram_bench_pkg::march_wrong_reads[m];
+    end
   endfunction
 
-  // every macro of every engine took exactly one more whole March C- on its BIST port
+  function automatic bit has_fault(int m);
+    for (int f = 0; f < sram_bench_pkg::fault_count; f++)
+      if (sram_bench_pkg::hosts_fault(m, f))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Every macro of every engine took exactly one more whole March C- on its BIST port, and
+  // read back what March C- expects unless a fault is planted in it.
   function automatic void march_check(string when);
     int m;
+    int wrong;
     if (sram_bench_pkg::macro_count != ENGINE_MACROS * ENGINES) begin
       fail($sformatf("%0d SRAM models report, %0d expected, so the macros do not run on the models in tb/models",
                      sram_bench_pkg::macro_count, ENGINE_MACROS * ENGINES));
@@ -1635,9 +1647,18 @@ module siderite_mser_tb;
                          sram_bench_pkg::march_accesses[m], sram_bench_pkg::march_cuts[m]));
         if (failed)
           return;
+        wrong = sram_bench_pkg::march_wrong_reads[m] - wrong_reads_before[m];
+        if (has_fault(m) && wrong == 0)
+          fail($sformatf("engine %0d %s: every read of BIST %s came back right despite the planted fault", e, macro_name(n), when));
+        else if (!has_fault(m) && wrong > 0)
+          fail($sformatf("engine %0d %s: %0d wrong reads in BIST %s", e, macro_name(n), wrong, when));
+        else if (wrong > 0)
+          $display("engine %0d %s: %0d wrong reads in BIST %s, as its fault makes them", e, macro_name(n), wrong, when);
+        if (failed)
+          return;
       end
     m = sram_bench_pkg::find_macro(0, macro_name(0));
-    $display("%0d ns: BIST %s: each of the %0d macros took one whole March C- in element order, background %h",
+    $display("%0d ns: BIST %s: each of the %0d macros took one whole March C- in element order, background %h, and read back right unless faulty",
              $time, when, ENGINE_MACROS * ENGINES, sram_bench_pkg::march_background[m]);
   endfunction
 
@@ -1664,7 +1685,7 @@ module siderite_mser_tb;
       else if (sram_bench_pkg::fault_acts[f] == 0)
         fail($sformatf("fault %s never changed a cell", sram_bench_pkg::fault_text(f)));
       else
-        $display("fault %s: changed a cell %0d times", sram_bench_pkg::fault_text(f), sram_bench_pkg::fault_acts[f]);
+        $display("fault %s: %0d cell changes", sram_bench_pkg::fault_text(f), sram_bench_pkg::fault_acts[f]);
       if (failed)
         return;
     end

@@ -1,5 +1,3 @@
-// Shared between the testbench and its SRAM macro models (tb/models/): the faults that
-// +sram_fault plants, and what each model saw on its BIST port.
 package sram_bench_pkg;
 
   localparam int MOST_MACROS = 64;
@@ -38,6 +36,7 @@ package sram_bench_pkg;
   int march_passes [MOST_MACROS];
   int march_cuts [MOST_MACROS];
   int march_accesses [MOST_MACROS];
+  int march_wrong_reads [MOST_MACROS];
   string march_error [MOST_MACROS];
   logic [63:0] march_background [MOST_MACROS];
 
@@ -180,6 +179,7 @@ package sram_bench_pkg;
     march_passes[m] = 0;
     march_cuts[m] = 0;
     march_accesses[m] = 0;
+    march_wrong_reads[m] = 0;
     march_error[m] = "";
     march_background[m] = 'x;
 
@@ -223,7 +223,8 @@ package sram_bench_pkg;
   endfunction
 
   // Follows one macro's BIST port access by access. Any background is taken, as long as
-  // every w1 writes the inverse of what the first w0 wrote.
+  // every w1 writes the inverse of what the first w0 wrote, and each read must return the
+  // value that its element expects.
   class march_watch;
     int macro;
     int width;
@@ -234,12 +235,16 @@ package sram_bench_pkg;
     int direction;
     bit background_known;
     logic [63:0] background;
+    logic [63:0] mask;
+    bit read_due;
+    logic [63:0] read_expected;
     bit failed;
 
     function new(int macro_index, int data_bits, int word_count);
       macro = macro_index;
       width = data_bits;
       words = word_count;
+      mask = width >= 64 ? '1 : (64'd1 << width) - 64'd1;
       restart();
     endfunction
 
@@ -249,6 +254,7 @@ package sram_bench_pkg;
       operation = 0;
       direction = 0;
       background_known = 1'b0;
+      read_due = 1'b0;
       failed = 1'b0;
     endfunction
 
@@ -260,7 +266,6 @@ package sram_bench_pkg;
 
     function void access(bit write, logic [7:0] address, logic [63:0] data);
       int expected;
-      logic [63:0] mask;
       logic [63:0] wanted;
       if (macro < 0 || failed)
         return;
@@ -283,19 +288,22 @@ package sram_bench_pkg;
                         write ? "write" : "read", address, march_operation(element, operation), expected));
         return;
       end
+      wanted = march_value[element][operation] ? ~background & mask : background;
       if (write) begin
-        mask = width >= 64 ? '1 : (64'd1 << width) - 64'd1;
         if (!background_known) begin
           background = data & mask;
           background_known = 1'b1;
           march_background[macro] = background;
+          wanted = background;
         end
-        wanted = march_value[element][operation] ? ~background & mask : background;
         if ((data & mask) !== wanted) begin
           error($sformatf("element %0d: w%0d at word %0d writes %h, the background is %h", element,
                           march_value[element][operation], address, data & mask, background));
           return;
         end
+      end else begin
+        read_due = 1'b1;
+        read_expected = wanted;
       end
       operation += 1;
       if (operation == march_length[element]) begin
@@ -308,6 +316,15 @@ package sram_bench_pkg;
             march_passes[macro] += 1;
         end
       end
+    endfunction
+
+    // read data, on the falling edge after the read
+    function void read_back(logic [63:0] data);
+      if (!read_due)
+        return;
+      read_due = 1'b0;
+      if ((data & mask) !== read_expected)
+        march_wrong_reads[macro] += 1;
     endfunction
 
     // BIST enable fell

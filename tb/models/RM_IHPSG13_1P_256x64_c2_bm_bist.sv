@@ -1,5 +1,3 @@
-// The kit's behavioural core with the testbench's own hooks: faults from +sram_fault are
-// applied to the core's array, and every BIST access is followed against March C-.
 module RM_IHPSG13_1P_256x64_c2_bm_bist (
   input A_CLK,
   input A_MEN,
@@ -67,11 +65,9 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
       return;
     end
     aggressor = u_core.memory[sram_bench_pkg::fault_aggressor_address[f]][sram_bench_pkg::fault_aggressor_bit[f]];
-    if (aggressor_last[f] === !sram_bench_pkg::fault_rise[f] && aggressor === sram_bench_pkg::fault_rise[f]) begin
-      if (value == sram_bench_pkg::VALUE_FLIP)
-        u_core.memory[address][position] = ~u_core.memory[address][position];
-      else
-        u_core.memory[address][position] = 1'(value);
+    if (aggressor_last[f] === !sram_bench_pkg::fault_rise[f] && aggressor === sram_bench_pkg::fault_rise[f]
+        && (value == sram_bench_pkg::VALUE_FLIP || u_core.memory[address][position] !== 1'(value))) begin
+      u_core.memory[address][position] = value == sram_bench_pkg::VALUE_FLIP ? ~u_core.memory[address][position] : 1'(value);
       sram_bench_pkg::fault_acts[f] += 1;
     end
     aggressor_last[f] = aggressor;
@@ -91,5 +87,9 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
       bist_seen = 1'b0;
       watch.stop();
     end
+
+  always @(negedge A_BIST_CLK)
+    if (A_BIST_EN === 1'b1)
+      watch.read_back(64'(A_DOUT));
 
 endmodule

@@ -1,4 +1,3 @@
-// The kit's behavioural core with the testbench's own hooks, as in the single-port model.
 module RM_IHPSG13_2P_256x32_c2_bm_bist (
   input A_CLK,
   input A_MEN,
@@ -83,11 +82,9 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
       return;
     end
     aggressor = u_core.mem_arr[sram_bench_pkg::fault_aggressor_address[f]][sram_bench_pkg::fault_aggressor_bit[f]];
-    if (aggressor_last[f] === !sram_bench_pkg::fault_rise[f] && aggressor === sram_bench_pkg::fault_rise[f]) begin
-      if (value == sram_bench_pkg::VALUE_FLIP)
-        u_core.mem_arr[address][position] = ~u_core.mem_arr[address][position];
-      else
-        u_core.mem_arr[address][position] = 1'(value);
+    if (aggressor_last[f] === !sram_bench_pkg::fault_rise[f] && aggressor === sram_bench_pkg::fault_rise[f]
+        && (value == sram_bench_pkg::VALUE_FLIP || u_core.mem_arr[address][position] !== 1'(value))) begin
+      u_core.mem_arr[address][position] = value == sram_bench_pkg::VALUE_FLIP ? ~u_core.mem_arr[address][position] : 1'(value);
       sram_bench_pkg::fault_acts[f] += 1;
     end
     aggressor_last[f] = aggressor;
@@ -107,6 +104,10 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
       bist_seen = 1'b0;
       watch.stop();
     end
+
+  always @(negedge A_BIST_CLK)
+    if (A_BIST_EN === 1'b1)
+      watch.read_back(64'(A_DOUT));
 
   // port B stays idle while port A runs BIST
   always @(posedge B_CLK or posedge B_BIST_CLK)
