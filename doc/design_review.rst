@@ -6,10 +6,11 @@ started. Each finding below was shown with a concrete failing case, and the
 fix is now part of the specification. DR-24 records the change of the engine
 count that followed the first synthesis. Coverage names the testbench run
 (``test=``) and the reference-model case that exercise the case, or the run
-record in ``runs/``. The testbench has eleven runs: ``workload``, ``scene``,
+record in ``runs/``. The testbench has twelve runs: ``workload``, ``scene``,
 ``backpressure``, ``config``, ``reset_clk``, ``reset_ring``, ``overflow``,
-``sizes``, ``directed``, ``random`` and ``tap``. Coverage that has not been
-run yet is marked planned.
+``sizes``, ``directed``, ``random``, ``tap``, and ``tap`` with faults planted
+in the SRAM models (Testbench, Runs). Coverage that has not been run yet is
+marked planned.
 
 .. list-table::
    :header-rows: 1

@@ -29,9 +29,11 @@ fails the target.
        ``tdo`` are never unknown from the assertion of the resets to 400
        ``clk`` cycles after ``rst_n`` rises
    * - ``make bist-gates``
-     - netlist of ``CHECK_STAGE`` with the kit's cell and SRAM models, from X
+     - netlist of ``CHECK_STAGE`` with the kit's cell models and the
+       testbench's SRAM models, from X
      - the testbench's ``+test=tap`` run
-     - the run ends in ``BENCH PASS`` after reporting a BIST status
+     - the run ends in ``BENCH PASS`` after reporting a BIST status, with
+       every macro having taken March C- in order
 
 The scan check reads each chain's clock, ports, length and register order
 from ``scan_chains.json`` of the stage, or of ``stitch`` where the stage has
@@ -56,8 +58,10 @@ node table's registers whenever ``rst_n`` is high, which fails on registers
 that no reset has reached.
 
 ``BIST_CORRUPT_WORD=N`` runs the BIST target on a copy of the single-port SRAM
-model (``BIST_CORRUPT_MODEL`` names another) whose writes to word N come back
-with bit 0 inverted.
+core model (``BIST_CORRUPT_MODEL`` names another) whose writes to word N come
+back with bit 0 inverted. ``BIST_RUN`` can also take the testbench's
+``+sram_fault``, which plants stuck-at and coupling faults in chosen macros
+and expects BIST to fail on their engines alone.
 
 Results
 -------

@@ -53,3 +53,23 @@ only 93 and 99 changed any output, in cycle counts only.
 0, 97, 103 and 109 change no behaviour at the ports that the specification
 defines. 28 needs a memory fault model in the testbench, and 93 and 94 need
 directed cases and, for 94, a promised cycle figure.
+
+Later testbench checks
+----------------------
+
+The TAP run now follows every macro's BIST port against March C- (Testbench,
+Macro models). On a copy of the RTL with BIST address bit 5 inverted, as in
+mutant 28, it fails on the first misplaced access::
+
+    BENCH FAIL engine 0 u_node_bank0: BIST port out of March C- order with pixels offered: element 0: write at word 32 where w0 at word 0 comes
+
+The directed case gained two frames of bright and dark runs under one bright
+run, in which the merge unit gives a label back while the decided walk of
+that label is still pending. A monitor on a copy of the RTL counted the
+condition that mutant 93 changes 12 and 7 times in them. With mutant 93 on a
+copy of the RTL the directed run still passes, and so did 600 random frames
+with ``area_open`` from 1 to 20 in the engine unit bench. In every case seen,
+the label given back was an alias, whose walk leads only through its
+survivor, and the survivor's own area crossing marks the same nodes. Mutant
+93 therefore changes no output that these cases reach, and it stays a
+survivor.
