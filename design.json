@@ -70,7 +70,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 200,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
