@@ -63,13 +63,14 @@
   "bench": {
     "top": "siderite_mser_tb",
     "files": [
+      "tb/sram_bench_pkg.sv",
       "tb/siderite_mser_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 200,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -82,7 +83,8 @@
       "+test=sizes",
       "+test=directed +seed=3",
       "+test=random +seed=4",
-      "+test=tap"
+      "+test=tap",
+      "+test=tap +sram_fault=stuck:0.u_line_ram:100:37:1,coupling:1.u_node_bank1:200:3:rise:17:30:0,stuck:2.u_run_ram:255:0:0"
     ]
   },
   "spec": "doc/specification.rst",

@@ -42,13 +42,14 @@
       "rtl/reset_sync.sv",
       "rtl/siderite_mser.sv",
       "rtl/sync_2ff.sv",
+      "tb/sram_bench_pkg.sv",
       "tb/siderite_mser_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 200,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -61,7 +62,8 @@
       "+test=sizes",
       "+test=directed +seed=3",
       "+test=random +seed=4",
-      "+test=tap"
+      "+test=tap",
+      "+test=tap +sram_fault=stuck:0.u_line_ram:100:37:1,coupling:1.u_node_bank1:200:3:rise:17:30:0,stuck:2.u_run_ram:255:0:0"
     ],
     "instance": "dut.g_engine[0].u_engine"
   },

@@ -48,10 +48,10 @@ start, and only a pass line counts as a pass.
        ``clk`` cycles after ``rst_n`` rises
    * - ``make bist-gates``
      - either
-     - netlists of ``CHECK_STAGE`` with the kit's cell and SRAM models; the
-       engine runs inside the top's RTL
+     - netlists of ``CHECK_STAGE`` with the kit's cell models and the
+       testbench's SRAM models, from X; the engine runs inside the top's RTL
      - the testbench's ``+test=tap`` run ends in ``BENCH PASS`` after a BIST
-       status
+       status, with every macro having taken March C- in order
    * - ``make floorplan-check``
      - either
      - the level's placed DEF, chain file and settings in
@@ -178,6 +178,12 @@ The BIST check runs the testbench's TAP run on the top's netlist with the
 engine's netlist in all four instances, 20 macros in all. With
 ``TOP=mser_engine`` the engine's netlist runs inside the top's RTL, as in the
 engine's sign-off.
+
+``BIST_CORRUPT_WORD=N`` runs the BIST target on a copy of the single-port SRAM
+core model (``BIST_CORRUPT_MODEL`` names another) whose writes to word N come
+back with bit 0 inverted. ``BIST_RUN`` can also take the testbench's
+``+sram_fault``, which plants stuck-at and coupling faults in chosen macros
+and expects BIST to fail on their engines alone.
 
 Floorplan and scan targets
 --------------------------

@@ -11,11 +11,14 @@ gds = "build/mser_engine/layout/gds/mser_engine.gds"
 top_layer = "Metal5"
 top_supply_layer = "Metal5"
 
+# The testbench's own models wrap the kit's behavioural cores, to plant faults and follow BIST.
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
 
 [[mode]]
 name = "func"

@@ -12,11 +12,14 @@ lef = "build/mser_engine/layout/views/mser_engine.lef"
 gds = "build/mser_engine/layout/gds/mser_engine.gds"
 lib = { slow = "build/mser_engine/layout/views/mser_engine_slow.lib", typical = "build/mser_engine/layout/views/mser_engine_typ.lib", fast = "build/mser_engine/layout/views/mser_engine_fast.lib" }
 
+# The testbench's own models wrap the kit's behavioural cores, to plant faults and follow BIST.
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
 
 [[mode]]
 name = "func"
