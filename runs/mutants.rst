@@ -73,3 +73,12 @@ the label given back was an alias, whose walk leads only through its
 survivor, and the survivor's own area crossing marks the same nodes. Mutant
 93 therefore changes no output that these cases reach, and it stays a
 survivor.
+
+With four engines, the sign-off mutant check on the testbench of commit
+66476dc caught 26 of 30 mutants in all logic and 14 of 20 in control logic,
+against bars of 26 and 14, and the coverage check found 98.7% of lines and
+95.6% of branches. The draw differs from the one-engine draw above. BIST
+address bit 5 inverted (now mutant 8) fails the run with planted faults
+through the March C- order check, and the discard mutant (now 109) survives
+as described. The survivors are 0, 4, 10 and 23 in all logic and 97, 102,
+107, 109, 110 and 111 in control logic (``mutants.csv`` of that run).
