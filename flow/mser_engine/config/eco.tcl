@@ -1,7 +1,7 @@
 # useful skew
 # Delay cells with their late delay at the slow corner on a leaf net, largest first. A register's clock is delayed
 # only within its own setup slack downstream and its hold slack, each less the margin below.
-set ECO_SKEW_CELLS {sg13g2_dlygate4sd1_1 0.25 sg13g2_buf_2 0.12}
+set ECO_SKEW_CELLS {sg13g2_dlygate4sd1_1 0.25 sg13g2_buf_2 0.12 sg13g2_buf_1 0.08}
 set ECO_SKEW_PASSES 5
 set ECO_SKEW_SETUP_MARGIN 0.05
 set ECO_SKEW_HOLD_MARGIN 0.05
