@@ -1,13 +1,57 @@
 Integration notes
 =================
 
-``siderite_mser`` is delivered as one flat hard block in IHP SG13G2 with one
-engine (``ENGINES`` = 1), so it serves one camera. It routes on Metal1 to
-TopMetal1 and leaves TopMetal2 free over its whole area for the chip's supply
-mesh. Its outline is 2,273.76 x 1,447.74 um (3.292 mm2), fixed at RTL freeze
-and derived in the specification under Floorplan and clocking. Pixel ports are on the west edge, output streams on the east edge,
-the ring, test and scan ports on the south edge and the supply taps on the
-north edge.
+``siderite_mser`` is delivered as one hard block in IHP SG13G2 with four
+engines (``ENGINES`` = 4), one camera each. It is built in two levels: the
+engine, ``mser_engine``, is laid out once as a hardened partition of
+2,334.24 x 1,402.38 um with its five SRAM macros, and the top places it four
+times, two by two, with the south row mirrored (MX). A vertical and a
+horizontal channel cross at the centre and hold the top's logic: the register
+ring, the configuration crossing, the TAP, the reset synchronizers and the
+repeaters of the long stream routes. The block's outline is 4,898.96 x
+3,061.85 um (15.0 mm2, 1.6:1). It routes signals on Metal1 to Metal5, carries
+its supply straps on TopMetal1, and leaves TopMetal2 free over its whole area
+for the chip's supply mesh. Pixel ports are on the west edge, output streams
+on the east edge, the ring, test and scan ports on the south edge and the
+supply taps on the north edge.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine
+     - Place
+     - Orientation
+     - Streams
+   * - ``g_engine[0].u_engine``
+     - north-west
+     - R0
+     - pixel pins on the die's west edge beside the engine, output stream
+       along the horizontal channel to its east mouth
+   * - ``g_engine[1].u_engine``
+     - north-east
+     - R0
+     - pixel stream from the channel's west mouth, output pins on the die's
+       east edge beside the engine
+   * - ``g_engine[2].u_engine``
+     - south-west
+     - MX
+     - as engine 0
+   * - ``g_engine[3].u_engine``
+     - south-east
+     - MX
+     - as engine 1
+
+The engine's own pins stand at the south end of its west edge (pixel stream),
+at the south end of its east edge (output stream) and in the middle of its
+south edge (configuration, BIST, scan, reset and clock); mirrored, the south
+row's clusters face the horizontal channel too. The engine's supply pins are
+its horizontal Metal5 straps, which the top's TopMetal1 straps cross. The
+engine is timed at the top by its own Liberty views, so the top's sign-off
+leaves out the paths inside it; the flat timing of both levels together is
+the project's own check (``runs/checks.rst``).
 
 Supply
 ------
@@ -68,11 +112,37 @@ Clocks
      - asynchronous to both
 
 The constraints assume a driver as strong as ``sg13g2_buf_8`` on each clock
-pin. The mean insertion delay of ``clk`` from its pin to the registers is
-1.66 ns at the slow corner and 0.71 ns at the fast corner on the routed
-one-engine layout (``runs/layout_closure.rst``). The delay is contained in the
-arcs of the block's Liberty views, but must be added to the chip's budget
-wherever the chip works from the port budgets below.
+pin. The ``clk`` port drives a repeated trunk to the channels' crossing,
+where one branch of repeaters runs to each engine's clock pin and a delay line
+leads into the tree of the top's own registers. The line matches the engines'
+internal insertion delay, so that the top's registers and the engines'
+registers share one mean arrival, within 0.1 ns at every corner.
+
+The block's insertion delay of ``clk``, from the port to its registers' mean,
+is what the chip's clock tree must balance. It is written with each timing
+view of the final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Block, ``clk`` port to the registers' mean
+     - Engine, its ``clk`` pin to its registers' mean
+   * - slow, 1.08 V, 125 C
+     - 2.84 ns
+     - 1.56 ns
+   * - typical, 1.20 V, 25 C
+     - 1.82 ns
+     - 1.00 ns
+   * - fast, 1.32 V, -40 C
+     - 1.27 ns
+     - 0.68 ns
+
+The delay is contained in the arcs of the block's Liberty views, but must be
+added to the chip's budget wherever the chip works from the port budgets
+below. An early branch of the tree for the port registers alone is not built:
+sign-off holds every register on a port path within 300 ps of the mean, and
+the engines' port registers lie in four places across the die.
 
 Port timing
 -----------
@@ -114,7 +184,9 @@ and outputs are sampled relative to that arrival.
      - 20 ns (``tdo`` changes on the falling edge)
      - ``sg13g2_buf_2``, 20 fF
    * - ``scan_in``, ``scan_en``, ``test_mode`` in, ``scan_out`` out
-     - ``clk`` (chains 0 to 14), ``ring_clk`` (chain 15)
+     - ``clk`` (chains 0 to 14), ``ring_clk`` (chain 15); chains 0 to 11 run
+       through the engines, three each (engine ``n`` holds chains ``3n`` to
+       ``3n + 2``)
      - 40% of the period
      - ``sg13g2_buf_2``, 20 fF
    * - ``rst_n``, ``ring_rst_n``, ``trst_n``
