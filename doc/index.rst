@@ -2,7 +2,8 @@ siderite-mser documents
 =======================
 
 siderite-mser is the streaming max-tree and MSER region extractor of a
-machine-vision camera SoC, one flat block in IHP SG13G2 at 160 MHz.
+machine-vision camera SoC, one hard block of four engines in two levels in
+IHP SG13G2 at 160 MHz.
 
 * `Specification <specification.rst>`_: function, pipeline, memories, clocks
   and resets, test, floorplan, supply grid and timing budgets

@@ -70,23 +70,31 @@ through TopVia2.
    * - ``k`` = 0, 2, 4, 6, 8
      - VDD
      - ``x = (2k + 1) W / 20`` from the west die edge
-     - 20 x 20 um on TopMetal1 at the north die edge
+     - 20 x 8 um pin on TopMetal1 at the north die edge, on a 220 um pad
    * - ``k`` = 1, 3, 5, 7, 9
      - VSS
      - ``x = (2k + 1) W / 20``
-     - 20 x 20 um on TopMetal1 at the north die edge
+     - 20 x 8 um pin on TopMetal1 at the north die edge, on a 220 um pad
 
-``W`` is the die width, so the taps are about 227 um apart. The exact
-coordinates are in the LEF abstract. At the estimated workload power of 86 mW
-each tap carries about 14 mA, and 18 mA at 1.25 times that power. TopVia2
-allows 10 mA a cut in the tech LEF, so a tap needs at least 3 cuts to stay
-under 70% of that limit. A 20 um tap holds far more.
+``W`` is the die width, so the taps are about 490 um apart. The exact
+coordinates are in the LEF abstract and in ``signoff/siderite_mser.sources.toml``,
+which the supply step writes. At an estimated peak of four times the one
+engine's 122 mW, each tap carries about 82 mA, and 102 mA at 1.25 times that
+power (the measured power is in ``runs/signoff.rst``). TopVia2 allows 10 mA a
+cut in the technology LEF, so a tap needs at least 15 cuts to stay under 70%
+of that limit; a 20 x 8 um pin holds far more.
+
+Inside the block a supply band along the north edge holds two collectors: the
+outer one (VDD) under the taps and the inner one (VSS) below it. TopMetal1
+straps of both rails run from the band over the whole die, engines included,
+and meet every Metal5 supply strap of an engine that they cross.
 
 The block's share of the static drop is 2% a rail at 1.25 times peak power
-(1.6% at the workload's power), measured from the taps down to the cells. The
-drop of the chip's mesh down to the taps adds to it and must fit in the
-chip's own share. The grid assumes that the five taps of a rail are at one
-potential.
+(1.6% at the workload's power), measured from the taps down to the cells, and
+shared out between the levels: 0.9% for the top's taps, collectors and straps
+and 0.7% for the engines' own grids. The drop of the chip's mesh down to the
+taps adds to it and must fit in the chip's own share. The grid assumes that
+the five taps of a rail are at one potential.
 
 Clocks
 ------
@@ -100,7 +108,7 @@ Clocks
      - Notes
    * - ``clk``
      - 160 MHz, 20 MHz in scan shift
-     - west edge, centre
+     - west edge, at the horizontal channel
      - engines and memory BIST, BIST runs at the full rate
    * - ``ring_clk``
      - 20 MHz
@@ -120,7 +128,7 @@ registers share one mean arrival, within 0.1 ns at every corner.
 
 The block's insertion delay of ``clk``, from the port to its registers' mean,
 is what the chip's clock tree must balance. It is written with each timing
-view of the final layout:
+view of the final layouts (runs engine-5 and top-4 in ``runs/runs.csv``):
 
 .. list-table::
    :header-rows: 1
@@ -129,14 +137,14 @@ view of the final layout:
      - Block, ``clk`` port to the registers' mean
      - Engine, its ``clk`` pin to its registers' mean
    * - slow, 1.08 V, 125 C
-     - 2.84 ns
-     - 1.56 ns
+     - 3.08 ns
+     - 1.65 ns
    * - typical, 1.20 V, 25 C
-     - 1.82 ns
-     - 1.00 ns
+     - 1.97 ns
+     - 1.05 ns
    * - fast, 1.32 V, -40 C
-     - 1.27 ns
-     - 0.68 ns
+     - 1.37 ns
+     - 0.72 ns
 
 The delay is contained in the arcs of the block's Liberty views, but must be
 added to the chip's budget wherever the chip works from the port budgets
@@ -222,7 +230,7 @@ takes effect from the next frame.
 Ring programming
 ----------------
 
-The ring holds 17 bytes an engine, so 17 bytes as built, with the field map
+The ring holds 17 bytes an engine, so 68 bytes as built, with the field map
 in the interface specification (Configuration ring). A host writes it as
 follows:
 
@@ -241,7 +249,8 @@ back. Width and height are clamped by the engines, so any field value is safe.
 Memory BIST through the TAP
 ---------------------------
 
-BIST runs March C- on all five macros at once at the ``clk`` rate. ``clk`` must
+BIST runs March C- on all 20 macros at once, five in each engine, at the
+``clk`` rate. ``clk`` must
 run at its functional rate and ``rst_n`` must be released. The instruction
 register is 4 bits wide, and the codes are in the interface specification
 (Test access port).
@@ -284,6 +293,7 @@ Hand-off views
    * - Supply reports
      - static drop and current density at 1.25 times peak power
 
-``make views`` builds the views from the routed database. The layout flow ends
-at routing for now, so no view has been built yet, and every figure above that
-depends on the layout is an estimate.
+``make views`` builds the views of a level (``TOP=mser_engine`` or the top)
+from its final database, one corner a session: the abstract LEF, Liberty at
+the slow, typical and fast corners, the netlist, the SPEF, the SDC of each
+mode and the insertion delay at each corner.

@@ -3,12 +3,10 @@ Interface
 
 siderite-mser has one clock domain for the engines (``clk``), one for the
 configuration ring (``ring_clk``) and one for the test access port (``tck``).
-``E`` is the engine count, set by the top-level parameter ``ENGINES``. The
-parameter is meant for 2 to 4 engines, and the block is built with ``E`` = 1,
-below that range, because two engines exceed what one sign-off run can take
-(see the specification). Engine *n* owns bits ``[8n+7:8n]`` of ``pix_tdata``,
-bits ``[64n+63:64n]`` of ``out_tdata`` and bit *n* of every other per-engine
-port.
+``E`` is the engine count, set by the top-level parameter ``ENGINES`` in the
+range 2 to 4. The block is built with ``E`` = 4. Engine *n* owns bits
+``[8n+7:8n]`` of ``pix_tdata``, bits ``[64n+63:64n]`` of ``out_tdata`` and bit
+*n* of every other per-engine port.
 
 Ports
 -----
@@ -147,8 +145,10 @@ where both ``tvalid`` and ``tready`` are high. ``out_tvalid`` never falls
 before its beat transfers, and ``out_tdata`` is stable while it waits.
 ``pix_tready`` can fall in any cycle.
 
-The scan ports stand in the RTL with ``scan_out`` tied low. The chains are
-stitched after placement (see the specification).
+Chains 0 to 11 run through the engines, three in each, and chains 12 to 15
+through the top's own registers (see the specification, Test). Each level's
+RTL ties the ``scan_out`` of its own chains low, and its layout stitches the
+chains.
 
 Pixel stream
 ------------
@@ -256,13 +256,14 @@ starts from an empty node table and run store, and is exact.
 Configuration ring
 ------------------
 
-The ring is a shift register of ``17 E`` byte stages clocked by ``ring_clk``.
-On each rising edge with ``ring_shift`` high, ``ring_din`` enters stage 0 and
-every stage moves one place on. ``ring_dout`` shows the last stage. On a rising
-edge with ``ring_update`` high and ``ring_shift`` low, the whole ring is copied
-into the held configuration. ``ring_update`` with ``ring_shift`` high does
-nothing. The byte shifted in first ends in the last stage, so a host writes
-engine ``E-1``'s byte 16 first and engine 0's byte 0 last.
+The ring is a shift register of ``17 E`` byte stages (68 as built) clocked by
+``ring_clk``. On each rising edge with ``ring_shift`` high, ``ring_din`` enters
+stage 0 and every stage moves one place on. ``ring_dout`` shows the last
+stage. On a rising edge with ``ring_update`` high and ``ring_shift`` low, the
+whole ring is copied into the held configuration. ``ring_update`` with
+``ring_shift`` high does nothing. The byte shifted in first ends in the last
+stage, so a host writes engine ``E-1``'s byte 16 first and engine 0's byte 0
+last.
 
 Stage ``17 n + b`` holds byte *b* of engine *n*. Fields are little-endian.
 
@@ -399,8 +400,8 @@ IDCODE in Test-Logic-Reset. ``tdo`` changes on the falling edge of ``tck``.
      - 1 bit; Update-DR with a 1 starts BIST on every engine
    * - ``MBIST_STATUS``
      - 4'b0101
-     - ``2E`` bits, read-only: bit ``2n`` is engine n's done, bit ``2n+1``
-       its pass
+     - ``2E`` bits (8 as built), read-only: bit ``2n`` is engine n's done,
+       bit ``2n+1`` its pass
    * - ``BYPASS``
      - 4'b1111 and every other code
      - 1 bit
@@ -408,6 +409,120 @@ IDCODE in Test-Logic-Reset. ``tdo`` changes on the falling edge of ``tck``.
 MBIST_STATUS captures in Capture-DR. A start while BIST runs is ignored. BIST
 takes the engines out of functional operation: ``pix_tready`` and
 ``out_tvalid`` stay low from the start until the run completes, and the frame
-in progress is lost. BIST runs March C- on all five macros of each engine,
-through their BIST ports, at the ``clk`` rate. Done and pass stay until the
-next start or ``rst_n``.
+in progress is lost. BIST runs March C- on all 20 macros, the five of each
+engine through their BIST ports, at the ``clk`` rate. Done and pass stay until
+the next start or ``rst_n``.
+
+Engine partition
+----------------
+
+Each engine is a hardened partition, ``mser_engine``, which the top places
+four times (see the specification, Levels). Its ports are the block's stream
+ports of one engine, the configuration and BIST signals of the top, and the
+engine's share of the scan ports. The pins are placed as the specification
+gives them (Engine pins).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Connects in the top to
+   * - ``clk``
+     - in
+     - 1
+     - a branch of repeaters from the ``clk`` trunk at the channels' crossing
+   * - ``rst_n``
+     - in
+     - 1
+     - the ``rst_n`` synchronizer at the channels' crossing, over a repeater
+       chain
+   * - ``pix_tdata``, ``pix_tvalid``, ``pix_tlast``, ``pix_tuser``
+     - in
+     - 8, 1, 1, 1
+     - engine *n*'s bits of the block's pixel ports
+   * - ``pix_tready``
+     - out
+     - 1
+     - bit *n* of the block's ``pix_tready``
+   * - ``out_tdata``, ``out_tvalid``, ``out_tlast``
+     - out
+     - 64, 1, 1
+     - engine *n*'s bits of the block's output ports
+   * - ``out_tready``
+     - in
+     - 1
+     - bit *n* of the block's ``out_tready``
+   * - ``config_held``
+     - in
+     - 117
+     - engine *n*'s held configuration, on the ``clk`` side of the
+       configuration crossing
+   * - ``config_loaded``
+     - in
+     - 1
+     - the configuration crossing, shared by the four engines
+   * - ``bist_start``
+     - in
+     - 1
+     - the TAP's start register on ``clk``, shared, over a repeater chain
+   * - ``bist_done``, ``bist_pass``
+     - out
+     - 1, 1
+     - bits ``2n`` and ``2n+1`` of the TAP's BIST status
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1, 1
+     - the block's ports
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 3, 3
+     - the block's ``scan_in[3n+k]`` and ``scan_out[3n+k]`` for bit ``k``
+
+The partition has one clock, ``clk``. Its budgets are external delays at the
+engine's pins, counted from the engine's mean clock arrival at its
+registers, and the engine holds its registers on port paths within 300 ps of
+that mean. Minimum delays are zero. The top drives every engine input from a
+buffer in its channel (``sg13g2_buf_2`` assumed, ``sg13g2_buf_8`` on ``clk``)
+and loads every output with 20 fF.
+
+.. list-table:: Engine port budgets
+   :header-rows: 1
+
+   * - Ports
+     - ``func``, ``bist``
+     - ``shift``
+     - Derivation
+   * - ``pix_tdata``, ``pix_tvalid``, ``pix_tlast``, ``pix_tuser`` in,
+       ``pix_tready`` out
+     - 5.11 ns
+     - 20 ns
+     - 4.06 ns at the block's port, 0.95 ns of top route and 0.1 ns between
+       the levels' clock means
+   * - ``out_tready`` in, ``out_tdata``, ``out_tvalid``, ``out_tlast`` out
+     - 3.85 ns
+     - 20 ns
+     - 2.8 + 0.95 + 0.1 ns
+   * - ``config_held``, ``config_loaded``, ``bist_start`` in, ``bist_done``,
+       ``bist_pass`` out
+     - 3.1 ns
+     - 20 ns
+     - half the period, from or to the top's ``clk`` registers
+   * - ``rst_n`` in
+     - 1.5 ns
+     - 20 ns
+     - from the top's reset synchronizer, released on ``clk``, so recovery
+       and removal are timed at every register of the engine
+   * - ``scan_in``, ``scan_en``, ``test_mode`` in, ``scan_out`` out
+     - 3.55 ns
+     - 20 ns
+     - 40% of the period at the block's port, + 0.95 + 0.1 ns
+   * - ``clk``
+     - 6.25 ns period
+     - 50 ns period
+     -
+
+The ``shift`` budgets are 40% of the 50 ns period. ``test_mode`` is held low
+by case analysis in ``func`` and ``bist`` and high in ``shift``, where
+``scan_en`` is left free, so shift and capture are both timed.

@@ -5,20 +5,17 @@ siderite-mser is the region-extraction stage of a machine-vision camera SoC.
 It holds one engine per camera. Each engine reads 8-bit gray pixels in raster
 order, builds the max-tree of the frame in one pass, and writes an MSER record
 for every stable region together with every run of the frame, each run tagged
-with its area-opened gray value. The block is one flat hardened macro,
-``siderite_mser``, in IHP SG13G2 at 160 MHz. Ports, registers and beat formats
-are given in the interface specification (``doc/interface.rst``).
+with its area-opened gray value. The block, ``siderite_mser``, is one hardened
+macro in IHP SG13G2 at 160 MHz. It is built in two levels, with the engine
+hardened once as ``mser_engine`` and placed four times by the top (see
+Levels). Ports, registers and beat formats are given in the interface
+specification.
 
 The engine count is the top-level parameter ``ENGINES``, taken from
-``ENGINE_COUNT`` in ``mser_pkg``. Its range is 2 to 4 and the plan called for
-4, but the block is built with one engine and its five SRAM macros, below that
-range. The engine synthesizes to about 80,000 cells against the 21,000 of the
-plan, because the node table keeps the parent and level of every label in
-flip-flops (see Memories and entry formats). Two engines come to about 157,000
-cells, more than the 150,000 that one sign-off run takes at 130 nm, and the
-requirements let the count go below its range in that case. One engine is
-also the count whose placed size comes nearest the 95,000-cell target. The
-camera count follows the engine count, so the block serves one camera.
+``ENGINE_COUNT`` in ``mser_pkg``. Its range is 2 to 4, and the block is built
+with 4 engines, so it serves four cameras and holds 20 SRAM macros, five in
+each engine. On the natural-scene frame of the testbench, taken by every
+engine at once, an engine takes 994 pixels a kilocycle.
 
 Function
 --------
@@ -449,7 +446,7 @@ names the alias in the same cycle, which a RAM port cannot do. The merge
 unit, the closure scan and the compaction read parent and level through the
 table's read ports, which index these registers. The 4,096 bits with their
 indexed reads and renames are the largest share of the engine's cells (see
-the synthesis record in ``runs/``).
+the run record First synthesis of the full RTL, Count by unit).
 
 Line-buffer word
 ~~~~~~~~~~~~~~~~
@@ -511,15 +508,15 @@ Clocks, resets and modes
      - Domain
    * - ``clk``
      - 6.25 ns (50 ns in scan shift)
-     - west edge, centre
+     - west edge, at the horizontal channel
      - engines, BIST controllers, ``clk`` side of the crossings
    * - ``ring_clk``
      - 50 ns, asynchronous
-     - south edge
+     - south edge, at the vertical channel
      - configuration ring and held configuration
    * - ``tck``
      - 50 ns, asynchronous
-     - south edge
+     - south edge, at the vertical channel
      - test access port
 
 There are three crossings, each qualified by a two-stage synchronizer
@@ -543,10 +540,12 @@ There are three crossings, each qualified by a two-stage synchronizer
      - levels, synchronized
 
 ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through
-a ``reset_sync`` in their own domain, which ``test_mode`` bypasses. ``trst_n``
-resets the TAP directly. What each reset clears, and the idle cycles after
-its release, are given in the interface specification (Resets). A reset of
-one domain alone has these effects inside the block:
+a ``reset_sync`` in their own domain, which ``test_mode`` bypasses. Both
+synchronizers are in the top, and the synchronized ``rst_n`` is the ``rst_n``
+of all four engines. ``trst_n`` resets the TAP directly. What each reset
+clears, and the idle cycles after its release, are given in the interface
+specification (Resets). A reset of one domain alone has these effects inside
+the block:
 
 * ``rst_n`` clears the engines: pixel input, run queue, node-table flags, run
   store count, output stream and BIST controller. The macros keep their
@@ -580,18 +579,110 @@ one domain alone has these effects inside the block:
      - ``clk`` 6.25 ns, ``ring_clk`` 50 ns, ``tck`` 50 ns
      - ``test_mode`` 0, ``scan_en`` 0, BIST enable 1
 
+Levels
+------
+
+The block is built in two levels. A block of one engine synthesizes to about
+94,500 cells against the 21,000 of the plan, because the node table keeps the
+parent and level of every label in flip-flops (see Memories and entry
+formats). Four engines come to nearly 380,000 cells, well over the 150,000
+that one sign-off run takes at 130 nm, so the engine is laid out and signed
+off on its own, and the top places the finished engine four times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Contents
+     - Outline
+   * - Engine
+     - ``mser_engine``
+     - the nine units of the pipeline, the five macros, the clock gates, and
+       three scan chains on the engine's own ports
+     - 2,334.24 x 1,402.38 um (3.273 mm2)
+   * - Top
+     - ``siderite_mser``
+     - four engines, the configuration ring and its crossing, the TAP, the
+       reset synchronizers, the clock trunk and the repeaters of the long
+       routes
+     - 4,898.96 x 3,061.85 um (15.00 mm2)
+
+The engine is timed on its own against the budgets of its ports, which are
+given with the ports in the interface specification (Engine partition). The
+top reads the engine's abstract and its timing views at the slow, typical and
+fast corners, so the top's timing stops at the engine's pins. The flat timing
+of both final layouts together checks that the two levels' budgets meet.
+
+.. list-table:: Engine placement
+   :header-rows: 1
+
+   * - Instance
+     - Place
+     - Orientation
+     - Lower-left corner
+   * - ``g_engine[0].u_engine``
+     - north-west
+     - R0
+     - (40.00, 1,599.47) um
+   * - ``g_engine[1].u_engine``
+     - north-east
+     - R0
+     - (2,524.72, 1,599.47) um
+   * - ``g_engine[2].u_engine``
+     - south-west
+     - MX
+     - (40.00, 40.00) um
+   * - ``g_engine[3].u_engine``
+     - south-east
+     - MX
+     - (2,524.72, 40.00) um
+
+The south row is mirrored, so the pin cluster of every engine faces the
+horizontal channel, and the stream pins of every engine stand at the end of
+its edge next to that channel. Coordinates in this specification are from the
+south-west corner of the level's die.
+
 Test
 ----
 
 Every register outside the TAP becomes a muxed-D scan flop (``sg13g2_sdfrbp``
-and ``sg13g2_sdfrbpq``).
-Flops are swapped for scan flops after the floorplan and stitched by location
-after a first global placement. There are 16 chains, each on one clock.
-Chains 0 to 14 hold the ``clk`` registers and chain 15 the ``ring_clk``
-registers, balanced by length within each clock. No chain ends on the first
-stage of a synchronizer. ``scan_in[i]`` and ``scan_out[i]`` are the ends of
-chain ``i``. In scan test ``test_mode`` is high, which bypasses the reset
-synchronizers and opens the clock gates, and ``clk`` shifts at 20 MHz.
+and ``sg13g2_sdfrbpq``). In each level, flops are swapped for scan flops after
+the floorplan and stitched by location after a first global placement. The
+block has 16 chains, each on one clock. ``scan_in[i]`` and ``scan_out[i]`` are
+the ends of chain ``i``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Registers
+     - Stitched in
+   * - 0 to 11
+     - ``clk``
+     - chains ``3n`` to ``3n + 2`` run through engine ``n``, at most 4,114
+       registers each (12,341 in an engine)
+     - the engine's layout
+   * - 12 to 14
+     - ``clk``
+     - the top's own ``clk`` registers
+     - the top's layout
+   * - 15
+     - ``ring_clk``
+     - the top's ``ring_clk`` registers
+     - the top's layout
+
+The RTL connects the block's ``scan_in[3n + k]`` to ``scan_in[k]`` of engine
+``n``, and ``scan_out[k]`` of engine ``n`` to the block's
+``scan_out[3n + k]``. The RTL of each level ties its own chains' ``scan_out``
+low, and its layout stitches them. Within a clock, the registers are dealt in
+turn to the chains in the order of a Hilbert curve over the level's core, so
+the chains are balanced by length and each one spans the whole engine or top.
+Each chain is then turned along its curve to end at the register nearest its
+scan output. No chain ends on the first stage of a synchronizer. In scan test
+``test_mode`` is high, which bypasses the reset synchronizers and opens the
+clock gates, and ``clk`` shifts at 20 MHz.
 
 The TAP's own flops (instance ``u_tap``) are left out of the chains. The TAP
 starts and reads memory BIST and must keep its state through scan shift, and
@@ -602,28 +693,28 @@ Clock gates are instances of ``clock_gate`` on ``sg13g2_slgcp_1``, whose test
 enable takes ``scan_en`` or ``test_mode``. The RTL gates the clock of each BIST
 controller, which runs only from a start until its result is ready.
 
-Memory BIST runs March C- at the ``clk`` rate on all five macros of every
-engine at once, through their BIST ports. It is started and read through the
-IEEE 1149.1 test access port (instructions IDCODE, BYPASS, MBIST_START and
-MBIST_STATUS, codes in the interface specification). The controller makes one
-access a cycle on every macro, so a run takes 10 x 256 accesses and a few
-cycles to drain, about 2,570 ``clk`` cycles. BIST must pass in simulation on
-the final netlist.
+Memory BIST runs March C- at the ``clk`` rate on all 20 macros at once, the
+five of each engine through their BIST ports. It is started and read through
+the IEEE 1149.1 test access port (instructions IDCODE, BYPASS, MBIST_START and
+MBIST_STATUS, codes in the interface specification). Each engine's controller
+makes one access a cycle on every macro of its engine, so a run takes
+10 x 256 accesses and a few cycles to drain, about 2,570 ``clk`` cycles. BIST
+must pass in simulation on the final netlist.
 
 Floorplan and clocking
 ----------------------
 
-The figures in this section come from the one-engine netlist of the RTL
-freeze (86,691 cells) and the PDK's LEF and Liberty data. The floorplan script
-recomputes the outline from the synthesized cell area on every run, so the
-outline below holds while the RTL stays frozen. The power figures are estimates until
-the workload run measures the activity.
+The engine's outline follows from its synthesized netlist, and the top's from
+the engine's outline, the channels, the margins and the supply band. The
+floorplan step of each level recomputes its outline on every run, so the
+outlines below hold while the RTL stays frozen. The power figures are
+estimates until the sign-off power run of the block measures them.
 
-Outline
-~~~~~~~
+Engine outline
+~~~~~~~~~~~~~~
 
 Utilization counts macros, cells and the scan flops' extra area over the core
-area.
+area. The cell areas are those of the engine's netlist with open sums.
 
 .. list-table::
    :header-rows: 1
@@ -635,51 +726,71 @@ area.
      - 4 x 96,267 um2 (702.83 x 136.97 um) + 93,180 um2 (784.48 x 118.78 um)
      - 0.478 mm2
    * - Cell area with scan
-     - 1.293 mm2 synthesized, 0.179 mm2 more for the scan flops
-     - 1.472 mm2
+     - 1.355 mm2 synthesized, 0.179 mm2 more for the scan flops
+     - 1.534 mm2
    * - Core area
-     - (0.478 + 1.472) / 0.62
-     - 3.145 mm2
+     - (0.478 + 1.534) / 0.62
+     - 3.245 mm2
    * - Core height
-     - sqrt(3.145 / 1.6) = 1,402 um, rounded to 371 rows of 3.78 um
-     - 1,402.38 um
+     - sqrt(3.245 / 1.67) = 1,394 um, rounded to 369 rows of 3.78 um
+     - 1,394.82 um
    * - Core width
-     - 3.145 mm2 / 1,402.38 um, rounded to the 0.48 um site
-     - 2,243.04 um
+     - 3.245 mm2 / 1,394.82 um, rounded to the 0.48 um site
+     - 2,326.56 um
    * - Margins
-     - 15.36 um west and east, 15.12 um south, 30.24 um north for the supply
-       collectors
+     - one row (3.78 um) south and north, eight sites (3.84 um) west and east
      -
    * - Die
      - core and margins
-     - 2,273.76 x 1,447.74 um, 3.292 mm2 (core 1.60:1)
-   * - Placeable area
-     - core less macros and their 7.56 um keep-outs (about 0.04 mm2)
-     - 2.63 mm2, 56% filled by the cells
+     - 2,334.24 x 1,402.38 um, 3.273 mm2
 
-Macro placement
-~~~~~~~~~~~~~~~
+The starting utilization is 62%. The aspect of 1.67 is chosen for the top,
+because four engines of that shape two by two, with channels of about 150 um,
+the margins and the supply band, come to the block's 1.6:1 (see Top
+outline). The margins are one row because the top's channels and margins hold
+the cells round the engine, and the engine must stay within its area goal of
+3.30 mm2.
 
-With one engine the core is a single band, and the data flows from the pixel
-pins on the west edge to the output pins on the east edge. The macros carry
-all their signal pins on one long edge (Metal2, at the bottom in R0).
-Coordinates below are from the die's south-west corner.
+Engine macro placement
+~~~~~~~~~~~~~~~~~~~~~~
 
-* The line buffer and two node banks in one row would need 2,190 um without
-  channels, more than the core width. The line buffer is therefore turned
-  (R90) and stands on the west core edge, centred in the core height
-  (y = 325.08 to 1,109.56 um), with its pins facing east into the logic beside
-  the pixel input and run detector.
+Data flows from the pixel pins at the south end of the west edge to the output
+pins at the south end of the east edge. The macros carry all their signal
+pins on one long edge (Metal2, at the bottom in R0).
+
+* The line buffer is turned (R90) and stands on the west core edge, centred in
+  the core height, with its pins facing east into the logic beside the pixel
+  input and run detector.
 * The north row holds node banks 0 and 1 in R0 with their pins facing south,
-  from 40 um east of the line buffer (x = 174.24 to 1,620.11 um) against the
-  north core edge. The 638 um east of them is left to the region filter and
-  the output stream.
+  from 40 um east of the line buffer, against the north core edge. The 720 um
+  east of them are left to the region filter and the output stream.
 * The south row holds node bank 2 and the run store in MX with their pins
-  facing north, on the south core edge. Node bank 2 is centred under the
-  channel between banks 0 and 1 (x = 545.76 to 1,248.59 um), so the three
-  banks face the merge unit and node-table logic from both sides at about the
-  same distance. The run store stands against the east core edge
-  (x = 1,555.20 to 2,258.03 um), beside the region filter and the output.
+  facing north, on the south core edge. Node bank 2 is centred under the gap
+  between banks 0 and 1, so the three banks face the merge unit and the
+  node-table logic from both sides at about the same distance. The run store
+  stands against the east core edge, beside the region filter and the output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Box
+   * - ``u_line_ram``
+     - R90, pins east
+     - (3.84, 309.96) to (122.62, 1,094.44) um
+   * - ``u_node_bank0``
+     - R0, pins south
+     - (162.72, 1,258.74) to (865.55, 1,395.71) um
+   * - ``u_node_bank1``
+     - R0, pins south
+     - (905.76, 1,258.74) to (1,608.59, 1,395.71) um
+   * - ``u_node_bank2``
+     - MX, pins north
+     - (534.24, 7.56) to (1,237.07, 144.53) um
+   * - ``u_run_ram``
+     - MX, pins north
+     - (1,627.20, 7.56) to (2,330.03, 144.53) um
 
 .. list-table::
    :header-rows: 1
@@ -688,8 +799,8 @@ Coordinates below are from the die's south-west corner.
      - Derivation
      - Size
    * - Logic channel between the rows
-     - 1,277.64 - 152.09
-     - 1,125.55 um
+     - 1,258.74 - 144.53
+     - 1,114.21 um
    * - Keep-out on every macro edge
      - two rows, for pin access
      - 7.56 um
@@ -704,15 +815,18 @@ The hold-cell strips take the delay cells of the macro inputs (see Timing
 budgets). Every ``ADDR``, ``DIN`` and ``BM`` pin that a register drives, on
 the functional and BIST ports, needs one ``sg13g2_dlygate4sd3_1`` (16.3 um2).
 That is at most 120 pins a node bank or run store and 208 for the line buffer,
-688 in the block. The strip of a node bank holds 702.83 x 22.68 x 0.3 =
+688 in an engine. The strip of a node bank holds 702.83 x 22.68 x 0.3 =
 4,780 um2 against 1,960 um2 of delay cells, and the line buffer's, along its
 east edge, holds 5,340 um2 against 3,400 um2.
 
-Pins
-~~~~
+Engine pins
+~~~~~~~~~~~
 
-Signal pins are on Metal3 on the west and east edges and on Metal2 on the
-south edge, 10 um or more from a corner and clear of the macro keep-outs.
+The engine's signal pins are on Metal3 on the west and east edges and on
+Metal2 on the south edge, at least 1.92 um (four Metal2 tracks) apart, so
+that the top's router can reach them through the abstract's edge. Each group
+keeps 17.56 um (keep-out and 10 um) from the macros beside it. The north edge
+has no pins.
 
 .. list-table::
    :header-rows: 1
@@ -720,144 +834,257 @@ south edge, 10 um or more from a corner and clear of the macro keep-outs.
    * - Edge
      - Pins
      - Count
-   * - West, south of the line buffer (y = 25 to 279 um)
+   * - West, from the core's south edge to 17.56 um below the line buffer
+       (y = 3.78 to 292.40 um)
      - ``pix_tdata``, ``pix_tvalid``, ``pix_tlast``, ``pix_tuser``,
        ``pix_tready``
      - 12
-   * - West, centre (y = 647 to 747 um)
-     - ``clk``, ``rst_n``
-     - 2
-   * - East, north of the run store (y = 180 to 1,370 um)
+   * - East, a 300 um span from 17.56 um above the run store
+       (y = 162.09 to 462.09 um)
      - ``out_tdata``, ``out_tvalid``, ``out_tlast``, ``out_tready``
      - 67
-   * - South, west of node bank 2 and between it and the run store
+   * - South, between node bank 2 and the run store
+       (x = 1,254.63 to 1,609.64 um)
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out``, ``config_held``, ``config_loaded``, ``bist_start``,
+       ``bist_done``, ``bist_pass``
+     - 131
+
+The 131 pins of the cluster need 252 um at the least spacing, against the
+355 um between the two macros. Signals inside the engine are routed on
+Metal2 to Metal5. TopMetal1 is left to the top's supply straps.
+
+Top outline
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Vertical channel
+     - at least 150 um, widened until the west and east engines stand a whole
+       number of TopMetal1 pitches apart (87 x 28.56 - 2,334.24)
+     - 150.48 um
+   * - Die width
+     - 2 x 2,334.24 + 150.48 + 2 x 40 (margins)
+     - 4,898.96 um
+   * - Die height
+     - 4,898.96 / 1.6, on the manufacturing grid
+     - 3,061.85 um
+   * - Horizontal channel
+     - 3,061.85 - 2 x 1,402.38 - 40 (south margin) - 60 (supply band)
+     - 157.09 um
+   * - Die area
+     - 4,898.96 x 3,061.85 um
+     - 15.00 mm2, 1.600:1
+
+The engines stand 40 um from the west, south and east die edges and 60 um
+from the north edge, below the supply band. The core of the top starts
+3.84 um inside the die and ends at the supply band. Rows are cut one row
+(3.78 um) clear of every engine, so the top's cells stand only in the
+channels and the margins. The margins are 40 um so that the port buffers of
+the near engines fit beside their pins.
+
+The TAP and the two reset synchronizers are placed in a region at the
+channels' crossing, from where the reset and the BIST start reach the pin
+clusters of the four engines at about the same distance.
+
+Top pins
+~~~~~~~~
+
+Signal pins are on Metal3 on the west and east edges and on Metal2 on the
+south edge, 20 um or more from a corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+   * - West, opposite the pixel pins of engines 0 and 2
+     - pixel stream of engines 0 and 2
+     - 24
+   * - West, at the mouth of the horizontal channel
+     - pixel stream of engines 1 and 3, ``clk``, ``rst_n``
+     - 26
+   * - East, opposite the output pins of engines 1 and 3
+     - output stream of engines 1 and 3
+     - 134
+   * - East, at the mouth of the horizontal channel
+     - output stream of engines 0 and 2
+     - 134
+   * - South, at the vertical channel
      - ``ring_*`` (20), ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``,
        ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - 59
    * - North
-     - five VDD and five VSS taps on TopMetal1
+     - five VDD and five VSS taps on TopMetal1 (see Supply grid)
      - 10
 
-The line buffer covers the middle of the west edge, so ``clk`` and ``rst_n``
-reach the logic over it above Metal4. The 67 east pins need 56 um at every
-other Metal3 track, and the east edge has about 1,190 um free.
+Top routing
+~~~~~~~~~~~
 
-Power grid
-~~~~~~~~~~
+The top routes signals on Metal2 to Metal5 in the channels and margins, and
+never over an engine. TopMetal1 carries only the supply straps, and TopMetal2
+is not used.
+
+Routes between a port and a far engine, and from the reset synchronizer and
+the BIST start at the crossing to the four engines, are repeater chains of
+``sg13g2_buf_16`` about 1 mm apart along an L through the channels, the first
+one 30 um from the driver. The chains are placed before the timing-driven
+placement, held from repair, and routed on Metal4 and Metal5, which have 0.6
+and 0.7 ohm/um against 2.5 and 1.5 ohm/um on Metal2 and Metal3. Every signal
+port has a buffer beside it, the first repeater of its chain or else a
+``sg13g2_buf_4``. The clock ports lead straight into their trees.
+
+Supply grid
+~~~~~~~~~~~
 
 Supply enters only at the ten taps on the north edge, where the chip's mesh
-drops onto TopMetal1. The taps alternate between the rails at
-``x = (2k + 1) W / 20`` for ``k = 0 .. 9`` (VDD for even ``k``), with ``W``
-the die width of 2,273.76 um. They are 227 um apart, so the taps of one rail
-are 455 um apart. The current must cross the north macro row and the logic
-to reach the south row.
+drops onto TopMetal1. The top carries it on TopMetal1 straps over the whole
+die, and each engine takes it from those straps on its own horizontal Metal5
+straps, which are the engine's supply pins.
 
-.. list-table:: Load (estimate until the workload run measures it)
+.. list-table:: Load (estimate until the sign-off power run measures it)
    :header-rows: 1
 
    * - Part
      - Derivation
-     - Power
-   * - Macros
-     - typical Liberty (2P 26.0 pJ a read and 33.4 pJ a write, 1P 49.6 and
-       63.4 pJ), with three node banks reading and writing, one line-buffer
-       access and up to one run-store read and write each cycle, at 160 MHz
-     - 36 to 48 mW
-   * - Logic and clock
-     - a quarter of the 150 mW estimated for four engines
-     - 38 mW
-   * - Workload total
-     - at 1.2 V
-     - 86 mW, 72 mA a rail
-   * - Design point
-     - 1.25 x workload
-     - 108 mW, 90 mA a rail
-
-The logic figure scales the plan's estimate by the engine count, while the
-engine has about four times the planned cells. It is the least certain part
-of the load, and the grid below holds the limit with the logic at the full
-150 mW as well.
+     - Value
+   * - Engine
+     - the one-engine layout's power on the workload at the typical corner
+     - about 122 mW
+   * - Block, peak
+     - 4 x 122 mW
+     - about 490 mW
+   * - Current a rail
+     - 490 mW at 1.2 V
+     - 408 mA
+   * - Current a tap
+     - 408 mA over five taps of a rail
+     - 82 mA, 102 mA at 1.25 x peak
 
 The static drop limit is 2% a rail at 1.25 times peak, which is 1.6% (19.2 mV)
-at the workload's own power, the figure the sign-off analysis measures. At the
-workload's power the drop is shared out as 15 mV for TopMetal1 and Metal5
-together and 4 mV for Metal1 and the via stacks down to the cells.
+at the workload's own power, the figure that the sign-off analysis measures.
+It is shared between the levels, and each level's sign-off analyses its own
+share.
 
-The grid is built as follows.
+.. list-table:: Drop at the workload's power
+   :header-rows: 1
 
-.. list-table::
+   * - Level
+     - Path
+     - Share
+   * - Top
+     - taps, collectors, bridges and fingers, TopMetal1 straps, and the
+       TopVia1 arrays onto the engines' Metal5 pins
+     - 0.9% (10.8 mV)
+   * - Engine
+     - its Metal5 pins down to its cells
+     - 0.7% (8.4 mV)
+   * - Block
+     -
+     - 1.6% (19.2 mV)
+
+The engine's grid ends on Metal5 and has nothing on TopMetal1.
+
+.. list-table:: Engine grid
+   :header-rows: 1
+
+   * - Level
+     - Shape
+     - Coverage
+   * - Metal5 straps
+     - horizontal, 2.4 um wide, one VDD and one VSS strap every 22.68 um
+       (six rows), the engine's supply pins
+     - 10.6% a rail
+   * - Metal4 straps
+     - vertical, 1.2 um wide, one VDD and one VSS strap every 40.32 um,
+       joining the Metal5 straps to the rails
+     - 3.0% a rail
+   * - Metal1 rails
+     - follow-pins of every row, 0.44 um
+     -
+   * - Macros
+     - their Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) meet the
+       Metal5 straps above them
+     -
+
+The engine's own drop analysis is fed where the top's TopMetal1 straps cross
+its Metal5 pins. Those crossings are at a pitch of 28.56 um, VDD at 7.14 um
+from the engine's origin and VSS half a pitch further, and are the same in
+every copy, because the engine columns stand a whole number of pitches apart
+and MX keeps the x coordinates. The engine's supply step writes them, about
+5,000 a rail, into the engine's sign-off configuration.
+
+.. list-table:: Top grid
    :header-rows: 1
 
    * - Level
      - Shape
      - Coverage
    * - TopMetal1 straps
-     - vertical, 10 um wide, one VDD and one VSS strap every 40 um, over the
-       whole core including the macros
-     - 25% a rail, 50% in all
-   * - TopMetal1 collectors
-     - one under each tap in the north margin, 27.24 um high, reaching
-       88.5 um (0.8 of half the tap spacing) either side of the tap, joined
-       to the straps of its rail below it. The other rail's straps end at the
-       core edge under it
+     - vertical, 10 um wide, one VDD and one VSS strap every 28.56 um over the
+       whole die, engines included, placed to cross each engine as above
+     - 35% a rail, 70% in all
+   * - TopVia1 arrays
+     - at every crossing of a strap with an engine's Metal5 strap of its rail
      -
-   * - Metal5 straps
-     - horizontal, 2.4 um wide, one VDD and one VSS strap every 22.68 um (six
-       rows) in the middle of a row, across the logic and the Metal4 supply
-       pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) of the four macros in R0 and
-       MX
-     - 10.6% a rail, 21% in all
-   * - Line-buffer stacks
-     - the turned line buffer has its Metal4 supply pins parallel to Metal5,
-       so each crossing with a TopMetal1 strap of its rail gets a via stack
-       from Metal4 to TopMetal1
-     -
-   * - Metal1 rails
-     - follow-pins of every row, 0.44 um, joined to each crossing TopMetal1
-       strap by a via stack of four cuts a level
+   * - Channel rows
+     - narrow via stacks, at most four cuts wide, from each strap to the
+       Metal1 follow-pins of the rows, so most Metal2 to Metal5 tracks in the
+       channels stay free
      -
 
-With the current fed along the north edge and drawn evenly over the core,
-the drop along the TopMetal1 straps at the south edge is
-``R * I * H / (2 * f * W)``. With ``R`` = 0.021 ohm/sq, ``I`` = 72 mA,
-``H`` = 1,364.58 um and ``W`` = 2,181.60 um (the core) this is 0.47 mV / f,
-so the coverage ``f`` of 25% a rail gives 1.9 mV.
+Both rails' straps are vertical on one layer, so a tap cannot reach the other
+straps of its rail on TopMetal1. The supply band along the north edge holds
+two nested collectors instead. The taps stand at ``x = (2k + 1) W / 20`` for
+``k = 0 .. 9`` (VDD for even ``k``), with ``W`` the die width, so they are
+489.90 um apart and the taps of one rail 979.79 um apart. Depths below are
+from the north die edge.
 
-The taps feed only the straps under their own collectors, 22 of the 55
-straps of each rail. The others get their current sideways through Metal5.
-A resistive mesh of one rail gives 3.8 mV in all for TopMetal1 and Metal5,
-worst at the south-east corner, against 1.9 mV for the same mesh fed along
-the whole north edge. The mesh has the straps and Metal5 rows as resistors
-between their crossings, a TopVia1 array of 22 cuts at each crossing, the
-collectors as TopMetal1 sheets and the load spread evenly over the straps.
-The spreading therefore costs about 1.9 mV.
-
-The lower levels carry little current each. A Metal1 rail segment between two
-straps of its rail (40 um) carries at most 4 uA, which drops 0.01 mV, and a
-via stack from a rail to TopMetal1 carries 7 uA through about 21 ohm, which
-drops 0.15 mV. Each macro draws at most 7.9 mA a rail (a node bank reading
-and writing every cycle) through 200 or more crossings of its Metal4 pins
-with the Metal5 straps or TopMetal1 straps of each rail.
-
-.. list-table:: Drop at the workload's power (estimate)
+.. list-table:: Supply band
    :header-rows: 1
 
-   * - Path
-     - Share
-     - Estimate
-   * - TopMetal1 straps and collectors, Metal5 spreading
-     - 15 mV
-     - 3.8 mV
-   * - Metal1 rails and via stacks
-     - 4 mV
-     - about 0.2 mV
-   * - Total
-     - 19.2 mV (1.6%)
-     - about 4 mV (0.3%)
+   * - Shape
+     - Layer
+     - Depth
+     - Extent
+   * - Tap pins
+     - TopMetal1
+     - 0 to 8 um
+     - 20 um wide, at each tap
+   * - VSS tap pads
+     - TopMetal1
+     - 0 to 8 um
+     - 220 um wide, clear of the outer collector
+   * - VDD tap pads
+     - TopMetal1
+     - 0 to 10 um
+     - 220 um wide, joined to the outer collector
+   * - Outer collector (VDD)
+     - TopMetal1
+     - 10 to 26 um
+     - full width
+   * - Inner collector (VSS)
+     - TopMetal1
+     - 30 to 46 um
+     - full width, with the VSS straps running into it
+   * - VDD bridges
+     - Metal5
+     - 24 to 52 um
+     - the strap's width, 28 um long, from the end of each VDD strap across
+       the inner collector to the outer one
+   * - VSS fingers
+     - Metal5
+     - 2 to 46 um
+     - under each VSS pad between the VDD bridges, from the pad under the
+       outer collector to the inner one, about 100 um a tap
 
-The drop grows in proportion to the power, so the grid holds the limit up to
-a workload power of about 340 mW. This is the margin that it keeps for the
-logic estimate and through routing and timing closure.
+Bridges and fingers meet TopMetal1 in TopVia1 arrays at both ends. The
+engines' north edge is 60 um from the die edge.
 
 Current density is checked at 1.25 times peak against 70% of the tech LEF's
 ``DCCURRENTDENSITY``. Cut values are taken per cut.
@@ -868,48 +1095,72 @@ Current density is checked at 1.25 times peak against 70% of the tech LEF's
    * - Layer
      - LEF limit
      - 70% of it
-     - Worst estimate
-     - Where
+     - Where it binds
    * - TopMetal1
      - 15 mA/um
      - 10.5 mA/um
-     - 0.61 mA/um
-     - fed straps, and the collectors (0.40 mA/um over 27.24 um)
+     - a tap's 102 mA needs at least 10 um of TopMetal1, against the 20 um
+       pin and the 220 um pad. A 16 um collector carries 168 mA, more than one
+       tap feeds
    * - TopVia1
      - 1.4 mA a cut
      - 0.98 mA
-     - 0.03 mA
-     - 22 cuts at each TopMetal1 and Metal5 crossing
+     - 105 cuts a tap in each array between a VSS pad, its fingers and the
+       inner collector
    * - Metal5
      - 2 mA/um
      - 1.4 mA/um
-     - 0.36 mA/um
-     - first straps below the collectors
+     - a tap's 102 mA needs 73 um of fingers, against about 100 um
    * - Via4
      - 0.4 mA a cut
      - 0.28 mA
-     - below 0.01 mA
-     - 30 to 45 cuts at each Metal5 crossing of a macro pin, 126 in each
-       line-buffer stack
+     - between the engine's Metal5 straps and its Metal4 straps and macro pins
    * - Metal1
      - 1 mA/um
      - 0.7 mA/um
-     - 0.01 mA/um
-     - follow-pins beside a strap
+     - follow-pins
 
 Clock tree
 ~~~~~~~~~~
 
-``clk`` enters at the west centre and is buffered as one tree over the whole
-core. ``ring_clk`` and ``tck`` enter at the south edge and reach only the ring,
-the configuration crossing, the TAP and the synchronizers. The PDK's fanout
-limit of 8 binds the clock trees, the reset trees and the ``scan_en`` tree.
+In the engine, ``clk`` enters at the pin cluster and is buffered as one tree
+over the whole engine. Every macro's clock pin must arrive no later than the
+clock of its read register, and no more than 0.15 ns earlier. The early side
+is bounded by the setup of ``MEN``, ``WEN`` and ``REN``, and the late side by
+clock to ``DOUT``. The engine's registers on port paths are held within 300 ps
+of its mean clock arrival.
 
-Every macro's clock pin must arrive no later than the clock of its read
-register, and no more than 0.15 ns earlier. The early side is bounded by the
-setup of ``MEN``, ``WEN`` and ``REN``, and the late side by clock to ``DOUT``.
-The insertion delay of ``clk`` and of the other clocks is reported with the
-layout.
+In the top, the ``clk`` port drives a repeated trunk of ``sg13g2_buf_16``, one
+every 350 um, to the channels' crossing. There one branch of repeaters runs
+to each engine's clock pin, and the top's own ``clk`` registers hang on a
+root of their own, with a delay line of ``sg13g2_buf_8`` stages ahead of
+their tree. The line is as long as the engine's insertion delay from its
+timing views plus the load of the engine's clock pin, which the flat timing
+showed as 0.187 ns at the slow corner and 0.130 ns at the fast corner. Both
+levels' register means must then agree within 0.1 ns at every corner. In the
+flat timing of the final layouts the engines' mean is 0.063 ns later than the
+top's at the slow corner and 0.050 ns at the fast corner.
+
+``ring_clk`` and ``tck`` enter at the south edge, and their trees stay in the
+top's channel, where they reach the ring, the configuration crossing, the TAP
+and the synchronizers. The PDK's fanout limit of 8 binds the clock trees, the
+reset trees and the ``scan_en`` tree.
+
+.. list-table:: Insertion delay of ``clk`` to the registers' mean, final layouts of runs engine-5 and top-4
+   :header-rows: 1
+
+   * - Corner
+     - Block, from its ``clk`` port
+     - Engine, from its ``clk`` pin
+   * - slow, 1.08 V, 125 C
+     - 3.08 ns
+     - 1.65 ns
+   * - typical, 1.20 V, 25 C
+     - 1.97 ns
+     - 1.05 ns
+   * - fast, 1.32 V, -40 C
+     - 1.37 ns
+     - 0.72 ns
 
 Timing budgets
 ~~~~~~~~~~~~~~
@@ -918,7 +1169,11 @@ Setup is checked at the slow corner (1.08 V, 125 C) and hold at the slow and
 fast corners. The SRAM Liberty has no fast view at -40 C, so the macros use
 their fast view at -55 C. Clock uncertainty is 0.19 ns for setup and 50 ps
 for hold in every mode, with 5% on-chip variation on cells and nets. Port
-budgets count from the mean clock arrival at the port registers.
+budgets count from the mean clock arrival at the port registers. The table
+gives the block's ports. Inside the block, a stream or scan path through an
+engine spends 0.95 ns on the top's route and 0.1 ns on the gap between the
+levels' clock means, and the engine has the rest (see the interface
+specification, Engine partition).
 
 .. list-table:: Ports (``clk`` at 6.25 ns, ``ring_clk`` and ``tck`` at 50 ns)
    :header-rows: 1
@@ -932,16 +1187,16 @@ budgets count from the mean clock arrival at the port registers.
      - 4.06 ns
      - 6.25 - 4.06 - 0.19 = 2.00 ns, including the scan flop's setup of 0.32
        to 0.35 ns
-     - register beside the pin, nothing before it
+     - register beside the engine's pin, nothing before it
    * - register to ``pix_tready``
      - 4.06 ns
      - 2.00 ns, including clock to Q of about 0.5 ns
-     - a register drives the pin through one buffer
+     - a register drives the engine's pin through one buffer
    * - ``out_tready`` to a register, a register to ``out_tdata``,
        ``out_tvalid``, ``out_tlast``
      - 2.8 ns
      - 3.26 ns
-     - skid-buffer registers at the pins
+     - skid-buffer registers at the engine's pins
    * - ``ring_din``, ``ring_shift``, ``ring_update`` in, ``ring_dout`` out
      - 20 ns (40%)
      - 29.81 ns
@@ -958,6 +1213,10 @@ budgets count from the mean clock arrival at the port registers.
      - 40% of the period of the chain's clock
      - 3.56 ns in ``func``, 29.81 ns in ``shift``
      -
+   * - ``rst_n``, ``ring_rst_n``, ``trst_n``
+     - asynchronous
+     - 6.25 ns from the pin, 20 ns in ``shift``, no hold check
+     - released through the synchronizers (``trst_n`` straight into the TAP)
 
 The macro figures below are taken from the slow Liberty of each macro at a
 clock slew of 0.107 ns, an input slew of 0.062 ns and a 5 fF load on

@@ -20,3 +20,12 @@ route-6,"ENGINES=1, 86,691 cells (5a6b94d, scene 980)",final (extracted),-0.199,
 route-7,"same, compaction on a port of its own (trial)",final (extracted),-0.267,-4.71,,none,0,,,,,"normal effort, 6 threads; not kept"
 route-8,"ENGINES=1, 86,691 cells (5a6b94d)",final (extracted),0.010,0,0.077,none,0,2165543,69,754,2.4,"high effort in every stage, 6 threads; line buffer clock pins 0.186 ns ahead of the mean"
 route-9,same,final (extracted),0.065,0,0.082,none,0,2145842,68,519,2.3,"and a buffer before macro clock pins over 0.1 ns early; clk mean insertion 1.66 ns slow, macro pins -0.100 to 0; 900,795 vias"
+engine-1,"mser_engine, 84,430 cells (790268e), rst_n at 3.1 ns",tree (placement wires),-0.089,-0.61,,,,,,,,"recovery from rst_n missed by 0.8 ns before repair: rst_n budget taken to 1.5 ns"
+engine-2,"same, rst_n at 1.5 ns",final (extracted),-0.053,-0.40,0.064,none,0,,,,,"pixel-input registers 0.2 ns early; scan chains cut in thirds end 0.56 mm from their pins"
+engine-3,"mser_engine, 84,430 cells (b359b57), pixel skid and chains dealt along the curve",final (extracted),0.000,0,0.056,none,0,,,,,"ECO may delay port registers by up to 0.2 ns past the mean"
+engine-4,"mser_engine, 93,651 cells (open sums, 01166bc)",final (extracted),-0.014,-0.01,0.047,none,0,,,,,"2,334.24 x 1,402.38 um; one miss, merge unit port A from the run store read"
+engine-5,same,final (extracted),0.048,0,0.040,none,0,2264798,70,,,"ECO useful skew down to sg13g2_buf_1; views' insertion 1.56 / 1.00 / 0.68 ns slow, typical, fast"
+top-1,"siderite_mser, 5,237 own cells, engine views of engine-2",global route,,,,overflow,,,,,,"output buffers of engines 1 and 3 in the channel, 134 routes along a 20 um strip"
+top-2,same,global route,-0.403,-2.29,0.344,none,,,,,,"no stock port buffers; streams repaired at about 400 ps/mm on Metal3"
+top-3,"same, repeater chains on Metal4 and Metal5",global route,0.091,0,0.352,none,,,,,,"chains of sg13g2_buf_16 a millimetre apart, held from repair"
+top-4,"same, engine views of engine-5, 40 um margins",final (extracted),0.064,0,0.081,none,0,13267238,91,,,"4,898.96 x 3,061.85 um; clock means +0.032 / +0.030 ns in the layout's estimate, +0.063 / +0.050 ns in flat timing; flat WNS +0.052 ns, hold +0.059 ns"
