@@ -96,3 +96,8 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low an
 [decks]
 # The kit's extra rules take over an hour on a die of this size; a release runs without them in any case.
 extra_rules = false
+
+[[allow]]
+what = "unread_input"
+names = ["config_held[105]", "config_held[116]"]
+reason = "bit 10 of the height and width fields: the engine counts with width and height less one in 10 bits, in which bit 10 cancels, and the top's configuration crossing clamps both to 16..1024 and 1..1024"
