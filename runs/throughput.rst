@@ -5,8 +5,9 @@ Review case SR-1 was closed by judging every open node on its open sum at
 each row end (specification, Streaming rules). The extra row-end work had to
 be paid for elsewhere, so that the scene run keeps its goal of 980 pixels a
 kilocycle. The cases were regenerated for four engines first, and each engine
-now runs its own scene frame (seeds 500 to 503), so the scene figure is that
-of the slowest of four different frames.
+ran its own scene frame (seeds 500 to 503) while the attempts below were
+made, so their figures are those of the slowest of four different frames.
+The scene run now gives the goal's own frame to every engine (see the end).
 
 Where the cycles went
 ---------------------
