@@ -9,8 +9,9 @@ set ECO_SKEW_HOLD_MARGIN 0.05
 set ECO_PORT_LATE_NS 0.2
 
 # repair
-# Sign-off's own extraction read up to 0.05 ns worse than the layout's on the engine, so the ECO aims above zero.
-set ECO_SETUP_TARGET_NS 0.05
+# Sign-off's own timing read up to 0.062 ns worse than the layout's on the engine's closing paths, so the ECO aims at
+# 0.1 ns.
+set ECO_SETUP_TARGET_NS 0.1
 # The routed design meets hold at the fast corner by less than the placement margin, and repairing to that margin
 # took 790 buffers in a trial, so the ECO only mends real misses.
 set ECO_HOLD_MARGIN_NS 0.0
