@@ -72,11 +72,8 @@ set_output_delay {*}$ring_edge -max 20 [get_ports {scan_out[15]}]
 set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[15]}]
 
 # resets
-# In scan test the reset pins reach the registers straight through the synchronizers' bypass, and the tester changes
-# them only while the clocks are stopped, so their paths are bounded by 40% of the 50 ns period like every other
-# test input; the engines' own shift constraints give rst_n the same 20 ns. The hold check is dropped as in the other
-# modes.
-set_max_delay 20 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n trst_n}]
+# Each reset is asserted without a clock and released through a synchronizer (trst_n straight into the TAP), so its port is bounded like a crossing and its hold check is dropped.
+set_max_delay 6.25 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n trst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n trst_n}]
 
 # crossings
