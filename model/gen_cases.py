@@ -542,7 +542,9 @@ def build_case(name, frames):
         lines.append(word(RECORD_EXPECT, engine, index, len(beats)))
         lines.extend(f"{beat:016x}" for beat in beats)
         stream = result.stream
-        lines.append(word(RECORD_INFO, engine, index, int(result.lost)))
+        # the pixel of the run that overflowed rides above the lost flag
+        loss_pixel = stream.overflow_row * config.width + stream.overflow_column if result.lost else 0
+        lines.append(word(RECORD_INFO, engine, index, (loss_pixel << 8) | int(result.lost)))
         for value in (stream.peak_open_nodes, stream.peak_store_entries, stream.peak_labels):
             lines.append(f"{value:016x}")
 

@@ -12,12 +12,19 @@ module siderite_mser_tb;
   localparam int STALL_LIMIT_CYCLES = 20000;
   localparam int QUIET_CYCLES = 200;
   localparam int SCENE_GOAL_PIXELS_PER_KCYCLE = 980;
+  // The rate after an overflow is taken from the next row on, and allows for a row end of up to
+  // 300 cycles and 31 queued runs that the merge unit may still owe for the rows before.
+  localparam int LOSS_STALL_CYCLES = 400;
 
   localparam int JOB_CASE = 0;
   localparam int JOB_PEAKS = 1;
   localparam int MANGLE_NONE = 0;
   localparam int MANGLE_TLAST = 1;
   localparam int MANGLE_TUSER = 2;
+
+  localparam int READY_RANDOM = 0;
+  localparam int READY_BURSTS = 1;
+  localparam int READY_STALLS = 2;
 
   localparam logic [31:0] IDCODE = 32'h15D3_E001;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
@@ -181,6 +188,8 @@ module siderite_mser_tb;
   int frame_peak_nodes [ENGINES][MAX_FRAMES];
   int frame_peak_entries [ENGINES][MAX_FRAMES];
   int frame_peak_labels [ENGINES][MAX_FRAMES];
+  int frame_loss_pixel [ENGINES][MAX_FRAMES];
+  int frame_rest_pixel [ENGINES][MAX_FRAMES];
   engine_config_t frame_config [ENGINES][MAX_FRAMES];
 
   engine_config_t reset_config;
@@ -302,6 +311,8 @@ module siderite_mser_tb;
           end
           frame_has_info[engine][index] = 1'b1;
           frame_lost[engine][index] = word[0];
+          frame_loss_pixel[engine][index] = int'(word[31:8]);
+          frame_rest_pixel[engine][index] = (frame_loss_pixel[engine][index] / frame_width[engine][index] + 1) * frame_width[engine][index];
           frame_peak_nodes[engine][index] = int'(case_word[at + 1]);
           frame_peak_entries[engine][index] = int'(case_word[at + 2]);
           frame_peak_labels[engine][index] = int'(case_word[at + 3]);
@@ -340,6 +351,7 @@ module siderite_mser_tb;
   int job_sent_pixels [ENGINES][MAX_JOBS];
   longint job_first_cycle [ENGINES][MAX_JOBS];
   longint job_last_cycle [ENGINES][MAX_JOBS];
+  longint job_loss_cycle [ENGINES][MAX_JOBS];
   engine_config_t job_config [ENGINES][MAX_JOBS];
 
   function automatic int add_case_job(int e, int f, int mangle, int junk);
@@ -357,6 +369,7 @@ module siderite_mser_tb;
     job_mangle[e][j] = mangle;
     job_junk[e][j] = junk;
     job_sent_pixels[e][j] = frame_width[e][f] * frame_height[e][f];
+    job_loss_cycle[e][j] = -1;
     job_config[e][j] = frame_config[e][f];
     job_count[e] += 1;
     return j;
@@ -377,6 +390,7 @@ module siderite_mser_tb;
     job_mangle[e][j] = MANGLE_NONE;
     job_junk[e][j] = 0;
     job_sent_pixels[e][j] = width * height;
+    job_loss_cycle[e][j] = -1;
     job_config[e][j] = config_bytes;
     job_count[e] += 1;
     return j;
@@ -622,6 +636,8 @@ module siderite_mser_tb;
 
   function automatic void check_end(int e, logic [63:0] beat);
     int j;
+    longint rest;
+    longint rest_cycles;
     j = head_job(e);
     if (beat[59:52] != 8'(frame_number[e])) begin
       fail($sformatf("%s: end-of-frame number %0d, expected %0d", job_label(e, j), beat[59:52], frame_number[e] % 256));
@@ -640,6 +656,17 @@ module siderite_mser_tb;
       if (beat[2:0] != expect_end[e][2:0]) begin
         fail($sformatf("%s (lost): flags %03b, expected %03b", job_label(e, j), beat[2:0], expect_end[e][2:0]));
         return;
+      end
+      // rows after the overflow
+      if (job_loss_cycle[e][j] >= 0) begin
+        rest = job_sent_pixels[e][j] - frame_rest_pixel[e][job_frame[e][j]];
+        rest_cycles = job_last_cycle[e][j] - job_loss_cycle[e][j] + 1;
+        $display("%s (lost): %0d pixels of the rows after the overflow taken in %0d cycles", job_label(e, j), rest, rest_cycles);
+        if (rest_cycles > rest + LOSS_STALL_CYCLES) begin
+          fail($sformatf("%s (lost): %0d pixels of the rows after the overflow took %0d cycles, more than %0d stall cycles",
+                         job_label(e, j), rest, rest_cycles, LOSS_STALL_CYCLES));
+          return;
+        end
       end
     end else begin
       if (received_runs[e] != expect_runs[e] || received_regions[e] != expect_regions[e]) begin
@@ -788,10 +815,6 @@ module siderite_mser_tb;
   end
 
   // sink readiness, a pattern for each engine
-  localparam int READY_RANDOM = 0;
-  localparam int READY_BURSTS = 1;
-  localparam int READY_STALLS = 2;
-
   int ready_pattern [ENGINES];
   int ready_percent [ENGINES];
   int ready_high [ENGINES];
@@ -960,6 +983,10 @@ module siderite_mser_tb;
         engine_in_frame[e] = 1'b0;
         return;
       end
+      // the rate after an overflow is checked where neither the driver nor the sink holds the engine back
+      if (job_kind[e][j] == JOB_CASE && frame_lost[e][job_frame[e][j]] && k == frame_rest_pixel[e][job_frame[e][j]]
+          && input_gap[e] == 0 && ready_pattern[e] == READY_RANDOM && ready_percent[e] >= 100)
+        job_loss_cycle[e][j] = cycle;
       if (k == 0) begin
         job_first_cycle[e][j] = cycle;
         if (update_in_frame[e] && start_time == last_pixel_time[e])

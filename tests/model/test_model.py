@@ -391,6 +391,7 @@ def read_case(path):
             position += count
         elif record == 0x04:
             frames[-1]["lost"] = head & 1
+            frames[-1]["loss_pixel"] = (head >> 8) & 0xFFFFFF
             frames[-1]["peaks"] = words[position:position + 3]
             position += 3
         else:
@@ -450,6 +451,8 @@ def test_overflow_case_flags():
     assert flags == [node, 0, 0, store, 0, 0, 0, 0, node, 0]
     peaks = [frame["peaks"] for frame in first]
     assert peaks[2][1] == 256 and peaks[4][1] == 0 and peaks[7][2] == 255
+    # overflow pixels: row 0 column 1020, the header of row 16, row 2 column 972
+    assert [frame["loss_pixel"] for frame in first if frame["lost"]] == [1020, 16 * 16, 2 * 1024 + 972]
 
 
 @pytest.mark.parametrize("name", ["sizes", "overflow", "directed", "config"])
