@@ -241,6 +241,15 @@ def case_directed():
     frames.append(Frame(0, {"width": 1024, "height": 4, "area_open": 64}, image,
                         "gray x/5 in every row, area_open 64"))
 
+    # Ninety one-pixel steps under a plateau of 80 pixels, which takes the highest label. Each
+    # row end decides the lower steps only with the plateau's open sum, and the run store fills
+    # in row 5 when that sum is missed.
+    image = uniform(8, 1024, 0)
+    image[:, 4:94] = np.arange(1, 91)
+    image[:, 94:174] = 91
+    frames.append(Frame(0, {"width": 1024, "height": 8, "area_open": 185}, image,
+                        "ramp of 90 steps under a plateau, area_open 185"))
+
     # closed peaks freed at the row end before the next row takes labels
     image = uniform(6, 1024, 0)
     for row in range(6):
@@ -446,6 +455,19 @@ def case_overflow():
                             f"100 labels merged in row 1 stay taken in row 2, {fresh} new there"))
     frames.append(Frame(0, normal, texture(rng, 8, 64, [40, 100, 160], 4, 0.5),
                         "normal frame after it", follows=True))
+
+    # The last free label goes to a node of level 150 above a core at 151, the only region, and
+    # the rest of the row runs on with no label free.
+    image = uniform(3, 1024, 0)
+    for pair in range(100):
+        image[0, 8 * pair] = image[0, 8 * pair + 2] = 200
+        image[1, 8 * pair:8 * pair + 3] = 200
+    for blob in range(52):
+        image[2, 810 + 3 * blob] = 150
+    image[2, 969:971] = [151, 150]
+    frames.append(Frame(0, {"width": 1024, "height": 3, "area_open": 0, "area_min": 1,
+                            "growth_max": 255}, image,
+                        "node table full from label 255 on, a region at that label"))
     return frames
 
 
