@@ -82,3 +82,112 @@ address bit 5 inverted (now mutant 8) fails the run with planted faults
 through the March C- order check, and the discard mutant (now 109) survives
 as described. The survivors are 0, 4, 10 and 23 in all logic and 97, 102,
 107, 109, 110 and 111 in control logic (``mutants.csv`` of that run).
+
+Engine-level draw
+-----------------
+
+The engine's own sign-off draws 30 mutants over the engine's modules and 20
+in its control logic, and runs the twelve testbench runs with each mutant
+in the engine netlist. On the testbench of commit ba30516 it caught 22 of
+30, against a bar of 26, and 15 of 20 in control logic. Eight mutants
+survived, and each was written into a copy of the RTL and run on the runs
+and on new frames in the simulator before the cases below were added.
+
+The interface specification (Overflow) requires a lost frame to take the
+rest of its pixels at the normal rate. The case files now carry the pixel at
+which the model overflowed, in bits 31:8 of the INFO record, and the
+testbench times the rows after that pixel's row where neither the driver nor
+the sink holds the engine back. Mutant 20 takes the runs of a lost frame as
+live runs, so each waits for a label that the full table cannot give::
+
+    BENCH FAIL engine 0 frame 0 (lost): 3072 pixels of the rows after the overflow took 13235 cycles, more than 400 stall cycles
+
+The RTL takes the same 3,072 pixels in 3,072 cycles.
+
+The directed case gained a ramp of 90 one-pixel steps under a plateau of 80
+pixels at gray 91, with ``area_open`` 185. The plateau holds the highest
+label, so its open sum is the first of every row end, and only that sum
+decides the lower steps before the run store fills (184 entries at the
+peak). Mutant 31 reads the first open sum of a row end from label 0 and
+skips it, and the store overflows in row 5::
+
+    BENCH FAIL engine 2 frame 2: end of frame after 5 of 744 runs and 0 of 0 regions
+
+The overflow case gained a frame whose last free label goes to a node of
+level 150 over a core at 151, the only region, while the rest of the row
+runs on with no label free. The free label offered then is 255, so with the
+level enable stuck for every label, the region is lost::
+
+    BENCH FAIL engine 0 frame 0: end of frame after 708 of 708 runs and 0 of 1 regions
+
+Mutant 26 turned out to act on one unrolled enable only, that of label 68
+(``level[8'h44]`` in the mutated netlist), and it survives for the reason
+given in the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Fault
+     - Why no port sees it
+   * - 6
+     - ``first[249]`` of the touched-label encoder stuck at 0
+     - The bit only clears the touched flag of label 249 when the first
+       walker takes it. The walk marks the label alive on its next cycle,
+       and a touched label that is alive is never picked again, so at most
+       the second walker reads it once more. The flags are cleared at every
+       row end.
+   * - 7
+     - the label writer's clear sets ``flushing``
+     - The clear is BIST, during which the macro ignores its functional
+       port. The write left over puts the last buffered word of the previous
+       frame into the line buffer once BIST ends, and row 0 of the next
+       frame writes every word of its width before row 1 reads one. Lanes
+       beyond the width are never read.
+   * - 11
+     - the line buffer flags a returned read after writes as well
+     - The upper scan takes a returned word only with the flag of its own
+       read three edges before, and a write and a read never share a slot.
+   * - 17
+     - an open sum is added to a decided ancestor too
+     - The add writes only the pending count and open sum of a decided node.
+       A count starts fresh at the next row end and a sum is read fresh
+       before it is used, so neither reaches a fold, a judgement or a
+       release. The cost is one command cycle for each such ancestor.
+   * - 24
+     - the upper scan starts while the start state waits for a label
+     - The scan is started again on the edge that leaves the start state,
+       with the same run, carry and window. Reads that went ahead fill the
+       word cache with words of the row above, which are the words the scan
+       needs, and the label writer keeps priority on the port.
+   * - 26
+     - the level of label 68 written without its allocation
+     - The offered label equals 68 while 68 is in use only on the cycle
+       after it is taken, when the queue head is still the run that took
+       it. The level is then written again with the same gray. With a full
+       table the offered label is 255.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before (ba30516)
+     - After (22b7d9b)
+     - Bar
+   * - all
+     - 22 of 30 (73.3%)
+     - 24 of 30 (80.0%)
+     - 26
+   * - control
+     - 15 of 20 (75%)
+     - 15 of 20 (75%)
+     - 14
+
+The engine-level check therefore still fails its bar of 26. Six survivors
+change no output value at the ports. Mutants 6, 17 and 24 change only the
+cycle count of a row end or of a scan start, and the specifications give no
+bound that a run could hold them to. Mutant 11 changes nothing at all.
+Mutants 20 and 31 are caught by the overflow and directed runs. The control
+survivors are 96, 102, 107, 108 and 109, as before. The twelve runs take
+122 s together in the check's simulation of the mutated netlist, and 2 min
+7 s in ``make bench``.
