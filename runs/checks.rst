@@ -252,8 +252,50 @@ arrays. At the top it has TopMetal1 straps and the collectors and taps of the
 north supply band, Metal5 bridges and fingers with TopVia1 arrays, and the
 channel rows' Metal1 rails with stacked vias up to TopMetal1.
 
-Results
--------
+Results on the layouts of runs engine-6 and top-5
+-------------------------------------------------
+
+``make checks TOP=siderite_mser CHECK_STAGE=final`` on the final layouts of
+runs engine-6 and top-5 (``runs.csv``, commit 7e9b33e) took 12 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``flat-timing``, func and bist, slow
+     - setup WNS +0.061 ns (engine 1's ``node_y[1]`` to ``child_match[248]``),
+       hold +0.197 ns
+   * - ``flat-timing``, fast
+     - hold WNS +0.059 ns (engine 0's node table into node bank 0)
+   * - ``flat-timing``, shift, slow
+     - setup WNS -0.388 ns, TNS -12.99 ns, FAIL: ``rst_n`` to engine 3's
+       ``u_closure_scan.ready[171]`` reset pin against the 6.25 ns bound
+   * - clock means
+     - ``clk`` at the top's 482 registers 3.196 ns and at the engines'
+       49,364 3.204 ns (+0.008 ns) at the slow corner, 1.406 ns and 1.432 ns
+       (+0.027 ns) at the fast corner
+   * - ``scan-check``
+     - 16 chains, chains 0 to 11 of 4,113 or 4,114 registers in 61,710 shift
+       cycles, 12 to 14 of 159 or 160, chain 15 of 1,016 on ``ring_clk``,
+       pass
+   * - ``reset-check``
+     - ``control outputs known for 400 clk cycles after reset``, pass
+   * - ``bist-gates``
+     - ``30311 ns: BIST status 11111111 after 25 reads``, pass
+
+The delay line now allows for the engines' clock pin load that the first
+flat timing showed (+0.221 ns and +0.110 ns between the means, below), and
+the means agree within 0.03 ns. The shift-mode miss is the path that the
+first flat timing found at -0.546 ns; the top's reset bound in shift mode is
+the locked 6.25 ns of every set_max_delay, so the path stays listed in
+``signoff/pending``. Its engine part, the reset tree from ``rst_n`` to
+12,341 reset pins, takes about 3.8 ns because the engine's functional budget
+for ``rst_n`` (1.5 ns of input delay) leaves it 4.56 ns; a tighter engine
+budget would shorten it at the cost of a new engine layout, which was not run.
+
+Results of the first layouts
+----------------------------
 
 The final and placed layouts of both levels were copied from the layout cache
 as they stood together (the top built on the engine's views of that engine

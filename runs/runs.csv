@@ -29,3 +29,5 @@ top-1,"siderite_mser, 5,237 own cells, engine views of engine-2",global route,,,
 top-2,same,global route,-0.403,-2.29,0.344,none,,,,,,"no stock port buffers; streams repaired at about 400 ps/mm on Metal3"
 top-3,"same, repeater chains on Metal4 and Metal5",global route,0.091,0,0.352,none,,,,,,"chains of sg13g2_buf_16 a millimetre apart, held from repair"
 top-4,"same, engine views of engine-5, 40 um margins",final (extracted),0.064,0,0.081,none,0,13267238,91,,,"4,898.96 x 3,061.85 um; clock means +0.032 / +0.030 ns in the layout's estimate, +0.063 / +0.050 ns in flat timing; flat WNS +0.052 ns, hold +0.059 ns"
+engine-6,"mser_engine, 93,651 cells (7e9b33e)",final (extracted),0.061,0,0.040,none,0,,,,,"ECO aims at +0.1 ns; sign-off's slack check passes (second whole run); views' insertion 1.65 / 1.05 / 0.72 ns"
+top-5,"siderite_mser, engine views of engine-6",final (extracted),0.147,0,0.077,none,0,,,,,"flat timing of both levels: setup +0.061 ns, hold +0.059 ns, means +0.008 / +0.027 ns; shift reset path -0.388 ns; block insertion 3.14 / 2.00 / 1.39 ns"

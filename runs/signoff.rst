@@ -1,8 +1,54 @@
 Whole sign-off runs
 ===================
 
-Third run
----------
+Two levels
+----------
+
+With four engines the block is signed off in two levels, each with a
+configuration of its own: ``signoff/mser_engine.toml`` for the engine, tested
+where it stands by the top's testbench in all four copies, and
+``signoff/siderite_mser.toml`` for the top, which reads the engine through
+its LEF, GDS and Liberty views. The top's ``levels`` check needs a whole run
+of the engine that says PASS on the same GDS and RTL.
+
+Engine, first whole run
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/mser_engine.toml -j 6`` on the layout of run engine-5
+(``runs.csv``, commit 66069b6). It was stopped after 88 minutes, with the
+mutant, gate simulation, power and drop checks still running, once two
+failures were known::
+
+  FAIL  structure    5 of 6 items passed, 121 s
+          fail unread_input: 2 unread inputs not listed under [[allow]] what = "unread_input": config_held[105], config_held[116]
+  FAIL  slack        61 of 63 items passed, 3414 s
+          fail setup/func/slow_1p08V_125C: -0.013496 ns (at least 0), u_node_table.queued_discard$_DFF_PN0_/Q to u_node_table.walk_pending[191]$_DFF_PN0_/D; 1 of 25005 endpoints miss, by 0.0135 ns in all
+  PASS  lvs          11 of 11 items passed, 3439 s
+  PASS  drc          3 of 3 items passed, 3554 s
+
+Bits 10 of the width and height fields reach the engine and are read nowhere,
+because the engine counts with both less one in 10 bits; they are now listed
+under ``[[allow]]`` with that reason. The layout's own timing of the same path
+read +0.064 ns where sign-off read -0.0135 ns: the data arrived 0.087 ns later
+in sign-off's timing (7.5116 against 7.4245 ns), through a chain of
+``sg13g2_buf_2`` repeaters on nets of 37 to 51 fF. The two timings had agreed
+to the picosecond on the one-engine layout. The cause was not found; the
+engine's ECO now aims at +0.1 ns, and reached +0.061 ns in the layout's
+timing. Every other check that ended passed, among them bench, coverage,
+equiv, rtl, crossings, grid, antenna, electrical, DRC and LVS.
+
+Engine, second whole run
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+ENGINE_RUN_2
+
+Top, runs of groups
+~~~~~~~~~~~~~~~~~~~
+
+TOP_RUNS
+
+One engine, third run
+---------------------
 
 ``signoff run signoff/siderite_mser.toml -j 8 --record`` ran on commit
 f50b11c (RTL freeze 5a6b94d), with the lock beside the checkout, after the
@@ -66,8 +112,8 @@ without cell delays, so glitch power is left out; the IR drop is static.
 The project's own checks on the final layout (``make signoff`` runs them after
 the sign-off command) are in ``runs/checks.rst``.
 
-First and second runs
----------------------
+One engine, first and second runs
+---------------------------------
 
 The two earlier runs read the RTL before the freeze. The first, on commit
 0bb3aab, ended ``SIGNOFF FAIL`` with slack at -0.567 ns and the scene goal at
