@@ -128,7 +128,7 @@ registers share one mean arrival, within 0.1 ns at every corner.
 
 The block's insertion delay of ``clk``, from the port to its registers' mean,
 is what the chip's clock tree must balance. It is written with each timing
-view of the final layouts (runs engine-5 and top-4 in ``runs/runs.csv``):
+view of the final layouts (runs engine-6 and top-5 in ``runs/runs.csv``):
 
 .. list-table::
    :header-rows: 1
@@ -137,13 +137,13 @@ view of the final layouts (runs engine-5 and top-4 in ``runs/runs.csv``):
      - Block, ``clk`` port to the registers' mean
      - Engine, its ``clk`` pin to its registers' mean
    * - slow, 1.08 V, 125 C
-     - 3.08 ns
+     - 3.14 ns
      - 1.65 ns
    * - typical, 1.20 V, 25 C
-     - 1.97 ns
+     - 2.00 ns
      - 1.05 ns
    * - fast, 1.32 V, -40 C
-     - 1.37 ns
+     - 1.39 ns
      - 0.72 ns
 
 The delay is contained in the arcs of the block's Liberty views, but must be

@@ -1146,20 +1146,20 @@ top's channel, where they reach the ring, the configuration crossing, the TAP
 and the synchronizers. The PDK's fanout limit of 8 binds the clock trees, the
 reset trees and the ``scan_en`` tree.
 
-.. list-table:: Insertion delay of ``clk`` to the registers' mean, final layouts of runs engine-5 and top-4
+.. list-table:: Insertion delay of ``clk`` to the registers' mean, final layouts of runs engine-6 and top-5
    :header-rows: 1
 
    * - Corner
      - Block, from its ``clk`` port
      - Engine, from its ``clk`` pin
    * - slow, 1.08 V, 125 C
-     - 3.08 ns
+     - 3.14 ns
      - 1.65 ns
    * - typical, 1.20 V, 25 C
-     - 1.97 ns
+     - 2.00 ns
      - 1.05 ns
    * - fast, 1.32 V, -40 C
-     - 1.37 ns
+     - 1.39 ns
      - 0.72 ns
 
 Timing budgets
