@@ -1138,8 +1138,9 @@ their tree. The line is as long as the engine's insertion delay from its
 timing views plus the load of the engine's clock pin, which the flat timing
 showed as 0.187 ns at the slow corner and 0.130 ns at the fast corner. Both
 levels' register means must then agree within 0.1 ns at every corner. In the
-flat timing of the final layouts the engines' mean is 0.063 ns later than the
-top's at the slow corner and 0.050 ns at the fast corner.
+flat timing of the final layouts of runs engine-6 and top-5 the engines' mean
+is 0.008 ns later than the top's at the slow corner and 0.027 ns at the fast
+corner.
 
 ``ring_clk`` and ``tck`` enter at the south edge, and their trees stay in the
 top's channel, where they reach the ring, the configuration crossing, the TAP
