@@ -70,8 +70,9 @@ for {set chain 0} {$chain < 15} {incr chain} {
     lappend clk_scan_inputs [get_ports "scan_in\[$chain\]"]
     lappend clk_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$clk_edge -max 2.5 $clk_scan_inputs
-set_input_delay {*}$clk_edge -min 0 $clk_scan_inputs
+# scan_en also takes a ring_clk delay below, so both are added, and a second reading of this file replaces neither
+set_input_delay {*}$clk_edge -max 2.5 -add_delay $clk_scan_inputs
+set_input_delay {*}$clk_edge -min 0 -add_delay $clk_scan_inputs
 set_output_delay {*}$clk_edge -max 2.5 $clk_scan_outputs
 set_output_delay {*}$clk_edge -min 0 $clk_scan_outputs
 set_input_delay {*}$ring_edge -max 20 [get_ports {scan_in[15]}]
