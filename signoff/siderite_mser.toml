@@ -35,7 +35,7 @@ sdc = ["constraints/siderite_mser/bist.sdc"]
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config_ring.held_toggle", "u_tap.start_request", "g_engine[*].u_engine.u_engine_bist.done", "g_engine[*].u_engine.u_engine_bist.pass"]
+from = ["u_config_ring.held_toggle", "u_tap.start_request", "g_engine[*].u_engine.bist_done", "g_engine[*].u_engine.bist_pass"]
 reason = "single-bit levels into two-stage synchronizers: the configuration toggle to clk, BIST start to clk, BIST done and pass to tck"
 
 [[crossing]]
