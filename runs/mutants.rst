@@ -191,3 +191,17 @@ Mutants 20 and 31 are caught by the overflow and directed runs. The control
 survivors are 96, 102, 107, 108 and 109, as before. The twelve runs take
 122 s together in the check's simulation of the mutated netlist, and 2 min
 7 s in ``make bench``.
+
+Top-level draw
+--------------
+
+The top's sign-off draws its 30 and 20 over every module of the design file,
+the engine's among them, since the top simulates the engine as its RTL. On the
+RTL freeze with the testbench of this landing, mutants 0, 4, 10, 21 and 23 of
+the all-logic draw passed every run that had ended when the work landed
+(``signoff run signoff/siderite_mser.toml --only mutants -j 3``), so at most
+25 of 30 are caught against a bar of 26; 5 and 11 had been proved equivalent
+in an earlier draw of the same kind and replaced. Mutant 21 was caught by the
+``reset_clk`` run in that earlier draw and survives in this one; why was not
+looked into. The draw is listed in ``signoff/pending``; each survivor waits
+for a better test or for a reason that no port can see it.
