@@ -196,12 +196,20 @@ Top-level draw
 --------------
 
 The top's sign-off draws its 30 and 20 over every module of the design file,
-the engine's among them, since the top simulates the engine as its RTL. On the
-RTL freeze with the testbench of this landing, mutants 0, 4, 10, 21 and 23 of
-the all-logic draw passed every run that had ended when the work landed
-(``signoff run signoff/siderite_mser.toml --only mutants -j 3``), so at most
-25 of 30 are caught against a bar of 26; 5 and 11 had been proved equivalent
-in an earlier draw of the same kind and replaced. Mutant 21 was caught by the
-``reset_clk`` run in that earlier draw and survives in this one; why was not
-looked into. The draw is listed in ``signoff/pending``; each survivor waits
-for a better test or for a reason that no port can see it.
+the engine's among them, since the top simulates the engine as its RTL.
+``signoff run signoff/siderite_mser.toml --only mutants -j 3`` on the RTL
+freeze with the testbench of this landing (53 minutes)::
+
+  PASS  mutants      2 of 2 items passed, 3158 s
+    note: survivor 0 (all): rtl/merge_unit.sv:758: g_engine[0].u_engine.u_merge_unit.discard_pending is never reset
+    note: survivor 4 (all): rtl/priority_index.sv:42: g_engine[3].u_engine.u_node_table.u_walk_index.chosen[1307] stuck at 0
+    note: survivor 10 (all): rtl/config_ring.sv:66: u_config_ring.held_config is never reset
+    note: survivor 23 (all): rtl/merge_unit.sv:866: g_engine[1].u_engine.u_closure_scan.port_b_decided stuck at 0 in 'carry || port_b_decided'
+
+26 of 30 in all logic (bar 26) and 14 of 20 in control logic (bar 14), both
+exactly at their bars; the control survivors are 92, 99, 104, 108, 109 and
+111. The check could not try the survivors for equivalence, because its proof
+step ran out of memory (``yosys exited with -9``). Mutant 10 leaves the held
+configuration without a reset: the clock side loads it only after the ring's
+toggle, which the ring flips on leaving its own reset, so no frame sees the
+unreset value. Mutants 0, 4 and 23 wait for better tests.
