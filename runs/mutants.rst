@@ -209,7 +209,7 @@ freeze with the testbench of this landing (53 minutes)::
 26 of 30 in all logic (bar 26) and 14 of 20 in control logic (bar 14), both
 exactly at their bars; the control survivors are 92, 99, 104, 108, 109 and
 111. The check could not try the survivors for equivalence, because its proof
-step ran out of memory (``yosys exited with -9``). Mutant 10 leaves the held
-configuration without a reset: the clock side loads it only after the ring's
-toggle, which the ring flips on leaving its own reset, so no frame sees the
-unreset value. Mutants 0, 4 and 23 wait for better tests.
+step ran out of memory (``yosys exited with -9``). The four survivors of the
+all-logic draw wait for better tests; mutant 10 (the ring's held
+configuration without a reset) would need a frame sent after a ring reset
+with no update, which the testbench does not send.
