@@ -210,6 +210,6 @@ freeze with the testbench of this landing (53 minutes)::
 exactly at their bars; the control survivors are 92, 99, 104, 108, 109 and
 111. The check could not try the survivors for equivalence, because its proof
 step ran out of memory (``yosys exited with -9``). The four survivors of the
-all-logic draw wait for better tests; mutant 10 (the ring's held
-configuration without a reset) would need a frame sent after a ring reset
-with no update, which the testbench does not send.
+all-logic draw wait for better tests. Mutant 10 leaves the ring's held
+configuration without a reset, and the ``reset_ring`` run did not tell it
+apart; why was not looked into.
