@@ -40,12 +40,59 @@ equiv, rtl, crossings, grid, antenna, electrical, DRC and LVS.
 Engine, second whole run
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-ENGINE_RUN_2
+``signoff run signoff/mser_engine.toml -j 6`` on the layout of run engine-6
+(commit 7e9b33e, with the ECO aiming at +0.1 ns and the unread width and
+height bits listed). Checks that had ended when the work landed::
+
+  PASS  structure    7 of 7 items passed, 137 s
+  PASS  crossings    6 of 6 items passed, 495 s
+  PASS  grid         7 of 7 items passed, 639 s
+  PASS  bench        15 of 15 items passed, 974 s
+  PASS  electrical   28 of 28 items passed, 986 s
+  PASS  slack        63 of 63 items passed, 994 s
+  PASS  equiv        6 of 6 items passed, 1078 s
+  PASS  placement    3 of 3 items passed, 1640 s
+
+Its mutant check, gate simulation, power and drop, DRC, LVS, routing and the
+figures of the run had not ended when the work landed, after 95 minutes. The
+mutant draw is the one listed in ``signoff/pending`` (24 of 30 in a separate
+run of that check), so this run cannot end in PASS, and the top's ``levels``
+and LVS wait for it.
 
 Top, runs of groups
 ~~~~~~~~~~~~~~~~~~~
 
-TOP_RUNS
+The top's whole run waits for an engine run that says PASS, so its check
+groups were run on their own while the engine's whole run went on:
+``signoff run signoff/siderite_mser.toml --only logic,layout,timing,decks -j 4``
+on the layout of run top-5, which reads the engine's views of run engine-6::
+
+  PASS  rtl          6 of 6 items passed, 136 s
+  PASS  slack        69 of 69 items passed, 194 s
+          note: timed by the project's Liberty views as given, not flat: mser_engine
+  PASS  routing      6 of 6 items passed, 422 s
+  PASS  power        4 of 4 items passed, 443 s
+  PASS  clocks       33 of 33 items passed, 450 s
+  PASS  sdc          34 of 34 items passed, 452 s
+  ERROR lvs          10 of 11 items passed, 1436 s
+          error inside/mser_engine: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+  PASS  ir           2 of 2 items passed, 2064 s
+
+The crossing check failed on the first of these runs: the configuration
+named the BIST done and pass registers inside the engine, which the top sees
+only as the engine's ``bist_done`` and ``bist_pass`` pins. With the pins named
+it passes (11 of 11 items). An earlier run of the same groups failed ``sdc``
+on a 20 ns bound on the reset pins in scan shift, above the locked 6.25 ns of
+every ``set_max_delay``; the bound is back at 6.25 ns, and the flat timing of
+the reset path in shift stays listed (``checks.rst``). The top's LVS takes
+the engine instances as clean only once the engine's own whole run says
+PASS, which waits for the engine's mutant draw (``signoff/pending``).
+
+The top's power and drop checks counted the four engines at 0 mW, since a
+hardened block's power comes from its own whole run and the engine's had not
+reached its power check; the top's drop of 0.08% (VDD) and 0.07% (VSS) is
+therefore the drop of the top's own cells alone. Its DRC had not ended when
+the work landed.
 
 One engine, third run
 ---------------------
