@@ -54,7 +54,8 @@ height bits listed). Checks that had ended when the work landed::
   PASS  placement    3 of 3 items passed, 1640 s
 
 Its mutant check, gate simulation, power and drop, DRC, LVS, routing and the
-figures of the run had not ended when the work landed, after 95 minutes. The
+figures of the run had not ended when it was stopped for the landing, after
+97 minutes. The
 mutant draw is the one listed in ``signoff/pending`` (24 of 30 in a separate
 run of that check), so this run cannot end in PASS, and the top's ``levels``
 and LVS wait for it.
