@@ -10,6 +10,11 @@ sign-off's capacitance scale; the whole sign-off runs are in ``signoff.rst``.
 Engine
 ------
 
+.. image:: layout_engine.png
+   :width: 480
+   :alt: the engine's placed cells: line buffer west, node banks 0 and 1 north, node bank 2 and the run store south
+
+
 The engine keeps the arrangement that closed as one engine: line buffer on
 the west edge turned R90, node banks 0 and 1 on the north edge, node bank 2
 and the run store mirrored on the south edge. Its outline comes from the
@@ -56,6 +61,11 @@ through the abstract's edge; a least spacing of 1.92 um spreads them.
 
 Top
 ---
+
+.. image:: layout.png
+   :width: 480
+   :alt: the top's placed cells: four engines two by two, the channels between them and the supply band along the north edge
+
 
 The top's outline follows from the engine's: the vertical channel is widened
 from 150 um until the two engine columns stand a whole number of TopMetal1
