@@ -189,15 +189,18 @@ BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(r.replace(" ", "@")
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
 BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])' 2>/dev/null)
 
+# BENCH_PLUSARGS adds to every run (scripts/record_cycles.py gives +record_cycles)
+BENCH_PLUSARGS ?=
+BENCH_LOG_DIR ?= build/bench_runs
 bench:
 	@test -n "$(BENCH_RUNS)" || { echo "bench: design.json lists no bench runs" >&2; exit 1; }
-	@mkdir -p build/bench_runs
+	@mkdir -p $(BENCH_LOG_DIR)
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 		words=$${run//@/ }; \
-		log=build/bench_runs/$$(echo $$words | tr -c 'A-Za-z0-9=\n' '_').log; \
+		log=$(BENCH_LOG_DIR)/$$(echo $$words | tr -c 'A-Za-z0-9=\n' '_').log; \
 		$(SIM) $(SIM_FLAGS) $(addprefix $(SIM_LIBRARY) ,$(BENCH_MODELS)) -Irtl --top $(BENCH_TOP) $(RTL_FILES) $(BENCH_FILES) \
-			$$words +period_ns=6.25 > $$log 2>&1; \
+			$$words $(BENCH_PLUSARGS) +period_ns=6.25 > $$log 2>&1; \
 		if test $$? -eq 0 && tail -1 $$log | grep -q '^BENCH PASS'; then echo "pass $$words"; else echo "FAIL $$words ($$log)"; failed=1; fi; \
 	done; \
 	exit $$failed

@@ -124,6 +124,19 @@ module siderite_mser_tb;
   string case_name = "";
   real period_ns = 6.25;
   int seed = 1;
+
+  // Frame timing: the cycle in which each frame's end-of-frame beat is taken, against the cycles that
+  // tests/cases/cycles.txt records for the same run on the RTL at its freeze (scripts/record_cycles.py writes
+  // it from the bench's FRAME_CYCLE lines). The block's rate is part of its specification, so a change of
+  // timing that leaves every value right still fails here; after a deliberate change of timing, record the
+  // file again and review its difference.
+  localparam string CYCLES_FILE = "tests/cases/cycles.txt";
+  string run_key = "";
+  longint recorded_cycle [string];
+  int recorded_frames [ENGINES];
+  bit recorded_run = 1'b0;
+  // +record_cycles prints the cycles without comparing them, for scripts/record_cycles.py
+  bit record_cycles = 1'b0;
   bit failed = 1'b0;
 
   function automatic void fail(string reason);
@@ -442,6 +455,8 @@ module siderite_mser_tb;
 
   // cycle count and monitors
   longint cycle = 0;
+  // set once power_up has asserted the resets: nothing the design drives before that is judged
+  bit powered = 1'b0;
   int cycles_since_release = 0;
   bit reset_since_edge = 1'b0;
   longint last_transfer_cycle = 0;
@@ -634,6 +649,62 @@ module siderite_mser_tb;
     head_loaded[e] = 1'b1;
   endfunction
 
+  function automatic void read_recorded_cycles();
+    int fd;
+    int e;
+    int n;
+    longint c;
+    string line;
+    string key;
+    for (int i = 0; i < ENGINES; i++)
+      recorded_frames[i] = -1;
+    fd = $fopen(CYCLES_FILE, "r");
+    if (fd == 0) begin
+      fail($sformatf("%s cannot be read", CYCLES_FILE));
+      return;
+    end
+    while ($fgets(line, fd) != 0) begin
+      if (line.len() == 0 || line[0] == "#" || line[0] == "\n")
+        continue;
+      if ($sscanf(line, "%s %d %d %d", key, e, n, c) != 4 || e < -1 || e >= ENGINES || n < 0) begin
+        fail($sformatf("%s: unreadable line: %s", CYCLES_FILE, line));
+        break;
+      end
+      if (key != run_key)
+        continue;
+      recorded_run = 1'b1;
+      if (e == -1) begin
+        // "KEY -1 ENGINE FRAMES": the number of frames that ENGINE checks in this run
+        if (n >= ENGINES) begin
+          fail($sformatf("%s: unreadable line: %s", CYCLES_FILE, line));
+          break;
+        end
+        recorded_frames[n] = int'(c);
+      end else
+        recorded_cycle[$sformatf("%0d/%0d", e, n)] = c;
+    end
+    $fclose(fd);
+    if (!recorded_run)
+      fail($sformatf("%s records no frame cycles for run %s", CYCLES_FILE, run_key));
+    for (int i = 0; i < ENGINES && recorded_run; i++)
+      if (recorded_frames[i] < 0)
+        fail($sformatf("%s records no frame count for engine %0d in run %s", CYCLES_FILE, i, run_key));
+  endfunction
+
+  function automatic void check_frame_cycle(int e);
+    string key;
+    key = $sformatf("%0d/%0d", e, frames_checked[e]);
+    $display("FRAME_CYCLE %s %0d %0d %0d", run_key, e, frames_checked[e], cycle);
+    if (record_cycles)
+      return;
+    if (!recorded_cycle.exists(key))
+      fail($sformatf("engine %0d frame %0d: end of frame in cycle %0d, and %s records no such frame for run %s",
+                     e, frames_checked[e], cycle, CYCLES_FILE, run_key));
+    else if (recorded_cycle[key] != cycle)
+      fail($sformatf("engine %0d frame %0d: end of frame in cycle %0d, where %s records cycle %0d for run %s",
+                     e, frames_checked[e], cycle, CYCLES_FILE, recorded_cycle[key], run_key));
+  endfunction
+
   function automatic void check_end(int e, logic [63:0] beat);
     int j;
     longint rest;
@@ -688,6 +759,7 @@ module siderite_mser_tb;
                (64'(job_sent_pixels[e][j]) * 1000) / 64'(job_last_cycle[e][j] - job_first_cycle[e][j] + 1));
     else
       $display("%0d ns: %s checked, %0d runs", $time, job_label(e, j), received_runs[e]);
+    check_frame_cycle(e);
     open_head[e] += 1;
     head_loaded[e] = 1'b0;
     frame_number[e] += 1;
@@ -761,9 +833,9 @@ module siderite_mser_tb;
 
   always @(posedge clk) begin
     cycle += 1;
-    for (int e = 0; e < ENGINES; e++) begin
+    for (int e = 0; e < ENGINES && powered; e++) begin
       // no pixel in reset, in the idle cycles after it, or during BIST
-      if (cycle > 2 && (rst_n !== 1'b1 || cycles_since_release < RESET_IDLE_CYCLES) && pix_tready[e] !== 1'b0)
+      if ((rst_n !== 1'b1 || cycles_since_release < RESET_IDLE_CYCLES) && pix_tready[e] !== 1'b0)
         fail($sformatf("engine %0d: pix_tready %b in reset or %0d cycles after its release", e, pix_tready[e], cycles_since_release));
       if (rst_n === 1'b1 && cycles_since_release > RESET_IDLE_CYCLES && $isunknown({pix_tready[e], out_tvalid[e]}))
         fail($sformatf("engine %0d: pix_tready %b or out_tvalid %b unknown in cycle %0d, %0d cycles after reset", e, pix_tready[e], out_tvalid[e], cycle, cycles_since_release));
@@ -785,7 +857,7 @@ module siderite_mser_tb;
       end
 
       if (rst_n !== 1'b1) begin
-        if (cycle > 2 && out_tvalid[e] !== 1'b0)
+        if (out_tvalid[e] !== 1'b0)
           fail($sformatf("engine %0d: out_tvalid %b during reset", e, out_tvalid[e]));
         waiting_valid[e] = 1'b0;
       end else begin
@@ -804,7 +876,7 @@ module siderite_mser_tb;
         waiting_last[e] = out_tlast[e];
       end
     end
-    if (rst_n === 1'b1)
+    if (rst_n === 1'b1 && powered)
       cycles_since_release += 1;
     else
       cycles_since_release = 0;
@@ -1143,10 +1215,23 @@ module siderite_mser_tb;
 
   // resets
   task automatic power_up();
+    // A simulator models an asynchronous reset by its falling edge, so a register behind a clock gate that is
+    // off keeps its start state through a reset that holds from time 0, where the reset synchronizer's output
+    // starts low. rst_n is therefore released for two clk edges, which fill the synchronizer with ones, and
+    // asserted again before the next edge: the engines' reset then falls once from any start state, and the
+    // engines see no clock edge out of reset in between.
+    repeat (2) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    repeat (2) @(posedge clk);
+    #(period_ns * 0.3);
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
+    powered = 1'b1;
     // tck is still at this point, so the TAP resets only on a falling edge of trst_n
     #1;
+    // the macro models judge BIST port accesses from here on, once the reset holds the BIST sequencers idle
+    sram_bench_pkg::watch_armed = 1'b1;
     trst_n = 1'b0;
     #99.3;
     ring_rst_n = 1'b1;
@@ -1928,6 +2013,14 @@ module siderite_mser_tb;
       endcase
     $display("test %s, case %s, seed %0d, clk period %.3f ns", test_name, case_name, seed, period_ns);
     sram_bench_pkg::read_plan();
+    run_key = test_name;
+    if ($test$plusargs("seed="))
+      run_key = $sformatf("%s,seed=%0d", run_key, seed);
+    if (sram_bench_pkg::fault_count > 0)
+      run_key = {run_key, ",faults"};
+    record_cycles = $test$plusargs("record_cycles");
+    if (!record_cycles)
+      read_recorded_cycles();
     if (sram_bench_pkg::plan_error != "")
       fail(sram_bench_pkg::plan_error);
     if (sram_bench_pkg::fault_count > 0 && test_name != "tap")
@@ -1961,6 +2054,12 @@ module siderite_mser_tb;
 
     // a beat after the last frame fails as a beat with no frame open
     repeat (QUIET_CYCLES) @(posedge clk);
+    for (int e = 0; e < ENGINES; e++) begin
+      $display("FRAME_CYCLE %s -1 %0d %0d", run_key, e, frames_checked[e]);
+      if (!failed && !record_cycles && frames_checked[e] != recorded_frames[e])
+        fail($sformatf("engine %0d: %0d frames checked, where %s records %0d for run %s", e, frames_checked[e],
+                       CYCLES_FILE, recorded_frames[e], run_key));
+    end
     if (!failed) begin
       $display("%0d frames (by engine%s) and %0d beats checked in %0d cycles", sum(frames_checked),
                per_engine(frames_checked), beats_checked, cycle);

@@ -38,6 +38,9 @@ package sram_bench_pkg;
   int march_accesses [MOST_MACROS];
   int march_wrong_reads [MOST_MACROS];
   string march_error [MOST_MACROS];
+  // The testbench sets this once its first reset holds the BIST sequencers idle; BIST port accesses before
+  // then come from the design's start state and are not judged.
+  bit watch_armed = 1'b0;
   logic [63:0] march_background [MOST_MACROS];
 
   function automatic bit is_number(string text);

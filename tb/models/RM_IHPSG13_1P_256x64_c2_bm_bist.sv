@@ -79,7 +79,9 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
 
   // BIST port
   always @(posedge A_BIST_CLK)
-    if (A_BIST_EN === 1'b1) begin
+    if (!sram_bench_pkg::watch_armed)
+      bist_seen = 1'b0;
+    else if (A_BIST_EN === 1'b1) begin
       bist_seen = 1'b1;
       if (A_BIST_MEN === 1'b1 && (A_BIST_WEN === 1'b1 || A_BIST_REN === 1'b1))
         watch.access(A_BIST_WEN === 1'b1, A_BIST_ADDR, 64'(A_BIST_DIN));
@@ -89,7 +91,7 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
     end
 
   always @(negedge A_BIST_CLK)
-    if (A_BIST_EN === 1'b1)
+    if (sram_bench_pkg::watch_armed && A_BIST_EN === 1'b1)
       watch.read_back(64'(A_DOUT));
 
 endmodule
