@@ -92,6 +92,13 @@ if {[info exists ::sdc_all_modes] && $::sdc_all_modes} {
 # Each reset is asserted without a clock and released through a synchronizer (trst_n straight into the TAP), so its port is bounded like a crossing and its hold check is dropped.
 set_max_delay 6.25 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n trst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n trst_n}]
+if {[info exists ::sdc_all_modes] && $::sdc_all_modes} {
+    # Layout only. In scan test rst_n reaches the engines' registers through the reset bypass, and the 6.25 ns bound
+    # above holds from the port to each register, so it covers the engine's reset tree (3.4 ns at the slow corner)
+    # that the engine's timing view folds into its 2.2 ns setup arc on rst_n. Bounding the port to the engines' rst_n
+    # pins at 4.6 ns leaves the top 2.4 ns for its part, so that the whole path keeps the 6.25 ns bound.
+    set_max_delay 4.6 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins *u_engine/rst_n]
+}
 
 # crossings
 # Configuration reaches clk as held data qualified by a two-stage synchronized toggle, so one clk period bounds it.
