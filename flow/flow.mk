@@ -100,9 +100,26 @@ $(LAYOUT_GDS): $(call LAYOUT_DB,final) flow/gds.py $(LEVEL_GDS_FILES)
 # to the registers' mean at its corner.
 VIEW_DIR = $(LAYOUT_DIR)/views
 VIEW_FILES = $(VIEW_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib) \
-	$(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).spef $(addprefix $(VIEW_DIR)/,$(notdir $(CONSTRAINTS)))
+	$(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).spef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).spef) \
+	$(VIEW_DIR)/$(TOP).gds $(addprefix $(VIEW_DIR)/,$(notdir $(CONSTRAINTS))) doc/pins_$(TOP).rst
 
 views: $(VIEW_FILES)
+
+# SPEF of each corner: the one extraction with its capacitance scaled as sign-off reads it (1.12 slow, 0.88 fast)
+SPEF_C_SCALE_slow = 1.12
+SPEF_C_SCALE_typ = 1
+SPEF_C_SCALE_fast = 0.88
+$(VIEW_DIR)/$(TOP)_%.spef: $(VIEW_DIR)/$(TOP).spef
+	@grep -q '^\*C_UNIT 1 PF$$' $< || { echo "views: $< has no '*C_UNIT 1 PF' line to scale" >&2; exit 1; }
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(SPEF_C_SCALE_$*) PF/' $< > $@
+
+# the merged GDS, and the pin and tap table of the integration notes (scripts/pin_table.py)
+$(VIEW_DIR)/$(TOP).gds: $(LAYOUT_GDS)
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+doc/pins_$(TOP).rst: $(call LAYOUT_DB,final) scripts/pin_table.py
+	python3 scripts/pin_table.py $(LAYOUT_DIR)/final/$(TOP).def $@
 
 $(VIEW_DIR)/$(TOP)_%.lib: $(call LAYOUT_DB,final) flow/views.tcl constraints/$(TOP)/func.sdc
 	@mkdir -p $(VIEW_DIR)
