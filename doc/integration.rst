@@ -128,7 +128,8 @@ registers share one mean arrival, within 0.1 ns at every corner.
 
 The block's insertion delay of ``clk``, from the port to its registers' mean,
 is what the chip's clock tree must balance. It is written with each timing
-view of the final layouts (runs engine-6 and top-5 in ``runs/runs.csv``):
+view of the final layouts (runs engine-6 and top-6 in ``runs/runs.csv``), in
+the files ``LEVEL_CORNER.insertion`` beside the views:
 
 .. list-table::
    :header-rows: 1
@@ -137,13 +138,13 @@ view of the final layouts (runs engine-6 and top-5 in ``runs/runs.csv``):
      - Block, ``clk`` port to the registers' mean
      - Engine, its ``clk`` pin to its registers' mean
    * - slow, 1.08 V, 125 C
-     - 3.14 ns
+     - 3.18 ns
      - 1.65 ns
    * - typical, 1.20 V, 25 C
-     - 2.00 ns
+     - 2.03 ns
      - 1.05 ns
    * - fast, 1.32 V, -40 C
-     - 1.39 ns
+     - 1.42 ns
      - 0.72 ns
 
 The delay is contained in the arcs of the block's Liberty views, but must be
@@ -267,33 +268,116 @@ register is 4 bits wide, and the codes are in the interface specification
 Done and pass stay until the next start or ``rst_n``. A ``trst_n`` during a
 run leaves it running, and its result can still be read.
 
+Scan test
+---------
+
+The block has 16 scan chains, each from its ``scan_in[k]`` to its
+``scan_out[k]`` on the south edge, stitched by location in the layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Registers
+     - Path
+   * - 0 to 11
+     - ``clk``
+     - 4,113 or 4,114 each
+     - chain ``k`` of engine ``n`` is the block's chain ``3n + k``, through
+       the engine's ``scan_in[k]`` and ``scan_out[k]`` pins
+   * - 12 to 14
+     - ``clk``
+     - 159 or 160 each
+     - the top's own ``clk`` registers
+   * - 15
+     - ``ring_clk``
+     - 1,016
+     - the top's ``ring_clk`` registers (register ring and held
+       configuration)
+
+The TAP's registers on ``tck`` are in no chain. 50,858 registers are in
+chains in all (``runs/checks.rst``, scan shift on the final netlists of runs
+engine-6 and top-6). Shift procedure:
+
+#. Hold ``test_mode`` high for the whole test. The resets then come straight
+   from the ``rst_n`` and ``ring_rst_n`` pins, past their synchronizers, and
+   the clock gates stay open; hold both resets high.
+#. Raise ``scan_en``, and step ``clk`` and ``ring_clk`` together at 50 ns
+   (20 MHz) for as many cycles as the longest chain (4,114), applying
+   ``scan_in`` and sampling ``scan_out`` as the shift constraints give
+   (40% of the period, ``constraints/siderite_mser/shift.sdc``).
+#. Lower ``scan_en`` for the capture cycle, then shift again.
+
+The shift constraints time ``ring_clk`` to ``clk`` paths as one 50 ns step,
+so the tester must step both clocks on the same edge.
+
 Hand-off views
 --------------
+
+``make views`` builds the views of a level (``TOP=mser_engine`` or the top)
+from its final database into ``build/LEVEL/layout/views/``. The timing views
+are written one corner a session, from the functional constraints without
+the ports' driving cells, which would otherwise count into every arc.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Content
-   * - GDS
-     - the block's layout with the cells and SRAM macros merged
-   * - LEF abstract
-     - outline, signal pins, the ten supply taps, obstructions on Metal1 to
-       TopMetal1
-   * - Liberty
-     - timing views at the slow and fast corners, arcs from the clock pins
-   * - Netlist
-     - scan-inserted Verilog netlist of the routed block
-   * - SPEF
-     - parasitics of the routed block
-   * - SDC
-     - constraints for the ``func``, ``shift`` and ``bist`` modes
-   * - Scan chains
-     - the 16 chains in shift order, for pattern generation
-   * - Supply reports
-     - static drop and current density at 1.25 times peak power
+     - Files
+     - Made by
+   * - GDS, the cells, the SRAM macros and (at the top) the engines merged
+     - ``LEVEL.gds``
+     - ``make gds``, then ``make views`` copies it
+   * - scan-inserted netlist of the routed level
+     - ``LEVEL.v``
+     - ``make final``, copied by ``make views``
+   * - SDC of every mode
+     - ``func.sdc``, ``shift.sdc``, ``bist.sdc`` (the engine's own for
+       ``mser_engine``)
+     - copied from ``constraints/LEVEL/`` by ``make views``
+   * - abstract LEF: outline, signal pins, supply pins (the engine's Metal5
+       straps, the top's ten taps), obstructions
+     - ``LEVEL.lef``
+     - ``make views``, in the slow corner's session
+   * - Liberty of every corner, with the insertion delay of ``clk``
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``,
+       ``LEVEL_CORNER.insertion``
+     - ``make views``, one session a corner
+   * - SPEF of every corner
+     - ``LEVEL.spef`` (the extraction as written), ``LEVEL_slow.spef``,
+       ``LEVEL_typ.spef``, ``LEVEL_fast.spef`` (capacitance scaled 1.12, 1
+       and 0.88, as sign-off reads each corner)
+     - ``make views``
+   * - pin and tap table (below)
+     - ``doc/pins_LEVEL.rst``
+     - ``make views``, by ``scripts/pin_table.py`` from the final DEF
+   * - scan chains in shift order
+     - ``build/LEVEL/layout/stitch/scan_chains.json``
+     - ``make place`` (the stitch step)
+   * - supply reports: static drop and current density at 1.25 times peak
+     - ``runs/checks.rst``, ``runs/signoff.rst``
+     - the sign-off run's ``ir`` check, ``make current-density``
 
-``make views`` builds the views of a level (``TOP=mser_engine`` or the top)
-from its final database, one corner a session: the abstract LEF, Liberty at
-the slow, typical and fast corners, the netlist, the SPEF, the SDC of each
-mode and the insertion delay at each corner.
+Pins and taps of the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: pins_siderite_mser.rst
+
+Pins of the engine
+~~~~~~~~~~~~~~~~~~
+
+.. include:: pins_mser_engine.rst
+
+Not checked
+-----------
+
+* The block's own static drop is measured from the ten taps at one
+  potential; the chip's mesh down to the taps is the chip's to check.
+* DRC ran the kit's KLayout deck without its extra rules and without
+  density; the macros are black boxes in DRC and LVS.
+* Power comes from the workload run at the typical corner without cell
+  delays, so glitch power is left out; the drop is static only.
+* No test patterns were generated: the scan chains are shown to shift
+  (``runs/checks.rst``), not to detect faults.
+* BIST was simulated on the final netlists without their timing.

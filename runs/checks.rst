@@ -252,6 +252,48 @@ arrays. At the top it has TopMetal1 straps and the collectors and taps of the
 north supply band, Metal5 bridges and fingers with TopVia1 arrays, and the
 channel rows' Metal1 rails with stacked vias up to TopMetal1.
 
+Results on the layouts of runs engine-6 and top-6
+-------------------------------------------------
+
+``make checks TOP=siderite_mser CHECK_STAGE=final`` on the final layouts of
+runs engine-6 and top-6 (``runs.csv``; both rebuilt from commit c7f5ac8 on a
+new machine, with the same slack as first recorded), 5 minutes beside the
+engine's whole sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``flat-timing``, func and bist, slow
+     - setup WNS +0.061 ns (engine 1's ``node_y[1]`` to ``child_match[248]``),
+       hold +0.197 ns
+   * - ``flat-timing``, shift, slow
+     - setup WNS +0.200 ns, ``rst_n`` to engine 3's
+       ``u_closure_scan.ready[171]`` reset pin (-0.388 ns on top-5)
+   * - ``flat-timing``, fast, every mode
+     - hold WNS +0.059 ns (engine 1's node table into node bank 0), setup
+       +1.193 ns (func, bist) and +3.781 ns (shift)
+   * - clock means
+     - ``clk`` at the top's 482 registers 3.236 ns and at the engines'
+       49,364 3.210 ns (-0.026 ns) at the slow corner, 1.435 ns and
+       1.437 ns (+0.003 ns) at the fast corner
+   * - ``scan-check``
+     - 16 chains, 50,858 registers; chains 0 to 11 of 4,113 or 4,114
+       registers in 61,710 shift cycles, 12 to 14 of 159 or 160, chain 15 of
+       1,016 on ``ring_clk`` in 15,240 cycles, pass
+   * - ``reset-check``
+     - ``control outputs known for 400 clk cycles after reset``, pass
+   * - ``bist-gates``
+     - ``30311 ns: BIST status 11111111 after 25 reads``; each of the 20
+       macros took one whole March C- in element order, also after
+       ``trst_n`` during the run; ``pix_tready`` low for 2,572 cycles of
+       BIST on each engine; pass
+
+Every own check passes on these layouts. The shift-mode reset path is closed
+by a layout-only bound from ``rst_n`` to the engines' ``rst_n`` pins
+(``runs/layout_levels.rst``, top-6).
+
 Results on the layouts of runs engine-6 and top-5
 -------------------------------------------------
 

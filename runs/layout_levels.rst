@@ -109,6 +109,19 @@ outline leaves. With 40 um margins the die is 4,898.96 x 3,061.85 um
        routes ran back along the strip: overflow
      - 40 um margins
      - +0.021 (final)
+   * - reset to the engines in scan shift (flat timing, top-5)
+     - ``rst_n`` reaches the engines' registers through the reset bypass
+       with ``test_mode`` high, so the 6.25 ns bound holds from the port to
+       each register, across both levels: -0.388 ns, TNS -12.99 ns, to
+       engine 3's ``u_closure_scan.ready[171]``. The engine's timing view
+       folds its reset tree (about 3.4 ns at slow) into a 2.2 ns setup arc
+       on its ``rst_n`` pin, so the top's own timing passed the path with
+       room
+     - a layout-only bound of 4.6 ns from ``rst_n`` to the engines' ``rst_n``
+       pins (``constraints/siderite_mser/func.sdc``, read with
+       ``sdc_all_modes``), which leaves the top 2.4 ns of the path; sign-off
+       reads the 6.25 ns bound alone
+     - +0.194 (final, top-6); flat shift +0.200
 
 A trial that held each engine's configuration registers in a region of the
 horizontal channel beside its pin cluster (review case HR-02) made the top's
@@ -124,3 +137,6 @@ corner's means meet. On the final layout of the top the engines' mean (clock
 pin arrival plus the engine's own insertion delay from its timing view) and
 the top's registers' mean differ by +0.034 ns at the slow corner and -0.020 ns
 at the fast corner, inside the 0.1 ns of the plan.
+On top-6, flat timing of both final netlists puts the engines' 49,364
+registers -0.026 ns (slow) and +0.003 ns (fast) from the top's 482
+(``runs/checks.rst``).

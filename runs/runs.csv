@@ -31,3 +31,4 @@ top-3,"same, repeater chains on Metal4 and Metal5",global route,0.091,0,0.352,no
 top-4,"same, engine views of engine-5, 40 um margins",final (extracted),0.064,0,0.081,none,0,13267238,91,,,"4,898.96 x 3,061.85 um; clock means +0.032 / +0.030 ns in the layout's estimate, +0.063 / +0.050 ns in flat timing; flat WNS +0.052 ns, hold +0.059 ns"
 engine-6,"mser_engine, 93,651 cells (7e9b33e)",final (extracted),0.061,0,0.040,none,0,,,,,"ECO aims at +0.1 ns; sign-off's slack check passes (second whole run); views' insertion 1.65 / 1.05 / 0.72 ns"
 top-5,"siderite_mser, engine views of engine-6",final (extracted),0.147,0,0.077,none,0,,,,,"flat timing of both levels: setup +0.061 ns, hold +0.059 ns, means +0.008 / +0.027 ns; shift reset path -0.388 ns; block insertion 3.14 / 2.00 / 1.39 ns"
+top-6,"siderite_mser, engine views of engine-6 (fb6fd30)",final (extracted),0.194,0,0.090,none,0,13271351,91,,,"rst_n to the engines' rst_n pins held to 4.6 ns in the layout; flat timing of both levels: setup +0.061 ns, hold +0.059 ns, shift +0.200 ns, means -0.026 / +0.003 ns; block insertion 3.18 / 2.03 / 1.42 ns; rebuilt from c7f5ac8 with the same figures"
