@@ -192,6 +192,56 @@ survivors are 96, 102, 107, 108 and 109, as before. The twelve runs take
 122 s together in the check's simulation of the mutated netlist, and 2 min
 7 s in ``make bench``.
 
+Engine-level draw with frame timing
+-----------------------------------
+
+The testbench now holds every frame's end to the cycle that the RTL gives
+(``tb/README.rst``, Frame timing). Mutant 17, which adds an open sum to a
+decided ancestor as well and so costs the closure scan a command cycle for
+each such ancestor, is caught by it::
+
+  BENCH FAIL engine 0 frame 0: end of frame in cycle 4996, where tests/cases/cycles.txt records cycle 4990 for run backpressure,seed=2
+
+To see whether any run shows the other survivors at all, each of 6, 7, 11,
+24 and 26 was built from the check's mutated netlist into the simulator with
+a monitor that hashes every output port of the block in every cycle, and run
+on the twelve testbench runs beside the netlist without a mutant. No survivor
+changed any output in any cycle of any run, so no check on these runs, of
+values or of timing, can catch them; each needs a state that the reasons in
+the table above exclude. Their reasons stand as written there, and for 6 and
+24 the remark that they change a cycle count is withdrawn: traced, neither
+moves any output.
+
+The engine's fourth whole sign-off run (``runs/signoff.rst``) drew the same
+mutants::
+
+  OPEN  mutants      1 of 2 items passed, 2034 s
+        fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+
+25 of 30 in all logic (bar 26) and 16 of 20 in control logic (bar 14). The
+control survivors are 96, 107, 108 and 109. The check's own proof leaves the
+five all-logic survivors undecided, and the draw stays in
+``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - ba30516
+     - 22b7d9b
+     - b71d956 (frame timing)
+     - Bar
+   * - all
+     - 22 of 30
+     - 24 of 30
+     - 25 of 30
+     - 26
+   * - control
+     - 15 of 20
+     - 15 of 20
+     - 16 of 20
+     - 14
+
 Top-level draw
 --------------
 
@@ -213,3 +263,11 @@ step ran out of memory (``yosys exited with -9``). The four survivors of the
 all-logic draw wait for better tests. Mutant 10 leaves the ring's held
 configuration without a reset, and the ``reset_ring`` run did not tell it
 apart; why was not looked into.
+
+With the frame-timing check (testbench of commit b71d956), ``signoff run
+signoff/siderite_mser.toml --only lock,design,bench,coverage,mutants -j 8``
+on commit c7f5ac8 caught 26 of 30 in all logic (3 others proved equivalent)
+and 19 of 20 in control logic, in 20 minutes. The all-logic survivors are
+0, 4, 10 and 23 as before; the only control survivor is 99 (the upper scan's
+``ahead_word[k] >= word`` stuck at 1), which moves no frame's end and no
+value in the runs; it was not traced further.
