@@ -39,6 +39,48 @@ def read_macro_sizes(lefs):
     return sizes
 
 
+def read_cell_supply_pins(lefs):
+    """Supply pin shapes of the standard cells (CLASS CORE), by cell and layer, in the cell's own frame.
+
+    The grid analysis carries each cell's current through its supply pin's shapes, the rail's width and the stub into
+    the cell, so those shapes are judged like the supply wires of the DEF."""
+    cells = {}
+    for path in lefs:
+        text = Path(path).read_text(errors="replace")
+        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.M | re.S):
+            body = match.group(2)
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            if not size or not re.search(r"CLASS\s+CORE", body):
+                continue
+            rects = []
+            for pin in re.finditer(r"^\s*PIN (\S+)(.*?)^\s*END \1", body, re.M | re.S):
+                if not re.search(r"USE\s+(POWER|GROUND)", pin.group(2)):
+                    continue
+                layer = None
+                for line in pin.group(2).splitlines():
+                    found = re.match(r"\s*LAYER\s+(\S+)", line)
+                    if found:
+                        layer = found.group(1)
+                    box = re.match(r"\s*RECT\s+([\d.-]+)\s+([\d.-]+)\s+([\d.-]+)\s+([\d.-]+)", line)
+                    if box and layer:
+                        rects.append((layer, tuple(float(v) for v in box.groups())))
+            cells[match.group(1)] = ((float(size.group(1)), float(size.group(2))), rects)
+    return cells
+
+
+def placed_rect(rect, size, orient, x, y):
+    """A rectangle of a cell's frame placed at (x, y) in the orientation of a row (N, S, FN or FS)."""
+    x1, y1, x2, y2 = rect
+    width, height = size
+    if orient in ("S", "FN"):
+        x1, x2 = width - x2, width - x1
+    if orient in ("S", "FS"):
+        y1, y2 = height - y2, height - y1
+    if orient not in ("N", "S", "FN", "FS"):
+        raise ValueError(f"a standard cell placed in orientation {orient}, which this check does not turn")
+    return (x + x1, y + y1, x + x2, y + y2)
+
+
 def section(text, name):
     match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END {name}", text, re.M | re.S)
     return match.group(1) if match else ""
@@ -84,7 +126,7 @@ class Shapes:
         return best
 
 
-def read_def(path, macro_sizes):
+def read_def(path, macro_sizes, cell_pins):
     text = Path(path).read_text()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 
@@ -138,6 +180,12 @@ def read_def(path, macro_sizes):
     for match in re.finditer(r"^\s*- (\S+) (\S+)(.*?);", section(text, "COMPONENTS"), re.M | re.S):
         master = match.group(2)
         place = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", match.group(3))
+        if master in cell_pins and place:
+            size, rects = cell_pins[master]
+            x, y = int(place.group(1)) / units, int(place.group(2)) / units
+            for layer, rect in rects:
+                shapes[layer].add(placed_rect(rect, size, place.group(3), x, y), 0.0)
+            continue
         if master in macro_sizes and place:
             width, height = macro_sizes[master]
             if place.group(3) in ("E", "W", "FE", "FW"):
@@ -235,7 +283,8 @@ def main():
     parser.add_argument("--ir", required=True, help="folder of the sign-off run's NET.current.csv files")
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF with the supply wires")
     parser.add_argument("--tech-lef", required=True)
-    parser.add_argument("--lef", nargs="*", default=[], help="cell and macro LEFs, for the macro outlines")
+    parser.add_argument("--lef", nargs="*", default=[],
+                        help="cell and macro LEFs, for the macro outlines and the cells' supply pin shapes")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--scale", type=float, default=1.25, help="current scale over the run's power")
     parser.add_argument("--share", type=float, default=0.7, help="share of the limit allowed")
@@ -243,7 +292,7 @@ def main():
 
     try:
         limits, cut_layers = read_limits(args.tech_lef)
-        shapes, vias, macros = read_def(args.def_file, read_macro_sizes(args.lef))
+        shapes, vias, macros = read_def(args.def_file, read_macro_sizes(args.lef), read_cell_supply_pins(args.lef))
         failures = 0
         for net in args.nets:
             path = Path(args.ir) / f"{net}.current.csv"
