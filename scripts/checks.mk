@@ -22,7 +22,7 @@ BIST_RUN = +test=tap +period_ns=6.25
 BIST_CORRUPT_MODEL = $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 BIST_CORRUPT_WORD ?=
 
-.PHONY: checks scan-check reset-check bist-gates flat-timing floorplan-check current-density coverage
+.PHONY: checks scan-check reset-check bist-gates flat-timing floorplan-check current-density coverage drop-map
 
 # Flat timing needs the final parasitics, so it joins the others on the final stage.
 checks: scan-check reset-check bist-gates $(if $(filter final,$(CHECK_STAGE)),$(if $(LEVEL_BLACKBOXES),flat-timing))
@@ -95,3 +95,11 @@ current-density:
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage -j 4 --out $(CHECK_DIR)/coverage
 	@echo "uncovered points by module:"; cut -f2 $(CHECK_DIR)/coverage/coverage/uncovered.txt | sort | uniq -c
+
+# drop maps of each supply net from a sign-off run's ir check, at the analysis' supply of 1.2 V
+DROP_MAP_RUN ?= build/signoff/$(TOP)
+DROP_MAP_DIR ?= $(CHECK_DIR)/drop_map
+drop-map:
+	@mkdir -p $(DROP_MAP_DIR)
+	python3 scripts/drop_map.py $(DROP_MAP_RUN)/ir/VDD.voltage.csv $(DROP_MAP_DIR)/VDD.png --supply 1.2 --def $(CURRENT_DENSITY_DEF)
+	python3 scripts/drop_map.py $(DROP_MAP_RUN)/ir/VSS.voltage.csv $(DROP_MAP_DIR)/VSS.png --supply 1.2 --ground --def $(CURRENT_DENSITY_DEF)
