@@ -11,6 +11,53 @@ where it stands by the top's testbench in all four copies, and
 its LEF, GDS and Liberty views. The top's ``levels`` check needs a whole run
 of the engine that says PASS on the same GDS and RTL.
 
+Engine, fourth whole run
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/mser_engine.toml -j 7 --record`` on commit c7f5ac8,
+after the engine had been rebuilt on a new machine from the netlist to GDS
+and views (``make TOP=mser_engine views gds``, layout of run engine-6 with the
+same slack: +0.061 ns setup, +0.040 ns hold in the layout's own timing). It
+took 40 minutes and wrote the engine's rows of ``runs/signoff.csv``. The
+third whole run, on the same RTL and layout before the machine was replaced,
+had ended the same way except that its record check failed, because it ran
+without ``--record`` and the file had no row for the engine. Verdict::
+
+  SIGNOFF OPEN mser_engine (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+Excerpts::
+
+  PASS  slack        63 of 63 items passed, 562 s
+        pass setup/func/slow_1p08V_125C : 0.066159 ns, u_merge_unit.node_y[1]$_DFFE_PN0P_/Q to u_node_table.child_match[248]$_DFF_P_/D
+  PASS  lvs          11 of 11 items passed, 892 s
+  PASS  drc          3 of 3 items passed, 1259 s
+        note the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+        note density was not checked
+  PASS  clocks       15 of 15 items passed, 1364 s
+        pass port_skew/func/slow_1p08V_125C/clk : 0.38669 ns (at most 0.5), 0 of 6237 port registers over
+  PASS  routing      6 of 6 items passed, 1438 s
+  PASS  gatesim      24 of 24 items passed, 1608 s
+  PASS  power        3 of 3 items passed, 1908 s
+        pass total : 132.4 mW on the run test=workload, mode func, corner typ_1p20V_25C
+  OPEN  mutants      1 of 2 items passed, 2034 s
+        fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+  PASS  ir           2 of 2 items passed, 2408 s
+        pass drop/VDD : 0.067917 % (at most 0.7), 0.815 mV at clkbuf_9_65__f_clk (39.431, 113.122)
+        pass drop/VSS : 0.07175 % (at most 0.7), 0.861 mV at u_node_table.level[104][5]$_DFFE_PP_ (2321.7, 676.922)
+  figures: bench_scene_pixels_per_kcycle=994 synth_cells=93646 die_area_um2=3.2735e+06 core_area_um2=3.2451e+06
+  cell_area_um2=1.7865e+06 wire_length_um=8.0598e+06 power_mw=132.37 period_ns=6.25 setup_slack_ns=0.066159
+  hold_slack_ns=0.038245 timed_endpoints=1.0557e+05 exceptions=7 excepted_endpoints=0
+
+Every other check passed as well: lock, design, size (88,446 cells without
+buffers and ties), structure, placement, antenna, bench, equiv, grid,
+crossings, coverage (98.95% of lines, 97.03% of branches), electrical,
+parasitics, corners, macros, exceptions, constrained, sdc, rtl and goals. The
+engine's drop is fed at the 5,002 VDD and 4,941 VSS points where the top's
+TopMetal1 straps cross its Metal5 straps (``power.sources``), at the
+workload's power; at 1.25 times that power it scales to 0.085% (VDD) and
+0.090% (VSS). The only open item is the mutant draw (``runs/mutants.rst``,
+``signoff/pending``).
+
 Engine, first whole run
 ~~~~~~~~~~~~~~~~~~~~~~~
 
