@@ -1228,6 +1228,7 @@ module siderite_mser_tb;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     powered = 1'b1;
+    $asserton;
     // tck is still at this point, so the TAP resets only on a falling edge of trst_n
     #1;
     // the macro models judge BIST port accesses from here on, once the reset holds the BIST sequencers idle
@@ -1997,6 +1998,9 @@ module siderite_mser_tb;
 
   // main sequence
   initial begin
+    // The design's own assertions judge it only from the reset of power_up on: from a random start state the
+    // engines can run a few clk edges before their reset first falls, and nothing they do then is judged.
+    $assertoff;
     make_reset_config();
     if (!$value$plusargs("test=%s", test_name)) begin
       fail("no +test= given");
