@@ -1,5 +1,9 @@
 include = ["signoff/mser_engine.limits.toml", "signoff/mser_engine.sources.toml"]
 design = "designs/mser_engine.json"
+# The power check's activity run simulates the workload on the engine's final netlist in all four copies and
+# counts every net's toggles: 43.6 minutes on one core of this machine, over the command's 40-minute limit for one
+# tool run, so every limit is doubled. It measures nothing differently.
+patience = 2
 
 [files]
 synth = "build/mser_engine/layout/netlist/mser_engine.v"
