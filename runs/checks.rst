@@ -252,6 +252,70 @@ arrays. At the top it has TopMetal1 straps and the collectors and taps of the
 north supply band, Metal5 bridges and fingers with TopVia1 arrays, and the
 channel rows' Metal1 rails with stacked vias up to TopMetal1.
 
+Current density and drop on the whole runs' currents
+----------------------------------------------------
+
+``make signoff`` runs ``make current-density`` after each level's whole run,
+on the grid currents that the run's drop check wrote (``ir/NET.current.csv``),
+at 1.25 times the workload's power: the testbench's workload run (all four
+engines on the high-texture 1,024 x 48 frame), functional mode, typical
+corner (1.2 V, 25 C). The engine's run takes its own power from the engine's
+final netlist in that run; the top's counts each engine with the power of
+the engine's whole run and its own cells from its final netlist. Each value
+is the worst segment of its layer or via against the technology LEF's
+DCCURRENTDENSITY, where the bar is 70%. Clean-clone run 2
+(``runs/signoff.rst``, commit 05151df):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, net
+     - Worst segments (share of the LEF limit)
+     - Result
+   * - engine, VDD
+     - Metal1 18.0%, Via1 to Via3 3.5%, Metal4 2.3%, Via4 2.1%, Metal5 1.5%
+     - pass
+   * - engine, VSS
+     - Metal1 18.9% at (2089.2, 775.1), Metal4 3.8%, Via1 to Via3 3.5%,
+       Via4 2.8%, Metal5 2.0%
+     - pass
+   * - top, VDD
+     - TopVia1 254.0% (3.556 mA a cut at (1213.1, 3010.5), by the supply
+       band), Metal1 228.5% (2.285 mA/um at (4004.1, 1545.7), a rail of the
+       horizontal channel), Metal5 71.1%, TopMetal1 64.7%, Via1 to Via4
+       12.7%; 615 segments over 70%
+     - fail
+   * - top, VSS
+     - Metal1 16.5%, TopVia1 8.3%, TopMetal1 5.1%, Via1 to Via4 2.2%, Metal5
+       0.6%
+     - pass
+
+The top's two rails carry the same 537 mW, yet VDD carries over ten times
+the VSS current in TopMetal1 and TopVia1 near the band, and its channel
+rails carry the engines' current. The top's ``ir`` check fails both rails
+(2.66% VDD, 3.04% VSS against 0.9%), though the VSS voltage file of the same
+analysis, which the drop map reads, shows 0.085% at worst
+(``signoff/pending``). Where the
+VDD current leaves the straps for the engines has not been traced yet.
+Earlier top runs counted the engines at 0 mW, and this check passed on them
+(16.4% worst).
+
+Before the cells' own supply pins were taken in, the engine's currents from
+its fourth whole run left 46,083 VDD and 25,757 VSS segments on the cells'
+Metal1 rails and stubs matched to no supply shape, and the check failed on
+them (``FAIL  VDD: ... segments match no supply wire``); the script now adds
+each standard cell's supply pin shapes from the cell LEF, turned by the
+cell's orientation.
+
+``make drop-map`` draws the drop of each supply net from the run's
+``ir/NET.voltage.csv`` in tiles of 20 um, each tile at the worst drop of its
+cell terminals. The top's VDD map of clean-clone run 2 is
+``runs/drop_map_top_vdd.png``: the engines show as one
+terminal each, at their worst drop, and the channel rows' cells as bands.
+The horizontal channel between the engine rows and the south edge drop the
+most (31.9 mV at worst), the vertical channel and the band least. The script fails on a file
+that is not a voltage file (seen on ``VDD.current.csv``).
+
 Results on the layouts of runs engine-6 and top-6
 -------------------------------------------------
 
@@ -530,12 +594,10 @@ Each check was made to fail once on a bad input.
 Not checked
 -----------
 
-The current density rows use the placement stage's own grid analysis, since
-no sign-off run of either level had written its grid currents. That analysis
-feeds the engine where the top's straps cross its Metal5 pins, so Metal5
-carries no current there. A sign-off run of the engine (``--only ir``) ended
-in its workload simulation after 30 minutes without a verdict and was not
-repeated. The placed netlists of an earlier layout run served for the scan
+The current density check reads the grid currents of the sign-off
+command's static drop analysis; the currents of the macros and, at the top,
+inside the engines are left to each block's own run and to the macros'
+makers. The placed netlists of an earlier layout run served for the scan
 fail-once input, and the floorplan fail-once inputs are copies of earlier
 placed DEF files.
 
