@@ -271,3 +271,8 @@ and 19 of 20 in control logic, in 20 minutes. The all-logic survivors are
 0, 4, 10 and 23 as before; the only control survivor is 99 (the upper scan's
 ``ahead_word[k] >= word`` stuck at 1), which moves no frame's end and no
 value in the runs; it was not traced further.
+
+The top's whole run on a clean clone (``runs/signoff.rst``, clean-clone run
+1, commit 12d26d0) drew the same: 26 of 30 (3 others proved equivalent) and
+19 of 20 (2 others proved equivalent), with the same survivors. The engine's
+run there drew 25 of 30 and 16 of 20, as in its fourth whole run.

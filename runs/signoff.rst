@@ -11,6 +11,91 @@ where it stands by the top's testbench in all four copies, and
 its LEF, GDS and Liberty views. The top's ``levels`` check needs a whole run
 of the engine that says PASS on the same GDS and RTL.
 
+Clean-clone runs
+~~~~~~~~~~~~~~~~
+
+``make signoff`` on a fresh clone of the repository, on a new machine, lays
+out both levels from the RTL to GDS and views, runs the engine's whole
+sign-off and then the top's, each followed by the current-density and
+floorplan checks, and ends with the project's own checks on the final
+layouts. Both layouts came out as in runs engine-6 and top-6 (engine +0.061 ns
+setup and +0.040 ns hold, top +0.194 ns and +0.090 ns in the layouts' own
+timing), in 16 minutes.
+
+**Run 1**, commit 12d26d0, 2 hours 8 minutes::
+
+  SIGNOFF FAIL mser_engine (not signed off): 26 passed; failed: power, ir, record; open: mutants; not applicable: frozen, rebuilt, levels, faults
+  ERROR power        0 of 1 items passed, 4484 s
+          error run: the workload test=workload fails on the final netlist: no verdict after 40 minutes
+  SIGNOFF FAIL siderite_mser (not signed off): 28 passed; failed: gatesim, record; open: levels; not applicable: frozen, rebuilt, faults
+  FAIL  gatesim      12 of 24 items passed, 1056 s
+          fail final/test=workload: fails from seed2: %Error: mser_engine.sv:564: Assertion failed in siderite_mser_tb.dut.u_g_engine[1].u_engine: run latency: no attribute write 4 edges after the push
+  FAIL  record       15 of 16 items passed, 0 s
+          fail power_mw: 7.5642, recorded as 537.06 (within 10.7)
+
+Two causes, each mended in a commit of its own:
+
+* The engine's power check simulates the workload on the engine's final
+  netlist in all four copies and counts every net's toggles. Run alone on
+  the same build, that simulation took 43.6 minutes on one core, over the
+  command's 40-minute limit for one tool run; the fourth whole run had
+  finished it within the limit on the machine before. Without the engine's
+  power, its drop and record checks failed, and the top counted the engines
+  at 0 mW (7.56 mW in all, against 537.06 recorded). ``patience = 2`` in
+  ``signoff/mser_engine.toml`` doubles the limits (commit 05151df).
+* The top's gate-level runs start from random register states and run the
+  engines as RTL. From the second start state an engine took a ``clk`` edge
+  before its reset first fell, with its run-latency watch set by the start
+  state, and the assertion fired in all 12 runs. The testbench now holds the
+  design's assertions off until the power-up has asserted the resets
+  (commit 8980769); ``signoff run signoff/siderite_mser.toml --only gatesim``
+  then passed 24 of 24.
+
+Every other check of both levels passed in run 1, among them the engine's
+slack (+0.066 ns setup, +0.038 ns hold), clocks (port registers within
+0.387 ns of the mean, at most 0.5), DRC (590 rules) and LVS, and the top's
+slack (+0.283 ns setup, +0.084 ns hold), clocks, DRC (862 rules), LVS,
+mutants (26 of 30, 19 of 20) and coverage (98.77% of lines, 95.70% of
+branches).
+
+**Run 2**, commit 05151df, the engine's and the top's whole runs and the
+own checks (the layouts unchanged)::
+
+  SIGNOFF OPEN mser_engine (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+  OPEN  mutants      1 of 2 items passed, 3631 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+  PASS  power        3 of 3 items passed, 4821 s
+          pass total : 132.4 mW on the run test=workload, mode func, corner typ_1p20V_25C
+  PASS  ir           2 of 2 items passed, 5871 s
+          pass drop/VDD : 0.067917 % (at most 0.7), 0.815 mV at clkbuf_9_65__f_clk (39.431, 113.122)
+          pass drop/VSS : 0.07175 % (at most 0.7), 0.861 mV at u_node_table.level[104][5]$_DFFE_PP_ (2321.7, 676.922)
+  PASS  record       15 of 15 items passed, 0 s
+  figures: power_mw=132.37 setup_slack_ns=0.066159 hold_slack_ns=0.038245 placed_cells=120354 logic_cells=88446
+  (top, the same run)
+  PASS  power        4 of 4 items passed, 489 s
+  PASS  gatesim      24 of 24 items passed, 938 s
+  FAIL  ir           0 of 2 items passed, 1132 s
+          fail drop/VDD: 2.6599 % (at most 0.9), 31.9 mV at g_engine[3].u_engine (3691.84, 741.19)
+          fail drop/VSS: 3.0434 % (at most 0.9), 36.5 mV at g_engine[2].u_engine (1207.12, 729.85)
+  PASS  lvs          10 of 10 items passed, 1157 s
+
+The top's DRC and mutant checks, and the own checks after them, were still
+running when this record was written. In run 1, on the same GDS and RTL,
+both checks passed: DRC clean on 862 rules, mutants 26 of 30 and 19 of 20.
+
+The engine's run took 104 minutes with its current-density and floorplan
+checks, the workload's activity simulation 53 minutes of it, within the
+doubled limit. Its figures equal those of its fourth whole run.
+
+With the engines' power of their own run (132.4 mW each, 537 mW for the
+block), the top's drop fails on both rails, where run 1, with the engines at
+0 mW, had passed at 0.074%. The analysis' own logs give 2.66% for VDD and
+0.08% for VSS, and the VSS voltage file agrees with the log; the check's
+VSS figure of 3.04% at engine 2 is not explained yet. The project's
+current-density check fails the top's VDD (``runs/checks.rst``). Both are
+listed in ``signoff/pending``; the top's grid was not changed in this
+work.
+
 Engine, fourth whole run
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
