@@ -78,11 +78,13 @@ through TopVia2.
 
 ``W`` is the die width, so the taps are about 490 um apart. The exact
 coordinates are in the LEF abstract and in ``signoff/siderite_mser.sources.toml``,
-which the supply step writes. At an estimated peak of four times the one
-engine's 122 mW, each tap carries about 82 mA, and 102 mA at 1.25 times that
-power (the measured power is in ``runs/signoff.rst``). TopVia2 allows 10 mA a
-cut in the technology LEF, so a tap needs at least 15 cuts to stay under 70%
-of that limit; a 20 x 8 um pin holds far more.
+which the supply step writes. The workload run (all four engines on the
+high-texture frame, functional mode, typical corner) draws 537 mW
+in the top's whole sign-off run (``runs/signoff.rst``, clean-clone run 2), so
+each tap carries about 90 mA, and 112 mA at 1.25 times that
+power. TopVia2 allows 10 mA a cut in the technology LEF, so a tap needs at
+least 16 cuts to stay under 70% of that limit; a 20 x 8 um pin holds
+far more.
 
 Inside the block a supply band along the north edge holds two collectors: the
 outer one (VDD) under the taps and the inner one (VSS) below it. TopMetal1
@@ -94,7 +96,11 @@ The block's share of the static drop is 2% a rail at 1.25 times peak power
 shared out between the levels: 0.9% for the top's taps, collectors and straps
 and 0.7% for the engines' own grids. The drop of the chip's mesh down to the
 taps adds to it and must fit in the chip's own share. The grid assumes that
-the five taps of a rail are at one potential.
+the five taps of a rail are at one potential. Measured in the whole runs at
+the workload's power: the engines' own grids drop 0.068% (VDD) and 0.072% (VSS), and the top's
+2.66% (VDD) and 3.04% (VSS), which miss the top's share and are open
+(``signoff/pending``); the top's grid is to be mended before these figures
+hold.
 
 Clocks
 ------
