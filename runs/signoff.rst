@@ -78,10 +78,14 @@ own checks (the layouts unchanged)::
           fail drop/VDD: 2.6599 % (at most 0.9), 31.9 mV at g_engine[3].u_engine (3691.84, 741.19)
           fail drop/VSS: 3.0434 % (at most 0.9), 36.5 mV at g_engine[2].u_engine (1207.12, 729.85)
   PASS  lvs          10 of 10 items passed, 1157 s
+  PASS  drc          3 of 3 items passed, 2062 s
+  PASS  record       16 of 16 items passed, 0 s
+  figures: power_mw=537.06 setup_slack_ns=0.28275 hold_slack_ns=0.078676 synth_cells=5233 die_area_um2=1.5e+07
+  SIGNOFF FAIL siderite_mser (not signed off): 29 passed; failed: ir; open: levels; not applicable: frozen, rebuilt, faults
 
-The top's DRC and mutant checks, and the own checks after them, were still
-running when this record was written. In run 1, on the same GDS and RTL,
-both checks passed: DRC clean on 862 rules, mutants 26 of 30 and 19 of 20.
+The top's mutant check passed at 26 of 30 and 19 of 20, as in run 1. The
+project's own checks after the top's run were still running when this
+record was written; in run 1, on the same layouts, all passed.
 
 The engine's run took 104 minutes with its current-density and floorplan
 checks, the workload's activity simulation 53 minutes of it, within the
