@@ -48,7 +48,10 @@ The engine's own pins stand at the south end of its west edge (pixel stream),
 at the south end of its east edge (output stream) and in the middle of its
 south edge (configuration, BIST, scan, reset and clock); mirrored, the south
 row's clusters face the horizontal channel too. The engine's supply pins are
-its horizontal Metal5 straps, which the top's TopMetal1 straps cross. The
+its horizontal Metal5 straps, which the top's TopMetal1 straps cross; its
+abstract gives each strap as one rectangle a crossing, centred on it, so that
+a drop analysis of the top draws the engine's current where the top's straps
+feed it (specification, Supply grid). The
 engine is timed at the top by its own Liberty views, so the top's sign-off
 leaves out the paths inside it; the flat timing of both levels together is
 the project's own check (``runs/checks.rst``).
