@@ -978,8 +978,8 @@ share.
      - Path
      - Share
    * - Top
-     - taps, collectors, bridges and fingers, TopMetal1 straps, and the
-       TopVia1 arrays onto the engines' Metal5 pins
+     - taps, collectors, pads, bridges and the link, TopMetal1 straps, and
+       the TopVia1 arrays onto the engines' Metal5 pins
      - 0.9% (10.8 mV)
    * - Engine
      - its Metal5 pins down to its cells
@@ -988,7 +988,15 @@ share.
      -
      - 1.6% (19.2 mV)
 
-The engine's grid ends on Metal5 and has nothing on TopMetal1.
+The engine's grid ends on Metal5 and has nothing on TopMetal1. Its abstract
+gives each Metal5 supply strap as one rectangle for each crossing of a top
+strap of its rail, centred on the crossing and reaching halfway to the next:
+together they cover the strap exactly. A drop analysis of the level above
+draws a block's current at the middle of each rectangle of its supply pins, so
+the top's analysis then draws each engine's current at the crossings, the same
+points that feed the engine's own analysis, and not at the middle of each
+strap, where the current would have to run along 1,167 um of 2.4 um Metal5 that
+the engine's Metal4 straps in fact tap all along.
 
 .. list-table:: Engine grid
    :header-rows: 1
@@ -1042,8 +1050,14 @@ Both rails' straps are vertical on one layer, so a tap cannot reach the other
 straps of its rail on TopMetal1. The supply band along the north edge holds
 two nested collectors instead. The taps stand at ``x = (2k + 1) W / 20`` for
 ``k = 0 .. 9`` (VDD for even ``k``), with ``W`` the die width, so they are
-489.90 um apart and the taps of one rail 979.79 um apart. Depths below are
-from the north die edge.
+489.90 um apart and the taps of one rail 979.79 um apart. A VSS tap between
+two VDD taps stands where the VDD current along the outer collector divides
+and is nearly nil, so the outer collector breaks there and the VSS pad reaches
+its collector through the break on TopMetal1. Beyond the last VDD tap the outer
+collector must go on to the east edge: the last VSS tap comes down as a narrow
+neck, and a Metal5 link under it carries the outer collector across. Depths
+below are from the north die edge; no shape is 30 um wide both ways, the width
+above which the kit's rules want slits in TopMetal1 and Metal5.
 
 .. list-table:: Supply band
    :header-rows: 1
@@ -1056,35 +1070,47 @@ from the north die edge.
      - TopMetal1
      - 0 to 8 um
      - 20 um wide, at each tap
-   * - VSS tap pads
-     - TopMetal1
-     - 0 to 8 um
-     - 220 um wide, clear of the outer collector
    * - VDD tap pads
      - TopMetal1
-     - 0 to 10 um
-     - 220 um wide, joined to the outer collector
+     - 0 to 26 um
+     - 220 um wide, part of the outer collector
    * - Outer collector (VDD)
      - TopMetal1
-     - 10 to 26 um
-     - full width
+     - 2 to 26 um
+     - full width, broken 2 um clear of each VSS pad and neck
+   * - VSS tap pads (the four between VDD taps)
+     - TopMetal1
+     - 0 to 26 um, teeth to 50 um
+     - 220 um wide; teeth 24 um wide and 2 um apart join it to the inner
+       collector
+   * - VSS neck (the last tap)
+     - TopMetal1
+     - 0 to 50 um
+     - 28 um wide, into the inner collector
+   * - Link under the neck
+     - Metal5
+     - 2 to 26 um
+     - 24 um beyond the break on each side, meeting the outer collector in
+       TopVia1 arrays from 2 to 19 um
    * - Inner collector (VSS)
      - TopMetal1
-     - 30 to 46 um
+     - 28 to 50 um
      - full width, with the VSS straps running into it
+   * - VDD strap ends
+     - TopMetal1
+     - from 52 um down
+     - each VDD strap ends below the inner collector
    * - VDD bridges
      - Metal5
-     - 24 to 52 um
-     - the strap's width, 28 um long, from the end of each VDD strap across
-       the inner collector to the outer one
-   * - VSS fingers
-     - Metal5
-     - 2 to 46 um
-     - under each VSS pad between the VDD bridges, from the pad under the
-       outer collector to the inner one, about 100 um a tap
+     - 20 to 58.5 um
+     - 26 um wide, centred on each VDD strap, from its end across the inner
+       collector to the outer one; none where a break leaves no outer
+       collector above the strap
 
-Bridges and fingers meet TopMetal1 in TopVia1 arrays at both ends. The
-engines' north edge is 60 um from the die edge.
+Bridges and links meet TopMetal1 in tiled TopVia1 arrays of 22 cuts in
+10 x 2.4 um: two rows on the strap's end (52 to 58.5 um) and two rows of two
+under the outer collector (20 to 26 um), 132 cuts a bridge. The engines'
+north edge is 60 um from the die edge.
 
 Current density is checked at 1.25 times peak against 70% of the tech LEF's
 ``DCCURRENTDENSITY``. Cut values are taken per cut.
@@ -1100,17 +1126,16 @@ Current density is checked at 1.25 times peak against 70% of the tech LEF's
      - 15 mA/um
      - 10.5 mA/um
      - a tap's 102 mA needs at least 10 um of TopMetal1, against the 20 um
-       pin and the 220 um pad. A 16 um collector carries 168 mA, more than one
-       tap feeds
+       pin, the 220 um pad and the 28 um neck
    * - TopVia1
      - 1.4 mA a cut
      - 0.98 mA
-     - 105 cuts a tap in each array between a VSS pad, its fingers and the
-       inner collector
+     - the 132 cuts of each VDD bridge, and the arrays on the engines'
+       Metal5 pins
    * - Metal5
      - 2 mA/um
      - 1.4 mA/um
-     - a tap's 102 mA needs 73 um of fingers, against about 100 um
+     - the 26 um bridges, and the link under the neck
    * - Via4
      - 0.4 mA a cut
      - 0.28 mA

@@ -31,10 +31,13 @@ add_pdn_connect -grid engines -layers {Metal5 TopMetal1}
 pdngen -dont_add_pins
 
 # supply band
-# Both rails' straps are vertical on one layer, so a tap cannot reach the other straps of its rail on TopMetal1.
-# Two collectors span the die in the band: the outer one (VDD) at the edge under the taps, the inner one (VSS) below
-# it. VDD straps cross the inner collector on Metal5 bridges up to the outer one, and each VSS tap reaches the inner
-# collector on Metal5 fingers under the outer one, between the VDD bridges.
+# Both rails' straps are vertical on one layer, so a tap cannot reach the other straps of its rail on TopMetal1. Two
+# collectors span the die in the band: the outer one (VDD) near the edge, the inner one (VSS) below it. VDD straps end
+# below the inner collector and climb to the outer one on Metal5 bridges; VSS straps run into the inner one. A VSS tap
+# reaches its collector on TopMetal1 through a break in the outer collector, and a Metal5 bar under the outer
+# collector carries VDD across. Between two VDD taps, where the VDD current along the outer collector divides and is
+# nearly nil, the break spans a wide pad that feeds the inner collector through teeth. Beyond the last VDD tap the
+# outer collector must go on to the die's edge: there the VSS tap comes down as a narrow neck.
 set tech [ord::get_db_tech]
 set tm1 [$tech findLayer TopMetal1]
 set m5 [$tech findLayer Metal5]
@@ -48,28 +51,41 @@ set top [$die yMax]
 proc below_top {um} {
     return [on_grid [expr {$::top - [dbu $um]}]]
 }
-set tap_bottom [below_top 8]
-set outer [list [below_top 26] [below_top 10]]
-set inner [list [below_top 46] [below_top 30]]
-set bridge [list [below_top 52] [below_top 24]]
-set strap_end(VDD) [below_top 48]
-set strap_end(VSS) [below_top 32]
-set gap [dbu 2]
+# a band {from to} in um below the edge, as {bottom top} in database units
+proc band {depths} {
+    return [list [below_top [lindex $depths 1]] [below_top [lindex $depths 0]]]
+}
+set outer [band $PDN_OUTER_COLLECTOR]
+set inner [band $PDN_INNER_COLLECTOR]
+set bridge [band $PDN_BRIDGE]
+set strap_end(VDD) [below_top $PDN_VDD_STRAP_END]
+set strap_end(VSS) [lindex $inner 1]
 
-# the TopVia1 array that pdngen used on the engines, tiled over each overlap of a bridge with TopMetal1
+# The densest TopVia1 array that pdngen made on the engines, tiled over each overlap of a bridge or bar with
+# TopMetal1. The tiles abut: each keeps its enclosure round its cuts, so the cuts of neighbouring tiles stand further
+# apart than the cut spacing.
 set via_cell ""
+set best 0.0
 foreach via [$block getVias] {
-    if {[[$via getBottomLayer] getName] eq "Metal5" && [[$via getTopLayer] getName] eq "TopMetal1"} {
+    if {[[$via getBottomLayer] getName] ne "Metal5" || [[$via getTopLayer] getName] ne "TopMetal1" || ![$via hasParams]} {
+        continue
+    }
+    set params [$via getViaParams]
+    set box [$via getBBox]
+    set density [expr {double([$params getNumCutRows] * [$params getNumCutCols]) / ([$box dx] * [$box dy])}]
+    if {$density > $best} {
+        set best $density
         set via_cell $via
-        break
+        set via_cuts [expr {[$params getNumCutRows] * [$params getNumCutCols]}]
     }
 }
 if {$via_cell eq ""} {
     error "pdn: no TopVia1 array to copy"
 }
 set via_box [$via_cell getBBox]
-set via_dx [expr {[$via_box dx] + [dbu 0.84]}]
-set via_dy [expr {[$via_box dy] + [dbu 0.84]}]
+set via_dx [$via_box dx]
+set via_dy [$via_box dy]
+puts [format "pdn: TopVia1 arrays of %d cuts in %.2f x %.2f um" $via_cuts [microns [$via_box dx]] [microns [$via_box dy]]]
 proc tile_vias {wire x1 y1 x2 y2} {
     set count 0
     for {set y [expr {$y1 + [$::via_box dy] / 2}]} {$y + [$::via_box dy] / 2 <= $y2} {incr y $::via_dy} {
@@ -81,73 +97,123 @@ proc tile_vias {wire x1 y1 x2 y2} {
     if {$count == 0} {
         error "pdn: no TopVia1 fits in ($x1 $y1) ($x2 $y2)"
     }
-    return $count
+    return [expr {$count * $::via_cuts}]
 }
 
 set wire(VDD) [lindex [[$block findNet VDD] getSWires] 0]
 set wire(VSS) [lindex [[$block findNet VSS] getSWires] 0]
-odb::dbSBox_create $wire(VDD) $tm1 [$die xMin] [lindex $outer 0] [$die xMax] [lindex $outer 1] STRIPE
+
+# taps: ten on the north edge, one rail after the other at x = (2k+1)W/20
+set width [$die dx]
+set pad_half [on_grid [expr {[dbu $PDN_TAP_PAD_WIDTH] / 2}]]
+set pin_half [on_grid [expr {[dbu $PDN_TAP_WIDTH] / 2}]]
+set neck_half [on_grid [expr {[dbu $PDN_VSS_NECK_WIDTH] / 2}]]
+set taps {}
+for {set tap 0} {$tap < 2 * $PDN_TAPS_PER_RAIL} {incr tap} {
+    set net_name [expr {$tap % 2 ? "VSS" : "VDD"}]
+    set x [on_grid [expr {(2 * $tap + 1) * $width / 20.0}]]
+    set kind pad
+    if {$net_name eq "VSS"} {
+        set half $pad_half
+        if {$tap == 0 || $tap == 2 * $PDN_TAPS_PER_RAIL - 1} {
+            set kind neck
+            set half $neck_half
+        }
+        set gap [dbu $PDN_TAP_GAP]
+        set span [list [expr {$x - $half - $gap}] [expr {$x + $half + $gap}]]
+        lappend breaks $span
+    }
+    lappend taps [list $net_name $x $kind]
+}
+
+# collectors: the outer one in pieces between the breaks over a Metal5 bar of the same height along the whole die,
+# which carries it across each break and beside it everywhere, and the inner one whole
+odb::dbSBox_create $wire(VDD) $m5 [$die xMin] [lindex $outer 0] [$die xMax] [lindex $outer 1] STRIPE
+# The bar's vias keep above the bridges' upper vias.
+set bar_bottom [below_top [expr {[lindex $PDN_BRIDGE 0] - 1.0}]]
+set from [$die xMin]
+set cuts 0
+foreach span [concat $breaks [list [list [$die xMax] [$die xMax]]]] {
+    lassign $span left right
+    if {$left > $from} {
+        odb::dbSBox_create $wire(VDD) $tm1 $from [lindex $outer 0] $left [lindex $outer 1] STRIPE
+        incr cuts [tile_vias $wire(VDD) $from $bar_bottom $left [lindex $outer 1]]
+    }
+    set from $right
+}
+puts "pdn: the outer collector breaks [llength $breaks] times and meets its Metal5 bar in $cuts TopVia1 cuts"
 odb::dbSBox_create $wire(VSS) $tm1 [$die xMin] [lindex $inner 0] [$die xMax] [lindex $inner 1] STRIPE
 
 # straps on to their collector
 set strap [dbu $PDN_TM1_WIDTH]
-set bridges {}
+set bridge_half [on_grid [expr {[dbu $PDN_BRIDGE_WIDTH] / 2}]]
 foreach net_name {VDD VSS} {
+    set straps($net_name) {}
     foreach box [$wire($net_name) getWires] {
         if {[$box isVia] || [$box getTechLayer] ne $tm1 || [$box getDX] != $strap || [$box yMax] < [$core yMax] - [dbu 20]} {
             continue
         }
         lappend straps($net_name) [list [$box xMin] [$box xMax] [$box yMax]]
     }
+    set bridged 0
+    set cuts 0
     foreach span $straps($net_name) {
         lassign $span x1 x2 y1
         odb::dbSBox_create $wire($net_name) $tm1 $x1 $y1 $x2 $strap_end($net_name) STRIPE
-        if {$net_name eq "VDD"} {
-            odb::dbSBox_create $wire(VDD) $m5 $x1 [lindex $bridge 0] $x2 [lindex $bridge 1] STRIPE
-            tile_vias $wire(VDD) $x1 [lindex $bridge 0] $x2 $strap_end(VDD)
-            tile_vias $wire(VDD) $x1 [lindex $outer 0] $x2 [lindex $bridge 1]
-            lappend bridges [list [expr {$x1 - $gap}] [expr {$x2 + $gap}]]
+        if {$net_name ne "VDD"} {
+            continue
         }
+        # A strap at a break has no outer collector above it; its neighbours and the engine's straps feed it.
+        set middle [expr {($x1 + $x2) / 2}]
+        set left [expr {$middle - $bridge_half}]
+        set right [expr {$middle + $bridge_half}]
+        set open 1
+        foreach span $breaks {
+            if {$right > [lindex $span 0] && $left < [lindex $span 1]} {
+                set open 0
+            }
+        }
+        if {!$open} {
+            continue
+        }
+        odb::dbSBox_create $wire(VDD) $m5 $left [lindex $bridge 0] $right [lindex $bridge 1] STRIPE
+        incr cuts [tile_vias $wire(VDD) $x1 [lindex $bridge 0] $x2 $strap_end(VDD)]
+        incr cuts [tile_vias $wire(VDD) $left [lindex $outer 0] $right [lindex $bridge 1]]
+        incr bridged
     }
     puts "pdn: [llength $straps($net_name)] $net_name straps run on to their collector"
+    if {$net_name eq "VDD"} {
+        puts "pdn: $bridged VDD straps climb to the outer collector on Metal5 bridges with $cuts TopVia1 cuts"
+    }
 }
 
-# taps
-# Ten taps on the north edge, one rail after the other at x = (2k+1)W/20. A VDD tap's pad joins the outer collector,
-# and a VSS tap's pad stands above it, joined to the inner collector by Metal5 fingers between the VDD bridges.
-set width [$die dx]
-set pad_half [on_grid [expr {[dbu $PDN_TAP_BRIDGE_WIDTH] / 2}]]
-set pin_half [on_grid [expr {[dbu $PDN_TAP_WIDTH] / 2}]]
-set taps [open $stage_dir/supply_taps.csv w]
-puts $taps "net,layer,x_um,y_um"
+# Tap pads. A VDD pad joins the outer collector. A VSS pad fills its break down to the outer collector's lower edge
+# and joins the inner collector through teeth, so that no TopMetal1 shape is 30 um wide both ways; each tooth is drawn
+# upright over the whole height of pad and collector, the way its current runs. A VSS neck runs from the edge into the
+# inner collector.
+set tap_bottom [below_top 8]
+set taps_csv [open $stage_dir/supply_taps.csv w]
+puts $taps_csv "net,layer,x_um,y_um"
 set sources {}
-for {set tap 0} {$tap < 2 * $PDN_TAPS_PER_RAIL} {incr tap} {
-    set net_name [expr {$tap % 2 ? "VSS" : "VDD"}]
-    set x [on_grid [expr {(2 * $tap + 1) * $width / 20.0}]]
+set tooth [dbu $PDN_TOOTH_WIDTH]
+set tooth_pitch [expr {$tooth + [dbu $PDN_TOOTH_GAP]}]
+foreach tap $taps {
+    lassign $tap net_name x kind
     if {$net_name eq "VDD"} {
         odb::dbSBox_create $wire(VDD) $tm1 [expr {$x - $pad_half}] [lindex $outer 1] [expr {$x + $pad_half}] $top STRIPE
+    } elseif {$kind eq "neck"} {
+        odb::dbSBox_create $wire(VSS) $tm1 [expr {$x - $neck_half}] [lindex $inner 0] [expr {$x + $neck_half}] $top STRIPE
+        puts [format "pdn: VSS tap at %.1f um comes down as a neck" [microns $x]]
     } else {
-        odb::dbSBox_create $wire(VSS) $tm1 [expr {$x - $pad_half}] $tap_bottom [expr {$x + $pad_half}] $top STRIPE
-        set from [expr {$x - $pad_half}]
-        set fingers 0
-        foreach span [lsort -integer -index 0 [concat $bridges [list [list [expr {$x + $pad_half}] [expr {$x + $pad_half}]]]]] {
-            lassign $span left right
-            if {$right <= $from} {
-                continue
-            }
-            set to [expr {min($left, $x + $pad_half)}]
-            if {$to - $from >= [$via_box dx]} {
-                odb::dbSBox_create $wire(VSS) $m5 $from [lindex $inner 0] $to [expr {$top - $gap}] STRIPE
-                tile_vias $wire(VSS) $from $tap_bottom $to [expr {$top - $gap}]
-                tile_vias $wire(VSS) $from [lindex $inner 0] $to [lindex $inner 1]
-                incr fingers [expr {$to - $from}]
-            }
-            set from [expr {max($from, $right)}]
-            if {$from >= $x + $pad_half} {
-                break
-            }
+        set pad_left [expr {$x - $pad_half}]
+        set pad_right [expr {$x + $pad_half}]
+        odb::dbSBox_create $wire(VSS) $tm1 $pad_left [lindex $outer 0] $pad_right $top STRIPE
+        set teeth 0
+        for {set left $pad_left} {$left < $pad_right} {incr left $tooth_pitch} {
+            odb::dbSBox_create $wire(VSS) $tm1 $left [lindex $inner 0] [expr {min($left + $tooth, $pad_right)}] $top STRIPE
+            incr teeth
         }
-        puts [format "pdn: VSS tap at %.1f um joins the inner collector on %.1f um of Metal5" [microns $x] [microns $fingers]]
+        puts [format "pdn: VSS tap at %.1f um joins the inner collector through %d teeth" [microns $x] $teeth]
     }
     set bterm [$block findBTerm $net_name]
     if {$bterm eq "NULL"} {
@@ -159,10 +225,10 @@ for {set tap 0} {$tap < 2 * $PDN_TAPS_PER_RAIL} {incr tap} {
     odb::dbBox_create $pin $tm1 [expr {$x - $pin_half}] $tap_bottom [expr {$x + $pin_half}] $top
     $pin setPlacementStatus FIRM
     set y [expr {($tap_bottom + $top) / 2}]
-    puts $taps [format "%s,TopMetal1,%.3f,%.3f" $net_name [microns $x] [microns $y]]
+    puts $taps_csv [format "%s,TopMetal1,%.3f,%.3f" $net_name [microns $x] [microns $y]]
     dict lappend sources $net_name [format {["TopMetal1", %.3f, %.3f]} [microns $x] [microns $y]]
 }
-close $taps
+close $taps_csv
 
 # the same taps as feed points for the sign-off configuration
 set toml [open $stage_dir/supply_taps.toml w]
