@@ -22,7 +22,7 @@ BIST_RUN = +test=tap +period_ns=6.25
 BIST_CORRUPT_MODEL = $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 BIST_CORRUPT_WORD ?=
 
-.PHONY: checks scan-check reset-check bist-gates flat-timing floorplan-check current-density coverage drop-map
+.PHONY: checks scan-check reset-check bist-gates flat-timing floorplan-check current-density coverage drop-map drop-estimate
 
 # Flat timing needs the final parasitics, so it joins the others on the final stage.
 checks: scan-check reset-check bist-gates $(if $(filter final,$(CHECK_STAGE)),$(if $(LEVEL_BLACKBOXES),flat-timing))
@@ -103,3 +103,26 @@ drop-map:
 	@mkdir -p $(DROP_MAP_DIR)
 	python3 scripts/drop_map.py $(DROP_MAP_RUN)/ir/VDD.voltage.csv $(DROP_MAP_DIR)/VDD.png --supply 1.2 --def $(CURRENT_DENSITY_DEF)
 	python3 scripts/drop_map.py $(DROP_MAP_RUN)/ir/VSS.voltage.csv $(DROP_MAP_DIR)/VSS.png --supply 1.2 --ground --def $(CURRENT_DENSITY_DEF)
+
+# The top's drop with each engine taken apart into its Metal5 supply straps and a current sink at every crossing of a
+# top strap (scripts/drop_engine_sinks.tcl), beside the sign-off's analysis, which joins all of an engine's supply pin
+# rectangles to one node. It reads a sign-off run's power check for the top's cells and the engines' power. An
+# estimate: it prints the worst drop of each net and judges nothing.
+DROP_ESTIMATE_RUN ?= build/signoff/$(TOP)
+DROP_ESTIMATE_DIR ?= $(CHECK_DIR)/drop_estimate
+DROP_ESTIMATE_VOLTS = 1.2
+drop-estimate:
+	@mkdir -p $(DROP_ESTIMATE_DIR)
+	@engine_w=$$(python3 -c 'import json; print(json.load(open("$(DROP_ESTIMATE_RUN)/report.json"))["figures"]["macro_power_mw"] / 4 / 1000)') \
+		|| { echo "drop-estimate: no macro power in $(DROP_ESTIMATE_RUN)/report.json" >&2; exit 1; }; \
+	status=0; \
+	for net in VDD VSS; do \
+		env DROP_DEF=$(CURRENT_DENSITY_DEF) DROP_LEFS="$(TECH_LEF) $(CHECK_LEFS)" DROP_NET=$$net \
+			DROP_INSTANCES=$(DROP_ESTIMATE_RUN)/power/instances.tsv DROP_ENGINE_W=$$engine_w DROP_VOLTS=$(DROP_ESTIMATE_VOLTS) \
+			DROP_OUT=$(DROP_ESTIMATE_DIR)/$$net.voltage.csv \
+			$(PNR) -no_splash -exit -threads 1 scripts/drop_engine_sinks.tcl > $(DROP_ESTIMATE_DIR)/$$net.log 2>&1 & \
+	done; \
+	for job in 1 2; do wait -n || status=1; done; \
+	grep -h '^drop_engine_sinks:' $(DROP_ESTIMATE_DIR)/VDD.log $(DROP_ESTIMATE_DIR)/VSS.log; \
+	if [ $$status -ne 0 ]; then tail -n 5 $(DROP_ESTIMATE_DIR)/VDD.log $(DROP_ESTIMATE_DIR)/VSS.log >&2; fi; \
+	exit $$status
