@@ -300,10 +300,11 @@ times. The revision was reviewed in the same way, by reading and arithmetic.
      - serious
      - Fixed. A 60 um supply band along the north edge holds an outer VDD
        collector under the taps and an inner VSS collector below it. VDD
-       straps cross the inner collector on Metal5 bridges, and each VSS tap
-       reaches its collector on Metal5 fingers under the outer one. The
-       engine joins its Metal5 supply pins to its rails through vertical
-       Metal4 straps (specification, Power grid).
+       straps cross the inner collector on Metal5 bridges; each VSS tap
+       reaches its collector on TopMetal1 through a break in the outer
+       collector, which a Metal5 bar under it carries across. The engine
+       joins its Metal5 supply pins to its rails through vertical Metal4
+       straps (specification, Supply grid).
      - the grid and drop checks of both levels' sign-off runs
        (``runs/signoff.rst``); the supply step's connectivity check of each
        level

@@ -109,6 +109,7 @@ set pad_half [on_grid [expr {[dbu $PDN_TAP_PAD_WIDTH] / 2}]]
 set pin_half [on_grid [expr {[dbu $PDN_TAP_WIDTH] / 2}]]
 set neck_half [on_grid [expr {[dbu $PDN_VSS_NECK_WIDTH] / 2}]]
 set taps {}
+set breaks {}
 for {set tap 0} {$tap < 2 * $PDN_TAPS_PER_RAIL} {incr tap} {
     set net_name [expr {$tap % 2 ? "VSS" : "VDD"}]
     set x [on_grid [expr {(2 * $tap + 1) * $width / 20.0}]]
