@@ -90,7 +90,7 @@ least 16 cuts to stay under 70% of that limit; a 20 x 8 um pin holds
 far more.
 
 Inside the block a supply band along the north edge holds two collectors: the
-outer one (VDD) under the taps and the inner one (VSS) below it. TopMetal1
+outer one (VDD) near the edge and the inner one (VSS) below it. TopMetal1
 straps of both rails run from the band over the whole die, engines included,
 and meet every Metal5 supply strap of an engine that they cross.
 
@@ -100,10 +100,12 @@ shared out between the levels: 0.9% for the top's taps, collectors and straps
 and 0.7% for the engines' own grids. The drop of the chip's mesh down to the
 taps adds to it and must fit in the chip's own share. The grid assumes that
 the five taps of a rail are at one potential. Measured in the whole runs at
-the workload's power: the engines' own grids drop 0.068% (VDD) and 0.072% (VSS), and the top's
-2.66% (VDD) and 3.04% (VSS), which miss the top's share and are open
-(``signoff/pending``); the top's grid is to be mended before these figures
-hold.
+the workload's power: the engines' own grids drop 0.068% (VDD) and 0.072% (VSS), and the
+top's 0.432% (VDD) and 0.266% (VSS) (``runs/signoff.rst``, top run 3), sums of 0.50% and 0.34%. The sign-off's analysis joins each engine's
+supply pin in one node; the project's estimate with the engines taken apart
+into their Metal5 straps (``runs/checks.rst``) gives the top 1.36% (VDD) and 1.44% (VSS), most of
+it at the ends of the tap row, where a rail's nearest tap stands 735 um in
+from the die's edge.
 
 Clocks
 ------

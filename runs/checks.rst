@@ -9,8 +9,9 @@ judges each level on its own, and times the top with the engine's Liberty
 view. The project's own checks cover what it does not measure: the flat
 timing of both levels together, scan shift through every chain of the full
 netlist, known control outputs after reset, memory BIST on the layout
-netlists, the floorplan and scan targets of each level, and the supply
-current density.
+netlists, the floorplan and scan targets of each level, the supply
+current density, and an estimate of the top's drop with the engines taken
+apart.
 
 The checks are make targets in ``scripts/checks.mk``. ``TOP`` chooses the
 level (``siderite_mser`` unless given), and each check reads the layouts
@@ -249,7 +250,7 @@ via of the DEF fails the check.
 At the engine the grid has Metal1 rails, vertical Metal4 straps and
 horizontal Metal5 straps with via stacks from Metal1 to Metal4 and Via4
 arrays. At the top it has TopMetal1 straps and the collectors and taps of the
-north supply band, Metal5 bridges and fingers with TopVia1 arrays, and the
+north supply band, Metal5 bridges and a Metal5 bar with TopVia1 arrays, and the
 channel rows' Metal1 rails with stacked vias up to TopMetal1.
 
 Current density and drop on the whole runs' currents
@@ -263,58 +264,153 @@ corner (1.2 V, 25 C). The engine's run takes its own power from the engine's
 final netlist in that run; the top's counts each engine with the power of
 the engine's whole run and its own cells from its final netlist. Each value
 is the worst segment of its layer or via against the technology LEF's
-DCCURRENTDENSITY, where the bar is 70%. Clean-clone run 2
-(``runs/signoff.rst``, commit 05151df):
+DCCURRENTDENSITY, where the bar is 70%.
 
 .. list-table::
    :header-rows: 1
 
-   * - Level, net
+   * - Level, net, run
      - Worst segments (share of the LEF limit)
      - Result
-   * - engine, VDD
+   * - engine, VDD, clean-clone run 2
      - Metal1 18.0%, Via1 to Via3 3.5%, Metal4 2.3%, Via4 2.1%, Metal5 1.5%
      - pass
-   * - engine, VSS
+   * - engine, VSS, clean-clone run 2
      - Metal1 18.9% at (2089.2, 775.1), Metal4 3.8%, Via1 to Via3 3.5%,
        Via4 2.8%, Metal5 2.0%
      - pass
-   * - top, VDD
+   * - top, VDD, clean-clone run 2 (band of commit 05151df)
      - TopVia1 254.0% (3.556 mA a cut at (1213.1, 3010.5), by the supply
        band), Metal1 228.5% (2.285 mA/um at (4004.1, 1545.7), a rail of the
        horizontal channel), Metal5 71.1%, TopMetal1 64.7%, Via1 to Via4
        12.7%; 615 segments over 70%
      - fail
-   * - top, VSS
+   * - top, VSS, clean-clone run 2
      - Metal1 16.5%, TopVia1 8.3%, TopMetal1 5.1%, Via1 to Via4 2.2%, Metal5
        0.6%
      - pass
+   * - top, VDD, top run 3 (layout top-7)
+     - TopVia1 42.5% (0.595 mA a cut at (4154.8, 3004.6), a VDD bridge's
+       strap end by the tap at 4,164 um), Metal1 27.0%, Metal5 26.5%,
+       TopMetal1 15.2%, Via1 to Via4 2.9%
+     - pass
+   * - top, VSS, top run 3 (layout top-7)
+     - TopVia1 22.1%, TopMetal1 17.8% (the neck of the last tap), Metal1
+       14.5%, Metal5 3.6%, Via1 to Via4 2.2%
+     - pass
 
-The top's two rails carry the same 537 mW, yet VDD carries over ten times
-the VSS current in TopMetal1 and TopVia1 near the band, and its channel
-rails carry the engines' current. The top's ``ir`` check fails both rails
-(2.66% VDD, 3.04% VSS against 0.9%), though the VSS voltage file of the same
-analysis, which the drop map reads, shows 0.085% at worst
-(``signoff/pending``). Where the
-VDD current leaves the straps for the engines has not been traced yet.
-Earlier top runs counted the engines at 0 mW, and this check passed on them
-(16.4% worst).
+The failure of clean-clone run 2 had two causes, both now mended:
 
-Before the cells' own supply pins were taken in, the engine's currents from
-its fourth whole run left 46,083 VDD and 25,757 VSS segments on the cells'
-Metal1 rails and stubs matched to no supply shape, and the check failed on
-them (``FAIL  VDD: ... segments match no supply wire``); the script now adds
-each standard cell's supply pin shapes from the cell LEF, turned by the
-cell's orientation.
+* The top's drop analysis takes a block's supply pin as a set of
+  rectangles, all joined to one node, and draws the block's current at the
+  middle of each rectangle. The engine's abstract gave each Metal5 supply
+  strap as one rectangle 2,326 um long, so each engine drew its current at
+  the middle of its straps, and the straps carried it lengthwise: the VSS
+  currents of run 2 converge on x = 1,207 um inside engine 2, 0.77 mA on
+  each side of every strap. The engine's abstract now gives each strap as
+  one rectangle a crossing of the top's straps of its rail, centred on it
+  (commit 18347ad, ``flow/views.tcl``), the points that also feed the
+  engine's own analysis. With that abstract alone, the drop analysis of run
+  2's layout, re-run by hand, gave 1.16% (VDD) and 1.41% (VSS).
+* The rest lay in the supply band. Each VSS tap fed an 8 um pad that spread
+  its current sideways (55 mA in one 10 um piece of it) to Metal5 fingers,
+  and each VDD strap reached the outer collector through 4 and 8 cuts of a
+  sparse TopVia1 array in series. The band now has 24 and 22 um collectors,
+  VSS taps through breaks in the outer collector, a Metal5 bar under it, and
+  26 um VDD bridges with 132 cuts each (commit 4e2117f; specification,
+  Supply grid). Top run 3 reads 0.432% (VDD, 5.19 mV in the horizontal channel at (3902.9,
+  1462.9)) and 0.266% (VSS, 3.19 mV at (1528.2, 1466.3)) against 0.9%.
+
+The mismatch that run 2's record noted between the check's VSS figure
+(3.04%) and the analysis' own VSS files (0.085%) was a misreading: the VSS log
+and voltage file of run 2 give 3.04% as the check does, and the 0.085% came
+from an earlier run's files in another build folder.
 
 ``make drop-map`` draws the drop of each supply net from the run's
 ``ir/NET.voltage.csv`` in tiles of 20 um, each tile at the worst drop of its
-cell terminals. The top's VDD map of clean-clone run 2 is
-``runs/drop_map_top_vdd.png``: the engines show as one
-terminal each, at their worst drop, and the channel rows' cells as bands.
-The horizontal channel between the engine rows and the south edge drop the
-most (31.9 mV at worst), the vertical channel and the band least. The script fails on a file
-that is not a voltage file (seen on ``VDD.current.csv``).
+cell terminals. The top's VDD map of top run 3 is
+``runs/drop_map_top_vdd.png``: the engines show as one terminal
+each, and the channel rows' cells as bands; the east half, farther from the
+last VDD tap, drops the most, up to 5.19 mV in the horizontal channel. The script fails on a file that is not
+a voltage file (seen on ``VDD.current.csv``).
+
+Drop with the engines taken apart
+---------------------------------
+
+The sign-off's drop analysis joins all rectangles of an engine's supply pin
+in one node, so at the top an engine conducts sideways without loss, and the
+drop along the top's straps over an engine, and much of the collectors'
+sideways drop, does not show. Neither level's run measures that part: the
+engine's run feeds every crossing at one potential. ``make drop-estimate``
+(``scripts/drop_engine_sinks.tcl``, run by the layout tool's drop analysis)
+takes each engine apart into its Metal5 supply straps, kept as wires, and a
+current sink at each crossing with the engine's power shared out evenly;
+nothing joins the sinks inside the engine, and the engine's Metal4 straps and
+Metal1 rails, which would help, are left out. The sources are the ten tap
+pins. Each sink hangs under a one-site filler with a via stack of 4-cut vias,
+which adds about 0.45 mV of its own at each sink. It reads the top's cells'
+power from a whole run's ``power/instances.tsv`` and the engines' from its
+``macro_power_mw``, and stops on an unread line of the instances file (seen
+on a file whose line had three fields).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout, power
+     - VDD
+     - VSS
+   * - top-7, top run 3 (537 mW)
+     - 1.359% (16.30 mV at (4843.0, 128.8), the south-east corner)
+     - 1.440% (17.28 mV at (90.0, 94.8), the south-west corner)
+
+The worst drop lies at the ends of the tap row, where a rail's nearest tap is
+735 um in from the die's edge (VDD at the east end, VSS at the west), and
+most of it in the collectors' sideways drop and the straps' own drop down
+the die. The estimate exceeds the top's 0.9% share; with the engines' own
+0.07% the sums stay under the block's 1.6%, so the estimate breaks no
+requirement but leaves the grid less margin than the sign-off's figure
+suggests. A taller band or lower metal under the collectors would cut it;
+neither was built. This is listed among the weaknesses in the README.
+
+Results on the layouts of runs engine-6 and top-7
+-------------------------------------------------
+
+``make checks TOP=siderite_mser CHECK_STAGE=final`` on the final layouts of
+run engine-6 and of top-7 (``runs.csv``; the top rebuilt with the new supply
+band and the engine's split supply pins, commit 4e2117f), beside the
+engine's whole sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``flat-timing``, func and bist, slow
+     - setup WNS +0.061 ns (engine 3's ``node_y[1]`` to ``child_match[248]``),
+       hold +0.197 ns
+   * - ``flat-timing``, shift, slow
+     - setup WNS +0.440 ns, ``rst_n`` to engine 1's
+       ``u_closure_scan.ready[171]`` reset pin (+0.200 ns on top-6)
+   * - ``flat-timing``, fast, every mode
+     - hold WNS +0.059 ns (engine 0's node table into node bank 0), setup
+       +1.201 ns (func, bist) and +3.881 ns (shift)
+   * - clock means
+     - ``clk`` at the top's 482 registers 3.233 ns and at the engines'
+       49,364 3.204 ns (-0.029 ns) at the slow corner, 1.431 ns and
+       1.433 ns (+0.002 ns) at the fast corner
+   * - ``scan-check``
+     - 16 chains, 50,858 registers; chains 0 to 11 of 4,113 or 4,114
+       registers in 61,710 shift cycles, 12 to 14 of 159 or 160, chain 15 of
+       1,016 on ``ring_clk`` in 15,240 cycles, pass
+   * - ``reset-check``
+     - ``control outputs known for 400 clk cycles after reset``, pass
+   * - ``bist-gates``
+     - ``30311 ns: BIST status 11111111 after 25 reads``, pass
+   * - ``floorplan-check``, top
+     - 25 checks pass; taps VDD at 245, 1225, 2205, 3184 and 4164 um, VSS at
+       735, 1715, 2694, 3674 and 4654 um; TopMetal1 straps 35.0% a rail
+
+Every own check passes on these layouts.
 
 Results on the layouts of runs engine-6 and top-6
 -------------------------------------------------

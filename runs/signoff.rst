@@ -93,12 +93,78 @@ doubled limit. Its figures equal those of its fourth whole run.
 
 With the engines' power of their own run (132.4 mW each, 537 mW for the
 block), the top's drop fails on both rails, where run 1, with the engines at
-0 mW, had passed at 0.074%. The analysis' own logs give 2.66% for VDD and
-0.08% for VSS, and the VSS voltage file agrees with the log; the check's
-VSS figure of 3.04% at engine 2 is not explained yet. The project's
-current-density check fails the top's VDD (``runs/checks.rst``). Both are
-listed in ``signoff/pending``; the top's grid was not changed in this
-work.
+0 mW, had passed at 0.074%. This record first said that the analysis' own
+VSS files gave only 0.08%; read again, run 2's VSS log and voltage file give
+3.04% as the check does, and the 0.08% came from an earlier run's files in
+another build folder. The project's current-density check fails the top's
+VDD (``runs/checks.rst``). Both were mended in the top's grid and the
+engine's abstract, below.
+
+Top supply grid and run 3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 2's top currents showed the cause. The drop analysis joins all
+rectangles of an engine's supply pin in one node and draws the engine's
+current at the middle of each rectangle; the engine's abstract gave each of
+its Metal5 supply straps as one 2,326 um rectangle, so the straps carried
+each engine's current lengthwise to their middles. The VSS currents of run 2
+converge on x = 1,207 um inside engine 2, 0.77 mA on each side of every
+strap. Two changes, each in a commit of its own:
+
+* Commit 18347ad writes each engine supply strap in the abstract as one
+  rectangle a crossing of the top's straps of its rail, centred on it, the
+  points that also feed the engine's own analysis. The drop analysis of run
+  2's layout, re-run by hand with that abstract, gave 1.16% (VDD) and 1.41%
+  (VSS): the rest lay in the supply band.
+* Commit 4e2117f rebuilds the band: 24 and 22 um collectors, VSS taps
+  through breaks in the outer collector on TopMetal1 in place of Metal5
+  fingers under an 8 um pad (which carried 55 mA sideways in one 10 um
+  piece), a Metal5 bar under the outer collector, and 26 um VDD bridges with
+  132 TopVia1 cuts each in place of 8 and 4 cuts of a sparse array in series
+  (layout top-7, ``runs.csv``; specification, Supply grid).
+
+An interrupted engine run on the way: the first whole engine run of this
+work was stopped by the machine's memory limit while a trial DRC of the top
+ran beside it (the kernel ended the sign-off process after the engine's drc
+had passed, with no verdict), and was run again alone.
+
+**Engine run of commit c634ec3** (run alone after the interruption) and
+**top run 3**, on layouts engine-6 and top-7 in this checkout's build,
+rebuilt from committed files; the top's run read ``signoff/pending`` of
+commit e6af854, which drops the top's drop row::
+
+  SIGNOFF OPEN mser_engine (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+  OPEN  mutants      1 of 2 items passed, 2450 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+  PASS  power        3 of 3 items passed, 5316 s
+  PASS  ir           2 of 2 items passed, 6783 s
+  figures: power_mw=132.37 setup_slack_ns=0.066159 hold_slack_ns=0.038245 (placed 120,354, synthesized 93,646)
+  (top)
+  PASS  slack        69 of 69 items passed, 71 s
+  PASS  power        4 of 4 items passed, 608 s
+          note: each mser_engine counts with the 132.4 mW of its own run
+  PASS  ir           2 of 2 items passed, 943 s
+          pass drop/VDD : 0.43233 % (at most 0.9), 5.19 mV at clkbuf_6_9__f_register_clock_root_net (3895.16, 1463.31)
+          pass drop/VSS : 0.26617 % (at most 0.9), 3.19 mV at clkbuf_leaf_40_register_clock_root_net (1528.2, 1466.26)
+  PASS  lvs          10 of 10 items passed, 1888 s
+  PASS  mutants      2 of 2 items passed, 1969 s
+  PASS  record       16 of 16 items passed, 0 s
+  figures: power_mw=537.05 setup_slack_ns=0.21755 hold_slack_ns=0.055353 synth_cells=5233 die_area_um2=1.5e+07
+  SIGNOFF OPEN siderite_mser (not signed off): 30 passed; open: levels; not applicable: frozen, rebuilt, faults
+
+The engine's figures equal those of clean-clone run 2. The top's drop check
+passes with margin on both rails; its DRC (862 rules), LVS, mutants (26 of
+30, 19 of 20), gate simulation (24 of 24) and every other check pass, and
+only ``levels`` stays open, on the engine's mutant draw. The top's setup
+slack reads +0.218 ns (the ``pix_tuser[3]`` input into engine 3) and hold
++0.055 ns (``scan_in[12]`` into the configuration registers), from +0.283
+and +0.079 ns on top-6: the layout was rebuilt and its paths came out
+differently, all within their limits. The top's current density passes at
+42.5% at worst, the project's own checks pass (``runs/checks.rst``), and the
+estimate with the engines taken apart reads 1.36% (VDD) and 1.44% (VSS).
+A whole ``make signoff`` from a clean clone was not repeated after these
+commits; ``.ci/run`` on a clean clone of commit c634ec3 passed.
+
 
 Engine, fourth whole run
 ~~~~~~~~~~~~~~~~~~~~~~~~
