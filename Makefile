@@ -70,7 +70,7 @@ stamp_new = mkdir -p $(dir $(1)) && { sha256sum $(2) && printf '%s\n' '$(3)'; } 
 stamp_same = test -s $(1) && cmp -s $(1).new $(1)
 stamp_keep = mv $(1).new $(1)
 
-.PHONY: rtl-lint synth cell-count eqcheck bench sources signoff signoff-level signoff-early ci clean-synth
+.PHONY: rtl-lint synth cell-count eqcheck bench sources signoff signoff-level signoff-early signoff-release ci clean-synth
 
 # The linters see the kit's cells and macros as port shells, since their models are not synthesizable.
 LINT_DIR = build/lint
@@ -232,6 +232,14 @@ signoff:
 	$(MAKE) --no-print-directory TOP=$(ENGINE) signoff-level || status=1; \
 	$(MAKE) --no-print-directory TOP=siderite_mser signoff-level || status=1; \
 	$(MAKE) --no-print-directory TOP=siderite_mser checks CHECK_STAGE=final || status=1; \
+	exit $$status
+
+# the release bars at both levels, on the layouts and runs that make signoff left; nothing may be open
+signoff-release:
+	@status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --release -j 8 --out build/signoff/$$level-release || status=1; \
+	done; \
 	exit $$status
 
 # continuous integration
