@@ -385,8 +385,9 @@ Not checked
 
 * The block's own static drop is measured from the ten taps at one
   potential; the chip's mesh down to the taps is the chip's to check.
-* DRC ran the kit's KLayout deck without its extra rules and without
-  density; the macros are black boxes in DRC and LVS.
+* DRC ran the kit's KLayout deck without density at both levels, and
+  without its extra rules at the engine (with them at the top); the macros
+  are black boxes in DRC and LVS.
 * Power comes from the workload run at the typical corner without cell
   delays, so glitch power is left out; the drop is static only.
 * No test patterns were generated: the scan chains are shown to shift
