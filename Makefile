@@ -136,6 +136,9 @@ engine-views:
 	@if test "$(ENGINE_BUILD)" = 1; then $(MAKE) --no-print-directory TOP=$(ENGINE) views gds; fi
 
 $(LEVEL_VIEW_FILES) $(LEVEL_GDS_FILES): engine-views ;
+
+# the top's synthesis and cell count read the engine's abstract, so a clean build brings the engine's views first
+synth cell-count: $(LEVEL_VIEW_FILES)
 endif
 
 # layout stages
