@@ -412,6 +412,13 @@ engine's whole sign-off run:
 
 Every own check passes on these layouts.
 
+``make signoff`` on a clean clone of commit 645e045 (release 1.0,
+clean-clone run 4 in ``runs/signoff.rst``) rebuilt these layouts. It then
+ran the checks above and the current-density and floorplan checks of both
+levels on them. Every check passed with the same figures. The current
+density at 1.25 times peak was 18.9% of the LEF limit at worst in the engine
+(VSS Metal1) and 42.5% at the top (VDD TopVia1).
+
 Results on the layouts of runs engine-6 and top-6
 -------------------------------------------------
 

@@ -11,6 +11,77 @@ where it stands by the top's testbench in all four copies, and
 its LEF, GDS and Liberty views. The top's ``levels`` check needs a whole run
 of the engine that says PASS on the same GDS and RTL.
 
+Release 1.0: clean-clone runs 3 and 4 and the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These runs were made on a newly set-up machine with an empty build folder.
+
+**Run 3** started ``make signoff`` on a fresh clone of commit d0b1204. The
+engine was laid out to GDS in 6 minutes and its whole run ended as in run 2
+below. The top's part would have stopped at once. The top's synthesis reads
+the engine's abstract LEF, and nothing had built the engine's views yet on a
+clean checkout::
+
+  ERROR: [LIB-020] cannot read build/mser_engine/layout/views/mser_engine.lef: No such file or directory (os error 2)
+
+The error was seen in a top build started beside the engine's run. Why
+clean-clone runs 1 and 2 did not stop there was not traced. Commit 645e045 makes the top's synthesis and cell count wait for the
+engine's views. The clone was moved to 645e045 (the Makefile was the only
+change) while the engine's run went on. The top's layout and views were then
+built there, and ``make signoff`` finished with exit status 0 in 79 minutes:
+the engine's run, then the top's run, then the project's own checks. The
+verdicts and figures equal run 4's.
+
+**Run 4** is the release run. ``make signoff`` on a fresh clone of commit
+645e045 (tag ``v1.0``), with an empty build folder, laid out both levels to
+GDS and ran both levels' whole sign-off runs and the project's own checks in
+80 minutes, exit status 0. Then ``make signoff-release`` ran ``signoff run
+--release`` at both levels on the same layouts::
+
+  make signoff (09:30 to 10:50)
+  SIGNOFF OPEN mser_engine (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+  OPEN  mutants      1 of 2 items passed, 1915 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+  SIGNOFF OPEN siderite_mser (not signed off): 30 passed; open: levels; not applicable: frozen, rebuilt, faults
+  OPEN  levels       0 of 1 items passed, 0 s
+          fail mser_engine: build/signoff/mser_engine/report.json says OPEN
+  own checks: scan-check, reset-check, bist-gates (status 11111111 after 25 reads), flat-timing: pass
+
+  make signoff-release (from 10:50)
+  FAIL  mutants      1 of 2 items passed, 1648 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+  SIGNOFF FAIL mser_engine (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+  FAIL  levels       0 of 1 items passed, 0 s
+          fail mser_engine: build/signoff/mser_engine-release/report.json says FAIL
+  SIGNOFF FAIL siderite_mser (not signed off): 30 passed; failed: levels; not applicable: frozen, rebuilt, faults
+  (10:50 to 11:51; make signoff-release exit status 2)
+
+The release bars leave nothing open. A pending item therefore fails there,
+and every other check passed again. The release DRC of the engine ran
+without the kit's extra rules ("a release of over 10,000 cells"), as in the
+whole runs. The top's release DRC ran them (8,003 cells). Density was not
+checked at either level. The engine's release run took 35 minutes and the
+top's 26.
+
+The figures of run 4 equal those of the engine's run of c634ec3 and top run 3,
+which are recorded below:
+
+* engine: setup +0.066 ns, hold +0.038 ns, 120,354 placed cells, 132.37 mW,
+  drop 0.068% (VDD) and 0.072% (VSS), coverage 98.95% of lines and 97.03% of
+  branches;
+* top: setup +0.218 ns, hold +0.055 ns, 7,999 placed cells, 358,581 over both
+  levels (``all_levels_cells``), 537.05 mW, drop 0.432% (VDD, 5.19 mV), mutants
+  26 of 30 and 19 of 20;
+* own checks: flat timing +0.061 ns setup, +0.059 ns hold, +0.440 ns shift;
+  current density 18.9% (engine) and 42.5% (top) of the LEF limit at
+  1.25 times peak; the floorplan and scan checks pass at both levels.
+
+The engine's whole run took about 40 minutes here, where it had taken 104 on the
+machine before. Its activity simulation ran in well under the doubled limit.
+``make views`` at both levels, run on run 3's build, wrote every hand-off view,
+and the generated pin tables ``doc/pins_mser_engine.rst`` and
+``doc/pins_siderite_mser.rst`` came out the same as the committed ones.
+
 Clean-clone runs
 ~~~~~~~~~~~~~~~~
 
