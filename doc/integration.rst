@@ -139,8 +139,10 @@ registers share one mean arrival, within 0.1 ns at every corner.
 
 The block's insertion delay of ``clk``, from the port to its registers' mean,
 is what the chip's clock tree must balance. It is written with each timing
-view of the final layouts (runs engine-6 and top-6 in ``runs/runs.csv``), in
-the files ``LEVEL_CORNER.insertion`` beside the views:
+view of the final layouts, in the files ``LEVEL_CORNER.insertion`` beside
+the views. The figures below come from ``make views`` on the layouts of
+release 1.0 (runs engine-6 and top-7 in ``runs/runs.csv``, rebuilt by
+clean-clone run 4 of commit 645e045):
 
 .. list-table::
    :header-rows: 1
@@ -155,7 +157,7 @@ the files ``LEVEL_CORNER.insertion`` beside the views:
      - 2.03 ns
      - 1.05 ns
    * - fast, 1.32 V, -40 C
-     - 1.42 ns
+     - 1.41 ns
      - 0.72 ns
 
 The delay is contained in the arcs of the block's Liberty views, but must be

@@ -78,8 +78,8 @@ which are recorded below:
 
 The engine's whole run took about 40 minutes here, where it had taken 104 on the
 machine before. Its activity simulation ran in well under the doubled limit.
-``make views`` at both levels, run on run 3's build, wrote every hand-off view,
-and the generated pin tables ``doc/pins_mser_engine.rst`` and
+``make views`` at both levels wrote every hand-off view on run 3's build and
+again on run 4's clean clone. The generated pin tables ``doc/pins_mser_engine.rst`` and
 ``doc/pins_siderite_mser.rst`` came out the same as the committed ones.
 
 Clean-clone runs
