@@ -752,6 +752,119 @@ module merge_unit
         else $error("merge unit: a finishing run's own node is an alias");
     end
   end
+
+  // line buffer words by frame and row
+  // Each word is stamped with the frame and row of the run that last wrote it,
+  // and a read carries the stamp into its cache slot. Whenever the upper scan
+  // uses a word, it must hold the row above in the same frame. Reads that run
+  // ahead past the row's end are never used, so they are not judged.
+  int unsigned frame_number;
+  int unsigned commit_frame;
+  int unsigned commit_row;
+  int unsigned waiting_frame;
+  int unsigned waiting_row;
+  int unsigned writer_frame;
+  int unsigned writer_row;
+  int unsigned word_frame [256];
+  int unsigned word_row [256];
+  int unsigned flight_frame [3];
+  int unsigned flight_row [3];
+  int unsigned slot_frame [8];
+  int unsigned slot_row [8];
+  int unsigned reader_row;
+  logic [7:0] used_word;
+  logic [7:0] used_after_word;
+  logic word_used;
+  logic after_used;
+
+  assign commit_frame = frame_number;
+  assign commit_row = 32'(current.row);
+  assign reader_row = 32'(head.row);
+  assign used_word = u_upper_scan.word;
+  assign used_after_word = u_upper_scan.after_word;
+  assign word_used = u_upper_scan.active && u_upper_scan.in_range && u_upper_scan.word_hit;
+  assign after_used = word_used && !u_upper_scan.found && !u_upper_scan.word_last && u_upper_scan.after_hit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_number <= 0;
+      waiting_frame <= 0;
+      waiting_row <= 0;
+      writer_frame <= 0;
+      writer_row <= 0;
+      for (int i = 0; i < 256; i++) begin
+        word_frame[i] <= 0;
+        word_row[i] <= 0;
+      end
+      for (int i = 0; i < 3; i++) begin
+        flight_frame[i] <= 0;
+        flight_row[i] <= 0;
+      end
+      for (int i = 0; i < 8; i++) begin
+        slot_frame[i] <= 0;
+        slot_row[i] <= 0;
+      end
+    end else begin
+      if (config_take) begin
+        frame_number <= frame_number + 1;
+      end
+      if (u_label_writer.start) begin
+        writer_frame <= u_label_writer.pending_valid ? waiting_frame : commit_frame;
+        writer_row <= u_label_writer.pending_valid ? waiting_row : commit_row;
+      end else if (commit) begin
+        waiting_frame <= commit_frame;
+        waiting_row <= commit_row;
+      end
+      if (writer_request) begin
+        word_frame[writer_address] <= writer_frame;
+        word_row[writer_address] <= writer_row;
+      end
+      flight_frame[0] <= word_frame[scan_read_address];
+      flight_row[0] <= word_row[scan_read_address];
+      for (int i = 1; i < 3; i++) begin
+        flight_frame[i] <= flight_frame[i-1];
+        flight_row[i] <= flight_row[i-1];
+      end
+      if (line_read_valid && u_upper_scan.flight_valid[2]) begin
+        slot_frame[u_upper_scan.flight_index[2][2:0]] <= flight_frame[2];
+        slot_row[u_upper_scan.flight_index[2][2:0]] <= flight_row[2];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !flush && word_used) begin
+      assert (slot_frame[used_word[2:0]] == frame_number && slot_row[used_word[2:0]] + 1 == reader_row)
+        else $error("merge unit: row %0d uses word %0d of row %0d in frame %0d, in frame %0d",
+                    reader_row, used_word, slot_row[used_word[2:0]], slot_frame[used_word[2:0]], frame_number);
+    end
+    if (rst_n && !flush && after_used) begin
+      assert (slot_frame[used_after_word[2:0]] == frame_number && slot_row[used_after_word[2:0]] + 1 == reader_row)
+        else $error("merge unit: row %0d uses word %0d of row %0d in frame %0d, in frame %0d",
+                    reader_row, used_after_word, slot_row[used_after_word[2:0]], slot_frame[used_after_word[2:0]],
+                    frame_number);
+    end
+  end
+
+  // port cycles of the label writer
+  // The upper scan takes a returned word only with the flag of its own read,
+  // so no read it counts in flight may share a port cycle with a write.
+  logic [2:0] write_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_slot <= '0;
+    end else begin
+      write_slot <= {write_slot[1:0], line_request_valid && line_request_write};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(u_upper_scan.flight_valid[2] && write_slot[2]))
+        else $error("merge unit: the upper scan takes a word from a write's port cycle");
+    end
+  end
 `endif
 
   // sequencer

@@ -333,6 +333,12 @@ module node_table
         else $error("node table: idle walker holds a label");
       assert (!walk_active || port_b_label == 8'd0)
         else $error("node table: port b read while the walker has it");
+      // The search is a cycle old, so a label taken in one cycle is still
+      // offered in the next, with the same run at the queue head.
+      assert (!offered_valid || !valid[offered_label]
+              || (queued_allocate && queued_allocate_label == offered_label
+                  && allocate_label == offered_label && allocate_level == queued_allocate_level))
+        else $error("node table: label %0d offered while in use, not in the cycle after it was taken", offered_label);
     end
   end
 `endif
