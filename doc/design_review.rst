@@ -3,8 +3,11 @@ Design review
 
 The plan was reviewed against the requirements alone before design work
 started. Each finding below was shown with a concrete failing case, and the
-fix is now part of the specification. DR-24 records the change of the engine
-count that followed the first synthesis. Coverage names the testbench run
+fix is now part of the specification. DR-23 and DR-24 record the change to
+one engine that followed the first synthesis. The two-level build later
+replaced that change, with the engine hardened once and placed four times
+(Review of the partitioned plan), and rows that name the one-engine layout
+record the plan of that time. Coverage names the testbench run
 (``test=``) and the reference-model case that exercise the case, or the run
 record in ``runs/``. The testbench has twelve runs: ``workload``, ``scene``,
 ``backpressure``, ``config``, ``reset_clk``, ``reset_ring``, ``overflow``,
@@ -46,8 +49,10 @@ marked planned.
      - The read address is compared with both writes in flight, closure folds
        included, and the newest match is forwarded.
      - ``test=directed``, model case directed (N, M, N and a random same-node
-       stress). Timing of the update loop with the wider forwarding: planned,
-       at the routed one-engine layout
+       stress). Timing of the update loop with the wider forwarding was
+       planned at the routed one-engine layout, which the two-level build
+       replaced. The loop is not reported by name, and the engine's slack
+       check passes in its whole sign-off run (``runs/signoff.rst``)
    * - DR-04
      - W = 16, all 100. Row 1 reads the line buffer before row 0's run has
        been written back. A 1,024-wide single run does the same, and a blob
@@ -107,7 +112,10 @@ marked planned.
      - two-engine placement and clock tree (``runs/``, cts-1): read-data
        paths pass once their registers are fixed at the macro pins, and the
        macro clock pins lie -0.048 to +0.018 ns from the mean arrival. The
-       enable paths by name at the routed one-engine layout: planned
+       enable paths by name were planned at the routed one-engine layout,
+       which the two-level build replaced. They are not reported by name, and
+       the engine's slack check passes in its whole sign-off run
+       (``runs/signoff.rst``)
    * - DR-11
      - A shaded bar rising 10 to 150 over 140 columns costs 140 dependent
        reads in every row, 785 pixels per kilocycle.
@@ -172,10 +180,12 @@ marked planned.
    * - DR-21
      - Macro power is 130 to 190 mW (line buffer 50 and 63 pJ an access).
      - minor
-     - The grid is derived for an estimated 86 mW at one engine and holds the
-       limit up to about 340 mW, until the workload run measures the power.
-     - ``test=workload`` for the activity. Drop and current density at 1.25
-       times the measured power: planned
+     - The one-engine grid was derived for an estimated 86 mW and held the
+       limit up to about 340 mW. The grid of the two-level build is derived
+       in the specification (Supply grid).
+     - ``test=workload`` for the activity. The drop at the measured power in
+       the whole sign-off runs and the current density at 1.25 times it
+       (``runs/signoff.rst``, ``runs/checks.rst``)
    * - DR-22
      - TopMetal1 needs at least 17% coverage a rail, and more with
        alternating taps.
@@ -187,10 +197,11 @@ marked planned.
      - The engine count was to be set from a synthesized count against a
        placed target.
      - minor
-     - ``ENGINES`` is set from the synthesized count, the capacity of one
+     - ``ENGINES`` was set from the synthesized count, the capacity of one
        sign-off run and the placed target (DR-24).
      - Done: synthesis record in ``runs/`` (83,326 cells an engine by unit,
-       158,570 cells at two engines), ``ENGINES`` = 1
+       158,570 cells at two engines), ``ENGINES`` = 1 at the time, 4 in the
+       two-level build
    * - DR-24
      - The plan sizes an engine at 21,000 cells, so that four engines come to
        about 95,000 placed cells. The built engine synthesizes to about
@@ -200,10 +211,14 @@ marked planned.
      - serious
      - One engine, below the range of 2 to 4, as the requirements allow when
        trial synthesis exceeds one sign-off run. One engine is also the count
-       whose placed size comes nearest 95,000. The block serves one camera,
-       and the floorplan is one band (specification, Floorplan and clocking).
+       whose placed size comes nearest 95,000. The block was to serve one
+       camera in a one-band floorplan. The two-level build replaced this
+       fix, with four engines placed two by two (HR-01 to HR-05, and
+       specification, Levels).
      - synthesis record and two-engine placement and global-route records in
-       ``runs/``. The one-engine synthesis and layout records: planned
+       ``runs/``. The one-engine synthesis and layout records:
+       ``runs/synthesis.rst`` (One engine), ``runs/layout_one_engine.rst``
+       and ``runs/layout_closure.rst``
 
 Second review
 -------------

@@ -966,6 +966,9 @@ straps, which are the engine's supply pins.
      - 408 mA over five taps of a rail
      - 82 mA, 102 mA at 1.25 x peak
 
+The whole sign-off runs have since measured 132.4 mW an engine and 537 mW
+for the block on the workload (``runs/signoff.rst``).
+
 The static drop limit is 2% a rail at 1.25 times peak, which is 1.6% (19.2 mV)
 at the workload's own power, the figure that the sign-off analysis measures.
 It is shared between the levels, and each level's sign-off analyses its own

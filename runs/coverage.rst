@@ -1,6 +1,10 @@
 RTL coverage
 ============
 
+This record belongs to the earlier flat build of one engine, before the
+two-level build. The coverage of the engine and the top as they are now
+built is in ``signoff.rst``.
+
 ``make coverage`` runs the sign-off coverage check alone, which counts lines
 and branches of the RTL over all eleven testbench runs. The figures below are
 from the RTL and testbench at commit 225ff0b. No exclusion is configured.

@@ -1,6 +1,13 @@
 Timing closure of the one-engine layout
 =======================================
 
+This record belongs to the earlier flat build, in which the block held one
+engine and was laid out as one level. Its final layout, route-9, is the one
+that the third whole sign-off run passed on commit f50b11c (``signoff.rst``,
+One engine, third run). The block is now built in two levels, and the current
+layouts and their timing are recorded in ``layout_levels.rst`` and
+``signoff.rst``.
+
 The second whole sign-off run missed setup by 0.252 ns at the slow corner,
 where the layout's own timing of the same routed database read -0.060 ns. Three
 changes to the layout flow and one to the RTL closed the gap. All slacks below
@@ -57,7 +64,7 @@ Results
 -------
 
 The runs of the previous RTL (71b32dd) used 8 threads at normal effort; the
-others ran on the current RTL (5a6b94d, scene figure 980).
+others ran on the RTL of that time (5a6b94d, scene figure 980).
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +85,7 @@ others ran on the current RTL (5a6b94d, scene figure 980).
      - 0
      - +0.065
    * - route-6
-     - current RTL, normal effort, 8 threads
+     - RTL 5a6b94d, normal effort, 8 threads
      - -0.199
      - -3.30
      - +0.082

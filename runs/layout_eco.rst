@@ -1,7 +1,12 @@
 Timing ECO on the routed one-engine layout
 ==========================================
 
-The routed one-engine layout (route-2, 201,627 instances with fill) misses
+This record belongs to the earlier flat build of one engine, before the
+two-level build, and its figures are those of that layout. The current
+layouts and their timing are recorded in ``layout_levels.rst`` and
+``signoff.rst``.
+
+The routed one-engine layout (route-2, 201,627 instances with fill) missed
 setup at the slow corner by 0.92 ns on 378 endpoints, with hold met at both
 corners. ``make eco`` changes that routed database in place of a new layout
 run. It times the routed design on its own extraction, adds clock skew where
@@ -30,7 +35,8 @@ kinds of change:
   0.1 ns took 790 buffers in a trial.
 
 Registers on port paths are left out, as sign-off holds them near the mean
-clock arrival. The flow's settings for the ECO are in ``flow/config/eco.tcl``.
+clock arrival. The flow's settings for the ECO were then in
+``flow/config/eco.tcl``.
 
 Results
 -------

@@ -1,6 +1,11 @@
 Global route of the two-engine layout
 =====================================
 
+This record belongs to the earlier flat build, before the engine count was
+set to one and before the two-level build. Its runs are cts-1 and groute-1
+in ``runs.csv``. The current layouts are recorded in ``layout_levels.rst``
+and ``signoff.rst``.
+
 The clock-tree database of run cts-1 (WNS -1.34 ns, TNS -1,462 ns, hold
 +0.10 ns with the 0.1 ns margin) was routed globally on Metal2 to TopMetal1
 with the adjustments of ``flow/config/route.tcl``. The route stopped with
@@ -29,9 +34,11 @@ cell outside its group (GPL-9040). The unnamed logic, the scan enable tree and
 the top level then had no rows (GPL-0303), and the fence was taken out
 again.
 
-Next steps, not yet run: give each engine's combinational cells the engine
-of the registers they connect to before the seed placement, and fence the
-bands less than full height so that the ring, the TAP and the scan enable
-tree keep rows of their own; or start the seed placement from each engine's
-cells gathered in its band. Detailed routing, fill, the GDS merge, the final
-views and the sign-off run wait for a global route without overflow.
+The next steps proposed then were to give each engine's combinational cells
+the engine of the registers they connect to before the seed placement, and to
+fence the bands less than full height so that the ring, the TAP and the scan
+enable tree keep rows of their own, or else to start the seed placement from
+each engine's cells gathered in its band. They were not run, and the next
+layouts were of one engine (``synthesis.rst``, One engine). Detailed routing,
+fill, the GDS merge, the final views and the sign-off run were not reached on
+this layout.

@@ -1,6 +1,11 @@
 Layout of the one-engine netlist
 ================================
 
+This record belongs to the earlier flat build of one engine, before the
+two-level build. Its runs are route-1 and route-2 in ``runs.csv``. The
+current layouts of the engine and the top are recorded in
+``layout_levels.rst``, and their whole sign-off runs in ``signoff.rst``.
+
 The netlist of ``ENGINE_COUNT = 1`` (80,553 cells, 11,513 registers, five
 macros) was taken from floorplan to GDS with ``make gds views`` on 8 threads.
 Timing is read with scan flops, 5% OCV and the 0.19 ns setup uncertainty in,
@@ -9,7 +14,7 @@ at the slow corner for setup and at both corners for hold.
 Floorplan
 ---------
 
-The core is 2,181.6 x 1,364.6 um (1.599:1), 62.0% from cells, the scan flops'
+The core was 2,181.6 x 1,364.6 um (1.599:1), 62.0% from cells, the scan flops'
 extra area and the macros. Two node banks and the line buffer side by side
 need 2 x 702.83 + 784.48 = 2,190 um before any channel, so the planned north
 row does not fit. The line buffer is turned instead (R90) and stands on the
@@ -48,15 +53,16 @@ at the east end beside the output.
      - north
 
 The turned line buffer has its Metal4 supply pins across, parallel to the
-Metal5 straps, so it gets a macro grid of its own with stacked vias from those
-pins up to the TopMetal1 straps (204 a rail). The grid check and the sign-off
-macro and grid checks find every pin connected. Clock and reset enter at the
-west centre behind the line buffer and cross it above Metal4. Pixel ports lie
-in the free stretch south of it, the output stream on the east edge, ring and
-test on the south edge, and the ten supply taps on the north edge.
+Metal5 straps, so it was given a macro grid of its own with stacked vias from
+those pins up to the TopMetal1 straps (204 a rail). The grid check and the
+sign-off macro and grid checks found every pin connected. Clock and reset
+entered at the west centre behind the line buffer and crossed it above Metal4.
+Pixel ports lay in the free stretch south of it, the output stream on the east
+edge, ring and test on the south edge, and the ten supply taps on the north
+edge.
 
-The floorplan check passes all 24 items on the placed DEF. Given the same DEF
-with the line buffer set back to R0, it fails three::
+The floorplan check passed all 24 items on the placed DEF. Given the same DEF
+with the line buffer set back to R0, it failed three::
 
   FAIL  macro u_line_ram of engine 0: N at (15.36, 306.18), pins bottom, inside its band, on its west edge
   FAIL  macro keep-outs clear of cells: 2790 cells, such as ('_069575_', 'g_engine[0].u_engine.u_line_buffer.u_line_ram.u_macro')
@@ -167,13 +173,13 @@ Route-1 had 7,366,863 um of wire (Metal2 1.53 m, Metal3 2.39 m, Metal4
 1.87 m, Metal5 1.56 m, TopMetal1 0.03 m). The GDS merge drew every cell from
 the kit's GDS.
 
-What fails is in the RTL and the clock tree. ``final_paths.txt`` lists the
+What failed was in the RTL and the clock tree. ``final_paths.txt`` lists the
 378 failing endpoints of route-2 by unit. The worst run from the region
 filter's fetched entry and the node table's ``child_match`` registers into
 the port labels of the merge unit and closure scan, with 2.9 to 3.8 ns of
 logic and 1.4 to 1.9 ns of buffers, and 3.2 to 4.1 mm of wire between
 endpoints that may stand only 84 um apart, since one select reaches every
-table entry. The clock tree is 17 buffers deep (2.9 ns at the slow corner),
+table entry. The clock tree was 17 buffers deep (2.9 ns at the slow corner),
 and the launch and capture branches of these paths part after the fourth
 buffer, so the 5% OCV costs them 0.26 to 0.32 ns of skew.
 
@@ -283,8 +289,8 @@ other jobs shared.
      - 1.0
 
 The spread follows the load of the shared cores. Synthesis (about 1.5
-minutes) and the flow to detailed routing take 8 to 12 minutes, and ``make
-route-check`` adds 20 seconds, well inside the CI's limit.
+minutes) and the flow to detailed routing took 8 to 12 minutes, and ``make
+route-check`` added 20 seconds, well inside the CI's limit.
 
 Not checked here: the kit's DRC and LVS decks, the strict antenna deck, and
 the turned line buffer's stacked vias beyond the router's and the sign-off's

@@ -1,6 +1,11 @@
 Placement of the two-engine netlist
 ===================================
 
+This record belongs to the earlier flat build, before the engine count was
+set to one and before the two-level build. Its runs are place-1 to place-3 in
+``runs.csv``. The current layouts and their timing are recorded in
+``layout_levels.rst`` and ``signoff.rst``.
+
 The netlist of ``ENGINES = 2`` (158,905 cells, 22,564 registers) was placed
 with the flow as it stood (``make place``): core 3,068.6 x 1,912.7 um, two
 bands of 253 rows, 62% from the floorplan and 66.5% after placement. Timing is
@@ -59,12 +64,12 @@ Results
 The detail step now runs ``repair_timing -setup`` before legalization, so the
 placed database carries the repaired netlist into the clock tree step.
 
-What is left is in the RTL. The worst paths after repair run 26 to 30 gates
+What was left was in the RTL. The worst paths after repair run 26 to 30 gates
 deep through the engine's control state (``u_merge_unit.state``,
 ``u_closure_scan.active``, ``u_region_filter.fetched_head``) into the node
 table's 255 entries, and their wire runs 2.5 to 4.3 mm between endpoints 70 to
 870 um apart, because one select reaches every entry. They are listed by unit
-in ``placed_paths.txt``. The placed slack misses the plan's 5% of the period
+in ``placed_paths.txt``. The placed slack missed the plan's 5% of the period
 (-0.31 ns) by 0.9 ns.
 
 Not checked here: hold, which is repaired and judged after the clock tree,

@@ -1,6 +1,11 @@
 First synthesis of the full RTL
 ===============================
 
+This record covers synthesis of the block as one flat netlist, at four, two
+and one engines, before the two-level build. The synthesized and placed
+counts of the engine and the top as they are now built are in
+``signoff.rst``.
+
 The whole block was synthesized at ENGINES = 4 against ``constraints/func.sdc``
 at the slow corner, flat for the layout and once more with every module kept
 for the count by unit (``make synth``, ``make cell-count``). Registers are kept
@@ -171,7 +176,9 @@ One engine
 Two engines give about 157,000 synthesized cells, above the 150,000 that one
 sign-off run takes at 130 nm, so the engine count went below its range of 2
 to 4, and one engine is also the count whose placed size lies nearest the
-95,000-cell target. ``ENGINE_COUNT`` in ``rtl/mser_pkg.sv`` is 1.
+95,000-cell target. ``ENGINE_COUNT`` in ``rtl/mser_pkg.sv`` was set to 1. It
+was later set back to 4, when the engine became a partition hardened once and
+placed four times by the top (specification, Levels).
 
 At commit 99d7e2a (the RTL after two rounds of timing work in the engine) the
 flat netlist has 81,997 cells, 11,515 of them registers, and 1.68 mm2 with the
