@@ -310,8 +310,8 @@ The block has 16 scan chains, each from its ``scan_in[k]`` to its
        configuration)
 
 The TAP's registers on ``tck`` are in no chain. 50,858 registers are in
-chains in all (``runs/checks.rst``, scan shift on the final netlists of runs
-engine-6 and top-6). Shift procedure:
+chains in all (``runs/checks.rst``, scan shift on the final netlists of
+release 1.0, runs engine-6 and top-7). Shift procedure:
 
 #. Hold ``test_mode`` high for the whole test. The resets then come straight
    from the ``rst_n`` and ``ring_rst_n`` pins, past their synchronizers, and

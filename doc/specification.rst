@@ -1166,29 +1166,29 @@ their tree. The line is as long as the engine's insertion delay from its
 timing views plus the load of the engine's clock pin, which the flat timing
 showed as 0.187 ns at the slow corner and 0.130 ns at the fast corner. Both
 levels' register means must then agree within 0.1 ns at every corner. In the
-flat timing of the final layouts of runs engine-6 and top-5 the engines' mean
-is 0.008 ns later than the top's at the slow corner and 0.027 ns at the fast
-corner.
+flat timing of the release 1.0 layouts (runs engine-6 and top-7) the engines'
+mean is 0.029 ns earlier than the top's at the slow corner and 0.002 ns later
+at the fast corner.
 
 ``ring_clk`` and ``tck`` enter at the south edge, and their trees stay in the
 top's channel, where they reach the ring, the configuration crossing, the TAP
 and the synchronizers. The PDK's fanout limit of 8 binds the clock trees, the
 reset trees and the ``scan_en`` tree.
 
-.. list-table:: Insertion delay of ``clk`` to the registers' mean, final layouts of runs engine-6 and top-5
+.. list-table:: Insertion delay of ``clk`` to the registers' mean, release 1.0 views (runs engine-6 and top-7)
    :header-rows: 1
 
    * - Corner
      - Block, from its ``clk`` port
      - Engine, from its ``clk`` pin
    * - slow, 1.08 V, 125 C
-     - 3.14 ns
+     - 3.18 ns
      - 1.65 ns
    * - typical, 1.20 V, 25 C
-     - 2.00 ns
+     - 2.03 ns
      - 1.05 ns
    * - fast, 1.32 V, -40 C
-     - 1.39 ns
+     - 1.41 ns
      - 0.72 ns
 
 Timing budgets
