@@ -468,6 +468,17 @@ def case_overflow():
     frames.append(Frame(0, {"width": 1024, "height": 3, "area_open": 0, "area_min": 1,
                             "growth_max": 255}, image,
                         "node table full from label 255 on, a region at that label"))
+
+    # The peaks of row 0 hold labels 2 to 246 through row 1, whose four peaks take labels from
+    # 248 up. The last one lies over a node of row 0, so the walk from the highest label is a
+    # node longer than the walk from the background. The walk from the lowest label then takes
+    # label 249 last, a cycle before the other walk comes free.
+    image = uniform(2, 512, 0)
+    image[0, 1:491:2] = 200
+    image[0, 499] = 100
+    image[1, 493:500:2] = 200
+    frames.append(Frame(0, {"width": 512, "height": 2, "area_open": 0}, image,
+                        "245 peaks, then four in the last row whose walks meet at label 249"))
     return frames
 
 
