@@ -278,6 +278,19 @@ def case_directed():
         frames.append(Frame(0, {"width": 64, "height": 3, "area_open": area_open, "area_min": 1}, image,
                             f"bright and dark runs under one bright run, area_open {area_open}"))
 
+    # Row 0 leaves one label free (252 ramp nodes and two plateaus), so each run of row 1 takes
+    # it and waits in the start state until the run before gives it back. The row's last run
+    # waits there behind a one-pixel fold while the label writer still stores the 51-pixel run
+    # before it, and its upper row is one node across eight line-buffer words.
+    image = uniform(2, 333, 0)
+    image[:, :252] = np.arange(1, 253)
+    image[:, 252:] = 255
+    image[0, 304:] = 254
+    image[1, 252] = 252
+    image[1, 304] = 254
+    frames.append(Frame(0, {"width": 333, "height": 2, "area_open": 0, "area_min": 1}, image,
+                        "row end waiting on a returned label under one upper node"))
+
     for seed in range(8):
         rng = np.random.default_rng(2000 + seed)
         width = int(rng.integers(16, 41))
