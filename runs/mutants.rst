@@ -242,6 +242,132 @@ five all-logic survivors undecided, and the draw stays in
      - 16 of 20
      - 14
 
+Invariants of the engine survivors
+----------------------------------
+
+The reasons given for survivors 7, 11 and 26 each rest on an invariant of
+the design. Each invariant is now an assertion in the RTL, which every
+testbench run checks. The assertions are simulation code only (inside
+``ifndef SYNTHESIS``, as the design's other assertions), and the engine's
+synthesized netlist is bit for bit the same as before them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Invariant
+     - Assertion
+   * - 7
+     - every word that row y + 1 reads was last written in row y of the
+       same frame
+     - ``rtl/merge_unit.sv``: each line buffer word is stamped with the
+       frame and row of the run that last wrote it, a read carries the
+       stamp into its cache slot, and each word that the upper scan uses
+       (its current word, or the word after it when stepped through) must
+       hold the row above in the same frame
+   * - 11
+     - a line buffer write and a read never share a port cycle
+     - ``rtl/merge_unit.sv``: no read that the upper scan counts in flight
+       was issued in a cycle in which the label writer held the port
+   * - 26
+     - the offered label equals a label in use only on the cycle after it
+       is taken, with the same run at the queue head
+     - ``rtl/node_table.sv``: a label offered as free while in use must be
+       the label queued for allocation in that cycle, and the level then
+       offered must equal the level queued with it
+
+Reads that run ahead are not judged, only words that are used. A read
+past a 1,024-pixel row's end wraps the word index to 0 and fetches words of
+the current row, which no scan uses; a first version of the assertion that
+judged every read fired there, in the workload run.
+
+Each assertion was seen to fail on a copy of the RTL that breaks its
+invariant, on the ``directed`` and ``workload`` runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy of the RTL
+     - First message
+     - Run outcome otherwise
+   * - the upper scan's cache is not cleared at a row end
+       (``scan_invalidate`` tied low)
+     - ``merge unit: row 1 uses word 0 of row 0 in frame 0, in frame 1``
+     - wrong runs, and a hang in the directed run
+   * - the upper scan's read is granted in the label writer's cycles too
+       (``read_grant`` tied high)
+     - ``merge unit: the upper scan takes a word from a write's port cycle``
+     - both runs end in BENCH PASS, so only the assertion shows it
+   * - the free label search is registered twice, so a taken label is
+       offered for two cycles
+     - ``node table: label 1 offered while in use, not in the cycle after
+       it was taken``
+     - frame ends moved (``end of frame in cycle 1802, where
+       tests/cases/cycles.txt records cycle 1805``)
+
+On the RTL all twelve runs pass with the assertions. On copies of the RTL
+with mutant 7, 11 or 26 written in (the label writer's clear sets
+``flushing``; the line buffer flags a returned read after writes too; the
+level of label 68 is written whenever 68 is queued, allocated or not), all
+twelve runs also pass and no assertion fires, as the reasons say. The
+mutant check simulates each mutant in the synthesized netlist, which holds
+no assertions, so the assertions catch no mutant there.
+
+Directed case for survivor 6
+----------------------------
+
+The ``overflow`` run gained a 512 x 2 frame on every engine (``area_open``
+0). Row 0 holds 245 one-pixel peaks at gray 200, which take labels 2 to 246
+over the background's label 1, and one pixel at gray 100 (label 247). Row
+1 has four one-pixel peaks, which take labels 248, 249, 251 and 252; the
+last lies over the pixel at 100, so the walk from the highest label is one
+node longer than the walk from the lowest. At the frame's last row end the
+walk from the lowest label takes 248 and then 249, while the walk from the
+highest is on 251, and that walk comes free on the next cycle with no
+touched label left. That is the state that mutant 6 changes.
+
+A monitor on copies of the RTL with and without the mutant counted it on
+the overflow run. The twelve runs before this frame never reached it: label
+249 was touched at 32 row ends, but the walk from the highest label always
+took 249 itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count on the overflow run
+     - Before
+     - With the new frame
+   * - row ends with label 249 touched
+     - 8
+     - 12
+   * - the walk from the lowest label takes 249
+     - 0
+     - 4 (one cycle each, engine 0 frame 11, engine 1 frame 8, engine 2
+       frame 6, engine 3 frame 3)
+   * - the walk from the highest label then takes 249 again (mutant)
+     - 0
+     - 4, one cycle each
+
+In that cycle the mutant's second walker takes label 249 where the RTL's
+takes label 0 (nothing left). Its port B reads 249 for one cycle, finds it
+alive, and ends in the same cycle as with label 0. Apart from
+``touched[249]`` for one cycle and ``second_label`` and ``port_b_label``
+for one cycle, only ``second_open_label`` differs in the closure scan: it
+holds 249 instead of 0 until the next walk reloads it, and it is read only
+with ``second_open_valid``, which is low in every cycle in which the two
+differ. The block's outputs (``pix_tready``, ``out_tdata``, ``out_tvalid``,
+``out_tlast``, ``ring_dout``, ``tdo``, ``scan_out``) were logged at every
+change in both simulations of the overflow run, and the two logs are
+identical (45,757 records). The mutant's copy passes the run, frame timing
+included. A further copy that spends one more walk cycle after the extra
+pick shows that such a cycle would be seen::
+
+  BENCH FAIL engine 3 frame 3: end of frame in cycle 25636, where tests/cases/cycles.txt records cycle 25635 for run overflow
+
+Survivor 6 is therefore reached and changes no output. Other modules than
+the closure scan were not compared register by register. The new frame
+adds 6.9% to the overflow run's simulated cycles (82,823 to 88,562).
+
 Top-level draw
 --------------
 
