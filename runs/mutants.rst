@@ -212,6 +212,28 @@ the table above exclude. Their reasons stand as written there, and for 6 and
 24 the remark that they change a cycle count is withdrawn: traced, neither
 moves any output.
 
+Mutant 24 starts the upper scan in every cycle in which the start state
+waits with reads allowed. A monitor on a copy of the RTL found such waits
+only for runs inside a row, behind a label being given back (two cycles) and
+then a freed label not yet offered (one cycle), once in each node-table and
+overflow frame. None came with a label offered while the command path was
+busy, and none for a row's first run. The early scan can therefore gain at
+most the eighth word of the run's window, which the waiting prefetch leaves
+out, or for a row's last run, whose prefetch stops in the start state, the
+words read during the wait.
+
+The directed case gained a 333 x 2 frame in which row 0 leaves one label
+free, so every run of row 1 waits for the label that the run before gives
+back. The row's last run (28 pixels under one upper node, eight line-buffer
+words) waits behind a one-pixel fold while the label writer stores the
+51-pixel run before it. With mutant 24 in a copy of the RTL, the eighth word
+is read in the one free port cycle of the wait instead of two cycles later
+behind a write, and the frame ends a cycle early on every engine::
+
+  BENCH FAIL engine 3 frame 3: end of frame in cycle 18009, where tests/cases/cycles.txt records cycle 18010 for run directed,seed=3
+
+The directed run now simulates 1.24 ms of the block instead of 1.14 ms.
+
 The engine's fourth whole sign-off run (``runs/signoff.rst``) drew the same
 mutants::
 
