@@ -98,8 +98,8 @@ stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low and reads scan_in nowhere"
 
 [decks]
-# The kit's extra rules take over an hour on a die of this size; a release runs without them in any case.
-extra_rules = false
+# the kit's extra rules too, as at the top, whatever the cell count
+extra_rules = true
 
 [[allow]]
 what = "unread_input"
