@@ -390,6 +390,79 @@ Survivor 6 is therefore reached and changes no output. Other modules than
 the closure scan were not compared register by register. The new frame
 adds 6.9% to the overflow run's simulated cycles (82,823 to 88,562).
 
+Engine-level draw with the directed cases
+-----------------------------------------
+
+With the new frames of the directed and overflow runs, the engine's
+mutant check (``signoff run signoff/mser_engine.toml --only mutants -j 12``
+on the testbench of commit 5595ff3, 470 s) drew the same 30 and 20 mutants
+and caught mutant 24::
+
+  FAIL  mutants      2 of 3 items passed, 470 s
+        fail pending/all: nothing fails under the pending row mser_engine:mutants:all: remove the row
+        note: survivor 6 (all): rtl/priority_index.sv:42: u_closure_scan.u_touched_index.chosen[2297] stuck at 0
+        note: survivor 7 (all): rtl/label_writer.sv:107: bit 0 of a constant inverted in 'end else if (clear) begin', in the logic of u_merge_unit.u_label_writer.flushing
+        note: survivor 11 (all): rtl/line_buffer.sv:45: u_line_buffer.request_write stuck at 0 in '!request_write', in the logic of u_line_buffer.read_issued
+        note: survivor 26 (all): rtl/node_table.sv:277: u_node_table.queued_allocate stuck at 1 in 'queued_allocate && queued_allocate_label == 8'(i)', in the logic of u_node_table.level
+
+The only failing item was the pending row itself, which the check requires
+to be removed once nothing fails under it, so ``signoff/pending`` was
+removed. The control survivors are 96, 107, 108 and 109, as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - ba30516
+     - 22b7d9b
+     - b71d956 (frame timing)
+     - 5595ff3 (directed cases)
+     - Bar
+   * - all
+     - 22 of 30
+     - 24 of 30
+     - 25 of 30
+     - 26 of 30
+     - 26
+   * - control
+     - 15 of 20
+     - 15 of 20
+     - 16 of 20
+     - 16 of 20
+     - 14
+
+.. list-table:: Engine survivors after the directed cases
+   :header-rows: 1
+
+   * - Mutant
+     - Where it acts
+     - Outcome
+   * - 6
+     - the overflow run's new frame, four times, one cycle each (counted)
+     - no output moves (Directed case for survivor 6)
+   * - 7
+     - every BIST clear, as in the TAP runs (not counted)
+     - every run passes; the invariant that row y + 1 uses only
+       row y's words is an assertion
+   * - 11
+     - every label write (not counted)
+     - every run passes; the invariant that a read in flight
+       never shares a port cycle with a write is an assertion
+   * - 26
+     - each cycle in which label 68 is queued (not counted)
+     - every run passes; the invariant that an offered label is
+       in use only in the cycle after it was taken, with the same level
+       queued, is an assertion
+   * - 24
+     - the directed run's new frame
+     - caught, frame end a cycle early on every engine
+
+For 7, 11 and 26 every output was traced in every cycle on the twelve runs
+before the new frames (Engine-level draw with frame timing); on the new
+frames the mutant check's runs pass, and the copies of the RTL with each
+mutant pass them with no assertion firing, but their outputs were not
+traced cycle by cycle.
+
 Top-level draw
 --------------
 
