@@ -70,7 +70,7 @@ stamp_new = mkdir -p $(dir $(1)) && { sha256sum $(2) && printf '%s\n' '$(3)'; } 
 stamp_same = test -s $(1) && cmp -s $(1).new $(1)
 stamp_keep = mv $(1).new $(1)
 
-.PHONY: rtl-lint synth cell-count eqcheck bench sources signoff signoff-level signoff-early signoff-release ci clean-synth
+.PHONY: rtl-lint synth cell-count eqcheck bench sources signoff signoff-level signoff-early signoff-release final-paths ci clean-synth
 
 # The linters see the kit's cells and macros as port shells, since their models are not synthesizable.
 LINT_DIR = build/lint
@@ -244,6 +244,20 @@ signoff-release:
 	  signoff run signoff/$$level.toml --release -j 8 --out build/signoff/$$level-release || status=1; \
 	done; \
 	exit $$status
+
+# runs/final_paths.txt from the whole runs that make signoff left and the flat timing of both levels
+PATHS_RUN ?= make signoff in this checkout
+SIGNOFF_TIMING = build/signoff/$(1)/timing/*/*/$(2).rpt
+FLAT_PATHS = build/siderite_mser/checks/flat_timing/$(1)_$(2).paths.txt
+
+final-paths:
+	python3 scripts/worst_paths.py --run "$(PATHS_RUN)" \
+		--entry "engine, whole run, worst setup over every mode and corner" $(wildcard $(call SIGNOFF_TIMING,$(ENGINE),setup)) \
+		--entry "engine, whole run, worst hold over every mode and corner" $(wildcard $(call SIGNOFF_TIMING,$(ENGINE),hold)) \
+		--entry "top, whole run with the engine's timing views, worst setup over every mode and corner" $(wildcard $(call SIGNOFF_TIMING,siderite_mser,setup)) \
+		--entry "top, whole run with the engine's timing views, worst hold over every mode and corner" $(wildcard $(call SIGNOFF_TIMING,siderite_mser,hold)) \
+		$(foreach mode,func shift bist,$(foreach corner,slow fast,--entry "flat timing of both levels, $(mode) mode, $(corner) corner" $(call FLAT_PATHS,$(mode),$(corner)))) \
+		--out runs/final_paths.txt
 
 # continuous integration
 # Each step runs in turn and the first failure stops the run; the last line counts the steps. The engine is laid out
