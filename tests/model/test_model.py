@@ -448,9 +448,11 @@ def test_overflow_case_flags():
     flags = [frame["beats"][-1] & 7 for frame in first]
     store = model.FLAG_RUN_STORE
     node = model.FLAG_NODE_TABLE
-    assert flags == [node, 0, 0, store, 0, 0, 0, 0, node, 0, 0]
+    assert flags == [node, 0, 0, store, 0, 0, 0, 0, node, 0, 0, 0]
     peaks = [frame["peaks"] for frame in first]
     assert peaks[2][1] == 256 and peaks[4][1] == 0 and peaks[7][2] == 255 and peaks[10][2] == 255
+    # the walks that meet at label 249 need labels up to 252 without an overflow
+    assert peaks[11][2] == 251
     # overflow pixels: row 0 column 1020, the header of row 16, row 2 column 972
     assert [frame["loss_pixel"] for frame in first if frame["lost"]] == [1020, 16 * 16, 2 * 1024 + 972]
 
