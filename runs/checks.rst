@@ -419,6 +419,15 @@ levels on them. Every check passed with the same figures. The current
 density at 1.25 times peak was 18.9% of the LEF limit at worst in the engine
 (VSS Metal1) and 42.5% at the top (VDD TopVia1).
 
+``make signoff`` on a clean clone of commit eef011c (release 1.1,
+clean-clone run 5 in ``runs/signoff.rst``) rebuilt the same layouts and ran
+the same checks on them. Every check passed with the same figures: flat
+timing +0.061 ns setup and +0.059 ns hold in func and bist, +0.197 ns hold
+and +0.440 ns setup in shift, register means -0.029 ns (slow) and +0.002 ns
+(fast); scan shift through 16 chains of 50,858 registers; BIST status
+``11111111`` after 25 reads; current density 18.9% (engine, VSS Metal1) and
+42.5% (top, VDD TopVia1). The worst paths are in ``runs/final_paths.txt``.
+
 Results on the layouts of runs engine-6 and top-6
 -------------------------------------------------
 

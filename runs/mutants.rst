@@ -463,6 +463,12 @@ frames the mutant check's runs pass, and the copies of the RTL with each
 mutant pass them with no assertion firing, but their outputs were not
 traced cycle by cycle.
 
+The whole runs of release 1.1 (clean-clone run 5 in ``runs/signoff.rst``,
+commit eef011c) drew the same: the engine 26 of 30 (2 others proved
+equivalent) and 16 of 20, the top 26 of 30 (3 others proved equivalent) and
+19 of 20, with the survivors named above and under Top-level draw. Both
+levels' mutant checks pass.
+
 Top-level draw
 --------------
 

@@ -11,6 +11,55 @@ where it stands by the top's testbench in all four copies, and
 its LEF, GDS and Liberty views. The top's ``levels`` check needs a whole run
 of the engine that says PASS on the same GDS and RTL.
 
+Release 1.1: clean-clone run 5 and the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 changes no logic. It adds frames to the ``directed`` and
+``overflow`` runs for the engine's surviving mutants 24 and 6, three
+simulation-only assertions to the RTL (``runs/mutants.rst``), and the kit's
+extra DRC rules to the engine's run (``decks.extra_rules = true`` in
+``signoff/mser_engine.toml``, as the top runs them). The synthesized netlists
+and the layouts are the same as release 1.0's (engine-6 and top-7).
+
+Before the release, the engine's DRC alone (``--only drc``) on the release
+1.0 layout ran the kit's 862 rules with the extra ones in 50 minutes, with
+no marker. Its longest part, one of six extra-rule decks, ran 46 minutes on
+one core.
+
+**Run 5**: ``make signoff`` on a fresh clone of commit eef011c with an empty
+build folder laid out both levels to GDS and ran both whole runs and the
+project's own checks in 104 minutes (18:45 to 20:29), exit status 0::
+
+  engine, 18:51 to 19:50
+  PASS  mutants      2 of 2 items passed, 2472 s
+  PASS  drc          3 of 3 items passed, 3526 s
+  SIGNOFF PASS mser_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  top, 19:55 to 20:24
+  PASS  drc          3 of 3 items passed, 1190 s
+  PASS  mutants      2 of 2 items passed, 1751 s
+  PASS  levels       1 of 1 items passed, 0 s
+  SIGNOFF PASS siderite_mser: 31 passed; not applicable: frozen, rebuilt, faults
+  own checks: scan-check, reset-check, bist-gates (status 11111111 after 25 reads), flat-timing: pass
+
+The engine's draw caught 26 of 30 (2 others proved equivalent) and 16 of
+20; the top's 26 of 30 (3 others proved equivalent) and 19 of 20. The DRC
+ran 862 rules at both levels with no marker; at the engine it took 59
+minutes beside the other checks and set the run's length. Every other figure
+equals release 1.0's: engine setup +0.066 ns and hold +0.038 ns, 120,354
+placed cells, 132.37 mW, drop 0.068% (VDD) and 0.072% (VSS); top setup
++0.218 ns and hold +0.055 ns, 7,999 placed cells, 358,581 over both levels,
+537.05 mW, drop 0.432% (VDD) and 0.266% (VSS); scene 994 pixels a kilocycle.
+Coverage is 98.98% of lines and 97.11% of branches at the engine and 98.80%
+and 95.79% at the top. Both runs note that the twelve testbench runs take
+99 s (engine) and 106 s (top) in the command's simulation, over the 40 s it
+advises.
+
+The model's own test of the overflow case still expected eleven frames on
+eef011c and failed; ``make signoff`` does not run it, and a later commit
+updates it (CI runs it).
+
+RELEASE_RUN_PLACEHOLDER
+
 Release 1.0: clean-clone runs 3 and 4 and the release run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
