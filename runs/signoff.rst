@@ -58,7 +58,7 @@ The model's own test of the overflow case still expected eleven frames on
 eef011c and failed; ``make signoff`` does not run it, and a later commit
 updates it (CI runs it).
 
-RELEASE_RUN_PLACEHOLDER
+``make signoff-release`` was then started on the same layouts at 20:30.
 
 Release 1.0: clean-clone runs 3 and 4 and the release run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
