@@ -58,7 +58,27 @@ The model's own test of the overflow case still expected eleven frames on
 eef011c and failed; ``make signoff`` does not run it, and a later commit
 updates it (CI runs it).
 
-``make signoff-release`` was then started on the same layouts at 20:30.
+``make signoff-release`` then ran ``signoff run --release`` at both levels
+on the same layouts in 77 minutes (20:31 to 21:48), exit status 0::
+
+  engine, 20:31 to 21:15
+  PASS  drc          3 of 3 items passed, 1458 s
+          note: the kit's extra rules were not run: this is a release of over 10,000 cells
+  PASS  mutants      2 of 2 items passed, 2263 s
+  SIGNOFF PASS mser_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  top, 21:16 to 21:48
+  PASS  drc          3 of 3 items passed, 1452 s
+  PASS  levels       1 of 1 items passed, 0 s
+          mser_engine: build/signoff/mser_engine-release/report.json says PASS
+  SIGNOFF PASS siderite_mser: 31 passed; not applicable: frozen, rebuilt, faults
+
+The release bars leave nothing open, and every check passed with the same
+figures as run 5. At a release the command leaves out the kit's extra rules
+over 10,000 cells whatever ``decks.extra_rules`` says, so the engine's
+release DRC ran the 590 main rules, where its whole run in run 5 ran all 862.
+The top's release DRC ran all 862. Density was not checked at either level.
+``.ci/run`` passed all 15 steps on a clean clone of commit dc85ca4 in 43
+minutes beside the release run.
 
 Release 1.0: clean-clone runs 3 and 4 and the release run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
