@@ -49,7 +49,9 @@ module run_detector
   logic push_final;
   logic [POINTER_BITS:0] push_count;
 
-  assign pixel_ready = (count <= (POINTER_BITS+1)'(DEPTH - 2)) && !capture_pending
+  // A frame start waits while the frame before still offers its configuration.
+  // Frame starts are at least 16 pixels apart, so none meets a capture.
+  assign pixel_ready = (count <= (POINTER_BITS+1)'(DEPTH - 2))
     && !(pixel_frame_start && next_config_valid);
   assign accept = pixel_valid && pixel_ready;
 
