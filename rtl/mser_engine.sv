@@ -94,6 +94,7 @@ module mser_engine
     .pix_tuser(pix_tuser),
     .pix_tready(pix_tready),
     .enable(config_loaded && !flush),
+    .flush(flush),
     .config_held(config_held),
     .pixel_valid(pixel_valid),
     .pixel_ready(pixel_ready),
@@ -468,6 +469,7 @@ module mser_engine
   logic beat_last;
   logic beat_valid;
   logic beat_ready;
+  logic end_dropped;
 
   region_filter u_region_filter (
     .clk(clk),
@@ -511,6 +513,7 @@ module mser_engine
     .beat_last(beat_last),
     .beat_valid(beat_valid),
     .beat_ready(beat_ready),
+    .end_dropped(end_dropped),
     .bist_enable(bist_enable),
     .bist_write(bist_write),
     .bist_read(bist_read),
@@ -569,10 +572,12 @@ module mser_engine
   output_stream u_output_stream (
     .clk(clk),
     .rst_n(rst_n),
+    .flush(flush),
     .beat_data(beat_data),
     .beat_last(beat_last),
-    .beat_valid(beat_valid && !flush),
+    .beat_valid(beat_valid),
     .beat_ready(beat_ready),
+    .end_dropped(end_dropped),
     .out_tdata(out_tdata),
     .out_tvalid(out_tvalid),
     .out_tlast(out_tlast),

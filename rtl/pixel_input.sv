@@ -9,6 +9,7 @@ module pixel_input
   input logic pix_tuser,
   output logic pix_tready,
   input logic enable,
+  input logic flush,
   input config_t config_held,
   output logic pixel_valid,
   input logic pixel_ready,
@@ -60,6 +61,10 @@ module pixel_input
       skid_last <= 1'b0;
       skid_user <= 1'b0;
       pix_tready <= 1'b0;
+    end else if (flush) begin
+      head_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      pix_tready <= 1'b0;
     end else begin
       if (!head_valid || head_pop) begin
         if (skid_valid) begin
@@ -96,6 +101,8 @@ module pixel_input
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_config <= CONFIG_RESET;
+      start_pending <= 1'b0;
+    end else if (flush) begin
       start_pending <= 1'b0;
     end else begin
       if (!start_pending || head_user_pop) begin
@@ -152,6 +159,11 @@ module pixel_input
       height_last <= 10'(CONFIG_RESET.height - 11'd1);
       error_seen <= 1'b0;
       frame_config <= CONFIG_RESET;
+    end else if (flush) begin
+      frame_open <= 1'b0;
+      pixel_x <= '0;
+      pixel_y <= '0;
+      error_seen <= 1'b0;
     end else if (pixel_valid && pixel_ready) begin
       if (opens_frame) begin
         frame_config <= opening_config;

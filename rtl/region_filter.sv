@@ -48,6 +48,7 @@ module region_filter
   output logic beat_last,
   output logic beat_valid,
   input logic beat_ready,
+  input logic end_dropped,
 
   input logic bist_enable,
   input logic bist_write,
@@ -245,6 +246,9 @@ module region_filter
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      fetch_flight <= '0;
+      fetched_count <= '0;
+    end else if (flush) begin
       fetch_flight <= '0;
       fetched_count <= '0;
     end else begin
@@ -603,7 +607,7 @@ module region_filter
     compact_beat_taken = 1'b0;
     release_taken = 1'b0;
     end_done = 1'b0;
-    if (beat_load && !box_pending) begin
+    if (beat_load && !box_pending && !flush) begin
       if (region_count != '0) begin
         region_pop = 1'b1;
       end else if (compact_beat_valid) begin
@@ -622,7 +626,7 @@ module region_filter
   assign release_ready = release_taken || (release_valid && frame_lost);
 
   // a run offered now is taken this cycle, whether it is released or stored
-  assign handoff_ready = beat_load && !box_pending && (region_count == '0) && !compact_beat_valid
+  assign handoff_ready = beat_load && !box_pending && !flush && (region_count == '0) && !compact_beat_valid
     && header_written && (store_count != 9'd256) && !frame_lost;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -636,10 +640,14 @@ module region_filter
       regions_written <= '0;
       frame_number <= '0;
     end else if (flush) begin
-      beat_valid <= 1'b0;
+      // Only a type 3 beat whose type 2 beat has left waits here, and the
+      // output stream passes it on if that type 2 beat was offered. The frame
+      // number goes back for each end-of-frame beat that is dropped.
+      beat_valid <= beat_valid && !beat_ready && (beat_data[63:60] == BEAT_BOX);
       box_pending <= 1'b0;
       runs_written <= '0;
       regions_written <= '0;
+      frame_number <= frame_number - 8'(end_dropped) - 8'(beat_valid && !beat_ready && beat_last);
     end else if (beat_load) begin
       beat_valid <= 1'b0;
       beat_last <= 1'b0;
