@@ -63,18 +63,23 @@ module config_ring
   assign ring_dout = stage[STAGES-1];
 
   // held configuration
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
-      held_config <= {ENGINES{CONFIG_RESET}};
-    end else if (update) begin
-      for (int n = 0; n < ENGINES; n++) begin
-        held_config[n] <= decode(stage[n*CFG_BYTES +: CFG_BYTES]);
+  // The clock side samples it when the toggle flips, so it changes only on
+  // an edge that flips the toggle. A reset leaves it as it is, and the first
+  // edge after the release loads the reset values.
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst_n) begin
+      if (!started) begin
+        held_config <= {ENGINES{CONFIG_RESET}};
+      end else if (update) begin
+        for (int n = 0; n < ENGINES; n++) begin
+          held_config[n] <= decode(stage[n*CFG_BYTES +: CFG_BYTES]);
+        end
       end
     end
   end
 
   // The toggle also flips on the first edge out of reset, so that the clock
-  // side reloads after a ring reset whatever the toggle held before.
+  // side loads the reset values whatever the toggle held before.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       started <= 1'b0;

@@ -31,6 +31,7 @@ module config_sync
 
   logic toggle_synced;
   logic toggle_seen;
+  logic [2:0] first_wait;
   logic first_load;
   logic load;
   logic [2:0] stable_count;
@@ -44,6 +45,10 @@ module config_sync
     .q(toggle_synced)
   );
 
+  // The first load waits until the synchronizer holds a sample of the
+  // toggle, so that a change of the held data at or after it is seen as a
+  // toggle change and loaded again before config_loaded rises.
+  assign first_load = first_wait[2];
   assign load = first_load || (toggle_synced != toggle_seen);
 
   // The held data has been stable for at least one clk period when the
@@ -62,12 +67,12 @@ module config_sync
   // first load and stable window
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      first_load <= 1'b1;
+      first_wait <= 3'b001;
       toggle_seen <= 1'b0;
       stable_count <= '0;
       config_loaded <= 1'b0;
     end else begin
-      first_load <= 1'b0;
+      first_wait <= {first_wait[1:0], 1'b0};
       toggle_seen <= toggle_synced;
       if (load) begin
         stable_count <= '0;
@@ -79,5 +84,32 @@ module config_sync
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // held data at the previous edges, and a change not yet loaded
+  config_t [ENGINES-1:0] held_before;
+  logic change_pending;
+
+  always_ff @(posedge clk) begin
+    held_before <= held_config;
+    if (held_config != held_before) begin
+      change_pending <= 1'b1;
+    end else if (load) begin
+      change_pending <= 1'b0;
+    end
+  end
+
+  // the held data has no reset, so the checks wait until it holds a value
+  always_ff @(posedge clk) begin
+    if (rst_n && config_loaded && load && !$isunknown(held_before)) begin
+      assert (held_config == held_before)
+        else $error("configuration crossing: a load takes held data that changed in the clk period before it");
+    end
+    if (rst_n && !config_loaded && stable_count == 3'(STABLE_CYCLES) && !$isunknown(held_before)) begin
+      assert (!change_pending && held_config == held_before)
+        else $error("configuration crossing: the configuration is released with a change of the held data not loaded");
+    end
+  end
+`endif
 
 endmodule
