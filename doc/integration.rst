@@ -316,14 +316,19 @@ release 1.0, runs engine-6 and top-7). Shift procedure:
 #. Hold ``test_mode`` high for the whole test. The resets then come straight
    from the ``rst_n`` and ``ring_rst_n`` pins, past their synchronizers, and
    the clock gates stay open; hold both resets high.
-#. Raise ``scan_en``, and step ``clk`` and ``ring_clk`` together at 50 ns
-   (20 MHz) for as many cycles as the longest chain (4,114), applying
-   ``scan_in`` and sampling ``scan_out`` as the shift constraints give
-   (40% of the period, ``constraints/siderite_mser/shift.sdc``).
+#. Raise ``scan_en``, and step ``clk`` and ``ring_clk`` at 50 ns (20 MHz)
+   for as many cycles as the longest chain (4,114), applying ``scan_in`` and
+   sampling ``scan_out`` as the shift constraints give (40% of the period,
+   ``constraints/siderite_mser/shift.sdc``).
 #. Lower ``scan_en`` for the capture cycle, then shift again.
 
-The shift constraints time ``ring_clk`` to ``clk`` paths as one 50 ns step,
-so the tester must step both clocks on the same edge.
+In every cycle of scan test, shift and capture alike, ``clk`` rises at 0 ns
+and ``ring_clk`` at 25 ns, each high for 25 ns. The two clocks never capture
+on one edge, so the configuration registers on ``clk`` capture the held
+configuration of ``ring_clk``'s previous edge, with 25 ns of setup and hold.
+``scan_en`` and ``test_mode`` change with ``clk`` (up to 20 ns after its
+edge), and ``scan_in[15]`` and ``scan_out[15]`` are timed against
+``ring_clk``. The shift constraints time these waveforms.
 
 Hand-off views
 --------------

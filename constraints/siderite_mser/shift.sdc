@@ -1,6 +1,7 @@
 # clocks
 create_clock -name clk -period 50 [get_ports clk]
-create_clock -name ring_clk -period 50 [get_ports ring_clk]
+# In scan test the tester raises ring_clk half a period after clk, so the two never capture on one edge.
+create_clock -name ring_clk -period 50 -waveform {25 50} [get_ports ring_clk]
 create_clock -name tck -period 50 [get_ports tck]
 set_clock_uncertainty -setup 0.19 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -66,8 +67,7 @@ set_output_delay {*}$clk_edge -max 20 $clk_scan_outputs
 set_output_delay {*}$clk_edge -min 0 $clk_scan_outputs
 set_input_delay {*}$ring_edge -max 20 [get_ports {scan_in[15]}]
 set_input_delay {*}$ring_edge -min 0 [get_ports {scan_in[15]}]
-set_input_delay {*}$ring_edge -max 20 -add_delay [get_ports {test_mode scan_en}]
-set_input_delay {*}$ring_edge -min 0 -add_delay [get_ports {test_mode scan_en}]
+# test_mode and scan_en change with clk, so the ring_clk registers take them half a period later
 set_output_delay {*}$ring_edge -max 20 [get_ports {scan_out[15]}]
 set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[15]}]
 
@@ -77,10 +77,8 @@ set_max_delay 6.25 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n trst
 set_false_path -hold -from [get_ports {rst_n ring_rst_n trst_n}]
 
 # crossings
-# In shift mode the tester steps clk and ring_clk together at 50 ns, so paths from ring_clk to clk, scan_en's among
-# them, are timed as one step. Their hold check is dropped, because the two trees differ by over a nanosecond and
-# the configuration path into clk is a synchronized crossing in functional use.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# Paths between ring_clk and clk, the configuration's into config_sync among them, are timed on the staggered edges
+# in both directions, for setup and hold.
 # BIST start crosses from the TAP to clk through a two-stage synchronizer.
 set_max_delay 6.25 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
