@@ -221,7 +221,8 @@ beat.
    * - 63:60
      - 4'hF
    * - 59:52
-     - frame number, modulo 256, counted from 0 after ``rst_n``
+     - frame number, modulo 256: the count of end-of-frame beats written
+       since ``rst_n``
    * - 51:36
      - regions written for the frame, modulo 2^16
    * - 35:16
@@ -334,12 +335,18 @@ Crossing to the engine clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The held configuration crosses to ``clk`` as held data qualified by a toggle.
-The ring flips the toggle on every update and once when it leaves its own
-reset. The ``clk`` side loads the held data on every change of the
-synchronized toggle. After ``rst_n`` it also loads once, and keeps
+The held data changes only on a ``ring_clk`` edge that flips the toggle: every
+update, and the first edge after the ring leaves its own reset. The ``clk``
+side loads the held data on every change of the synchronized toggle. After
+``rst_n`` it also loads once, on the third ``clk`` edge, and keeps
 ``pix_tready`` low until the synchronized toggle has stayed unchanged for 6
 ``clk`` cycles after that load. A change in that window loads again and
 restarts the count, so a load can never mix two updates.
+
+A frame whose first pixel is accepted 5 or more ``clk`` cycles after the
+``ring_clk`` edge of an update uses that update, one accepted less than 2
+cycles after it the configuration before, and one in between either of the
+two, whole.
 
 Resets
 ------
@@ -357,7 +364,10 @@ Resets
        ``rst_n`` rises with ``test_mode`` low (9 with ``test_mode`` high,
        because the synchronizer is bypassed)
    * - ``ring_rst_n``
-     - ring stages, held configuration (to the reset values above), toggle
+     - ring stages, to the register map's reset values, which ``ring_dout``
+       reads back; toggle. The held configuration keeps its value through the
+       reset and takes the reset values on the first rising edge of
+       ``ring_clk`` after the release
      - ``ring_shift`` and ``ring_update`` are ignored on the first 2 rising
        edges of ``ring_clk`` after ``ring_rst_n`` rises
    * - ``trst_n``
@@ -373,10 +383,11 @@ A reset of one domain alone:
 * ``rst_n`` alone drops every open frame and every beat not yet transferred.
   ``out_tvalid`` is low during reset. The ring keeps its configuration, and
   the engines load it again before ``pix_tready`` rises.
-* ``ring_rst_n`` alone returns the held configuration to its reset values. The
-  toggle flips when the ring leaves reset, so the engines load the reset values
-  and use them from the next frame start. Frames in progress are not
-  disturbed.
+* ``ring_rst_n`` alone returns the held configuration to its reset values on
+  the first ``ring_clk`` edge after the release, where the toggle flips, so the
+  engines load the reset values, whole, and use them from the next frame
+  start. Until then they keep the configuration held before the reset.
+  Frames in progress are not disturbed.
 * ``trst_n`` alone resets the TAP. A running BIST completes, and its result
   stays readable.
 
@@ -407,9 +418,14 @@ IDCODE in Test-Logic-Reset. ``tdo`` changes on the falling edge of ``tck``.
      - 1 bit
 
 MBIST_STATUS captures in Capture-DR. A start while BIST runs is ignored. BIST
-takes the engines out of functional operation: ``pix_tready`` and
-``out_tvalid`` stay low from the start until the run completes, and the frame
-in progress is lost. BIST runs March C- on all 20 macros, the five of each
+starts, and ``pix_tready`` falls, within 8 ``clk`` cycles of the rising edge
+of ``tck`` that leaves Update-DR. BIST takes the engines out of functional
+operation. ``pix_tready`` stays low from the start until the run completes.
+A beat offered at the start stays until it transfers, and a type 2 beat that
+has gone out is followed by its type 3 beat. No other beat is offered until
+the run completes. Every frame whose end-of-frame beat has not been offered
+at the start is lost, and the next frame takes its number. Each engine then
+starts from its state after ``rst_n``, with its configuration kept. BIST runs March C- on all 20 macros, the five of each
 engine through their BIST ports, at the ``clk`` rate. Done and pass stay until
 the next start or ``rst_n``.
 
