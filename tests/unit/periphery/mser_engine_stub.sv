@@ -3,6 +3,8 @@ module mser_engine (
   input logic rst_n,
   input logic test_mode,
   input logic scan_en,
+  input logic [mser_pkg::ENGINE_SCAN_CHAINS-1:0] scan_in,
+  output logic [mser_pkg::ENGINE_SCAN_CHAINS-1:0] scan_out,
   input logic [7:0] pix_tdata,
   input logic pix_tvalid,
   input logic pix_tlast,
@@ -142,5 +144,7 @@ module mser_engine (
     .out_tlast(out_tlast),
     .out_tready(out_tready)
   );
+
+  assign scan_out = '0;
 
 endmodule

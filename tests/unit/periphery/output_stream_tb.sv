@@ -3,6 +3,8 @@ module output_stream_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b1;
+  logic flush = 1'b0;
+  logic end_dropped;
   logic [63:0] beat_data = '0;
   logic beat_last = 1'b0;
   logic beat_valid = 1'b0;

@@ -10,6 +10,7 @@ module pixel_input_tb;
   logic pix_tuser = 1'b0;
   logic pix_tready;
   logic enable = 1'b0;
+  logic flush = 1'b0;
   config_t config_held = CONFIG_RESET;
   logic pixel_valid;
   logic pixel_ready = 1'b0;

@@ -25,7 +25,7 @@ sources() {
   case $1 in
     clock_gate) echo $rtl/clock_gate.sv ${kit_cells[@]} ;;
     sram) echo $rtl/sram_2p_256x32.sv $rtl/sram_1p_256x64.sv ${kit_srams[@]} ;;
-    output_stream) echo $rtl/output_stream.sv ;;
+    output_stream) echo $rtl/mser_pkg.sv $rtl/output_stream.sv ;;
     pixel_input) echo $rtl/mser_pkg.sv $rtl/pixel_input.sv ;;
     config|tap_bist) echo ${periphery[@]} ${kit_cells[@]} ${kit_srams[@]} ;;
     tap_bist_engine) echo -DENGINE_CORE $rtl/mser_pkg.sv $(ls $rtl/*.sv | grep -v mser_pkg.sv) ${kit_cells[@]} ${kit_srams[@]} ;;
