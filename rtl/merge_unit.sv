@@ -472,7 +472,7 @@ module merge_unit
   assign staged_own = (staged == own);
   assign staged_use = (state == STATE_NEXT) && staged_valid && !staged_alias;
 
-  assign scan_invalidate = (state == STATE_ROW_END) || (state == STATE_SKIP);
+  assign scan_invalidate = (state == STATE_ROW_END) || (state == STATE_SKIP) || flush;
 
   assign release_valid = (state == STATE_RELEASE) || finish_release;
   assign release_row = current.row;
