@@ -40,10 +40,21 @@ module pixel_input
   // Two entries behind a registered ready. The pins reach the head and skid
   // registers through one mux whose select is a register, to keep the input
   // path inside the engine's 0.95 ns: an empty skid entry takes the pins in
-  // every cycle, and only skid_valid says whether it holds a pixel.
+  // every cycle, and only skid_valid says whether it holds a pixel. The
+  // flush is folded into register terms of the two valid flags.
+  logic head_free;
+  logic head_fill;
+  logic head_hold;
+  logic skid_fill;
+
+  assign head_free = !head_valid || head_pop;
+  assign head_fill = head_free && !flush;
+  assign head_hold = !head_free && !flush && head_valid;
+  assign skid_fill = !head_free && !flush;
+
   always_comb begin
     skid_valid_next = skid_valid;
-    if (!head_valid || head_pop) begin
+    if (head_free) begin
       skid_valid_next = 1'b0;
     end else if (accept) begin
       skid_valid_next = 1'b1;
@@ -61,29 +72,24 @@ module pixel_input
       skid_last <= 1'b0;
       skid_user <= 1'b0;
       pix_tready <= 1'b0;
-    end else if (flush) begin
-      head_valid <= 1'b0;
-      skid_valid <= 1'b0;
-      pix_tready <= 1'b0;
     end else begin
-      if (!head_valid || head_pop) begin
+      if (head_free) begin
         if (skid_valid) begin
           head_gray <= skid_gray;
           head_last <= skid_last;
           head_user <= skid_user;
-          head_valid <= 1'b1;
         end else begin
           head_gray <= pix_tdata;
           head_last <= pix_tlast;
           head_user <= pix_tuser;
-          head_valid <= accept;
         end
       end else if (!skid_valid) begin
         skid_gray <= pix_tdata;
         skid_last <= pix_tlast;
         skid_user <= pix_tuser;
       end
-      skid_valid <= skid_valid_next;
+      head_valid <= (head_fill && (skid_valid || accept)) || head_hold;
+      skid_valid <= skid_fill && (skid_valid || accept);
       pix_tready <= enable && !skid_valid_next;
     end
   end
@@ -92,27 +98,27 @@ module pixel_input
   // port. The snapshot follows config_held until a pixel with pix_tuser is
   // accepted and then holds until that pixel leaves the head, so the pins
   // drive only the pending flag and not the snapshot enables.
+  // The flush is folded into the two register terms, so the pins pass the
+  // same gates as without it.
   config_t start_config;
   logic start_pending;
   logic head_user_pop;
+  logic start_free;
+  logic start_kept;
 
   assign head_user_pop = head_pop && head_user;
+  assign start_free = !flush && (!start_pending || head_user_pop);
+  assign start_kept = !flush && start_pending && !head_user_pop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_config <= CONFIG_RESET;
       start_pending <= 1'b0;
-    end else if (flush) begin
-      start_pending <= 1'b0;
     end else begin
       if (!start_pending || head_user_pop) begin
         start_config <= config_held;
       end
-      if (accept && pix_tuser && (!start_pending || head_user_pop)) begin
-        start_pending <= 1'b1;
-      end else if (head_user_pop) begin
-        start_pending <= 1'b0;
-      end
+      start_pending <= (accept && pix_tuser && start_free) || start_kept;
     end
   end
 
