@@ -285,10 +285,21 @@ module merge_unit
   // A run that is sure to be handed over takes the next run of its row in
   // the same cycle, without the idle state. A run released early on its own
   // node's decided flag does so as well, so that flag, read on port A, steers
-  // the take. The own node is never an alias, so it is staged as the next
-  // run's left neighbour without a lookup on port C.
+  // the take.
   assign finish_take = (state == STATE_FINISH) && handoff_ready && writer_ready && !current.row_end
     && run_valid && !run.frame_start && !frame_lost && free_valid && command_ready && finish_go;
+
+  // The own node is never an alias and is the next run's left neighbour, so
+  // that run enters the loop on it straight from this cycle's port A read,
+  // without the next state.
+  logic take_left_above;
+
+  assign take_left_above = (port_a_level > run.gray);
+
+  // a run taken from the idle state stages its left neighbour's label
+  logic idle_take_left;
+
+  assign idle_take_left = (state == STATE_IDLE) && start_fast && run_take && (run.x_start != 10'd0);
 
   // control outputs
   always_comb begin
@@ -554,7 +565,7 @@ module merge_unit
       end
       STATE_FINISH, STATE_RELEASE, STATE_STORE, STATE_COMMIT: begin
         if (finish_take) begin
-          state_next = STATE_NEXT;
+          state_next = STATE_LOOP;
         end else if (finish_release && !release_ready) begin
           state_next = STATE_RELEASE;
         end else if (finish_store && !store_ready) begin
@@ -585,9 +596,7 @@ module merge_unit
     node_y_next = node_y;
     node_z_next = node_z;
     staged_next = staged;
-    if (finish_take) begin
-      staged_next = own;
-    end else if (stage_fill || (start_fast && run_take && run.x_start != 10'd0)) begin
+    if (stage_fill || idle_take_left) begin
       staged_next = resolved;
     end else if (staged_use || (state == STATE_FOUND)) begin
     end else if (state == STATE_NEXT && staged_valid && staged_alias) begin
@@ -623,6 +632,13 @@ module merge_unit
       STATE_FINISH: begin
         if (finish_take) begin
           own_next = free_label;
+          if (take_left_above) begin
+            node_y_next = free_label;
+            node_z_next = port_a_parent;
+          end else begin
+            node_y_next = own;
+            node_z_next = 8'd0;
+          end
         end
       end
       STATE_FIND: begin
@@ -909,7 +925,7 @@ module merge_unit
       left_pending <= left_pending_next;
       if (stage_fill) begin
         staged_valid <= find_mode || (resolved != own);
-      end else if ((start_fast && run_take && run.x_start != 10'd0) || finish_take) begin
+      end else if (idle_take_left) begin
         staged_valid <= 1'b1;
       end else if (staged_use || (state == STATE_FOUND)) begin
         staged_valid <= 1'b0;
@@ -996,6 +1012,15 @@ module merge_unit
             current <= run;
             tentative <= free_label;
             find_mode <= 1'b0;
+            if (take_left_above) begin
+              node_x <= own;
+              level_x <= port_a_level;
+              carry <= port_a_decided;
+            end else begin
+              node_x <= free_label;
+              level_x <= run.gray;
+              carry <= allocate_decided;
+            end
           end
         end
 
