@@ -71,6 +71,7 @@ module merge_unit
   output logic [7:0] release_value,
   input logic release_ready,
   input logic handoff_ready,
+  input logic release_handoff_ready,
   output logic store_valid,
   output logic [9:0] store_row,
   output logic [9:0] store_x_start,
@@ -285,9 +286,12 @@ module merge_unit
   // A run that is sure to be handed over takes the next run of its row in
   // the same cycle, without the idle state. A run released early on its own
   // node's decided flag does so as well, so that flag, read on port A, steers
-  // the take.
-  assign finish_take = (state == STATE_FINISH) && handoff_ready && writer_ready && !current.row_end
-    && run_valid && !run.frame_start && !frame_lost && free_valid && command_ready && finish_go;
+  // the take. A released run needs no store header, so only a run to be
+  // stored waits for one. The decided flag enters that test through one OR,
+  // so the read port gains no gate in front of the take.
+  assign finish_take = (state == STATE_FINISH) && release_handoff_ready && writer_ready && !current.row_end
+    && run_valid && !run.frame_start && !frame_lost && free_valid && command_ready && finish_go
+    && (port_a_decided || handoff_ready);
 
   // The own node is never an alias and is the next run's left neighbour, so
   // that run enters the loop on it straight from this cycle's port A read,

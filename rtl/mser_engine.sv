@@ -309,6 +309,7 @@ module mser_engine
   logic [7:0] release_value;
   logic release_ready;
   logic handoff_ready;
+  logic release_handoff_ready;
   logic store_valid;
   logic [9:0] store_row;
   logic [9:0] store_x_start;
@@ -392,6 +393,7 @@ module mser_engine
     .release_value(release_value),
     .release_ready(release_ready),
     .handoff_ready(handoff_ready),
+    .release_handoff_ready(release_handoff_ready),
     .store_valid(store_valid),
     .store_row(store_row),
     .store_x_start(store_x_start),
@@ -485,6 +487,7 @@ module mser_engine
     .release_value(release_value),
     .release_ready(release_ready),
     .handoff_ready(handoff_ready),
+    .release_handoff_ready(release_handoff_ready),
     .store_valid(store_valid),
     .store_row(store_row),
     .store_x_start(store_x_start),

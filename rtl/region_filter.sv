@@ -19,6 +19,7 @@ module region_filter
   output logic release_ready,
 
   output logic handoff_ready,
+  output logic release_handoff_ready,
   input logic store_valid,
   input logic [9:0] store_row,
   input logic [9:0] store_x_start,
@@ -622,8 +623,9 @@ module region_filter
   assign release_ready = release_taken || (release_valid && frame_lost);
 
   // a run offered now is taken this cycle, whether it is released or stored
-  assign handoff_ready = beat_load && !box_pending && (region_count == '0) && !compact_beat_valid
-    && header_written && (store_count != 9'd256) && !frame_lost;
+  assign release_handoff_ready = beat_load && !box_pending && (region_count == '0) && !compact_beat_valid
+    && !frame_lost;
+  assign handoff_ready = release_handoff_ready && header_written && (store_count != 9'd256);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
