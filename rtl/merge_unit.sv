@@ -60,6 +60,7 @@ module merge_unit
   output node_command_t command,
   input logic command_ready,
   input logic attribute_busy,
+  input logic discard_held,
 
   output logic touched_enable,
   output logic [7:0] touched_label,
@@ -277,8 +278,8 @@ module merge_unit
     && (tentative == 8'd0 || tentative == own || !discard_pending);
   assign finish_go = settled || early;
 
-  // a label that joined another node is freed once no update for it is in flight
-  assign discard_fire = discard_pending && !attribute_busy && !walk_running
+  // a label that joined another node is freed once no command for it is in flight
+  assign discard_fire = discard_pending && !discard_held && !walk_running
     && (state != STATE_FINISH || finish_go);
   assign finish_release = finish_go && port_a_decided;
   assign finish_store = settled && !port_a_decided;

@@ -211,6 +211,7 @@ module mser_engine
   node_command_t command;
   logic command_ready;
   logic attribute_busy;
+  logic discard_held;
   logic ready_enable;
   logic [7:0] ready_label;
   logic judge_valid;
@@ -286,6 +287,7 @@ module mser_engine
     .command(command),
     .command_ready(command_ready),
     .attribute_busy(attribute_busy),
+    .discard_held(discard_held),
     .ready_enable(ready_enable),
     .ready_label(ready_label),
     .judge_valid(judge_valid),
@@ -384,6 +386,7 @@ module mser_engine
     .command(merge_command),
     .command_ready(command_ready),
     .attribute_busy(attribute_busy),
+    .discard_held(discard_held),
     .touched_enable(touched_enable),
     .touched_label(touched_label),
     .release_valid(release_valid),

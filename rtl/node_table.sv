@@ -53,6 +53,7 @@ module node_table
   input node_command_t command,
   output logic command_ready,
   output logic attribute_busy,
+  output logic discard_held,
   output logic ready_enable,
   output logic [7:0] ready_label,
   output logic judge_valid,
@@ -453,6 +454,29 @@ module node_table
   end
 
   assign attribute_busy = second_pending || stage_a.valid || stage_b.valid || stage_c.valid;
+
+  // label waiting for its discard, named by a command still in the pipeline
+  function automatic logic names_label(slot_t slot, logic [7:0] label);
+    return slot.valid && (slot.command.source == label || slot.command.target == label);
+  endfunction
+
+  assign discard_held = (second_pending && (second_command.source == discard_label
+                                            || second_command.target == discard_label))
+    || names_label(stage_a, discard_label) || names_label(stage_b, discard_label)
+    || names_label(stage_c, discard_label);
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n && queued_discard) begin
+      assert (!(second_pending && (second_command.source == queued_discard_label
+                                   || second_command.target == queued_discard_label))
+              && !names_label(stage_a, queued_discard_label) && !names_label(stage_b, queued_discard_label)
+              && !names_label(stage_c, queued_discard_label))
+        else $error("node table: label %0d discarded while a command in the pipeline names it",
+                    queued_discard_label);
+    end
+  end
+`endif
 
   // macro ports
   logic read_enable;
