@@ -7,7 +7,8 @@ be paid for elsewhere, so that the scene run keeps its goal of 980 pixels a
 kilocycle. The cases were regenerated for four engines first, and each engine
 ran its own scene frame (seeds 500 to 503) while the attempts below were
 made, so their figures are those of the slowest of four different frames.
-The scene run now gives the goal's own frame to every engine (see the end).
+The scene run then gave the goal's own frame to every engine, and now gives
+each engine its own frame again, at the goal (see the end).
 
 Where the cycles went
 ---------------------
@@ -136,6 +137,159 @@ other scenes, and no further attempt was made on it.
 Every other testbench run passes. Three extra sets of 160 random frames each
 (shading, ramps, cones and textures with ``area_open`` drawn to give open
 sums work) passed against the model, and so did the engine unit test.
+
+A scene frame for each engine
+-----------------------------
+
+The scene case now gives engine n the frame of seed 500 + n again, so that
+the goal holds on four natural scenes at once. Three further changes to the
+merge unit bring the slowest of them from 964 to 983.
+
+A count of the merge unit's cycles on each frame, from the first pixel taken
+to the last, split by state and by the cycles in which the run queue held 20
+or more of its 32 runs, showed where the two slowest frames lost time. The
+second figure of each cell counts the cycles with the queue that full, where
+a cycle saved soon becomes a stall cycle saved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Activity
+     - Engine 2, before
+     - Engine 2, after
+     - Engine 1, before
+     - Engine 1, after
+   * - loop steps (climb, fold, link)
+     - 11,925 / 5,382
+     - 11,996 / 574
+     - 10,606 / 2,010
+     - 10,609 / 1,345
+   * - next state, a neighbour read
+     - 8,170 / 3,614
+     - 5,482 / 246
+     - 7,192 / 1,387
+     - 4,953 / 628
+   * - next state, waiting for the upper scan
+     - 1,668 / 610
+     - 1,763 / 99
+     - 1,983 / 98
+     - 1,903 / 96
+   * - next state, other
+     - 917 / 387
+     - 941 / 39
+     - 833 / 122
+     - 837 / 90
+   * - finish, taking the next run
+     - 2,695 / 1,289
+     - 2,730 / 156
+     - 1,955 / 416
+     - 2,240 / 346
+   * - finish without a take, then the idle state
+     - 965 / 322
+     - 925 / 27
+     - 1,713 / 236
+     - 1,143 / 33
+   * - finish, waiting for a discard
+     - 1,049 / 471
+     - 0 / 0
+     - 739 / 175
+     - 0 / 0
+   * - finish, waiting to settle
+     - 776 / 261
+     - 777 / 42
+     - 700 / 106
+     - 712 / 83
+   * - release, store and commit states
+     - 165 / 58
+     - 303 / 12
+     - 322 / 13
+     - 494 / 8
+   * - row ends
+     - 4,052 / 1,955
+     - 4,062 / 437
+     - 3,757 / 965
+     - 3,729 / 726
+   * - input stalled
+     - 1,212
+     - 31
+     - 949
+     - 537
+
+#. Left neighbour. A run taken in the finish state staged the run before as
+   its left neighbour and read that node again on port B in the next state,
+   one cycle for every such run. It is the node the finish state reads on
+   port A, and the new run's own node is fresh, so the run now enters the loop
+   on its left neighbour at once.
+#. Store header. The take in the finish state waited for a handoff that
+   would hold a release or a store alike, and so for the row's store header,
+   which is written only with the row's first stored run. In rows that
+   released every run so far, each run went through the idle state. A run
+   that is released now waits only for the output beat.
+#. Discard. The tentative label of a run that joined another node was freed
+   once the node table's pipeline was empty, which the runs' own commands
+   seldom allowed, and the next run that joined a node could not leave the
+   finish state early while that discard was pending. The label is now freed
+   once no command in the pipeline names it, which the node table asserts in
+   simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Engine 0
+     - Engine 1
+     - Engine 2
+     - Engine 3
+     - Workload, slowest
+   * - before (77026a5)
+     - 994 (32,964)
+     - 971 (33,717)
+     - 964 (33,980)
+     - 999 (32,769)
+     - 134 (366,670)
+   * - 1, left neighbour
+     - 999 (32,770)
+     - 979 (33,442)
+     - 985 (33,233)
+     - 999 (32,769)
+     - 140 (350,632)
+   * - 2, store header
+     - 999 (32,769)
+     - 981 (33,390)
+     - 989 (33,128)
+     - 999 (32,769)
+     - 141 (348,210)
+   * - 3, discard
+     - 999 (32,769)
+     - 983 (33,305)
+     - 999 (32,799)
+     - 999 (32,769)
+     - 141 (346,879)
+
+Figures are as the scene run prints them, pixels a kilocycle cut to a whole
+number, with the cycles from the first to the last pixel taken. Every
+testbench run passes against the model. Frames end earlier in nearly every
+run, so the cycle records of ``tests/cases/cycles.txt`` no longer hold and are
+to be taken again. Of 274 frames, 267 end earlier, by up to 20,626 cycles,
+four end later (backpressure by 324 cycles, the directed run by 9, the
+overflow and sizes runs by 1) and three are unchanged; the scene frames are
+compared with the earlier RTL on the same frames. The engine unit test passes
+on its directed cases and, on each engine, on 160 random frames, twelve scene
+frames of 1,024 x 16 at ``area_open`` 0, 16 and 256, and frames of vertical
+stripes 4 to 10 pixels wide.
+
+The engine was synthesized once after the changes (``make synth
+TOP=mser_engine``), with the take's handoff test still written as a select on
+the decided flag, since written as an OR of the same function: 92,454 cells
+and 12,397 registers. The layout estimate misses the clock by 0.08 ns at
+``pix_tready``, a register that drives the port directly, and by 0.074 ns
+inside, from the region filter's compaction read through the node table to
+the closure scan's flags. Neither path runs through the changed logic, but
+no synthesis of the engine before the changes was made to compare with, so
+the estimate's move is not known. The new paths start at port A's level and
+decided flag, which now also steer the loop registers and the take, each
+beside a longer path that the loop or the early release already has from the
+same port, and at the pipeline's label registers, which the discard compares.
 
 What was not checked
 --------------------
