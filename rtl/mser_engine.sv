@@ -212,6 +212,7 @@ module mser_engine
   node_command_t command;
   logic command_ready;
   logic attribute_busy;
+  logic discard_held;
   logic ready_enable;
   logic [7:0] ready_label;
   logic judge_valid;
@@ -287,6 +288,7 @@ module mser_engine
     .command(command),
     .command_ready(command_ready),
     .attribute_busy(attribute_busy),
+    .discard_held(discard_held),
     .ready_enable(ready_enable),
     .ready_label(ready_label),
     .judge_valid(judge_valid),
@@ -310,6 +312,7 @@ module mser_engine
   logic [7:0] release_value;
   logic release_ready;
   logic handoff_ready;
+  logic release_handoff_ready;
   logic store_valid;
   logic [9:0] store_row;
   logic [9:0] store_x_start;
@@ -384,6 +387,7 @@ module mser_engine
     .command(merge_command),
     .command_ready(command_ready),
     .attribute_busy(attribute_busy),
+    .discard_held(discard_held),
     .touched_enable(touched_enable),
     .touched_label(touched_label),
     .release_valid(release_valid),
@@ -393,6 +397,7 @@ module mser_engine
     .release_value(release_value),
     .release_ready(release_ready),
     .handoff_ready(handoff_ready),
+    .release_handoff_ready(release_handoff_ready),
     .store_valid(store_valid),
     .store_row(store_row),
     .store_x_start(store_x_start),
@@ -487,6 +492,7 @@ module mser_engine
     .release_value(release_value),
     .release_ready(release_ready),
     .handoff_ready(handoff_ready),
+    .release_handoff_ready(release_handoff_ready),
     .store_valid(store_valid),
     .store_row(store_row),
     .store_x_start(store_x_start),
