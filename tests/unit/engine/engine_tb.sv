@@ -192,15 +192,22 @@ module engine_tb;
   task automatic drive();
     foreach (frames[f]) begin
       int total = frames[f].width * frames[f].height;
+      int runs = 0;
+      longint frame_first = -1;
+      longint frame_cycles;
+      logic [7:0] previous = 8'd0;
       config_held = frames[f].settings;
       for (int k = 0; k < total; k++) begin
         logic [63:0] word = words[frames[f].pixel_word + k / 8];
+        logic [7:0] pixel = word[8 * (k % 8) +: 8];
+        if (k % frames[f].width == 0 || pixel != previous) runs++;
+        previous = pixel;
         while ($urandom_range(99) < gap_percent) begin
           pix_tvalid <= 1'b0;
           @(posedge clk);
         end
         pix_tvalid <= 1'b1;
-        pix_tdata <= word[8 * (k % 8) +: 8];
+        pix_tdata <= pixel;
         pix_tuser <= (k == 0);
         pix_tlast <= ((k % frames[f].width) == frames[f].width - 1);
         @(posedge clk);
@@ -209,9 +216,15 @@ module engine_tb;
         end
         pixels_taken++;
         if (first_pixel_cycle < 0) first_pixel_cycle = cycle;
+        if (frame_first < 0) frame_first = cycle;
         last_pixel_cycle = cycle;
       end
       pix_tvalid <= 1'b0;
+      frame_cycles = last_pixel_cycle - frame_first + 1;
+      $write("frame %0d rate: %0d pixels, %0d cycles, %0d runs, %0d.%02d pixels a run, ", f, total,
+             frame_cycles, runs, total / runs, 100 * total / runs % 100);
+      $display("%0d.%02d cycles a run, %0d pixels a kilocycle", frame_cycles / runs,
+               100 * frame_cycles / runs % 100, 1000 * total / frame_cycles);
     end
     pix_tvalid <= 1'b0;
   endtask

@@ -8,10 +8,13 @@ import numpy as np
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[3] / "model"))
 
+import gen_cases  # noqa: E402
 import mser_model  # noqa: E402
 
 FIELDS = ("width", "height", "area_min", "area_max", "area_open", "level_min", "level_max",
           "stability_step", "growth_max")
+SURVEY_OPENINGS = (0, 16, 64, 256)
+SURVEY_SETTINGS = {"area_min": 1, "stability_step": 1, "growth_max": 255}
 
 
 def ramp(width, height, start, step):
@@ -57,6 +60,36 @@ def cases(generator):
     yield "after_over", generator.integers(0, 4, size=(8, 32)) * 30, {"area_min": 1}
 
 
+def pixels_a_run(image):
+    runs = image.shape[0] + np.count_nonzero(image[:, 1:] != image[:, :-1])
+    return image.size / runs
+
+
+def scenes(first_seed, count):
+    for index in range(count):
+        seed = first_seed + index
+        generator = np.random.default_rng(seed)
+        config = dict(SURVEY_SETTINGS, area_open=SURVEY_OPENINGS[seed % len(SURVEY_OPENINGS)])
+        full = mser_model.Config(**{**mser_model.Config().__dict__, "width": 1024, "height": 48,
+                                    **config})
+        while True:
+            image = gen_cases.scene(generator, 48, 1024, int(generator.integers(6, 25)),
+                                    int(generator.choice([4, 6, 8, 12])),
+                                    int(generator.integers(10, 31)),
+                                    float(generator.uniform(0.01, 0.04)))
+            if 10 <= pixels_a_run(image) <= 12 and not mser_model.stream_frame(image, full).lost:
+                break
+        yield f"scene{seed}", image, config
+
+
+def stripes():
+    for length in (4, 6, 8, 10, 12):
+        row = np.where(np.arange(1024) // length % 2 == 0, 100, 200)
+        for area_open in (0, 1000000):
+            yield (f"stripes{length}_{area_open}", np.tile(row, (48, 1)),
+                   dict(SURVEY_SETTINGS, area_open=area_open))
+
+
 def write_case(path, frames):
     lines = ["// engine unit frames, written by tests/unit/engine/make_cases.py"]
     for index, (name, image, config) in enumerate(frames):
@@ -97,9 +130,17 @@ def main():
     parser.add_argument("--only", nargs="*", help="directed frames to keep, by name")
     parser.add_argument("--random", type=int, default=0,
                         help="write this many random frames instead of the directed set")
+    parser.add_argument("--scenes", type=int, default=0,
+                        help="write this many 1,024 x 48 scene frames of seeds from --seed on")
+    parser.add_argument("--stripes", action="store_true",
+                        help="write vertical stripes of runs 4 to 12 at area_open 0 and 1,000,000")
     arguments = parser.parse_args()
     generator = np.random.default_rng(arguments.seed)
-    if arguments.random:
+    if arguments.scenes:
+        frames = list(scenes(arguments.seed, arguments.scenes))
+    elif arguments.stripes:
+        frames = list(stripes())
+    elif arguments.random:
         frames = []
         for index in range(arguments.random):
             width = int(generator.integers(16, 80))

@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 # Builds the engine testbench in Verilator and runs it on case files.
 # Usage: run.sh [CASE.memh ...], with GAP, STALL and SEED as percentages and seed.
+# Rate survey: make_cases.py --scenes N --seed S --out FILE (or --stripes) and run.sh FILE
+# print each frame's pixels a run and pixels a kilocycle.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -41,7 +43,7 @@ for case in "${cases[@]}"; do
   if $build/obj/Vengine_tb +case=$case +gap=${GAP:-0} +stall=${STALL:-0} +seed=${SEED:-1} \
       +engine=${ENGINE:-0} \
       >$log 2>&1 && grep -q "^ENGINE PASS" $log; then
-    grep -E "pixels per kilocycle|ENGINE PASS" $log
+    grep -E "pixels (per|a) kilocycle|ENGINE PASS" $log
   else
     grep -E "FAILED|FAIL|unexpected|missing|end beat|Error|fatal" $log | head -20
     echo "FAILED $case (see $log)"
