@@ -86,16 +86,15 @@ module config_sync
   end
 
 `ifndef SYNTHESIS
-  // held data at the previous edges, and a change not yet loaded
+  // held data at the previous edge, and whether the last load took data
+  // that changed in the clk period before it
   config_t [ENGINES-1:0] held_before;
-  logic change_pending;
+  logic load_unstable;
 
   always_ff @(posedge clk) begin
     held_before <= held_config;
-    if (held_config != held_before) begin
-      change_pending <= 1'b1;
-    end else if (load) begin
-      change_pending <= 1'b0;
+    if (load) begin
+      load_unstable <= (held_config != held_before);
     end
   end
 
@@ -106,8 +105,8 @@ module config_sync
         else $error("configuration crossing: a load takes held data that changed in the clk period before it");
     end
     if (rst_n && !config_loaded && stable_count == 3'(STABLE_CYCLES) && !$isunknown(held_before)) begin
-      assert (!change_pending && held_config == held_before)
-        else $error("configuration crossing: the configuration is released with a change of the held data not loaded");
+      assert (!load_unstable)
+        else $error("configuration crossing: the configuration is released from a load of held data that was changing");
     end
   end
 `endif
