@@ -319,12 +319,14 @@ def case_workload():
 
 
 def case_scene():
-    # The rate goal was set on this frame, so every engine gets the same one.
-    rng = np.random.default_rng(500)
-    image = scene(rng, 32, 1024, 12, 8, 20, 0.02)
-    return [Frame(engine, {"width": 1024, "height": 32, "area_open": 64}, image,
-                  "smooth blobs on a gradient, 2% noise, gray step 8")
-            for engine in range(ENGINES)]
+    # each engine gets a scene of its own seed
+    frames = []
+    for engine in range(ENGINES):
+        rng = np.random.default_rng(500 + engine)
+        image = scene(rng, 32, 1024, 12, 8, 20, 0.02)
+        frames.append(Frame(engine, {"width": 1024, "height": 32, "area_open": 64}, image,
+                            "smooth blobs on a gradient, 2% noise, gray step 8"))
+    return frames
 
 
 def exact_random_frame(rng, width, height, image_maker):

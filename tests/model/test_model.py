@@ -482,6 +482,7 @@ def test_cases_within_capacity(name):
         import gen_cases
 
         assert sorted(frame["engine"] for frame in frames) == list(range(gen_cases.ENGINES))
+        assert len({frame["image"].tobytes() for frame in frames}) == gen_cases.ENGINES
 
 
 def test_committed_cases_are_current(capsys):
