@@ -443,6 +443,9 @@ module siderite_mser_tb;
   endfunction
 
   // configuration as the bench has written it
+  // ring_flips counts the toggle's flips since ring_rst_n, one for leaving the reset and one an update
+  int ring_flips = 0;
+  bit toggle_flips_seen [2] = '{1'b0, 1'b0};
   engine_config_t held_config [ENGINES];
   longint config_ready_cycle [ENGINES];
   bit preload_hold [ENGINES];
@@ -1119,10 +1122,8 @@ module siderite_mser_tb;
       ring_content[e] = image[e];
   endtask
 
-  task automatic ring_pulse_update();
-    @(negedge ring_clk);
-    ring_update = 1'b1;
-    @(posedge ring_clk);
+  function automatic void note_update();
+    ring_flips += 1;
     for (int e = 0; e < ENGINES; e++)
       if (ring_content[e] != held_config[e]) begin
         held_config[e] = ring_content[e];
@@ -1132,6 +1133,13 @@ module siderite_mser_tb;
           update_in_frame[e] = 1'b1;
         end
       end
+  endfunction
+
+  task automatic ring_pulse_update();
+    @(negedge ring_clk);
+    ring_update = 1'b1;
+    @(posedge ring_clk);
+    note_update();
     @(negedge ring_clk);
     ring_update = 1'b0;
   endtask
@@ -1236,6 +1244,7 @@ module siderite_mser_tb;
     #99.3;
     ring_rst_n = 1'b1;
     trst_n = 1'b1;
+    ring_flips = 1;
     repeat (3) @(posedge ring_clk);
     @(posedge clk);
     #(period_ns * 0.3);
@@ -1587,6 +1596,7 @@ module siderite_mser_tb;
     int s;
     engine_config_t inverse_image [ENGINES];
     int two_rows [ENGINES];
+    bit rises;
 
     // The held configuration takes the inverse of every reset value just before ring_rst_n,
     // so a held bit that the reset misses changes the next frame.
@@ -1605,15 +1615,28 @@ module siderite_mser_tb;
     start_drivers(first, last);
     wait_paused();
     release_pauses();
-    ring_pulse_update();
 
+    // The clk side loads an update on the third clk edge after it, behind the toggle's two
+    // synchronizer stages. ring_rst_n falls inside the clk period before that edge, 1 ns
+    // before it in round 0 and 1 ns after the second edge in round 2.
+    @(negedge ring_clk);
+    ring_update = 1'b1;
     @(posedge ring_clk);
-    #13.0;
+    note_update();
+    rises = ring_flips % 2 == 1;
+    toggle_flips_seen[rises] = 1'b1;
+    repeat (2) @(posedge clk);
+    #(round == 0 ? period_ns - 1.0 : 1.0);
     ring_rst_n = 1'b0;
-    $display("%0d ns: ring_rst_n asserted, pixels taken%s", $time, per_engine(pixels_accepted));
+    ring_flips = 0;
+    $display("%0d ns: ring_rst_n asserted before the clk edge that loads an update whose toggle flip %s, pixels taken%s",
+             $time, rises ? "rises" : "falls", per_engine(pixels_accepted));
+    @(negedge ring_clk);
+    ring_update = 1'b0;
     repeat (3) @(posedge ring_clk);
     #17.0;
     ring_rst_n = 1'b1;
+    ring_flips = 1;
     for (int e = 0; e < ENGINES; e++) begin
       held_config[e] = reset_config;
       config_ready_cycle[e] = cycle + 8 * 3 + CROSSING_CYCLES;
@@ -1706,6 +1729,10 @@ module siderite_mser_tb;
     interrupt_with_ring_rst_n(2, 3, image, 2);
     if (failed)
       return;
+    if (!toggle_flips_seen[0] || !toggle_flips_seen[1]) begin
+      fail("ring_rst_n must follow one update whose toggle flip rises and one whose flip falls");
+      return;
+    end
 
     ring_pulse_update();
     ring_readback();
