@@ -11,6 +11,10 @@ module siderite_mser_tb;
   localparam int CROSSING_CYCLES = 24;
   localparam int STALL_LIMIT_CYCLES = 20000;
   localparam int QUIET_CYCLES = 200;
+  // The detector takes pixels while two run-queue entries are free, so an engine that was idle at
+  // the frame start keeps pix_tready high while the frame has begun at most 30 runs. The check
+  // stops two runs short, for the pixels that the input's two registers hold.
+  localparam int START_RUNS_UNSTALLED = 28;
   // The rate after an overflow is taken from the next row on, and allows for a row end of up to
   // 300 cycles and 31 queued runs that the merge unit may still owe for the rows before.
   localparam int LOSS_STALL_CYCLES = 400;
@@ -543,6 +547,11 @@ module siderite_mser_tb;
     return 1'b0;
   endfunction
 
+  // frame starts on an idle engine
+  bit start_watch [ENGINES];
+  int start_runs [ENGINES];
+  int start_pixels [ENGINES];
+
   initial begin
     for (int e = 0; e < ENGINES; e++) begin
       job_count[e] = 0;
@@ -569,6 +578,9 @@ module siderite_mser_tb;
       bist_watch[e] = 1'b0;
       bist_start_cycle[e] = 0;
       bist_end_cycle[e] = 0;
+      start_watch[e] = 1'b0;
+      start_runs[e] = 0;
+      start_pixels[e] = 0;
     end
   end
 
@@ -824,6 +836,7 @@ module siderite_mser_tb;
       region_pending[e] = 1'b0;
       frame_number[e] = 0;
       waiting_valid[e] = 1'b0;
+      start_watch[e] = 1'b0;
     end
   endfunction
 
@@ -849,6 +862,10 @@ module siderite_mser_tb;
           bist_end_cycle[e] = cycle;
         end
       end
+      if (start_watch[e] && rst_n === 1'b1 && !bist_watch[e] && pix_tready[e] !== 1'b1
+          && start_runs[e] <= START_RUNS_UNSTALLED)
+        fail($sformatf("engine %0d: pix_tready %b in cycle %0d, %0d pixels into %s on an idle engine, with %0d runs taken",
+                       e, pix_tready[e], cycle, start_pixels[e], job_label(e, head_job(e)), start_runs[e]));
 
       if (drive_valid[e] && pix_tready[e] === 1'b1) begin
         pixels_accepted[e] += 1;
@@ -1029,6 +1046,7 @@ module siderite_mser_tb;
     int total;
     logic user;
     logic last;
+    bit idle;
     realtime start_time;
 
     width = job_width[e][j];
@@ -1045,6 +1063,7 @@ module siderite_mser_tb;
       return;
 
     start_time = $realtime;
+    idle = frames_open(e) == 0;
     open_frame(e, j);
     for (int k = 0; k < total; k++) begin
       user = k == 0 || (job_mangle[e][j] == MANGLE_TUSER && k == 5);
@@ -1055,8 +1074,16 @@ module siderite_mser_tb;
       offer_pixel(e, job_pixel(e, j, k), user, last);
       if (driver_abort[e]) begin
         engine_in_frame[e] = 1'b0;
+        start_watch[e] = 1'b0;
         return;
       end
+      if (k == 0) begin
+        start_runs[e] = 0;
+        start_watch[e] = idle;
+      end
+      if (k % width == 0 || job_pixel(e, j, k) != job_pixel(e, j, k - 1))
+        start_runs[e] += 1;
+      start_pixels[e] = k + 1;
       // the rate after an overflow is checked where neither the driver nor the sink holds the engine back
       if (job_kind[e][j] == JOB_CASE && frame_lost[e][job_frame[e][j]] && k == frame_rest_pixel[e][job_frame[e][j]]
           && input_gap[e] == 0 && ready_pattern[e] == READY_RANDOM && ready_percent[e] >= 100)
@@ -1072,6 +1099,7 @@ module siderite_mser_tb;
     end
     job_last_cycle[e][j] = cycle;
     last_pixel_time[e] = $realtime;
+    start_watch[e] = 1'b0;
     drive_valid[e] = 1'b0;
     drive_user[e] = 1'b0;
     drive_last[e] = 1'b0;
