@@ -329,6 +329,48 @@ def case_scene():
     return frames
 
 
+def stored_runs_image(rng, height, width):
+    """Three-pixel peaks of nested levels in every even row, each under area_open 4 until it
+    closes, so that every row end compacts a store of some 25 waiting runs."""
+    image = uniform(height, width, 40)
+    for y in range(0, height, 2):
+        for x in range(1, width, 4):
+            image[y, x:x + 3] = np.sort(rng.choice(np.arange(100, 251, 10), 3, replace=False))[::-1]
+    return image
+
+
+def case_tap():
+    frames = []
+    first_random = {}
+    for frame in case_random():
+        first_random.setdefault(frame.engine, frame)
+    bist = {"width": 32, "height": 16, "area_open": 4, "area_min": 1, "stability_step": 1,
+            "growth_max": 255}
+    dense = {"area_open": 0, "area_min": 1, "stability_step": 1, "growth_max": 255}
+    ramp = np.tile(np.minimum(np.arange(256), 249).astype(np.uint8), (3, 1))
+    for engine in range(ENGINES):
+        rng = np.random.default_rng(1100 + engine)
+        frames.append(dataclasses.replace(first_random[engine], note="first random frame"))
+        frames.append(Frame(engine, {"width": 16, "height": 4, "area_min": 1},
+                            uniform(4, 16, 90 + 10 * engine), "one gray"))
+        frames.append(Frame(engine, bist, stored_runs_image(rng, 16, 32),
+                            "three-pixel peaks in every even row, cut by BIST"))
+        frames.append(Frame(engine, bist,
+                            texture(rng, 16, 32, np.linspace(30, 230, 6).astype(int), 4, 0.3),
+                            "six-level texture"))
+        for _ in range(2):
+            frames.append(Frame(engine, {"width": 16, "height": 8, **dense},
+                                texture(rng, 8, 16, [30, 80, 130, 180, 230], 2),
+                                "runs of one and two pixels"))
+        frames.append(Frame(engine, {"width": 256, "height": 3, **dense}, ramp,
+                            "rows of gray min(x, 249), 249 regions at the frame end"))
+    for frame in frames:
+        stream = model.stream_frame(model.as_frame(frame.image), model.Config.from_raw(frame.raw))
+        if stream.lost:
+            raise ValueError(f"tap case: engine {frame.engine} frame '{frame.note}' is lost")
+    return frames
+
+
 def exact_random_frame(rng, width, height, image_maker):
     """Draw configurations and images until the frame stays within capacity."""
     while True:
@@ -542,6 +584,7 @@ CASES = {
     "resets": case_resets,
     "overflow": on_every_engine(case_overflow),
     "random": case_random,
+    "tap": case_tap,
 }
 
 

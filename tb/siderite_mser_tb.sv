@@ -28,6 +28,7 @@ module siderite_mser_tb;
   localparam int READY_RANDOM = 0;
   localparam int READY_BURSTS = 1;
   localparam int READY_STALLS = 2;
+  localparam int READY_MANUAL = 3;
 
   localparam logic [31:0] IDCODE = 32'h15D3_E001;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
@@ -536,13 +537,27 @@ module siderite_mser_tb;
   logic waiting_last [ENGINES];
 
   // memory BIST watch
+  // From Update-DR an engine is armed. Its run starts within 8 cycles of the tck edge that leaves
+  // Update-DR, at the first edge with pix_tready low after it was high, or at the eighth if it
+  // was low throughout. The beat it offers then stays until it transfers, followed by its type 3
+  // beat if it is a type 2 beat, or the type 3 beat owed to a type 2 beat already out; nothing
+  // else goes out.
+  event bist_update;
+  longint bist_leave_cycle = -1;
+  bit bist_armed [ENGINES];
+  bit bist_ready_seen [ENGINES];
   bit bist_watch [ENGINES];
+  bit bist_kept [ENGINES];
+  logic [63:0] bist_kept_beat [ENGINES];
+  bit bist_owed [ENGINES];
   longint bist_start_cycle [ENGINES];
   longint bist_end_cycle [ENGINES];
+  int bist_dropped [ENGINES];
+  string bist_start_note [ENGINES];
 
   function automatic bit bist_running();
     for (int e = 0; e < ENGINES; e++)
-      if (bist_watch[e])
+      if (bist_armed[e] || bist_watch[e])
         return 1'b1;
     return 1'b0;
   endfunction
@@ -575,9 +590,14 @@ module siderite_mser_tb;
       waiting_valid[e] = 1'b0;
       waiting_data[e] = 64'h0;
       waiting_last[e] = 1'b0;
+      bist_armed[e] = 1'b0;
+      bist_ready_seen[e] = 1'b0;
       bist_watch[e] = 1'b0;
+      bist_kept[e] = 1'b0;
+      bist_owed[e] = 1'b0;
       bist_start_cycle[e] = 0;
       bist_end_cycle[e] = 0;
+      bist_dropped[e] = 0;
       start_watch[e] = 1'b0;
       start_runs[e] = 0;
       start_pixels[e] = 0;
@@ -840,6 +860,26 @@ module siderite_mser_tb;
     end
   endfunction
 
+  // The run drops every frame whose end-of-frame beat has not gone out, and the frame number
+  // goes on from the end-of-frame beats written.
+  function automatic void bist_complete(int e);
+    bist_watch[e] = 1'b0;
+    bist_end_cycle[e] = cycle;
+    if (region_pending[e]) begin
+      fail($sformatf("engine %0d: type 2 beat %016h went out and BIST completed in cycle %0d without its type 3 beat",
+                     e, region_first[e], cycle));
+      return;
+    end
+    if (bist_kept[e]) begin
+      fail($sformatf("engine %0d: beat %016h, offered at the BIST start, had not transferred when the run completed",
+                     e, bist_kept_beat[e]));
+      return;
+    end
+    bist_dropped[e] = frames_open(e);
+    open_head[e] = open_tail[e];
+    head_loaded[e] = 1'b0;
+  endfunction
+
   // rst_n drops open frames and untransferred beats
   always @(negedge rst_n) begin
     reset_since_edge = 1'b1;
@@ -854,15 +894,37 @@ module siderite_mser_tb;
         fail($sformatf("engine %0d: pix_tready %b in reset or %0d cycles after its release", e, pix_tready[e], cycles_since_release));
       if (rst_n === 1'b1 && cycles_since_release > RESET_IDLE_CYCLES && $isunknown({pix_tready[e], out_tvalid[e]}))
         fail($sformatf("engine %0d: pix_tready %b or out_tvalid %b unknown in cycle %0d, %0d cycles after reset", e, pix_tready[e], out_tvalid[e], cycle, cycles_since_release));
+      if (bist_armed[e] && bist_leave_cycle >= 0 && pix_tready[e] !== 1'b0 && cycle - bist_leave_cycle > 9)
+        fail($sformatf("engine %0d: pix_tready still high %0d clk cycles after the tck edge that leaves Update-DR of a BIST start",
+                       e, cycle - bist_leave_cycle - 1));
+      if (bist_armed[e] && bist_leave_cycle >= 0 && pix_tready[e] === 1'b1)
+        bist_ready_seen[e] = 1'b1;
+      if (bist_armed[e] && bist_leave_cycle >= 0 && pix_tready[e] === 1'b0
+          && (bist_ready_seen[e] || cycle - bist_leave_cycle >= 9)) begin
+        bist_armed[e] = 1'b0;
+        bist_watch[e] = 1'b1;
+        bist_start_cycle[e] = cycle;
+        bist_kept[e] = out_tvalid[e] === 1'b1;
+        bist_kept_beat[e] = out_tdata[64*e +: 64];
+        bist_owed[e] = bist_kept[e] ? out_tdata[64*e+60 +: 4] == 4'h2 : region_pending[e];
+        bist_start_note[e] = $sformatf("%0d cycles after its last pixel and %0d after Update-DR, %0d runs and %0d regions of the frame out, %s",
+                                       cycle - last_accept_cycle[e], cycle - bist_leave_cycle - 1, received_runs[e], received_regions[e],
+                                       bist_kept[e] ? $sformatf("beat %016h offered", bist_kept_beat[e]) : "no beat offered");
+      end
       if (bist_watch[e]) begin
-        if (out_tvalid[e] !== 1'b0)
-          fail($sformatf("engine %0d: out_tvalid during BIST", e));
-        if (pix_tready[e] === 1'b1) begin
-          bist_watch[e] = 1'b0;
-          bist_end_cycle[e] = cycle;
+        if (pix_tready[e] === 1'b1)
+          bist_complete(e);
+        else if (out_tvalid[e] === 1'b1) begin
+          if (bist_kept[e])
+            bist_kept[e] = !out_tready[e];
+          else if (bist_owed[e] && out_tdata[64*e+60 +: 4] == 4'h3)
+            bist_owed[e] = !out_tready[e];
+          else
+            fail($sformatf("engine %0d: beat %016h offered %0d cycles into BIST, after the beat that waited at its start and any type 3 beat owed",
+                           e, out_tdata[64*e +: 64], cycle - bist_start_cycle[e]));
         end
       end
-      if (start_watch[e] && rst_n === 1'b1 && !bist_watch[e] && pix_tready[e] !== 1'b1
+      if (start_watch[e] && rst_n === 1'b1 && !bist_armed[e] && !bist_watch[e] && pix_tready[e] !== 1'b1
           && start_runs[e] <= START_RUNS_UNSTALLED)
         fail($sformatf("engine %0d: pix_tready %b in cycle %0d, %0d pixels into %s on an idle engine, with %0d runs taken",
                        e, pix_tready[e], cycle, start_pixels[e], job_label(e, head_job(e)), start_runs[e]));
@@ -945,6 +1007,8 @@ module siderite_mser_tb;
           else if (next_random() % 1000 < ready_percent[e])
             ready_count[e] = ready_low[e];
           sink_ready[e] <= ready_count[e] == 0;
+        end
+        READY_MANUAL: begin
         end
         default:
           sink_ready[e] <= ready_percent[e] >= 100 ? 1'b1 : chance(ready_percent[e]);
@@ -1871,21 +1935,348 @@ module siderite_mser_tb;
     end
   endfunction
 
-  task automatic run_tap();
-    engine_config_t image [ENGINES];
+  // frames of the tap case, in the same order on every engine
+  localparam int TAP_RANDOM = 0;
+  localparam int TAP_GRAY = 1;
+  localparam int TAP_PEAKS = 2;
+  localparam int TAP_TEXTURE = 3;
+  localparam int TAP_SHORT = 4;
+  localparam int TAP_RAMP = 6;
+  localparam int TAP_FRAMES = 7;
+
+  bit junk_stop = 1'b0;
+  int junk_busy = 0;
+  int junk_taken [ENGINES];
+
+  // From Update-DR every engine is offered a pixel without pix_tuser in every cycle. The pixels
+  // taken before its run starts still belong to the cut frame, so they continue job j from pixel k
+  // (k < 0 for none) and its beats stay those of the whole frame. The rest are random.
+  task automatic offer_junk(int e, int j, int k);
+    int phase;
+    phase = 0;
+    junk_taken[e] = 0;
+    @(bist_update);
+    while (!junk_stop && !failed) begin
+      low_phase();
+      if (phase == 0 && bist_watch[e])
+        phase = 1;
+      else if (phase == 1 && !bist_watch[e])
+        phase = 2;
+      drive_valid[e] = 1'b1;
+      drive_user[e] = 1'b0;
+      if (phase == 0 && k >= 0) begin
+        drive_data[e] = job_pixel(e, j, k);
+        drive_last[e] = k % job_width[e][j] == job_width[e][j] - 1;
+      end else begin
+        drive_data[e] = 8'(next_random());
+        drive_last[e] = 1'(next_random());
+      end
+      @(posedge clk);
+      if (pix_tready[e] === 1'b1 && phase == 0 && k >= 0)
+        k = k + 1 < job_width[e][j] * job_height[e][j] ? k + 1 : -1;
+      else if (pix_tready[e] === 1'b1 && phase == 2)
+        junk_taken[e] += 1;
+      @(negedge clk);
+    end
+    drive_valid[e] = 1'b0;
+    drive_last[e] = 1'b0;
+    junk_busy -= 1;
+  endtask
+
+  task automatic start_junk(int job [ENGINES], int next_pixel [ENGINES]);
+    junk_stop = 1'b0;
+    for (int e = 0; e < ENGINES; e++) begin
+      junk_busy += 1;
+      fork
+        automatic int engine = e;
+        automatic int j = job[e];
+        automatic int k = next_pixel[e];
+        offer_junk(engine, j, k);
+      join_none
+    end
+  endtask
+
+  task automatic stop_junk();
+    repeat (64) @(posedge clk);
+    junk_stop = 1'b1;
+    while (junk_busy > 0)
+      @(posedge clk);
+    for (int e = 0; e < ENGINES; e++)
+      if (!failed && junk_taken[e] == 0)
+        fail($sformatf("engine %0d: took none of the pixels without pix_tuser offered after BIST", e));
+  endtask
+
+  // Update-DR with MBIST_START selected
+  task automatic tap_start_bist();
+    logic unused;
+    march_mark();
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b1, unused);
+    tap_step(1'b1, 1'b0, unused);
+    bist_leave_cycle = -1;
+    for (int e = 0; e < ENGINES; e++)
+      bist_armed[e] = 1'b1;
+    -> bist_update;
+    tap_step(1'b0, 1'b0, unused);
+    bist_leave_cycle = cycle;
+    for (int e = 0; e < ENGINES; e++)
+      bist_ready_seen[e] = pix_tready[e] === 1'b1;
+  endtask
+
+  function automatic void bist_ended(string when);
+    for (int e = 0; e < ENGINES && !failed; e++)
+      if (bist_armed[e])
+        fail($sformatf("engine %0d: pix_tready never fell after Update-DR started BIST %s", e, when));
+      else if (bist_watch[e])
+        fail($sformatf("engine %0d: pix_tready still low after BIST %s reported done", e, when));
+      else if (bist_end_cycle[e] - bist_start_cycle[e] < 6 * 256)
+        fail($sformatf("engine %0d: BIST %s ended after %0d cycles, too short for March C- over 256 words", e, when,
+                       bist_end_cycle[e] - bist_start_cycle[e]));
+      else
+        $display("engine %0d: BIST %s: started %s; pix_tready low for %0d cycles, %0d frames dropped", e, when,
+                 bist_start_note[e], bist_end_cycle[e] - bist_start_cycle[e], bist_dropped[e]);
+  endfunction
+
+  task automatic bist_finish(string when);
     logic [2*ENGINES-1:0] status;
+    int polls;
+    tap_instruction(IR_MBIST_STATUS);
+    polls = 0;
+    do begin
+      tap_status(status);
+      polls += 1;
+    end while ((status & {ENGINES{2'b01}}) !== {ENGINES{2'b01}} && polls < 4000 && !failed);
+    $display("%0d ns: BIST %s: status %b after %0d reads", $time, when, status, polls);
+    if (sram_bench_pkg::fault_count > 0)
+      fault_check();
+    if (failed)
+      return;
+    if (status !== expected_status())
+      fail($sformatf("TAP: BIST status %b, expected %b (every engine done, and passed unless a fault is planted in it)",
+                     status, expected_status()));
+    march_check(when);
+    repeat (4) @(posedge clk);
+    bist_ended(when);
+  endtask
+
+  task automatic ring_program_frames(int f);
+    engine_config_t image [ENGINES];
+    for (int e = 0; e < ENGINES; e++)
+      image[e] = frame_config[e][f];
+    ring_program(image);
+  endtask
+
+  task automatic wait_drivers();
+    while (!failed && drivers_busy > 0)
+      @(posedge clk);
+  endtask
+
+  // one job a frame on every engine, sent and checked
+  task automatic send_frames(int f, int count = 1);
     int first [ENGINES];
     int last [ENGINES];
-    int polls;
+    for (int e = 0; e < ENGINES; e++) begin
+      first[e] = job_count[e];
+      for (int n = 0; n < count; n++)
+        last[e] = add_case_job(e, f + n, MANGLE_NONE, 0);
+    end
+    start_drivers(first, last);
+    wait_outputs_done();
+  endtask
+
+  // Each engine is cut at another point: inside rows 1, 4 and 12, and at the end of row 7.
+  function automatic int cut_pixels(int e);
+    case (e % 4)
+      0: return 40;
+      1: return 150;
+      2: return 8 * 32;
+      default: return 400;
+    endcase
+  endfunction
+
+  // Each engine's frame stops after cut[e] pixels, the starts staggered so that all stop together.
+  // The start's scan begins start_after cycles later, or once the instruction is loaded (-1).
+  task automatic bist_in_frame(int cut [ENGINES], int start_after, bit trst_during, string when);
+    int job [ENGINES];
+    int latest;
+    logic [2*ENGINES-1:0] status;
     logic [63:0] unused;
+    latest = 0;
+    for (int e = 0; e < ENGINES; e++)
+      if (cut[e] > latest)
+        latest = cut[e];
+    for (int e = 0; e < ENGINES; e++) begin
+      job[e] = add_case_job(e, TAP_PEAKS, MANGLE_NONE, 0);
+      job_sent_pixels[e][job[e]] = cut[e];
+      start_delay[e] = latest - cut[e];
+    end
+    if (start_after >= 0)
+      tap_instruction(IR_MBIST_START);
+    start_drivers(job, job);
+    wait_drivers();
+    start_junk(job, cut);
+    stall_watch = 1'b0;
+    if (start_after < 0)
+      tap_instruction(IR_MBIST_START);
+    else
+      repeat (start_after) @(posedge clk);
+    tap_start_bist();
+    if (!trst_during)
+      bist_finish(when);
+    else begin
+      tap_instruction(IR_MBIST_STATUS);
+      tap_status(status);
+      if ((status & {ENGINES{2'b01}}) !== '0)
+        fail($sformatf("TAP: BIST status %b just after a new start, done must clear", status));
+      @(negedge tck);
+      #7.0;
+      trst_n = 1'b0;
+      repeat (3) @(posedge tck);
+      #9.0;
+      trst_n = 1'b1;
+      $display("%0d ns: trst_n pulsed during BIST", $time);
+      tap_step(1'b0, 1'b0, unused[0]);
+      tap_check_idcode("after trst_n during BIST");
+      while (!failed && bist_running())
+        @(posedge clk);
+      tap_instruction(IR_MBIST_STATUS);
+      tap_status(status);
+      if (status !== {ENGINES{2'b11}})
+        fail($sformatf("TAP: BIST status %b after trst_n during the run, every engine must be done and pass", status));
+      march_check(when);
+      repeat (4) @(posedge clk);
+      bist_ended(when);
+    end
+    stop_junk();
+    stall_watch = 1'b1;
+  endtask
+
+  int sinks_held = 0;
+
+  // The sink takes every beat offered until one of type kind waits, after skip beats.
+  task automatic hold_sink_at(int e, logic [3:0] kind, int skip);
+    int passed;
+    passed = 0;
+    set_ready(e, READY_MANUAL, 0);
+    forever begin
+      @(negedge clk);
+      if (failed)
+        return;
+      if (out_tvalid[e] === 1'b1 && out_tdata[64*e+60 +: 4] == kind && passed >= skip)
+        break;
+      sink_ready[e] = out_tvalid[e] === 1'b1;
+      @(posedge clk);
+      if (out_tvalid[e] === 1'b1 && sink_ready[e])
+        passed += 1;
+    end
+    sink_ready[e] = 1'b0;
+    sinks_held += 1;
+  endtask
+
+  task automatic raise_sink_after(int e, int delay);
+    while (!failed && !bist_watch[e])
+      @(posedge clk);
+    repeat (delay) @(posedge clk);
+    set_ready(e, READY_RANDOM, 100);
+  endtask
+
+  // Short-run frames with the sink held, so that on each engine a beat of its own type waits with
+  // others behind it: a type 2 beat, a run beat, the type 3 beat of a pair whose type 2 beat went
+  // out, and an end-of-frame beat with the next frame's runs behind it.
+  task automatic bist_with_beats_waiting();
+    int first [ENGINES];
+    int last [ENGINES];
+    logic [3:0] kind [ENGINES];
+    ring_program_frames(TAP_SHORT);
+    tap_instruction(IR_MBIST_START);
+    for (int e = 0; e < ENGINES; e++) begin
+      first[e] = add_case_job(e, TAP_SHORT, MANGLE_NONE, 0);
+      last[e] = first[e];
+      case (e % 4)
+        0: kind[e] = 4'h2;
+        1: begin
+          kind[e] = 4'h1;
+          pause_job[e] = first[e];
+          pause_pixel[e] = 40;
+        end
+        2: kind[e] = 4'h3;
+        default: begin
+          kind[e] = 4'hF;
+          last[e] = add_case_job(e, TAP_SHORT + 1, MANGLE_NONE, 0);
+          pause_job[e] = last[e];
+          pause_pixel[e] = 24;
+        end
+      endcase
+    end
+    start_drivers(first, last);
+    sinks_held = 0;
+    for (int e = 0; e < ENGINES; e++)
+      fork
+        automatic int engine = e;
+        hold_sink_at(engine, kind[engine], kind[engine] == 4'h1 ? 6 : 0);
+      join_none
+    while (!failed && sinks_held < ENGINES)
+      @(posedge clk);
+    wait_paused();
+    repeat (40) @(posedge clk);
+    stall_watch = 1'b0;
+    for (int e = 0; e < ENGINES; e++)
+      fork
+        automatic int engine = e;
+        raise_sink_after(engine, 10 + 190 * (engine % 4) / 3);
+      join_none
+    tap_start_bist();
+    bist_finish("with beats waiting");
+    for (int e = 0; e < ENGINES; e++) begin
+      driver_abort[e] = 1'b1;
+      if (!failed && bist_kept_beat[e][63:60] != kind[e])
+        fail($sformatf("engine %0d: beat %016h waited at the BIST start, where the sink held a type %0h beat", e,
+                       bist_kept_beat[e], kind[e]));
+    end
+    wait_drivers();
+    clear_pauses();
+    for (int e = 0; e < ENGINES; e++) begin
+      driver_abort[e] = 1'b0;
+      drive_valid[e] = 1'b0;
+    end
+    stall_watch = 1'b1;
+  endtask
+
+  // The ramp's frame end writes 249 region pairs with the sink always ready. The engines
+  // start their frames stagger cycles apart, so each takes the BIST start at another point. The
+  // frames start on the tck grid, so that start_after moves every start by exactly its cycles.
+  task automatic bist_at_frame_end(int stagger, int start_after);
+    int job [ENGINES];
+    int sent;
+    for (int e = 0; e < ENGINES; e++) begin
+      job[e] = add_case_job(e, TAP_RAMP, MANGLE_NONE, 0);
+      start_delay[e] = stagger * (ENGINES - 1 - e);
+    end
+    tap_instruction(IR_MBIST_START);
+    sent = jobs_sent[0];
+    @(posedge tck);
+    @(negedge clk);
+    start_drivers(job, job);
+    while (!failed && jobs_sent[0] == sent)
+      @(posedge clk);
+    stall_watch = 1'b0;
+    repeat (start_after) @(posedge clk);
+    tap_start_bist();
+    bist_finish($sformatf("%0d cycles after the ramp's end on engine 0", start_after));
+    stall_watch = 1'b1;
+  endtask
+
+  task automatic run_tap();
+    logic [2*ENGINES-1:0] status;
+    int cut [ENGINES];
 
     for (int e = 0; e < ENGINES; e++)
-      if (frame_count[e] > 0) begin
-        void'(add_case_job(e, 0, MANGLE_NONE, 0));
-        void'(add_case_job(e, 0, MANGLE_NONE, 0));
-        image[e] = job_config[e][0];
-      end else
-        image[e] = reset_config;
+      if (frame_count[e] < TAP_FRAMES) begin
+        fail($sformatf("case: engine %0d has %0d frames, the tap run takes %0d", e, frame_count[e], TAP_FRAMES));
+        return;
+      end
     set_watchdog(400000);
     all_ready(100);
     tck_enable = 1'b1;
@@ -1901,97 +2292,57 @@ module siderite_mser_tb;
     for (int e = 0; e < ENGINES; e++)
       if (status[2*e] !== 1'b0)
         fail($sformatf("TAP: engine %0d reports BIST done before any start", e));
-    ring_program(image);
 
-    // first BIST, with junk pixels offered throughout
-    @(negedge clk);
-    for (int e = 0; e < ENGINES; e++) begin
-      drive_valid[e] = 1'b1;
-      drive_user[e] = 1'b0;
-      drive_last[e] = 1'b0;
-    end
-    stall_watch = 1'b0;
-    march_mark();
-    tap_instruction(IR_MBIST_START);
-    tap_scan_dr(1, 64'h1, unused);
-    repeat (20) @(posedge clk);
-    for (int e = 0; e < ENGINES; e++) begin
-      bist_watch[e] = 1'b1;
-      bist_start_cycle[e] = cycle;
-    end
-    tap_instruction(IR_MBIST_STATUS);
-    polls = 0;
-    do begin
-      tap_status(status);
-      polls += 1;
-    end while ((status & {ENGINES{2'b01}}) !== {ENGINES{2'b01}} && polls < 4000 && !failed);
-    $display("%0d ns: BIST status %b after %0d reads", $time, status, polls);
-    if (sram_bench_pkg::fault_count > 0)
-      fault_check();
-    if (failed)
-      return;
-    if (status !== expected_status())
-      fail($sformatf("TAP: BIST status %b, expected %b (every engine done, and passed unless a fault is planted in it)",
-                     status, expected_status()));
-    march_check("with pixels offered");
-    repeat (4) @(posedge clk);
-    @(negedge clk);
-    for (int e = 0; e < ENGINES; e++) begin
-      if (bist_watch[e])
-        fail($sformatf("engine %0d: pix_tready still low after BIST reported done", e));
-      else if (bist_end_cycle[e] - bist_start_cycle[e] < 6 * 256)
-        fail($sformatf("engine %0d: BIST ended after %0d cycles, too short for March C- over 256 words", e,
-                       bist_end_cycle[e] - bist_start_cycle[e]));
-      else
-        $display("engine %0d: pix_tready low for %0d cycles of BIST", e, bist_end_cycle[e] - bist_start_cycle[e] + 20);
-      drive_valid[e] = 1'b0;
-    end
+    // BIST cuts a frame, and the pixels after it are dropped
+    ring_program_frames(TAP_PEAKS);
+    for (int e = 0; e < ENGINES; e++)
+      cut[e] = cut_pixels(e);
+    bist_in_frame(cut, -1, 1'b0, "during a frame");
 
     // planted faults end the run here, since the engines are no longer expected to work
     if (sram_bench_pkg::fault_count > 0) begin
       if (!failed)
-        $display("%0d ns: BIST reports the planted faults, status %b", $time, status);
+        $display("%0d ns: BIST reports the planted faults", $time);
       return;
     end
+    send_frames(TAP_PEAKS, 2);
+    if (failed)
+      return;
 
-    // second BIST, with trst_n alone while it runs
-    march_mark();
-    tap_instruction(IR_MBIST_START);
-    tap_scan_dr(1, 64'h1, unused);
-    repeat (20) @(posedge clk);
-    for (int e = 0; e < ENGINES; e++) begin
-      bist_watch[e] = 1'b1;
-      bist_start_cycle[e] = cycle;
-    end
-    tap_instruction(IR_MBIST_STATUS);
-    tap_status(status);
-    if ((status & {ENGINES{2'b01}}) !== '0)
-      fail($sformatf("TAP: BIST status %b just after a new start, done must clear", status));
-    @(negedge tck);
-    #7.0;
-    trst_n = 1'b0;
-    repeat (3) @(posedge tck);
-    #9.0;
-    trst_n = 1'b1;
-    $display("%0d ns: trst_n pulsed during BIST", $time);
-    tap_step(1'b0, 1'b0, unused[0]);
-    tap_check_idcode("after trst_n during BIST");
-    while (!failed && bist_running())
-      @(posedge clk);
-    tap_instruction(IR_MBIST_STATUS);
-    tap_status(status);
-    if (status !== {ENGINES{2'b11}})
-      fail($sformatf("TAP: BIST status %b after trst_n during the run, every engine must be done and pass", status));
-    march_check("after trst_n during the run");
-    stall_watch = 1'b1;
+    // BIST at row ends that compact a store of waiting runs, with trst_n during it
+    for (int e = 0; e < ENGINES; e++)
+      cut[e] = (4 + e % 4) * 32;
+    bist_in_frame(cut, 0, 1'b1, "at a row end, trst_n during it");
+    send_frames(TAP_PEAKS);
+    if (failed)
+      return;
 
-    // engines work after BIST
-    for (int e = 0; e < ENGINES; e++) begin
-      first[e] = 0;
-      last[e] = job_count[e] > 0 ? 0 : -1;
-    end
-    start_drivers(first, last);
-    wait_outputs_done();
+    bist_with_beats_waiting();
+    send_frames(TAP_SHORT);
+    if (failed)
+      return;
+
+    ring_program_frames(TAP_RAMP);
+    // The pairs leave every 7 cycles. Starts 351 cycles apart take four phases of that in a
+    // round, and the second round, 256 cycles later, the other three.
+    bist_at_frame_end(351, 800);
+    bist_at_frame_end(351, 1056);
+    send_frames(TAP_RAMP);
+    if (failed)
+      return;
+
+    // an idle engine takes a frame of one gray without a stall
+    ring_program_frames(TAP_GRAY);
+    send_frames(TAP_GRAY);
+    for (int e = 0; e < ENGINES && !failed; e++)
+      if (job_last_cycle[e][job_count[e] - 1] - job_first_cycle[e][job_count[e] - 1] + 1 != job_sent_pixels[e][job_count[e] - 1])
+        fail($sformatf("engine %0d: the %0d pixels of a frame of one gray took %0d cycles with the source always valid",
+                       e, job_sent_pixels[e][job_count[e] - 1],
+                       job_last_cycle[e][job_count[e] - 1] - job_first_cycle[e][job_count[e] - 1] + 1));
+    ring_program_frames(TAP_RANDOM);
+    send_frames(TAP_RANDOM);
+    if (failed)
+      return;
 
     // rst_n clears done
     @(posedge clk);
@@ -2015,12 +2366,7 @@ module siderite_mser_tb;
     tap_status(status);
     if ((status & {ENGINES{2'b01}}) !== '0)
       fail($sformatf("TAP: BIST status %b with test_mode high and no start, done must stay clear", status));
-    for (int e = 0; e < ENGINES; e++) begin
-      first[e] = 1;
-      last[e] = job_count[e] - 1;
-    end
-    start_drivers(first, last);
-    wait_outputs_done();
+    send_frames(TAP_RANDOM);
     $display("%0d ns: frame checked with test_mode high", $time);
   endtask
 
@@ -2079,7 +2425,6 @@ module siderite_mser_tb;
     if (!$value$plusargs("case=%s", case_name))
       case (test_name)
         "reset_clk", "reset_ring": case_name = "resets";
-        "tap": case_name = "random";
         default: case_name = test_name;
       endcase
     $display("test %s, case %s, seed %0d, clk period %.3f ns", test_name, case_name, seed, period_ns);

@@ -474,7 +474,7 @@ def test_every_engine_takes_engine_0_frames_turned(name):
         assert name != "overflow" or start not in (1, 6, 9)
 
 
-@pytest.mark.parametrize("name", ["workload", "scene", "backpressure", "resets", "config"])
+@pytest.mark.parametrize("name", ["workload", "scene", "backpressure", "resets", "config", "tap"])
 def test_cases_within_capacity(name):
     frames = case_frames(name)
     assert not any(frame["lost"] for frame in frames)
@@ -483,6 +483,21 @@ def test_cases_within_capacity(name):
 
         assert sorted(frame["engine"] for frame in frames) == list(range(gen_cases.ENGINES))
         assert len({frame["image"].tobytes() for frame in frames}) == gen_cases.ENGINES
+
+
+def test_tap_case_frames():
+    import gen_cases
+
+    frames = case_frames("tap")
+    for engine in range(gen_cases.ENGINES):
+        own = [frame for frame in frames if frame["engine"] == engine]
+        assert [frame["image"].shape for frame in own] == [own[0]["image"].shape, (4, 16), (16, 32), (16, 32),
+                                                            (8, 16), (8, 16), (3, 256)]
+        # the BIST frames: waiting runs at the row ends, and region pairs at the ramp's frame end
+        assert own[2]["peaks"][1] >= 25
+        assert (own[6]["beats"][-1] >> 36) & 0xFFFF >= 240
+        assert own[0]["image"].tobytes() == [frame for frame in case_frames("random")
+                                             if frame["engine"] == engine][0]["image"].tobytes()
 
 
 def test_committed_cases_are_current(capsys):
