@@ -33,7 +33,7 @@ module pixel_input
   logic skid_last;
   logic skid_user;
   logic head_pop;
-  logic skid_valid_next;
+  logic skid_may_fill;
 
   assign accept = pix_tvalid && pix_tready;
 
@@ -52,14 +52,11 @@ module pixel_input
   assign head_hold = !head_free && !flush && head_valid;
   assign skid_fill = !head_free && !flush;
 
-  always_comb begin
-    skid_valid_next = skid_valid;
-    if (head_free) begin
-      skid_valid_next = 1'b0;
-    end else if (accept) begin
-      skid_valid_next = 1'b1;
-    end
-  end
+  // Ready falls when the skid entry may fill, counting a pixel offered to a
+  // high pix_tready as taken, so pix_tvalid reaches no path into pix_tready.
+  // With the source always valid this is exact, and otherwise ready can fall
+  // for a cycle while the head waits.
+  assign skid_may_fill = !head_free && (skid_valid || pix_tready);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -90,7 +87,7 @@ module pixel_input
       end
       head_valid <= (head_fill && (skid_valid || accept)) || head_hold;
       skid_valid <= skid_fill && (skid_valid || accept);
-      pix_tready <= enable && !skid_valid_next;
+      pix_tready <= enable && !skid_may_fill;
     end
   end
 
