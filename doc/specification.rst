@@ -14,8 +14,10 @@ specification.
 The engine count is the top-level parameter ``ENGINES``, taken from
 ``ENGINE_COUNT`` in ``mser_pkg``. Its range is 2 to 4, and the block is built
 with 4 engines, so it serves four cameras and holds 20 SRAM macros, five in
-each engine. On the natural-scene frame of the testbench, taken by every
-engine at once, an engine takes 994 pixels a kilocycle.
+each engine. On the four natural-scene frames of the testbench's scene run,
+one to each engine at once, the slowest engine takes 983 pixels a kilocycle,
+and over 24 further natural-scene frames an engine takes 903 to 1,000 (see
+Run queue).
 
 Function
 --------
@@ -206,12 +208,48 @@ when a pixel of another gray or the row end arrives. An entry holds the row,
 row, the first and last run of a frame and a framing error. The queue holds 32
 entries (``RUN_QUEUE_DEPTH``). The detector takes no pixel while fewer than
 two entries are free, because one pixel can close a run and end a row at once.
-The input therefore stalls only while the merge unit is 31 runs behind, which
-happens during long merges or when a closure scan has not finished before the
-next row ends. With about 11 pixels a run in a natural scene, 31 runs cover
-some 350 cycles of input, against 110 to 130 cycles for the mean row end of
-the scene frames. The first row end of a frame takes up to about 300 cycles,
-because every node of the first row is still open then.
+The input stalls whenever the merge unit falls 31 runs behind, which a row
+end that has not finished before the next one, a long merge, or a row of
+short runs that each join the row above can cause. The first row end of a
+frame takes up to about 300 cycles, because every node of the first row is
+still open then.
+
+The cost of a run grows with the nodes it meets above and with the runs that
+wait in the run store. In vertical stripes, where every run joins the run
+above and nothing closes before the frame end, a run costs about 8.5 cycles
+at ``area_open`` 0, so runs shorter than about 9 pixels stall the input.
+With a large ``area_open`` more runs wait in the store, and the slowest
+frames are those that hold the most stored runs. The rate is measured on natural-scene frames made
+by ``scene()`` in ``model/gen_cases.py``: smooth blobs of random size and
+height over a horizontal gradient with a slow vertical ripple, sparse noise,
+and the whole quantized to a gray step.
+
+.. list-table:: Input rate with the source always valid and the sink always ready
+   :header-rows: 1
+
+   * - Frames
+     - Size
+     - Pixels a run
+     - ``area_open``
+     - Pixels a kilocycle
+   * - testbench scene run, seeds 500 to 503, one to each engine at once
+     - 1,024 x 32, 12 blobs, gray step 8, 2% noise
+     - 10.3 to 11.6
+     - 64
+     - 983 to 1,000
+   * - engine rate survey, 24 frames (seeds 3000 to 3023)
+     - 1,024 x 48, 6 to 24 blobs, gray step 4 to 12, 1 to 4% noise
+     - 10.1 to 11.9
+     - 0, 16, 64, 256
+     - 903 to 1,000; six under 980, four of them at 256
+   * - vertical stripes, runs of 4 to 8 pixels
+     - 1,024 x 48
+     - 4 to 8
+     - 0
+     - 473 to 883
+
+``runs/throughput.rst`` gives the frames one by one and the commands that
+measure them.
 
 A run reaches its node-table write within 7 cycles of its last pixel's
 handshake at the input port when no merge is pending, its upper neighbours

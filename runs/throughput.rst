@@ -291,6 +291,168 @@ decided flag, which now also steer the loop registers and the take, each
 beside a longer path that the loop or the early release already has from the
 same port, and at the pipeline's label registers, which the discard compares.
 
+Rate survey
+-----------
+
+The scene run's four frames share one recipe, so the rate was also measured
+on 24 further natural-scene frames and on vertical stripes, in the engine
+unit test with the source always valid and the sink always ready, on the RTL
+of this release (after the three changes above and the stall-free frame
+start)::
+
+  python3 tests/unit/engine/make_cases.py --scenes 24 --seed 3000 --out build/engine/scenes.memh
+  python3 tests/unit/engine/make_cases.py --stripes --out build/engine/stripes.memh
+  tests/unit/engine/run.sh build/engine/scenes.memh build/engine/stripes.memh
+
+Each scene frame is 1,024 x 48 from ``scene()`` of ``model/gen_cases.py`` with
+6 to 24 blobs, a gray step of 4, 6, 8 or 12 and noise of 10 to 30 on 1 to 4%
+of the pixels, drawn again until it has 10 to 12 pixels a run and fits the
+node table and the run store. ``area_open`` is 0, 16, 64 or 256 by seed.
+
+.. list-table:: Scene frames, pixels a kilocycle
+   :header-rows: 1
+
+   * - Seed
+     - Pixels a run
+     - ``area_open``
+     - Rate
+     - Seed
+     - Pixels a run
+     - ``area_open``
+     - Rate
+   * - 3000
+     - 11.80
+     - 0
+     - 1000
+     - 3012
+     - 11.91
+     - 0
+     - 992
+   * - 3001
+     - 11.93
+     - 16
+     - 1000
+     - 3013
+     - 10.27
+     - 16
+     - 998
+   * - 3002
+     - 10.17
+     - 64
+     - 998
+     - 3014
+     - 10.35
+     - 64
+     - 979
+   * - 3003
+     - 10.29
+     - 256
+     - 967
+     - 3015
+     - 10.69
+     - 256
+     - 942
+   * - 3004
+     - 11.88
+     - 0
+     - 990
+     - 3016
+     - 10.17
+     - 0
+     - 992
+   * - 3005
+     - 10.06
+     - 16
+     - 987
+     - 3017
+     - 10.49
+     - 16
+     - 997
+   * - 3006
+     - 11.22
+     - 64
+     - 1000
+     - 3018
+     - 11.53
+     - 64
+     - 998
+   * - 3007
+     - 11.06
+     - 256
+     - 987
+     - 3019
+     - 10.76
+     - 256
+     - 999
+   * - 3008
+     - 11.89
+     - 0
+     - 994
+     - 3020
+     - 11.33
+     - 0
+     - 996
+   * - 3009
+     - 11.30
+     - 16
+     - 999
+     - 3021
+     - 10.24
+     - 16
+     - 979
+   * - 3010
+     - 10.94
+     - 64
+     - 999
+     - 3022
+     - 11.12
+     - 64
+     - 998
+   * - 3011
+     - 10.07
+     - 256
+     - 903
+     - 3023
+     - 10.19
+     - 256
+     - 972
+
+Six frames are under 980, four of them at ``area_open`` 256, and the
+slowest, seed 3011, takes 903 (54,395 cycles for 49,152 pixels). The mean is
+994 at ``area_open`` 0, 993 at 16, 995 at 64 and 962 at 256. The rate falls
+with fewer pixels a run and more with the run store's peak use (correlation
+0.43 and -0.63 over the 24 frames): the slow frames at 256 hold 147 to 182
+stored runs at the peak, while seed 3019 at 256 holds 119 and takes 999. In
+seed 3011 the merge unit spends 6,911 cycles in its finish state, 3,567 of
+them waiting for an undecided node and 2,148 for a busy attribute update.
+
+.. list-table:: Vertical stripes, 1,024 x 48, every row the same
+   :header-rows: 1
+
+   * - Run length
+     - Cycles a run at ``area_open`` 0
+     - Rate
+   * - 4
+     - 8.45
+     - 473
+   * - 6
+     - 8.49
+     - 704
+   * - 8
+     - 9.05
+     - 883
+   * - 10
+     - 9.94
+     - 1000
+   * - 12
+     - 11.90
+     - 1000
+
+At a large ``area_open`` every stripe frame overflows the run store within
+its first three rows, so those figures measure a lost frame and are left
+out. The scene target of 980 therefore holds on the scene run's four frames
+and not on every natural-scene frame.
+
 What was not checked
 --------------------
 
