@@ -1672,6 +1672,49 @@ module siderite_mser_tb;
     end
     ring_program(image);
     interrupt_with_rst_n(cut, again, 1);
+
+    // updates around the first load after rst_n, each followed by the frame they configure
+    for (int offset = -1; offset <= 3 && !failed; offset++)
+      update_at_first_load(offset, offset % 2 == 0 ? 1 : 0);
+  endtask
+
+  // After rst_n the clk side first loads on the fifth clk edge, two for the reset synchronizer and
+  // three of its own. ring_clk's period is eight of clk, so an update's ring_clk edge comes just
+  // before the ninth clk edge after the ring_clk edge ahead of it. rst_n rises so that the load
+  // comes offset clk edges after that ninth edge: with 0 the update lands in the clk period before
+  // the load, with 1 and 2 in the two periods before that, with 3 while the engines are still in
+  // reset, and with -1 just after the load.
+  task automatic update_at_first_load(int offset, int f);
+    engine_config_t image [ENGINES];
+    logic [7:0] captured [RING_BYTES];
+    int first [ENGINES];
+    int last [ENGINES];
+    // an update that changes nothing first, where needed, so that the toggle's next flip falls
+    if (ring_flips % 2 == 0)
+      ring_pulse_update();
+    for (int e = 0; e < ENGINES; e++)
+      image[e] = frame_config[e][f];
+    ring_shift_image(image, captured);
+
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    repeat (4) @(posedge clk);
+    @(posedge ring_clk);
+    fork
+      ring_pulse_update();
+    join_none
+    repeat (4 + offset) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    $display("%0d ns: rst_n released, the first load %0d clk edges after the first clk edge behind the update", $time, offset);
+
+    for (int e = 0; e < ENGINES; e++) begin
+      first[e] = add_case_job(e, f, MANGLE_NONE, 0);
+      last[e] = first[e];
+    end
+    start_drivers(first, last);
+    wait_outputs_done();
   endtask
 
   // ring_rst_n alone, mid-frame, each engine at another point of its frame. The next frame
