@@ -538,10 +538,10 @@ module siderite_mser_tb;
 
   // memory BIST watch
   // From Update-DR an engine is armed. Its run starts within 8 cycles of the tck edge that leaves
-  // Update-DR, at the first edge with pix_tready low after it was high, or at the eighth if it
-  // was low throughout. The beat it offers then stays until it transfers, followed by its type 3
-  // beat if it is a type 2 beat, or the type 3 beat owed to a type 2 beat already out; nothing
-  // else goes out.
+  // Update-DR, in the cycle before pix_tready is first low after it was high, or at the eighth if
+  // it was low throughout. The beat it offers then stays until it transfers, followed by its type
+  // 3 beat if it is a type 2 beat, or the type 3 beat owed to a type 2 beat already out; nothing
+  // else goes out, from the cycle pix_tready falls on.
   event bist_update;
   longint bist_leave_cycle = -1;
   bit bist_armed [ENGINES];
@@ -552,6 +552,7 @@ module siderite_mser_tb;
   bit bist_owed [ENGINES];
   longint bist_start_cycle [ENGINES];
   longint bist_end_cycle [ENGINES];
+  longint bist_fall_cycles [ENGINES];
   int bist_dropped [ENGINES];
   string bist_start_note [ENGINES];
 
@@ -561,6 +562,10 @@ module siderite_mser_tb;
         return 1'b1;
     return 1'b0;
   endfunction
+
+  // the first beat offered after a mark
+  bit beat_watch [ENGINES];
+  longint first_beat_cycle [ENGINES];
 
   // frame starts on an idle engine
   bit start_watch [ENGINES];
@@ -597,6 +602,9 @@ module siderite_mser_tb;
       bist_owed[e] = 1'b0;
       bist_start_cycle[e] = 0;
       bist_end_cycle[e] = 0;
+      bist_fall_cycles[e] = -1;
+      beat_watch[e] = 1'b0;
+      first_beat_cycle[e] = -1;
       bist_dropped[e] = 0;
       start_watch[e] = 1'b0;
       start_runs[e] = 0;
@@ -904,12 +912,15 @@ module siderite_mser_tb;
         bist_armed[e] = 1'b0;
         bist_watch[e] = 1'b1;
         bist_start_cycle[e] = cycle;
-        bist_kept[e] = out_tvalid[e] === 1'b1;
-        bist_kept_beat[e] = out_tdata[64*e +: 64];
-        bist_owed[e] = bist_kept[e] ? out_tdata[64*e+60 +: 4] == 4'h2 : region_pending[e];
+        if (bist_ready_seen[e])
+          bist_fall_cycles[e] = cycle - bist_leave_cycle;
+        // the start is the cycle before, so the beat offered then and not taken is kept
+        bist_kept[e] = waiting_valid[e];
+        bist_kept_beat[e] = waiting_data[e];
+        bist_owed[e] = bist_kept[e] ? waiting_data[e][63:60] == 4'h2 : region_pending[e];
         bist_start_note[e] = $sformatf("%0d cycles after its last pixel and %0d after Update-DR, %0d runs and %0d regions of the frame out, %s",
                                        cycle - last_accept_cycle[e], cycle - bist_leave_cycle - 1, received_runs[e], received_regions[e],
-                                       bist_kept[e] ? $sformatf("beat %016h offered", bist_kept_beat[e]) : "no beat offered");
+                                       bist_kept[e] ? $sformatf("beat %016h offered", bist_kept_beat[e]) : "no beat waiting");
       end
       if (bist_watch[e]) begin
         if (pix_tready[e] === 1'b1)
@@ -923,6 +934,10 @@ module siderite_mser_tb;
             fail($sformatf("engine %0d: beat %016h offered %0d cycles into BIST, after the beat that waited at its start and any type 3 beat owed",
                            e, out_tdata[64*e +: 64], cycle - bist_start_cycle[e]));
         end
+      end
+      if (beat_watch[e] && out_tvalid[e] === 1'b1) begin
+        beat_watch[e] = 1'b0;
+        first_beat_cycle[e] = cycle;
       end
       if (start_watch[e] && rst_n === 1'b1 && !bist_armed[e] && !bist_watch[e] && pix_tready[e] !== 1'b1
           && start_runs[e] <= START_RUNS_UNSTALLED)
@@ -2049,19 +2064,22 @@ module siderite_mser_tb;
         fail($sformatf("engine %0d: took none of the pixels without pix_tuser offered after BIST", e));
   endtask
 
-  // Update-DR with MBIST_START selected
-  task automatic tap_start_bist();
+  // Update-DR with MBIST_START selected; a 0 starts nothing and takes the same tck edges
+  task automatic tap_start_bist(logic value = 1'b1);
     logic unused;
-    march_mark();
+    if (value)
+      march_mark();
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
-    tap_step(1'b1, 1'b1, unused);
+    tap_step(1'b1, value, unused);
     tap_step(1'b1, 1'b0, unused);
     bist_leave_cycle = -1;
-    for (int e = 0; e < ENGINES; e++)
-      bist_armed[e] = 1'b1;
-    -> bist_update;
+    if (value) begin
+      for (int e = 0; e < ENGINES; e++)
+        bist_armed[e] = 1'b1;
+      -> bist_update;
+    end
     tap_step(1'b0, 1'b0, unused);
     bist_leave_cycle = cycle;
     for (int e = 0; e < ENGINES; e++)
@@ -2311,6 +2329,110 @@ module siderite_mser_tb;
     stall_watch = 1'b1;
   endtask
 
+  // A type 2 beat waits in every output register when rst_n falls, and the line's configuration
+  // is in the ring for the first load after it.
+  task automatic reset_with_region_waiting(engine_config_t line_image [ENGINES]);
+    int job [ENGINES];
+    ring_program_frames(TAP_SHORT);
+    for (int e = 0; e < ENGINES; e++)
+      job[e] = add_case_job(e, TAP_SHORT, MANGLE_NONE, 0);
+    start_drivers(job, job);
+    sinks_held = 0;
+    for (int e = 0; e < ENGINES; e++)
+      fork
+        automatic int engine = e;
+        hold_sink_at(engine, 4'h2, 0);
+      join_none
+    while (!failed && sinks_held < ENGINES)
+      @(posedge clk);
+    ring_program(line_image);
+    for (int e = 0; e < ENGINES && !failed; e++)
+      if (out_tvalid[e] !== 1'b1 || out_tdata[64*e+60 +: 4] != 4'h2)
+        fail($sformatf("engine %0d: out_tvalid %b with beat %016h before rst_n, a type 2 beat must wait", e, out_tvalid[e],
+                       out_tdata[64*e +: 64]));
+
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    for (int e = 0; e < ENGINES; e++)
+      driver_abort[e] = 1'b1;
+    wait_drivers();
+    for (int e = 0; e < ENGINES; e++) begin
+      driver_abort[e] = 1'b0;
+      drive_valid[e] = 1'b0;
+    end
+    all_ready(100);
+    repeat (4) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    while (!failed && pix_tready !== {ENGINES{1'b1}} && cycles_since_release < 100)
+      @(posedge clk);
+  endtask
+
+  // The 16 x 1 line comes delay[e] cycles after a tck edge, and Update-DR six tck edges after it.
+  task automatic line_and_update(engine_config_t line_image [ENGINES], int delay [ENGINES], logic start);
+    int job [ENGINES];
+    tap_instruction(IR_MBIST_START);
+    for (int e = 0; e < ENGINES; e++) begin
+      job[e] = add_peaks_job(e, 16, 1, 8'(60 + e), line_image[e]);
+      start_delay[e] = delay[e];
+      beat_watch[e] = 1'b1;
+    end
+    @(posedge tck);
+    fork
+      begin
+        @(negedge clk);
+        start_drivers(job, job);
+      end
+    join_none
+    tap_start_bist(start);
+  endtask
+
+  // BIST starts after rst_n, in the cycle in which the first beat of a line is in the region
+  // filter's register and not yet in the output register, on engine 1, and a cycle earlier, one
+  // later and two later on engines 0, 2 and 3. That cycle is the one before out_tvalid first rises
+  // in a pass without BIST, which the bench sees in the cycle after it, as it sees pix_tready's
+  // fall. The beat must not go out, although a type 2 beat waited before the reset.
+  task automatic bist_after_reset();
+    engine_config_t line_image [ENGINES];
+    int delay [ENGINES];
+    longint first_beat [ENGINES];
+    for (int e = 0; e < ENGINES; e++) begin
+      line_image[e] = reset_config;
+      line_image[e][15:0] = 16'd16;
+      line_image[e][31:16] = 16'd1;
+      delay[e] = 0;
+      if (bist_fall_cycles[e] < 0)
+        fail($sformatf("engine %0d: no BIST start with pix_tready high before, so its delay is unknown", e));
+    end
+    if (failed)
+      return;
+
+    reset_with_region_waiting(line_image);
+    line_and_update(line_image, delay, 1'b0);
+    wait_outputs_done();
+    for (int e = 0; e < ENGINES; e++) begin
+      first_beat[e] = first_beat_cycle[e] - bist_leave_cycle;
+      delay[e] = int'(bist_fall_cycles[e] - first_beat[e]) - (e - 1);
+      $display("engine %0d: first beat of the line %0d cycles after Update-DR, BIST falls %0d after it, line sent %0d cycles later",
+               e, first_beat[e], bist_fall_cycles[e], delay[e]);
+      if (!failed && (first_beat_cycle[e] < 0 || delay[e] < 0))
+        fail($sformatf("engine %0d: the line's first beat cannot be put %0d cycles before the BIST start", e, e - 1));
+    end
+    if (failed)
+      return;
+
+    reset_with_region_waiting(line_image);
+    stall_watch = 1'b0;
+    line_and_update(line_image, delay, 1'b1);
+    bist_finish("after rst_n, on a line's first beat");
+    stall_watch = 1'b1;
+    for (int e = 0; e < ENGINES && !failed; e++)
+      if (bist_start_cycle[e] - bist_leave_cycle != bist_fall_cycles[e])
+        fail($sformatf("engine %0d: pix_tready fell %0d cycles after Update-DR, not %0d, so the start missed its cycle",
+                       e, bist_start_cycle[e] - bist_leave_cycle, bist_fall_cycles[e]));
+  endtask
+
   task automatic run_tap();
     logic [2*ENGINES-1:0] status;
     int cut [ENGINES];
@@ -2382,6 +2504,10 @@ module siderite_mser_tb;
         fail($sformatf("engine %0d: the %0d pixels of a frame of one gray took %0d cycles with the source always valid",
                        e, job_sent_pixels[e][job_count[e] - 1],
                        job_last_cycle[e][job_count[e] - 1] - job_first_cycle[e][job_count[e] - 1] + 1));
+
+    bist_after_reset();
+    if (failed)
+      return;
     ring_program_frames(TAP_RANDOM);
     send_frames(TAP_RANDOM);
     if (failed)
