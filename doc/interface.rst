@@ -367,7 +367,8 @@ Resets
      - ring stages, to the register map's reset values, which ``ring_dout``
        reads back; toggle. The held configuration keeps its value through the
        reset and takes the reset values on the first rising edge of
-       ``ring_clk`` after the release
+       ``ring_clk`` after the release. After power-up it has no defined
+       value before that edge
      - ``ring_shift`` and ``ring_update`` are ignored on the first 2 rising
        edges of ``ring_clk`` after ``ring_rst_n`` rises
    * - ``trst_n``
