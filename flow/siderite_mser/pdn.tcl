@@ -166,8 +166,9 @@ foreach net_name {VDD VSS} {
         }
         # A strap at a break has no outer collector above it; its neighbours and the engine's straps feed it.
         set middle [expr {($x1 + $x2) / 2}]
-        set left [expr {$middle - $bridge_half}]
-        set right [expr {$middle + $bridge_half}]
+        # a bridge at the die's edge stops there
+        set left [expr {max($middle - $bridge_half, [$die xMin])}]
+        set right [expr {min($middle + $bridge_half, [$die xMax])}]
         set open 1
         foreach span $breaks {
             if {$right > [lindex $span 0] && $left < [lindex $span 1]} {
