@@ -4,12 +4,12 @@ Integration notes
 ``siderite_mser`` is delivered as one hard block in IHP SG13G2 with four
 engines (``ENGINES`` = 4), one camera each. It is built in two levels: the
 engine, ``mser_engine``, is laid out once as a hardened partition of
-2,334.24 x 1,402.38 um with its five SRAM macros, and the top places it four
+2,339.04 x 1,402.38 um with its five SRAM macros, and the top places it four
 times, two by two, with the south row mirrored (MX). A vertical and a
 horizontal channel cross at the centre and hold the top's logic: the register
 ring, the configuration crossing, the TAP, the reset synchronizers and the
-repeaters of the long stream routes. The block's outline is 4,898.96 x
-3,061.85 um (15.0 mm2, 1.6:1). It routes signals on Metal1 to Metal5, carries
+repeaters of the long stream routes. The block's outline is 4,932.32 x
+3,082.70 um (15.2 mm2, 1.6:1). It routes signals on Metal1 to Metal5, carries
 its supply straps on TopMetal1, and leaves TopMetal2 free over its whole area
 for the chip's supply mesh. Pixel ports are on the west edge, output streams
 on the east edge, the ring, test and scan ports on the south edge and the

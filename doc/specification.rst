@@ -638,13 +638,13 @@ off on its own, and the top places the finished engine four times.
      - ``mser_engine``
      - the nine units of the pipeline, the five macros, the clock gates, and
        three scan chains on the engine's own ports
-     - 2,334.24 x 1,402.38 um (3.273 mm2)
+     - 2,339.04 x 1,402.38 um (3.280 mm2)
    * - Top
      - ``siderite_mser``
      - four engines, the configuration ring and its crossing, the TAP, the
        reset synchronizers, the clock trunk and the repeaters of the long
        routes
-     - 4,898.96 x 3,061.85 um (15.00 mm2)
+     - 4,932.32 x 3,082.70 um (15.21 mm2)
 
 The engine is timed on its own against the budgets of its ports, which are
 given with the ports in the interface specification (Engine partition). The
@@ -764,26 +764,26 @@ area. The cell areas are those of the engine's netlist with open sums.
      - 4 x 96,267 um2 (702.83 x 136.97 um) + 93,180 um2 (784.48 x 118.78 um)
      - 0.478 mm2
    * - Cell area with scan
-     - 1.355 mm2 synthesized, 0.179 mm2 more for the scan flops
-     - 1.534 mm2
+     - 1.358 mm2 synthesized, 0.180 mm2 more for the scan flops
+     - 1.538 mm2
    * - Core area
-     - (0.478 + 1.534) / 0.62
-     - 3.245 mm2
+     - (0.478 + 1.538) / 0.62
+     - 3.252 mm2
    * - Core height
-     - sqrt(3.245 / 1.67) = 1,394 um, rounded to 369 rows of 3.78 um
+     - sqrt(3.252 / 1.67) = 1,395 um, rounded to 369 rows of 3.78 um
      - 1,394.82 um
    * - Core width
-     - 3.245 mm2 / 1,394.82 um, rounded to the 0.48 um site
-     - 2,326.56 um
+     - 3.252 mm2 / 1,394.82 um, rounded to the 0.48 um site
+     - 2,331.36 um
    * - Margins
      - one row (3.78 um) south and north, eight sites (3.84 um) west and east
      -
    * - Die
      - core and margins
-     - 2,334.24 x 1,402.38 um, 3.273 mm2
+     - 2,339.04 x 1,402.38 um, 3.280 mm2
 
 The starting utilization is 62%. The aspect of 1.67 is chosen for the top,
-because four engines of that shape two by two, with channels of about 150 um,
+because four engines of that shape two by two, with channels of about 175 um,
 the margins and the supply band, come to the block's 1.6:1 (see Top
 outline). The margins are one row because the top's channels and margins hold
 the cells round the engine, and the engine must stay within its area goal of
@@ -903,20 +903,20 @@ Top outline
      - Value
    * - Vertical channel
      - at least 150 um, widened until the west and east engines stand a whole
-       number of TopMetal1 pitches apart (87 x 28.56 - 2,334.24)
-     - 150.48 um
+       number of TopMetal1 pitches apart (88 x 28.56 - 2,339.04)
+     - 174.24 um
    * - Die width
-     - 2 x 2,334.24 + 150.48 + 2 x 40 (margins)
-     - 4,898.96 um
+     - 2 x 2,339.04 + 174.24 + 2 x 40 (margins)
+     - 4,932.32 um
    * - Die height
-     - 4,898.96 / 1.6, on the manufacturing grid
-     - 3,061.85 um
+     - 4,932.32 / 1.6, on the manufacturing grid
+     - 3,082.70 um
    * - Horizontal channel
-     - 3,061.85 - 2 x 1,402.38 - 40 (south margin) - 60 (supply band)
-     - 157.09 um
+     - 3,082.70 - 2 x 1,402.38 - 40 (south margin) - 60 (supply band)
+     - 177.94 um
    * - Die area
-     - 4,898.96 x 3,061.85 um
-     - 15.00 mm2, 1.600:1
+     - 4,932.32 x 3,082.70 um
+     - 15.21 mm2, 1.600:1
 
 The engines stand 40 um from the west, south and east die edges and 60 um
 from the north edge, below the supply band. The core of the top starts
