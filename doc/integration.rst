@@ -326,12 +326,13 @@ release 1.0, runs engine-6 and top-7). Shift procedure:
 #. Lower ``scan_en`` for the capture cycle, then shift again.
 
 In every cycle of scan test, shift and capture alike, ``clk`` rises at 0 ns
-and ``ring_clk`` at 25 ns, each high for 25 ns. The two clocks never capture
+and ``ring_clk`` at 10 ns, each high for 25 ns. The two clocks never capture
 on one edge, so the configuration registers on ``clk`` capture the held
-configuration of ``ring_clk``'s previous edge, with 25 ns of setup and hold.
-``scan_en`` and ``test_mode`` change with ``clk`` (up to 20 ns after its
-edge), and ``scan_in[15]`` and ``scan_out[15]`` are timed against
-``ring_clk``. The shift constraints time these waveforms.
+configuration of ``ring_clk``'s previous edge, with 40 ns of setup and 10 ns
+of hold. ``scan_en`` and ``test_mode`` change between 10 and 20 ns after
+``clk``'s edge, after ``ring_clk``'s as well, so both clocks' registers take
+them on their next edge. ``scan_in[15]`` and ``scan_out[15]`` are timed
+against ``ring_clk``. The shift constraints time these waveforms.
 
 Hand-off views
 --------------

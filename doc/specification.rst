@@ -611,7 +611,7 @@ the block:
      - ``clk`` 6.25 ns, ``ring_clk`` 50 ns, ``tck`` 50 ns
      - ``test_mode`` 0, ``scan_en`` 0, BIST enable 0
    * - ``shift``
-     - all three at 50 ns, ``ring_clk`` rising half a period after ``clk``
+     - all three at 50 ns, ``ring_clk`` rising 10 ns after ``clk``
      - ``test_mode`` 1, ``scan_en`` free, so shift and capture are both timed
    * - ``bist``
      - ``clk`` 6.25 ns, ``ring_clk`` 50 ns, ``tck`` 50 ns

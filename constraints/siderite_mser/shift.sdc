@@ -1,7 +1,7 @@
 # clocks
 create_clock -name clk -period 50 [get_ports clk]
-# In scan test the tester raises ring_clk half a period after clk, so the two never capture on one edge.
-create_clock -name ring_clk -period 50 -waveform {25 50} [get_ports ring_clk]
+# In scan test the tester raises ring_clk 10 ns after clk, so the two never capture on one edge.
+create_clock -name ring_clk -period 50 -waveform {10 35} [get_ports ring_clk]
 create_clock -name tck -period 50 [get_ports tck]
 set_clock_uncertainty -setup 0.19 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -67,7 +67,14 @@ set_output_delay {*}$clk_edge -max 20 $clk_scan_outputs
 set_output_delay {*}$clk_edge -min 0 $clk_scan_outputs
 set_input_delay {*}$ring_edge -max 20 [get_ports {scan_in[15]}]
 set_input_delay {*}$ring_edge -min 0 [get_ports {scan_in[15]}]
-# test_mode and scan_en change with clk, so the ring_clk registers take them half a period later
+# test_mode and scan_en change between 10 and 20 ns after clk's edge, after ring_clk's edge too, so the clk registers
+# take them at clk's next edge and the ring_clk registers at ring_clk's next one; each delay stands for its own clock's
+# registers alone.
+set_input_delay {*}$clk_edge -min 10 [get_ports {test_mode scan_en}]
+set_input_delay {*}$ring_edge -max 10 -add_delay [get_ports {test_mode scan_en}]
+set_input_delay {*}$ring_edge -min 0 -add_delay [get_ports {test_mode scan_en}]
+set_false_path -from [get_clocks clk] -through [get_ports {test_mode scan_en}] -to [get_clocks ring_clk]
+set_false_path -from [get_clocks ring_clk] -through [get_ports {test_mode scan_en}] -to [get_clocks clk]
 set_output_delay {*}$ring_edge -max 20 [get_ports {scan_out[15]}]
 set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[15]}]
 
