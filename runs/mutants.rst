@@ -503,3 +503,36 @@ The top's whole run on a clean clone (``runs/signoff.rst``, clean-clone run
 1, commit 12d26d0) drew the same: 26 of 30 (3 others proved equivalent) and
 19 of 20 (2 others proved equivalent), with the same survivors. The engine's
 run there drew 25 of 30 and 16 of 20, as in its fourth whole run.
+
+Release 1.2 draws
+-----------------
+
+The RTL of release 1.2 changes the population, so both levels draw anew.
+The engine's whole run (clean-clone run 6 in ``runs/signoff.rst``) drew
+30 and 20 mutants and passed::
+
+  PASS  mutants      2 of 2 items passed, 3093 s
+    note: survivor 6 (all): rtl/priority_index.sv:42: u_closure_scan.u_touched_index.chosen[2297] stuck at 0
+    note: survivor 7 (all): rtl/label_writer.sv:107: bit 0 of a constant inverted in 'end else if (clear) begin', in the logic of u_merge_unit.u_label_writer.flushing
+    note: survivor 11 (all): rtl/line_buffer.sv:45: u_line_buffer.request_write stuck at 0 in '!request_write', in the logic of u_line_buffer.read_issued
+    note: survivor 26 (all): rtl/node_table.sv:278: u_node_table.queued_allocate stuck at 1 in 'queued_allocate && queued_allocate_label == 8'(i)', in the logic of u_node_table.level
+    note: survivor 96 (control): rtl/priority_index.sv:26: u_closure_scan.u_sum_index.any[2051] stuck at 0 in 'any[level][2*j] || any[level][2*j+1]', in the logic of u_closure_scan.u_sum_index.any
+    note: survivor 110 (control): rtl/merge_unit.sv:913: flush stuck at 0 as the condition of 'end else if (flush) begin', in the logic of u_merge_unit.left_label
+
+That is 26 of 30 in all logic (bar 26) and 18 of 20 in control logic (bar
+14). Survivors 6, 7, 11 and 26 are the mutants of release 1.1 on the same
+lines, and their invariants stand as assertions (Invariants of the engine
+survivors). Mutant 12 of this draw, ``u_output_stream.pair_open`` never
+reset, survived the runs of the first new BIST checks and is caught by the
+``tap`` run's BIST on the first beat after ``rst_n``, which a copy of the RTL
+without that reset fails::
+
+  BENCH FAIL engine 1: beat 10000002c000003d offered 0 cycles into BIST, after the beat that waited at its start and any type 3 beat owed
+
+Survivor 26 depends on the cycles in which label 68 is queued: with the
+testbench before that last check it was caught and 12 survived (26 of 30
+either way); it was not traced further. Control survivor 110 leaves
+``left_label`` loading during a flush, a data register that the merge unit
+loads again before it uses it after the flush; survivor 96 was not traced.
+Both draws stand exactly at or near their bar, and no new test was written
+for 6, 7, 11, 26, 96 or 110.
