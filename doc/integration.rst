@@ -329,9 +329,9 @@ In every cycle of scan test, shift and capture alike, ``clk`` rises at 0 ns
 and ``ring_clk`` at 10 ns, each high for 25 ns. The two clocks never capture
 on one edge, so the configuration registers on ``clk`` capture the held
 configuration of ``ring_clk``'s previous edge, with 40 ns of setup and 10 ns
-of hold. ``scan_en`` and ``test_mode`` change between 10 and 20 ns after
-``clk``'s edge, after ``ring_clk``'s as well, so both clocks' registers take
-them on their next edge. ``scan_in[15]`` and ``scan_out[15]`` are timed
+of hold. ``scan_en`` and ``test_mode`` change up to 20 ns after
+``ring_clk``'s edge, so between 10 and 30 ns after ``clk``'s, and both
+clocks' registers take them on their next edge. ``scan_in[15]`` and ``scan_out[15]`` are timed
 against ``ring_clk``. The shift constraints time these waveforms.
 
 Hand-off views

@@ -55,7 +55,7 @@ set_output_delay {*}$tck_edge -min 0 [get_ports tdo]
 
 # scan ports
 # chains 0 to 11 run through the engines, 12 to 14 hold the top's clk registers and chain 15 its ring_clk registers
-set clk_scan_inputs [get_ports {test_mode scan_en}]
+set clk_scan_inputs {}
 set clk_scan_outputs {}
 for {set chain 0} {$chain < 15} {incr chain} {
     lappend clk_scan_inputs [get_ports "scan_in\[$chain\]"]
@@ -67,14 +67,10 @@ set_output_delay {*}$clk_edge -max 20 $clk_scan_outputs
 set_output_delay {*}$clk_edge -min 0 $clk_scan_outputs
 set_input_delay {*}$ring_edge -max 20 [get_ports {scan_in[15]}]
 set_input_delay {*}$ring_edge -min 0 [get_ports {scan_in[15]}]
-# test_mode and scan_en change between 10 and 20 ns after clk's edge, after ring_clk's edge too, so the clk registers
-# take them at clk's next edge and the ring_clk registers at ring_clk's next one; each delay stands for its own clock's
-# registers alone.
-set_input_delay {*}$clk_edge -min 10 [get_ports {test_mode scan_en}]
-set_input_delay {*}$ring_edge -max 10 -add_delay [get_ports {test_mode scan_en}]
-set_input_delay {*}$ring_edge -min 0 -add_delay [get_ports {test_mode scan_en}]
-set_false_path -from [get_clocks clk] -through [get_ports {test_mode scan_en}] -to [get_clocks ring_clk]
-set_false_path -from [get_clocks ring_clk] -through [get_ports {test_mode scan_en}] -to [get_clocks clk]
+# test_mode and scan_en change up to 20 ns after ring_clk's edge, which is 10 ns after clk's, so the
+# ring_clk registers take them at ring_clk's next edge and the clk registers at clk's.
+set_input_delay {*}$ring_edge -max 20 [get_ports {test_mode scan_en}]
+set_input_delay {*}$ring_edge -min 0 [get_ports {test_mode scan_en}]
 set_output_delay {*}$ring_edge -max 20 [get_ports {scan_out[15]}]
 set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[15]}]
 
