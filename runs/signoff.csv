@@ -12,17 +12,17 @@ mser_engine,setup_slack_ns,0.064124
 mser_engine,synth_cells,94125
 mser_engine,timed_endpoints,106143
 mser_engine,wire_length_um,7.92663e+06
-siderite_mser,bench_scene_pixels_per_kcycle,994
-siderite_mser,cell_area_um2,177385
-siderite_mser,core_area_um2,1.46431e+07
-siderite_mser,die_area_um2,1.49999e+07
-siderite_mser,excepted_endpoints,6277
-siderite_mser,exceptions,28
-siderite_mser,hold_slack_ns,0.078676
+siderite_mser,bench_scene_pixels_per_kcycle,983
+siderite_mser,cell_area_um2,178606
+siderite_mser,core_area_um2,1.48353e+07
+siderite_mser,die_area_um2,1.52049e+07
+siderite_mser,excepted_endpoints,5334
+siderite_mser,exceptions,27
+siderite_mser,hold_slack_ns,0.071842
 siderite_mser,max_delays_ns,6.25
 siderite_mser,period_ns,6.25
-siderite_mser,power_mw,537.059
-siderite_mser,setup_slack_ns,0.282753
-siderite_mser,synth_cells,5233
-siderite_mser,timed_endpoints,17803
-siderite_mser,wire_length_um,1.17329e+06
+siderite_mser,power_mw,615.505
+siderite_mser,setup_slack_ns,0.300355
+siderite_mser,synth_cells,5710
+siderite_mser,timed_endpoints,16419
+siderite_mser,wire_length_um,1.14831e+06
