@@ -14,6 +14,7 @@ import re
 import subprocess
 import sys
 
+STATUS = re.compile(r"^\d+ ns: BIST .*\bstatus [01]+ after \d+ reads$")
 WRITE = re.compile(r"((\w+)\[(\w+)\]\s*<=\s*)(\(\2\[\3\][^;]*);")
 
 
@@ -70,8 +71,12 @@ def main():
     for line in lines:
         if "BIST" in line:
             print(line)
-    ran = any("BIST status" in line for line in lines)
-    if status != 0 or not ran or not lines or lines[-1].strip() != "BENCH PASS":
+    # the testbench prints one line for each BIST run that it reads out:
+    # "<time> ns: BIST <when>: status <bits> after <n> reads"
+    runs = [line for line in lines if STATUS.search(line)]
+    if runs:
+        print(f"bist-gates: {len(runs)} BIST runs read out")
+    if status != 0 or not runs or not lines or lines[-1].strip() != "BENCH PASS":
         print("\n".join(line for line in lines[-4:] if "BIST" not in line))
         fail(f"failed (exit {status}), log in {log}")
     print("bist-gates: pass")
