@@ -299,12 +299,12 @@ The block has 16 scan chains, each from its ``scan_in[k]`` to its
      - Path
    * - 0 to 11
      - ``clk``
-     - 4,113 or 4,114 each
+     - 4,132 or 4,133 each
      - chain ``k`` of engine ``n`` is the block's chain ``3n + k``, through
        the engine's ``scan_in[k]`` and ``scan_out[k]`` pins
    * - 12 to 14
      - ``clk``
-     - 159 or 160 each
+     - 160 each
      - the top's own ``clk`` registers
    * - 15
      - ``ring_clk``
@@ -312,15 +312,15 @@ The block has 16 scan chains, each from its ``scan_in[k]`` to its
      - the top's ``ring_clk`` registers (register ring and held
        configuration)
 
-The TAP's registers on ``tck`` are in no chain. 50,858 registers are in
+The TAP's registers on ``tck`` are in no chain. 51,088 registers are in
 chains in all (``runs/checks.rst``, scan shift on the final netlists of
-release 1.0, runs engine-6 and top-7). Shift procedure:
+release 1.2, run 8). Shift procedure:
 
 #. Hold ``test_mode`` high for the whole test. The resets then come straight
    from the ``rst_n`` and ``ring_rst_n`` pins, past their synchronizers, and
    the clock gates stay open; hold both resets high.
 #. Raise ``scan_en``, and step ``clk`` and ``ring_clk`` at 50 ns (20 MHz)
-   for as many cycles as the longest chain (4,114), applying ``scan_in`` and
+   for as many cycles as the longest chain (4,133), applying ``scan_in`` and
    sampling ``scan_out`` as the shift constraints give (40% of the period,
    ``constraints/siderite_mser/shift.sdc``).
 #. Lower ``scan_en`` for the capture cycle, then shift again.

@@ -699,8 +699,8 @@ the ends of chain ``i``.
      - Stitched in
    * - 0 to 11
      - ``clk``
-     - chains ``3n`` to ``3n + 2`` run through engine ``n``, at most 4,114
-       registers each (12,341 in an engine)
+     - chains ``3n`` to ``3n + 2`` run through engine ``n``, at most 4,133
+       registers each (12,398 in an engine)
      - the engine's layout
    * - 12 to 14
      - ``clk``

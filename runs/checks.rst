@@ -328,10 +328,11 @@ from an earlier run's files in another build folder.
 
 ``make drop-map`` draws the drop of each supply net from the run's
 ``ir/NET.voltage.csv`` in tiles of 20 um, each tile at the worst drop of its
-cell terminals. The top's VDD map of top run 3 is
+cell terminals. The top's VDD map of run 8 (layout top-8, 615.5 mW) is
 ``runs/drop_map_top_vdd.png``: the engines show as one terminal
-each, and the channel rows' cells as bands; the east half, farther from the
-last VDD tap, drops the most, up to 5.19 mV in the horizontal channel. The script fails on a file that is not
+each, and the channel rows' cells as bands; the horizontal channel drops
+the most, up to 5.81 mV at (3818.4, 1462.9). Top run 3 read 5.19 mV on
+top-7. The script fails on a file that is not
 a voltage file (seen on ``VDD.current.csv``).
 
 Drop with the engines taken apart
@@ -362,15 +363,76 @@ on a file whose line had three fields).
    * - top-7, top run 3 (537 mW)
      - 1.359% (16.30 mV at (4843.0, 128.8), the south-east corner)
      - 1.440% (17.28 mV at (90.0, 94.8), the south-west corner)
+   * - top-8, run 8 (615.5 mW)
+     - 1.557% (18.68 mV at (4874.0, 151.5), the south-east corner)
+     - 1.758% (21.10 mV at (59.8, 117.5), the south-west corner)
 
 The worst drop lies at the ends of the tap row, where a rail's nearest tap is
 735 um in from the die's edge (VDD at the east end, VSS at the west), and
 most of it in the collectors' sideways drop and the straps' own drop down
-the die. The estimate exceeds the top's 0.9% share; with the engines' own
-0.07% the sums stay under the block's 1.6%, so the estimate breaks no
-requirement but leaves the grid less margin than the sign-off's figure
-suggests. A taller band or lower metal under the collectors would cut it;
-neither was built. This is listed among the weaknesses in the README.
+the die. On top-7 the estimate exceeded the top's 0.9% share, and with the
+engines' own 0.07% the sums stayed under the block's 1.6%. On top-8, with
+the wider outline and 615.5 mW, it exceeds the top's share by more, and with
+the engines' own 0.113% (VDD) and 0.089% (VSS) the sums, 1.67% and 1.85%,
+exceed the block's 1.6%. The estimate leaves out the engines' Metal4 straps
+and Metal1 rails, which carry current between the sinks, so it reads high;
+the sign-off's analysis, which joins each engine in one node, reads low. The
+real drop lies between the two and was not measured. A taller band or lower
+metal under the collectors would cut it; neither was built. This is listed
+among the weaknesses in the README.
+
+Results on the layouts of runs engine-7 and top-8
+-------------------------------------------------
+
+Release 1.2 (run 8 in ``runs/signoff.rst``): the layouts built on commit
+392c18d, after both whole sign-off runs. ``make checks TOP=siderite_mser
+CHECK_STAGE=final`` ran scan-check and reset-check, and stopped at
+bist-gates: the bench passed, but the check looked for the words ``BIST
+status``, which the ``tap`` run's new status lines (``BIST <when>: status
+...``) no longer hold. The check now reads those lines (commit after
+392c18d; it fails on a log without one and on one ending ``BENCH FAIL``),
+and bist-gates and flat-timing then ran on the same layouts. The
+current-density and floorplan checks of both levels ran as in
+``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``flat-timing``, func and bist, slow
+     - setup WNS +0.104 ns (engine 0's node bank 2 ``A_DOUT[6]`` to its read
+       register), hold +0.214 ns
+   * - ``flat-timing``, shift, slow
+     - setup WNS +0.225 ns, ``rst_n`` to engine 1's
+       ``u_node_table.stage_b[17]`` reset pin
+   * - ``flat-timing``, fast, every mode
+     - hold WNS +0.034 ns (engine 0's ``pix_tready`` register to its port),
+       setup +1.235 ns (func, bist) and +3.763 ns (shift)
+   * - clock means
+     - ``clk`` at the top's 484 registers 3.175 ns and at the engines'
+       49,592 3.149 ns (-0.026 ns) at the slow corner, 1.410 ns and
+       1.405 ns (-0.006 ns) at the fast corner
+   * - ``scan-check``
+     - 16 chains, 51,088 registers; chains 0 to 11 of 4,132 or 4,133
+       registers in 61,995 shift cycles, 12 to 14 of 160, chain 15 of 1,016
+       on ``ring_clk`` in 15,240 cycles, pass
+   * - ``reset-check``
+     - ``control outputs known for 400 clk cycles after reset``, pass
+   * - ``bist-gates``
+     - five BIST runs of the ``tap`` run read out, each ``status 11111111
+       after 25 reads``, ``BENCH PASS``, pass
+   * - ``floorplan-check``
+     - engine 26 and top 24 checks pass; top taps VDD at 247, 1233, 2220,
+       3206 and 4192 um, VSS at 740, 1726, 2713, 3699 and 4686 um;
+       TopMetal1 straps 35.1% (VDD) and 34.9% (VSS)
+   * - ``current-density``
+     - engine 22.6% of the LEF limit at worst (VDD Metal1), top 47.5% (VDD
+       TopVia1) and 23.4% (VSS TopVia1), at 1.25 times the runs' current
+   * - ``drop-estimate``
+     - 1.557% (VDD) and 1.758% (VSS) (Drop with the engines taken apart)
+
+Every own check passes on these layouts; the drop estimate judges nothing.
 
 Results on the layouts of runs engine-6 and top-7
 -------------------------------------------------

@@ -508,8 +508,8 @@ Release 1.2 draws
 -----------------
 
 The RTL of release 1.2 changes the population, so both levels draw anew.
-The engine's whole run (clean-clone run 6 in ``runs/signoff.rst``) drew
-30 and 20 mutants and passed::
+The engine's whole runs 7 and 8 (``runs/signoff.rst``) drew the same 30
+and 20 mutants and passed::
 
   PASS  mutants      2 of 2 items passed, 3093 s
     note: survivor 6 (all): rtl/priority_index.sv:42: u_closure_scan.u_touched_index.chosen[2297] stuck at 0
@@ -536,3 +536,21 @@ either way); it was not traced further. Control survivor 110 leaves
 loads again before it uses it after the flush; survivor 96 was not traced.
 Both draws stand exactly at or near their bar, and no new test was written
 for 6, 7, 11, 26, 96 or 110.
+
+The top's whole run of run 8 drew 30 and 20 mutants over the top and its
+four engines and passed, 26 of 30 (3 others proved equivalent) and 18 of 20
+(2 others proved equivalent)::
+
+  PASS  mutants      2 of 2 items passed, 3970 s
+    note: survivor 0 (all): rtl/merge_unit.sv:892: g_engine[0].u_engine.u_merge_unit.discard_pending is never reset
+    note: survivor 5 (all): rtl/priority_index.sv:42: g_engine[3].u_engine.u_node_table.u_walk_index.chosen[1307] stuck at 0
+    note: survivor 11 (all): rtl/output_stream.sv:50: '(skid_valid || beat_taken) && pair_open' stuck at 0 in 'if (out_free) begin'
+    note: survivor 23 (all): rtl/merge_unit.sv:1000: g_engine[1].u_engine.u_closure_scan.port_b_decided stuck at 0 in 'carry || port_b_decided'
+    note: survivor 100 (control): rtl/upper_scan.sv:67: 'ahead_word[k] >= word' stuck at 1
+    note: survivor 110 (control): rtl/region_filter.sv:632: 'store_count != 9'd256' stuck at 1
+
+None of these six was traced, and no test was written for them. Survivor 11
+sits in the output stream's skid logic beside ``pair_open``, which keeps a
+type 3 beat owed at the BIST start; the ``tap`` run's BIST checks with beats
+waiting did not catch it, so the tests of that logic are weaker than its
+mutant. The draw stands at its bar of 26 of 30.

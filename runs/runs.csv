@@ -33,3 +33,5 @@ engine-6,"mser_engine, 93,651 cells (7e9b33e)",final (extracted),0.061,0,0.040,n
 top-5,"siderite_mser, engine views of engine-6",final (extracted),0.147,0,0.077,none,0,,,,,"flat timing of both levels: setup +0.061 ns, hold +0.059 ns, means +0.008 / +0.027 ns; shift reset path -0.388 ns; block insertion 3.14 / 2.00 / 1.39 ns"
 top-6,"siderite_mser, engine views of engine-6 (fb6fd30)",final (extracted),0.194,0,0.090,none,0,13271351,91,,,"rst_n to the engines' rst_n pins held to 4.6 ns in the layout; flat timing of both levels: setup +0.061 ns, hold +0.059 ns, shift +0.200 ns, means -0.026 / +0.003 ns; block insertion 3.18 / 2.03 / 1.42 ns; rebuilt from c7f5ac8 with the same figures"
 top-7,"siderite_mser, engine views of engine-6 with split supply pins (4e2117f)",final (extracted),0.206,0,0.058,none,0,13270144,91,,,"new supply band (24 and 22 um collectors, VSS through breaks, Metal5 bar, 26 um bridges with 132 TopVia1 cuts); flat timing of both levels: setup +0.061 ns, hold +0.059 ns, shift +0.440 ns, means -0.029 / +0.002 ns"
+engine-7,"mser_engine, 94,125 cells (392c18d)",final (extracted),0.098,0,0.036,none,0,,67,,,"release 1.2 RTL and outline (2,339.04 x 1,402.38 um), port placement regions; sign-off (run 8): setup +0.064 ns, hold +0.037 ns, 115,426 placed cells"
+top-8,"siderite_mser, engine views of engine-7 (392c18d)",final (extracted),0.117,0,0.029,none,0,,,,,"release 1.2 outline (4,932.32 x 3,082.70 um); ring_clk 10 ns after clk in shift; sign-off timing of run 8: setup +0.300 ns, hold +0.072 ns"

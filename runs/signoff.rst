@@ -11,6 +11,101 @@ where it stands by the top's testbench in all four copies, and
 its LEF, GDS and Liberty views. The top's ``levels`` check needs a whole run
 of the engine that says PASS on the same GDS and RTL.
 
+Release 1.2: runs 6 to 8
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 changes the RTL (the engine's BIST flush, the output at the BIST
+start, the frame-start stall, the configuration crossing around a ring reset,
+three merge-unit rate changes), the shift constraints, the engine's port
+placement regions and the outlines, so both levels were laid out again.
+
+**Run 6**, an engine whole run on this release's layout, was stopped by the
+kernel for lack of memory while CI ran beside it (the run's DRC and its
+Python process held about 14 GB). It gave no verdict. Whole runs are since
+made with nothing else on the machine.
+
+**Run 7**, on a fresh clone of commit ab26bea:
+
+* The engine's whole run passed 28 checks and failed ``record`` alone: the
+  workload's power read 152.0 mW against the 132.37 mW of release 1.1 in
+  ``runs/signoff.csv``. The engine's rows of that file were renewed from this
+  run's figures (commit 17dd843).
+* The top's whole run failed ``slack`` in the shift mode: setup -3.03 ns at
+  the slow corner on 683 endpoints, ``scan_en`` into the register ring. The
+  shift constraints then raised ``ring_clk`` half a period after ``clk`` and
+  let ``scan_en`` change up to 20 ns after ``clk``'s edge, which left the
+  ring registers 5 ns. The
+  checks seen passing before the run was left were design, size, structure,
+  equiv, placement, antenna, parasitics, electrical, corners, grid,
+  crossings, rtl, routing, lvs and power; its verdict was not read.
+
+A version of the shift constraints that timed ``scan_en`` from both clocks
+with a false path for each direction failed ``constrained`` in the top's
+early run. The constraints of commit 392c18d raise ``ring_clk`` 10 ns after
+``clk`` and time ``scan_en`` and ``test_mode`` from ``ring_clk``'s edge alone
+(up to 20 ns after it); the top's early run then passed ``sdc`` (34 of 34),
+``constrained`` (26 of 26) and ``exceptions`` (3 of 3).
+
+**Run 8**, in the working checkout at commit 392c18d on a new machine with
+an empty build folder (the build cache of run 7 was gone). Nothing else ran
+beside the engine's run but the top's layout and a timing run of the top;
+CI ran beside the top's run.
+
+* Layouts: the engine with synthesis to GDS and views in 11 minutes, the
+  top in 2 (engine-7 and top-8 in ``runs.csv``). The pin tables came out as
+  committed.
+* ``signoff run signoff/siderite_mser.toml --only timing`` before the
+  engine's run: the top's timing groups passed (slack 69 of 69, setup
+  +0.300 ns, hold +0.072 ns, constrained 26 of 26).
+* ``make TOP=mser_engine signoff-level``, 130 minutes with its
+  current-density and floorplan checks::
+
+    PASS  slack        63 of 63 items passed, 2684 s
+    PASS  gatesim      24 of 24 items passed, 5213 s
+    PASS  power        3 of 3 items passed, 5533 s
+    PASS  mutants      2 of 2 items passed, 6476 s
+    PASS  ir           2 of 2 items passed, 6917 s
+    PASS  drc          3 of 3 items passed, 7320 s
+    PASS  record       15 of 15 items passed, 0 s
+    figures: bench_scene_pixels_per_kcycle=983 synth_cells=94125 die_area_um2=3.2802e+06 core_area_um2=3.2518e+06
+    cell_area_um2=1.789e+06 wire_length_um=7.9266e+06 power_mw=152 period_ns=6.25 setup_slack_ns=0.064124
+    hold_slack_ns=0.036927 timed_endpoints=1.0614e+05 exceptions=7 excepted_endpoints=0
+    SIGNOFF PASS mser_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+  Every figure equals run 7's, and the draw is the same (survivors 6, 7,
+  11, 26, 96 and 110). The bench's twelve runs took 213 s in the command's
+  simulation on this machine (99 s at release 1.1 on the machine before).
+* ``signoff run signoff/siderite_mser.toml -j 8 --record``, 66 minutes, with
+  CI beside it; the outline and the engines' power changed the top's
+  figures, so the run wrote them into ``runs/signoff.csv``::
+
+    PASS  slack        69 of 69 items passed, 1712 s
+    PASS  power        4 of 4 items passed, 1930 s
+    PASS  lvs          10 of 10 items passed, 2061 s
+    PASS  ir           2 of 2 items passed, 2260 s
+    PASS  gatesim      24 of 24 items passed, 2278 s
+    PASS  drc          3 of 3 items passed, 3342 s
+    PASS  mutants      2 of 2 items passed, 3970 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    figures: bench_scene_pixels_per_kcycle=983 synth_cells=5710 die_area_um2=1.5205e+07 core_area_um2=1.4835e+07
+    cell_area_um2=1.7861e+05 wire_length_um=1.1483e+06 power_mw=615.5 period_ns=6.25 setup_slack_ns=0.30035
+    hold_slack_ns=0.071842 timed_endpoints=16419 exceptions=27 excepted_endpoints=5334 max_delays_ns=6.25
+    SIGNOFF PASS siderite_mser: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+  ``record`` is not applicable in a run that records.
+* The project's own checks, the top's current-density and floorplan checks
+  and the drop estimate on these layouts: every check passes
+  (``runs/checks.rst``, Results on the layouts of runs engine-7 and top-8),
+  after the BIST gate-level check was made to read the ``tap`` run's new
+  status lines.
+
+**Run 9**, a second whole run of the top on the same layouts without
+``--record`` (``--out build/signoff/siderite_mser_run9``), judges ``record``
+against the figures that run 8 wrote. It was started after run 8's top run;
+its result follows when it ends.
+
+
 Release 1.1: clean-clone run 5 and the release run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
