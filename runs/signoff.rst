@@ -101,9 +101,17 @@ CI ran beside the top's run.
   status lines.
 
 **Run 9**, a second whole run of the top on the same layouts without
-``--record`` (``--out build/signoff/siderite_mser_run9``), judges ``record``
-against the figures that run 8 wrote. It was started after run 8's top run;
-its result follows when it ends.
+``--record`` (``--out build/signoff/siderite_mser_run9``), judged ``record``
+against the figures that run 8 wrote, in 68 minutes with nothing else
+running::
+
+  PASS  drc          3 of 3 items passed, 3008 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS siderite_mser: 31 passed; not applicable: frozen, rebuilt, faults
+
+Every other check passed as in run 8.
 
 
 Release 1.1: clean-clone run 5 and the release run
