@@ -102,8 +102,8 @@ CI ran beside the top's run.
 
 **Run 9**, a second whole run of the top on the same layouts without
 ``--record`` (``--out build/signoff/siderite_mser_run9``), judged ``record``
-against the figures that run 8 wrote, in 68 minutes with nothing else
-running::
+against the figures that run 8 wrote, in 68 minutes, with the last own
+checks of run 8 beside it at its start::
 
   PASS  drc          3 of 3 items passed, 3008 s
   PASS  levels       1 of 1 items passed, 0 s
