@@ -237,12 +237,14 @@ sequence that needs no waiting between the steps is:
    once the engines have loaded the held configuration.
 #. Release ``trst_n``, or leave the TAP in Test-Logic-Reset.
 
-The order of steps 2 and 3 is free, but no frame may start before the first
-rising edge of ``ring_clk`` after ``ring_rst_n`` is released. The held
-configuration takes the reset values on that edge and holds no defined value
-before it after power-up. An engine uses the configuration that is held when
-a frame's first pixel is accepted, so a ring update after ``rst_n`` takes
-effect from the next frame.
+The order of steps 2 and 3 is free, but no frame may start until 5 ``clk``
+cycles after the third rising edge of ``ring_clk`` after ``ring_rst_n`` is
+released. The held configuration takes the reset values on that edge, the
+first on which ``ring_shift`` and ``ring_update`` act, and the engines load
+them 2 to 5 ``clk`` cycles later (interface specification, Crossing to the
+engine clock); after power-up it holds no defined value before that edge.
+An engine uses the configuration that is held when a frame's first pixel is
+accepted, so a ring update after ``rst_n`` takes effect from the next frame.
 
 Ring programming
 ----------------

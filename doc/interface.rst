@@ -336,7 +336,8 @@ Crossing to the engine clock
 
 The held configuration crosses to ``clk`` as held data qualified by a toggle.
 The held data changes only on a ``ring_clk`` edge that flips the toggle: every
-update, and the first edge after the ring leaves its own reset. The ``clk``
+update, and the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises,
+the first on which ``ring_shift`` and ``ring_update`` act. The ``clk``
 side loads the held data on every change of the synchronized toggle. After
 ``rst_n`` it also loads once, on the third ``clk`` edge, and keeps
 ``pix_tready`` low until the synchronized toggle has stayed unchanged for 6
@@ -366,9 +367,10 @@ Resets
    * - ``ring_rst_n``
      - ring stages, to the register map's reset values, which ``ring_dout``
        reads back; toggle. The held configuration keeps its value through the
-       reset and takes the reset values on the first rising edge of
-       ``ring_clk`` after the release. After power-up it has no defined
-       value before that edge
+       reset and takes the reset values on the third rising edge of
+       ``ring_clk`` after ``ring_rst_n`` rises, the first on which
+       ``ring_shift`` and ``ring_update`` act (with ``test_mode`` high, the
+       first). After power-up it has no defined value before that edge
      - ``ring_shift`` and ``ring_update`` are ignored on the first 2 rising
        edges of ``ring_clk`` after ``ring_rst_n`` rises
    * - ``trst_n``
@@ -385,9 +387,10 @@ A reset of one domain alone:
   ``out_tvalid`` is low during reset. The ring keeps its configuration, and
   the engines load it again before ``pix_tready`` rises.
 * ``ring_rst_n`` alone returns the held configuration to its reset values on
-  the first ``ring_clk`` edge after the release, where the toggle flips, so the
-  engines load the reset values, whole, and use them from the next frame
-  start. Until then they keep the configuration held before the reset.
+  the third rising edge of ``ring_clk`` after the release, where the toggle
+  flips, so the engines load the reset values, whole, 2 to 5 ``clk`` cycles
+  later and use them from the next frame start (Crossing to the engine
+  clock). Until then they keep the configuration held before the reset.
   Frames in progress are not disturbed.
 * ``trst_n`` alone resets the TAP. A running BIST completes, and its result
   stays readable.

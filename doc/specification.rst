@@ -593,10 +593,12 @@ the block:
   settled, so an engine uses the ring's current configuration from the next
   frame, whatever happened before. A running BIST stops and its done and pass
   bits clear.
-* ``ring_rst_n`` returns the ring stages and the held configuration to their
-  reset values, and the toggle flips when the ring leaves reset. The engines
-  load the reset values and use them from their next frame start, so a frame
-  in progress ends with the configuration it started with.
+* ``ring_rst_n`` returns the ring stages to their reset values at once. The
+  held configuration takes them, and the toggle flips, on the third rising
+  edge of ``ring_clk`` after ``ring_rst_n`` rises, the first on which the
+  ring acts. The engines load the reset values and use them from their next
+  frame start, so a frame in progress ends with the configuration it started
+  with.
 * ``trst_n`` returns the TAP to Test-Logic-Reset with IDCODE selected. A
   running BIST completes, and its result stays readable through
   MBIST_STATUS.

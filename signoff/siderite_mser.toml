@@ -42,7 +42,7 @@ reason = "single-bit levels into two-stage synchronizers: the configuration togg
 scheme = "qualified"
 from = ["u_config_ring.held_config"]
 to = ["u_config_sync.config_held"]
-reason = "held configuration, which changes only on a ring_clk edge that flips the toggle (each update, and the first edge after the ring's reset, which it keeps the data through); clk loads it on a change of the synchronized toggle, two clk edges or more after the data changed, and once after rst_n when the synchronizer holds a sample, a change after which loads again before config_loaded rises"
+reason = "held configuration, which changes only on a ring_clk edge that flips the toggle (each update, and the third rising edge after ring_rst_n rises, the first after the ring's reset synchronizer releases; the reset leaves the data as it is); clk loads it on a change of the synchronized toggle, two clk edges or more after the data changed, and once after rst_n when the synchronizer holds a sample, a change after which loads again before config_loaded rises"
 
 [[crossing]]
 scheme = "reset"
