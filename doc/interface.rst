@@ -369,8 +369,8 @@ Resets
        reads back; toggle. The held configuration keeps its value through the
        reset and takes the reset values on the third rising edge of
        ``ring_clk`` after ``ring_rst_n`` rises, the first on which
-       ``ring_shift`` and ``ring_update`` act (with ``test_mode`` high, the
-       first). After power-up it has no defined value before that edge
+       ``ring_shift`` and ``ring_update`` act. After power-up it has no
+       defined value before that edge
      - ``ring_shift`` and ``ring_update`` are ignored on the first 2 rising
        edges of ``ring_clk`` after ``ring_rst_n`` rises
    * - ``trst_n``
