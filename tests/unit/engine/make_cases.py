@@ -65,20 +65,23 @@ def pixels_a_run(image):
     return image.size / runs
 
 
-def scenes(first_seed, count):
+def scenes(first_seed, count, height=48, drawn=None):
     for index in range(count):
         seed = first_seed + index
         generator = np.random.default_rng(seed)
         config = dict(SURVEY_SETTINGS, area_open=SURVEY_OPENINGS[seed % len(SURVEY_OPENINGS)])
-        full = mser_model.Config(**{**mser_model.Config().__dict__, "width": 1024, "height": 48,
+        full = mser_model.Config(**{**mser_model.Config().__dict__, "width": 1024, "height": height,
                                     **config})
         while True:
-            image = gen_cases.scene(generator, 48, 1024, int(generator.integers(6, 25)),
-                                    int(generator.choice([4, 6, 8, 12])),
+            blobs = int(generator.integers(6, 25))
+            step = int(generator.choice([4, 6, 8, 12]))
+            image = gen_cases.scene(generator, height, 1024, blobs, step,
                                     int(generator.integers(10, 31)),
                                     float(generator.uniform(0.01, 0.04)))
             if 10 <= pixels_a_run(image) <= 12 and not mser_model.stream_frame(image, full).lost:
                 break
+        if drawn is not None:
+            drawn.append((step, blobs))
         yield f"scene{seed}", image, config
 
 
@@ -90,8 +93,9 @@ def stripes():
                    dict(SURVEY_SETTINGS, area_open=area_open))
 
 
-def write_case(path, frames):
+def write_case(path, frames, quiet=False):
     lines = ["// engine unit frames, written by tests/unit/engine/make_cases.py"]
+    peaks = []
     for index, (name, image, config) in enumerate(frames):
         height, width = image.shape
         values = dict(width=width, height=height)
@@ -116,11 +120,16 @@ def write_case(path, frames):
         lines.append(f"{stream.peak_store_entries:016x}")
         lines.append(f"{stream.peak_labels:016x}")
         lines.append(f"{(0x05 << 56) | (index << 32) | (len(stream.runs) << 16) | len(stream.regions):016x}")
+        peaks.append(dict(lost=model.lost, peak_store=stream.peak_store_entries,
+                          peak_nodes=stream.peak_open_nodes, peak_labels=stream.peak_labels))
+        if quiet:
+            continue
         print(f"{index:3d} {name:16s} {width}x{height} lost={model.lost} flags={stream.flags} "
               f"peak nodes {stream.peak_open_nodes} store {stream.peak_store_entries} "
               f"labels {stream.peak_labels} beats {len(beats)}")
     lines.append("ff00000000000000")
     path.write_text("\n".join(lines) + "\n")
+    return peaks
 
 
 def main():

@@ -3,6 +3,7 @@
 # Usage: run.sh [CASE.memh ...], with GAP, STALL and SEED as percentages and seed.
 # Rate survey: make_cases.py --scenes N --seed S --out FILE (or --stripes) and run.sh FILE
 # print each frame's pixels a run and pixels a kilocycle.
+# rate_survey.py runs the binary built here on natural-scene frames, one frame at a time.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
