@@ -309,6 +309,12 @@ Each scene frame is 1,024 x 48 from ``scene()`` of ``model/gen_cases.py`` with
 of the pixels, drawn again until it has 10 to 12 pixels a run and fits the
 node table and the run store. ``area_open`` is 0, 16, 64 or 256 by seed.
 
+The 24 frames ran back to back in one case file, so each count starts while
+the engine still finishes the frame before. Measured alone on an idle
+engine, as in the survey below, the same frames take up to 450 cycles fewer
+(seed 3011: 54,141 cycles, 907.9 pixels a kilocycle), and seed 3010 one
+cycle more.
+
 .. list-table:: Scene frames, pixels a kilocycle
    :header-rows: 1
 
@@ -452,6 +458,137 @@ At a large ``area_open`` every stripe frame overflows the run store within
 its first three rows, so those figures measure a lost frame and are left
 out. The scene target of 980 therefore holds on the scene run's four frames
 and not on every natural-scene frame.
+
+Survey of 6,000 frames and a search
+-----------------------------------
+
+The 24 frames above were too few to find the slow shapes. The survey was
+run again on the same RTL (release 1.2) with
+``tests/unit/engine/rate_survey.py``, which gives each frame alone to an
+idle engine in the engine unit test, the source always valid and the sink
+always ready, and counts the cycles from the first pixel's handshake to the
+last, inclusive. The testbench also checks every frame's beats against the
+reference model, and all measured frames passed::
+
+  tests/unit/engine/run.sh
+  python3 tests/unit/engine/rate_survey.py --family recipe --seed 3000 --count 2000 --jobs 14 --out build/survey/recipe48.csv
+  python3 tests/unit/engine/rate_survey.py --family blobs --seed 0 --count 4000 --search 40 --keep 8 --children 6 --jobs 14 --save tests/cases/rate_slowest.json --out build/survey/blobs48.csv
+  python3 tests/unit/engine/rate_survey.py --family recipe --seed 3000 --count 400 --height 96 --jobs 14 --out build/survey/recipe96.csv
+
+Two descriptions of a natural scene were surveyed, every frame of them
+1,024 pixels wide at ``area_min`` 1, ``stability_step`` 1, ``growth_max``
+255 and ``area_open`` 0, 16, 64 or 256 by seed:
+
+* Recipe: ``scene()`` of ``model/gen_cases.py`` as in the 24-frame survey,
+  seeds 3000 to 4999, 10 to 12 pixels a run.
+* Blobs: 6 to 24 Gaussian blobs with spreads of 4 to 120 by 1.5 to 30
+  pixels and heights of -80 to +80 over a horizontal gradient of 20 to 200
+  levels on a base of 0 to 256, a vertical ripple of 2 to 16 levels with a
+  period of 24 to 96 rows, clipped to 0 to 255 and quantized to a gray step
+  of 4 to 12, and 1 to 4% of the pixels moved by one or two gray steps.
+  Each seed keeps its gray step and draws the rest again until the frame
+  has 10.1 to 11.9 pixels a run. Frames that the reference model finds to
+  overflow the run store are counted as lost and not run.
+
+The search takes the 8 slowest blob frames of each ``area_open`` so far,
+moves one to three of their parameters within the ranges above (a blob's
+place, spread or height, a new blob, the gradient and base, the ripple,
+the noise, or the gray step by one), and measures 6 children of each, 40
+rounds in all. ``tests/cases/rate_slowest.json`` holds the four slowest
+frames of each ``area_open`` that it found, and ``rate_survey.py --replay``
+measures them again (the same figures, in 6 seconds with 14 workers).
+
+.. list-table:: Pixels a kilocycle, 1,024 x 48, lowest of each ``area_open``
+   :header-rows: 1
+
+   * - Frames
+     - Measured
+     - 0
+     - 16
+     - 64
+     - 256
+     - Under 980
+   * - recipe, seeds 3000 to 4999
+     - 2,000
+     - 962.1
+     - 881.0
+     - 929.0
+     - 822.1
+     - 311 (231 at 256)
+   * - blobs, seeds 0 to 3999
+     - 3,989 (11 lost)
+     - 927.2
+     - 871.9
+     - 858.3
+     - 804.8
+     - 657 (423 at 256)
+   * - blobs, found by the search
+     - 7,534 (146 lost)
+     - 707.9
+     - 739.3
+     - 582.8
+     - 601.9
+     - all but 2
+
+One in a hundred of the drawn frames is under 882.5 (recipe) and 867.7
+(blobs) at ``area_open`` 256, and under 970.6 and 974.5 at 0. The recipe at
+1,024 x 96 (seeds 3000 to 3399) gives lows of 960.9, 878.5, 902.1 and 867.5,
+and 114 of its 400 frames are under 980, so taller frames are slower on
+average, while their lowest figures, from a fifth as many frames, are no
+lower.
+
+The search had not settled when it stopped. Its lowest figure still fell
+from round 37 to round 40, from 620.9 to 601.9 at ``area_open`` 256 and
+from 588.9 to 582.8 at 64, so 582.8 is the slowest frame found and not a
+floor. The lowest figures of the search do not follow ``area_open``,
+because each class was searched on its own. All four slowest frames have a gray step of
+4, 59 to 75% of the frame clipped flat at black or white with only sparse
+noise in it, and 54 to 71% of the runs in one window of 256 columns, where
+narrow blobs cross many gray levels. The merge unit spends 4.8 to 6.2
+cycles a run in its loop (climb, fold, link) against 3.9 on the drawn
+frames, and the frames take 13.7 to 17.6 cycles a run against 11.1. The
+engine then falls behind a source of one pixel a cycle by 0.35 to 0.72
+cycles a pixel.
+
+.. list-table:: Slowest frames found by the search (``tests/cases/rate_slowest.json``)
+   :header-rows: 1
+
+   * - Frame
+     - ``area_open``
+     - Pixels a run
+     - Run-store peak
+     - Cycles
+     - Rate
+   * - s0.40.0.071
+     - 0
+     - 10.18
+     - 0
+     - 69,434
+     - 707.9
+   * - s0.38.16.035
+     - 16
+     - 10.11
+     - 96
+     - 66,483
+     - 739.3
+   * - s0.40.64.045
+     - 64
+     - 10.26
+     - 211
+     - 84,332
+     - 582.8
+   * - s0.40.256.032
+     - 256
+     - 10.10
+     - 246
+     - 81,659
+     - 601.9
+
+The survey's script was seen to fail when the testbench prints no result
+(``--binary /bin/true``: 16 of 16 frames failed, exit 1). Not surveyed:
+widths other than 1,024, heights other than 48 and 96, settings other than
+those above, pixel gaps and output backpressure, and frames sent back to
+back.
 
 What was not checked
 --------------------
