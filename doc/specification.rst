@@ -15,9 +15,11 @@ The engine count is the top-level parameter ``ENGINES``, taken from
 ``ENGINE_COUNT`` in ``mser_pkg``. Its range is 2 to 4, and the block is built
 with 4 engines, so it serves four cameras and holds 20 SRAM macros, five in
 each engine. On the four natural-scene frames of the testbench's scene run,
-one to each engine at once, the slowest engine takes 983 pixels a kilocycle,
-and over 24 further natural-scene frames an engine takes 903 to 1,000 (see
-Run queue).
+one to each engine at once, the slowest engine takes 983 pixels a kilocycle.
+Other natural-scene frames are slower, and no lower limit is known. Of 5,989
+further frames of 1,024 x 48 drawn at random, 968 are under 980 and the
+slowest takes 804, and a search of the frames' parameters found frames down
+to 582 (see Run queue).
 
 Function
 --------
@@ -218,11 +220,24 @@ The cost of a run grows with the nodes it meets above and with the runs that
 wait in the run store. In vertical stripes, where every run joins the run
 above and nothing closes before the frame end, a run costs about 8.5 cycles
 at ``area_open`` 0, so runs shorter than about 9 pixels stall the input.
-With a large ``area_open`` more runs wait in the store, and the slowest
-frames are those that hold the most stored runs. The rate is measured on natural-scene frames made
-by ``scene()`` in ``model/gen_cases.py``: smooth blobs of random size and
-height over a horizontal gradient with a slow vertical ripple, sparse noise,
-and the whole quantized to a gray step.
+A frame's mean run length therefore sets no lower limit on its rate, which
+follows the rows and columns where its runs crowd. The slowest
+natural-scene frames found have a gray step of 4, most of their area
+clipped flat at black or white with only sparse noise in it, and most of
+their runs in a quarter of the columns, where narrow blobs cross many gray
+levels and each run climbs through more open nodes. A larger ``area_open``
+slows a frame further, because more runs wait in the store. On the slowest
+frame found the engine falls behind a source of one pixel a cycle by 0.72
+cycles a pixel.
+
+The rate is measured on natural-scene frames: smooth blobs of random size
+and height over a horizontal gradient with a slow vertical ripple, sparse
+noise, and the whole quantized to a gray step. ``scene()`` in
+``model/gen_cases.py`` makes the recipe frames, and
+``tests/unit/engine/rate_survey.py`` makes frames of Gaussian blobs and
+measures each frame alone on an idle engine, from the first pixel's
+handshake to the last. Figures are pixels a kilocycle cut to a whole
+number, by ``area_open`` where they differ.
 
 .. list-table:: Input rate with the source always valid and the sink always ready
    :header-rows: 1
@@ -237,18 +252,30 @@ and the whole quantized to a gray step.
      - 10.3 to 11.6
      - 64
      - 983 to 1,000
-   * - engine rate survey, 24 frames (seeds 3000 to 3023)
+   * - rate survey, recipe, 2,000 frames (seeds 3000 to 4999)
      - 1,024 x 48, 6 to 24 blobs, gray step 4 to 12, 1 to 4% noise
+     - 10 to 12
+     - 0, 16, 64, 256
+     - lowest 962, 881, 929 and 822; 311 under 980, 231 of them at 256
+   * - rate survey, Gaussian blobs, 3,989 frames (seeds 0 to 3999)
+     - 1,024 x 48, 6 to 24 blobs, gray step 4 to 12, 1 to 4% of the pixels
+       moved
      - 10.1 to 11.9
      - 0, 16, 64, 256
-     - 903 to 1,000; six under 980, four of them at 256
+     - lowest 927, 871, 858 and 804; 657 under 980, 423 of them at 256
+   * - slowest frames found by a search of the blobs' parameters
+       (``tests/cases/rate_slowest.json``)
+     - 1,024 x 48, gray step 4
+     - 10.1 to 10.3
+     - 0, 16, 64, 256
+     - 707, 739, 582 and 601; the search was still finding slower frames
    * - vertical stripes, runs of 4 to 8 pixels
      - 1,024 x 48
      - 4 to 8
      - 0
      - 473 to 883
 
-``runs/throughput.rst`` gives the frames one by one and the commands that
+``runs/throughput.rst`` gives the survey's results and the commands that
 measure them.
 
 A run reaches its node-table write within 7 cycles of its last pixel's
